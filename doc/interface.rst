@@ -1,0 +1,478 @@
+Kinross-ETC interface
+=====================
+
+Kinross-ETC serves 512-bit vector reads and writes from the compute cluster out of four
+stacked-eDRAM channels. This note gives what is seen at the ports and registers of the top
+``kinross_etc`` and of the channel partition ``etc_channel``. Sizes follow the package
+``etc_pkg`` with ``SUBARRAYS`` = 32, so S = 32 below.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - Core clock, 1.0 GHz in the functional mode, 200 MHz in shift.
+   * - ``rx_clk0`` .. ``rx_clk3``
+     - in
+     - Read strobe of channel N, free running, 1.0 GHz nominal, asynchronous to ``core_clk``
+       and to each other.
+   * - ``csr_clk_out``
+     - out
+     - ``csr_clk`` (``core_clk`` divided by two) forwarded for the AXI4-Lite master.
+   * - ``core_rst_n``
+     - in
+     - Core reset, active low, asynchronous assertion and release.
+   * - ``csr_rst_n``
+     - in
+     - AXI4-Lite interface reset, active low.
+   * - ``rx_rst_n0`` .. ``rx_rst_n3``
+     - in
+     - Receive reset of channel N, active low.
+
+Every reset is synchronized into each domain that it clears and acts two edges of that
+domain's clock after it changes at the port. Clocks, the strobes included, must run
+during every reset. Minimum lengths and effects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``core_rst_n``
+     - 64 ``core_clk`` cycles
+     - Clears all core logic, the ``csr_clk`` divider, the reorder slots, the window, the
+       write buffers and the refresh state, and resets every receive domain through its own
+       synchronizer. Every lane goes down and comes up after the drain time. The conflict
+       tables are cleared after release. Requests, responses and ``tx_cmdN`` are dropped.
+       The weight broadcast is not affected.
+   * - ``csr_rst_n``
+     - 8 ``csr_clk`` cycles
+     - Returns the AXI4-Lite interface and every register to its reset value. A transfer
+       in progress is dropped without a response. Core traffic continues with the reset
+       values of the registers.
+   * - ``rx_rst_nN``
+     - 64 ``core_clk`` cycles
+     - Clears the capture registers and the write side of lane N's elastic buffer, and on
+       the core side its read side, both pointer synchronizers and its tag queue. Lane N is
+       down from the reset until 48 core cycles (the drain time) after both sides have left
+       reset. Refresh of channel N continues.
+
+The csr domain is held in reset for the whole core reset and for two ``csr_clk`` cycles
+after the divider runs again. The AXI4-Lite ready and valid outputs are low while the csr
+domain is in reset.
+
+``cmp_req_ready`` rises at most 140 core cycles after ``core_rst_n`` and ``csr_rst_n`` have
+both been released (two synchronizer cycles, 128 conflict-table clear writes, then the
+credit registers). It is low throughout any core or csr reset.
+
+While lane N is down nothing is issued to channel N except refresh. Every quarter that was
+outstanding on the lane when it went down, and every quarter that addresses the lane
+while it is down, completes with an error. Beats that arrive while the lane is down or
+draining are dropped.
+
+Compute request port
+--------------------
+
+All signals are sampled on ``core_clk`` and follow valid/ready rules: a transfer happens in
+a cycle with both ``cmp_req_valid`` and ``cmp_req_ready`` high, and the requester holds its
+signals stable while valid is high and ready is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``cmp_req_valid``
+     - 1
+     - Request offered.
+   * - ``cmp_req_ready``
+     - 1
+     - Request accepted in this cycle if valid. Driven from a register.
+   * - ``cmp_req_write``
+     - 1
+     - 1 for a write, 0 for a read.
+   * - ``cmp_req_addr``
+     - 20
+     - Vector address, in units of 64 bytes.
+   * - ``cmp_req_wdata``
+     - 512
+     - Write data. Bits 128q+127 to 128q belong to quarter q.
+
+``cmp_req_ready`` is computed from registered counts for the worst case of the next
+request, so it does not depend on the offered address. It is high when the window, four
+reorder slots and four write-buffer quarters on every channel are sure to be free. After a
+write is accepted with 64-byte interleave, ready is low for the three following cycles
+while its quarters move to the channel's write buffer.
+
+Compute response port
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``cmp_rsp_valid``
+     - 1
+     - Response offered. Driven from a register.
+   * - ``cmp_rsp_ready``
+     - 1
+     - The cluster takes the response. May be low for any number of cycles.
+   * - ``cmp_rsp_rdata``
+     - 512
+     - Read data for a read, zero for a write. Not defined when ``cmp_rsp_error`` is 1.
+   * - ``cmp_rsp_error``
+     - 1
+     - A quarter of the request was not read or not written: its lane was down, its read
+       data had an uncorrectable ECC error, or its subarray field is not below S.
+
+Every accepted request, read or write, receives exactly one response, and responses leave
+in request order. A read returns the data of the latest accepted write to the same vector
+address that precedes it in request order. Back-pressure on ``cmp_rsp_ready`` loses
+nothing.
+
+Address map
+-----------
+
+A vector address V maps to four quarter commands, each with a channel and a local quarter
+address L of 20 bits. The interleave is set by ``CTRL.interleave`` and may change only
+while no request is outstanding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interleave
+     - Quarter q goes to channel
+     - Local address L
+   * - 16-byte (0)
+     - q
+     - V
+   * - 64-byte (1)
+     - V[1:0]
+     - {V[19:2], q}
+
+The fields of L are subarray L[4:0], column L[7:5] and row L[19:8]. The row group is
+row[11:5], so each subarray has 128 row groups of 32 rows. With 64-byte interleave the four
+quarters of a vector lie in four different subarrays of one channel and are issued on four
+consecutive cycles.
+
+Ordering rules
+--------------
+
+Requests may be issued to the channels out of request order. The outcomes where requests
+meet are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Read after write, same vector address
+     - The read returns the write's data. The read is not issued before the write.
+   * - Write after write, same vector address
+     - The later write's data remains.
+   * - Write after read, same vector address
+     - The read returns the data from before the write.
+   * - Read after read, same vector address
+     - Order is free; both return the same data.
+   * - Two requests to one subarray, any rows
+     - The second is issued at least tRC (``TRC``) cycles after the first. Order between
+       different addresses is free.
+   * - Refresh against access
+     - A subarray whose refresh is due takes no new access; its refresh issues after the
+       last access's row cycle ends, and the subarray takes no access until the refresh has
+       completed (tRFC). Data is not affected by refresh.
+   * - Lane down against pending requests
+     - Quarters on the lane complete with an error response; their writes are not
+       performed. Other lanes' quarters of the same vector are performed.
+   * - 64-byte requests to one channel
+     - One vector per four cycles on that channel.
+   * - AXI4-Lite schedule-table write during a sweep
+     - The word is written in one piece between stagger reads. A commit with ``last`` set
+       restarts the sweep at word 0.
+   * - Two AXI4-Lite writes
+     - Performed in the order of their write responses.
+
+Response latency is not part of the interface, with one bound: a read beat reaches the
+reorder buffer at most 12 core cycles after the strobe edge at the port that launched it.
+
+AXI4-Lite port
+--------------
+
+The port runs on ``csr_clk``, which leaves the block on ``csr_clk_out``. It accepts one
+write and one read at a time. A write needs both its address and its data, in either order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``
+     - 1, 1, 12
+     - Write address channel.
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata``, ``axi_wstrb``
+     - 1, 1, 32, 4
+     - Write data channel. Bytes whose strobe is 0 are not written.
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp``
+     - 1, 1, 2
+     - Write response: OKAY (0), or SLVERR (2) for an unmapped address.
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr``
+     - 1, 1, 12
+     - Read address channel.
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata``, ``axi_rresp``
+     - 1, 1, 32, 2
+     - Read data: OKAY, or SLVERR with data 0 for an unmapped address.
+
+Registers
+---------
+
+Addresses are byte addresses. Unlisted bits read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] interleave: 0 for 16-byte, 1 for 64-byte.
+   * - 0x004
+     - ``TRC``
+     - RW
+     - 10
+     - [4:0] row cycle in core cycles, 4 to 31.
+   * - 0x008
+     - ``TRRD``
+     - RW
+     - 1
+     - [2:0] least spacing of activates on one channel, 1 to 7 cycles.
+   * - 0x00C
+     - ``TRFC``
+     - RW
+     - 20
+     - [5:0] refresh time in core cycles, 4 to 63.
+   * - 0x010
+     - ``REF_DEADLINE``
+     - RW
+     - 440
+     - [9:0] refresh age at which a subarray's refresh is forced, in core cycles.
+   * - 0x014
+     - ``SLOT_CYCLES``
+     - RW
+     - 2
+     - [7:0] core cycles per schedule-table slot, 1 to 255.
+   * - 0x018
+     - ``STATUS``
+     - RO
+     - 0
+     - [3:0] lane N up, [4] request port ready after reset, [5] schedule table loaded,
+       [6] schedule commit pending.
+   * - 0x01C
+     - ``STICKY``
+     - W1C
+     - 0
+     - [3:0] elastic-buffer overflow, [7:4] underflow, [11:8] refresh forced by deadline,
+       [15:12] command to a busy subarray, [19:16] uncorrectable ECC error, [23:20]
+       corrected ECC error, each for lane N. A 1 written clears the bit.
+   * - 0x020
+     - ``SCHED_LO``
+     - RW
+     - 0
+     - [31:0] low half of the schedule staging word.
+   * - 0x024
+     - ``SCHED_HI``
+     - RW
+     - 0
+     - [31:0] high half of the schedule staging word.
+   * - 0x028
+     - ``SCHED_COMMIT``
+     - WO
+     - 0
+     - [7:0] word address, [31] last. A write copies the staging word into that word of
+       the schedule table. Any commit marks the table not loaded; a commit with ``last``
+       marks it loaded and restarts the sweep at word 0. The write response is held until
+       the word is written.
+
+Schedule table word i stands for slot i of the sweep. Its bit s set means subarray s may
+be refreshed in that slot on every channel. The sweep moves one slot every
+``SLOT_CYCLES`` cycles and wraps after word 255. In each slot, every marked subarray whose
+refresh is not already due or running is marked due. While the table is not loaded it
+marks nothing. A subarray is also marked due when its refresh age, the cycles since its
+last refresh issued, reaches ``REF_DEADLINE``; that sets the lane's forced-refresh sticky
+bit. Each subarray's refresh age starts after reset at s x 13 cycles, so forced refreshes
+are spread over the deadline period. Each channel refreshes the row groups of a subarray
+in ascending order, one row group per refresh.
+
+The eDRAM retention time is 64 us (64,000 core cycles), so each subarray needs a refresh
+every 500 cycles. ``REF_DEADLINE`` must stay at most 440 to cover the wait for the last row
+cycle and the one-refresh-per-cycle issue of each channel.
+
+Weight broadcast
+----------------
+
+``wbc_in_valid`` and ``wbc_in_data[511:0]`` appear on ``wbc_out_valid`` and
+``wbc_out_data[511:0]`` exactly two ``core_clk`` cycles later. The stages have no reset and
+forward during every reset.
+
+TSV channel ports
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``tx_cmdN``
+     - 36
+     - Command word on ``core_clk``, driven from a register.
+   * - ``tx_wdataN``
+     - 144
+     - Write codeword, valid with a write command.
+   * - ``rx_dataN``
+     - 144
+     - Read codeword on ``rx_clkN``, launched 110 to 375 ps after a strobe edge and
+       captured on the next one.
+   * - ``rx_validN``
+     - 1
+     - Marks a beat that carries read data, same timing as ``rx_dataN``.
+
+The command word carries an access and a refresh in the same cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - access valid
+   * - 1
+     - access is a write
+   * - 2
+     - auto-precharge, always 1
+   * - 7:3
+     - access subarray
+   * - 19:8
+     - access row
+   * - 22:20
+     - access column
+   * - 23
+     - refresh valid
+   * - 28:24
+     - refresh subarray
+   * - 35:29
+     - refresh row group
+
+The eDRAM die performs commands in the order received on each channel. It returns the
+codeword of each read access on ``rx_dataN`` with ``rx_validN`` high, in order, 12 core
+cycles after the command on a nominal strobe. Lane delays may differ by up to three core
+cycles, and each strobe may wander by two unit intervals. A location never written reads
+as zero, which is a valid codeword.
+
+Each 144-bit codeword is two (72,64) Hsiao code halves. Half h holds data bits
+64h+63 to 64h in codeword bits 72h+63 to 72h, and its eight check bits in 72h+71 to 72h+64.
+Check bit j is the XOR of the data bits whose column has bit j set. Data bit i has the
+i-th odd-weight byte as its column: the 56 bytes of weight three in ascending order, then
+the first eight of weight five. A single-bit error in a half is corrected; two errors in a
+half are reported as uncorrectable.
+
+Test ports
+----------
+
+``scan_mode`` selects ``core_clk`` in place of ``csr_clk`` so that every flop shifts on
+``core_clk``. With ``scan_en`` high, chain k shifts from ``scan_in[k]`` to ``scan_out[k]``.
+Chains 0 to 11 run through the partitions (three per partition, in partition order) and
+chains 12 to 15 through the top. Both are 0 in the functional mode.
+
+Channel partition ports
+-----------------------
+
+``etc_channel`` has these ports besides its south-edge ``rx_clk``, ``rx_rst_n``,
+``rx_data``, ``rx_valid``, ``tx_cmd`` and ``tx_wdata`` (as for channel N) and its scan
+ports ``scan_en``, ``scan_mode``, ``scan_in[2:0]`` and ``scan_out[2:0]``. All are on
+``core_clk`` and every one is driven from a register or lands on one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock.
+   * - ``core_rst``
+     - in
+     - 1
+     - Synchronized core reset, active high.
+   * - ``iss_valid``
+     - in
+     - 1
+     - Access command.
+   * - ``iss_write``
+     - in
+     - 1
+     - Access is a write.
+   * - ``iss_sub``, ``iss_row``, ``iss_col``
+     - in
+     - 5, 12, 3
+     - Access address.
+   * - ``iss_slot``
+     - in
+     - 6
+     - Reorder slot of a read.
+   * - ``iss_wbuf``
+     - in
+     - 4
+     - Write-buffer entry of a write.
+   * - ``iss_ref_valid``, ``iss_ref_sub``, ``iss_ref_group``
+     - in
+     - 1, 5, 7
+     - Refresh command.
+   * - ``wrq_valid``, ``wrq_entry``, ``wrq_data``
+     - in
+     - 1, 4, 128
+     - One write quarter into a write-buffer entry.
+   * - ``ret_valid``, ``ret_slot``, ``ret_data``, ``ret_error``
+     - out
+     - 1, 6, 128, 1
+     - Read return. ``ret_error`` marks an uncorrectable word or a quarter completed
+       because the lane was down.
+   * - ``done_valid``, ``done_sub``
+     - out
+     - 1, 5
+     - Refresh of that subarray has completed.
+   * - ``cfg_trc``, ``cfg_trfc``
+     - in
+     - 5, 6
+     - Row cycle and refresh time.
+   * - ``sts_lane_up``
+     - out
+     - 1
+     - The lane is up.
+   * - ``sts_overflow``, ``sts_underflow``, ``sts_conflict``, ``sts_corrected``,
+       ``sts_uncorrected``
+     - out
+     - 1 each
+     - One-cycle events.
+
+A command reaches ``tx_cmd`` two cycles after it is on ``iss_*``. A write quarter on
+``wrq_*`` may be named by a command that arrives one cycle later. A refresh's ``done_*``
+event follows its command on ``tx_cmd`` by ``cfg_trfc`` cycles.
