@@ -51,12 +51,14 @@ during every reset. Minimum lengths and effects:
        write buffers and the refresh state, and resets every receive domain through its own
        synchronizer. Every lane goes down and comes up after the drain time. The conflict
        tables are cleared after release. Requests, responses and ``tx_cmdN`` are dropped.
-       The weight broadcast is not affected.
+       Refresh stops during the reset, so eDRAM contents are not kept across it. The weight
+       broadcast is not affected.
    * - ``csr_rst_n``
      - 8 ``csr_clk`` cycles
      - Returns the AXI4-Lite interface and every register to its reset value. A transfer
        in progress is dropped without a response. Core traffic continues with the reset
-       values of the registers.
+       values of the registers, except that the core keeps its previous interleave until no
+       request is outstanding.
    * - ``rx_rst_nN``
      - 64 ``core_clk`` cycles
      - Clears the capture registers and the write side of lane N's elastic buffer, and on
@@ -72,10 +74,12 @@ domain is in reset.
 both been released (two synchronizer cycles, 128 conflict-table clear writes, then the
 credit registers). It is low throughout any core or csr reset.
 
-While lane N is down nothing is issued to channel N except refresh. Every quarter that was
-outstanding on the lane when it went down, and every quarter that addresses the lane
-while it is down, completes with an error. Beats that arrive while the lane is down or
-draining are dropped.
+While lane N is down no access is issued to channel N, and refresh continues. Every read
+quarter that was outstanding on the lane when it went down, and every quarter that
+addresses the lane while it is down, completes with an error, and such a write is not
+performed. A write quarter issued in the cycle that the lane goes down is performed and
+completes without error, because the command side does not depend on the strobe. Beats
+that arrive while the lane is down or draining are dropped.
 
 Compute request port
 --------------------
@@ -315,12 +319,16 @@ refresh is not already due or running is marked due. While the table is not load
 marks nothing. A subarray is also marked due when its refresh age, the cycles since its
 last refresh issued, reaches ``REF_DEADLINE``; that sets the lane's forced-refresh sticky
 bit. Each subarray's refresh age starts after reset at s x 13 cycles, so forced refreshes
-are spread over the deadline period. Each channel refreshes the row groups of a subarray
+are spread over the deadline period. The interleave takes effect for a request when it is
+accepted, and ``CTRL.interleave`` is taken by the core only while no request is
+outstanding. Each channel refreshes the row groups of a subarray
 in ascending order, one row group per refresh.
 
 The eDRAM retention time is 64 us (64,000 core cycles), so each subarray needs a refresh
-every 500 cycles. ``REF_DEADLINE`` must stay at most 440 to cover the wait for the last row
-cycle and the one-refresh-per-cycle issue of each channel.
+every 500 cycles. ``REF_DEADLINE`` + ``TRC`` + S must stay at most 500 (440 at the reset
+values), to cover the wait for the last row cycle and the one-refresh-per-cycle issue of
+each channel. A loaded table refreshes without forcing only if each subarray's marks lie at
+most ``REF_DEADLINE`` cycles apart, the wrap included.
 
 Weight broadcast
 ----------------

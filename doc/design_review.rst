@@ -1,0 +1,156 @@
+Kinross-ETC design review
+=========================
+
+The design was reviewed against the specification by working concrete cases through it.
+Rows DR-1 to DR-15 come from the first review and rows R2-1 to R2-5 from the review of the
+changed design. Each fix is part of Kinross-ETC design, and the last column names the
+testbench run, model or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 34 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - Every access set a busy bit at the pick and cleared it at completion, in different
+       words, through the table's one write port, so a channel sustained only half an
+       access per cycle.
+     - blocking
+     - Row cycles are kept in an in-flight list in flops. The table keeps only refresh
+       state, three writes per refresh.
+     - workload
+   * - DR-2
+     - A table update in the cycle of a request's table read, or the next, missed the
+       request, which entered the window with a stale busy bit (deadlock) or a stale free
+       bit (two accesses in one row cycle, a read passing an older write).
+     - blocking
+     - A bypass applies updates to the read stage and the entry register, and a write in
+       the cycle of a read of the same word is forwarded.
+     - model (b), order
+   * - DR-3
+     - The read bus had no beat marker. Idle all-zero words, which are valid codewords,
+       paired with reads, and a burst-only strobe left the last beat in the capture
+       register.
+     - blocking
+     - Strobes run freely and ``rx_validN`` marks read beats. Only valid beats are written
+       into the elastic buffer.
+     - sparse, wander
+   * - DR-4
+     - No reset cleared the conflict tables, so a random word blocked a request for ever
+       and four-state simulation made the pick unknown.
+     - blocking
+     - The tables are cleared after core reset and ``cmp_req_ready`` stays low until that
+       is done, within 140 cycles.
+     - reset_all, resets
+   * - DR-5
+     - A lane reset cleared only the write side. The read pointer, its synchronizer and the
+       tag queue kept stale state, and beats still on the TSV paired with new reads.
+     - blocking
+     - The lane reset also clears the read side, both synchronizers and the tag queue. The
+       lane stays down until both sides are out of reset and 48 cycles have passed, and its
+       quarters complete with an error.
+     - resets
+   * - DR-6
+     - A 64-byte pick sent four quarters at once to a partition that issues one access per
+       cycle and has no ready.
+     - serious
+     - A 64-byte vector issues over four cycles with its channel reserved, its quarters in
+       four different subarrays.
+     - workload, credits
+   * - DR-7
+     - Write-buffer credits were checked at window entry and counted per write, so five
+       64-byte writes to a blocked channel overran its 16 quarters. A FIFO buffer paired
+       an out-of-order pick with the wrong data.
+     - serious
+     - Credits per quarter and channel are taken at acceptance for the worst case of the
+       next request. Commands name their entries, which are freed out of order.
+     - credits
+   * - DR-8
+     - The reassembly read of the next slot was issued before ``cmp_rsp_ready`` was known,
+       so a stall overwrote a response.
+     - serious
+     - A three-entry response queue, with slot reads issued against its free entries.
+     - backpressure
+   * - DR-9
+     - Refresh had no deadline. A schedule table without a subarray left it unrefreshed, a
+       reload could stretch an interval, and a word written in two halves was read half
+       old.
+     - serious
+     - A refresh-age deadline with a sticky bit, 64-bit commits from a staging register,
+       stagger priority on the port, and a load that restarts at word 0.
+     - refresh
+   * - DR-10
+     - The divider stopped during core reset, so the csr flops were reset only after
+       release and a stale ``axi_arready`` completed a handshake.
+     - serious
+     - The csr reset covers the core reset and two ``csr_clk`` cycles more, with the
+       AXI4-Lite ready and valid outputs forced low.
+     - reset_all, resets
+   * - DR-11
+     - The centre of the top band could not hold five SRAMs, two reassembly pairs and
+       their logic at 58%.
+     - serious
+     - Each conflict table sits above its partition beside its reassembly pair, and the
+       schedule table and registers take one end of the band.
+     - floorplan check in CI
+   * - DR-12
+     - 58% applied to the synthesized area would reach 73 to 83% after scan, the clock
+       tree, repair and hold buffers.
+     - serious
+     - 58% is judged after placement and repair, and the first outline is set at about
+       45% of the synthesized area.
+     - floorplan check in CI
+   * - DR-13
+     - An IR split of 1% in the partition and 2% in the top left the SRAM band at about
+       2.4% with bumps 50 um apart.
+     - serious
+     - 0.5% in the partition and 2.5% in the top, with M9 bumps at most 45 um apart and
+       rows of them over the SRAMs.
+     - signoff run ir
+   * - DR-14
+     - The latency table left out the ``rx_clk`` insertion, the synchronizer setup and the
+       edge from which latency counts, and so claimed four spare stages.
+     - minor
+     - Latency counts from the launching strobe edge, 9.13 cycles before wander.
+     - wander
+   * - DR-15
+     - Refresh cost, tRC against S, and a round trip beyond about 30 cycles were not
+       derived, and each could cut the peak or the reorder window.
+     - minor
+     - The eDRAM timing, the 33-cycle round trip, the refresh cost and the slot count are
+       derived in Kinross-ETC design, Sizes and margins.
+     - workload, refresh
+   * - R2-1
+     - A refresh blocked only its own row group, so an access reached a subarray that was
+       refreshing.
+     - serious
+     - Refresh blocks the whole subarray from due until completion.
+     - refresh, model (b)
+   * - R2-2
+     - Refresh stopped while a lane was down, so a long strobe reset lost the channel's
+       contents.
+     - serious
+     - Only access commands are blocked while a lane is down.
+     - resets, refresh
+   * - R2-3
+     - Table updates read the word they changed, on the read port that window entry uses
+       every cycle at peak.
+     - serious
+     - Masked writes composed from the refresh state and row-group pointers in flops, with
+       no read.
+     - workload, model (b)
+   * - R2-4
+     - The latency budget left out strobe wander, so the two spare stages did not exist.
+     - minor
+     - 11.13 of 12 cycles with wander. No stage is spare.
+     - wander
+   * - R2-5
+     - A write to a lane that was down could be lost without any error.
+     - serious
+     - Every write takes a reorder slot and returns one response in request order, with
+       ``cmp_rsp_error`` set if a quarter was not written.
+     - resets, order

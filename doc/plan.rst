@@ -1,0 +1,664 @@
+Kinross-ETC design
+==================
+
+Kinross-ETC is the controller of one stacked-eDRAM tile. It accepts 512-bit vector reads
+and writes from the compute cluster, issues them as 128-bit quarters on four TSV channels,
+and returns one response for each request in request order. At peak it returns one vector
+per core cycle, 128 bits from each channel. Each channel returns read data on its own
+strobe, and most of the design is the path from four recovered clocks into the core clock.
+
+The block is built in ASAP7 at 1.0 GHz. It has two levels, the top ``kinross_etc`` and the
+channel partition ``etc_channel``, which is hardened once and placed four times
+(``u_channel0`` to ``u_channel3``). What is seen at the ports and registers is given in
+Kinross-ETC interface. This note gives the design behind it, the derivation of its sizes
+and margins, its floorplan and its clocking.
+
+Units and pipeline
+------------------
+
+The channel partition contains:
+
+* the capture registers for ``rx_data`` and ``rx_valid`` on ``rx_clk``, and a twelve-entry
+  elastic buffer written on ``rx_clk`` for valid beats only and read on ``core_clk``
+* SEC-DED correction of each 144-bit word as two (72,64) Hsiao halves, one for each 64-bit
+  slice of the reassembly buffer
+* the tag queue (64 entries), which pairs each returning beat with the reorder slot of its
+  read in issue order
+* the indexed write buffer of 16 quarters and the encoder
+* command issue, with activate, precharge and refresh timers for each subarray and the
+  refresh completion events on ``done_*``
+* the lane state (up, down, draining), driven by ``rx_rst_n`` synchronized into ``core_clk``
+
+The top contains:
+
+* the request stage, with address decode and the credits for window entries, reorder
+  slots and write-buffer quarters
+* the access scheduler, a 16-entry window that picks in one cycle the oldest request whose
+  quarters are free
+* one conflict-table controller per channel, around one two-port 128x64, with the channel's
+  refresh state, refresh-age counters and row-group pointers in flops
+* the refresh stagger and the schedule table (256x64)
+* the reassembly buffer, 64 reorder slots held in eight two-port 64x64 SRAMs, one for each
+  64-bit slice
+* the return crossbar and a three-entry response queue
+* the AXI4-Lite registers on ``csr_clk``
+* the ``csr_clk`` divider, the scan clock mux and the reset synchronizers for ``core_clk``
+  and ``csr_clk``
+* the two weight broadcast stages
+
+Each core-side partition port is driven from a register or lands on one. The top's part
+of such a path is then mostly wire.
+
+Reads
+~~~~~
+
+A read passes these steps.
+
+#. The request is registered at acceptance and decoded into a channel, subarray and row
+   group for each quarter. It takes its reorder slot (four slots for a 64-byte vector) and
+   reads the word of its row group in each channel's conflict table.
+#. It enters the window one cycle later. A table update made between the read and the
+   entry is applied by a bypass, and later updates reach the entry as a broadcast. No
+   entry can hold a stale bit.
+#. The scheduler picks one request per cycle, the oldest whose quarters pass the free test
+   below, and sends at most one quarter to each partition on ``iss_*``. A 16-byte vector
+   sends its four quarters in the same cycle. A 64-byte vector sends one quarter per cycle
+   for four cycles while its channel is reserved.
+#. The partition drives the command on ``tx_cmd`` two cycles after ``iss_*`` and pushes the
+   slot into its tag queue.
+#. The beat comes back on the strobe with ``rx_valid``, passes the elastic buffer and the
+   decoder, and leaves the partition on ``ret_*`` with its slot. Channel c writes slices 2c
+   and 2c+1 of that slot. Reassembly writes from the four channels cannot collide and need
+   no arbitration.
+#. Release waits until the oldest allocated slot is complete, reads it through the
+   crossbar into the response queue and frees it. A slot is read only against a free
+   response-queue entry, and back-pressure on ``cmp_rsp_ready`` loses nothing.
+
+With 64-byte interleave channel c still writes slices 2c and 2c+1. The vector's four
+quarters therefore take four slots, and the crossbar moves each to its quarter position
+when the slots are read.
+
+Writes
+~~~~~~
+
+A write takes a reorder slot like a read. Its data leaves the request stage at acceptance
+on ``wrq_*``, one quarter per cycle for each channel, into write-buffer entries that the
+top allocates. Each command names its entry on ``iss_wbuf``, and entries are freed out of
+order as their commands issue. The encoder builds the codeword on the way to
+``tx_wdata``.
+
+A write quarter is written when the partition takes its command while the lane is up. The
+partition drops an access that reaches it while its lane is down. The top sees
+``sts_lane_up`` a fixed number of cycles after the partition's decision and marks the
+quarter done or in error for that same cycle, which keeps the two sides in agreement.
+The response carries zero data, with ``cmp_rsp_error`` set if a quarter was not written.
+
+Free test
+~~~~~~~~~
+
+A quarter is free when all of these hold:
+
+* its subarray's refresh is neither due nor running, taken from the channel's refresh
+  state flops, which block all row groups of the subarray
+* the busy and due bits of its row group, from the table read at entry, are clear
+* its subarray has no row cycle in the channel's in-flight list, which is set at the pick
+  and expires after ``TRC`` cycles
+* the channel's last activate is at least ``TRRD`` cycles old
+* the channel is not reserved by a 64-byte vector
+* no older request in the window to the same vector address conflicts with it, where any
+  pair other than two reads conflicts
+
+A quarter whose lane is down passes the test and completes with an error at the pick. The
+test covers each condition under which the partition would otherwise hold a command. A
+picked quarter therefore never waits in the partition, and the partition needs no ready.
+The address and age check gives the outcomes in Kinross-ETC interface, Ordering rules.
+
+Row cycles of ordinary accesses live in the in-flight list and not in the table, because
+the table's write port could not take a set and a clear for each access at peak.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Ports
+     - Size (um)
+   * - Conflict table, one per channel
+     - ``fakeregfile_128x64``
+     - 4
+     - one read, one write with bit mask
+     - 8.36 x 33.6
+   * - Schedule table
+     - ``fakeram_256x64``
+     - 1
+     - one read or write
+     - 16.72 x 42.0
+   * - Reassembly buffer, one per slice
+     - ``fakeregfile_64x64``
+     - 8
+     - one read, one write with bit mask
+     - 8.36 x 28.0
+
+All 13 SRAMs are in the top on ``core_clk``, each behind a wrapper. We write our own
+behavioural models, because the kit's fakeregfile model has the wrong ports. The kit gives
+these macros a typical corner only, and figures that rest on their timing are estimates.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Func period
+     - Shift period
+   * - ``core_clk``
+     - input port, from the memory PLL at the eDRAM channel rate
+     - 1.000 ns
+     - 5.000 ns
+   * - ``csr_clk``
+     - ``core_clk`` divided by two in the top
+     - 2.000 ns
+     - 5.000 ns (``core_clk`` through the scan mux)
+   * - ``csr_clk_out``
+     - ``csr_clk`` forwarded on an output port
+     - 2.000 ns
+     - as ``csr_clk``
+   * - ``rx_clk0`` to ``rx_clk3``
+     - input ports, the channel strobes (partition pin ``rx_clk``)
+     - 1.000 ns
+     - 5.000 ns
+
+Each ``rx_clk`` is asynchronous to ``core_clk`` and to the others. ``csr_clk`` is
+synchronous to ``core_clk`` and its paths are timed both ways, with no synchronizer. The
+AXI4-Lite port budgets are taken against ``csr_clk_out``, the divided clock as it leaves
+the block. Uncertainty is 30 ps for setup and 8 ps for hold on all clocks in both modes.
+
+There are two modes. In ``func`` the clocks run as above. In ``shift``, ``scan_mode`` and
+``scan_en`` are 1 and all clock ports run at 200 MHz. ``scan_mode`` replaces ``csr_clk`` by
+``core_clk``, and all flops then shift at 200 MHz.
+
+Resets
+~~~~~~
+
+Every flop has a synchronous reset, because ASAP7 has no scan flop with an asynchronous
+reset. Each reset port passes a two-stage synchronizer into each domain that it clears,
+and the clocks, strobes included, run during reset. The weight broadcast stages have no
+reset and keep forwarding, because other tiles depend on the broadcast. The schedule table
+is not cleared. Its contents are used only after a load, and the refresh-age counters keep
+the subarrays refreshed from reset on. The effect of each reset alone is listed in
+Kinross-ETC interface, Clocks and resets. The design behind it is as follows.
+
+* ``core_rst_n`` clears the core, the ``csr_clk`` divider, and each receive domain through
+  a synchronizer of that domain. The csr domain is held in reset for the whole core reset
+  and for two ``csr_clk`` cycles after the divider runs again. The AXI4-Lite ready and
+  valid outputs are forced low while it holds, and no handshake can complete against a
+  flop that has not been reset. After release the four conflict tables are written to
+  zero, 128 writes each in parallel. Refresh stops while the core is in reset, and the
+  eDRAM contents are not guaranteed after a core reset.
+* ``csr_rst_n`` alone returns the registers to their reset values while core traffic goes
+  on. The core holds a copy of ``CTRL.interleave`` that is loaded only in a cycle with no
+  request outstanding. A csr reset in mid-traffic then cannot change the address map under
+  outstanding requests. The schedule table reads as not loaded afterwards, and refresh
+  falls back to the deadline until the table is loaded again.
+* ``rx_rst_nN`` resets capture and the write side of the elastic buffer on ``rx_clk``. On
+  the core side it takes the lane down, resets the read pointer and both pointer
+  synchronizers, and blocks the not-empty test. The partition returns each read left in
+  its tag queue on ``ret_*`` with ``ret_error``, one per cycle, and keeps the queue empty
+  until the lane comes up. Beats that arrive meanwhile are dropped. The lane comes up with
+  both pointers at 0 when both sides have left reset and the drain time has passed.
+  Refresh of the channel goes on, because only access commands are blocked.
+
+The lengths follow from the TSV round trip and the reset pipeline.
+
+* Drain time. The longest time a beat can still arrive after the last command picked for
+  a lane is 3 (pick to ``tx_cmd``) + 12 (die) + 3 (lane skew) + 2 (wander) + 12 (receive
+  bound) = 32 cycles. We round it up to 48 cycles.
+* ``core_rst_n`` and ``rx_rst_nN`` need 64 core cycles. That covers the two synchronizer
+  edges and the 48-cycle drain (2 + 48 = 50). A minimum-length reset thus outlasts any
+  beat that was in flight when it began.
+* ``csr_rst_n`` needs 8 ``csr_clk`` cycles. It only has to pass its synchronizer and clear
+  the AXI4-Lite state.
+* Reset to ready. ``cmp_req_ready`` rises once the tables are clear and the csr domain is
+  out of reset. The csr domain leaves reset about ten core cycles after ``core_rst_n`` is
+  released, which is inside the clear. The time is 2 (synchronizer) + 128 (clear) + a few
+  register stages for the credits, within 140 cycles.
+
+Sizes and margins
+-----------------
+
+eDRAM timing
+~~~~~~~~~~~~
+
+These figures of the eDRAM die and the TSV set the sizes below. The first three are the
+reset values of ``TRC``, ``TRRD`` and ``TRFC``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Row cycle (tRC)
+     - 10 cycles
+   * - Activate spacing on one channel (tRRD)
+     - 1 cycle
+   * - Refresh time (tRFC)
+     - 20 cycles
+   * - Retention
+     - 64 us, 64,000 core cycles
+   * - Row groups per subarray (S up to 32)
+     - 128 of 32 rows
+   * - TSV read latency, command to beat, nominal strobe
+     - 12 cycles
+   * - Lane skew
+     - up to 3 cycles
+   * - Strobe wander
+     - up to 2 unit intervals
+
+A subarray refreshes one row group per refresh and needs a refresh every
+64,000 / 128 = 500 cycles. A refresh forced at age ``REF_DEADLINE`` may wait for the last
+row cycle of its subarray (``TRC``) and behind the other due subarrays of its channel, of
+which one issues per cycle (at most S). The interval is therefore at most
+``REF_DEADLINE`` + ``TRC`` + S = 440 + 10 + 32 = 482 cycles, below 500.
+
+Round trip and reorder slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read holds its slot from the request stage to release. The TSV round trip, from the pick
+to the response queue, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Pick to ``tx_cmd``
+     - 3
+   * - Die latency
+     - 12
+   * - Lane skew
+     - 3
+   * - Strobe wander
+     - 2
+   * - Receive path to the reassembly write (9.13, rounded up)
+     - 10
+   * - Release (completion test, SRAM read, crossbar into the response queue)
+     - 3
+   * - Total
+     - 33
+
+With 16-byte interleave a vector takes one slot, and at one vector per cycle the slots in
+use are the 16 window entries, the round trip and the response queue,
+16 + 33 + 3 = 52 of 64. With 64-byte interleave a vector takes four slots and release
+frees one slot per cycle, which limits the block to one vector per four cycles. The round
+trip and the response queue then hold 36 slots and leave 28 slots, seven vectors, for the
+window.
+
+The response queue has three entries. A slot read is issued one cycle after an entry is
+seen free, and its data lands two cycles later. Three entries keep one response per cycle
+flowing.
+
+Tag queue
+~~~~~~~~~
+
+A channel issues at most one read per cycle, and each read stays in the tag queue for less
+than the 33-cycle round trip. The 64 entries also match the 64 reorder slots, and a
+channel holds at most one quarter of a slot, which keeps the queue from overflowing even
+with a longer round trip.
+
+Write buffer and credits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Write data moves at acceptance, and credits are taken at the same time. ``cmp_req_ready``
+comes from registered counts for the worst case of the next request, because it cannot
+wait for the offered address.
+
+* With 16-byte interleave the next write needs one quarter on each channel.
+* With 64-byte interleave it needs four quarters on one channel, which is not known
+  before the address is seen.
+* Ready asks for four free quarters on every channel in both interleaves. The one rule
+  costs three of the sixteen entries with 16-byte interleave, which the window never
+  needs at peak.
+* Slots are plentiful. Ready asks for four free slots in both interleaves, and for one
+  free window entry.
+
+Each channel's write buffer holds 16 quarters. A window full of 16-byte writes holds one
+quarter per channel per entry, 16 in all, which the buffer takes without stalling the
+window. With 64-byte interleave 16 quarters are four writes to one channel, which that
+channel issues at one write per four cycles.
+
+Window and throughput
+~~~~~~~~~~~~~~~~~~~~~
+
+The window has 16 entries and the scheduler picks one request per cycle, which gives one
+vector per cycle with 16-byte interleave. Two effects block a quarter.
+
+* Row cycles. At one pick per cycle and a row cycle of 10, at most 10 subarrays of a
+  channel are busy with accesses.
+* Refresh. Each subarray is due for at most one row cycle (10) and refreshing for tRFC
+  (20) once every 440 to 500 cycles, which is 30/500 = 6.0% to 30/440 = 6.8% of its
+  time, about two of 32 subarrays at any moment.
+
+About 20 of 32 subarrays are thus free in a given cycle. A 16-byte vector uses the same
+subarray on all four channels. The refresh ages are staggered at reset (s x 13 cycles),
+and the channels share the deadline and the schedule table. The four channels therefore
+refresh subarray s at about the same time, and a vector is blocked hardly more often than
+a single quarter. The window passes a blocked request, and a pick is lost only when all 16
+entries are blocked. We therefore expect the goal of 950 vectors per 1000 cycles to hold
+with refresh running. Refresh takes no access slot, because the refresh command travels
+beside the access in the command word.
+
+Refresh
+~~~~~~~
+
+The stagger sweeps the schedule table, 256 slots of ``SLOT_CYCLES`` cycles each. One sweep
+takes 512 cycles at the reset value. In each slot, each marked subarray that is not
+already due or refreshing becomes due on all channels. Each channel refreshes the row
+groups of a subarray in ascending order, one per refresh, from a row-group pointer in
+flops.
+
+* Deadline. A refresh-age counter for each subarray on each channel forces the refresh at
+  ``REF_DEADLINE`` and sets the channel's forced-refresh sticky bit. A table that never
+  marks a subarray, or one not loaded, cannot stop refresh. A table whose marks for a
+  subarray lie more than ``REF_DEADLINE`` cycles apart, the wrap included, leaves those
+  refreshes to the deadline. At ``SLOT_CYCLES`` = 2 this means at least two marks
+  per sweep.
+* Stagger at reset. The age of subarray s starts at s x 13 cycles. The step is the
+  largest for which 32 steps fit within the deadline (32 x 13 = 416, below 440). Refreshes
+  forced before a table is loaded then come one at a time, 13 cycles apart.
+* Whole subarray. A due subarray takes no new pick. Its refresh issues once its last row
+  cycle has expired, and the subarray stays busy until ``done_*`` reports completion
+  ``TRFC`` cycles later.
+* Loading. Each 64-bit word is committed in one write from the staging register, the
+  stagger has priority on the single port, and a commit with ``last`` restarts the sweep
+  at word 0.
+
+Conflict table
+~~~~~~~~~~~~~~
+
+Each channel's table holds a busy bit (refresh running) and a due bit (refresh pending)
+for each row group and subarray. Its format follows from S.
+
+.. list-table::
+   :header-rows: 1
+
+   * - S
+     - Words per row group
+     - Row groups
+     - Rows per group
+     - Busy bit
+     - Due bit
+   * - 16 to 32
+     - 1
+     - 128
+     - 32
+     - s
+     - 32 + s
+   * - 33 to 48
+     - 2
+     - 64
+     - 64
+     - s mod 24
+     - 32 + (s mod 24)
+
+With S above 32 the first word of a row group holds subarrays 0 to 23 and the second
+holds 24 to 47. Both formats fill the 128 words. A refresh makes three masked writes to
+the word of its row group: due set, due cleared with busy set at issue, and busy cleared
+at completion.
+The data and the mask are composed from the per-subarray refresh state and row-group
+pointer in flops, and no update reads the table. The read port is left to window entry,
+which uses it in each cycle at peak.
+
+A channel issues 32 x 128 = 4,096 refreshes per 64,000 cycles, one per 15.6 cycles. The
+write port then carries 3 / 15.6 = 0.19 writes per cycle. Updates wait in the controller's
+update queue, written one per cycle, and the bypass applies them to requests on their way
+into the window.
+
+Receive latency
+~~~~~~~~~~~~~~~
+
+Latency counts from the strobe edge at the port that launches the latest quarter's data.
+The data follows that edge by 110 to 375 ps and is captured on the next one. The table
+gives the worst case in core cycles, with 350 ps of ``rx_clk`` insertion and a missed first
+synchronizer edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Clock
+     - Done by
+   * - Capture register (next strobe edge plus insertion)
+     - ``rx_clk``
+     - 1.35
+   * - Elastic-buffer write and write pointer register
+     - ``rx_clk``
+     - 2.35
+   * - First synchronizer stage (640 ps crossing, setup, one missed edge)
+     - ``core_clk``
+     - 4.03
+   * - Second synchronizer stage
+     - ``core_clk``
+     - 5.03
+   * - Not-empty test and buffer read register
+     - ``core_clk``
+     - 6.03
+   * - Syndrome register
+     - ``core_clk``
+     - 7.03
+   * - Correction and partition return register
+     - ``core_clk``
+     - 8.03
+   * - Reassembly SRAM write (its clock up to 0.1 cycle later)
+     - ``core_clk``
+     - 9.13
+   * - Strobe wander of two unit intervals, held in the elastic buffer during a drift
+     - 
+     - 11.13
+
+The bound is 12 cycles and no stage is spare. A further synchronizer or crossbar stage
+would break it. Lane skew of up to three cycles is absorbed in the reassembly buffer and
+not in the elastic buffers.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The buffer is read whenever it is not empty, and its reader does not stall. At one beat
+per cycle a word waits from its write (2.35) to its read (6.03), and about five entries are
+in use. The write side sees the read pointer through a two-stage synchronizer of its own,
+about three cycles late, and wander adds two more. It sees at most ten entries. Full is
+not reached in normal operation, and overflow and underflow are guarded and reported as
+sticky status.
+
+The pointers count modulo 24, twice the depth, which tells full from empty. They are
+carried as the 5-bit reflected Gray code of count + 4. The wrap from 23 to 0 (the codes
+of 27 and 4) then changes one bit, as the other steps do.
+
+Crossings and port timing
+-------------------------
+
+The eight Gray pointer buses are the write and read pointers of the four lanes, five bits
+each. Each bus is bounded by a maximum delay of 640 ps without a hold check, and the
+spread between its bits must stay within 120 ps. Its flops are placed together to meet
+the spread. The 640 ps bound is the crossing that the latency table assumes for the first
+synchronizer stage.
+
+The word path from the elastic-buffer storage to the core-side read register is bounded
+in the same way. The word is written before the write pointer moves, and it is read only
+after that pointer has passed two synchronizer stages. It is therefore stable for at
+least two core cycles before it is read. Each reset input is asynchronous and has at most
+640 ps from its port to the first synchronizer stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay
+     - Output delay
+   * - Compute request and response
+     - ``core_clk``
+     - 470 ps
+     - 470 ps
+   * - AXI4-Lite
+     - ``csr_clk_out``
+     - 940 ps
+     - 940 ps
+   * - Weight broadcast in and out
+     - ``core_clk``
+     - 515 ps
+     - 515 ps
+   * - ``rx_dataN`` and ``rx_validN``
+     - ``rx_clkN`` at the pin
+     - 110 ps min, 375 ps max
+     - 
+   * - ``tx_cmdN`` and ``tx_wdataN``
+     - ``core_clk``
+     - 
+     - 410 ps
+
+Timing is closed at SS, 0.63 V and 100 C with OCV, and hold also at FF. SLVT cells may
+make up at most 35% of the cells. The partition's configuration holds the TSV read window
+as the top's limits give it, and the partition is closed against the same budget.
+
+Floorplan
+---------
+
+The outline is about 330 um by 143 um (2.3:1). Partition utilization of 58% is judged on
+the placed partition after scan, the clock tree and repair, which add 15 to 30% to the
+synthesized area. The first outline is therefore set at about 45% of the synthesized area,
+which places at 0.45 x 1.15 = 52% to 0.45 x 1.30 = 58.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Size (um)
+     - Contents
+   * - Partitions
+     - flush with the south edge, channel 0 to 3 from west to east
+     - 72 x 98 each
+     - ``u_channel0`` to ``u_channel3``
+   * - Channels
+     - between the partitions
+     - 10 x 98
+     - ``core_clk`` trunk (centre channel), repeaters, top logic
+   * - End strips
+     - west and east ends of the partition row
+     - 6 x 98
+     - one weight broadcast stage each
+   * - Top band
+     - along the north edge
+     - 330 x 45
+     - SRAMs, scheduler, stagger, registers, crossbar, port registers
+
+The partition row is 4 x 72 + 3 x 10 = 318 um wide, which leaves 6 um for each end strip.
+Within the top band:
+
+* each partition has its two reassembly SRAMs and its conflict table above it, and the
+  table selects the bits of the requested subarray locally and sends two bits per quarter
+  to the window
+* the scheduler and its registers take the centre
+* the schedule table, the refresh stagger and the AXI4-Lite registers take one end, with
+  the AXI4-Lite pins above them
+* the crossbar, the response queue and the compute port registers run along the north
+  edge, with quarter q's response and write bits above channel q
+
+The 13 macros take 3,700 um² of the band's 14,850 um², which leaves about 11,000 um² of
+rows before keep-outs. The channels add 2,940 um² for the top. The SRAM pins are on one
+side edge on M4. Macros keep R0 or MY orientation so that their pins face the logic that
+uses them, with room for about five hold buffers on each input.
+
+The weight broadcast bus runs on M6 over the partitions, with repeaters in the channels,
+so it does not compete with the return paths in the top band. Its 513 wires at the
+64 nm M6 pitch take 33 um of the 98 um partition height.
+
+Pin density is low on all edges. The north edge carries 1,192 signal pins over 330 um
+(request 535, response 515, AXI4-Lite 107, ``csr_clk_out`` and 34 test pins). Each
+partition has 327 pins for its TSV channel, strobe and receive reset on its 72 um south
+edge, one on about each fifth 48 nm track. The 513 broadcast pins enter on each side
+edge.
+
+Partitions route on M1 to M5, and the top on up to M7. M8 and M9 carry the power mesh.
+
+Clock tree, power and scan
+--------------------------
+
+* ``core_clk`` enters at the centre of the south edge, in the channel between partitions 1
+  and 2. A trunk in that channel and an H-tree in the top band reach the four partition
+  pins and the top's sinks. The top balances each partition pin to the target arrival
+  minus the partition's own insertion. The limits are 600 ps insertion and 100 ps skew
+  over all ``core_clk`` registers, partitions included. Deskew depends on this, because
+  ``core_clk`` must reach all four elastic-buffer read sides within the skew.
+* Each ``rx_clk`` tree is local to its partition. The rx domain (about 1,900 flops,
+  mostly the 12 x 144 buffer bits and the 145 capture flops) is kept in a region along the
+  partition's south edge, a strip about 15 um tall at half density. The limits are 350 ps
+  insertion and 80 ps skew over the lane's capture flops.
+* The SRAM clock pins join the register tree, not a separate macro tree.
+* The partition grid is M1 and M2 rails with M5 straps, which are its supply pins. The top
+  adds rails and M5 straps in its areas, and an M8 and M9 mesh fed from bumps on M9 at
+  a pitch of at most 45 um, with rows of bumps over the SRAMs.
+* Static IR drop is limited to 3% per rail. The drops of the two levels add, and the
+  limit is shared out as 0.5% in the partition and 2.5% in the top. The 13 SRAMs draw
+  32 mW at full load (3 mW per 128x64, 2 mW per 64x64, 4 mW for the 256x64), about
+  2.2 W/mm² over the band before the top's logic. This is why the bump rows sit over
+  them.
+* Scan uses mux-D flops, with chains per clock domain stitched by placement. Each
+  partition has three chains (two core, one rx) and the top has four, 16 in all. No chain
+  ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test pin, and
+  ``scan_en`` is buffered as a tree.
+
+Size
+----
+
+The sizing parameter is ``SUBARRAYS`` (S), the subarrays per channel, set in the package
+``etc_pkg``. It is 32 as planned and may be 16 to 48. It is set after the first synthesis
+to bring the partition near 23,000 cells, the top near 18,000 cells besides the
+partitions, and the placed total near 110,000. The cell counts are recorded in runs/
+with the run that gave them.
+
+Design decisions
+----------------
+
+The second review of the design led to these changes. Their cases are listed in
+Kinross-ETC design review.
+
+* Refresh blocks its whole subarray. Due stops new picks, the refresh issues after the last
+  row cycle has expired, and the subarray stays busy until the refresh completes.
+* Refresh continues while a lane is down. Only access commands are blocked.
+* Conflict-table updates need no read. They are masked writes composed from the refresh
+  state and row-group pointers, which are kept in flops.
+* No pipeline stage is spare once strobe wander is counted (11.13 of 12 cycles).
+* Every write takes a reorder slot and returns one response in request order, with
+  ``cmp_rsp_error`` set if a quarter was not written.
+
+Model checking
+--------------
+
+Request ordering and the conflict-table pipeline are model-checked in Murphi before the
+scheduler's RTL is written. Model (a) covers the messages between the request stage, the
+window, the channels and the reorder buffer, and treats a message that a state does not
+expect as an error. Model (b) follows the conflict-table pipeline cycle by cycle, with the
+read stage, the entry register, the update queue, the bypass and the refresh state, and
+no stall or bypass beyond those stated here. They check the ownership of slots and
+entries, data, order and deadlock. The models are in formal/ and are run by
+``make model``.
+
+Verification
+------------
+
+The top-level testbench is self-checking. It drives the ports, and each response is
+compared with the Python reference model in model/, which is written from this document
+and Kinross-ETC interface. The testbench lists its runs, among them a
+sustained read workload that measures the throughput against the goal of 950 vectors per
+1000 cycles and gives the activity for power, and a 40,000-cycle run in which each strobe
+wanders through at least two unit intervals with lanes up to three cycles apart. Every
+reset is tested alone in mid-traffic and at its minimum length, and together from a
+random start state. Short scripts add a scan shift simulation through every chain and a
+four-state simulation in which no control output is unknown after reset.
