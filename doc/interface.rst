@@ -372,7 +372,7 @@ The command word carries an access and a refresh in the same cycle:
    * - 1
      - access is a write
    * - 2
-     - auto-precharge, always 1
+     - auto-precharge, 1 with every access
    * - 7:3
      - access subarray
    * - 19:8
@@ -479,8 +479,13 @@ ports ``scan_en``, ``scan_mode``, ``scan_in[2:0]`` and ``scan_out[2:0]``. All ar
        ``sts_uncorrected``
      - out
      - 1 each
-     - One-cycle events.
+     - One-cycle events. Underflow also marks a beat that arrives with no read
+       outstanding, which is dropped. Overflow and underflow are not reported while the
+       lane is down.
 
-A command reaches ``tx_cmd`` two cycles after it is on ``iss_*``. A write quarter on
+A command reaches ``tx_cmd`` two cycles after it is on ``iss_*``. Idle command words are
+zero. A command to a subarray whose timer still runs raises ``sts_conflict`` and is still
+forwarded. While the lane is not up, reads are not forwarded and their tags are returned
+with ``ret_error``, one per cycle, and the lane comes up only once the tag queue is empty. A write quarter on
 ``wrq_*`` may be named by a command that arrives one cycle later. A refresh's ``done_*``
 event follows its command on ``tx_cmd`` by ``cfg_trfc`` cycles.
