@@ -167,7 +167,7 @@ while no request is outstanding.
 The fields of L are subarray L[4:0], column L[7:5] and row L[19:8]. The row group is
 row[11:5], so each subarray has 128 row groups of 32 rows. With 64-byte interleave the four
 quarters of a vector lie in four different subarrays of one channel and are issued on four
-consecutive cycles.
+consecutive cycles, in quarter order.
 
 Ordering rules
 --------------
@@ -240,7 +240,8 @@ write and one read at a time. A write needs both its address and its data, in ei
 Registers
 ---------
 
-Addresses are byte addresses. Unlisted bits read 0 and ignore writes.
+Addresses are byte addresses of 32-bit registers. An address with bits [1:0] not zero, or
+not listed, is unmapped. Unlisted bits read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
