@@ -15,7 +15,7 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty {*}$libraries
 foreach macro $::env(SYNTH_MACROS) {
-  read_liberty $platform/lib/NLDM/$macro.lib
+  read_liberty $macro
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
