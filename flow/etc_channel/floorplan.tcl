@@ -81,10 +81,16 @@ while {[llength $frontier] > 0} {
 }
 
 # The strip spans the core and is sized for half density, so the strobe's tree and the repair
-# buffers of the capture paths find room inside it.
+# buffers of the capture paths find room inside it. Registers count at the size of the scan
+# flops that replace them.
 set rx_area 0.0
 foreach name [dict keys $rx_cells] {
-  set rx_area [expr {$rx_area + [instance_area [$block findInst $name]]}]
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  if {[regsub {^DFFHQNx([0-9])_} [$master getName] {SDFHx\1_} scan_name]} {
+    set master [[ord::get_db] findMaster $scan_name]
+  }
+  set rx_area [expr {$rx_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set rx_rows [expr {2 * int(ceil($rx_area / 0.5 / $core_width / $row_height / 2))}]
 set rx_top [expr {$margin_y + $rx_rows * $row_height}]

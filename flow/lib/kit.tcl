@@ -6,9 +6,8 @@ proc read_cell_views {corner} {
   }
   foreach vt {LVT RVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA SEQ} {
-      foreach library [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
-        read_liberty $library
-      }
+      # The kit has two releases of the fast RVT gates, of which the later one is read.
+      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] end]
     }
   }
 }

@@ -25,7 +25,7 @@ proc report_worst_paths {channel count} {
   }
 }
 
-proc report_layout {file} {
+proc report_layout {file {figures {}}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
@@ -34,10 +34,16 @@ proc report_layout {file} {
   set cell_area 0.0
   set taps 0
   set tap_area 0.0
+  set blocks 0
+  set block_area 0.0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set type [[$inst getMaster] getType]
+    if {$type eq "CORE_WELLTAP"} {
       incr taps
       set tap_area [expr {$tap_area + [instance_area $inst]}]
+    } elseif {[string match BLOCK* $type]} {
+      incr blocks
+      set block_area [expr {$block_area + [instance_area $inst]}]
     } else {
       incr cells
       set cell_area [expr {$cell_area + [instance_area $inst]}]
@@ -45,10 +51,17 @@ proc report_layout {file} {
   }
   set channel [open $file w]
   puts $channel [format "core_um2 %.1f" $core_area]
+  if {$blocks > 0} {
+    puts $channel [format "blocks %d" $blocks]
+    puts $channel [format "block_area_um2 %.1f" $block_area]
+  }
   puts $channel [format "cells %d" $cells]
   puts $channel [format "cell_area_um2 %.1f" $cell_area]
   puts $channel [format "taps %d" $taps]
-  puts $channel [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $tap_area) / $core_area}]]
+  puts $channel [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $tap_area) / ($core_area - $block_area)}]]
+  foreach {name value} $figures {
+    puts $channel "$name $value"
+  }
   puts $channel [format "registers %d" [llength [all_registers -cells]]]
   puts $channel [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
   puts $channel [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]

@@ -1,0 +1,265 @@
+source [file dirname [info script]]/setup.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+foreach library [$db getLibs] {
+  set site [$library findSite asap7sc7p5t]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+# PARTITION ROW
+# Partitions go on a grid of 0.432 um, a common multiple of the site and the M3 and M5 pitches,
+# so that their pins stay on the top's tracks.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "etc_channel"} {
+    regexp {([0-9]+)$} [$inst getName] -> channel
+    lappend partitions [list $channel $inst]
+  }
+}
+set partitions [lsort -integer -index 0 $partitions]
+set partition_master [[lindex $partitions 0 1] getMaster]
+set partition_width [expr {double([$partition_master getWidth]) / $dbu}]
+set partition_height [expr {double([$partition_master getHeight]) / $dbu}]
+set grid 0.432
+
+# End strips, two scan flops and a port buffer wide
+set strip_width [expr {$grid * ceil(7.0 / $grid)}]
+set partition_x {}
+set x $strip_width
+foreach item $partitions {
+  lappend partition_x $x
+  set x [expr {$grid * ceil(($x + $partition_width + 10.0) / $grid)}]
+}
+set row_end [expr {[lindex $partition_x end] + $partition_width}]
+
+# OUTLINE
+# 2.3 to 1. The core keeps 20 sites and 4 rows from the die's edges but the south one, on which
+# the partitions stand.
+set margin_x [expr {20 * $site_width}]
+set margin_y [expr {4 * $row_height}]
+set die_width [expr {$site_width * ceil(($row_end + $strip_width) / $site_width)}]
+set rows [expr {2 * int(round(($die_width / 2.3 - $margin_y) / $row_height / 2))}]
+set core_top [expr {$rows * $row_height}]
+set die_height [expr {$core_top + $margin_y}]
+set core_right [expr {$die_width - $margin_x}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x 0 $core_right $core_top]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+puts [format "outline %.3f x %.3f um, band %.3f um" $die_width $die_height [expr {$die_height - $partition_height}]]
+
+# Partitions flush with the south edge
+foreach item $partitions x $partition_x {
+  place_macro -macro_name [[lindex $item 1] getName] -location [list $x 0] -orientation R0 -exact
+}
+
+# WEIGHT BUS
+# The broadcast crosses the partition row on M6 between its stages in the end strips, with a
+# repeater for each bit in each channel. Placement puts every bit's cells at the height of its
+# pins, so soft blockages keep the strips and a lane in each channel free until then.
+foreach flop [get_cells *u_stage_east*] {
+  set net [get_nets -of_objects [get_pins -of_objects $flop -filter "lib_pin_name == D"]]
+  set repeaters {}
+  for {set channel 1} {$channel < [llength $partitions]} {incr channel} {
+    lappend repeaters [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net \
+      -buffer_name weight_repeater]]
+  }
+  foreach repeater $repeaters {
+    $repeater setDoNotTouch 1
+  }
+}
+puts "weight bus: [llength [get_cells weight_repeater*]] repeaters"
+
+# Strips and repeater lanes
+set lanes [list $margin_x [lindex $partition_x 0] $row_end $core_right]
+for {set channel 1} {$channel < [llength $partitions]} {incr channel} {
+  set centre [expr {([lindex $partition_x [expr {$channel - 1}]] + $partition_width + [lindex $partition_x $channel]) / 2}]
+  lappend lanes [expr {$centre - 2 * $grid}] [expr {$centre + 2 * $grid}]
+}
+foreach {left right} $lanes {
+  [odb::dbBlockage_create $block [um $left] 0 [um $right] [um $partition_height]] setSoft
+}
+
+# SRAMS
+# Each macro faces its logic with its pin edge (R0 for pins on the west edge, MY for the east).
+# A soft blockage along that edge keeps room for five hold buffers an input (0.0729 um2 each)
+# at half density, which global placement leaves free.
+proc place_sram {inst x facing} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  set y [expr {$::core_top - $height}]
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  set room [expr {$::grid * ceil($inputs * 5 * 0.0729 / 0.5 / $height / $::grid)}]
+  if {$facing eq "east"} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
+    set blockage [odb::dbBlockage_create $block [um [expr {$x + $width}]] [um $y] \
+      [um [expr {$x + $width + $room}]] [um $::core_top]]
+  } else {
+    place_macro -macro_name [$inst getName] -location [list [expr {$x - $width}] $y] -orientation R0 -exact
+    set blockage [odb::dbBlockage_create $block [um [expr {$x - $width - $room}]] [um $y] \
+      [um [expr {$x - $width}]] [um $::core_top]]
+  }
+  $blockage setSoft
+  return [expr {$width + $room}]
+}
+
+# Macros by channel and slice
+set tables {}
+set slices {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  switch -glob -- [[$inst getMaster] getName] {
+    fakeram_256x64 {
+      set schedule_table $inst
+    }
+    fakeregfile_128x64 {
+      regexp {channel\\?\[([0-9]+)\\?\]} $name -> channel
+      dict set tables $channel $inst
+    }
+    fakeregfile_64x64 {
+      regexp {slice\\?\[([0-9]+)\\?\]} $name -> slice
+      dict set slices $slice $inst
+    }
+  }
+}
+
+# Control end
+# The schedule table takes the west end. The refresh stagger and the AXI4-Lite registers get
+# room for their cells at half density east of it.
+set band_height [expr {$core_top - $partition_height}]
+set control_area 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE" && ([string match u_csr.* $name] || [string match u_access.u_stagger.* $name])} {
+    set control_area [expr {$control_area + [instance_area $inst]}]
+  }
+}
+set control_width [expr {$grid * ceil($control_area / 0.5 / $band_height / $grid)}]
+set control_left [expr {$grid * ceil($margin_x / $grid)}]
+set control_right [expr {$control_left + [place_sram $schedule_table $control_left east] + $control_width}]
+puts [format "control end: %.3f to %.3f um" $control_left $control_right]
+
+# Channel clusters
+# Above each partition its two reassembly slices and its conflict table stand at the end of its
+# span away from the scheduler, facing it. The table, which the scheduler reads, comes nearest.
+foreach item $partitions x $partition_x {
+  set channel [lindex $item 0]
+  set cluster [list [dict get $slices [expr {2 * $channel}]] [dict get $slices [expr {2 * $channel + 1}]] \
+    [dict get $tables $channel]]
+  if {$channel < [llength $partitions] / 2} {
+    set x [expr {max($x, $control_right)}]
+    foreach inst $cluster {
+      set x [expr {$x + [place_sram $inst $x east]}]
+    }
+  } else {
+    set x [expr {min($x + $partition_width, $core_right)}]
+    foreach inst $cluster {
+      set x [expr {$x - [place_sram $inst $x west]}]
+    }
+  }
+}
+
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# POWER GRID
+source [file dirname [info script]]/pdn.tcl
+
+# PINS ON THE PARTITIONS
+# The TSV pins of channel N lie exactly on partition N's own pins at the south edge.
+foreach item $partitions {
+  set inst [lindex $item 1]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$box yMin] != 0} {
+      continue
+    }
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set port [[lindex [$net getBTerms] 0] getName]
+    place_pin -pin_name $port -layer [[$shape getTechLayer] getName] \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / 2.0 / $dbu}]] \
+      -pin_size [list [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
+  }
+}
+
+# CLOCK AND CORE RESET
+# core_clk enters in the channel between partitions 1 and 2, where its trunk starts.
+set centre_left [expr {[lindex $partition_x 1] + $partition_width}]
+set centre_right [lindex $partition_x 2]
+place_pin -pin_name core_clk -layer M5 -location [list [expr {($centre_left + $centre_right) / 2}] 0] \
+  -force_to_die_boundary
+set_io_pin_constraint -pin_names core_rst_n -region bottom:$centre_left-$centre_right
+
+# PINS BY EDGE
+# Broadcast, each bit at one height on both edges
+set weight_bits [llength [get_ports wbc_in_*]]
+set bit_pitch [expr {$partition_height / $weight_bits}]
+set bit 0
+foreach name [concat wbc_in_valid [lsort -dictionary [port_names wbc_in_data*]]] {
+  set y [expr {($bit + 0.5) * $bit_pitch}]
+  place_pin -pin_name $name -layer M4 -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name [string map {_in_ _out_} $name] -layer M4 -location [list $die_width $y] \
+    -force_to_die_boundary
+  incr bit
+}
+
+# AXI4-Lite above the control end
+set_io_pin_constraint -pin_names [port_names {axi_* csr_clk_out csr_rst_n}] \
+  -region top:$control_left-$control_right
+
+# Each quarter's data and scan pins above its channel
+foreach item $partitions x $partition_x {
+  set quarter [lindex $item 0]
+  set pins {}
+  for {set bit [expr {128 * $quarter}]} {$bit < 128 * ($quarter + 1)} {incr bit} {
+    lappend pins "cmp_req_wdata\[$bit\]" "cmp_rsp_rdata\[$bit\]"
+  }
+  for {set bit [expr {3 * $quarter}]} {$bit < 3 * ($quarter + 1)} {incr bit} {
+    lappend pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+  set_io_pin_constraint -pin_names $pins -region top:$x-[expr {$x + $partition_width}]
+}
+
+# Compute port control and test pins in the centre
+set centre_pins [port_names {cmp_req_valid cmp_req_ready cmp_req_write cmp_req_addr* cmp_rsp_valid
+  cmp_rsp_ready cmp_rsp_error scan_en scan_mode}]
+for {set bit [expr {3 * [llength $partitions]}]} {$bit < [llength [get_ports scan_in*]]} {incr bit} {
+  lappend centre_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set_io_pin_constraint -pin_names $centre_pins \
+  -region top:[expr {[lindex $partition_x 1] + $partition_width / 2}]-[expr {[lindex $partition_x 2] + $partition_width / 2}]
+place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+write_db $::env(STAGE_DIR)/floorplan.odb
+write_def $::env(STAGE_DIR)/floorplan.def
+report_layout $::env(STAGE_DIR)/report.txt

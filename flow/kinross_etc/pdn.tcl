@@ -1,0 +1,35 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# RAILS, STRAPS AND MESH
+# M1 and M2 rails and M5 straps serve the top's own rows and run over the SRAMs, which block
+# M1 to M4 only. The M8 and M9 mesh spans the die, and its M9 straps are the block's supply
+# pins for the bumps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 10.8
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# The kit's default via arrays above M5 break the cut spacing of V6 and V8.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# Each partition's M5 straps are its supply pins, joined to the M8 straps that cross them.
+define_pdn_grid -macro -cells etc_channel -name partitions -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+
+# SRAMS
+# The supply pins of the SRAMs run along M4, under the M5 straps.
+define_pdn_grid -macro -cells {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} -name srams \
+  -voltage_domains CORE
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
