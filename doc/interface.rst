@@ -166,8 +166,8 @@ while no request is outstanding.
 
 The fields of L are subarray L[4:0], column L[7:5] and row L[19:8]. The row group is
 row[11:5], so each subarray has 128 row groups of 32 rows. With 64-byte interleave the four
-quarters of a vector lie in four different subarrays of one channel and are issued on four
-consecutive cycles, in quarter order.
+quarters of a vector lie in four different subarrays of one channel and are issued
+``TRRD`` cycles apart (four consecutive cycles at the reset value), in quarter order.
 
 Ordering rules
 --------------
@@ -199,7 +199,7 @@ meet are:
      - Quarters on the lane complete with an error response; their writes are not
        performed. Other lanes' quarters of the same vector are performed.
    * - 64-byte requests to one channel
-     - One vector per four cycles on that channel.
+     - One vector per 4 x ``TRRD`` cycles on that channel.
    * - AXI4-Lite schedule-table write during a sweep
      - The word is written in one piece between stagger reads. A commit with ``last`` set
        restarts the sweep at word 0.
