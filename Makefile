@@ -1,4 +1,4 @@
-# Kinross-ETC build: RTL checks, testbench, models, implementation and sign-off.
+# Kinross-ETC build: reference model, testbench, models, implementation and sign-off.
 
 BUILD ?= build
 PYTHON ?= python3
@@ -7,7 +7,10 @@ PYTHON ?= python3
 
 all: test
 
--include tb/bench.mk
+# The test command of the README: what CI runs on every landing.
+test: ci
+
+include tb/bench.mk
 -include formal/model.mk
--include tools/flow.mk
--include flow/flow.mk
+include tools/flow.mk
+-include tools/ci.mk
