@@ -28,7 +28,7 @@ global and detailed routing.
      -
      -
      - 3,123
-     - :doc:`partition_first_place`
+     - partition_first_place.rst
    * - 2
      - etc_channel
      - placement, no scan
@@ -38,7 +38,7 @@ global and detailed routing.
      -
      -
      -
-     - :doc:`partition_first_place`
+     - partition_first_place.rst
    * - 3
      - etc_channel
      - placement with scan
@@ -48,7 +48,7 @@ global and detailed routing.
      -
      -
      -
-     - :doc:`partition_first_place`
+     - partition_first_place.rst
    * - 4
      - kinross_etc
      - synthesis, partitions as blackboxes
@@ -58,7 +58,7 @@ global and detailed routing.
      -
      -
      - 8,440
-     - :doc:`top_first_place`
+     - top_first_place.rst
    * - 5
      - kinross_etc
      - placement
@@ -68,4 +68,4 @@ global and detailed routing.
      -
      -
      - 10,222
-     - :doc:`top_first_place`
+     - top_first_place.rst
