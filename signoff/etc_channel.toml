@@ -1,0 +1,142 @@
+include = "signoff/etc_channel.limits.toml"
+design = "designs/etc_channel.json"
+
+[files]
+synth = "build/etc_channel/synth/netlist.v"
+def = "build/etc_channel/final/final.def"
+gds = "build/etc_channel/final/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/etc_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/etc_channel.shift.sdc"]
+
+# PORT BUDGETS
+# The read window is exactly the top's, counted from the strobe edge at the pin.
+[[timing.port]]
+name = ["rx_data*", "rx_valid"]
+modes = ["func"]
+input_ns = [0.110, 0.375]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# The TSV ports pass straight to the top's south-edge pins, so they take the top's budget.
+[[timing.port]]
+name = "tx_*"
+modes = ["func"]
+output_ns = [0.0, 0.410]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Every core-side port has a register at both ends, so the 970 ps that the setup uncertainty
+# leaves are shared. The top takes 600 ps for its register's clock-to-output and up to about
+# 200 um of buffered wire between a partition's north edge and the scheduler. The partition
+# keeps 370 ps between its pin and its own register.
+[[timing.port]]
+name = ["iss_*", "wrq_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["ret_*", "done_*", "sts_*"]
+modes = ["func"]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# The synchronized core reset also crosses into the strobe domain. That path's 640 ps bound
+# counts from the clock edge at the mean-arrival register, so it holds the partition's clock
+# insertion (about 250 ps), the top's 200 ps to the pin and the partition's wire to the
+# strobe-side synchronizer.
+[[timing.port]]
+name = "core_rst"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.000]
+output_ns = [0.0, 1.000]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_elastic_buffer*write_gray*"]
+to = ["*u_write_pointer_sync*"]
+reason = "Gray-coded write pointer of the elastic buffer, from rx_clk into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_elastic_buffer*read_gray*"]
+to = ["*u_read_pointer_sync*"]
+reason = "Gray-coded read pointer of the elastic buffer, from core_clk into rx_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_elastic_buffer*entry*"]
+to = ["*u_elastic_buffer*read_data*"]
+reason = "buffer words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_elastic_buffer*overflow_toggle*"]
+to = ["*u_overflow_sync*"]
+reason = "overflow toggle, which changes once per event and is edge-detected in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["*u_lane_state*rx_release*"]
+to = ["*u_write_side_reset*"]
+reason = "release of the write side, which resets the read pointer through a core_clk reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst"]
+to = ["*u_rx_core_reset*"]
+reason = "synchronized core reset, which resets the strobe domain through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+reason = "asynchronous lane reset, synchronized in each of its two domains"
+
+# MACROS OF THE TOP'S RTL
+# The testbench runs the whole top, so its memories need their models here.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their chains are put in after the floorplan"
