@@ -141,15 +141,18 @@ Compute response port
 
 Every accepted request, read or write, receives exactly one response, and responses leave
 in request order. A read returns the data of the latest accepted write to the same vector
-address that precedes it in request order. Back-pressure on ``cmp_rsp_ready`` loses
-nothing.
+address that precedes it in request order and follows the last change of
+``CTRL.interleave``. Where that write responded with ``cmp_rsp_error`` set, each of its
+quarters holds either the write's data or the data from before it, until the next write
+there. Back-pressure on ``cmp_rsp_ready`` loses nothing.
 
 Address map
 -----------
 
 A vector address V maps to four quarter commands, each with a channel and a local quarter
 address L of 20 bits. The interleave is set by ``CTRL.interleave`` and may change only
-while no request is outstanding.
+while no request is outstanding. A change moves every vector address to other locations, so
+data written before the change is not read back at the same vector address.
 
 .. list-table::
    :header-rows: 1

@@ -641,14 +641,79 @@ Kinross-ETC design review.
 Model checking
 --------------
 
-Request ordering and the conflict-table pipeline are model-checked in Murphi before the
-scheduler's RTL is written. Model (a) covers the messages between the request stage, the
-window, the channels and the reorder buffer, and treats a message that a state does not
-expect as an error. Model (b) follows the conflict-table pipeline cycle by cycle, with the
-read stage, the entry register, the update queue, the bypass and the refresh state, and
-no stall or bypass beyond those stated here. They check the ownership of slots and
-entries, data, order and deadlock. The models are in formal/ and are run by
-``make model``.
+We check the request ordering and the conflict-table pipeline with two Murphi models in
+formal/. ``make model`` translates both with rumur (Debian package ``rumur``), compiles
+each checker with ``-O2 -mcx16``, runs it on two threads with a limit of five minutes, and
+fails on an error, a deadlock or a time-out. ``make model-mutants`` breaks each model once
+for each property and requires the checker to report that property (17 broken copies, all
+reported). Neither target runs in CI.
+
+The request-ordering model (``request_order.m``) works on messages. The cluster sends reads
+and writes in either interleave, the window picks any entry that the order rule allows,
+each channel issues in order, the die answers reads in order, and responses leave from the
+reorder slots in request order. Any lane may go down at any time. A message that its
+receiver does not expect is an error, for example a beat with no outstanding read or a
+second completion of one quarter.
+
+The pipeline model (``conflict_table.m``) steps one channel cycle by cycle through the
+refresh flops, the row-cycle timers, the table with one read and one write port, the
+update queue, the read stage, the entry register, the window and the pick. It contains
+the forward of a same-cycle write, the bypasses on the read stage and the entry register,
+the broadcast to the window and the queue stall below, and no other stall or bypass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - Checks
+     - Leaves out
+     - States, time
+   * - Ordering, lanes up
+     - 2 channels, 2 vector addresses, 2 locations per channel, 4 slots, window 3,
+       2 write-buffer entries per channel, both interleaves
+     - slot and write-buffer ownership, read data is the latest write, responses in request
+       order, every request responds
+     - conflict tables, row cycles, tRRD, the response queue, resets, ECC, AXI4-Lite
+     - 815,456 states, 95 s with the next row
+   * - Ordering, lane outages
+     - as above with one vector address and at most 3 slots
+     - as above, and errors only from a request whose lane was down, and every request
+       responds while a lane stays down
+     - the second address and the fourth slot (the full size had not finished in 14 min)
+     - 1,072,288 states
+   * - Conflict-table pipeline
+     - 1 channel, 2 subarrays, 2 row groups, window 2, tRC 2, tRFC 2, queue depth 2
+     - no stale table bit anywhere on the entry path, no access to a due or refreshing
+       subarray or within its row cycle, no refresh within a row cycle, no queue overflow,
+       every request picked and every due subarray refreshed
+     - lanes, tRRD, the 64-byte reservation, other channels, the two-word format above
+       S = 32, the clear after reset, the deadline (a forced refresh is a mark at any time)
+     - 33,216 states, 3 s
+
+The pipeline model also passed with queue depth 1, window 3, three subarrays, three row
+groups and tRC = tRFC = 3. Deadlock freedom is checked as liveness (from every state some
+path reaches the goal), not under fairness.
+
+What the models settled:
+
+* A down lane counts as free in the pick and its quarters complete with an error there.
+  If the pick waited for the lane, a request to a lane that stays down would never respond.
+* The pick tests the refresh flops and the row-cycle timer as well as the entry's table
+  bits. Without the flop test an access reaches a subarray whose due mark is still queued.
+* Refresh issues and stagger marks wait while the update queue is full, and a completion
+  takes its entry first. Without this stall the queue overflowed in five cycles (subarray 0
+  completing while subarray 1 issues and subarray 0 is marked again). A channel therefore
+  takes at most one table update per cycle, and a slot's marks may wait up to S cycles.
+* A write that responds with an error may have left each of its quarters either old or
+  new, up to the next write there.
+* An interleave change moves every vector address to other locations, so data written
+  before the change is not read back at the same vector address.
+
+Each counterexample is a directed case of the testbench: a schedule word that marks every
+subarray at once (queue stall), a read after a write that failed on a lane that then came
+back, requests to a lane held down, a read after an interleave change, an update at each
+point of the entry path (DR-2), and a mark queued in the request's first window cycle.
 
 Verification
 ------------
