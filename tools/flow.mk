@@ -1,6 +1,7 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 FLOW_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build
@@ -34,6 +35,7 @@ kinross_etc_IMAGE_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_D
 
 FLOW_LEVELS = etc_channel kinross_etc
 SCAN_LEVELS = etc_channel
+ROUTE_LEVELS = etc_channel
 VIEW_LEVELS = etc_channel
 
 # CONTENT STAMPS
@@ -103,12 +105,66 @@ $(BUILD)/$(1)/scan/scan.odb: $(BUILD)/$(1)/scan/inputs.md5
 $(1)-scan: $(BUILD)/$(1)/scan/scan.odb
 endef
 
+# CLOCK TREE, ROUTING AND THE FINAL LAYOUT
+# The final stage writes the database and DEF, extracts and reports. The GDS streams the DEF
+# with the kit's cell layouts.
+define route_rules
+$(BUILD)/$(1)/cts/inputs.md5: $(BUILD)/$(1)/place/place.odb FORCE
+	$$(call content_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LAYOUT_SCRIPTS) flow/$(1)/clock.tcl,)
+
+$(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/cts/inputs.md5
+	$$(call layout_stage,$(1),clock,INPUT_DB=$(BUILD)/$(1)/place/place.odb)
+
+$(BUILD)/$(1)/route/inputs.md5: $(BUILD)/$(1)/cts/cts.odb FORCE
+	$$(call content_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LAYOUT_SCRIPTS) flow/$(1)/route.tcl,)
+
+$(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.md5
+	$$(call layout_stage,$(1),route,INPUT_DB=$(BUILD)/$(1)/cts/cts.odb)
+
+$(BUILD)/$(1)/final/inputs.md5: $(BUILD)/$(1)/route/route.odb FORCE
+	$$(call content_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LAYOUT_SCRIPTS) flow/$(1)/final.tcl,)
+
+$(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/final/inputs.md5
+	$$(call layout_stage,$(1),final,INPUT_DB=$(BUILD)/$(1)/route/route.odb)
+
+$(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.spef: $(BUILD)/$(1)/final/final.odb ;
+
+$(BUILD)/$(1)/final/stream.md5: $(BUILD)/$(1)/final/final.def FORCE
+	$$(call content_stamp,$$< flow/lib/stream.py $$(KIT_LEFS) $$(KIT_GDS),)
+
+$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/stream.md5
+	$$(call stream_gds,$(1),$(BUILD)/$(1)/final/final.def)
+
+$(BUILD)/$(1)/final/layout.png: $(BUILD)/$(1)/final/final.odb
+	$$(call layout_image,$(BUILD)/$(1)/final/final.def,$$($(1)_IMAGE_LEFS))
+
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds
+$(1)-cts: $(BUILD)/$(1)/cts/cts.odb
+$(1)-route: $(BUILD)/$(1)/route/route.odb
+$(1)-final: $(BUILD)/$(1)/final/final.odb
+$(1)-gds: $(BUILD)/$(1)/final/final.gds
+$(1)-images: $(BUILD)/$(1)/final/layout.png
+endef
+
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(1) level, $(2) the DEF to stream
+define stream_gds
+	@echo "GDS of $(1)"
+	@$(KLAYOUT) -zz -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" \
+	  -rd gds="$(KIT_GDS)" -rd def_file=$(2) -rd top_cell=$(1) -rd output=$@ \
+	  -r flow/lib/stream.py > $(@D)/stream.log 2>&1 || { tail -5 $(@D)/stream.log; rm -f $@; exit 1; }
+	@tail -1 $(@D)/stream.log
+endef
+
 # VIEWS
-# The abstract and one timing view a corner, each in a session of its own, from the placed
-# partition. The constraints lose their driving cells, whose delay would count into every arc,
-# and leave the scan pins free as the top's flow does.
+# The abstract and one timing view a corner, each in a session of its own, from the routed
+# partition and its extracted parasitics. The constraints lose their driving cells, whose
+# delay would count into every arc, and leave the scan pins free as the top's flow does.
 define view_rules
-$(BUILD)/$(1)/views/inputs.md5: $(BUILD)/$(1)/place/place.odb FORCE
+$(BUILD)/$(1)/views/inputs.md5: $(BUILD)/$(1)/final/final.odb FORCE
 	$$(call content_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LAYOUT_SCRIPTS) flow/$(1)/abstract.tcl flow/$(1)/views.tcl,)
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.md5
@@ -133,8 +189,8 @@ endef
 # $(1) level, $(2) script, $(3) view, $(4) corner
 define view_session
 	echo "$(3) view of $(1)" && \
-	PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(@D)/$(1).views.sdc INPUT_DB=$(BUILD)/$(1)/place/place.odb \
-	STAGE_DIR=$(@D) VIEW_NAME=$(3) VIEW_CORNER=$(4) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(@D)/$(1).views.sdc INPUT_DB=$(BUILD)/$(1)/final/final.odb \
+	SPEF_FILE=$(BUILD)/$(1)/final/final.spef STAGE_DIR=$(@D) VIEW_NAME=$(3) VIEW_CORNER=$(4) \
 	$(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) flow/$(1)/$(2).tcl > $(@D)/$(3).log 2>&1 \
 	  || { grep -B2 -A2 ERROR $(@D)/$(3).log | tail -20; false; }
 endef
@@ -159,6 +215,7 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(SCAN_LEVELS),$(eval $(call scan_rules,$(level))))
+$(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
 $(foreach level,$(VIEW_LEVELS),$(eval $(call view_rules,$(level))))
 
 .PHONY: FORCE
