@@ -6,13 +6,6 @@ read_cell_views $::env(VIEW_CORNER)
 read_db $::env(INPUT_DB)
 
 # OBSTRUCTIONS
-# The placed partition has no signal wires yet, so M1 to M5 are blocked over the whole outline
-# for the top, which then crosses it on M6 and up only.
-set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set die [$block getDieArea]
-foreach layer {M1 M2 M3 M4 M5} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
-}
-
+# M1 to M5 are taken over the whole outline, so the top crosses the partition on M6 and up
+# and reaches its pins and supply straps from above.
 write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/etc_channel.lef

@@ -2,8 +2,13 @@ set flow_lib [file normalize [file dirname [info script]]/../lib]
 source $flow_lib/kit.tcl
 source $flow_lib/report.tcl
 
+# CORNERS
+# The slow corner alone up to placement. A stage that repairs hold names the fast corner too.
+if {![info exists timing_corners]} {
+  set timing_corners SS
+}
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-read_cell_views SS
+read_cell_views $timing_corners
 
 if {[info exists ::env(INPUT_DB)]} {
   read_db $::env(INPUT_DB)

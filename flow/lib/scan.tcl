@@ -173,21 +173,22 @@ proc join_common_group {inst members} {
 
 # Leaves over runs of neighbouring flops in chain order, branches over runs of leaves, and one
 # root. A buffer whose loads all lie in one region joins it. Timing-driven placement and repair
-# keep these buffers.
+# keep these buffers. Their nets end in _out, because a netlist can't give a cell and a wire
+# the same name.
 proc build_enable_tree {port order leaf_size branch_size leaf_master branch_master root_master} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $port] getNet]
   set db [ord::get_db]
   set root [odb::dbInst_create $block [$db findMaster $root_master] ${port}_root]
   [$root findITerm A] connect $port_net
-  set root_net [odb::dbNet_create $block ${port}_root]
+  set root_net [odb::dbNet_create $block ${port}_root_out]
   [$root findITerm Y] connect $root_net
 
   set leaves {}
   for {set first 0} {$first < [llength $order]} {incr first $leaf_size} {
     set index [llength $leaves]
     set leaf [odb::dbInst_create $block [$db findMaster $leaf_master] ${port}_leaf_$index]
-    set net [odb::dbNet_create $block ${port}_leaf_$index]
+    set net [odb::dbNet_create $block ${port}_leaf_${index}_out]
     [$leaf findITerm Y] connect $net
     set sum_x 0
     set sum_y 0
@@ -208,7 +209,7 @@ proc build_enable_tree {port order leaf_size branch_size leaf_master branch_mast
     set index [llength $branches]
     set branch [odb::dbInst_create $block [$db findMaster $branch_master] ${port}_branch_$index]
     [$branch findITerm A] connect $root_net
-    set net [odb::dbNet_create $block ${port}_branch_$index]
+    set net [odb::dbNet_create $block ${port}_branch_${index}_out]
     [$branch findITerm Y] connect $net
     set sum_x 0
     set sum_y 0
