@@ -140,3 +140,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are put in after the floorplan"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no clock mux or test bypass, so the scan mode pin that every level carries has no load inside it"
