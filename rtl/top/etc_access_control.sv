@@ -65,8 +65,9 @@ module etc_access_control
 );
 
   // REQUEST INPUT
+  logic                                       interleave;
   logic [ADDR_W-1:0]                          alloc_address;
-  logic [3:0][WBUF_W-1:0]                     alloc_wbuf;
+  logic [WBUF_W-1:0]                          alloc_wbuf;
   logic                                       window_leave;
   logic [CHANNELS-1:0]                        wbuf_release;
   logic [CHANNELS-1:0][WBUF_W-1:0]            wbuf_release_entry;
@@ -83,6 +84,7 @@ module etc_access_control
     .csr_ready           (csr_ready),
     .init_done           (init_done),
     .rob_free            (rob_free),
+    .interleave          (interleave),
     .alloc_valid         (alloc_valid),
     .alloc_write         (alloc_write),
     .alloc_wide          (alloc_wide),
@@ -100,9 +102,8 @@ module etc_access_control
   // SCHEDULER
   logic [CHANNELS-1:0]                        table_read_valid;
   logic [GROUP_W-1:0]                         table_read_group;
-  logic [3:0][SUB_W-1:0]                      table_read_sub;
-  logic [CHANNELS-1:0][3:0]                   table_busy;
-  logic [CHANNELS-1:0][3:0]                   table_due;
+  logic [SUB_W-1:0]                           table_read_sub;
+  logic [CHANNELS-1:0][3:0]                   table_block;
   logic [CHANNELS-1:0]                        event_valid;
   logic [CHANNELS-1:0][SUB_W-1:0]             event_sub;
   logic [CHANNELS-1:0][GROUP_W-1:0]           event_group;
@@ -120,21 +121,19 @@ module etc_access_control
     .cfg_trrd            (cfg_trrd),
     .lane_up             (lane_up),
     .rob_tail            (rob_tail),
+    .core_interleave     (interleave),
     .alloc_valid         (alloc_valid),
     .alloc_write         (alloc_write),
-    .alloc_wide          (alloc_wide),
     .alloc_address       (alloc_address),
     .alloc_wbuf          (alloc_wbuf),
     .table_read_valid    (table_read_valid),
     .table_read_group    (table_read_group),
     .table_read_sub      (table_read_sub),
-    .table_busy          (table_busy),
-    .table_due           (table_due),
-    .event_valid         (event_valid),
+    .table_block         (table_block),
+    .event_valid         (event_valid & ~event_busy),
     .event_sub           (event_sub),
     .event_group         (event_group),
-    .event_busy          (event_busy),
-    .event_due           (event_due),
+    .event_block         (event_due),
     .refresh_hold        (refresh_hold),
     .refresh_state       (refresh_state),
     .refresh_pointer     (refresh_pointer),
@@ -172,21 +171,35 @@ module etc_access_control
     .mark_word             (mark_word)
   );
 
+  // REFRESH AGE TICK
+  // Refresh ages count ticks of 16 cycles, shared by every channel.
+  localparam int AGE_TICK_W = 4;
+
+  logic [AGE_TICK_W-1:0]                      tick_count;
+  logic                                       age_tick;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      tick_count <= '0;
+      age_tick <= 1'b0;
+    end else begin
+      tick_count <= tick_count + AGE_TICK_W'(1);
+      age_tick <= tick_count == '1;
+    end
+  end
+
   // PER-CHANNEL REFRESH AND CONFLICT TABLES
-  logic [CHANNELS-1:0]                        update_valid;
-  logic [CHANNELS-1:0][SUB_W-1:0]             update_sub;
-  logic [CHANNELS-1:0][GROUP_W-1:0]           update_group;
-  logic [CHANNELS-1:0]                        update_busy;
-  logic [CHANNELS-1:0]                        update_due;
   logic [CHANNELS-1:0]                        table_cleared;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-    etc_refresh_channel u_refresh (
+    etc_refresh_channel #(
+      .TICK_W            (AGE_TICK_W)
+    ) u_refresh (
       .core_clk          (core_clk),
       .core_rst          (core_rst),
       .init_done         (init_done),
+      .age_tick          (age_tick),
       .cfg_ref_deadline  (cfg_ref_deadline),
-      .cfg_trfc          (cfg_trfc),
       .mark_valid        (mark_valid),
       .mark_word         (mark_word),
       .done_valid        (done_valid[c]),
@@ -200,11 +213,6 @@ module etc_access_control
       .event_group       (event_group[c]),
       .event_busy        (event_busy[c]),
       .event_due         (event_due[c]),
-      .update_valid      (update_valid[c]),
-      .update_sub        (update_sub[c]),
-      .update_group      (update_group[c]),
-      .update_busy       (update_busy[c]),
-      .update_due        (update_due[c]),
       .iss_ref_valid     (iss_ref_valid[c]),
       .iss_ref_sub       (iss_ref_sub[c]),
       .iss_ref_group     (iss_ref_group[c]),
@@ -217,13 +225,12 @@ module etc_access_control
       .read_valid        (table_read_valid[c]),
       .read_group        (table_read_group),
       .read_sub          (table_read_sub),
-      .read_busy         (table_busy[c]),
-      .read_due          (table_due[c]),
-      .update_valid      (update_valid[c]),
-      .update_group      (update_group[c]),
-      .update_sub        (update_sub[c]),
-      .update_busy       (update_busy[c]),
-      .update_due        (update_due[c]),
+      .read_block        (table_block[c]),
+      .event_valid       (event_valid[c]),
+      .event_group       (event_group[c]),
+      .event_sub         (event_sub[c]),
+      .event_busy        (event_busy[c]),
+      .event_due         (event_due[c]),
       .cleared           (table_cleared[c])
     );
   end

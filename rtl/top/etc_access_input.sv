@@ -16,6 +16,7 @@ module etc_access_input
   input  logic                                csr_ready,
   input  logic                                init_done,
   input  logic [SLOT_W:0]                     rob_free,
+  output logic                                interleave,      // the interleave the core applies
 
   // accepted request, one cycle after acceptance
   output logic                                alloc_valid,
@@ -23,7 +24,7 @@ module etc_access_input
   output logic                                alloc_wide,
   output logic [1:0]                          alloc_channel,
   output logic [ADDR_W-1:0]                   alloc_address,
-  output logic [3:0][WBUF_W-1:0]              alloc_wbuf,
+  output logic [WBUF_W-1:0]                   alloc_wbuf,
 
   // write quarters to the channel write buffers
   output logic [CHANNELS-1:0]                 wrq_valid,
@@ -39,6 +40,8 @@ module etc_access_input
   localparam int WBUF_COUNT_W = $clog2(WBUF_ENTRIES + 1);
   localparam int WINDOW_COUNT_W = $clog2(WINDOW + 1);
   localparam int FREE_W = SLOT_W + 2;
+  localparam int BLOCKS = WBUF_ENTRIES / 4;
+  localparam int BLOCK_W = WBUF_W - 2;
 
   // ONE-HOT HELPERS
   function automatic logic [WBUF_ENTRIES-1:0] lowest_one(input logic [WBUF_ENTRIES-1:0] vector);
@@ -48,15 +51,6 @@ module etc_access_input
       below = below | (below << step);
     end
     return vector & ~below;
-  endfunction
-
-  function automatic logic [WBUF_ENTRIES-1:0] highest_one(input logic [WBUF_ENTRIES-1:0] vector);
-    logic [WBUF_ENTRIES-1:0] above;
-    above = vector >> 1;
-    for (int step = 1; step < WBUF_ENTRIES; step = step * 2) begin
-      above = above | (above >> step);
-    end
-    return vector & ~above;
   endfunction
 
   function automatic logic [WBUF_W-1:0] entry_index(input logic [WBUF_ENTRIES-1:0] one_hot);
@@ -75,6 +69,13 @@ module etc_access_input
     return one_hot;
   endfunction
 
+  function automatic logic [WBUF_ENTRIES-1:0] block_bits(input logic [BLOCK_W-1:0] block);
+    logic [WBUF_ENTRIES-1:0] mask;
+    mask = '0;
+    mask[{block, 2'b00} +: 4] = 4'hf;
+    return mask;
+  endfunction
+
   function automatic int count_ones(input logic [WBUF_ENTRIES-1:0] vector);
     int count;
     count = 0;
@@ -85,35 +86,56 @@ module etc_access_input
   endfunction
 
   // STATE
+  // With 16-byte interleave a write takes the same entry on every channel, and its four quarters
+  // issue in one cycle, so the four free vectors stay equal. With 64-byte interleave a write takes
+  // a block of four entries on its channel, quarter q in entry 4b+q.
   logic [WINDOW_COUNT_W-1:0]                      window_credit;
   logic [CHANNELS-1:0][WBUF_COUNT_W-1:0]          wbuf_credit;
   logic [CHANNELS-1:0][WBUF_ENTRIES-1:0]          wbuf_free;
-  logic [CHANNELS-1:0][3:0][WBUF_W-1:0]           wbuf_candidate;
+  logic [WBUF_W-1:0]                              narrow_candidate;
+  logic [CHANNELS-1:0][BLOCK_W-1:0]               block_candidate;
   logic [1:0]                                     move_count;      // write quarters still to send
   logic [1:0]                                     move_channel;
-  logic [2:0][WBUF_W-1:0]                         move_entry;
+  logic [BLOCK_W-1:0]                             move_block;
   logic [2:0][QUARTER_W-1:0]                      move_data;
 
   // ACCEPTANCE
   logic       accept;
-  logic       accept_narrow_write;
-  logic       accept_wide_write;
+  logic       accept_write;
   logic [1:0] accept_channel;
+  logic       moving;
 
   assign accept = cmp_req_valid & cmp_req_ready;
-  assign accept_narrow_write = accept & cmp_req_write & ~cfg_interleave;
-  assign accept_wide_write = accept & cmp_req_write & cfg_interleave;
+  assign accept_write = accept & cmp_req_write;
   assign accept_channel = cmp_req_addr[1:0];
+  assign moving = move_count != 2'd0;
+
+  // CORE INTERLEAVE
+  // The core keeps its own copy of CTRL.interleave and takes a new value only while no request
+  // is outstanding, so a register reset in mid-traffic cannot remap requests already accepted.
+  logic idle;
+
+  assign idle = rob_free == (SLOT_W+1)'(SLOTS) && !alloc_valid && !moving && !accept;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      interleave <= 1'b0;
+    end else if (idle) begin
+      interleave <= cfg_interleave;
+    end
+  end
 
   // READY FOR THE NEXT CYCLE
-  // rob_free does not yet count the slots taken by the request on alloc_* nor the one accepted now.
+  // Both outcomes of this cycle's offer are worked out from registers, and acceptance only
+  // selects between them at the end. rob_free does not yet count the slots taken by the request
+  // on alloc_* nor the one accepted now.
   logic [FREE_W-1:0] slots_pending;
-  logic [FREE_W-1:0] slots_needed_idle;
-  logic [FREE_W-1:0] slots_needed_accept;
-  logic              slots_ok;
-  logic              window_ok;
+  logic              slots_ok_idle;
+  logic              slots_ok_accept;
+  logic              window_ok_idle;
+  logic              window_ok_accept;
   logic              wbuf_ok;
-  logic              move_block;
+  logic              ready_base;
   logic              ready_next;
 
   always_comb begin
@@ -121,95 +143,107 @@ module etc_access_input
     if (alloc_valid) begin
       slots_pending = alloc_wide ? FREE_W'(4) : FREE_W'(1);
     end
-    slots_needed_idle = FREE_W'(4) + slots_pending;
-    slots_needed_accept = slots_needed_idle + (cfg_interleave ? FREE_W'(4) : FREE_W'(1));
-    slots_ok = FREE_W'(rob_free) >= (accept ? slots_needed_accept : slots_needed_idle);
+    slots_ok_idle = FREE_W'(rob_free) >= FREE_W'(4) + slots_pending;
+    slots_ok_accept = FREE_W'(rob_free) >= FREE_W'(4) + slots_pending + (interleave ? FREE_W'(4) : FREE_W'(1));
 
-    window_ok = accept ? (window_credit >= WINDOW_COUNT_W'(2)) : (window_credit != '0);
+    window_ok_idle = window_credit != '0;
+    window_ok_accept = window_credit >= WINDOW_COUNT_W'(2);
 
-    // Five rather than four, because next cycle's candidates leave out the entry offered now.
+    // Five rather than four, because the next 16-byte candidate leaves out the entry offered now.
+    // Four free entries on a channel always hold a free block, since only the block whose
+    // quarters are issuing can be partly free.
     wbuf_ok = 1'b1;
     for (int c = 0; c < CHANNELS; c++) begin
       if (wbuf_credit[c] < WBUF_COUNT_W'(5)) wbuf_ok = 1'b0;
     end
 
-    move_block = accept_wide_write | (move_count >= 2'd2);
-    ready_next = init_done & csr_ready & slots_ok & window_ok & wbuf_ok & ~move_block;
-  end
-
-  // WRITE-BUFFER ALLOCATION
-  logic [CHANNELS-1:0][WBUF_ENTRIES-1:0] allocate_mask;
-  logic [CHANNELS-1:0][WBUF_ENTRIES-1:0] release_mask;
-  logic [CHANNELS-1:0][2:0]              allocate_count;
-  logic [CHANNELS-1:0][3:0][WBUF_W-1:0]  candidate_next;
-
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      allocate_mask[c] = '0;
-      allocate_count[c] = '0;
-      if (accept_narrow_write) begin
-        allocate_mask[c] = entry_bit(wbuf_candidate[c][0]);
-        allocate_count[c] = 3'd1;
-      end
-      if (accept_wide_write && accept_channel == 2'(c)) begin
-        for (int k = 0; k < 4; k++) begin
-          allocate_mask[c] = allocate_mask[c] | entry_bit(wbuf_candidate[c][k]);
-        end
-        allocate_count[c] = 3'd4;
-      end
-      release_mask[c] = wbuf_release[c] ? entry_bit(wbuf_release_entry[c]) : '0;
+    ready_base = init_done & csr_ready & wbuf_ok & (move_count < 2'd2);
+    if (accept) begin
+      ready_next = ready_base & slots_ok_accept & window_ok_accept & ~(interleave & cmp_req_write);
+    end else begin
+      ready_next = ready_base & slots_ok_idle & window_ok_idle;
     end
   end
 
-  // The two lowest and two highest free entries are four different entries whenever at least four
-  // are free, and take half the logic depth of the four lowest.
+  // WRITE-BUFFER ALLOCATION
+  logic [WBUF_ENTRIES-1:0]               narrow_mask;
+  logic [CHANNELS-1:0][WBUF_ENTRIES-1:0] block_mask;
+  logic [CHANNELS-1:0][WBUF_ENTRIES-1:0] release_mask;
+  logic [CHANNELS-1:0][WBUF_ENTRIES-1:0] free_released;
+  logic [CHANNELS-1:0][WBUF_COUNT_W-1:0] credit_released;
+  logic [WBUF_ENTRIES-1:0]               free_everywhere;
+  logic [WBUF_W-1:0]                     narrow_next;
+  logic [CHANNELS-1:0][BLOCK_W-1:0]      block_next;
+
   always_comb begin
+    narrow_mask = entry_bit(narrow_candidate);
+    free_everywhere = '1;
     for (int c = 0; c < CHANNELS; c++) begin
-      logic [WBUF_ENTRIES-1:0] pool;
-      logic [WBUF_ENTRIES-1:0] low_first;
-      logic [WBUF_ENTRIES-1:0] high_first;
-      pool = wbuf_free[c] & ~entry_bit(wbuf_candidate[c][0]);
-      low_first = lowest_one(pool);
-      high_first = highest_one(pool);
-      candidate_next[c][0] = entry_index(low_first);
-      candidate_next[c][1] = entry_index(high_first);
-      candidate_next[c][2] = entry_index(lowest_one(pool & ~low_first));
-      candidate_next[c][3] = entry_index(highest_one(pool & ~high_first));
+      block_mask[c] = block_bits(block_candidate[c]);
+      release_mask[c] = wbuf_release[c] ? entry_bit(wbuf_release_entry[c]) : '0;
+      free_released[c] = wbuf_free[c] | release_mask[c];
+      credit_released[c] = wbuf_credit[c] + WBUF_COUNT_W'(wbuf_release[c]);
+      free_everywhere = free_everywhere & wbuf_free[c];
+    end
+
+    // Candidates come from the registered free vectors alone. The 16-byte one leaves out the
+    // entry offered now, and a 64-byte write holds ready low long enough for its block to leave
+    // the free vector before the next candidate is taken.
+    narrow_next = entry_index(lowest_one(free_everywhere & ~narrow_mask));
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [BLOCKS-1:0] block_free;
+      block_next[c] = '0;
+      for (int b = 0; b < BLOCKS; b++) begin
+        block_free[b] = &wbuf_free[c][4*b +: 4];
+      end
+      for (int b = BLOCKS - 1; b >= 0; b--) begin
+        if (block_free[b]) block_next[c] = BLOCK_W'(b);
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        wbuf_free[c] <= '1;
-        wbuf_credit[c] <= WBUF_COUNT_W'(WBUF_ENTRIES);
-        wbuf_candidate[c][0] <= WBUF_W'(0);
-        wbuf_candidate[c][1] <= WBUF_W'(WBUF_ENTRIES - 1);
-        wbuf_candidate[c][2] <= WBUF_W'(1);
-        wbuf_candidate[c][3] <= WBUF_W'(WBUF_ENTRIES - 2);
-      end
+      wbuf_free <= '1;
+      wbuf_credit <= {CHANNELS{WBUF_COUNT_W'(WBUF_ENTRIES)}};
+      narrow_candidate <= '0;
+      block_candidate <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        wbuf_free[c] <= (wbuf_free[c] & ~allocate_mask[c]) | release_mask[c];
-        wbuf_credit[c] <= wbuf_credit[c] - WBUF_COUNT_W'(allocate_count[c])
-                        + WBUF_COUNT_W'(wbuf_release[c]);
-        wbuf_candidate[c] <= candidate_next[c];
+        if (accept_write && !interleave) begin
+          wbuf_free[c] <= free_released[c] & ~narrow_mask;
+          wbuf_credit[c] <= credit_released[c] - WBUF_COUNT_W'(1);
+        end else if (accept_write && accept_channel == 2'(c)) begin
+          wbuf_free[c] <= free_released[c] & ~block_mask[c];
+          wbuf_credit[c] <= credit_released[c] - WBUF_COUNT_W'(4);
+        end else begin
+          wbuf_free[c] <= free_released[c];
+          wbuf_credit[c] <= credit_released[c];
+        end
       end
+      narrow_candidate <= narrow_next;
+      block_candidate <= block_next;
     end
   end
 
   // CREDITS AND READY
+  logic [WINDOW_COUNT_W-1:0] window_released;
+
+  assign window_released = window_credit + WINDOW_COUNT_W'(window_leave);
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       window_credit <= WINDOW_COUNT_W'(WINDOW);
       cmp_req_ready <= 1'b0;
     end else begin
-      window_credit <= window_credit - WINDOW_COUNT_W'(accept) + WINDOW_COUNT_W'(window_leave);
+      window_credit <= accept ? window_released - WINDOW_COUNT_W'(1) : window_released;
       cmp_req_ready <= ready_next;
     end
   end
 
   // ALLOCATION REGISTER
+  // The fields load on every ready cycle and matter only with alloc_valid, which keeps the
+  // request port's valid out of their enables.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       alloc_valid <= 1'b0;
@@ -220,20 +254,19 @@ module etc_access_input
       alloc_wbuf <= '0;
     end else begin
       alloc_valid <= accept;
-      if (accept) begin
+      if (cmp_req_ready) begin
         alloc_write <= cmp_req_write;
-        alloc_wide <= cfg_interleave;
-        alloc_channel <= cfg_interleave ? accept_channel : 2'd0;
+        alloc_wide <= interleave;
+        alloc_channel <= interleave ? accept_channel : 2'd0;
         alloc_address <= cmp_req_addr;
-        for (int q = 0; q < 4; q++) begin
-          alloc_wbuf[q] <= cfg_interleave ? wbuf_candidate[accept_channel][q]
-                                          : wbuf_candidate[q][0];
-        end
+        alloc_wbuf <= interleave ? {block_candidate[accept_channel], 2'b00} : narrow_candidate;
       end
     end
   end
 
   // WRITE QUARTERS
+  // Data and entry registers follow the port whenever no 64-byte write is moving its quarters,
+  // and only wrq_valid depends on the acceptance.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       wrq_valid <= '0;
@@ -241,63 +274,73 @@ module etc_access_input
       wrq_data <= '0;
       move_count <= '0;
       move_channel <= '0;
-      move_entry <= '0;
+      move_block <= '0;
       move_data <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        wrq_valid[c] <= 1'b0;
-        if (accept_narrow_write) begin
+        if (moving && move_channel == 2'(c)) begin
           wrq_valid[c] <= 1'b1;
-          wrq_entry[c] <= wbuf_candidate[c][0];
-          wrq_data[c] <= cmp_req_wdata[c*QUARTER_W +: QUARTER_W];
-        end else if (accept_wide_write && accept_channel == 2'(c)) begin
-          wrq_valid[c] <= 1'b1;
-          wrq_entry[c] <= wbuf_candidate[c][0];
-          wrq_data[c] <= cmp_req_wdata[QUARTER_W-1:0];
-        end else if (move_count != 2'd0 && move_channel == 2'(c)) begin
-          wrq_valid[c] <= 1'b1;
-          wrq_entry[c] <= move_entry[0];
+          wrq_entry[c] <= {move_block, 2'd0 - move_count};
           wrq_data[c] <= move_data[0];
+        end else if (interleave) begin
+          wrq_valid[c] <= accept_write && accept_channel == 2'(c);
+          wrq_entry[c] <= {block_candidate[c], 2'b00};
+          wrq_data[c] <= cmp_req_wdata[QUARTER_W-1:0];
+        end else begin
+          wrq_valid[c] <= accept_write;
+          wrq_entry[c] <= narrow_candidate;
+          wrq_data[c] <= cmp_req_wdata[c*QUARTER_W +: QUARTER_W];
         end
       end
 
-      if (accept_wide_write) begin
-        move_count <= 2'd3;
-        move_channel <= accept_channel;
-        for (int k = 0; k < 3; k++) begin
-          move_entry[k] <= wbuf_candidate[accept_channel][k+1];
-          move_data[k] <= cmp_req_wdata[(k+1)*QUARTER_W +: QUARTER_W];
-        end
-      end else if (move_count != 2'd0) begin
+      if (moving) begin
         move_count <= move_count - 2'd1;
-        move_entry[0] <= move_entry[1];
-        move_entry[1] <= move_entry[2];
         move_data[0] <= move_data[1];
         move_data[1] <= move_data[2];
+      end else begin
+        move_count <= (accept_write && interleave) ? 2'd3 : 2'd0;
+        move_channel <= accept_channel;
+        move_block <= block_candidate[accept_channel];
+        for (int k = 0; k < 3; k++) begin
+          move_data[k] <= cmp_req_wdata[(k+1)*QUARTER_W +: QUARTER_W];
+        end
       end
     end
   end
 
   // ASSERTIONS
+  logic [CHANNELS-1:0][WBUF_ENTRIES-1:0] allocate_mask;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      allocate_mask[c] = '0;
+      if (accept_write && !interleave) allocate_mask[c] = narrow_mask;
+      if (accept_write && interleave && accept_channel == 2'(c)) allocate_mask[c] = block_mask[c];
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst) begin
       for (int c = 0; c < CHANNELS; c++) begin
         // no entry written while in use, none freed twice
         assert ((allocate_mask[c] & ~wbuf_free[c]) == '0);
-        assert (count_ones(allocate_mask[c]) == int'(allocate_count[c]));
         assert ((release_mask[c] & wbuf_free[c]) == '0);
         assert ((release_mask[c] & allocate_mask[c]) == '0);
 
         // credit bounds
         assert (int'(wbuf_credit[c]) <= WBUF_ENTRIES);
-        assert (wbuf_credit[c] >= WBUF_COUNT_W'(allocate_count[c]));
+        assert (int'(wbuf_credit[c]) >= count_ones(allocate_mask[c]));
         assert (count_ones(wbuf_free[c]) == int'(wbuf_credit[c]));
+        if (!interleave) assert (wbuf_free[c] == wbuf_free[0]);
       end
       assert (int'(window_credit) <= WINDOW);
       assert (!accept || window_credit != '0);
       assert (!window_leave || int'(window_credit) < WINDOW || accept);
       assert (!accept
-              || FREE_W'(rob_free) >= slots_pending + (cfg_interleave ? FREE_W'(4) : FREE_W'(1)));
+              || FREE_W'(rob_free) >= slots_pending + (interleave ? FREE_W'(4) : FREE_W'(1)));
+
+      // the interleave changes only with every write-buffer entry free
+      if (idle) assert (wbuf_free == '1);
     end
   end
 

@@ -9,27 +9,27 @@ module etc_access_scheduler
   input  logic [TRRD_W-1:0]                               cfg_trrd,
   input  logic [CHANNELS-1:0]                             lane_up,
   input  logic [SLOT_W-1:0]                               rob_tail,
+  input  logic                                            core_interleave,
 
   // accepted request, in its allocation cycle
   input  logic                                            alloc_valid,
   input  logic                                            alloc_write,
-  input  logic                                            alloc_wide,
   input  logic [ADDR_W-1:0]                               alloc_address,
-  input  logic [3:0][WBUF_W-1:0]                          alloc_wbuf,
+  input  logic [WBUF_W-1:0]                               alloc_wbuf,
 
   // conflict-table reads, bits two cycles later
   output logic [CHANNELS-1:0]                             table_read_valid,
   output logic [GROUP_W-1:0]                              table_read_group,
-  output logic [3:0][SUB_W-1:0]                           table_read_sub,
-  input  logic [CHANNELS-1:0][3:0]                        table_busy,
-  input  logic [CHANNELS-1:0][3:0]                        table_due,
+  output logic [SUB_W-1:0]                                table_read_sub,
+  input  logic [CHANNELS-1:0][3:0]                        table_block,
 
-  // refresh events, applied at the end of the cycle
+  // marks and completions, written to the tables at the end of the cycle
   input  logic [CHANNELS-1:0]                             event_valid,
   input  logic [CHANNELS-1:0][SUB_W-1:0]                  event_sub,
   input  logic [CHANNELS-1:0][GROUP_W-1:0]                event_group,
-  input  logic [CHANNELS-1:0]                             event_busy,
-  input  logic [CHANNELS-1:0]                             event_due,
+  input  logic [CHANNELS-1:0]                             event_block,
+
+  // refresh state of every subarray
   input  logic [CHANNELS-1:0][SUBARRAYS-1:0]              refresh_hold,
   input  logic [CHANNELS-1:0][SUBARRAYS-1:0][1:0]         refresh_state,
   input  logic [CHANNELS-1:0][SUBARRAYS-1:0][GROUP_W-1:0] refresh_pointer,
@@ -56,84 +56,60 @@ module etc_access_scheduler
 );
 
   localparam logic [1:0] STATE_IDLE = 2'd0;
-  localparam logic [1:0] STATE_DUE = 2'd1;
-  localparam logic [1:0] STATE_REFRESHING = 2'd2;
+  localparam int INDEXES = 1 << SUB_W;
+  localparam int PAIRS = WINDOW * (WINDOW - 1) / 2;
 
-  // Longest row-cycle timer: tRC - 1 plus three tRRD gaps of a 64-byte vector.
-  localparam int TIMER_MAX = (1 << TRC_W) - 2 + 3 * ((1 << TRRD_W) - 1);
+  // Longest row-cycle timer: tRC - 2 plus three tRRD gaps of a 64-byte vector.
+  localparam int TIMER_MAX = (1 << TRC_W) - 3 + 3 * ((1 << TRRD_W) - 1);
   localparam int TIMER_W = $clog2(TIMER_MAX + 1);
 
+  // Both interleaves take the vector's subarray field as the index of its row-cycle timer and of
+  // its free test: subarray s with 16-byte interleave, and with 64-byte interleave the block of
+  // subarrays s[hi]*4 to s[hi]*4+3 on channel s[1:0]. An index at or above SUBARRAYS names no
+  // subarray, since SUBARRAYS is a multiple of four.
   typedef struct packed {
     logic                   write;
-    logic                   wide;
     logic [ROW_W-1:0]       row;
     logic [COL_W-1:0]       col;
-    logic [SUB_W-1:0]       sub;        // vector's subarray field, channel in bits 1:0 if wide
+    logic [SUB_W-1:0]       index;
     logic [SLOT_W-1:0]      slot;
-    logic [3:0][WBUF_W-1:0] wbuf;
-    logic [3:0]             error;      // quarter's subarray field out of range
+    logic [WBUF_W-1:0]      wbuf;       // 64-byte: first entry of the block
   } request_t;
 
-  // ADDRESS HELPERS
-  function automatic logic [SUB_W-1:0] quarter_sub(input logic wide, input logic [SUB_W-1:0] sub,
-                                                   input logic [1:0] quarter);
-    logic [SUB_W-1:0] result;
-    result = sub;
-    if (wide) result[1:0] = quarter;
-    return result;
+  // HELPERS
+  function automatic logic index_error(input logic [SUB_W-1:0] index);
+    return int'(index) >= SUBARRAYS;
   endfunction
 
-  function automatic logic [1:0] quarter_channel(input logic wide, input logic [1:0] channel,
-                                                 input logic [1:0] quarter);
-    return wide ? channel : quarter;
-  endfunction
-
-  function automatic logic [SUBARRAYS-1:0] request_mask(input logic wide,
-                                                        input logic [SUB_W-1:0] sub);
-    logic [SUBARRAYS-1:0] mask;
-    for (int s = 0; s < SUBARRAYS; s++) begin
-      mask[s] = 1'b0;
-      for (int q = 0; q < 4; q++) begin
-        if (quarter_sub(wide, sub, 2'(q)) == SUB_W'(s)) mask[s] = 1'b1;
-      end
-    end
-    return mask;
-  endfunction
-
-  function automatic logic [CHANNELS-1:0] request_use(input logic wide, input logic [1:0] channel);
-    logic [CHANNELS-1:0] use_channel;
-    for (int c = 0; c < CHANNELS; c++) begin
-      use_channel[c] = !wide || channel == 2'(c);
-    end
-    return use_channel;
-  endfunction
-
-  // Quarters whose (channel, subarray, row group) matches this cycle's refresh event.
+  // Quarters whose (channel, subarray, row group) matches an event. Quarter q is on channel q
+  // with 16-byte interleave and on channel index[1:0] with 64-byte interleave.
   function automatic logic [3:0] event_hits(
     input logic                                   wide,
-    input logic [SUB_W-1:0]                       sub,
+    input logic [SUB_W-1:0]                       index,
     input logic [GROUP_W-1:0]                     group,
     input logic [CHANNELS-1:0]                    valid,
-    input logic [CHANNELS-1:0][SUB_W-1:0]         event_sub_in,
+    input logic [CHANNELS-1:0][SUB_W-1:0]         sub,
     input logic [CHANNELS-1:0][GROUP_W-1:0]       event_group_in
   );
-    logic [3:0] hits;
+    logic [CHANNELS-1:0] near;
+    logic [3:0]          hits;
+    for (int c = 0; c < CHANNELS; c++) begin
+      near[c] = valid[c] && event_group_in[c] == group && sub[c][SUB_W-1:2] == index[SUB_W-1:2];
+    end
     for (int q = 0; q < 4; q++) begin
-      logic [1:0] channel;
-      channel = quarter_channel(wide, sub[1:0], 2'(q));
-      hits[q] = valid[channel] && event_sub_in[channel] == quarter_sub(wide, sub, 2'(q))
-                && event_group_in[channel] == group;
+      if (wide) begin
+        hits[q] = near[index[1:0]] && sub[index[1:0]][1:0] == 2'(q);
+      end else begin
+        hits[q] = near[q] && sub[q][1:0] == index[1:0];
+      end
     end
     return hits;
   endfunction
 
-  function automatic logic [3:0] event_bits(input logic wide, input logic [1:0] channel,
-                                            input logic [CHANNELS-1:0] value);
-    logic [3:0] bits;
-    for (int q = 0; q < 4; q++) begin
-      bits[q] = value[quarter_channel(wide, channel, 2'(q))];
-    end
-    return bits;
+  // Per quarter, the bit of the quarter's channel.
+  function automatic logic [3:0] quarter_bits(input logic wide, input logic [1:0] channel,
+                                              input logic [CHANNELS-1:0] value);
+    return wide ? {4{value[channel]}} : value;
   endfunction
 
   function automatic logic [WINDOW-1:0] lowest_one(input logic [WINDOW-1:0] vector);
@@ -145,279 +121,238 @@ module etc_access_scheduler
     return vector & ~below;
   endfunction
 
-  // ENTRY PIPELINE
-  // The table read leaves in the allocation cycle and its bits return registered two cycles later.
-  // Refresh events that land in those cycles are kept per quarter and override the read bits.
-  request_t accepted;
-  request_t stage2;
-  request_t stage3;
-  logic     stage2_valid;
-  logic     stage3_valid;
-  logic [3:0] stage2_override;
-  logic [3:0] stage2_busy;
-  logic [3:0] stage2_due;
-  logic [3:0] stage3_override;
-  logic [3:0] stage3_busy;
-  logic [3:0] stage3_due;
+  // Bit of the pair a < b in the triangles of entry pairs.
+  function automatic int pair(input int a, input int b);
+    return a * WINDOW - a * (a + 1) / 2 + b - a - 1;
+  endfunction
 
-  always_comb begin
-    accepted.write = alloc_write;
-    accepted.wide = alloc_wide;
-    accepted.row = local_row(alloc_address);
-    accepted.col = local_col(alloc_address);
-    accepted.sub = local_sub(alloc_address);
-    accepted.slot = rob_tail;
-    accepted.wbuf = alloc_wbuf;
-    accepted.error = '0;
-    for (int q = 0; q < 4; q++) begin
-      accepted.error[q] = int'(quarter_sub(alloc_wide, accepted.sub, 2'(q))) >= SUBARRAYS;
-    end
-  end
-
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      table_read_valid[c] = alloc_valid && (!alloc_wide || alloc_address[1:0] == 2'(c));
-    end
-    table_read_group = row_group(accepted.row);
-    for (int q = 0; q < 4; q++) begin
-      table_read_sub[q] = quarter_sub(alloc_wide, accepted.sub, 2'(q));
-    end
-  end
-
-  logic [3:0] accepted_hits;
-  logic [3:0] stage2_hits;
-  logic [3:0] stage3_hits;
-
-  assign accepted_hits = event_hits(accepted.wide, accepted.sub, row_group(accepted.row),
-                                    event_valid, event_sub, event_group);
-  assign stage2_hits = event_hits(stage2.wide, stage2.sub, row_group(stage2.row),
-                                  event_valid, event_sub, event_group);
-  assign stage3_hits = event_hits(stage3.wide, stage3.sub, row_group(stage3.row),
-                                  event_valid, event_sub, event_group);
+  // INTERLEAVE
+  // A local copy of the core's interleave, a cycle late. The interleave changes only with no
+  // request outstanding, and a request accepted in the next cycle reaches the scheduler a cycle
+  // later still.
+  logic interleave;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      stage2_valid <= 1'b0;
-      stage3_valid <= 1'b0;
-      stage2 <= '0;
-      stage3 <= '0;
-      stage2_override <= '0;
-      stage2_busy <= '0;
-      stage2_due <= '0;
-      stage3_override <= '0;
-      stage3_busy <= '0;
-      stage3_due <= '0;
+      interleave <= 1'b0;
     end else begin
-      stage2_valid <= alloc_valid;
-      stage2 <= accepted;
-      stage2_override <= accepted_hits;
-      stage2_busy <= accepted_hits & event_bits(accepted.wide, accepted.sub[1:0], event_busy);
-      stage2_due <= accepted_hits & event_bits(accepted.wide, accepted.sub[1:0], event_due);
-
-      stage3_valid <= stage2_valid;
-      stage3 <= stage2;
-      stage3_override <= stage2_override | stage2_hits;
-      stage3_busy <= (stage2_hits & event_bits(stage2.wide, stage2.sub[1:0], event_busy))
-                     | (~stage2_hits & stage2_busy);
-      stage3_due <= (stage2_hits & event_bits(stage2.wide, stage2.sub[1:0], event_due))
-                    | (~stage2_hits & stage2_due);
+      interleave <= core_interleave;
     end
   end
 
-  // Bits entering the window: this cycle's event, then an earlier one, then the table read.
-  logic [3:0] insert_busy;
-  logic [3:0] insert_due;
+  // LANE STATE
+  // sts_lane_up crosses the block from the partitions, so it is registered once as it arrives.
+  // The free test is registered a cycle ahead of the pick from lane_arrival, and the pick reads
+  // the same sample one cycle later from lane_pick, so both always agree on a lane.
+  logic [CHANNELS-1:0] lane_arrival;
+  logic [CHANNELS-1:0] lane_pick;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      lane_arrival <= '0;
+      lane_pick <= '0;
+    end else begin
+      lane_arrival <= lane_up;
+      lane_pick <= lane_arrival;
+    end
+  end
+
+  // TABLE EVENTS
+  // Each channel's marks and completions reach the window through a register, a cycle after the
+  // table has taken them. Issue events turn a due bit into a busy bit and are not sent.
+  logic [CHANNELS-1:0]                    seen_valid;
+  logic [CHANNELS-1:0][SUB_W-1:0]         seen_sub;
+  logic [CHANNELS-1:0][GROUP_W-1:0]       seen_group;
+  logic [CHANNELS-1:0]                    seen_block;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      seen_valid <= '0;
+      seen_sub <= '0;
+      seen_group <= '0;
+      seen_block <= '0;
+    end else begin
+      seen_valid <= event_valid;
+      seen_sub <= event_sub;
+      seen_group <= event_group;
+      seen_block <= event_block;
+    end
+  end
+
+  // ENTRY PIPELINE
+  // The table read leaves in the allocation cycle and its bits arrive, registered, two cycles
+  // later, when the request enters the window. The read misses the events written in the
+  // allocation cycle and the next, which arrive here one cycle later each and are applied on the
+  // way. Later events reach the entry in the window.
+  request_t   accepted;
+  request_t   staged;
+  request_t   entering;
+  logic       staged_valid;
+  logic       entering_valid;
+  logic [3:0] entering_override;
+  logic [3:0] entering_block;
+  logic [3:0] staged_hits;
+  logic [3:0] entering_hits;
 
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      logic [1:0] channel;
-      channel = quarter_channel(stage3.wide, stage3.sub[1:0], 2'(q));
-      if (stage3_hits[q]) begin
-        insert_busy[q] = event_busy[channel];
-        insert_due[q] = event_due[channel];
-      end else if (stage3_override[q]) begin
-        insert_busy[q] = stage3_busy[q];
-        insert_due[q] = stage3_due[q];
-      end else begin
-        insert_busy[q] = table_busy[channel][q];
-        insert_due[q] = table_due[channel][q];
-      end
+    accepted.write = alloc_write;
+    accepted.row = local_row(alloc_address);
+    accepted.col = local_col(alloc_address);
+    accepted.index = local_sub(alloc_address);
+    accepted.slot = rob_tail;
+    accepted.wbuf = alloc_wbuf;
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      table_read_valid[c] = alloc_valid && (!interleave || accepted.index[1:0] == 2'(c));
     end
-    insert_busy = insert_busy & ~stage3.error;
-    insert_due = insert_due & ~stage3.error;
+    table_read_group = row_group(accepted.row);
+    table_read_sub = accepted.index;
+
+    staged_hits = event_hits(interleave, staged.index, row_group(staged.row), seen_valid, seen_sub, seen_group);
+    entering_hits = event_hits(interleave, entering.index, row_group(entering.row), seen_valid, seen_sub,
+                               seen_group);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      staged_valid <= 1'b0;
+      staged <= '0;
+      entering_valid <= 1'b0;
+      entering <= '0;
+      entering_override <= '0;
+      entering_block <= '0;
+    end else begin
+      staged_valid <= alloc_valid;
+      staged <= accepted;
+      entering_valid <= staged_valid;
+      entering <= staged;
+      entering_override <= staged_hits;
+      entering_block <= quarter_bits(interleave, staged.index[1:0], seen_block);
+    end
+  end
+
+  // Bits entering the window: this cycle's event, then the one kept from the last cycle, then the
+  // table read.
+  logic [3:0] insert_read;
+  logic [3:0] insert_table;
+
+  always_comb begin
+    logic [1:0] low;
+    logic [3:0] read_bits;
+    low = entering.index[1:0];
+    for (int q = 0; q < 4; q++) begin
+      read_bits[q] = interleave ? table_block[low][q] : table_block[q][low];
+    end
+    insert_read = (entering_override & entering_block) | (~entering_override & read_bits);
+    if (index_error(entering.index)) insert_read = '0;
+    insert_table = (entering_hits & quarter_bits(interleave, entering.index[1:0], seen_block))
+                   | (~entering_hits & insert_read);
   end
 
   // WINDOW
   logic [WINDOW-1:0]                      entry_valid;
   request_t [WINDOW-1:0]                  entry;
-  logic [WINDOW-1:0][SUBARRAYS-1:0]       entry_mask;
-  logic [WINDOW-1:0][CHANNELS-1:0]        entry_use;
-  logic [WINDOW-1:0][3:0]                 entry_busy;
-  logic [WINDOW-1:0][3:0]                 entry_due;
-  logic [WINDOW-1:0][WINDOW-1:0]          entry_older;    // bit j: entry j is older
-  logic [WINDOW-1:0][WINDOW-1:0]          entry_after;    // bit j: must wait for entry j
-  logic [WINDOW-1:0][WINDOW-1:0]          entry_overlap;  // bit j: shares a subarray with entry j
-  logic [WINDOW-1:0][CHANNELS-1:0]        entry_row_busy; // a subarray of the entry is busy
-  logic [WINDOW-1:0]                      entry_recent;   // shares a subarray with the last pick
-
-  logic [WINDOW-1:0]                      insert_select;
-  logic [SUBARRAYS-1:0]                   insert_mask;
-  logic [CHANNELS-1:0]                    insert_use;
-  logic [WINDOW-1:0]                      insert_overlap;
-  logic [WINDOW-1:0]                      same_address;
-  logic [WINDOW-1:0][3:0]                 entry_hits;
-
-  always_comb begin
-    insert_select = stage3_valid ? lowest_one(~entry_valid) : '0;
-    insert_mask = request_mask(stage3.wide, stage3.sub);
-    insert_use = request_use(stage3.wide, stage3.sub[1:0]);
-    for (int e = 0; e < WINDOW; e++) begin
-      same_address[e] = entry_valid[e]
-                        && {entry[e].row, entry[e].col, entry[e].sub}
-                           == {stage3.row, stage3.col, stage3.sub}
-                        && (entry[e].write || stage3.write);
-      insert_overlap[e] = entry_valid[e] && (entry_mask[e] & insert_mask) != '0
-                          && (entry_use[e] & insert_use) != '0;
-      entry_hits[e] = event_hits(entry[e].wide, entry[e].sub, row_group(entry[e].row),
-                                 event_valid, event_sub, event_group);
-    end
-  end
+  logic [WINDOW-1:0][3:0]                 entry_table;      // busy or due bit per quarter
+  logic [WINDOW-1:0]                      entry_blocked;    // free test, registered a cycle ahead
+  logic [PAIRS-1:0]                       entry_order;      // set while the lower entry is older
+  logic [PAIRS-1:0]                       entry_same;       // the pair has one index
 
   // PICK
-  // This is the one-cycle loop. The subarray test of each entry is registered a cycle ahead from
-  // the busy vectors without this cycle's pick, and the pick itself blocks the entries that
-  // share a subarray with it through the overlap matrix. The loop is then the registered
-  // conflict bits, the oldest-first select and one 16-way AND-OR.
-  logic [CHANNELS-1:0][SUBARRAYS-1:0]     row_hold;         // busy next cycle whatever is picked
+  // This is the one-cycle loop: the registered free test, the channel reservation and the
+  // oldest-first select. Only the index of the picked entry is needed in this cycle, and its
+  // other fields are read in the issue stage.
   logic [CHANNELS-1:0]                    channel_busy;
-  logic [WINDOW-1:0]                      recent_next;
   logic [WINDOW-1:0]                      candidate;
   logic [WINDOW-1:0]                      pick;
   logic                                   any_pick;
-  request_t                               picked;
-  logic [SUBARRAYS-1:0]                   picked_mask;
-  logic [CHANNELS-1:0]                    picked_use;
+  logic [SUB_W-1:0]                       picked_index;
 
   always_comb begin
     for (int e = 0; e < WINDOW; e++) begin
-      logic sub_conflict;
-      logic table_conflict;
       logic channel_conflict;
-      logic order_conflict;
-      sub_conflict = (entry_row_busy[e] & lane_up) != '0 || entry_recent[e];
-      table_conflict = 1'b0;
-      for (int q = 0; q < 4; q++) begin
-        logic [1:0] channel;
-        channel = quarter_channel(entry[e].wide, entry[e].sub[1:0], 2'(q));
-        if ((entry_busy[e][q] || entry_due[e][q]) && lane_up[channel]) table_conflict = 1'b1;
-      end
-      channel_conflict = (entry_use[e] & channel_busy) != '0;
-      order_conflict = (entry_after[e] & entry_valid) != '0;
-      candidate[e] = entry_valid[e] && !sub_conflict && !table_conflict && !channel_conflict
-                     && !order_conflict;
+      channel_conflict = interleave ? channel_busy[entry[e].index[1:0]] : channel_busy != '0;
+      candidate[e] = entry_valid[e] && !entry_blocked[e] && !channel_conflict;
     end
 
     for (int e = 0; e < WINDOW; e++) begin
-      pick[e] = candidate[e] && (entry_older[e] & candidate) == '0;
+      logic older_candidate;
+      older_candidate = 1'b0;
+      for (int j = 0; j < WINDOW; j++) begin
+        if (j < e) older_candidate = older_candidate || (candidate[j] && entry_order[pair(j, e)]);
+        if (j > e) older_candidate = older_candidate || (candidate[j] && !entry_order[pair(e, j)]);
+      end
+      pick[e] = candidate[e] && !older_candidate;
     end
     any_pick = pick != '0;
 
+    picked_index = '0;
     for (int e = 0; e < WINDOW; e++) begin
-      recent_next[e] = insert_select[e] ? (pick & insert_overlap) != '0
-                                        : (pick & entry_overlap[e]) != '0;
-    end
-
-    picked = '0;
-    picked_mask = '0;
-    picked_use = '0;
-    for (int e = 0; e < WINDOW; e++) begin
-      picked = picked | (entry[e] & {$bits(request_t){pick[e]}});
-      picked_mask = picked_mask | (entry_mask[e] & {SUBARRAYS{pick[e]}});
-      picked_use = picked_use | (entry_use[e] & {CHANNELS{pick[e]}});
+      picked_index = picked_index | (entry[e].index & {SUB_W{pick[e]}});
     end
   end
 
+  // ISSUE STAGE PICK
+  // The picked entry keeps its fields in the next cycle, because an entry is written again no
+  // sooner than the cycle after it is freed.
+  logic [WINDOW-1:0]                      issue_pick;
+  request_t                               issued;
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      entry_valid <= '0;
-      entry <= '0;
-      entry_mask <= '0;
-      entry_use <= '0;
-      entry_busy <= '0;
-      entry_due <= '0;
-      entry_older <= '0;
-      entry_after <= '0;
-      entry_overlap <= '0;
-      entry_row_busy <= '0;
-      entry_recent <= '0;
+      issue_pick <= '0;
     end else begin
-      entry_recent <= recent_next;
-      for (int e = 0; e < WINDOW; e++) begin
-        for (int c = 0; c < CHANNELS; c++) begin
-          entry_row_busy[e][c] <= insert_select[e]
-                                  ? insert_use[c] && (row_hold[c] & insert_mask) != '0
-                                  : entry_use[e][c] && (row_hold[c] & entry_mask[e]) != '0;
-        end
-        if (insert_select[e]) begin
-          entry_valid[e] <= 1'b1;
-          entry[e] <= stage3;
-          entry_mask[e] <= insert_mask;
-          entry_use[e] <= insert_use;
-          entry_busy[e] <= insert_busy;
-          entry_due[e] <= insert_due;
-          entry_older[e] <= entry_valid;
-          entry_after[e] <= same_address;
-          entry_overlap[e] <= insert_overlap;
-        end else begin
-          if (pick[e]) entry_valid[e] <= 1'b0;
-          for (int q = 0; q < 4; q++) begin
-            logic [1:0] channel;
-            channel = quarter_channel(entry[e].wide, entry[e].sub[1:0], 2'(q));
-            if (entry_hits[e][q]) begin
-              entry_busy[e][q] <= event_busy[channel];
-              entry_due[e][q] <= event_due[channel];
-            end
-          end
-          entry_older[e] <= entry_older[e] & ~insert_select;
-          entry_after[e] <= entry_after[e] & ~insert_select;
-          entry_overlap[e] <= (entry_overlap[e] & ~insert_select)
-                              | (insert_select & {WINDOW{insert_overlap[e]}});
-        end
-      end
+      issue_pick <= pick;
+    end
+  end
+
+  always_comb begin
+    issued = '0;
+    for (int e = 0; e < WINDOW; e++) begin
+      issued = issued | (entry[e] & {$bits(request_t){issue_pick[e]}});
     end
   end
 
   // ROW-CYCLE TIMERS
-  // Timers are set at the pick to tRC - 1 plus the quarter's issue delay, so a subarray is picked
-  // again no sooner than tRC cycles after the issue. Quarter q of a 64-byte vector is subarray
-  // {hi, q} and issues q tRRD gaps after the pick.
+  // A timer is set in the issue stage, the cycle after its pick, to tRC - 2, so an index is picked
+  // again no sooner than tRC cycles after the issue. A 64-byte block takes three tRRD gaps more,
+  // which covers its last quarter's row cycle for the refresh that may follow. When the interleave
+  // changes, picks wait until every timer of the old one has run out, because the two name
+  // subarrays differently.
+  logic [SUBARRAYS-1:0][TIMER_W-1:0]      row_timer;
+  logic [SUBARRAYS-1:0]                   timer_idle;       // the timer reads zero
+  logic [SUBARRAYS-1:0]                   timer_set;
+  logic                                   timer_wide;       // interleave the running timers follow
+  logic                                   timers_idle;
   logic [TIMER_W-1:0]                     timer_base;
-  logic [3:0][TIMER_W-1:0]                timer_wide;
+  logic [TIMER_W-1:0]                     timer_block;
   logic [TRRD_W-1:0]                      gap_length;
-  logic [CHANNELS-1:0][SUBARRAYS-1:0][TIMER_W-1:0] row_timer;
-  logic [CHANNELS-1:0][SUBARRAYS-1:0]     row_set;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      timer_base <= TIMER_W'(TRC_RESET - 1);
-      timer_wide <= '0;
+      timer_base <= TIMER_W'(TRC_RESET - 2);
+      timer_block <= TIMER_W'(TRC_RESET - 2 + 3 * TRRD_RESET);
       gap_length <= '0;
     end else begin
-      timer_base <= TIMER_W'(cfg_trc) - TIMER_W'(1);
-      for (int q = 0; q < 4; q++) begin
-        timer_wide[q] <= TIMER_W'(cfg_trc) - TIMER_W'(1)
-                       + TIMER_W'(q) * TIMER_W'(cfg_trrd == '0 ? TRRD_W'(1) : cfg_trrd);
-      end
+      timer_base <= TIMER_W'(cfg_trc) - TIMER_W'(2);
+      timer_block <= TIMER_W'(cfg_trc) - TIMER_W'(2)
+                     + TIMER_W'(3) * TIMER_W'(cfg_trrd == '0 ? TRRD_W'(1) : cfg_trrd);
       gap_length <= cfg_trrd == '0 ? '0 : cfg_trrd - TRRD_W'(1);
     end
   end
 
+  // A timer being set in this cycle is already busy for the refresh.
   always_comb begin
+    timers_idle = timer_idle == '1 && issue_pick == '0;
+    for (int i = 0; i < SUBARRAYS; i++) begin
+      timer_set[i] = issue_pick != '0 && issued.index == SUB_W'(i);
+    end
     for (int c = 0; c < CHANNELS; c++) begin
       for (int s = 0; s < SUBARRAYS; s++) begin
-        row_set[c][s] = any_pick && picked_use[c] && lane_up[c] && picked_mask[s];
-        row_idle[c][s] = row_timer[c][s] == '0;
-        row_hold[c][s] = row_timer[c][s][TIMER_W-1:1] != '0 || refresh_hold[c][s];
+        if (timer_wide) begin
+          row_idle[c][s] = timer_idle[s - s % 4 + c] && !timer_set[s - s % 4 + c];
+        end else begin
+          row_idle[c][s] = timer_idle[s] && !timer_set[s];
+        end
       end
     end
   end
@@ -425,62 +360,148 @@ module etc_access_scheduler
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       row_timer <= '0;
+      timer_idle <= '1;
+      timer_wide <= 1'b0;
     end else begin
+      if (timers_idle) timer_wide <= interleave;
+      for (int i = 0; i < SUBARRAYS; i++) begin
+        if (timer_set[i]) begin
+          row_timer[i] <= interleave ? timer_block : timer_base;
+        end else if (!timer_idle[i]) begin
+          row_timer[i] <= row_timer[i] - TIMER_W'(1);
+        end
+        timer_idle[i] <= !timer_set[i] && row_timer[i] <= TIMER_W'(1);
+      end
+    end
+  end
+
+  // FREE TEST BY INDEX
+  // A lane that is down frees its quarters, which then complete with an error at the pick. The
+  // 16-byte timer is shared by the four channels, so it counts only while a lane is up.
+  logic               mode_wait;          // timers of the other interleave still run
+  logic [INDEXES-1:0] busy_next;          // blocked next cycle whatever is picked
+
+  assign mode_wait = interleave != timer_wide && !timers_idle;
+
+  always_comb begin
+    busy_next = '0;
+    for (int i = 0; i < SUBARRAYS; i++) begin
+      logic       timer_busy;
+      logic       narrow_busy;
+      logic       wide_busy;
+      logic [1:0] channel;
+      timer_busy = row_timer[i][TIMER_W-1:1] != '0;
+      channel = 2'(i % 4);
+      narrow_busy = timer_busy && lane_arrival != '0;
+      wide_busy = timer_busy;
       for (int c = 0; c < CHANNELS; c++) begin
-        for (int s = 0; s < SUBARRAYS; s++) begin
-          if (row_set[c][s]) begin
-            row_timer[c][s] <= picked.wide ? timer_wide[s % 4] : timer_base;
-          end else if (row_timer[c][s] != '0) begin
-            row_timer[c][s] <= row_timer[c][s] - TIMER_W'(1);
+        narrow_busy = narrow_busy || (refresh_hold[c][i] && lane_arrival[c]);
+      end
+      for (int q = 0; q < 4; q++) begin
+        wide_busy = wide_busy || refresh_hold[channel][i - i % 4 + q];
+      end
+      busy_next[i] = interleave ? wide_busy && lane_arrival[channel] : narrow_busy;
+    end
+  end
+
+  // WINDOW UPDATE
+  // The registered free test misses the last two picks, whose timers show only from the cycle
+  // after next, so their same-index twins are held through the pairs. The table bits enter the
+  // test as registered. A mark that sets a bit has held the whole subarray through refresh_hold
+  // from the cycle of its choice, so only a cleared bit is seen late.
+  logic [WINDOW-1:0]                      insert_select;
+  logic [WINDOW-1:0]                      insert_same;
+  logic [WINDOW-1:0][3:0]                 entry_hits;
+  logic [WINDOW-1:0][3:0]                 table_next;
+  logic [WINDOW-1:0]                      blocked_next;
+  logic                                   insert_blocked;
+
+  always_comb begin
+    insert_select = entering_valid ? lowest_one(~entry_valid) : '0;
+    for (int e = 0; e < WINDOW; e++) begin
+      insert_same[e] = entry[e].index == entering.index;
+    end
+
+    for (int e = 0; e < WINDOW; e++) begin
+      logic twin_picked;
+      twin_picked = 1'b0;
+      for (int j = 0; j < WINDOW; j++) begin
+        if (j < e) twin_picked = twin_picked || ((pick[j] || issue_pick[j]) && entry_same[pair(j, e)]);
+        if (j > e) twin_picked = twin_picked || ((pick[j] || issue_pick[j]) && entry_same[pair(e, j)]);
+      end
+      entry_hits[e] = event_hits(interleave, entry[e].index, row_group(entry[e].row), seen_valid, seen_sub,
+                                 seen_group);
+      table_next[e] = (entry_hits[e] & quarter_bits(interleave, entry[e].index[1:0], seen_block))
+                      | (~entry_hits[e] & entry_table[e]);
+      blocked_next[e] = busy_next[entry[e].index] || twin_picked || mode_wait
+                        || (entry_table[e] & quarter_bits(interleave, entry[e].index[1:0], lane_arrival)) != '0;
+    end
+    insert_blocked = busy_next[entering.index] || ((pick | issue_pick) & insert_same) != '0 || mode_wait
+                     || (insert_read & quarter_bits(interleave, entering.index[1:0], lane_arrival)) != '0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      entry_valid <= '0;
+      entry <= '0;
+      entry_table <= '0;
+      entry_blocked <= '0;
+      entry_order <= '0;
+      entry_same <= '0;
+    end else begin
+      for (int e = 0; e < WINDOW; e++) begin
+        if (insert_select[e]) begin
+          entry_valid[e] <= 1'b1;
+          entry[e] <= entering;
+          entry_table[e] <= insert_table;
+          entry_blocked[e] <= insert_blocked;
+        end else begin
+          if (pick[e]) entry_valid[e] <= 1'b0;
+          entry_table[e] <= table_next[e];
+          entry_blocked[e] <= blocked_next[e];
+        end
+      end
+
+      // A new entry is younger than every other one.
+      for (int a = 0; a < WINDOW; a++) begin
+        for (int b = a + 1; b < WINDOW; b++) begin
+          if (insert_select[b]) begin
+            entry_order[pair(a, b)] <= 1'b1;
+            entry_same[pair(a, b)] <= insert_same[a];
+          end
+          if (insert_select[a]) begin
+            entry_order[pair(a, b)] <= 1'b0;
+            entry_same[pair(a, b)] <= insert_same[b];
           end
         end
       end
     end
   end
 
-  // CHANNEL ISSUE
-  // A 64-byte vector sends quarter 0 at the pick and the rest from the channel's sequence
-  // register, one tRRD gap apart, while the channel is reserved. The gap follows every quarter,
-  // also one that completes with an error, to keep the error path out of the loop.
-  request_t [CHANNELS-1:0]                sequence_request;
+  // CHANNEL RESERVATION
+  // A 64-byte vector sends quarter 0 at the pick and the rest one tRRD gap apart while the
+  // channel is reserved. The gap follows every quarter, also one that completes with an error,
+  // to keep the error path out of the loop.
   logic [CHANNELS-1:0]                    sequence_active;
   logic [CHANNELS-1:0][1:0]               sequence_quarter;
   logic [CHANNELS-1:0]                    sequence_lane;    // lane was up at the pick
+  logic [CHANNELS-1:0]                    sequence_error;   // index names no subarray
   logic [CHANNELS-1:0][TRRD_W-1:0]        gap;
-  logic [CHANNELS-1:0]                    release_write;
 
   logic [CHANNELS-1:0]                    sequence_issue;
   logic [CHANNELS-1:0]                    pick_here;
-  logic [CHANNELS-1:0]                    quarter_active;
-  logic [CHANNELS-1:0]                    quarter_error;
-  logic [CHANNELS-1:0]                    quarter_issue;
-  request_t [CHANNELS-1:0]                quarter_request;
-  logic [CHANNELS-1:0][1:0]               quarter_index;
-  logic [CHANNELS-1:0][SLOT_W-1:0]        quarter_slot;
   logic [CHANNELS-1:0]                    sequence_active_next;
   logic [CHANNELS-1:0][TRRD_W-1:0]        gap_next;
+  logic                                   picked_error;
+
+  assign picked_error = index_error(picked_index);
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      logic lane_ok;
       sequence_issue[c] = sequence_active[c] && gap[c] == '0;
-      pick_here[c] = any_pick && picked_use[c];
-      if (sequence_issue[c]) begin
-        quarter_request[c] = sequence_request[c];
-        quarter_index[c] = sequence_quarter[c];
-        lane_ok = sequence_lane[c] && lane_up[c];
-      end else begin
-        quarter_request[c] = picked;
-        quarter_index[c] = picked.wide ? 2'd0 : 2'(c);
-        lane_ok = lane_up[c];
-      end
-      quarter_active[c] = sequence_issue[c] || pick_here[c];
-      quarter_error[c] = quarter_request[c].error[quarter_index[c]] || !lane_ok;
-      quarter_issue[c] = quarter_active[c] && !quarter_error[c];
-      quarter_slot[c] = quarter_request[c].slot
-                        + (quarter_request[c].wide ? SLOT_W'(quarter_index[c]) : SLOT_W'(0));
+      pick_here[c] = any_pick && (!interleave || picked_index[1:0] == 2'(c));
 
-      if (quarter_active[c]) begin
+      if (sequence_issue[c] || pick_here[c]) begin
         gap_next[c] = gap_length;
       end else if (gap[c] != '0) begin
         gap_next[c] = gap[c] - TRRD_W'(1);
@@ -489,7 +510,7 @@ module etc_access_scheduler
       end
 
       sequence_active_next[c] = sequence_active[c];
-      if (pick_here[c] && picked.wide) begin
+      if (pick_here[c] && interleave) begin
         sequence_active_next[c] = 1'b1;
       end else if (sequence_issue[c] && sequence_quarter[c] == 2'd3) begin
         sequence_active_next[c] = 1'b0;
@@ -499,24 +520,68 @@ module etc_access_scheduler
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      sequence_request <= '0;
       sequence_active <= '0;
       sequence_quarter <= '0;
       sequence_lane <= '0;
+      sequence_error <= '0;
       gap <= '0;
       channel_busy <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         sequence_active[c] <= sequence_active_next[c];
-        if (pick_here[c] && picked.wide) begin
-          sequence_request[c] <= picked;
+        if (pick_here[c] && interleave) begin
           sequence_quarter[c] <= 2'd1;
-          sequence_lane[c] <= lane_up[c];
+          sequence_lane[c] <= lane_pick[c];
+          sequence_error[c] <= picked_error;
         end else if (sequence_issue[c]) begin
           sequence_quarter[c] <= sequence_quarter[c] + 2'd1;
         end
         gap[c] <= gap_next[c];
         channel_busy[c] <= sequence_active_next[c] || gap_next[c] != '0;
+      end
+    end
+  end
+
+  // CHANNEL ISSUE
+  // Commands reach iss_* a cycle after the pick, so the 16-way read of the picked entry and the
+  // way out to the partitions have a cycle of their own. Row, column, the block's subarrays and
+  // write-buffer entries of a 64-byte vector stay in the issue registers, and each later quarter
+  // only steps their low bits and the slot.
+  logic [CHANNELS-1:0]                    issue_from_pick;
+  logic [CHANNELS-1:0]                    issue_from_sequence;
+  logic [CHANNELS-1:0][1:0]               issue_quarter;
+  logic [CHANNELS-1:0]                    issue_lane;       // lane up for this quarter
+  logic [CHANNELS-1:0]                    release_write;
+
+  logic [CHANNELS-1:0]                    quarter_active;
+  logic [CHANNELS-1:0]                    quarter_error;
+  logic [CHANNELS-1:0]                    quarter_write;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      issue_from_pick <= '0;
+      issue_from_sequence <= '0;
+      issue_quarter <= '0;
+      issue_lane <= '0;
+    end else begin
+      issue_from_pick <= pick_here;
+      issue_from_sequence <= sequence_issue;
+      issue_quarter <= sequence_quarter;
+      for (int c = 0; c < CHANNELS; c++) begin
+        issue_lane[c] <= lane_pick[c] && (!sequence_issue[c] || sequence_lane[c]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      quarter_active[c] = issue_from_sequence[c] || issue_from_pick[c];
+      if (issue_from_sequence[c]) begin
+        quarter_error[c] = sequence_error[c] || !issue_lane[c];
+        quarter_write[c] = iss_write[c];
+      end else begin
+        quarter_error[c] = index_error(issued.index) || !issue_lane[c];
+        quarter_write[c] = issued.write;
       end
     end
   end
@@ -531,24 +596,26 @@ module etc_access_scheduler
       iss_slot <= '0;
       iss_wbuf <= '0;
       cmpl_valid <= '0;
-      cmpl_slot <= '0;
       cmpl_error <= '0;
       release_write <= '0;
       window_leave <= 1'b0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        iss_valid[c] <= quarter_issue[c];
-        cmpl_valid[c] <= quarter_active[c] && (quarter_error[c] || quarter_request[c].write);
-        release_write[c] <= quarter_active[c] && quarter_request[c].write;
-        if (quarter_active[c]) begin
-          iss_write[c] <= quarter_request[c].write;
-          iss_sub[c] <= quarter_sub(quarter_request[c].wide, quarter_request[c].sub,
-                                    quarter_index[c]);
-          iss_row[c] <= quarter_request[c].row;
-          iss_col[c] <= quarter_request[c].col;
-          iss_slot[c] <= quarter_slot[c];
-          iss_wbuf[c] <= quarter_request[c].wbuf[quarter_index[c]];
-          cmpl_slot[c] <= quarter_slot[c];
+        iss_valid[c] <= quarter_active[c] && !quarter_error[c];
+        cmpl_valid[c] <= quarter_active[c] && (quarter_error[c] || quarter_write[c]);
+        release_write[c] <= quarter_active[c] && quarter_write[c];
+        if (issue_from_sequence[c]) begin
+          iss_sub[c][1:0] <= issue_quarter[c];
+          iss_slot[c] <= iss_slot[c] + SLOT_W'(1);
+          iss_wbuf[c][1:0] <= issue_quarter[c];
+          cmpl_error[c] <= quarter_error[c];
+        end else if (issue_from_pick[c]) begin
+          iss_write[c] <= issued.write;
+          iss_sub[c] <= issued.index & ~SUB_W'(interleave ? 3 : 0);
+          iss_row[c] <= issued.row;
+          iss_col[c] <= issued.col;
+          iss_slot[c] <= issued.slot;
+          iss_wbuf[c] <= issued.wbuf;
           cmpl_error[c] <= quarter_error[c];
         end
       end
@@ -556,46 +623,74 @@ module etc_access_scheduler
     end
   end
 
-  // A write's buffer entry is released once the command naming it is on iss_*, or when the
-  // quarter completed with an error instead.
+  // A completion names the slot on iss_slot, which is loaded with it. A write's buffer entry is
+  // released once the command naming it is on iss_*, or when the quarter completed with an error
+  // instead.
+  assign cmpl_slot = iss_slot;
   assign wbuf_release = release_write;
   assign wbuf_release_entry = iss_wbuf;
 
   // ASSERTIONS
   always_ff @(posedge core_clk) begin
     if (!core_rst) begin
-      // at most one pick, never into a busy subarray
+      // at most one pick, never into a subarray that is in its row cycle or refresh on a lane
+      // that is up
       assert ((pick & (pick - WINDOW'(1))) == '0);
-      for (int c = 0; c < CHANNELS; c++) begin
-        for (int s = 0; s < SUBARRAYS; s++) begin
-          if (row_set[c][s]) begin
-            assert (row_timer[c][s] == '0);
-            assert (refresh_state[c][s] == STATE_IDLE);
-          end
+      if (any_pick && !picked_error) begin
+        if (interleave ? lane_pick[picked_index[1:0]] : lane_pick != '0) begin
+          assert (row_timer[picked_index] == '0);
         end
-        // one access per channel per cycle
-        assert (!(sequence_issue[c] && pick_here[c]));
+        for (int c = 0; c < CHANNELS; c++) begin
+          for (int q = 0; q < 4; q++) begin
+            if (interleave && c == int'(picked_index[1:0]) && lane_pick[c]) begin
+              assert (refresh_state[c][int'(picked_index) - c + q] == STATE_IDLE);
+            end
+          end
+          if (!interleave && lane_pick[c]) assert (refresh_state[c][picked_index] == STATE_IDLE);
+        end
       end
 
-      // the window always has room for the request leaving stage 3
-      assert (!stage3_valid || entry_valid != '1);
+      // one access per channel per cycle
+      for (int c = 0; c < CHANNELS; c++) begin
+        assert (!(sequence_issue[c] && pick_here[c]));
+        assert (!(issue_from_sequence[c] && issue_from_pick[c]));
+      end
 
-      // window bits match the refresh state of every quarter
+      // the window always has room for the request entering it
+      assert (!entering_valid || entry_valid != '1);
+
+      // Same-address order needs no check of its own. Two entries with one vector address have
+      // the same index, row group and table bits, so the free test passes both or neither, and
+      // the older is picked first and then blocks the younger for tRC.
+      for (int e = 0; e < WINDOW; e++) begin
+        for (int j = 0; j < WINDOW; j++) begin
+          if (pick[e] && j != e && entry_valid[j] && (j < e ? entry_order[pair(j, e)] : !entry_order[pair(e, j)])) begin
+            assert ({entry[j].row, entry[j].col, entry[j].index} != {entry[e].row, entry[e].col, entry[e].index}
+                    || !(entry[j].write || entry[e].write));
+          end
+        end
+      end
+
+      // Window bits match the refresh state of every quarter, as it was before the event that
+      // reaches the window in this cycle.
       for (int e = 0; e < WINDOW; e++) begin
         if (entry_valid[e]) begin
           for (int q = 0; q < 4; q++) begin
-            if (entry[e].error[q]) begin
-              assert (!entry_busy[e][q] && !entry_due[e][q]);
+            if (index_error(entry[e].index)) begin
+              assert (!entry_table[e][q]);
             end else begin
-              logic [1:0]         channel;
-              logic [SUB_W-1:0]   sub;
-              logic               group_match;
-              channel = quarter_channel(entry[e].wide, entry[e].sub[1:0], 2'(q));
-              sub = quarter_sub(entry[e].wide, entry[e].sub, 2'(q));
-              group_match = refresh_pointer[channel][sub] == row_group(entry[e].row);
-              assert (entry_busy[e][q]
-                      == (group_match && refresh_state[channel][sub] == STATE_REFRESHING));
-              assert (entry_due[e][q] == (group_match && refresh_state[channel][sub] == STATE_DUE));
+              int   channel;
+              int   sub;
+              logic expected;
+              channel = interleave ? int'(entry[e].index[1:0]) : q;
+              sub = interleave ? int'(entry[e].index) - channel + q : int'(entry[e].index);
+              expected = refresh_pointer[channel][sub] == row_group(entry[e].row)
+                         && refresh_state[channel][sub] != STATE_IDLE;
+              if (seen_valid[channel] && int'(seen_sub[channel]) == sub
+                  && seen_group[channel] == row_group(entry[e].row)) begin
+                expected = !seen_block[channel];
+              end
+              assert (entry_table[e][q] == expected);
             end
           end
         end

@@ -8,16 +8,15 @@ module etc_conflict_table
   // window-entry read, bits registered two cycles later
   input  logic                         read_valid,
   input  logic [GROUP_W-1:0]           read_group,
-  input  logic [3:0][SUB_W-1:0]        read_sub,
-  output logic [3:0]                   read_busy,
-  output logic [3:0]                   read_due,
+  input  logic [SUB_W-1:0]             read_sub,
+  output logic [3:0]                   read_block,      // busy or due of subarrays {read_sub[hi], 0..3}
 
-  // refresh event, written one cycle later
-  input  logic                         update_valid,
-  input  logic [GROUP_W-1:0]           update_group,
-  input  logic [SUB_W-1:0]             update_sub,
-  input  logic                         update_busy,
-  input  logic                         update_due,
+  // refresh event, written at the end of this cycle
+  input  logic                         event_valid,
+  input  logic [GROUP_W-1:0]           event_group,
+  input  logic [SUB_W-1:0]             event_sub,
+  input  logic                         event_busy,
+  input  logic                         event_due,
 
   output logic                         cleared
 );
@@ -54,7 +53,7 @@ module etc_conflict_table
   etc_regfile_128x64 u_table (
     .clk           (core_clk),
     .read_enable   (read_valid),
-    .read_address  (word_address(read_group, read_sub[0])),
+    .read_address  (word_address(read_group, read_sub)),
     .read_data     (read_data),
     .write_enable  (write_enable),
     .write_address (write_address),
@@ -63,20 +62,20 @@ module etc_conflict_table
   );
 
   // READ
-  // The four quarters of a 64-byte vector lie in one word, because SUBS_PER_WORD is a multiple
-  // of four.
-  logic [3:0][BIT_W-1:0] read_bit;
+  // The four subarrays of a 64-byte vector lie in one word, because SUBS_PER_WORD is a multiple
+  // of four, so one read serves both interleaves. The bits are registered here, beside the
+  // macro, so that the window does not reach across the block to the four tables.
+  logic [BIT_W-3:0] read_quad;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      read_bit <= '0;
-      read_busy <= '0;
-      read_due <= '0;
+      read_quad <= '0;
+      read_block <= '0;
     end else begin
+      if (read_valid) read_quad <= (BIT_W-2)'(int'(bit_index(read_sub)) / 4);
       for (int q = 0; q < 4; q++) begin
-        read_bit[q] <= bit_index(read_sub[q]);
-        read_busy[q] <= read_data[word_bit_t'(read_bit[q])];
-        read_due[q] <= read_data[word_bit_t'(DUE_OFFSET + int'(read_bit[q]))];
+        read_block[q] <= read_data[word_bit_t'({read_quad, 2'(q)})]
+                         | read_data[word_bit_t'(DUE_OFFSET + int'({read_quad, 2'(q)}))];
       end
     end
   end
@@ -86,51 +85,37 @@ module etc_conflict_table
   // subarray's two bits through the mask, so it never needs a read of the word.
   logic [WORD_W:0] clear_count;     // reaches TABLE_WORDS once every clear write has been issued
   logic            clear_issue;
-  logic [63:0]     update_mask;
-  logic [63:0]     update_data;
 
   assign clear_issue = !clear_count[WORD_W];
-
-  always_comb begin
-    update_mask = '0;
-    update_data = '0;
-    update_mask[word_bit_t'(bit_index(update_sub))] = 1'b1;
-    update_mask[word_bit_t'(DUE_OFFSET + int'(bit_index(update_sub)))] = 1'b1;
-    update_data[word_bit_t'(bit_index(update_sub))] = update_busy;
-    update_data[word_bit_t'(DUE_OFFSET + int'(bit_index(update_sub)))] = update_due;
-  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       clear_count <= '0;
       cleared <= 1'b0;
-      write_enable <= 1'b0;
-      write_address <= '0;
-      write_data <= '0;
-      write_mask <= '0;
     end else begin
-      if (clear_issue) begin
-        write_enable <= 1'b1;
-        write_address <= clear_count[WORD_W-1:0];
-        write_data <= '0;
-        write_mask <= '1;
-        clear_count <= clear_count + (WORD_W+1)'(1);
-      end else begin
-        write_enable <= update_valid;
-        write_address <= word_address(update_group, update_sub);
-        write_data <= update_data;
-        write_mask <= update_mask;
-      end
+      if (clear_issue) clear_count <= clear_count + (WORD_W+1)'(1);
       cleared <= clear_count[WORD_W];
     end
   end
 
+  always_comb begin
+    logic [BIT_W-1:0] event_bit;
+    event_bit = bit_index(event_sub);
+    write_enable = clear_issue || event_valid;
+    write_address = clear_issue ? clear_count[WORD_W-1:0] : word_address(event_group, event_sub);
+    write_mask = '0;
+    write_mask[word_bit_t'(event_bit)] = 1'b1;
+    write_mask[word_bit_t'(DUE_OFFSET + int'(event_bit))] = 1'b1;
+    if (clear_issue) write_mask = '1;
+    write_data = {{(64 - DUE_OFFSET){event_due & ~clear_issue}}, {DUE_OFFSET{event_busy & ~clear_issue}}};
+  end
+
   // ASSERTIONS
-  // The update register holds one event and drains every cycle, so it overflows only if an
-  // event arrives while the clear still owns the write port.
+  // Each event is written in its own cycle, so updates can only be lost if one arrives while the
+  // clear still owns the write port.
   always_ff @(posedge core_clk) begin
     if (!core_rst) begin
-      assert (!(update_valid && clear_issue));
+      assert (!(event_valid && clear_issue));
       assert (!(read_valid && !cleared));
     end
   end

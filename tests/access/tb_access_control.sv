@@ -81,6 +81,12 @@ module tb_access_control;
     if (test_errors <= 10) $display("ERROR cycle %0d: %s", cycle, message);
   endtask
 
+  // Channel and local address of quarter q, as the address map gives them.
+  function automatic bit [LOCAL_W+1:0] location(input bit wide, input bit [ADDR_W-1:0] address, input int q);
+    if (wide) return {address[1:0], address[ADDR_W-1:2], 2'(q)};
+    return {2'(q), address};
+  endfunction
+
   // REQUEST SOURCE
   typedef struct {
     bit                 write;
@@ -100,8 +106,8 @@ module tb_access_control;
 
   request_t  source[$];
   accepted_t alloc_queue[$];
-  bit [VECTOR_W-1:0] reference[bit [ADDR_W:0]];   // by {interleave, vector address}
-  bit                unchecked[bit [ADDR_W:0]];   // addresses whose data the reference lost
+  bit [QUARTER_W-1:0] reference[bit [LOCAL_W+1:0]];   // by {channel, local address}
+  bit                 unchecked[bit [LOCAL_W+1:0]];   // locations whose data the reference lost
   int accepted_count;
   int released_count;
   int last_accept_cycle;
@@ -112,18 +118,20 @@ module tb_access_control;
     end else begin
       if (cmp_req_valid && cmp_req_ready) begin
         accepted_t record;
-        bit [ADDR_W:0] key;
-        key = {cfg_interleave, cmp_req_addr};
         record.id = accepted_count;
         record.write = cmp_req_write;
-        record.wide = cfg_interleave;
+        record.wide = core_interleave;
         record.address = cmp_req_addr;
         record.accept_cycle = cycle;
-        if (cmp_req_write) begin
-          reference[key] = cmp_req_wdata;
-          record.expected = '0;
-        end else begin
-          record.expected = reference.exists(key) ? reference[key] : '0;
+        record.expected = '0;
+        for (int q = 0; q < CHANNELS; q++) begin
+          bit [LOCAL_W+1:0] key;
+          key = location(core_interleave, cmp_req_addr, q);
+          if (cmp_req_write) begin
+            reference[key] = cmp_req_wdata[q*QUARTER_W +: QUARTER_W];
+          end else if (reference.exists(key)) begin
+            record.expected[q*QUARTER_W +: QUARTER_W] = reference[key];
+          end
         end
         alloc_queue.push_back(record);
         accepted_count++;
@@ -141,6 +149,23 @@ module tb_access_control;
       end else begin
         cmp_req_valid <= 1'b0;
       end
+    end
+  end
+
+  // CORE INTERLEAVE
+  // CTRL.interleave reaches a request only once nothing is outstanding: no slot allocated, none
+  // being allocated and none accepted in this cycle.
+  bit core_interleave;
+  int narrow_after_change;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      core_interleave <= 1'b0;
+    end else begin
+      if (rob_free == (SLOT_W+1)'(SLOTS) && !alloc_valid && !(cmp_req_valid && cmp_req_ready)) begin
+        core_interleave <= cfg_interleave;
+      end
+      if (alloc_valid && !alloc_wide && cfg_interleave) narrow_after_change++;
     end
   end
 
@@ -249,18 +274,21 @@ module tb_access_control;
           end
         end
         if (ready_to_go) begin
-          bit [ADDR_W:0] key;
-          key = {slots[head].wide, slots[head].address};
+          int quarter_low;
+          int quarter_high;
+          quarter_low = slots[head].wide ? slots[head].quarter : 0;
+          quarter_high = slots[head].wide ? slots[head].quarter : CHANNELS - 1;
           if (slots[head].error) begin
             error_responses++;
             // a write quarter that failed leaves older data, which the reference does not follow
-            if (slots[head].write) unchecked[key] = 1'b1;
-          end else if (!slots[head].write && !unchecked.exists(key)) begin
-            int quarter_low;
-            int quarter_high;
-            quarter_low = slots[head].wide ? slots[head].quarter : 0;
-            quarter_high = slots[head].wide ? slots[head].quarter : CHANNELS - 1;
+            if (slots[head].write) begin
+              for (int q = quarter_low; q <= quarter_high; q++) begin
+                unchecked[location(slots[head].wide, slots[head].address, q)] = 1'b1;
+              end
+            end
+          end else if (!slots[head].write) begin
             for (int q = quarter_low; q <= quarter_high; q++) begin
+              if (unchecked.exists(location(slots[head].wide, slots[head].address, q))) continue;
               if (slots[head].data[q*QUARTER_W +: QUARTER_W]
                   != slots[head].expected[q*QUARTER_W +: QUARTER_W]) begin
                 fail($sformatf("request %0d address %h quarter %0d read %h, expected %h", slots[head].id,
@@ -408,10 +436,13 @@ module tb_access_control;
     end
   end
 
+  // The pick reads lane_up through two registers, and its commands reach iss_* two cycles later.
   logic [CHANNELS-1:0] lane_up_at_pick;
+  logic [2:0][CHANNELS-1:0] lane_up_delayed;
 
   always @(posedge core_clk) begin
-    lane_up_at_pick <= lane_up;
+    lane_up_delayed <= {lane_up_delayed[1:0], lane_up};
+    lane_up_at_pick <= lane_up_delayed[2];
     if (!core_rst) picks <= picks + int'(iss_valid[0]);
     if (!core_rst && iss_ref_valid[0]) begin
       refresh_seen <= refresh_seen + 1;
@@ -420,20 +451,68 @@ module tb_access_control;
     end
   end
 
-  // Stage of the entry path that this cycle's refresh event reaches.
+  // Stage of the entry path that a refresh event reaches, a cycle after the table has taken it.
   int probe_cycle;
   int probe_stage;
   bit probe_hit;
 
   always @(posedge core_clk) begin
-    if (cycle == probe_cycle) begin
+    if (cycle == probe_cycle + 1) begin
       case (probe_stage)
-        1: probe_hit <= dut.u_scheduler.accepted_hits != '0 && dut.u_scheduler.alloc_valid;
-        2: probe_hit <= dut.u_scheduler.stage2_hits != '0 && dut.u_scheduler.stage2_valid;
-        3: probe_hit <= dut.u_scheduler.stage3_hits != '0 && dut.u_scheduler.stage3_valid;
-        4: probe_hit <= dut.u_scheduler.entry_hits != '0;
+        1: probe_hit <= dut.u_scheduler.staged_hits != '0 && dut.u_scheduler.staged_valid;
+        2: probe_hit <= dut.u_scheduler.entering_hits != '0 && dut.u_scheduler.entering_valid;
+        3, 4: probe_hit <= dut.u_scheduler.entry_hits != '0;
         default: probe_hit <= 1'b1;
       endcase
+    end
+  end
+
+  // FORCED REFRESH AGE
+  // Each forced_refresh pulse is paired with the next refresh command of its channel, since both
+  // go in order of subarray. The age at the forced mark counts from the subarray's last refresh
+  // command. The first refresh after reset is not counted, because it waits for the table clear.
+  // A channel makes one refresh event a cycle: a forced mark seen on forced_refresh a cycle later,
+  // an issue seen on iss_ref two cycles later, or a completion a cycle after done_valid.
+  typedef struct {
+    int channel;
+    int mark;
+    int age;
+  } forced_t;
+
+  bit      deadline_check;
+  int      forced_pulses[CHANNELS][$];
+  int      last_command[CHANNELS][SUBARRAYS];
+  bit      slot_used[CHANNELS][int];
+  forced_t forced_marks[$];
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      for (int c = 0; c < CHANNELS; c++) forced_pulses[c].delete();
+    end else if (deadline_check) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (forced_refresh[c]) begin
+          forced_pulses[c].push_back(cycle);
+          slot_used[c][cycle - 1] = 1'b1;
+        end
+        if (done_valid[c]) slot_used[c][cycle + 1] = 1'b1;
+        if (iss_ref_valid[c]) begin
+          int sub;
+          int pulse;
+          sub = int'(iss_ref_sub[c]);
+          slot_used[c][cycle - 2] = 1'b1;
+          if (forced_pulses[c].size() == 0) begin
+            fail($sformatf("channel %0d refresh of subarray %0d without a forced mark", c, sub));
+          end else begin
+            forced_t item;
+            pulse = forced_pulses[c].pop_front();
+            item.channel = c;
+            item.mark = pulse - 1;
+            item.age = pulse - 1 - last_command[c][sub];
+            if (last_command[c][sub] != 0) forced_marks.push_back(item);
+          end
+          last_command[c][sub] = cycle;
+        end
+      end
     end
   end
 
@@ -606,9 +685,9 @@ module tb_access_control;
     wait_drained(20000);
   endtask
 
-  // The entry path is the table read in the allocation cycle (acceptance + 1), two register
-  // stages and the first window cycle. A completion released in cycle D is applied to the
-  // refresh state and the table at the end of cycle D + 2, so a request accepted in cycle
+  // The entry path is the table read in the allocation cycle (acceptance + 1), a stage while the
+  // bits are read and registered, the entry cycle and the first window cycle. A completion released
+  // in cycle D is written to the table at the end of cycle D + 2, so a request accepted in cycle
   // D + 2 - k meets it k cycles after acceptance.
   task automatic test_bypass(input bit interleave);
     $display("TEST refresh update in each cycle of the entry path, %s interleave",
@@ -649,7 +728,7 @@ module tb_access_control;
         probe_hit = 1'b0;
         done_release[0] = release_cycle;
         push(1'b0, address, accept_cycle);
-        while (cycle <= probe_cycle + 1) @(posedge core_clk);
+        while (cycle <= probe_cycle + 2) @(posedge core_clk);
         if (last_accept_cycle != accept_cycle) begin
           fail($sformatf("bypass offset %0d: accepted in cycle %0d, planned %0d", offset, last_accept_cycle,
                          accept_cycle));
@@ -688,6 +767,50 @@ module tb_access_control;
     if (total_forced != total_refresh) fail($sformatf("%0d refreshes but %0d forced", total_refresh, total_forced));
     if (longest_interval > RETENTION) fail($sformatf("longest refresh interval %0d", longest_interval));
     $display("  %0d refreshes, %0d forced, longest interval %0d cycles", total_refresh, total_forced, longest_interval);
+  endtask
+
+  // With an unloaded table every refresh is forced, when its age reaches REF_DEADLINE rounded
+  // down to 16-cycle ticks: at most 31 cycles early, and later only while every cycle since the
+  // deadline went to another event of the channel.
+  task automatic test_deadline();
+    int deadline;
+    int lowest;
+    int highest;
+    int late;
+    deadline = 290;
+    $display("TEST forced refresh age against REF_DEADLINE %0d", deadline);
+    cfg_ref_deadline = AGE_W'(deadline);
+    for (int c = 0; c < CHANNELS; c++) begin
+      slot_used[c].delete();
+      for (int s = 0; s < SUBARRAYS; s++) last_command[c][s] = 0;
+    end
+    forced_marks.delete();
+    deadline_check = 1'b1;
+    reset_dut(1'b0, 1'b0);
+    wait_cycles(3000);
+    deadline_check = 1'b0;
+    lowest = 1 << 30;
+    highest = 0;
+    late = 0;
+    foreach (forced_marks[i]) begin
+      if (forced_marks[i].age < lowest) lowest = forced_marks[i].age;
+      if (forced_marks[i].age > highest) highest = forced_marks[i].age;
+      if (forced_marks[i].age > deadline) begin
+        late++;
+        for (int x = forced_marks[i].mark - (forced_marks[i].age - deadline); x < forced_marks[i].mark; x++) begin
+          if (!slot_used[forced_marks[i].channel].exists(x)) begin
+            fail($sformatf("channel %0d marked at age %0d, with cycle %0d free", forced_marks[i].channel,
+                           forced_marks[i].age, x));
+            break;
+          end
+        end
+      end
+    end
+    if (forced_marks.size() < CHANNELS * SUBARRAYS * 4) fail($sformatf("only %0d forced refreshes", forced_marks.size()));
+    if (lowest < deadline - 31) fail($sformatf("refresh forced at age %0d, deadline %0d", lowest, deadline));
+    $display("  %0d forced refreshes at ages %0d to %0d cycles, %0d late behind other events",
+             forced_marks.size(), lowest, highest, late);
+    cfg_ref_deadline = AGE_W'(DEADLINE_RESET);
   endtask
 
   task automatic test_loaded_table();
@@ -790,6 +913,40 @@ module tb_access_control;
     $display("  %0d error responses", error_responses);
   endtask
 
+  // CTRL.interleave changes while requests are outstanding, as after a register reset. The core
+  // must keep the old interleave until it has drained, and the first requests after that meet
+  // row cycles that the old interleave started on the same subarrays.
+  task automatic test_interleave_change();
+    int wide_before;
+    $display("TEST interleave change with requests outstanding");
+    cfg_trc = TRC_W'(31);
+    reset_dut(1'b0, 1'b0);
+    wait_ready();
+    for (int round = 0; round < 2; round++) begin
+      bit old_interleave;
+      old_interleave = cfg_interleave;
+      for (int i = 0; i < 300; i++) begin
+        push($urandom_range(0, 1), vector_address($urandom_range(0, 3), $urandom_range(0, 7), 4 + $urandom_range(0, 3)));
+      end
+      wait_cycles(40);
+      if (source.size() == 0) fail("traffic ended before the interleave changed");
+      narrow_after_change = 0;
+      wide_before = accepted_count;
+      cfg_interleave = !old_interleave;
+      for (int limit = 0; source.size() != 0 && limit < 5000; limit++) @(posedge core_clk);
+      if (core_interleave != old_interleave) fail("interleave taken while requests were outstanding");
+      wait_drained(5000);
+      for (int i = 0; i < 40; i++) begin
+        push(i % 2 == 0, vector_address($urandom_range(0, 3), $urandom_range(0, 7), 4 + $urandom_range(0, 3)));
+      end
+      wait_drained(5000);
+      if (core_interleave == old_interleave) fail("interleave not taken after the drain");
+      if (!old_interleave && narrow_after_change == 0) fail("no 16-byte request accepted after the change");
+      $display("  %0d requests accepted with the old interleave after the change", accepted_count - wide_before - 40);
+    end
+    cfg_trc = TRC_W'(TRC_RESET);
+  endtask
+
   // SEQUENCE
   initial begin
     string name;
@@ -814,6 +971,7 @@ module tb_access_control;
     release_percent = 100;
     for (int c = 0; c < CHANNELS; c++) done_release[c] = 0;
     probe_cycle = -1;
+    deadline_check = 1'b0;
     if (!$value$plusargs("test=%s", name)) name = "all";
 
     if (name == "all" || name == "clear") begin test_clear(); close_test(); end
@@ -824,6 +982,7 @@ module tb_access_control;
     if (name == "all" || name == "bypass") begin test_bypass(1'b0); close_test(); end
     if (name == "all" || name == "bypass") begin test_bypass(1'b1); close_test(); end
     if (name == "all" || name == "forced") begin test_forced_refresh(); close_test(); end
+    if (name == "all" || name == "forced") begin test_deadline(); close_test(); end
     if (name == "all" || name == "loaded") begin test_loaded_table(); close_test(); end
     if (name == "all" || name == "random") begin test_random(1'b0, 10, 1, 3000, 100); close_test(); end
     if (name == "all" || name == "random") begin test_random(1'b1, 10, 1, 3000, 20); close_test(); end
@@ -832,6 +991,7 @@ module tb_access_control;
     if (name == "all" || name == "blocked") begin test_blocked_writes(1'b0); close_test(); end
     if (name == "all" || name == "blocked") begin test_blocked_writes(1'b1); close_test(); end
     if (name == "all" || name == "lane") begin test_lane_down(); close_test(); end
+    if (name == "all" || name == "interleave") begin test_interleave_change(); close_test(); end
 
     $display("%0d passed, %0d failed", tests_passed, tests_failed);
     if (errors != 0) $fatal(1, "access unit test: %0d errors", errors);
