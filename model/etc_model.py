@@ -1,0 +1,260 @@
+from dataclasses import dataclass, field
+
+# SIZES
+SUBARRAYS = 32
+CHANNELS = 4
+ADDRESS_BITS = 20
+QUARTER_BITS = 128
+HALF_BITS = 64
+CHECK_BITS = 8
+CODE_BITS = 144
+ROW_GROUPS = 128
+
+INTERLEAVE_16 = 0
+INTERLEAVE_64 = 1
+
+# REGISTER OFFSETS
+CTRL = 0x000
+TRC = 0x004
+TRRD = 0x008
+TRFC = 0x00C
+REF_DEADLINE = 0x010
+SLOT_CYCLES = 0x014
+STATUS = 0x018
+STICKY = 0x01C
+SCHED_LO = 0x020
+SCHED_HI = 0x024
+SCHED_COMMIT = 0x028
+
+OKAY = 0
+SLVERR = 2
+
+# STICKY FIELDS
+STICKY_OVERFLOW = 0
+STICKY_UNDERFLOW = 4
+STICKY_FORCED = 8
+STICKY_CONFLICT = 12
+STICKY_UNCORRECTED = 16
+STICKY_CORRECTED = 20
+
+
+# HSIAO (72,64) CODE
+
+def hsiao_columns():
+    weight_three = [value for value in range(256) if bin(value).count("1") == 3]
+    weight_five = [value for value in range(256) if bin(value).count("1") == 5]
+    return weight_three + weight_five[:HALF_BITS - len(weight_three)]
+
+
+COLUMNS = hsiao_columns()
+SYNDROME_TO_BIT = {column: bit for bit, column in enumerate(COLUMNS)}
+SYNDROME_TO_BIT.update({1 << j: HALF_BITS + j for j in range(CHECK_BITS)})
+
+
+def hsiao_check(data):
+    check = 0
+    for bit in range(HALF_BITS):
+        if (data >> bit) & 1:
+            check ^= COLUMNS[bit]
+    return check
+
+
+def encode_half(data):
+    return (hsiao_check(data) << HALF_BITS) | data
+
+
+def decode_half(code):
+    """Return (data, corrected, uncorrectable) for one 72-bit half."""
+    data = code & ((1 << HALF_BITS) - 1)
+    syndrome = hsiao_check(data) ^ (code >> HALF_BITS)
+    if syndrome == 0:
+        return data, False, False
+    if syndrome not in SYNDROME_TO_BIT:
+        return data, False, True
+    bit = SYNDROME_TO_BIT[syndrome]
+    if bit < HALF_BITS:
+        data ^= 1 << bit
+    return data, True, False
+
+
+def encode_quarter(data):
+    low = encode_half(data & ((1 << HALF_BITS) - 1))
+    high = encode_half(data >> HALF_BITS)
+    return (high << 72) | low
+
+
+def decode_quarter(code):
+    low, low_corrected, low_bad = decode_half(code & ((1 << 72) - 1))
+    high, high_corrected, high_bad = decode_half(code >> 72)
+    return (high << HALF_BITS) | low, low_corrected or high_corrected, low_bad or high_bad
+
+
+# ADDRESS MAP
+
+@dataclass(frozen=True)
+class QuarterAddress:
+    channel: int
+    local: int
+
+    @property
+    def subarray(self):
+        return self.local & 0x1F
+
+    @property
+    def column(self):
+        return (self.local >> 5) & 0x7
+
+    @property
+    def row(self):
+        return self.local >> 8
+
+    @property
+    def row_group(self):
+        return self.row >> 5
+
+
+def quarter_addresses(vector, interleave):
+    vector &= (1 << ADDRESS_BITS) - 1
+    if interleave == INTERLEAVE_16:
+        return [QuarterAddress(quarter, vector) for quarter in range(CHANNELS)]
+    channel = vector & 0x3
+    return [QuarterAddress(channel, ((vector >> 2) << 2) | quarter) for quarter in range(CHANNELS)]
+
+
+def quarter_of(vector_data, quarter):
+    return (vector_data >> (QUARTER_BITS * quarter)) & ((1 << QUARTER_BITS) - 1)
+
+
+# REGISTERS
+
+@dataclass(frozen=True)
+class Register:
+    name: str
+    address: int
+    access: str
+    reset: int
+    mask: int
+
+
+REGISTERS = [
+    Register("CTRL", CTRL, "RW", 0, 0x1),
+    Register("TRC", TRC, "RW", 10, 0x1F),
+    Register("TRRD", TRRD, "RW", 1, 0x7),
+    Register("TRFC", TRFC, "RW", 20, 0x3F),
+    Register("REF_DEADLINE", REF_DEADLINE, "RW", 440, 0x3FF),
+    Register("SLOT_CYCLES", SLOT_CYCLES, "RW", 2, 0xFF),
+    Register("STATUS", STATUS, "RO", 0, 0x7F),
+    Register("STICKY", STICKY, "W1C", 0, 0xFFFFFF),
+    Register("SCHED_LO", SCHED_LO, "RW", 0, 0xFFFFFFFF),
+    Register("SCHED_HI", SCHED_HI, "RW", 0, 0xFFFFFFFF),
+    Register("SCHED_COMMIT", SCHED_COMMIT, "WO", 0, 0x800000FF),
+]
+REGISTER_AT = {register.address: register for register in REGISTERS}
+ACCESS_CODE = {"RW": 0, "RO": 1, "W1C": 2, "WO": 3}
+
+
+def strobe_mask(strobe):
+    return sum(0xFF << (8 * byte) for byte in range(4) if (strobe >> byte) & 1)
+
+
+@dataclass
+class Response:
+    error: bool
+    data: int | None  # None where the data is not defined
+
+
+@dataclass
+class Tile:
+    """Port-level behaviour with every request taken in request order."""
+
+    subarrays: int = SUBARRAYS
+    interleave: int = INTERLEAVE_16
+    stored: dict = field(default_factory=dict)   # (channel, local) -> 144-bit codeword
+    lane_up: list = field(default_factory=lambda: [True] * CHANNELS)
+    registers: dict = field(default_factory=dict)
+    staging: int = 0
+    schedule: dict = field(default_factory=dict)
+    table_loaded: bool = False
+
+    def __post_init__(self):
+        self.reset_registers()
+
+    # REGISTER FILE
+    def reset_registers(self):
+        self.registers = {register.address: register.reset for register in REGISTERS}
+        self.interleave = INTERLEAVE_16
+
+    def set_sticky(self, field_base, channel):
+        self.registers[STICKY] |= 1 << (field_base + channel)
+
+    def status(self):
+        value = sum(1 << channel for channel in range(CHANNELS) if self.lane_up[channel])
+        value |= 1 << 4
+        value |= int(self.table_loaded) << 5
+        return value
+
+    def register_read(self, address):
+        register = REGISTER_AT.get(address)
+        if register is None:
+            return 0, SLVERR
+        if register.access == "WO":
+            return 0, OKAY
+        if address == STATUS:
+            return self.status(), OKAY
+        return self.registers[address] & register.mask, OKAY
+
+    def register_write(self, address, data, strobe=0xF):
+        register = REGISTER_AT.get(address)
+        if register is None:
+            return SLVERR
+        written = strobe_mask(strobe) & register.mask
+        old = self.registers[address]
+        if register.access == "RW":
+            self.registers[address] = (old & ~written) | (data & written)
+        elif register.access == "W1C":
+            self.registers[address] = old & ~(data & written)
+        elif register.access == "WO":
+            value = data & written
+            word = value & 0xFF
+            self.schedule[word] = (self.registers[SCHED_HI] << 32) | self.registers[SCHED_LO]
+            self.table_loaded = bool(value >> 31)
+        if address == CTRL:
+            self.interleave = self.registers[CTRL] & 1
+        return OKAY
+
+    # REQUESTS
+    def quarter_available(self, address):
+        return self.lane_up[address.channel] and address.subarray < self.subarrays
+
+    def request(self, write, vector, data=0):
+        error = False
+        result = 0
+        for quarter, address in enumerate(quarter_addresses(vector, self.interleave)):
+            key = (address.channel, address.local)
+            if not self.quarter_available(address):
+                error = True
+                continue
+            if write:
+                self.stored[key] = encode_quarter(quarter_of(data, quarter))
+                continue
+            value, corrected, uncorrectable = decode_quarter(self.stored.get(key, 0))
+            if uncorrectable:
+                self.set_sticky(STICKY_UNCORRECTED, address.channel)
+                error = True
+            elif corrected:
+                self.set_sticky(STICKY_CORRECTED, address.channel)
+            result |= value << (QUARTER_BITS * quarter)
+        if error:
+            return Response(True, None)
+        return Response(False, 0 if write else result)
+
+    # BACKDOOR
+    def store(self, channel, local, codeword):
+        self.stored[(channel, local)] = codeword
+
+    def flip(self, channel, local, mask):
+        key = (channel, local)
+        self.stored[key] = self.stored.get(key, 0) ^ mask
+
+    def codeword(self, channel, local):
+        return self.stored.get((channel, local), 0)

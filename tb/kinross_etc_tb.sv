@@ -1,0 +1,1903 @@
+module kinross_etc_tb;
+
+  import kinross_etc_tb_pkg::*;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  // CLOCKS, RESETS AND PORTS
+  int                  period_ps = 1000;
+  logic                core_clk = 0;
+  logic [3:0]          rx_clk;
+  logic                csr_clk_out;
+  logic                core_rst_n = 0;
+  logic                csr_rst_n = 0;
+  logic [3:0]          rx_rst_n = '0;
+  longint              cycle = 0;
+
+  logic                cmp_req_valid = 0;
+  logic                cmp_req_ready;
+  logic                cmp_req_write = 0;
+  logic [ADDR_W-1:0]   cmp_req_addr = '0;
+  logic [VECTOR_W-1:0] cmp_req_wdata = '0;
+  logic                cmp_rsp_valid;
+  logic                cmp_rsp_ready = 0;
+  logic [VECTOR_W-1:0] cmp_rsp_rdata;
+  logic                cmp_rsp_error;
+
+  logic                axi_awvalid;
+  logic                axi_awready;
+  logic [11:0]         axi_awaddr;
+  logic                axi_wvalid;
+  logic                axi_wready;
+  logic [31:0]         axi_wdata;
+  logic [3:0]          axi_wstrb;
+  logic                axi_bvalid;
+  logic                axi_bready;
+  logic [1:0]          axi_bresp;
+  logic                axi_arvalid;
+  logic                axi_arready;
+  logic [11:0]         axi_araddr;
+  logic                axi_rvalid;
+  logic                axi_rready;
+  logic [31:0]         axi_rdata;
+  logic [1:0]          axi_rresp;
+
+  logic                wbc_in_valid = 0;
+  logic [VECTOR_W-1:0] wbc_in_data = '0;
+  logic                wbc_out_valid;
+  logic [VECTOR_W-1:0] wbc_out_data;
+
+  logic [CMD_W-1:0]    tx_cmd [CHANNELS];
+  logic [CODE_W-1:0]   tx_wdata [CHANNELS];
+  logic [CODE_W-1:0]   rx_data [CHANNELS];
+  logic [3:0]          rx_valid;
+  logic [15:0]         scan_out;
+
+  // BENCH CONTROLS
+  // Tests change these at falling edges; the clocked processes below read them at rising edges.
+  bit                  checking = 0;
+  bit [3:0]            access_forbidden = '1;
+  bit                  refresh_forbidden = 1;
+  bit                  refresh_tracking = 0;
+  int                  quarters_holds = 0;
+  int                  ready_low_holds = 0;
+  int                  response_low_holds = 0;
+  int                  axi_low_holds = 0;
+  bit                  axi_abort = 0;
+  bit                  axi_quiet = 1;
+  int                  axi_quiet_holds = 0;
+  bit                  core_in_reset = 1;
+  int                  lane_state [CHANNELS];
+  bit                  interleave = 0;
+  int                  trc = 10;
+  int                  trrd = 1;
+  int                  trfc = 20;
+  int                  ref_deadline = 440;
+  bit                  latency_check = 0;
+  bit                  cross_check = 0;
+  int                  stall_percent = 0;
+  int                  long_stall_percent = 0;
+  bit [23:0]           ecc_sticky_allowed = '0;
+  longint              watchdog_cycles = 200000;
+  string               test_name;
+  int                  seed = 1;
+
+  // DESIGN
+  kinross_etc dut (
+    .core_clk      (core_clk),
+    .rx_clk0       (rx_clk[0]),
+    .rx_clk1       (rx_clk[1]),
+    .rx_clk2       (rx_clk[2]),
+    .rx_clk3       (rx_clk[3]),
+    .csr_clk_out   (csr_clk_out),
+    .core_rst_n    (core_rst_n),
+    .csr_rst_n     (csr_rst_n),
+    .rx_rst_n0     (rx_rst_n[0]),
+    .rx_rst_n1     (rx_rst_n[1]),
+    .rx_rst_n2     (rx_rst_n[2]),
+    .rx_rst_n3     (rx_rst_n[3]),
+    .cmp_req_valid (cmp_req_valid),
+    .cmp_req_ready (cmp_req_ready),
+    .cmp_req_write (cmp_req_write),
+    .cmp_req_addr  (cmp_req_addr),
+    .cmp_req_wdata (cmp_req_wdata),
+    .cmp_rsp_valid (cmp_rsp_valid),
+    .cmp_rsp_ready (cmp_rsp_ready),
+    .cmp_rsp_rdata (cmp_rsp_rdata),
+    .cmp_rsp_error (cmp_rsp_error),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .wbc_in_valid  (wbc_in_valid),
+    .wbc_in_data   (wbc_in_data),
+    .wbc_out_valid (wbc_out_valid),
+    .wbc_out_data  (wbc_out_data),
+    .tx_cmd0       (tx_cmd[0]),
+    .tx_cmd1       (tx_cmd[1]),
+    .tx_cmd2       (tx_cmd[2]),
+    .tx_cmd3       (tx_cmd[3]),
+    .tx_wdata0     (tx_wdata[0]),
+    .tx_wdata1     (tx_wdata[1]),
+    .tx_wdata2     (tx_wdata[2]),
+    .tx_wdata3     (tx_wdata[3]),
+    .rx_data0      (rx_data[0]),
+    .rx_data1      (rx_data[1]),
+    .rx_data2      (rx_data[2]),
+    .rx_data3      (rx_data[3]),
+    .rx_valid0     (rx_valid[0]),
+    .rx_valid1     (rx_valid[1]),
+    .rx_valid2     (rx_valid[2]),
+    .rx_valid3     (rx_valid[3]),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (16'h0000),
+    .scan_out      (scan_out)
+  );
+
+  // EDRAM CHANNELS
+  bit [3:0]            launch_toggle;
+  int unsigned         launch_local [CHANNELS];
+  longint              launch_edge_ps [CHANNELS];
+
+  etc_tb_edram_channel #(.CHANNEL(0)) u_edram0 (
+    .core_clk, .cycle, .tx_cmd(tx_cmd[0]), .tx_wdata(tx_wdata[0]), .rx_clk(rx_clk[0]), .rx_data(rx_data[0]),
+    .rx_valid(rx_valid[0]), .period_ps, .checking, .access_forbidden(access_forbidden[0]), .refresh_forbidden,
+    .refresh_tracking, .sixty_four_byte(interleave), .quarters_together(quarters_holds == 0), .trc, .trrd, .trfc, .ref_deadline,
+    .launch_toggle(launch_toggle[0]), .launch_local(launch_local[0]), .launch_edge_ps(launch_edge_ps[0]));
+  etc_tb_edram_channel #(.CHANNEL(1)) u_edram1 (
+    .core_clk, .cycle, .tx_cmd(tx_cmd[1]), .tx_wdata(tx_wdata[1]), .rx_clk(rx_clk[1]), .rx_data(rx_data[1]),
+    .rx_valid(rx_valid[1]), .period_ps, .checking, .access_forbidden(access_forbidden[1]), .refresh_forbidden,
+    .refresh_tracking, .sixty_four_byte(interleave), .quarters_together(quarters_holds == 0), .trc, .trrd, .trfc, .ref_deadline,
+    .launch_toggle(launch_toggle[1]), .launch_local(launch_local[1]), .launch_edge_ps(launch_edge_ps[1]));
+  etc_tb_edram_channel #(.CHANNEL(2)) u_edram2 (
+    .core_clk, .cycle, .tx_cmd(tx_cmd[2]), .tx_wdata(tx_wdata[2]), .rx_clk(rx_clk[2]), .rx_data(rx_data[2]),
+    .rx_valid(rx_valid[2]), .period_ps, .checking, .access_forbidden(access_forbidden[2]), .refresh_forbidden,
+    .refresh_tracking, .sixty_four_byte(interleave), .quarters_together(quarters_holds == 0), .trc, .trrd, .trfc, .ref_deadline,
+    .launch_toggle(launch_toggle[2]), .launch_local(launch_local[2]), .launch_edge_ps(launch_edge_ps[2]));
+  etc_tb_edram_channel #(.CHANNEL(3)) u_edram3 (
+    .core_clk, .cycle, .tx_cmd(tx_cmd[3]), .tx_wdata(tx_wdata[3]), .rx_clk(rx_clk[3]), .rx_data(rx_data[3]),
+    .rx_valid(rx_valid[3]), .period_ps, .checking, .access_forbidden(access_forbidden[3]), .refresh_forbidden,
+    .refresh_tracking, .sixty_four_byte(interleave), .quarters_together(quarters_holds == 0), .trc, .trrd, .trfc, .ref_deadline,
+    .launch_toggle(launch_toggle[3]), .launch_local(launch_local[3]), .launch_edge_ps(launch_edge_ps[3]));
+
+  // AXI4-LITE MASTER
+  etc_tb_axi_master u_axi (
+    .aclk(csr_clk_out), .abort(axi_abort), .in_reset(axi_low_holds > 0), .quiet(axi_quiet || axi_quiet_holds > 0),
+    .awvalid(axi_awvalid), .awready(axi_awready), .awaddr(axi_awaddr), .wvalid(axi_wvalid), .wready(axi_wready),
+    .wdata(axi_wdata), .wstrb(axi_wstrb), .bvalid(axi_bvalid), .bready(axi_bready), .bresp(axi_bresp),
+    .arvalid(axi_arvalid), .arready(axi_arready), .araddr(axi_araddr), .rvalid(axi_rvalid), .rready(axi_rready),
+    .rdata(axi_rdata), .rresp(axi_rresp));
+
+  // RANDOM STREAMS
+  localparam int TEST = 0;
+  localparam int DRIVER = 1;
+  localparam int READY = 2;
+  localparam int BROADCAST = 3;
+
+  bit [63:0] random_state [4] = '{64'h1, 64'h2, 64'h3, 64'h4};
+
+  function automatic bit [63:0] next_random(input int stream);
+    random_state[stream] = random_state[stream] + GOLDEN_GAMMA;
+    return mix64(random_state[stream]);
+  endfunction
+
+  function automatic int unsigned pick(input int stream, input int unsigned count);
+    bit [63:0] value;
+    value = next_random(stream);
+    return (count == 0) ? 0 : int'(value[62:0] % count);
+  endfunction
+
+  function automatic bit [VECTOR_W-1:0] random_vector(input int stream);
+    bit [VECTOR_W-1:0] value;
+    for (int i = 0; i < VECTOR_W / 64; i++) value[64*i +: 64] = next_random(stream);
+    return value;
+  endfunction
+
+  // ERRORS
+  int errors = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 30) $display("ERROR %0t ps cycle %0d: %s", $time, cycle, message);
+  endfunction
+
+  function automatic int all_errors();
+    return errors + u_axi.errors + u_edram0.errors + u_edram1.errors + u_edram2.errors + u_edram3.errors;
+  endfunction
+
+  // CHANNEL BACKDOOR
+  function automatic void channel_store(input int channel, input bit [ADDR_W-1:0] local_address,
+                                        input bit [CODE_W-1:0] codeword);
+    case (channel)
+      0: u_edram0.backdoor_store(local_address, codeword);
+      1: u_edram1.backdoor_store(local_address, codeword);
+      2: u_edram2.backdoor_store(local_address, codeword);
+      default: u_edram3.backdoor_store(local_address, codeword);
+    endcase
+  endfunction
+
+  function automatic void channel_flip(input int channel, input bit [ADDR_W-1:0] local_address,
+                                       input bit [CODE_W-1:0] mask);
+    case (channel)
+      0: u_edram0.backdoor_flip(local_address, mask);
+      1: u_edram1.backdoor_flip(local_address, mask);
+      2: u_edram2.backdoor_flip(local_address, mask);
+      default: u_edram3.backdoor_flip(local_address, mask);
+    endcase
+  endfunction
+
+  function automatic bit [CODE_W-1:0] channel_load(input int channel, input bit [ADDR_W-1:0] local_address);
+    case (channel)
+      0: return u_edram0.backdoor_load(local_address);
+      1: return u_edram1.backdoor_load(local_address);
+      2: return u_edram2.backdoor_load(local_address);
+      default: return u_edram3.backdoor_load(local_address);
+    endcase
+  endfunction
+
+  function automatic int channel_distinct_refreshed(input int channel, input longint since, input longint last_cycle);
+    case (channel)
+      0: return u_edram0.distinct_refreshed(since, last_cycle);
+      1: return u_edram1.distinct_refreshed(since, last_cycle);
+      2: return u_edram2.distinct_refreshed(since, last_cycle);
+      default: return u_edram3.distinct_refreshed(since, last_cycle);
+    endcase
+  endfunction
+
+  function automatic bit channel_refreshed_since(input int channel, input int unsigned subarray,
+                                                 input int unsigned group, input longint since);
+    case (channel)
+      0: return u_edram0.refreshed_since(subarray, group, since);
+      1: return u_edram1.refreshed_since(subarray, group, since);
+      2: return u_edram2.refreshed_since(subarray, group, since);
+      default: return u_edram3.refreshed_since(subarray, group, since);
+    endcase
+  endfunction
+
+  function automatic longint channel_longest_interval(input int channel, input int unsigned subarray,
+                                                      input longint since);
+    case (channel)
+      0: return u_edram0.longest_interval_since(subarray, since);
+      1: return u_edram1.longest_interval_since(subarray, since);
+      2: return u_edram2.longest_interval_since(subarray, since);
+      default: return u_edram3.longest_interval_since(subarray, since);
+    endcase
+  endfunction
+
+  function automatic void channel_busy_locals(input int channel, output bit [ADDR_W-1:0] locals [$]);
+    case (channel)
+      0: u_edram0.busy_locals(locals);
+      1: u_edram1.busy_locals(locals);
+      2: u_edram2.busy_locals(locals);
+      default: u_edram3.busy_locals(locals);
+    endcase
+  endfunction
+
+  function automatic longint channel_max_interval(input int channel);
+    case (channel)
+      0: return u_edram0.max_interval;
+      1: return u_edram1.max_interval;
+      2: return u_edram2.max_interval;
+      default: return u_edram3.max_interval;
+    endcase
+  endfunction
+
+  task automatic configure_strobe(input int channel, input int extra_delay, input int amplitude_ps,
+                                  input longint wander_edges, input int jitter_percent);
+    int phase;
+    phase = int'(pick(TEST, period_ps));
+    case (channel)
+      0: begin
+        u_edram0.extra_delay = extra_delay; u_edram0.initial_phase_ps = phase;
+        u_edram0.wander_amplitude_ps = amplitude_ps; u_edram0.wander_edges = wander_edges;
+        u_edram0.jitter_percent = jitter_percent; u_edram0.random_state = next_random(TEST);
+        u_edram0.strobe_configured = 1;
+      end
+      1: begin
+        u_edram1.extra_delay = extra_delay; u_edram1.initial_phase_ps = phase;
+        u_edram1.wander_amplitude_ps = amplitude_ps; u_edram1.wander_edges = wander_edges;
+        u_edram1.jitter_percent = jitter_percent; u_edram1.random_state = next_random(TEST);
+        u_edram1.strobe_configured = 1;
+      end
+      2: begin
+        u_edram2.extra_delay = extra_delay; u_edram2.initial_phase_ps = phase;
+        u_edram2.wander_amplitude_ps = amplitude_ps; u_edram2.wander_edges = wander_edges;
+        u_edram2.jitter_percent = jitter_percent; u_edram2.random_state = next_random(TEST);
+        u_edram2.strobe_configured = 1;
+      end
+      default: begin
+        u_edram3.extra_delay = extra_delay; u_edram3.initial_phase_ps = phase;
+        u_edram3.wander_amplitude_ps = amplitude_ps; u_edram3.wander_edges = wander_edges;
+        u_edram3.jitter_percent = jitter_percent; u_edram3.random_state = next_random(TEST);
+        u_edram3.strobe_configured = 1;
+      end
+    endcase
+  endtask
+
+  function automatic int channel_phase_span(input int channel);
+    case (channel)
+      0: return u_edram0.phase_max_ps - u_edram0.phase_min_ps;
+      1: return u_edram1.phase_max_ps - u_edram1.phase_min_ps;
+      2: return u_edram2.phase_max_ps - u_edram2.phase_min_ps;
+      default: return u_edram3.phase_max_ps - u_edram3.phase_min_ps;
+    endcase
+  endfunction
+
+  // HSIAO ENCODER
+  logic [7:0] hsiao_columns [64];
+
+  function automatic bit [71:0] encode_half(input bit [63:0] data);
+    bit [7:0] check;
+    check = '0;
+    for (int i = 0; i < 64; i++) if (data[i]) check = check ^ hsiao_columns[i];
+    return {check, data};
+  endfunction
+
+  function automatic bit [CODE_W-1:0] encode_quarter(input bit [QUARTER_W-1:0] data);
+    return {encode_half(data[127:64]), encode_half(data[63:0])};
+  endfunction
+
+  // SCOREBOARD
+  // Memory is kept per quarter as the channels hold it, so an interleave change reads what the
+  // other mapping wrote. A quarter whose last write may or may not have been performed is unknown.
+  // A write quarter sent to a lane that is down stays undecided until its response shows whether
+  // it was performed.
+  bit [QUARTER_W-1:0]  quarter_memory [int unsigned];
+  bit                  quarter_unknown [int unsigned];
+  longint              undecided_serial [int unsigned];
+  bit [QUARTER_W-1:0]  undecided_old [int unsigned];
+  bit [QUARTER_W-1:0]  undecided_new [int unsigned];
+  longint              lane_up_earliest [CHANNELS];
+  expect_t             pending [$];
+  longint              accepted_total = 0;
+  longint              responses_taken = 0;
+  longint              serial = 0;
+
+  function automatic void accept_request(input request_t request);
+    expect_t     entry;
+    int unsigned channel;
+    bit [ADDR_W-1:0] local_address;
+    int unsigned key;
+    int          state;
+
+    entry.serial = serial++;
+    entry.write = request.write;
+    entry.address = request.address;
+    entry.interleave = interleave;
+    entry.data = '0;
+    entry.known = '0;
+    entry.must_error = 0;
+    entry.may_error = '0;
+    entry.down_quarters = '0;
+    entry.directed = request.directed;
+    entry.directed_error = request.directed_error;
+    entry.directed_defined = request.directed_defined;
+    entry.directed_data = request.directed_data;
+    entry.accept_cycle = cycle;
+    entry.launched = '0;
+    entry.launch_ps = '0;
+
+    for (int q = 0; q < 4; q++) begin
+      channel = quarter_channel(request.address, interleave, q);
+      local_address = quarter_local(request.address, interleave, q);
+      key = memory_key(channel, local_address);
+      state = lane_state[channel];
+      if (local_subarray(local_address) >= SUBARRAYS) entry.must_error = 1;
+      else if (state == LANE_DOWN) entry.down_quarters[q] = 1;
+      else if (state == LANE_UNSURE) entry.may_error[q] = 1;
+      if (request.write) begin
+        entry.known[q] = 1;
+        if (undecided_serial.exists(key)) undecided_serial.delete(key);
+        if (entry.must_error) begin
+          // subarray outside the size: nothing is written
+        end else if (state == LANE_UP) begin
+          quarter_memory[key] = request.data[QUARTER_W*q +: QUARTER_W];
+          if (quarter_unknown.exists(key)) quarter_unknown.delete(key);
+        end else begin
+          undecided_serial[key] = entry.serial;
+          undecided_old[key] = quarter_memory.exists(key) ? quarter_memory[key] : '0;
+          undecided_new[key] = request.data[QUARTER_W*q +: QUARTER_W];
+          quarter_unknown[key] = 1;
+        end
+      end else begin
+        entry.known[q] = !quarter_unknown.exists(key);
+        if (quarter_memory.exists(key)) entry.data[QUARTER_W*q +: QUARTER_W] = quarter_memory[key];
+      end
+    end
+
+    if (request.directed && cross_check) begin
+      if (request.directed_error != entry.must_error || entry.may_error != 0 || entry.down_quarters != 0)
+        fail($sformatf("bench model and reference model disagree on the error of request %0d", entry.serial));
+      else if (request.directed_defined && (entry.known != 4'hF || entry.data != request.directed_data))
+        fail($sformatf("bench model and reference model disagree on the data of request %0d", entry.serial));
+    end
+    pending.push_back(entry);
+  endfunction
+
+  function automatic void note_launch(input int channel, input int unsigned local_address, input longint edge_ps);
+    foreach (pending[i]) begin
+      if (!pending[i].write) begin
+        for (int q = 0; q < 4; q++) begin
+          if (!pending[i].launched[q] && quarter_channel(pending[i].address, pending[i].interleave, q) == channel &&
+              int'(quarter_local(pending[i].address, pending[i].interleave, q)) == local_address) begin
+            pending[i].launched[q] = 1;
+            pending[i].launch_ps[q] = edge_ps;
+            return;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Rx reset: quarters outstanding on the lane may now complete with error, writes may be lost
+  function automatic void lane_going_down(input int channel);
+    foreach (pending[i]) begin
+      for (int q = 0; q < 4; q++) begin
+        if (quarter_channel(pending[i].address, pending[i].interleave, q) == channel) begin
+          pending[i].may_error[q] = 1;
+          if (pending[i].write)
+            quarter_unknown[memory_key(channel, quarter_local(pending[i].address, pending[i].interleave, q))] = 1;
+        end
+      end
+    end
+  endfunction
+
+  // Core reset: requests are dropped without response, and their writes may or may not be done
+  function automatic void drop_pending();
+    int unsigned key;
+    foreach (pending[i]) begin
+      if (pending[i].write) begin
+        for (int q = 0; q < 4; q++) begin
+          key = memory_key(quarter_channel(pending[i].address, pending[i].interleave, q),
+                           quarter_local(pending[i].address, pending[i].interleave, q));
+          quarter_unknown[key] = 1;
+          if (undecided_serial.exists(key)) undecided_serial.delete(key);
+        end
+      end
+    end
+    pending.delete();
+  endfunction
+
+  longint  offer_ps = 0;
+  longint  previous_take_ps = 0;
+  longint  max_latency_ps = 0;
+  longint  latency_samples = 0;
+
+  // A quarter accepted while its lane was down must complete with error when its response comes
+  // before the lane can be up again; later, it may also have been issued after the lane came up.
+  function automatic void resolve_down_quarters(inout expect_t entry);
+    int channel;
+    for (int q = 0; q < 4; q++) begin
+      if (entry.down_quarters[q]) begin
+        channel = quarter_channel(entry.address, entry.interleave, q);
+        if (cycle < lane_up_earliest[channel]) entry.must_error = 1;
+        else entry.may_error[q] = 1;
+      end
+    end
+  endfunction
+
+  function automatic void settle_write(input expect_t entry, input bit error);
+    bit [3:0]    uncertain;
+    int unsigned key;
+    uncertain = entry.may_error | entry.down_quarters;
+    for (int q = 0; q < 4; q++) begin
+      key = memory_key(quarter_channel(entry.address, entry.interleave, q),
+                       quarter_local(entry.address, entry.interleave, q));
+      if (uncertain[q] && undecided_serial.exists(key) && undecided_serial[key] == entry.serial) begin
+        if (!error) begin
+          quarter_memory[key] = undecided_new[key];
+          quarter_unknown.delete(key);
+        end else if ($countones(uncertain) == 1 && !entry.must_error) begin
+          quarter_memory[key] = undecided_old[key];
+          quarter_unknown.delete(key);
+        end
+        undecided_serial.delete(key);
+      end
+    end
+  endfunction
+
+  function automatic void check_response();
+    expect_t entry;
+    longint  latest;
+    longint  bound;
+
+    if (pending.size() == 0) begin
+      fail("response with no request outstanding");
+      return;
+    end
+    entry = pending.pop_front();
+    responses_taken++;
+    resolve_down_quarters(entry);
+    if (entry.write) settle_write(entry, cmp_rsp_error === 1'b1);
+
+    if (entry.directed) begin
+      if (cmp_rsp_error !== entry.directed_error)
+        fail($sformatf("request %0d to %h: error %b, reference model gives %b", entry.serial, entry.address,
+                       cmp_rsp_error, entry.directed_error));
+      else if (entry.directed_defined && cmp_rsp_rdata !== entry.directed_data)
+        fail($sformatf("request %0d to %h: data %h, reference model gives %h", entry.serial, entry.address,
+                       cmp_rsp_rdata, entry.directed_data));
+    end else if (cmp_rsp_error === 1'b1) begin
+      if (!entry.must_error && entry.may_error == 0)
+        fail($sformatf("%s %0d to %h completed with error", entry.write ? "write" : "read", entry.serial,
+                       entry.address));
+    end else begin
+      if (entry.must_error)
+        fail($sformatf("%s %0d to %h accepted in cycle %0d on a down lane completed without error",
+                       entry.write ? "write" : "read", entry.serial, entry.address, entry.accept_cycle));
+      else if (cmp_rsp_error !== 1'b0)
+        fail($sformatf("response %0d error flag unknown", entry.serial));
+      for (int q = 0; q < 4; q++) begin
+        if (entry.known[q] && cmp_rsp_rdata[QUARTER_W*q +: QUARTER_W] !== entry.data[QUARTER_W*q +: QUARTER_W])
+          fail($sformatf("%s %0d to %h quarter %0d: data %h, expected %h", entry.write ? "write" : "read",
+                         entry.serial, entry.address, q, cmp_rsp_rdata[QUARTER_W*q +: QUARTER_W],
+                         entry.data[QUARTER_W*q +: QUARTER_W]));
+      end
+    end
+
+    // Receive latency: launching strobe edge to the edge that raised cmp_rsp_valid
+    if (latency_check && !entry.write && cmp_rsp_error === 1'b0 && entry.launched == 4'hF) begin
+      latest = entry.launch_ps[0];
+      for (int q = 1; q < 4; q++) if (entry.launch_ps[q] > latest) latest = entry.launch_ps[q];
+      bound = latest + longint'(LATENCY_CYCLES + RELEASE_EDGES) * period_ps;
+      if (previous_take_ps + RELEASE_EDGES * period_ps > bound) bound = previous_take_ps + RELEASE_EDGES * period_ps;
+      if (offer_ps > bound)
+        fail($sformatf("read %0d to %h offered %0d ps after its latest launching edge", entry.serial,
+                       entry.address, offer_ps - latest));
+      if (offer_ps > previous_take_ps + RELEASE_EDGES * period_ps) begin
+        latency_samples++;
+        if (offer_ps - latest > max_latency_ps) max_latency_ps = offer_ps - latest;
+      end
+    end
+    previous_take_ps = $time;
+  endfunction
+
+  longint launch_count [CHANNELS] = '{0, 0, 0, 0};
+
+  always @(launch_toggle[0]) begin
+    note_launch(0, launch_local[0], launch_edge_ps[0]);
+    launch_count[0]++;
+  end
+  always @(launch_toggle[1]) begin
+    note_launch(1, launch_local[1], launch_edge_ps[1]);
+    launch_count[1]++;
+  end
+  always @(launch_toggle[2]) begin
+    note_launch(2, launch_local[2], launch_edge_ps[2]);
+    launch_count[2]++;
+  end
+  always @(launch_toggle[3]) begin
+    note_launch(3, launch_local[3], launch_edge_ps[3]);
+    launch_count[3]++;
+  end
+
+  // REQUEST DRIVER
+  localparam int PROFILE_SEQUENTIAL = 0;   // reads walk a span, writes half a span behind
+  localparam int PROFILE_RANDOM = 1;       // reads and writes from the address pool
+  localparam int PROFILE_HAMMER = 2;       // one subarray, random rows
+  localparam int PROFILE_CHANNEL = 3;      // 64-byte vectors of one channel
+
+  request_t            request_queue [$];
+  request_t            offered;
+  bit                  background = 0;
+  int                  background_profile = PROFILE_SEQUENTIAL;
+  int                  background_rate = 100;
+  int                  background_write_percent = 0;
+  bit [ADDR_W-1:0]     background_base = '0;
+  int                  background_span = 1024;
+  int                  background_channel = 0;
+  int                  hammer_subarray = 0;
+  longint              background_count = 0;
+  bit [ADDR_W-1:0]     address_pool [$];
+  int                  gap_left = 0;
+  longint              port_stalls = 0;
+
+  function automatic request_t background_request();
+    request_t request;
+    request.gap = 0;
+    request.directed = 0;
+    request.directed_error = 0;
+    request.directed_defined = 0;
+    request.directed_data = '0;
+    request.write = pick(DRIVER, 100) < background_write_percent;
+    request.data = request.write ? random_vector(DRIVER) : '0;
+    case (background_profile)
+      PROFILE_RANDOM: request.address = address_pool[pick(DRIVER, address_pool.size())];
+      PROFILE_HAMMER: request.address = make_local(pick(DRIVER, 1 << ROW_W), pick(DRIVER, 8),
+                                                   hammer_subarray);
+      PROFILE_CHANNEL: request.address = ADDR_W'(((background_base + background_count % background_span) << 2) |
+                                                 background_channel);
+      default: begin
+        if (request.write)
+          request.address = background_base + ADDR_W'((background_count + background_span / 2) % background_span);
+        else
+          request.address = background_base + ADDR_W'(background_count % background_span);
+      end
+    endcase
+    background_count++;
+    return request;
+  endfunction
+
+  task automatic drive(input request_t request);
+    offered <= request;
+    cmp_req_valid <= 1;
+    cmp_req_write <= request.write;
+    cmp_req_addr <= request.address;
+    cmp_req_wdata <= request.write ? request.data : '0;
+  endtask
+
+  always @(posedge core_clk) begin
+    bit slot_free;
+    slot_free = !cmp_req_valid || cmp_req_ready === 1'b1;
+    if (checking && cmp_req_valid && cmp_req_ready === 1'b1) begin
+      accept_request(offered);
+      accepted_total <= accepted_total + 1;
+    end
+    if (checking && cmp_req_valid && cmp_req_ready !== 1'b1) port_stalls <= port_stalls + 1;
+
+    if (slot_free) begin
+      if (gap_left > 0) begin
+        gap_left = gap_left - 1;
+        cmp_req_valid <= 0;
+      end else if (request_queue.size() > 0 && request_queue[0].gap > 0) begin
+        gap_left = request_queue[0].gap - 1;
+        request_queue[0].gap = 0;
+        cmp_req_valid <= 0;
+      end else if (request_queue.size() > 0) begin
+        drive(request_queue.pop_front());
+      end else if (background && pick(DRIVER, 100) < background_rate) begin
+        drive(background_request());
+      end else begin
+        cmp_req_valid <= 0;
+      end
+    end
+  end
+
+  // RESPONSE PORT
+  int        long_stall_left = 0;
+  logic      previous_rsp_valid = 0;
+  logic      previous_rsp_ready = 0;
+  logic [VECTOR_W-1:0] previous_rsp_rdata = '0;
+  logic      previous_rsp_error = 0;
+
+  always @(posedge core_clk) begin
+    int  draw;
+    bit  ready;
+    draw = int'(pick(READY, 1000));
+    ready = 1;
+    if (long_stall_left > 0) begin
+      long_stall_left = long_stall_left - 1;
+      ready = 0;
+    end else if (stall_percent > 0) begin
+      if (draw < long_stall_percent * 10) long_stall_left = 10 + draw % 50;
+      ready = draw % 100 >= stall_percent;
+    end
+    cmp_rsp_ready <= ready;
+  end
+
+  always @(posedge core_clk) begin
+    if (checking) begin
+      if (cmp_rsp_valid === 1'b1 && !(previous_rsp_valid && !previous_rsp_ready)) offer_ps = $time - period_ps;
+      if (cmp_rsp_valid === 1'b1 && cmp_rsp_ready) check_response();
+      if (!core_in_reset && previous_rsp_valid && !previous_rsp_ready &&
+          (cmp_rsp_valid !== 1'b1 || cmp_rsp_rdata !== previous_rsp_rdata || cmp_rsp_error !== previous_rsp_error))
+        fail("response changed or withdrawn before it was taken");
+      if (response_low_holds > 0 && cmp_rsp_valid !== 1'b0) fail("cmp_rsp_valid high during core reset");
+      if (ready_low_holds > 0 && cmp_req_ready !== 1'b0) fail("cmp_req_ready high during reset");
+      if (axi_low_holds > 0 && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
+                                axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
+        fail($sformatf("AXI4-Lite outputs while the csr domain is in reset: awready %b wready %b arready %b bvalid %b rvalid %b",
+                       axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+    end
+    previous_rsp_valid = cmp_rsp_valid === 1'b1;
+    previous_rsp_ready = cmp_rsp_ready;
+    previous_rsp_rdata = cmp_rsp_rdata;
+    previous_rsp_error = cmp_rsp_error;
+  end
+
+  // REQUEST READY
+  logic   previous_req_ready = 0;
+  longint ready_rise_cycle = 0;
+  longint write64_cycle = -10;
+
+  always @(posedge core_clk) begin
+    if (cmp_req_ready === 1'b1 && !previous_req_ready) ready_rise_cycle <= cycle;
+    previous_req_ready = cmp_req_ready === 1'b1;
+    if (checking && interleave && cycle - write64_cycle <= 3 && cmp_req_ready === 1'b1)
+      fail("cmp_req_ready high within three cycles of a 64-byte write");
+    if (checking && interleave && cmp_req_valid && cmp_req_ready === 1'b1 && cmp_req_write) write64_cycle <= cycle;
+  end
+
+  // WEIGHT BROADCAST
+  logic                broadcast_valid_history [2];
+  logic [VECTOR_W-1:0] broadcast_data_history [2];
+  longint              broadcast_checked = 0;
+
+  always @(posedge core_clk) begin
+    logic [VECTOR_W-1:0] next_broadcast;
+    if (cycle >= 3) begin
+      if (wbc_out_valid !== broadcast_valid_history[1] || wbc_out_data !== broadcast_data_history[1])
+        fail("weight broadcast output is not its input of two cycles before");
+      broadcast_checked <= broadcast_checked + 1;
+    end
+    broadcast_valid_history[1] = broadcast_valid_history[0];
+    broadcast_data_history[1] = broadcast_data_history[0];
+    broadcast_valid_history[0] = wbc_in_valid;
+    broadcast_data_history[0] = wbc_in_data;
+    next_broadcast = random_vector(BROADCAST);
+    wbc_in_valid <= next_broadcast[0] | next_broadcast[1];
+    wbc_in_data <= next_broadcast;
+  end
+
+  // CLOCK AND CYCLE COUNT
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) period_ps = int'(period_ns * 1000.0);
+    forever begin
+      #(period_ps / 2);
+      core_clk = 1;
+      #(period_ps - period_ps / 2);
+      core_clk = 0;
+    end
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  initial begin
+    wait (cycle > 10);
+    while (cycle < watchdog_cycles) @(posedge core_clk);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // TEST HELPERS
+
+  task automatic cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic until_cycle(input longint target);
+    while (cycle < target) @(negedge core_clk);
+  endtask
+
+  task automatic push_request(input bit write, input bit [ADDR_W-1:0] address,
+                              input bit [VECTOR_W-1:0] data = '0, input int gap = 0);
+    request_t request;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.gap = gap;
+    request.directed = 0;
+    request.directed_error = 0;
+    request.directed_defined = 0;
+    request.directed_data = '0;
+    request_queue.push_back(request);
+  endtask
+
+  task automatic wait_queue_empty();
+    while (request_queue.size() > 0 || gap_left > 0) @(negedge core_clk);
+  endtask
+
+  task automatic drain(input int limit = 20000);
+    longint start;
+    start = cycle;
+    background = 0;
+    while ((request_queue.size() > 0 || cmp_req_valid || pending.size() > 0) && cycle - start < limit)
+      @(negedge core_clk);
+    if (pending.size() > 0 || request_queue.size() > 0 || cmp_req_valid)
+      fail($sformatf("drain: %0d responses and %0d requests still outstanding after %0d cycles", pending.size(),
+                     request_queue.size(), limit));
+    @(negedge core_clk);
+  endtask
+
+  function automatic void preload(input bit [ADDR_W-1:0] address, input bit [VECTOR_W-1:0] data);
+    int unsigned     channel;
+    bit [ADDR_W-1:0] local_address;
+    for (int q = 0; q < 4; q++) begin
+      channel = quarter_channel(address, interleave, q);
+      local_address = quarter_local(address, interleave, q);
+      channel_store(channel, local_address, encode_quarter(data[QUARTER_W*q +: QUARTER_W]));
+      quarter_memory[memory_key(channel, local_address)] = data[QUARTER_W*q +: QUARTER_W];
+      if (quarter_unknown.exists(memory_key(channel, local_address)))
+        quarter_unknown.delete(memory_key(channel, local_address));
+    end
+  endfunction
+
+  function automatic void preload_range(input bit [ADDR_W-1:0] base, input int count);
+    for (int i = 0; i < count; i++) preload(base + ADDR_W'(i), random_vector(TEST));
+  endfunction
+
+  // AXI4-LITE ACCESS
+  task automatic csr_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                           input logic [1:0] expected = RESP_OKAY);
+    logic [1:0] response;
+    bit done;
+    u_axi.write(address, data, strobe, int'(pick(TEST, 3)), 1 + int'(pick(TEST, 3)),
+                int'(pick(TEST, 3)), response, done);
+    if (!done) fail($sformatf("AXI4-Lite write to %h did not complete", address));
+    else if (response !== expected)
+      fail($sformatf("AXI4-Lite write to %h: response %0d, expected %0d", address, response, expected));
+    @(negedge core_clk);
+  endtask
+
+  task automatic csr_read(input logic [11:0] address, output logic [31:0] data,
+                          input logic [1:0] expected = RESP_OKAY);
+    logic [1:0] response;
+    bit done;
+    u_axi.read(address, int'(pick(TEST, 3)), data, response, done);
+    if (!done) fail($sformatf("AXI4-Lite read of %h did not complete", address));
+    else if (response !== expected)
+      fail($sformatf("AXI4-Lite read of %h: response %0d, expected %0d", address, response, expected));
+    @(negedge core_clk);
+  endtask
+
+  task automatic csr_expect(input logic [11:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    csr_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
+  endtask
+
+  // Timing registers: the channel checks take the smaller value while the design changes over
+  task automatic set_timing(input logic [11:0] address, input int value);
+    int old;
+    old = (address == REG_TRC) ? trc : (address == REG_TRRD) ? trrd : trfc;
+    if (value < old) set_model_timing(address, value);
+    csr_write(address, value);
+    cycles(8);
+    set_model_timing(address, value);
+  endtask
+
+  function automatic void set_model_timing(input logic [11:0] address, input int value);
+    if (address == REG_TRC) trc = value;
+    else if (address == REG_TRRD) trrd = value;
+    else trfc = value;
+  endfunction
+
+  task automatic set_deadline(input int value);
+    if (value > ref_deadline) ref_deadline = value;
+    csr_write(REG_REF_DEADLINE, value);
+    cycles(8);
+    ref_deadline = value;
+  endtask
+
+  task automatic set_interleave(input bit value);
+    drain();
+    csr_write(REG_CTRL, {31'b0, value});
+    interleave = value;
+  endtask
+
+  // Schedule table: empty words first, then the marked ones, then word 0 with last
+  localparam int TABLE_WORD_ZERO = 0;      // word 0 holds the mask, the rest are empty
+  localparam int TABLE_SPREAD = 1;         // every fourth word marks one subarray in turn
+
+  longint table_commit_cycle = 0;
+
+  function automatic bit [63:0] table_word(input int mode, input bit [63:0] mask, input int word);
+    if (mode == TABLE_WORD_ZERO) return (word == 0) ? mask : '0;
+    return (word % 4 == 0) ? 64'(1) << ((word / 4) % SUBARRAYS) : '0;
+  endfunction
+
+  task automatic load_table(input int mode, input bit [63:0] mask);
+    bit [63:0] word_value;
+    csr_write(REG_SCHED_LO, 0);
+    csr_write(REG_SCHED_HI, 0);
+    for (int word = 1; word < 256; word++) begin
+      if (table_word(mode, mask, word) == 0) csr_write(REG_SCHED_COMMIT, word);
+    end
+    for (int word = 1; word < 256; word++) begin
+      word_value = table_word(mode, mask, word);
+      if (word_value != 0) begin
+        csr_write(REG_SCHED_LO, word_value[31:0]);
+        csr_write(REG_SCHED_HI, word_value[63:32]);
+        csr_write(REG_SCHED_COMMIT, word);
+      end
+    end
+    commit_word_zero(table_word(mode, mask, 0));
+  endtask
+
+  task automatic commit_word_zero(input bit [63:0] word_value);
+    csr_write(REG_SCHED_LO, word_value[31:0]);
+    csr_write(REG_SCHED_HI, word_value[63:32]);
+    csr_write(REG_SCHED_COMMIT, 32'h8000_0000);
+    table_commit_cycle = cycle;
+  endtask
+
+  // A commit with last restarts the sweep, so word 0's subarrays refresh at once on every channel.
+  // Reloads are placed far from the old sweep's word 0, so the burst can only come from the restart.
+  task automatic wait_sweep_position(input int position);
+    while ((cycle - table_commit_cycle) % 256 != position) @(negedge core_clk);
+  endtask
+
+  task automatic check_sweep_restart(input int least);
+    int count;
+    until_cycle(table_commit_cycle + 120);
+    for (int c = 0; c < CHANNELS; c++) begin
+      count = channel_distinct_refreshed(c, table_commit_cycle - 4, table_commit_cycle + 120);
+      if (count < least)
+        fail($sformatf("channel %0d refreshed %0d subarrays after the table commit, expected at least %0d", c, count,
+                       least));
+    end
+  endtask
+
+  function automatic bit [63:0] all_subarrays();
+    bit [63:0] mask;
+    mask = '0;
+    for (int s = 0; s < SUBARRAYS; s++) mask[s] = 1;
+    return mask;
+  endfunction
+
+  // RESETS
+  task automatic assert_core_reset(input int length, input int offset_ps);
+    longint start;
+    longint release_cycle;
+    @(negedge core_clk);
+    #(offset_ps);
+    core_rst_n = 0;
+    start = cycle;
+    core_in_reset = 1;
+    axi_quiet_holds++;
+    refresh_tracking = 0;
+    until_cycle(start + 4);
+    drop_pending();
+    ready_low_holds++;
+    response_low_holds++;
+    until_cycle(start + 8);
+    axi_low_holds++;
+    access_forbidden = '1;
+    refresh_forbidden = 1;
+    for (int c = 0; c < CHANNELS; c++) lane_state[c] = LANE_DOWN;
+    interleave = 0;
+    trc = 10;
+    trrd = 1;
+    trfc = 20;
+    ref_deadline = 440;
+    until_cycle(start + length);
+    @(negedge core_clk);
+    #(offset_ps);
+    core_rst_n = 1;
+    release_cycle = cycle;
+    $display("core reset from cycle %0d to %0d", start, cycle);
+    until_cycle(release_cycle + 2);
+    refresh_forbidden = 0;
+    refresh_tracking = 1;
+    until_cycle(release_cycle + 4);
+    response_low_holds--;
+    axi_low_holds--;
+    axi_quiet_holds--;
+    core_in_reset = 0;
+    until_cycle(release_cycle + DRAIN_CYCLES + 12);
+    access_forbidden = '0;
+    for (int c = 0; c < CHANNELS; c++) lane_state[c] = LANE_UP;
+    until_cycle(release_cycle + TABLE_CLEAR_CYCLES);
+    ready_low_holds--;
+    while (cycle <= release_cycle + READY_AFTER_RESET + 1 && ready_rise_cycle < release_cycle) @(negedge core_clk);
+    if (ready_rise_cycle < release_cycle + TABLE_CLEAR_CYCLES || ready_rise_cycle > release_cycle + READY_AFTER_RESET + 1)
+      fail($sformatf("cmp_req_ready rose %0d cycles after core reset", ready_rise_cycle - release_cycle));
+  endtask
+
+  task automatic assert_csr_reset(input int length, input int offset_ps);
+    longint start;
+    longint release_cycle;
+    @(negedge core_clk);
+    #(offset_ps);
+    csr_rst_n = 0;
+    axi_abort = 1;
+    axi_quiet_holds++;
+    start = cycle;
+    interleave = 0;
+    ref_deadline = 440;
+    until_cycle(start + 8);
+    axi_low_holds++;
+    ready_low_holds++;
+    until_cycle(start + 2 * length);
+    @(negedge core_clk);
+    #(offset_ps);
+    csr_rst_n = 1;
+    axi_abort = 0;
+    release_cycle = cycle;
+    $display("csr reset from cycle %0d to %0d", start, cycle);
+    until_cycle(release_cycle + 2);
+    axi_low_holds--;
+    axi_quiet_holds--;
+    ready_low_holds--;
+    while (core_rst_n !== 1'b1) @(negedge core_clk);
+    if (cycle > release_cycle) release_cycle = cycle;
+    while (cycle <= release_cycle + READY_AFTER_RESET + 1 && ready_rise_cycle < release_cycle) @(negedge core_clk);
+    if (ready_rise_cycle < release_cycle || ready_rise_cycle > release_cycle + READY_AFTER_RESET + 1)
+      fail($sformatf("cmp_req_ready not high within %0d cycles of csr reset", READY_AFTER_RESET));
+  endtask
+
+  longint rx_release_cycle [CHANNELS];
+
+  task automatic assert_rx_reset(input int channel, input int length, input int offset_ps);
+    longint start;
+    @(negedge core_clk);
+    #(offset_ps);
+    rx_rst_n[channel] = 0;
+    quarters_holds++;
+    start = cycle;
+    lane_up_earliest[channel] = 64'h7FFF_FFFF_FFFF_FFFF;
+    lane_state[channel] = LANE_UNSURE;
+    lane_going_down(channel);
+    until_cycle(start + 8);
+    lane_state[channel] = LANE_DOWN;
+    until_cycle(start + 10);
+    access_forbidden[channel] = 1;
+    until_cycle(start + length);
+    @(negedge core_clk);
+    #(offset_ps);
+    rx_rst_n[channel] = 1;
+    rx_release_cycle[channel] = cycle;
+    lane_up_earliest[channel] = cycle + DRAIN_CYCLES;
+    $display("rx reset %0d from cycle %0d to %0d", channel, start, cycle);
+    until_cycle(rx_release_cycle[channel] + 30);
+    lane_state[channel] = LANE_UNSURE;
+    until_cycle(rx_release_cycle[channel] + DRAIN_CYCLES - 2);
+    access_forbidden[channel] = 0;
+    until_cycle(rx_release_cycle[channel] + DRAIN_CYCLES + 14);
+    lane_state[channel] = LANE_UP;
+    quarters_holds--;
+  endtask
+
+  // RUN START AND END
+  task automatic start_run();
+    longint release_cycle;
+    for (int c = 0; c < CHANNELS; c++) lane_state[c] = LANE_DOWN;
+    until_cycle(8);
+    checking = 1;
+    ready_low_holds = 1;
+    response_low_holds = 1;
+    axi_low_holds = 1;
+    until_cycle(12);
+    axi_quiet = 0;
+    until_cycle(100);
+    @(negedge core_clk);
+    #(int'(pick(TEST, period_ps / 2)));
+    csr_rst_n = 1;
+    rx_rst_n = '1;
+    core_rst_n = 1;
+    release_cycle = cycle;
+    $display("all resets released at cycle %0d", cycle);
+    until_cycle(release_cycle + 2);
+    refresh_forbidden = 0;
+    refresh_tracking = 1;
+    until_cycle(release_cycle + 4);
+    response_low_holds = 0;
+    axi_low_holds = 0;
+    core_in_reset = 0;
+    until_cycle(release_cycle + DRAIN_CYCLES + 12);
+    access_forbidden = '0;
+    for (int c = 0; c < CHANNELS; c++) lane_state[c] = LANE_UP;
+    until_cycle(release_cycle + TABLE_CLEAR_CYCLES);
+    ready_low_holds = 0;
+    while (cycle <= release_cycle + READY_AFTER_RESET + 1 && cmp_req_ready !== 1'b1) @(negedge core_clk);
+    if (cmp_req_ready !== 1'b1) fail($sformatf("cmp_req_ready low %0d cycles after reset", READY_AFTER_RESET));
+    csr_expect(REG_STATUS, 32'h1F, 32'h5F);
+  endtask
+
+  task automatic end_run();
+    logic [31:0] sticky;
+    drain();
+    cycles(40);
+    if (pending.size() != 0) fail("responses outstanding at the end");
+    csr_read(REG_STICKY, sticky);
+    if (sticky[STICKY_OVERFLOW +: 4] != 0 || sticky[STICKY_UNDERFLOW +: 4] != 0)
+      fail($sformatf("elastic buffer overflow or underflow, STICKY %h", sticky));
+    if (sticky[STICKY_CONFLICT +: 4] != 0) fail($sformatf("command to a busy subarray, STICKY %h", sticky));
+    if ((sticky[STICKY_UNCORRECTED +: 8] & ~ecc_sticky_allowed[STICKY_UNCORRECTED +: 8]) != 0)
+      fail($sformatf("unexpected ECC event, STICKY %h", sticky));
+    u_edram0.check_retention();
+    u_edram1.check_retention();
+    u_edram2.check_retention();
+    u_edram3.check_retention();
+    $display("requests %0d responses %0d port stalls %0d broadcast cycles %0d", accepted_total, responses_taken,
+             port_stalls, broadcast_checked);
+    $display("channel accesses %0d %0d %0d %0d refreshes %0d %0d %0d %0d", u_edram0.accesses, u_edram1.accesses,
+             u_edram2.accesses, u_edram3.accesses, u_edram0.refreshes, u_edram1.refreshes, u_edram2.refreshes,
+             u_edram3.refreshes);
+    $display("FIGURE cycles %0d", cycle);
+    if (all_errors() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", all_errors());
+    $finish;
+  endtask
+
+  // DIRECTED CASES FROM THE REFERENCE MODEL
+  localparam int CASE_REQUEST = 0;
+  localparam int CASE_SET_INTERLEAVE = 1;
+  localparam int CASE_SET_STALL = 2;
+  localparam int CASE_END = 3;
+  localparam int CASE_STORE = 4;
+  localparam int CASE_CHECK_STICKY = 5;
+  localparam int CASE_DRAIN = 7;
+  localparam int CASE_FLIP = 8;
+  localparam int CASE_EXPECT_CODEWORD = 9;
+
+  logic [547:0] case_records [4096];
+  logic [515:0] case_expected [4096];
+
+  task automatic run_cases(input string name);
+    logic [547:0] record;
+    logic [515:0] answer;
+    request_t     request;
+    int           kind;
+    int           channel;
+    int           expected_index;
+    logic [31:0]  sticky;
+    bit [ADDR_W-1:0] local_address;
+
+    // Unloaded records read as an unknown kind
+    foreach (case_records[i]) case_records[i] = '1;
+    $readmemh({"tests/cases/", name, ".hex"}, case_records);
+    $readmemh({"tests/cases/", name, "_expected.hex"}, case_expected);
+    expected_index = 0;
+    for (int index = 0; index < 4096; index++) begin
+      record = case_records[index];
+      kind = int'(record[544:541]);
+      channel = int'(record[534:533]);
+      local_address = record[531:512];
+      if (kind == CASE_END) break;
+      case (kind)
+        CASE_REQUEST: begin
+          answer = case_expected[expected_index++];
+          request.write = record[532];
+          request.address = record[531:512];
+          request.data = record[511:0];
+          request.gap = int'(record[540:533]);
+          request.directed = 1;
+          request.directed_defined = answer[513];
+          request.directed_error = answer[512];
+          request.directed_data = answer[511:0];
+          request_queue.push_back(request);
+          if (request_queue.size() > 8) wait_queue_empty();
+        end
+        CASE_SET_INTERLEAVE: set_interleave(record[512]);
+        CASE_SET_STALL: begin
+          stall_percent = int'(record[540:533]);
+          long_stall_percent = stall_percent / 10;
+        end
+        CASE_STORE, CASE_FLIP, CASE_EXPECT_CODEWORD: begin
+          drain();
+          cycles(16);
+          if (kind == CASE_STORE) channel_store(channel, local_address, record[143:0]);
+          else if (kind == CASE_FLIP) channel_flip(channel, local_address, record[143:0]);
+          else if (channel_load(channel, local_address) !== record[143:0])
+            fail($sformatf("channel %0d holds %h at %h, reference model encodes %h", channel,
+                           channel_load(channel, local_address), local_address, record[143:0]));
+        end
+        CASE_CHECK_STICKY: begin
+          drain();
+          cycles(8);
+          csr_read(REG_STICKY, sticky);
+          if ((sticky & record[63:32]) !== record[31:0])
+            fail($sformatf("STICKY %h, reference model gives %h under mask %h", sticky, record[31:0], record[63:32]));
+          csr_write(REG_STICKY, record[95:64]);
+        end
+        CASE_DRAIN: drain();
+        default: begin
+          fail($sformatf("case file %s: unknown record kind %0d at record %0d", name, kind, index));
+          break;
+        end
+      endcase
+    end
+    drain();
+    if (expected_index == 0) fail($sformatf("case file %s held no requests", name));
+  endtask
+
+  // STROBES
+  task automatic default_strobes();
+    for (int c = 0; c < CHANNELS; c++) begin
+      configure_strobe(c, int'(pick(TEST, 4)), int'(pick(TEST, 801)) - 400, 6000, 10);
+    end
+  endtask
+
+  function automatic void fill_pool(input int count, input int rows);
+    address_pool = {};
+    for (int i = 0; i < count; i++)
+      address_pool.push_back(make_local(pick(TEST, rows) * 37 % (1 << ROW_W), pick(TEST, 8),
+                                        pick(TEST, SUBARRAYS)));
+  endfunction
+
+  function automatic void preload_pool();
+    foreach (address_pool[i]) preload(address_pool[i], random_vector(TEST));
+  endfunction
+
+  // WORKLOAD
+  // Conflict-free reads at peak: consecutive vector addresses rotate through the subarrays.
+  task automatic test_workload();
+    longint window_start;
+    longint count_start;
+    longint window = 4000;
+    default_strobes();
+    watchdog_cycles = 20000;
+    start_run();
+    csr_write(REG_SLOT_CYCLES, 3);
+    load_table(TABLE_SPREAD, '0);
+    preload_range(0, 2048);
+    latency_check = 1;
+    background_profile = PROFILE_SEQUENTIAL;
+    background_base = 0;
+    background_span = 2048;
+    background_write_percent = 0;
+    background_rate = 100;
+    background = 1;
+    cycles(1000);
+    window_start = cycle;
+    count_start = responses_taken;
+    until_cycle(window_start + window);
+    $display("FIGURE read_vectors_per_kcycle %0d", (responses_taken - count_start) * 1000 / window);
+    background = 0;
+    end_run();
+  endtask
+
+  // WANDER
+  // Lanes sit 0 to 3 cycles apart and wander 2.05 unit intervals in opposite directions, so the
+  // arrival spread stays within three cycles.
+  task automatic test_wander();
+    longint start;
+    int extra [CHANNELS] = '{0, 3, 1, 2};
+    int amplitude [CHANNELS] = '{2050, -2050, 2050, -2050};
+    for (int c = 0; c < CHANNELS; c++) configure_strobe(c, extra[c], amplitude[c], 20000, 10);
+    watchdog_cycles = 60000;
+    start_run();
+    preload_range(0, 1024);
+    latency_check = 1;
+    background_profile = PROFILE_SEQUENTIAL;
+    background_base = 0;
+    background_span = 1024;
+    background_write_percent = 10;
+    background_rate = 100;
+    start = cycle;
+    while (cycle < start + 40000) begin
+      background = 1;
+      cycles(1 + int'(pick(TEST, 48)));
+      background = 0;
+      cycles(1 + int'(pick(TEST, 120)));
+    end
+    drain();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (channel_phase_span(c) < 2 * period_ps)
+        fail($sformatf("strobe %0d wandered only %0d ps", c, channel_phase_span(c)));
+    end
+    if (latency_samples < 300) fail($sformatf("only %0d reads timed against the latency bound", latency_samples));
+    $display("FIGURE max_receive_latency_ps %0d", max_latency_ps);
+    end_run();
+  endtask
+
+  // ORDERING
+  task automatic measure_rate(input int profile, input int channel, input int least_per_kcycle, input string figure);
+    longint count_start;
+    longint rate;
+    background_profile = profile;
+    background_channel = channel;
+    background_base = 0;
+    background_span = 256;
+    background_count = 0;
+    background_write_percent = 0;
+    background_rate = 100;
+    background = 1;
+    cycles(200);
+    count_start = responses_taken;
+    cycles(1000);
+    rate = responses_taken - count_start;
+    background = 0;
+    drain();
+    $display("FIGURE %s %0d", figure, rate);
+    if (rate < least_per_kcycle)
+      fail($sformatf("%s: %0d vectors in 1000 cycles, expected at least %0d", figure, rate, least_per_kcycle));
+  endtask
+
+  task automatic test_ordering();
+    default_strobes();
+    watchdog_cycles = 60000;
+    start_run();
+    cross_check = 1;
+    run_cases("ordering");
+    cross_check = 0;
+    stall_percent = 0;
+    long_stall_percent = 0;
+
+    // 64-byte vectors to one channel, then round robin over the channels
+    set_interleave(1);
+    preload_range(0, 1024);
+    measure_rate(PROFILE_CHANNEL, 2, 150, "sixty_four_byte_one_channel_per_kcycle");
+    measure_rate(PROFILE_SEQUENTIAL, 0, 150, "sixty_four_byte_round_robin_per_kcycle");
+    set_interleave(0);
+    end_run();
+  endtask
+
+  // ECC
+  task automatic test_ecc();
+    default_strobes();
+    watchdog_cycles = 60000;
+    start_run();
+    run_cases("ecc");
+    stall_percent = 0;
+    long_stall_percent = 0;
+    end_run();
+  endtask
+
+  // CONSUMER BACK-PRESSURE
+  task automatic test_backpressure();
+    default_strobes();
+    watchdog_cycles = 30000;
+    start_run();
+    preload_range(0, 2048);
+    stall_percent = 30;
+    long_stall_percent = 2;
+    background_profile = PROFILE_SEQUENTIAL;
+    background_base = 0;
+    background_span = 2048;
+    background_write_percent = 0;
+    background_rate = 100;
+    background = 1;
+    cycles(6000);
+    background_write_percent = 30;
+    cycles(2000);
+    stall_percent = 60;
+    cycles(1000);
+    drain();
+    stall_percent = 0;
+    long_stall_percent = 0;
+    if (responses_taken != accepted_total)
+      fail($sformatf("%0d requests accepted, %0d responses", accepted_total, responses_taken));
+    end_run();
+  endtask
+
+  // SPARSE READS
+  task automatic test_sparse();
+    default_strobes();
+    watchdog_cycles = 30000;
+    start_run();
+    latency_check = 1;
+    fill_pool(96, 4096);
+    for (int i = 0; i < 64; i++) push_request(1, address_pool[i], random_vector(TEST), int'(pick(TEST, 4)));
+    drain();
+    for (int i = 0; i < 150; i++) begin
+      push_request(0, address_pool[pick(TEST, address_pool.size())]);
+      wait_queue_empty();
+      cycles(1 + int'(pick(TEST, 50)));
+    end
+    push_request(0, address_pool[0]);
+    end_run();
+  endtask
+
+  // RESETS ONE AT A TIME
+  task automatic rx_reset_case(input int channel, input bit [ADDR_W-1:0] target);
+    bit [VECTOR_W-1:0] fresh;
+    fresh = random_vector(TEST);
+    fork
+      assert_rx_reset(channel, RX_RESET_CYCLES, int'(pick(TEST, period_ps / 2)));
+      begin
+        wait (rx_rst_n[channel] == 1'b0);
+        cycles(20);
+        background = 0;
+        wait_queue_empty();
+        push_request(1, target, fresh);
+        wait (rx_rst_n[channel] == 1'b1);
+        push_request(0, target);
+        for (int i = 0; i < 70; i++) begin
+          push_request(0, address_pool[i % address_pool.size()]);
+          cycles(1);
+        end
+        background = 1;
+      end
+    join
+    background = 0;
+    drain();
+    push_request(0, target);
+    drain();
+  endtask
+
+  task automatic test_resets();
+    bit [ADDR_W-1:0] busy [$];
+    bit [ADDR_W-1:0] locals [$];
+    bit [ADDR_W-1:0] target;
+    logic [1:0]      response;
+    bit              done;
+
+    default_strobes();
+    watchdog_cycles = 40000;
+    start_run();
+    fill_pool(256, 4096);
+    preload_pool();
+    background_profile = PROFILE_RANDOM;
+    background_write_percent = 40;
+    background_rate = 70;
+    stall_percent = 10;
+
+    // Core reset in mid-traffic, then reads of every subarray busy at the reset
+    background = 1;
+    cycles(300 + int'(pick(TEST, 50)));
+    busy = {};
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_busy_locals(c, locals);
+      foreach (locals[i]) busy.push_back(locals[i]);
+    end
+    assert_core_reset(CORE_RESET_CYCLES, int'(pick(TEST, period_ps / 2)));
+    foreach (busy[i]) push_request(0, busy[i]);
+    cycles(300);
+
+    // Csr reset alone, with a write response held back when it comes
+    background = 0;
+    drain();
+    set_deadline(430);
+    csr_write(REG_SLOT_CYCLES, 5);
+    target = address_pool[0];
+    channel_flip(1, target, 144'(1) << 77);
+    ecc_sticky_allowed[STICKY_CORRECTED + 1] = 1;
+    push_request(0, target);
+    drain();
+    csr_expect(REG_STICKY, 32'(1) << (STICKY_CORRECTED + 1), 32'(1) << (STICKY_CORRECTED + 1));
+    push_request(1, target, random_vector(TEST));
+    drain();
+    background = 1;
+    fork
+      u_axi.write(REG_REF_DEADLINE, 400, 4'hF, 0, 0, 60, response, done);
+      begin
+        cycles(12);
+        assert_csr_reset(CSR_RESET_CYCLES, int'(pick(TEST, period_ps / 2)));
+      end
+      begin
+        wait (csr_rst_n == 1'b0);
+        wait (csr_rst_n == 1'b1);
+        csr_expect(REG_REF_DEADLINE, 440);
+        csr_write(REG_SLOT_CYCLES, 6);
+        csr_expect(REG_SLOT_CYCLES, 6);
+      end
+    join
+    if (done) fail("AXI4-Lite write completed across a csr reset");
+    ecc_sticky_allowed = '0;
+    csr_expect(REG_STICKY, 0, 32'hFF_0000);
+    csr_expect(REG_CTRL, 0);
+    csr_write(REG_SLOT_CYCLES, 2);
+    cycles(200);
+
+    // Each rx reset alone; the target write lands while the lane is down
+    fill_pool(256, 4096);
+    preload_pool();
+    for (int c = 0; c < CHANNELS; c++) begin
+      target = make_local(4000 + c, 0, c);
+      preload(target, random_vector(TEST));
+      background = 1;
+      cycles(100 + int'(pick(TEST, 100)));
+      rx_reset_case(c, target);
+    end
+
+    // 64-byte interleave: vectors of the other channels are not affected
+    set_interleave(1);
+    preload_pool();
+    background = 1;
+    cycles(100);
+    rx_reset_case(1, make_local(4010, 1, 9) | 1);
+    set_interleave(0);
+    stall_percent = 0;
+    end_run();
+  endtask
+
+  // RESETS TOGETHER AND RX RESET OFFSETS
+  task automatic test_reset_sweep();
+    bit [ADDR_W-1:0] next_address;
+    longint          launches;
+    int              offset;
+
+    default_strobes();
+    watchdog_cycles = 40000;
+    start_run();
+    fill_pool(128, 4096);
+    preload_pool();
+    background_profile = PROFILE_RANDOM;
+    background_write_percent = 40;
+    background_rate = 80;
+
+    // Every reset at its minimum length from one random moment
+    for (int round = 0; round < 3; round++) begin
+      background = 1;
+      cycles(50 + int'(pick(TEST, 400)));
+      offset = int'(pick(TEST, period_ps / 2));
+      fork
+        assert_core_reset(CORE_RESET_CYCLES, offset);
+        assert_csr_reset(round == 1 ? CORE_RESET_CYCLES / 2 : CSR_RESET_CYCLES, offset);
+        assert_rx_reset(0, RX_RESET_CYCLES, offset);
+        assert_rx_reset(1, RX_RESET_CYCLES, offset);
+        assert_rx_reset(2, RX_RESET_CYCLES, offset);
+        assert_rx_reset(3, RX_RESET_CYCLES, offset);
+        begin
+          wait (core_rst_n == 1'b0);
+          cycles(10);
+          fork
+            csr_expect(REG_TRC, 10);
+          join_none
+          #1;
+          u_axi.start_now();
+          wait fork;
+        end
+      join
+      cycles(100);
+    end
+    background = 0;
+    drain();
+
+    // Each rx reset at each cycle of an 8-read burst's return, then reads every cycle
+    next_address = 0;
+    preload_range(0, 4096);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < 8; k++) begin
+        launches = launch_count[c];
+        for (int i = 0; i < 8; i++) push_request(0, next_address++);
+        wait (launch_count[c] > launches);
+        cycles(k);
+        fork
+          assert_rx_reset(c, RX_RESET_CYCLES, int'(pick(TEST, period_ps / 2)));
+          begin
+            wait (rx_rst_n[c] == 1'b1);
+            for (int i = 0; i < 72; i++) begin
+              push_request(0, next_address++);
+              cycles(1);
+            end
+          end
+        join
+        drain();
+        next_address = next_address % 4096;
+      end
+    end
+    end_run();
+  endtask
+
+  // REFRESH AND SCHEDULE TABLE
+  task automatic test_refresh();
+    longint start;
+    int     subarray;
+    int     missing;
+    longint longest;
+    longint since;
+    bit     seen;
+
+    default_strobes();
+    watchdog_cycles = 60000;
+    start_run();
+
+    // Refresh of row group 3 blocks the whole subarray; the deadline alone places refresh here
+    subarray = int'(pick(TEST, SUBARRAYS));
+    hammer_subarray = subarray;
+    background_profile = PROFILE_HAMMER;
+    background_write_percent = 30;
+    background_rate = 100;
+    background = 1;
+    start = cycle;
+    seen = 0;
+    while (!seen && cycle < start + 4000) begin
+      cycles(50);
+      seen = 1;
+      for (int c = 0; c < CHANNELS; c++) seen &= channel_refreshed_since(c, subarray, 3, start);
+    end
+    cycles(100);
+    if (!seen) fail($sformatf("no refresh of row group 3 of subarray %0d while it was hammered", subarray));
+    background = 0;
+    drain();
+
+    // Every subarray marked in word 0: no refresh is forced
+    fill_pool(128, 4096);
+    preload_pool();
+    background_profile = PROFILE_RANDOM;
+    background_rate = 20;
+    background = 1;
+    csr_write(REG_SLOT_CYCLES, 1);
+    load_table(TABLE_WORD_ZERO, all_subarrays());
+    check_sweep_restart(SUBARRAYS - 4);
+    csr_expect(REG_STATUS, 32'h3F, 32'h7F);
+    cycles(600);
+    csr_write(REG_STICKY, 32'hF << STICKY_FORCED);
+    cycles(600);
+    csr_expect(REG_STICKY, 0, 32'hF << STICKY_FORCED);
+
+    // One subarray never marked: only the deadline refreshes it
+    missing = int'(pick(TEST, SUBARRAYS));
+    wait_sweep_position(120);
+    commit_word_zero(all_subarrays() & ~(64'(1) << missing));
+    check_sweep_restart(SUBARRAYS - 5);
+    since = cycle;
+    csr_write(REG_STICKY, 32'hF << STICKY_FORCED);
+    cycles(1200);
+    csr_expect(REG_STICKY, 32'hF << STICKY_FORCED, 32'hF << STICKY_FORCED);
+    for (int c = 0; c < CHANNELS; c++) begin
+      longest = channel_longest_interval(c, missing, since);
+      if (longest == 0) fail($sformatf("subarray %0d of channel %0d not refreshed twice in 1200 cycles", missing, c));
+    end
+
+    // Reloads at several sweep positions
+    for (int i = 0; i < 5; i++) begin
+      wait_sweep_position(100 + 20 * i);
+      commit_word_zero(all_subarrays() & ~(64'(1) << missing));
+      check_sweep_restart(SUBARRAYS - 5);
+    end
+
+    // Lane 2 held down across several refresh intervals
+    fork
+      assert_rx_reset(2, 1500, int'(pick(TEST, period_ps / 2)));
+      begin
+        cycles(200);
+        csr_expect(REG_STATUS, 32'h0B, 32'h0F);
+      end
+    join
+    cycles(100);
+    csr_expect(REG_STATUS, 32'h0F, 32'h0F);
+
+    // Empty table: the programmed deadline alone sets the interval
+    commit_word_zero('0);
+    set_deadline(300);
+    cycles(400);
+    since = cycle;
+    cycles(1200);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < SUBARRAYS; s++) begin
+        longest = channel_longest_interval(c, s, since);
+        if (longest < 250 || longest > 340)
+          fail($sformatf("subarray %0d of channel %0d: longest refresh interval %0d with deadline 300", s, c, longest));
+      end
+    end
+    set_deadline(440);
+
+    // Longer refresh time
+    set_timing(REG_TRFC, 40);
+    cycles(1000);
+    set_timing(REG_TRFC, 20);
+    background = 0;
+    longest = 0;
+    for (int c = 0; c < CHANNELS; c++) if (channel_max_interval(c) > longest) longest = channel_max_interval(c);
+    $display("FIGURE max_refresh_interval %0d", longest);
+    end_run();
+  endtask
+
+  // CREDITS AND REGISTERS
+  logic [79:0] register_table [16];
+
+  task automatic load_register_table();
+    foreach (register_table[i]) register_table[i] = '0;
+    $readmemh("tests/cases/registers.hex", register_table);
+    if (register_table[0] == 0) fail("register table not loaded");
+  endtask
+
+  // Reset values, read right after reset; STATUS shows the lanes up and the port ready
+  task automatic register_reset_checks();
+    logic [11:0] address;
+    logic [31:0] reset_value;
+    logic [31:0] mask;
+    load_register_table();
+    for (int i = 0; i < 16 && register_table[i] != 0; i++) begin
+      address = register_table[i][79:68];
+      reset_value = register_table[i][63:32];
+      mask = register_table[i][31:0];
+      case (int'(register_table[i][67:64]))
+        1: csr_expect(address, 32'h1F, 32'h7F);
+        2: csr_expect(address, reset_value, mask & ~(32'hF << STICKY_FORCED));
+        3: csr_expect(address, 0);
+        default: csr_expect(address, reset_value);
+      endcase
+    end
+  endtask
+
+  task automatic register_write_checks();
+    logic [11:0] address;
+    logic [31:0] reset_value;
+    logic [31:0] mask;
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          done;
+
+    // Registers take arbitrary values here, so the refresh deadline is not judged
+    ref_deadline = 1 << 20;
+    load_register_table();
+    for (int i = 0; i < 16 && register_table[i] != 0; i++) begin
+      address = register_table[i][79:68];
+      reset_value = register_table[i][63:32];
+      mask = register_table[i][31:0];
+      if (register_table[i][67:64] == 0) begin
+        csr_write(address, 32'hFFFF_FFFF);
+        csr_expect(address, mask);
+        // Bit 2 set keeps every timing field inside its legal range
+        value = next_random(TEST) | 32'h4;
+        csr_write(address, value);
+        csr_expect(address, value & mask);
+        csr_write(address, 32'hFFFF_FFFF, 4'b0001);
+        csr_expect(address, ((value & ~32'hFF) | 32'hFF) & mask);
+        csr_write(address, 0, 4'b0000);
+        csr_expect(address, ((value & ~32'hFF) | 32'hFF) & mask);
+        csr_write(address, reset_value);
+      end
+    end
+    ref_deadline = 440;
+
+    // Unmapped addresses and a read-only register
+    csr_write(12'h02C, 32'h1234, 4'hF, RESP_SLVERR);
+    csr_write(12'hFFC, 32'h1234, 4'hF, RESP_SLVERR);
+    csr_read(12'h100, value, RESP_SLVERR);
+    if (value !== 0) fail($sformatf("SLVERR read returned %h", value));
+    csr_read(12'h02C, value, RESP_SLVERR);
+    csr_write(REG_STATUS, 0);
+    csr_expect(REG_STATUS, 32'h1F, 32'h7F);
+
+    // Address before data and data before address
+    u_axi.write(REG_TRRD, 3, 4'hF, 1, 3, 0, response, done);
+    if (!done || response !== RESP_OKAY) fail("write with address first failed");
+    csr_expect(REG_TRRD, 3);
+    u_axi.write(REG_TRRD, 1, 4'hF, 2, 3, 0, response, done);
+    if (!done || response !== RESP_OKAY) fail("write with data first failed");
+    csr_expect(REG_TRRD, 1);
+  endtask
+
+  task automatic test_credits();
+    bit [ADDR_W-1:0] target;
+    longint          stalls;
+    logic [1:0]      response;
+    bit              done;
+
+    default_strobes();
+    watchdog_cycles = 40000;
+    start_run();
+    register_reset_checks();
+
+    // W1C on a corrected-error bit
+    target = make_local(77, 3, 12);
+    preload(target, random_vector(TEST));
+    channel_flip(3, target, 144'(1) << 140);
+    ecc_sticky_allowed[STICKY_CORRECTED + 3] = 1;
+    push_request(0, target);
+    drain();
+    csr_expect(REG_STICKY, 32'(1) << (STICKY_CORRECTED + 3), 32'hFF_0000);
+    csr_write(REG_STICKY, 0);
+    csr_expect(REG_STICKY, 32'(1) << (STICKY_CORRECTED + 3), 32'hFF_0000);
+    csr_write(REG_STICKY, 32'(1) << (STICKY_CORRECTED + 3), 4'b1011);
+    csr_expect(REG_STICKY, 32'(1) << (STICKY_CORRECTED + 3), 32'hFF_0000);
+    csr_write(REG_STICKY, 32'(1) << (STICKY_CORRECTED + 3));
+    csr_expect(REG_STICKY, 0, 32'hFF_0000);
+    ecc_sticky_allowed = '0;
+
+    // AXI4-Lite valid held across a core reset with 64-byte interleave set, then a register
+    // write and read and a vector write and read in the first cycles after release
+    set_interleave(1);
+    fork
+      assert_core_reset(CORE_RESET_CYCLES, int'(pick(TEST, period_ps / 2)));
+      begin
+        wait (core_rst_n == 1'b0);
+        cycles(10);
+        fork
+          u_axi.write(REG_SLOT_CYCLES, 7, 4'hF, 0, 0, 0, response, done);
+        join_none
+        #1;
+        u_axi.start_now();
+        push_request(1, target, random_vector(TEST));
+        push_request(0, target);
+        wait fork;
+        if (!done || response !== RESP_OKAY) fail("AXI4-Lite write held across core reset failed");
+        csr_expect(REG_SLOT_CYCLES, 7);
+      end
+    join
+    csr_expect(REG_CTRL, 0);
+    drain();
+    csr_write(REG_SLOT_CYCLES, 2);
+
+    // Five 64-byte writes to one blocked vector
+    set_interleave(1);
+    set_timing(REG_TRC, 31);
+    target = make_local(900, 2, 8) | 3;
+    stalls = port_stalls;
+    for (int i = 0; i < 5; i++) push_request(1, target, random_vector(TEST));
+    push_request(0, target);
+    drain();
+    if (port_stalls - stalls < 30)
+      fail($sformatf("five blocked 64-byte writes stalled the port for only %0d cycles", port_stalls - stalls));
+
+    // Seventeen 16-byte writes to one blocked vector
+    set_interleave(0);
+    target = make_local(901, 5, 17);
+    stalls = port_stalls;
+    for (int i = 0; i < 17; i++) push_request(1, target, random_vector(TEST));
+    push_request(0, target);
+    drain();
+    if (port_stalls - stalls < 15)
+      fail($sformatf("seventeen blocked writes stalled the port for only %0d cycles", port_stalls - stalls));
+    set_timing(REG_TRC, 10);
+
+    // Register masks, strobes and errors
+    register_write_checks();
+    end_run();
+  endtask
+
+  // MIXED TRAFFIC WITH OTHER TIMING REGISTERS
+  task automatic test_mixed();
+    default_strobes();
+    watchdog_cycles = 40000;
+    start_run();
+    set_timing(REG_TRC, 16);
+    set_timing(REG_TRRD, 3);
+    set_deadline(400);
+    fill_pool(48, 8);
+    preload_pool();
+    background_profile = PROFILE_RANDOM;
+    background_write_percent = 40;
+    background_rate = 80;
+    stall_percent = 20;
+    long_stall_percent = 1;
+    background = 1;
+    cycles(3000);
+    set_interleave(1);
+    preload_pool();
+    background = 1;
+    cycles(3000);
+    set_interleave(0);
+    set_timing(REG_TRC, 4);
+    set_timing(REG_TRRD, 1);
+    background = 1;
+    cycles(2000);
+
+    // Refresh time changed under traffic
+    set_timing(REG_TRFC, 4);
+    cycles(1000);
+    set_timing(REG_TRFC, 30);
+    cycles(1000);
+    background = 0;
+    drain();
+    set_timing(REG_TRC, 10);
+    set_timing(REG_TRFC, 20);
+    set_deadline(440);
+    stall_percent = 0;
+    long_stall_percent = 0;
+    end_run();
+  endtask
+
+  // MAIN
+  initial begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      lane_state[c] = LANE_DOWN;
+      rx_release_cycle[c] = 0;
+      lane_up_earliest[c] = 0;
+    end
+    $readmemh("tests/cases/hsiao_columns.hex", hsiao_columns);
+    for (int i = 0; i < 64; i++) begin
+      if ($countones(hsiao_columns[i]) != 3 && $countones(hsiao_columns[i]) != 5) begin
+        $display("BENCH FAIL column table tests/cases/hsiao_columns.hex not loaded");
+        $finish;
+      end
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    for (int stream = 0; stream < 4; stream++) random_state[stream] = mix64(64'(seed) * 64'h2545_F491_4F6C_DD1D + 64'(stream));
+    $display("test %s seed %0d period %0d ps", test_name, seed, period_ps);
+    case (test_name)
+      "workload": test_workload();
+      "wander": test_wander();
+      "order": test_ordering();
+      "ecc": test_ecc();
+      "backpressure": test_backpressure();
+      "sparse": test_sparse();
+      "resets": test_resets();
+      "reset_all": test_reset_sweep();
+      "refresh": test_refresh();
+      "credits": test_credits();
+      "mixed": test_mixed();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
