@@ -28,14 +28,19 @@ kinross_etc_MACROS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                      $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                      $(BUILD)/etc_channel/views/etc_channel_slow.lib
 kinross_etc_BLACKBOXES = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 etc_channel
-kinross_etc_PLACE_FROM = floorplan/floorplan.odb
-kinross_etc_BLOCK_VIEWS = $(BUILD)/etc_channel/views/etc_channel.lef $(BUILD)/etc_channel/views/etc_channel_slow.lib
+kinross_etc_PLACE_FROM = scan/scan.odb
+kinross_etc_BLOCK_VIEWS = $(BUILD)/etc_channel/views/etc_channel.lef \
+                          $(foreach corner,slow typical fast,$(BUILD)/etc_channel/views/etc_channel_$(corner).lib)
+# The static drop estimate of the final stage takes each partition at the power of its own
+# sign-off run, where one exists.
+kinross_etc_FINAL_ENV = PARTITION_POWER_MW=$(shell python3 -c 'import json; \
+  print(json.load(open("$(BUILD)/signoff/etc_channel-full/report.json"))["figures"]["power_mw"])' 2>/dev/null)
 kinross_etc_IMAGE_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BUILD)/etc_channel/views/etc_channel.lef
 
 FLOW_LEVELS = etc_channel kinross_etc
-SCAN_LEVELS = etc_channel
-ROUTE_LEVELS = etc_channel
+SCAN_LEVELS = etc_channel kinross_etc
+ROUTE_LEVELS = etc_channel kinross_etc
 VIEW_LEVELS = etc_channel
 
 # CONTENT STAMPS
@@ -96,7 +101,7 @@ endef
 # is kept beside the database for the shift simulation.
 define scan_rules
 $(BUILD)/$(1)/scan/inputs.md5: $(BUILD)/$(1)/floorplan/floorplan.odb FORCE
-	$$(call content_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LAYOUT_SCRIPTS) flow/$(1)/scan.tcl,)
+	$$(call content_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LAYOUT_SCRIPTS) $$($(1)_BLOCK_VIEWS) flow/$(1)/scan.tcl,)
 
 $(BUILD)/$(1)/scan/scan.odb: $(BUILD)/$(1)/scan/inputs.md5
 	$$(call layout_stage,$(1),scan,INPUT_DB=$(BUILD)/$(1)/floorplan/floorplan.odb)
@@ -110,27 +115,27 @@ endef
 # with the kit's cell layouts.
 define route_rules
 $(BUILD)/$(1)/cts/inputs.md5: $(BUILD)/$(1)/place/place.odb FORCE
-	$$(call content_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LAYOUT_SCRIPTS) flow/$(1)/clock.tcl,)
+	$$(call content_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LAYOUT_SCRIPTS) $$($(1)_BLOCK_VIEWS) flow/$(1)/clock.tcl,)
 
 $(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/cts/inputs.md5
 	$$(call layout_stage,$(1),clock,INPUT_DB=$(BUILD)/$(1)/place/place.odb)
 
 $(BUILD)/$(1)/route/inputs.md5: $(BUILD)/$(1)/cts/cts.odb FORCE
-	$$(call content_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LAYOUT_SCRIPTS) flow/$(1)/route.tcl,)
+	$$(call content_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LAYOUT_SCRIPTS) $$($(1)_BLOCK_VIEWS) flow/$(1)/route.tcl,)
 
 $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.md5
 	$$(call layout_stage,$(1),route,INPUT_DB=$(BUILD)/$(1)/cts/cts.odb)
 
 $(BUILD)/$(1)/final/inputs.md5: $(BUILD)/$(1)/route/route.odb FORCE
-	$$(call content_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LAYOUT_SCRIPTS) flow/$(1)/final.tcl,)
+	$$(call content_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LAYOUT_SCRIPTS) $$($(1)_BLOCK_VIEWS) flow/$(1)/final.tcl,$$($(1)_FINAL_ENV))
 
 $(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/final/inputs.md5
-	$$(call layout_stage,$(1),final,INPUT_DB=$(BUILD)/$(1)/route/route.odb)
+	$$(call layout_stage,$(1),final,INPUT_DB=$(BUILD)/$(1)/route/route.odb $$($(1)_FINAL_ENV))
 
 $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.spef: $(BUILD)/$(1)/final/final.odb ;
 
 $(BUILD)/$(1)/final/stream.md5: $(BUILD)/$(1)/final/final.def FORCE
-	$$(call content_stamp,$$< flow/lib/stream.py $$(KIT_LEFS) $$(KIT_GDS),)
+	$$(call content_stamp,$$< flow/lib/stream.py $$(KIT_LEFS) $$(KIT_GDS) $$($(1)_STREAM_LEFS) $$($(1)_STREAM_GDS),$$($(1)_EMPTY_CELLS))
 
 $(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/stream.md5
 	$$(call stream_gds,$(1),$(BUILD)/$(1)/final/final.def)
@@ -150,11 +155,19 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# The top takes the partition's GDS. The kit has no layout of the SRAM models, so their cells
+# stay empty in the GDS, as the stock flow leaves them, and only those may.
+kinross_etc_STREAM_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BUILD)/etc_channel/views/etc_channel.lef
+kinross_etc_STREAM_GDS = $(BUILD)/etc_channel/final/final.gds
+kinross_etc_EMPTY_CELLS = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
+
 # $(1) level, $(2) the DEF to stream
 define stream_gds
 	@echo "GDS of $(1)"
-	@$(KLAYOUT) -zz -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" \
-	  -rd gds="$(KIT_GDS)" -rd def_file=$(2) -rd top_cell=$(1) -rd output=$@ \
+	@$(KLAYOUT) -zz -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $($(1)_STREAM_LEFS)" \
+	  -rd gds="$(KIT_GDS)" -rd blocks="$($(1)_STREAM_GDS)" -rd empty_cells="$($(1)_EMPTY_CELLS)" \
+	  -rd def_file=$(2) -rd top_cell=$(1) -rd output=$@ \
 	  -r flow/lib/stream.py > $(@D)/stream.log 2>&1 || { tail -5 $(@D)/stream.log; rm -f $@; exit 1; }
 	@tail -1 $(@D)/stream.log
 endef
