@@ -40,8 +40,18 @@ set partition_width [expr {double([$partition_master getWidth]) / $dbu}]
 set partition_height [expr {double([$partition_master getHeight]) / $dbu}]
 set grid 0.432
 
-# End strips, two scan flops and a port buffer wide
-set strip_width [expr {$grid * ceil(7.0 / $grid)}]
+# End strips
+# Each row of a strip holds the broadcast bits whose pins fall in it, each a scan flop, an
+# inverter and a port buffer, at half density. The core keeps 20 sites from the die's edge, and
+# the rows stop a halo short of the partition.
+set margin_x [expr {20 * $site_width}]
+set halo 2.0
+set bit_width 0.0
+foreach master {SDFHx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+  set bit_width [expr {$bit_width + double([[$db findMaster $master] getWidth]) / $dbu}]
+}
+set bits_per_row [expr {$row_height * [llength [get_ports wbc_in_*]] / $partition_height}]
+set strip_width [expr {$grid * ceil(($margin_x + $halo + $bits_per_row * $bit_width / 0.5) / $grid)}]
 set partition_x {}
 set x $strip_width
 foreach item $partitions {
@@ -51,9 +61,8 @@ foreach item $partitions {
 set row_end [expr {[lindex $partition_x end] + $partition_width}]
 
 # OUTLINE
-# 2.3 to 1. The core keeps 20 sites and 4 rows from the die's edges but the south one, on which
-# the partitions stand.
-set margin_x [expr {20 * $site_width}]
+# 2.3 to 1. The core keeps 4 rows from the north edge and none from the south one, on which the
+# partitions stand.
 set margin_y [expr {4 * $row_height}]
 set die_width [expr {$site_width * ceil(($row_end + $strip_width) / $site_width)}]
 set rows [expr {2 * int(round(($die_width / 2.3 - $margin_y) / $row_height / 2))}]
@@ -73,8 +82,8 @@ foreach item $partitions x $partition_x {
 
 # WEIGHT BUS
 # The broadcast crosses the partition row on M6 between its stages in the end strips, with a
-# repeater for each bit in each channel. Placement puts every bit's cells at the height of its
-# pins, so soft blockages keep the strips and a lane in each channel free until then.
+# repeater for each bit in each channel. Soft blockages keep the strips and a lane in each
+# channel for the bus's cells, which are placed once the pins stand.
 foreach flop [get_cells *u_stage_east*] {
   set net [get_nets -of_objects [get_pins -of_objects $flop -filter "lib_pin_name == D"]]
   set repeaters {}
@@ -100,6 +109,7 @@ foreach {left right} $lanes {
 
 # SRAMS
 # Each macro faces its logic with its pin edge (R0 for pins on the west edge, MY for the east).
+# It stands on the partitions' grid below the core's top, which puts its M4 pins on tracks.
 # A soft blockage along that edge keeps room for five hold buffers an input (0.0729 um2 each)
 # at half density, which global placement leaves free.
 proc place_sram {inst x facing} {
@@ -108,7 +118,7 @@ proc place_sram {inst x facing} {
   set master [$inst getMaster]
   set width [expr {double([$master getWidth]) / $dbu}]
   set height [expr {double([$master getHeight]) / $dbu}]
-  set y [expr {$::core_top - $height}]
+  set y [expr {$::grid * floor(($::core_top - $height) / $::grid)}]
   set inputs 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -186,7 +196,8 @@ foreach item $partitions x $partition_x {
 }
 
 # TAPS
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $halo \
+  -halo_width_y $halo
 
 # POWER GRID
 source [file dirname [info script]]/pdn.tcl
@@ -259,6 +270,61 @@ for {set bit [expr {3 * [llength $partitions]}]} {$bit < [llength [get_ports sca
 set_io_pin_constraint -pin_names $centre_pins \
   -region top:[expr {[lindex $partition_x 1] + $partition_width / 2}]-[expr {[lindex $partition_x 2] + $partition_width / 2}]
 place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# WEIGHT BUS CELLS
+# Each bit runs straight across at the height of its pins: the cells ahead of its first repeater
+# in the west strip, the repeaters in the channel lanes, the cells behind the last one in the
+# east strip. They stay fixed through the first placements, and their nets take no buffer, so
+# that placement and the scan chains see the bus where it will be.
+set columns [list [expr {($margin_x + [lindex $partition_x 0] - $halo) / 2}]]
+for {set channel 1} {$channel < [llength $partitions]} {incr channel} {
+  lappend columns [expr {([lindex $partition_x [expr {$channel - 1}]] + $partition_width + [lindex $partition_x $channel]) / 2}]
+}
+lappend columns [expr {($row_end + $halo + $core_right) / 2}]
+set weight_cells 0
+foreach port [port_names wbc_in_*] {
+  set net [[$block findBTerm $port] getNet]
+  set y [[[$block findBTerm $port] getBBox] yMin]
+  set column 0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "the weight bus from $port branches or ends before it reaches an output"
+    }
+    $net setDoNotTouch 1
+    set inst [lindex $loads 0]
+    if {[string match weight_repeater* [$inst getName]]} {
+      incr column
+      set x [lindex $columns $column]
+    } elseif {$column == 0} {
+      set x [lindex $columns 0]
+    } else {
+      set x [lindex $columns end]
+    }
+    $inst setLocation [um $x] $y
+    $inst setPlacementStatus FIRM
+    incr weight_cells
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      error "the weight bus from $port ends at [$inst getName]"
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      $net setDoNotTouch 1
+      break
+    }
+  }
+}
+puts "weight bus: $weight_cells cells in [llength $columns] columns"
 
 write_db $::env(STAGE_DIR)/floorplan.odb
 write_def $::env(STAGE_DIR)/floorplan.def

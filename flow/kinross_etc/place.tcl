@@ -1,108 +1,86 @@
 source [file dirname [info script]]/setup.tcl
+source $flow_lib/scan.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# WEIGHT BUS
-# Each bit runs straight across at the height of its pins: the cells ahead of its first repeater
-# in the west strip, the repeaters in the channel lanes, the cells behind the last one in the
-# east strip. Its nets keep their cells through global placement.
-proc weight_chain {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  set chain {}
-  while {[llength $chain] == 0 || [llength [$net getBTerms]] == 0} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getInst]
-      }
-    }
-    if {[llength $loads] != 1} {
-      break
-    }
-    set inst [lindex $loads 0]
-    lappend chain $net $inst
-    set net NULL
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net eq "NULL"} {
-      break
-    }
-  }
-  return [concat $chain [list $net]]
-}
-
-set weight_ports {}
-foreach port [get_ports wbc_in_*] {
-  lappend weight_ports [get_full_name $port]
-}
-foreach port $weight_ports {
-  foreach {net inst} [weight_chain $port] {
-    $net setDoNotTouch 1
-  }
-}
-
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.6
 
-# Weight bus columns: end strips and channel centres
+# WEIGHT BUS
+# The floorplan fixed the bus's cells in their columns and kept their nets from buffers. They
+# are legalized with the rest from here on. The legalizer takes soft blockages for hard ones,
+# so those that kept the strips and lanes free for the bus go now.
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] && [[$blockage getBBox] yMin] == 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      $net setDoNotTouch 0
+    }
+  }
+}
+
+# SCAN ENABLE TREE
+# Leaves over runs of neighbouring scan flops, taken in a serpentine through the whole core.
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SE] ne "NULL" && [[$inst findITerm SE] getNet] eq "NULL"} {
+    lappend scan_flops $inst
+  }
+}
+lassign [build_enable_tree scan_en [order_by_location $scan_flops] 24 16 BUFx4f_ASAP7_75t_R \
+  BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R] leaves branches
+puts "scan enable tree: 1 root, $branches branches, $leaves leaves"
+
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "etc_channel"} {
     lappend partitions [list [$inst getName] $inst]
   }
 }
-set partition_boxes {}
-foreach item [lsort -index 0 $partitions] {
-  lappend partition_boxes [[lindex $item 1] getBBox]
-}
-set core [$block getCoreArea]
-set columns [list [expr {([$core xMin] + [[lindex $partition_boxes 0] xMin]) / 2}]]
-foreach left [lrange $partition_boxes 0 end-1] right [lrange $partition_boxes 1 end] {
-  lappend columns [expr {([$left xMax] + [$right xMin]) / 2}]
-}
-lappend columns [expr {([[lindex $partition_boxes end] xMax] + [$core xMax]) / 2}]
-
-# Weight bus cells
-foreach port $weight_ports {
-  set chain [weight_chain $port]
-  if {[lindex $chain end] eq "NULL" || [llength [[lindex $chain end] getBTerms]] == 0} {
-    error "the weight bus from $port branches or ends before it reaches an output"
-  }
-  set west_y [[[$block findBTerm $port] getBBox] yMin]
-  set east_y [[[lindex [[lindex $chain end] getBTerms] 0] getBBox] yMin]
-  set column 0
-  foreach {net inst} $chain {
-    $net setDoNotTouch 0
-    if {$inst eq ""} {
-      continue
-    }
-    if {[string match weight_repeater* [$inst getName]]} {
-      incr column
-      $inst setLocation [lindex $columns $column] $west_y
-    } elseif {$column == 0} {
-      $inst setLocation [lindex $columns 0] $west_y
-    } elseif {$column == [llength $columns] - 2} {
-      $inst setLocation [lindex $columns end] $east_y
-    }
-  }
-}
 
 # PORT BUFFERS AND REPAIR
-# The TSV ports lie on the partitions' own pins, so their nets take no buffer.
+# The TSV ports lie on the partitions' own pins at the south edge, so their nets take no buffer:
+# the one that the port buffering puts there goes again, and the nets are kept from repair.
+set tsv_pins {}
 foreach item $partitions {
   foreach iterm [[lindex $item 1] getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]] > 0 && ![$net isSpecial]} {
-      $net setDoNotTouch 1
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0 && ![$net isSpecial] && [[$iterm getBBox] yMin] == 0} {
+      lappend tsv_pins $iterm
     }
   }
 }
 estimate_parasitics -placement
 buffer_ports
+set tsv_buffers {}
+foreach iterm $tsv_pins {
+  foreach pin [[$iterm getNet] getITerms] {
+    set inst [$pin getInst]
+    if {$inst ne [$iterm getInst] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend tsv_buffers [$inst getName]
+    }
+  }
+}
+if {[llength $tsv_buffers] > 0} {
+  remove_buffers {*}$tsv_buffers
+}
+foreach iterm $tsv_pins {
+  [$iterm getNet] setDoNotTouch 1
+  if {[llength [[$iterm getNet] getBTerms]] != 1 || [[$iterm getNet] getITermCount] != 1} {
+    error "TSV pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] does not reach its port alone"
+  }
+}
+puts "TSV ports: [llength $tsv_pins], port buffers taken off: [llength $tsv_buffers]"
 repair_design
 
 # LEGALIZATION

@@ -2,21 +2,39 @@ set flow_lib [file normalize [file dirname [info script]]/../lib]
 source $flow_lib/kit.tcl
 source $flow_lib/report.tcl
 
+# CORNERS
+# The slow corner alone up to placement. A stage that repairs hold names the fast corner too.
+if {![info exists timing_corners]} {
+  set timing_corners SS
+}
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-read_cell_views SS
+read_cell_views $timing_corners
 
 # MACROS
-# The kit's SRAM views are typical only. The channel partition comes as its abstract and its
-# slow timing view.
-foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} {
+# The kit's SRAM views are typical only, so every corner reads the same one. The channel
+# partition comes as its abstract and one timing view a corner.
+set srams {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64}
+set partition_views {SS slow TT typical FF fast}
+foreach macro $srams {
   read_lef $::env(PLATFORM_DIR)/lef/$macro.lef
-  read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
 }
 foreach view $::env(BLOCK_VIEWS) {
   if {[file extension $view] eq ".lef"} {
     read_lef $view
-  } else {
-    read_liberty $view
+  }
+}
+foreach corner $timing_corners {
+  set scene {}
+  if {[llength $timing_corners] > 1} {
+    set scene [list -corner $corner]
+  }
+  foreach macro $srams {
+    read_liberty {*}$scene $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
+  }
+  foreach view $::env(BLOCK_VIEWS) {
+    if {[string match *_[dict get $partition_views $corner].lib $view]} {
+      read_liberty {*}$scene $view
+    }
   }
 }
 
@@ -27,7 +45,10 @@ if {[info exists ::env(INPUT_DB)]} {
   link_design kinross_etc
 }
 
-read_sdc $::env(SDC_FILE)
+# The scan stage reads the constraints itself once the flops are swapped.
+if {![info exists constraints_after_scan]} {
+  read_sdc $::env(SDC_FILE)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The kit gives M8 and M9 no resistance, which the power grid's analysis needs.

@@ -25,26 +25,89 @@ proc report_worst_paths {channel count} {
   }
 }
 
+# The early and late arrival of a clock's rising edge at a pin, or nothing where it does not reach.
+proc clock_arrival {clock scene pin} {
+  set head "($clock ^) r "
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return {}
+  }
+  return [list $early $late]
+}
+
 # Each register's arrival is taken midway between its early and late edge, as the port budgets
 # take it. The insertion is the latest late edge, and the skew is the spread of the midway
 # arrivals.
 proc clock_spread {clock scene pins} {
-  set head "($clock ^) r "
   set latest 0.0
   set first 1e9
   set last -1e9
   foreach pin $pins {
-    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    set arrival [clock_arrival $clock $scene $pin]
+    if {$arrival eq {}} {
       continue
     }
+    lassign $arrival early late
     set middle [expr {($early + $late) / 2}]
     set latest [expr {max($latest, $late)}]
     set first [expr {min($first, $middle)}]
     set last [expr {max($last, $middle)}]
   }
   return [list $latest [expr {$last - $first}]]
+}
+
+# The mean early and mean late arrival over the pins that the clock reaches.
+proc clock_mean {clock scene pins} {
+  set early 0.0
+  set late 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [clock_arrival $clock $scene $pin]
+    if {$arrival ne {}} {
+      set early [expr {$early + [lindex $arrival 0]}]
+      set late [expr {$late + [lindex $arrival 1]}]
+      incr count
+    }
+  }
+  set count [expr {max($count, 1)}]
+  return [list [expr {$early / $count}] [expr {$late / $count}]]
+}
+
+# Registers that divide a clock drive a generated clock's source gate through inverters or
+# buffers. Their own clock comes early by design, so they stand apart from the registers that
+# the tree balances.
+proc clock_source_registers {} {
+  set registers {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+      continue
+    }
+    foreach source [get_property $clock sources] {
+      if {[get_property $source is_port]} {
+        continue
+      }
+      set gate [sta::sta_to_db_inst [get_cells -of_objects $source]]
+      foreach iterm [$gate getITerms] {
+        set net [$iterm getNet]
+        while {[$iterm isInputSignal] && $net ne "NULL"} {
+          set driver [$net getFirstDriverInst]
+          if {$driver eq "NULL"} {
+            break
+          }
+          if {[$driver findITerm CLK] ne "NULL"} {
+            dict set registers [$driver getName] 1
+            break
+          }
+          if {![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+            break
+          }
+          set net [[$driver findITerm A] getNet]
+        }
+      }
+    }
+  }
+  return $registers
 }
 
 proc report_layout {file {figures {}}} {
@@ -101,6 +164,10 @@ proc report_layout {file {figures {}}} {
     puts $channel "$name $value"
   }
   puts $channel [format "registers %d" [llength [all_registers -cells]]]
+  set sources [clock_source_registers]
+  if {[dict size $sources] > 0} {
+    puts $channel "clock_source_registers [dict keys $sources]"
+  }
   puts $channel "corners $scenes"
   puts $channel [format "setup_wns_ps %.1f" [sta::worst_slack -max -scene $slow]]
   puts $channel [format "setup_tns_ps %.1f" [sta::total_negative_slack -max -scene $slow]]
@@ -108,11 +175,17 @@ proc report_layout {file {figures {}}} {
   puts $channel [format "hold_tns_ps %.1f" [sta::total_negative_slack -min -scene $fast]]
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    if {![get_property $clock is_propagated]} {
+    set pins {}
+    foreach pin [all_registers -clock $name -clock_pins] {
+      if {![dict exists $sources [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]]} {
+        lappend pins $pin
+      }
+    }
+    if {![get_property $clock is_propagated] || [llength $pins] == 0} {
       continue
     }
     foreach scene [lsort -unique [list $slow $fast]] {
-      lassign [clock_spread $name $scene [all_registers -clock $name -clock_pins]] insertion skew
+      lassign [clock_spread $name $scene $pins] insertion skew
       puts $channel [format "%s_%s_insertion_ps %.1f" $name $scene $insertion]
       puts $channel [format "%s_%s_skew_ps %.1f" $name $scene $skew]
     }

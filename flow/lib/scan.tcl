@@ -4,13 +4,18 @@ proc instance_center {inst} {
 }
 
 # The scan twin has SE and SI besides the flop's pins, which odb cannot swap in place, so each
-# register is rebuilt under its own name with its connections and its region group.
+# register is rebuilt under its own name with its connections, its place and its region group.
+# Nets that are kept from repair are let go for the swap and kept again. Macros with timing
+# checks count as registers too, and are left alone.
 proc swap_scan_flops {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set swapped {}
   foreach cell [all_registers -cells] {
     set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
     set name [$inst getName]
     set old_master [[$inst getMaster] getName]
     if {![regsub {^DFFHQNx([0-9])_} $old_master {SDFHx\1_} new_master]} {
@@ -21,16 +26,31 @@ proc swap_scan_flops {} {
       error "no cell $new_master for register $name"
     }
     set connections {}
+    set held {}
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend connections [[$iterm getMTerm] getName] $net
+        if {[$net isDoNotTouch]} {
+          lappend held $net
+          $net setDoNotTouch 0
+        }
       }
     }
     set group [$inst getGroup]
+    set status [$inst getPlacementStatus]
+    set location [$inst getLocation]
     odb::dbInst_destroy $inst
     set inst [odb::dbInst_create $block $master $name]
     foreach {pin net} $connections {
       [$inst findITerm $pin] connect $net
+    }
+    foreach net $held {
+      $net setDoNotTouch 1
+    }
+    if {$status ne "NONE"} {
+      $inst setLocation {*}$location
+      $inst setPlacementStatus $status
     }
     if {$group ne "NULL"} {
       $group addInst $inst
@@ -135,13 +155,21 @@ proc untie_port {port} {
   return $net
 }
 
+# A net that is kept from repair takes the new pin all the same.
+proc connect_kept {iterm net} {
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $kept
+}
+
 # QN drives the next flop's SI, so the data inverts at every stage. The last QN reaches the
 # output port through a buffer, since it keeps its functional loads.
 proc stitch_chain {order scan_in scan_out buffer_master} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $scan_in] getNet]
   foreach inst $order {
-    [$inst findITerm SI] connect $net
+    connect_kept [$inst findITerm SI] $net
     set net [[$inst findITerm QN] getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "[$inst getName]_scan"]
@@ -151,7 +179,7 @@ proc stitch_chain {order scan_in scan_out buffer_master} {
   set out_net [untie_port $scan_out]
   set master [[ord::get_db] findMaster $buffer_master]
   set buffer [odb::dbInst_create $block $master [string map {\[ _ \] {}} $scan_out]_driver]
-  [$buffer findITerm A] connect $net
+  connect_kept [$buffer findITerm A] $net
   [$buffer findITerm Y] connect $out_net
   lassign [instance_center [lindex $order end]] x y
   $buffer setLocation $x $y

@@ -1,0 +1,35 @@
+set timing_corners {SS FF}
+source [file dirname [info script]]/setup.tcl
+
+# GLOBAL ROUTE
+# Signals and clocks up to M7. M8 and M9 carry only the power mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+
+# PORT BUDGETS ON GLOBAL ROUTES
+# The registers' mean clock arrival moves with the wires, so the constraints are read again
+# once the routes give the clock nets their load.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# TIMING REPAIR ON GLOBAL ROUTES
+# Hold is repaired with 15 ps in hand, because flat timing reads a partition's hold a few ps
+# worse than its timing view does.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 15
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_layout $::env(STAGE_DIR)/global_route.txt
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+check_placement
+global_connect
+
+write_db $::env(STAGE_DIR)/route.odb
+report_layout $::env(STAGE_DIR)/report.txt
