@@ -154,3 +154,48 @@ testbench run, model or check that covers it.
      - Every write takes a reorder slot and returns one response in request order, with
        ``cmp_rsp_error`` set if a quarter was not written.
      - resets, order
+   * - M-1
+     - Found by model (b): a completion, a refresh issue and a new mark in one cycle
+       overflowed the two-entry update queue within five cycles.
+     - serious
+     - Refresh issues and marks wait while the queue is full; a completion takes its entry
+       first.
+     - model (b), refresh
+   * - M-2
+     - Found by model (b): the pick tested only the entry's table bits, so an access reached a
+       subarray whose due mark was still queued.
+     - serious
+     - The pick also tests the refresh flops and row-cycle timer.
+     - model (b), refresh
+   * - M-3
+     - Found by model (a): a pick that waits for a down lane never answers a request to a lane
+       held down.
+     - serious
+     - A down lane counts as free in the pick and its quarters complete with an error.
+     - model (a), resets
+   * - T-1
+     - Testbench: in the credits run with ``TRC`` 31, refresh intervals reach 501 to 515
+       cycles, over the 500 that retention allows.
+     - serious
+     - Open. The deadline rule (``REF_DEADLINE`` + ``TRC`` + S at most 500) and the event
+       wait in the refresh channel are to be reworked.
+     - credits (fails)
+   * - T-2
+     - Testbench: accesses issue at refresh ages 405 to 408 with ``REF_DEADLINE`` 400,
+       because marking due takes effect about six cycles late.
+     - serious
+     - Open, same cause as T-1.
+     - mixed (fails)
+   * - T-3
+     - Testbench: from a random start the elastic-buffer pointer assertions fire before the
+       synchronized resets have acted.
+     - minor
+     - Open. The assertions need a disable that is itself valid from power-up.
+     - reset_all, mixed, resets with random start (fail)
+   * - W-1
+     - With refresh blocking the whole subarray, the conflict tables' row-group bits are
+       implied by the refresh flops, so the four tables change no pick.
+     - minor
+     - Kept, because the specification places the four 128x64 tables in the top. Their bits
+       are asserted equal to what the flops imply.
+     - model (b), unit test of the access control

@@ -78,7 +78,9 @@ While lane N is down no access is issued to channel N, and refresh continues. Ev
 quarter that was outstanding on the lane when it went down, and every quarter that
 addresses the lane while it is down, completes with an error, and such a write is not
 performed. A write quarter issued in the cycle that the lane goes down is performed and
-completes without error, because the command side does not depend on the strobe. Beats
+completes without error, because the command side does not depend on the strobe. A quarter
+is judged against the lane state when it is issued, and no access reaches ``tx_cmdN`` later
+than 10 core cycles after ``rx_rst_nN`` falls. Beats
 that arrive while the lane is down or draining are dropped.
 
 Compute request port
@@ -202,7 +204,9 @@ meet are:
      - Quarters on the lane complete with an error response; their writes are not
        performed. Other lanes' quarters of the same vector are performed.
    * - 64-byte requests to one channel
-     - One vector per 4 x ``TRRD`` cycles on that channel.
+     - At most one vector per 4 x ``TRRD`` cycles on that channel. Consecutive vectors to
+       the same four subarrays are at least tRC apart. Every 64-byte vector takes four
+       cycles at the response port.
    * - AXI4-Lite schedule-table write during a sweep
      - The word is written in one piece between stagger reads. A commit with ``last`` set
        restarts the sweep at word 0.
@@ -243,7 +247,9 @@ write and one read at a time. A write needs both its address and its data, in ei
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. An address with bits [1:0] not zero, or
+``TRC``, ``TRRD``, ``TRFC`` and ``CTRL`` may change only while no request is outstanding.
+A write-only register reads as 0 with OKAY. Addresses are byte addresses of 32-bit
+registers. An address with bits [1:0] not zero, or
 not listed, is unmapped. Unlisted bits read 0 and ignore writes.
 
 .. list-table::
@@ -322,8 +328,12 @@ be refreshed in that slot on every channel. The sweep moves one slot every
 refresh is not already due or running is marked due. While the table is not loaded it
 marks nothing. A subarray is also marked due when its refresh age, the cycles since its
 last refresh issued, reaches ``REF_DEADLINE``; that sets the lane's forced-refresh sticky
-bit. Each subarray's refresh age starts after reset at s x 13 cycles, so forced refreshes
-are spread over the deadline period. The interleave takes effect for a request when it is
+bit. Refresh ages count ticks of 16 core cycles, so a forced refresh comes when the age
+reaches ``REF_DEADLINE`` rounded down to a multiple of 16, up to 15 cycles early and never
+late, apart from the wait behind the channel's other refresh events. Each subarray's
+refresh age starts after reset at s x 13 cycles rounded up to whole ticks, so forced
+refreshes are spread over the deadline period. Each channel starts at row group 0 after a
+core reset. The interleave takes effect for a request when it is
 accepted, and ``CTRL.interleave`` is taken by the core only while no request is
 outstanding. Each channel refreshes the row groups of a subarray
 in ascending order, one row group per refresh.

@@ -623,6 +623,39 @@ to bring the partition near 23,000 cells, the top near 18,000 cells besides the
 partitions, and the placed total near 110,000. The cell counts are recorded in runs/
 with the run that gave them.
 
+The trial synthesis at three values (record sizing_trial in runs/) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - S
+     - Partition cells
+     - Top cells besides the partitions
+     - Total
+   * - 16
+     - 20,387
+     - 31,127
+     - 112,675
+   * - 24
+     - 20,910
+     - 35,113
+     - 118,753
+   * - 32
+     - 21,254
+     - 38,806
+     - 123,822
+
+S = 16 comes nearest the total and the top's estimate. The design is still built at S = 32,
+because the partition's views, the layouts and the testbench results are at that value. The
+change to 16 is the next step and needs the deadline rule and the bench rerun. The top stays
+above its estimate at every S, because the access control holds about 4,900 flops at S = 32
+and each costs about three cells.
+
+Same-address order needs no address check in the window. Two requests to one vector address
+map to the same channels, subarrays, row group and table bits, so the free test passes both
+or neither, and the older one, picked first, holds the younger for tRC. An assertion in the
+scheduler checks that no younger same-address entry is picked while an older one waits.
+
 Design decisions
 ----------------
 

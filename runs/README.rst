@@ -69,3 +69,53 @@ global and detailed routing.
      -
      - 10,222
      - top_first_place.rst
+   * - 6
+     - etc_channel
+     - routed and extracted (cts, repair, route, final)
+     - +83.0
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - about 3,600 (24,073 cells)
+     - partition_routed.rst
+   * - 7
+     - etc_channel
+     - sign-off, whole run
+     - +84.7
+     - 0
+     - +13.6
+     - 
+     - 0
+     - 
+     - partition_routed.rst
+   * - 8
+     - kinross_etc
+     - synthesis after the access-control rework
+     - -177 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 24,105
+     - access_rework.rst
+   * - 9
+     - kinross_etc
+     - placement after the rework
+     - +15.6 on access paths, -623 on scan_en
+     - 
+     - 
+     - 
+     - 
+     - 
+     - access_rework.rst
+   * - 10
+     - both
+     - trial synthesis at S = 16, 24, 32
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - sizing_trial.rst

@@ -345,6 +345,25 @@ def source_of(net, drivers, pin_net, masters, macros):
     return None
 
 
+# In the shift mode scan_mode sets this mux to core_clk, so the csr_clk flops shift on it.
+SHIFT_CLOCK_MUXES = ("u_clocking.u_csr_clock_mux",)
+
+
+def clock_reaches(net, port, drivers, pin_net, masters, macros, depth=0):
+    source = source_of(net, drivers, pin_net, masters, macros)
+    if source == ("PIN", port):
+        return True
+    if source is None or source[0] == "PIN" or depth > 4:
+        return False
+    if not source[0].startswith(SHIFT_CLOCK_MUXES):
+        return False
+    master = masters.get(source[0], "")
+    inputs = [pin for pin, view in macros[master]["pins"].items()
+              if view["direction"] == "INPUT" and (source[0], pin) in pin_net]
+    return any(clock_reaches(pin_net[(source[0], pin)], port, drivers, pin_net, masters, macros, depth + 1)
+               for pin in inputs)
+
+
 def check_chains(level, chains_path, layout, macros, failures, report):
     if not os.path.exists(chains_path):
         failures.append(f"scan chain file {chains_path} is missing")
@@ -393,7 +412,7 @@ def check_chains(level, chains_path, layout, macros, failures, report):
                 broken.append(f"{inst}/SI from {source}, wanted {previous[0]}")
             clock = pin_net.get((inst, "CLK"))
             clock_source = source_of(clock, drivers, pin_net, masters, macros) if clock else None
-            if clock_source != ("PIN", header["clock"]):
+            if not clock or not clock_reaches(clock, header["clock"], drivers, pin_net, masters, macros):
                 broken.append(f"{inst}/CLK from {clock_source}, wanted port {header['clock']}")
             previous = (inst, "QN")
         out_net = pin_net.get(("PIN", header["out"]))

@@ -8,6 +8,11 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
+set resolution 0.1
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+
 # Cells, straps and pins, without the rails that hide them
-save_image -resolution 0.1 -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
+save_image -resolution $resolution -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
   -display_option {Misc/Regions true} $::env(IMAGE_FILE)
