@@ -14,3 +14,4 @@ include tb/bench.mk
 -include formal/model.mk
 include tools/flow.mk
 -include tools/ci.mk
+-include tools/checks.mk
