@@ -4,7 +4,7 @@ Kinross-ETC interface
 Kinross-ETC serves 512-bit vector reads and writes from the compute cluster out of four
 stacked-eDRAM channels. This note gives what is seen at the ports and registers of the top
 ``kinross_etc`` and of the channel partition ``etc_channel``. Sizes follow the package
-``etc_pkg`` with ``SUBARRAYS`` = 32, so S = 32 below.
+``etc_pkg`` with ``SUBARRAYS`` = 16, so S = 16 below.
 
 Clocks and resets
 -----------------
@@ -106,7 +106,7 @@ signals stable while valid is high and ready is low.
      - 1
      - 1 for a write, 0 for a read.
    * - ``cmp_req_addr``
-     - 20
+     - 19
      - Vector address, in units of 64 bytes.
    * - ``cmp_req_wdata``
      - 512
@@ -152,7 +152,7 @@ Address map
 -----------
 
 A vector address V maps to four quarter commands, each with a channel and a local quarter
-address L of 20 bits. The interleave is set by ``CTRL.interleave`` and may change only
+address L of 19 bits. The interleave is set by ``CTRL.interleave`` and may change only
 while no request is outstanding. A change moves every vector address to other locations, so
 data written before the change is not read back at the same vector address.
 
@@ -167,9 +167,9 @@ data written before the change is not read back at the same vector address.
      - V
    * - 64-byte (1)
      - V[1:0]
-     - {V[19:2], q}
+     - {V[18:2], q}
 
-The fields of L are subarray L[4:0], column L[7:5] and row L[19:8]. The row group is
+The fields of L are subarray L[3:0], column L[6:4] and row L[18:7]. The row group is
 row[11:5], so each subarray has 128 row groups of 32 rows. With 64-byte interleave the four
 quarters of a vector lie in four different subarrays of one channel and are issued
 ``TRRD`` cycles apart (four consecutive cycles at the reset value), in quarter order.
@@ -269,7 +269,7 @@ not listed, is unmapped. Unlisted bits read 0 and ignore writes.
      - ``TRC``
      - RW
      - 10
-     - [4:0] row cycle in core cycles, 4 to 31.
+     - [4:0] row cycle in core cycles, 4 to 31. Values below 4 act as 4.
    * - 0x008
      - ``TRRD``
      - RW
@@ -283,8 +283,9 @@ not listed, is unmapped. Unlisted bits read 0 and ignore writes.
    * - 0x010
      - ``REF_DEADLINE``
      - RW
-     - 440
-     - [9:0] refresh age at which a subarray's refresh is forced, in core cycles.
+     - 448
+     - [9:0] refresh deadline in core cycles, 144 to 1023. The age limit that the core
+       applies is the value rounded down to a multiple of 16, and at most 448.
    * - 0x014
      - ``SLOT_CYCLES``
      - RW
@@ -326,23 +327,34 @@ Schedule table word i stands for slot i of the sweep. Its bit s set means subarr
 be refreshed in that slot on every channel. The sweep moves one slot every
 ``SLOT_CYCLES`` cycles and wraps after word 255. In each slot, every marked subarray whose
 refresh is not already due or running is marked due. While the table is not loaded it
-marks nothing. A subarray is also marked due when its refresh age, the cycles since its
-last refresh issued, reaches ``REF_DEADLINE``; that sets the lane's forced-refresh sticky
-bit. Refresh ages count ticks of 16 core cycles, so a forced refresh comes when the age
-reaches ``REF_DEADLINE`` rounded down to a multiple of 16, up to 15 cycles early and never
-late, apart from the wait behind the channel's other refresh events. Each subarray's
-refresh age starts after reset at s x 13 cycles rounded up to whole ticks, so forced
-refreshes are spread over the deadline period. Each channel starts at row group 0 after a
-core reset. The interleave takes effect for a request when it is
-accepted, and ``CTRL.interleave`` is taken by the core only while no request is
-outstanding. Each channel refreshes the row groups of a subarray
-in ascending order, one row group per refresh.
+marks nothing. Each channel starts at row group 0 after a core reset and refreshes the row
+groups of a subarray in ascending order, one row group per refresh. The interleave takes
+effect for a request when it is accepted, and ``CTRL.interleave`` is taken by the core only
+while no request is outstanding.
+
+Every subarray also has a refresh deadline. Its refresh age is the number of cycles since
+its last refresh command, counted between commands on ``tx_cmdN``. Ages count ticks of 16
+core cycles, so the deadline D is ``REF_DEADLINE`` rounded down to a multiple of 16, and at
+most 448. The rules are:
+
+* No access is sent to a subarray at an age above D. Each quarter of a 64-byte vector counts
+  at its own command.
+* To keep this, a subarray takes no new access from up to 15 cycles before its age reaches
+  D. With 64-byte interleave this starts up to 3 x ``TRRD`` cycles earlier still.
+* The refresh of such a subarray is sent once its last row cycle has ended, after the
+  channel's other held or due subarrays, one per cycle. If no slot has marked the subarray
+  due, the refresh sets the lane's forced-refresh sticky bit.
+* Each subarray's refresh age starts after reset at s x 28 cycles rounded up to whole ticks,
+  so the refreshes forced before a table is loaded are spread over the deadline.
 
 The eDRAM retention time is 64 us (64,000 core cycles), so each subarray needs a refresh
-every 500 cycles. ``REF_DEADLINE`` + ``TRC`` + S must stay at most 500 (440 at the reset
-values), to cover the wait for the last row cycle and the one-refresh-per-cycle issue of
-each channel. A loaded table refreshes without forcing only if each subarray's marks lie at
-most ``REF_DEADLINE`` cycles apart, the wrap included.
+every 500 cycles. Two refreshes of a subarray are at most D + ``TRC`` + S - 1 cycles apart,
+with ``TRC`` taken as at least 4. For every ``TRC`` up to 31 that is within 500 only for D up
+to 500 - 31 - 15 = 454, rounded down to 448, so larger values of ``REF_DEADLINE`` act as 448.
+``REF_DEADLINE`` must be at least 144. A smaller deadline can leave a subarray no cycle
+between two of its refreshes in which it takes an access, and requests to it may then never
+be answered. A loaded table refreshes without forcing if each subarray's marks lie at most
+D - 4S - 40 cycles apart, the wrap included (344 cycles at the reset values).
 
 Weight broadcast
 ----------------
@@ -361,7 +373,7 @@ TSV channel ports
      - Width
      - Description
    * - ``tx_cmdN``
-     - 36
+     - 34
      - Command word on ``core_clk``, driven from a register.
    * - ``tx_wdataN``
      - 144
@@ -387,17 +399,17 @@ The command word carries an access and a refresh in the same cycle:
      - access is a write
    * - 2
      - auto-precharge, 1 with every access
-   * - 7:3
+   * - 6:3
      - access subarray
-   * - 19:8
+   * - 18:7
      - access row
-   * - 22:20
+   * - 21:19
      - access column
-   * - 23
+   * - 22
      - refresh valid
-   * - 28:24
+   * - 26:23
      - refresh subarray
-   * - 35:29
+   * - 33:27
      - refresh row group
 
 The eDRAM die performs commands in the order received on each channel. It returns the
@@ -454,7 +466,7 @@ ports ``scan_en``, ``scan_mode``, ``scan_in[2:0]`` and ``scan_out[2:0]``. All ar
      - Access is a write.
    * - ``iss_sub``, ``iss_row``, ``iss_col``
      - in
-     - 5, 12, 3
+     - 4, 12, 3
      - Access address.
    * - ``iss_slot``
      - in
@@ -466,7 +478,7 @@ ports ``scan_en``, ``scan_mode``, ``scan_in[2:0]`` and ``scan_out[2:0]``. All ar
      - Write-buffer entry of a write.
    * - ``iss_ref_valid``, ``iss_ref_sub``, ``iss_ref_group``
      - in
-     - 1, 5, 7
+     - 1, 4, 7
      - Refresh command.
    * - ``wrq_valid``, ``wrq_entry``, ``wrq_data``
      - in
@@ -479,7 +491,7 @@ ports ``scan_en``, ``scan_mode``, ``scan_in[2:0]`` and ``scan_out[2:0]``. All ar
        because the lane was down.
    * - ``done_valid``, ``done_sub``
      - out
-     - 1, 5
+     - 1, 4
      - Refresh of that subarray has completed.
    * - ``cfg_trc``, ``cfg_trfc``
      - in

@@ -220,8 +220,9 @@ The lengths follow from the TSV round trip and the reset pipeline.
   a lane is 3 (pick to ``tx_cmd``) + 12 (die) + 3 (lane skew) + 2 (wander) + 12 (receive
   bound) = 32 cycles. We round it up to 48 cycles.
 * ``core_rst_n`` and ``rx_rst_nN`` need 64 core cycles. That covers the two synchronizer
-  edges and the 48-cycle drain (2 + 48 = 50). A minimum-length reset thus outlasts any
-  beat that was in flight when it began.
+  edges, the register through which each partition passes the core reset on to its
+  strobe domain, and the 48-cycle drain (2 + 1 + 48 = 51). A minimum-length reset thus
+  outlasts any beat that was in flight when it began.
 * ``csr_rst_n`` needs 8 ``csr_clk`` cycles. It only has to pass its synchronizer and clear
   the AXI4-Lite state.
 * Reset to ready. ``cmp_req_ready`` rises once the tables are clear and the csr domain is
@@ -261,10 +262,30 @@ reset values of ``TRC``, ``TRRD`` and ``TRFC``.
      - up to 2 unit intervals
 
 A subarray refreshes one row group per refresh and needs a refresh every
-64,000 / 128 = 500 cycles. A refresh forced at age ``REF_DEADLINE`` may wait for the last
-row cycle of its subarray (``TRC``) and behind the other due subarrays of its channel, of
-which one issues per cycle (at most S). The interval is therefore at most
-``REF_DEADLINE`` + ``TRC`` + S = 440 + 10 + 32 = 482 cycles, below 500.
+64,000 / 128 = 500 cycles. Refresh ages count ticks of 16 cycles, and the deadline D is
+``REF_DEADLINE`` rounded down to a multiple of 16. The interval between two refreshes of a
+subarray follows from the hold and the order of issue.
+
+* A pick is stopped once the subarray's age would reach D before the pick's last quarter
+  issues, its three ``TRRD`` gaps included. The last access thus issues at an age of at
+  most D.
+* The refresh waits for the row cycle of that access, at most ``TRC`` after it, with
+  ``TRC`` taken as at least 4. The 64-byte gaps are already inside D.
+* Refresh issue has the channel's one table update per cycle before completions and
+  marks, and a held subarray issues from idle without a mark. Each other subarray of the
+  channel issues at most once before it, so it waits at most S - 1 cycles.
+
+The interval is therefore at most D + ``TRC`` + S - 1. For every ``TRC`` up to 31 it stays
+within 500 for D up to 500 - 31 - 15 = 454 at S = 16, which rounds down to 448. Values of
+``REF_DEADLINE`` above that act as 448, which is also the reset value. At the reset values
+the interval is at most 448 + 10 + 15 = 473 cycles.
+
+A refresh keeps its subarray from accesses until its completion has been applied: 2 cycles
+to ``tx_cmd``, ``TRFC`` (at most 63), 4 cycles back to the table, and up to 2(S - 1) = 30
+cycles behind other issues and completions. The hold begins up to 15 + 3 x 7 + 1 = 37
+cycles before D. A deadline of 2 + 63 + 4 + 30 + 37 = 136 cycles, rounded up to 144, thus
+still leaves a subarray cycles for accesses between its refreshes, and 144 is the least
+``REF_DEADLINE`` that the interface allows.
 
 Round trip and reorder slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -340,12 +361,13 @@ vector per cycle with 16-byte interleave. Two effects block a quarter.
 
 * Row cycles. At one pick per cycle and a row cycle of 10, at most 10 subarrays of a
   channel are busy with accesses.
-* Refresh. Each subarray is due for at most one row cycle (10) and refreshing for tRFC
-  (20) once every 440 to 500 cycles, which is 30/500 = 6.0% to 30/440 = 6.8% of its
-  time, about two of 32 subarrays at any moment.
+* Refresh. Each subarray is held for about one row cycle (10) and refreshing for tRFC
+  (20) once every 448 to 500 cycles, which is 30/500 = 6.0% to 30/448 = 6.7% of its
+  time, about one of 16 subarrays at any moment.
 
-About 20 of 32 subarrays are thus free in a given cycle. A 16-byte vector uses the same
-subarray on all four channels. The refresh ages are staggered at reset (s x 13 cycles),
+About 5 of 16 subarrays are thus free in a given cycle, and the window finds a free one
+among its 16 entries unless all of them wait. A 16-byte vector uses the same
+subarray on all four channels. The refresh ages are staggered at reset (s x 28 cycles),
 and the channels share the deadline and the schedule table. The four channels therefore
 refresh subarray s at about the same time, and a vector is blocked hardly more often than
 a single quarter. The window passes a blocked request, and a pick is lost only when all 16
@@ -362,18 +384,28 @@ already due or refreshing becomes due on all channels. Each channel refreshes th
 groups of a subarray in ascending order, one per refresh, from a row-group pointer in
 flops.
 
-* Deadline. A refresh-age counter for each subarray on each channel forces the refresh at
-  ``REF_DEADLINE`` and sets the channel's forced-refresh sticky bit. A table that never
-  marks a subarray, or one not loaded, cannot stop refresh. A table whose marks for a
-  subarray lie more than ``REF_DEADLINE`` cycles apart, the wrap included, leaves those
-  refreshes to the deadline. At ``SLOT_CYCLES`` = 2 this means at least two marks
-  per sweep.
-* Stagger at reset. The age of subarray s starts at s x 13 cycles. The step is the
-  largest for which 32 steps fit within the deadline (32 x 13 = 416, below 440). Refreshes
-  forced before a table is loaded then come one at a time, 13 cycles apart.
-* Whole subarray. A due subarray takes no new pick. Its refresh issues once its last row
-  cycle has expired, and the subarray stays busy until ``done_*`` reports completion
-  ``TRFC`` cycles later.
+* Deadline. A refresh-age counter for each subarray on each channel, in ticks of 16
+  cycles, holds the subarray from new picks before its age passes D (eDRAM timing,
+  above). The hold is registered a cycle ahead of the pick that it stops, from the age and
+  the number of ticks still to come before that pick's last quarter issues. A held
+  subarray that no mark has made due is refreshed from idle, which sets the channel's
+  forced-refresh sticky bit. A table that never marks a subarray, or one not loaded,
+  cannot stop refresh.
+* Marks. A mark waits behind at most four events of each other subarray (a completion, a
+  mark, an issue and its completion), 4(S - 1) cycles, and the hold begins up to 37
+  cycles before D. Marks of a subarray that lie at most D - 4S - 40 cycles apart, the
+  wrap included, therefore refresh it before its deadline holds it, 344 cycles at the
+  reset values. At ``SLOT_CYCLES`` = 2 this means at least two marks per sweep.
+* Stagger at reset. The age of subarray s starts at s x 28 cycles, the reset deadline
+  divided by S, so that the 16 starting ages span the deadline. Refreshes forced before a
+  table is loaded then come one at a time, 28 cycles apart.
+* Whole subarray. A due or held subarray takes no new pick. Its refresh issues once its
+  last row cycle has expired, and the subarray stays busy until ``done_*`` reports
+  completion ``TRFC`` cycles later.
+* Order. Each channel makes one state change per cycle, which is one table update: a
+  refresh issue first, then a completion, then a mark. Completions wait in a bit per
+  subarray, and completions and marks each take turns over the subarrays, so that no
+  subarray is starved when the deadline is short or the table marks densely.
 * Loading. Each 64-bit word is committed in one write from the staging register, the
   stagger has priority on the single port, and a commit with ``last`` restarts the sweep
   at word 0.
@@ -408,16 +440,17 @@ for each row group and subarray. Its format follows from S.
 
 With S above 32 the first word of a row group holds subarrays 0 to 23 and the second
 holds 24 to 47. Both formats fill the 128 words. A refresh makes three masked writes to
-the word of its row group: due set, due cleared with busy set at issue, and busy cleared
-at completion.
+the word of its row group: due set by the mark, due cleared with busy set at issue, and
+busy cleared at completion. A refresh forced by the deadline issues from idle and makes
+only the last two.
 The data and the mask are composed from the per-subarray refresh state and row-group
 pointer in flops, and no update reads the table. The read port is left to window entry,
 which uses it in each cycle at peak.
 
-A channel issues 32 x 128 = 4,096 refreshes per 64,000 cycles, one per 15.6 cycles. The
-write port then carries 3 / 15.6 = 0.19 writes per cycle. Updates wait in the controller's
-update queue, written one per cycle, and the bypass applies them to requests on their way
-into the window.
+A channel issues 16 x 128 = 2,048 refreshes per 64,000 cycles, one per 31.3 cycles. The
+write port then carries at most 3 / 31.3 = 0.10 writes per cycle. Updates wait in the
+refresh state as described under Refresh, one is written per cycle, and the bypass applies
+them to requests on their way into the window.
 
 Receive latency
 ~~~~~~~~~~~~~~~
@@ -579,9 +612,9 @@ The weight broadcast bus runs on M6 over the partitions, with repeaters in the c
 so it does not compete with the return paths in the top band. Its 513 wires at the
 64 nm M6 pitch take 33 um of the 98 um partition height.
 
-Pin density is low on all edges. The north edge carries 1,192 signal pins over 330 um
-(request 535, response 515, AXI4-Lite 107, ``csr_clk_out`` and 34 test pins). Each
-partition has 327 pins for its TSV channel, strobe and receive reset on its 72 um south
+Pin density is low on all edges. The north edge carries 1,191 signal pins over 330 um
+(request 534, response 515, AXI4-Lite 107, ``csr_clk_out`` and 34 test pins). Each
+partition has 325 pins for its TSV channel, strobe and receive reset on its 72 um south
 edge, one on about each fifth 48 nm track. The 513 broadcast pins enter on each side
 edge.
 
@@ -618,7 +651,7 @@ Size
 ----
 
 The sizing parameter is ``SUBARRAYS`` (S), the subarrays per channel, set in the package
-``etc_pkg``. It is 32 as planned and may be 16 to 48. It is set after the first synthesis
+``etc_pkg``. It was 32 as planned and may be 16 to 48. It is set after the first synthesis
 to bring the partition near 23,000 cells, the top near 18,000 cells besides the
 partitions, and the placed total near 110,000. The cell counts are recorded in runs/
 with the run that gave them.
@@ -645,11 +678,9 @@ The trial synthesis at three values (record sizing_trial in runs/) gave:
      - 38,806
      - 123,822
 
-S = 16 comes nearest the total and the top's estimate. The design is still built at S = 32,
-because the partition's views, the layouts and the testbench results are at that value. The
-change to 16 is the next step and needs the deadline rule and the bench rerun. The top stays
-above its estimate at every S, because the access control holds about 4,900 flops at S = 32
-and each costs about three cells.
+S = 16 comes nearest the total and the top's estimate, and the design is built at S = 16.
+The top stays above its estimate at every S, because the access control holds about 3,800
+flops at S = 16 and each costs about three cells.
 
 Same-address order needs no address check in the window. Two requests to one vector address
 map to the same channels, subarrays, row group and table bits, so the free test passes both
@@ -734,10 +765,12 @@ What the models settled:
   If the pick waited for the lane, a request to a lane that stays down would never respond.
 * The pick tests the refresh flops and the row-cycle timer as well as the entry's table
   bits. Without the flop test an access reaches a subarray whose due mark is still queued.
-* Refresh issues and stagger marks wait while the update queue is full, and a completion
-  takes its entry first. Without this stall the queue overflowed in five cycles (subarray 0
-  completing while subarray 1 issues and subarray 0 is marked again). A channel therefore
-  takes at most one table update per cycle, and a slot's marks may wait up to S cycles.
+* Refresh issues, completions and marks share one table update per cycle. Without a stall
+  the model's update queue overflowed in five cycles (subarray 0 completing while
+  subarray 1 issues and subarray 0 is marked again). The design therefore makes one update
+  per cycle and keeps completions and marks waiting in their flops. It gives refresh issue
+  the update first (Refresh, above), while the model still gives a completion its entry
+  first.
 * A write that responds with an error may have left each of its quarters either old or
   new, up to the next write there.
 * An interleave change moves every vector address to other locations, so data written

@@ -16,6 +16,7 @@ module etc_lane_state
 
   localparam int DRAIN_W = $clog2(DRAIN_CYCLES);
 
+  logic               core_reset_launch;
   logic               rx_port_reset;
   logic               rx_core_reset;
   logic [1:0]         rx_release;
@@ -25,6 +26,13 @@ module etc_lane_state
   logic [DRAIN_W-1:0] drain_count;
 
   // STROBE DOMAIN RESET
+  // The core reset is registered once here, so that its crossing into the strobe domain
+  // starts at a flop of this partition and not at the port. Like the synchronizers, the
+  // register carries the reset itself and has none of its own.
+  always_ff @(posedge core_clk) begin
+    core_reset_launch <= core_rst;
+  end
+
   etc_reset_sync u_rx_port_reset (
     .clk         (rx_clk),
     .rst_n_async (rx_rst_n),
@@ -37,7 +45,7 @@ module etc_lane_state
   ) u_rx_core_reset (
     .clk (rx_clk),
     .rst (rx_port_reset),
-    .d   (core_rst),
+    .d   (core_reset_launch),
     .q   (rx_core_reset)
   );
 

@@ -61,8 +61,16 @@ module etc_tag_queue
     end
   end
 
+  // The checks start once the core reset has acted, because the synchronized reset is random
+  // at power-up. The flag is two-state, so it starts at zero, and only the checks read it.
+  bit reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) reset_seen <= 1'b1;
+  end
+
   // The top holds at most TAGS reads outstanding per lane, one per reorder slot.
-  never_pushed_when_full: assert property (@(posedge core_clk) disable iff (core_rst)
+  never_pushed_when_full: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen)
     !(push_valid && full && !pop_valid));
 
 endmodule

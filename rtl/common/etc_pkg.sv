@@ -2,7 +2,7 @@
 package etc_pkg;
 
   // SIZING
-  localparam int SUBARRAYS = 32;                 // subarrays per channel, 16 to 48
+  localparam int SUBARRAYS = 16;                 // subarrays per channel, 16 to 48
   localparam int CHANNELS = 4;
   localparam int SUB_W = $clog2(SUBARRAYS);
   localparam int ROW_W = 12;
@@ -41,13 +41,27 @@ package etc_pkg;
   localparam int TRC_RESET = 10;
   localparam int TRRD_RESET = 1;
   localparam int TRFC_RESET = 20;
-  localparam int DEADLINE_RESET = 440;
   localparam int SLOT_CYCLES_RESET = 2;
   localparam int DRAIN_CYCLES = 48;
   localparam int TRC_W = 5;
   localparam int TRRD_W = 3;
   localparam int TRFC_W = 6;
+  localparam int TRC_MIN = 4;                    // smaller TRC values act as this
+  localparam int TRC_MAX = (1 << TRC_W) - 1;
+
+  // REFRESH
+  // A forced refresh issues at most TRC_MAX + SUBARRAYS - 1 cycles after its deadline, so the
+  // deadline is limited to keep every interval within the retention share of a row group. Below
+  // DEADLINE_MIN a subarray may have no cycle between its refreshes in which it takes an access.
+  localparam int RETENTION_CYCLES = 64000;
+  localparam int REFRESH_INTERVAL = RETENTION_CYCLES / GROUPS;
   localparam int AGE_W = 10;
+  localparam int AGE_TICK_W = 4;                 // ages count ticks of 16 cycles
+  localparam int TRFC_MAX = (1 << TRFC_W) - 1;
+  localparam int DEADLINE_LIMIT = ((REFRESH_INTERVAL - TRC_MAX - (SUBARRAYS - 1)) >> AGE_TICK_W) << AGE_TICK_W;
+  localparam int DEADLINE_MIN = ((TRFC_MAX + 6 + 2 * (SUBARRAYS - 1) + 37 + 15) >> AGE_TICK_W) << AGE_TICK_W;
+  localparam int DEADLINE_RESET = DEADLINE_LIMIT;
+  localparam int REFRESH_STAGGER = DEADLINE_RESET / SUBARRAYS;
 
   // TSV COMMAND WORD
   localparam int CMD_W = 1 + 1 + 1 + SUB_W + ROW_W + COL_W + 1 + SUB_W + GROUP_W;

@@ -113,6 +113,11 @@ module etc_access_control
   logic [CHANNELS-1:0][SUBARRAYS-1:0][1:0]    refresh_state;
   logic [CHANNELS-1:0][SUBARRAYS-1:0][GROUP_W-1:0] refresh_pointer;
   logic [CHANNELS-1:0][SUBARRAYS-1:0]         row_idle;
+  logic [CHANNELS-1:0]                        event_seen;
+
+  // A refresh issued from a due subarray leaves its table bit set, and only the other events
+  // change a bit that the window holds.
+  assign event_seen = event_valid & (~event_busy | forced_refresh);
 
   etc_access_scheduler u_scheduler (
     .core_clk            (core_clk),
@@ -130,10 +135,10 @@ module etc_access_control
     .table_read_group    (table_read_group),
     .table_read_sub      (table_read_sub),
     .table_block         (table_block),
-    .event_valid         (event_valid & ~event_busy),
+    .event_valid         (event_seen),
     .event_sub           (event_sub),
     .event_group         (event_group),
-    .event_block         (event_due),
+    .event_block         (event_due | event_busy),
     .refresh_hold        (refresh_hold),
     .refresh_state       (refresh_state),
     .refresh_pointer     (refresh_pointer),
@@ -172,19 +177,28 @@ module etc_access_control
   );
 
   // REFRESH AGE TICK
-  // Refresh ages count ticks of 16 cycles, shared by every channel.
-  localparam int AGE_TICK_W = 4;
-
+  // Refresh ages count ticks of 16 cycles, shared by every channel. window_ticks counts the
+  // ticks that an age takes from this cycle until a request picked two cycles later has issued
+  // its last quarter, which is three TRRD gaps after the first with 64-byte interleave. The
+  // first tick of the window comes ~tick_count cycles into it.
   logic [AGE_TICK_W-1:0]                      tick_count;
   logic                                       age_tick;
+  logic [1:0]                                 window_ticks;
+  logic [4:0]                                 window_last;     // last cycle of the window, after this one
+  logic [4:0]                                 next_tick;
+
+  assign window_last = interleave ? 5'd1 + 5'd3 * 5'(cfg_trrd == '0 ? TRRD_W'(1) : cfg_trrd) : 5'd1;
+  assign next_tick = {1'b0, ~tick_count};
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       tick_count <= '0;
       age_tick <= 1'b0;
+      window_ticks <= '0;
     end else begin
       tick_count <= tick_count + AGE_TICK_W'(1);
       age_tick <= tick_count == '1;
+      window_ticks <= 2'(next_tick <= window_last) + 2'(next_tick + 5'd16 <= window_last);
     end
   end
 
@@ -192,13 +206,12 @@ module etc_access_control
   logic [CHANNELS-1:0]                        table_cleared;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-    etc_refresh_channel #(
-      .TICK_W            (AGE_TICK_W)
-    ) u_refresh (
+    etc_refresh_channel u_refresh (
       .core_clk          (core_clk),
       .core_rst          (core_rst),
       .init_done         (init_done),
       .age_tick          (age_tick),
+      .window_ticks      (window_ticks),
       .cfg_ref_deadline  (cfg_ref_deadline),
       .mark_valid        (mark_valid),
       .mark_word         (mark_word),
@@ -245,9 +258,17 @@ module etc_access_control
   end
 
   // ASSERTIONS
+  // The checks start once the core reset has acted, because the synchronized reset is random
+  // at power-up. The flag is two-state, so it starts at zero, and only the checks read it.
+  bit reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) reset_seen <= 1'b1;
+  end
+
   // A refresh and an access on one channel in one cycle go to different subarrays.
   always_ff @(posedge core_clk) begin
-    if (!core_rst) begin
+    if (!core_rst && reset_seen) begin
       for (int c = 0; c < CHANNELS; c++) begin
         assert (!(iss_ref_valid[c] && iss_valid[c] && iss_ref_sub[c] == iss_sub[c]));
       end

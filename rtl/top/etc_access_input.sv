@@ -319,8 +319,16 @@ module etc_access_input
     end
   end
 
+  // The checks start once the core reset has acted, because the synchronized reset is random
+  // at power-up. The flag is two-state, so it starts at zero, and only the checks read it.
+  bit reset_seen;
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst) begin
+    if (core_rst) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst && reset_seen) begin
       for (int c = 0; c < CHANNELS; c++) begin
         // no entry written while in use, none freed twice
         assert ((allocate_mask[c] & ~wbuf_free[c]) == '0);

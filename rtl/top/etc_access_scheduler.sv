@@ -326,6 +326,10 @@ module etc_access_scheduler
   logic [TIMER_W-1:0]                     timer_base;
   logic [TIMER_W-1:0]                     timer_block;
   logic [TRRD_W-1:0]                      gap_length;
+  logic [TRC_W-1:0]                       row_cycle;
+
+  // TRC values below TRC_MIN act as TRC_MIN, and a TRRD of 0 as 1.
+  assign row_cycle = cfg_trc < TRC_W'(TRC_MIN) ? TRC_W'(TRC_MIN) : cfg_trc;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -333,8 +337,8 @@ module etc_access_scheduler
       timer_block <= TIMER_W'(TRC_RESET - 2 + 3 * TRRD_RESET);
       gap_length <= '0;
     end else begin
-      timer_base <= TIMER_W'(cfg_trc) - TIMER_W'(2);
-      timer_block <= TIMER_W'(cfg_trc) - TIMER_W'(2)
+      timer_base <= TIMER_W'(row_cycle) - TIMER_W'(2);
+      timer_block <= TIMER_W'(row_cycle) - TIMER_W'(2)
                      + TIMER_W'(3) * TIMER_W'(cfg_trrd == '0 ? TRRD_W'(1) : cfg_trrd);
       gap_length <= cfg_trrd == '0 ? '0 : cfg_trrd - TRRD_W'(1);
     end
@@ -377,7 +381,9 @@ module etc_access_scheduler
 
   // FREE TEST BY INDEX
   // A lane that is down frees its quarters, which then complete with an error at the pick. The
-  // 16-byte timer is shared by the four channels, so it counts only while a lane is up.
+  // 16-byte timer is shared by the four channels, so it counts only while a lane is up. A
+  // refresh hold counts on a lane that is down too, because picks there would keep the shared
+  // row timer running and the refresh, which continues while the lane is down, waiting.
   logic               mode_wait;          // timers of the other interleave still run
   logic [INDEXES-1:0] busy_next;          // blocked next cycle whatever is picked
 
@@ -393,14 +399,14 @@ module etc_access_scheduler
       timer_busy = row_timer[i][TIMER_W-1:1] != '0;
       channel = 2'(i % 4);
       narrow_busy = timer_busy && lane_arrival != '0;
-      wide_busy = timer_busy;
+      wide_busy = timer_busy && lane_arrival[channel];
       for (int c = 0; c < CHANNELS; c++) begin
-        narrow_busy = narrow_busy || (refresh_hold[c][i] && lane_arrival[c]);
+        narrow_busy = narrow_busy || refresh_hold[c][i];
       end
       for (int q = 0; q < 4; q++) begin
         wide_busy = wide_busy || refresh_hold[channel][i - i % 4 + q];
       end
-      busy_next[i] = interleave ? wide_busy && lane_arrival[channel] : narrow_busy;
+      busy_next[i] = interleave ? wide_busy : narrow_busy;
     end
   end
 
@@ -631,8 +637,16 @@ module etc_access_scheduler
   assign wbuf_release_entry = iss_wbuf;
 
   // ASSERTIONS
+  // The checks start once the core reset has acted, because the synchronized reset is random
+  // at power-up. The flag is two-state, so it starts at zero, and only the checks read it.
+  bit reset_seen;
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst) begin
+    if (core_rst) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst && reset_seen) begin
       // at most one pick, never into a subarray that is in its row cycle or refresh on a lane
       // that is up
       assert ((pick & (pick - WINDOW'(1))) == '0);

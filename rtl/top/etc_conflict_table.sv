@@ -23,7 +23,7 @@ module etc_conflict_table
 
   localparam int WORD_W = $clog2(TABLE_WORDS);
   localparam int BIT_W = $clog2(SUBS_PER_WORD);
-  localparam int DUE_OFFSET = 32;
+  localparam int DUE_OFFSET = 32;                  // due bits take the upper half of every word
 
   typedef logic [5:0] word_bit_t;
 
@@ -111,10 +111,18 @@ module etc_conflict_table
   end
 
   // ASSERTIONS
+  // The checks start once the core reset has acted, because the synchronized reset is random
+  // at power-up. The flag is two-state, so it starts at zero, and only the checks read it.
+  bit reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) reset_seen <= 1'b1;
+  end
+
   // Each event is written in its own cycle, so updates can only be lost if one arrives while the
   // clear still owns the write port.
   always_ff @(posedge core_clk) begin
-    if (!core_rst) begin
+    if (!core_rst && reset_seen) begin
       assert (!(event_valid && clear_issue));
       assert (!(read_valid && !cleared));
     end

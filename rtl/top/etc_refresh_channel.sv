@@ -1,14 +1,12 @@
 // Refresh state, row-group pointer and refresh age of every subarray of one channel.
 module etc_refresh_channel
   import etc_pkg::*;
-#(
-  parameter int TICK_W = 4                              // ages count ticks of 2**TICK_W cycles
-)
 (
   input  logic                                core_clk,
   input  logic                                core_rst,
   input  logic                                init_done,
   input  logic                                age_tick,
+  input  logic [1:0]                          window_ticks,    // ticks from now to the last quarter of a pick next cycle
   input  logic [AGE_W-1:0]                    cfg_ref_deadline,
 
   // stagger marks and partition completions
@@ -35,14 +33,14 @@ module etc_refresh_channel
   output logic                                iss_ref_valid,
   output logic [SUB_W-1:0]                    iss_ref_sub,
   output logic [GROUP_W-1:0]                  iss_ref_group,
-  output logic                                forced_refresh
+  output logic                                forced_refresh   // the event is a refresh that no mark asked for
 );
 
   localparam logic [1:0] STATE_IDLE = 2'd0;
   localparam logic [1:0] STATE_DUE = 2'd1;
   localparam logic [1:0] STATE_REFRESHING = 2'd2;
-  localparam int AGE_STEP = 13;
-  localparam int TICKS_W = AGE_W - TICK_W;
+  localparam int TICKS_W = AGE_W - AGE_TICK_W;
+  localparam logic [TICKS_W-1:0] LIMIT_TICKS = TICKS_W'(DEADLINE_LIMIT >> AGE_TICK_W);
 
   typedef enum logic [1:0] {
     EVENT_DONE,
@@ -58,6 +56,16 @@ module etc_refresh_channel
       below = below | (below << step);
     end
     return vector & ~below;
+  endfunction
+
+  // The lowest candidate above the last one served, or else the lowest of all.
+  function automatic logic [SUBARRAYS-1:0] next_in_turn(input logic [SUBARRAYS-1:0] vector,
+                                                        input logic [SUB_W-1:0] last);
+    logic [SUBARRAYS-1:0] after;
+    for (int s = 0; s < SUBARRAYS; s++) begin
+      after[s] = SUB_W'(s) > last;
+    end
+    return ((vector & after) != '0) ? lowest_one(vector & after) : lowest_one(vector);
   endfunction
 
   function automatic logic [SUB_W-1:0] sub_index(input logic [SUBARRAYS-1:0] one_hot);
@@ -81,86 +89,106 @@ module etc_refresh_channel
   logic [SUBARRAYS-1:0][1:0]         state;
   logic [SUBARRAYS-1:0][TICKS_W-1:0] age;            // ticks since the last refresh issued
   logic [TICKS_W-1:0]                deadline_ticks;
+  logic [SUBARRAYS-1:0]              deadline_hold;
+  logic [SUBARRAYS-1:0]              hold_seen;      // refresh_hold of the last cycle
   logic                              done_held;
   logic [SUB_W-1:0]                  done_held_sub;
+  logic [SUBARRAYS-1:0]              done_waiting;
+  logic [SUB_W-1:0]                  done_turn;      // subarray of the last completion applied
   logic [SUBARRAYS-1:0]              mark_pending;
-  logic [SUB_W-1:0]                  mark_turn;       // subarray of the last stagger mark
+  logic [SUB_W-1:0]                  mark_turn;      // subarray of the last stagger mark
   event_kind_t                       event_kind;
-  logic [SUBARRAYS-1:0]              event_here;      // subarray of the event, one-hot
+  logic [SUBARRAYS-1:0]              event_here;     // subarray of the event, one-hot
 
   assign event_here = event_valid ? sub_bit(event_sub) : '0;
 
+  // DEADLINE HOLD
+  // The deadline is taken in whole ticks and at most DEADLINE_LIMIT. A subarray is held from
+  // new picks once its age would reach the deadline before the last quarter of the next pick
+  // that the hold can still stop is issued, so no access is issued past the deadline.
+  logic [TICKS_W-1:0] hold_ticks;
+
+  assign hold_ticks = (deadline_ticks > TICKS_W'(window_ticks)) ? deadline_ticks - TICKS_W'(window_ticks) : '0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      deadline_ticks <= TICKS_W'(DEADLINE_RESET >> AGE_TICK_W);
+      deadline_hold <= '0;
+      hold_seen <= '0;
+    end else begin
+      if (cfg_ref_deadline[AGE_W-1:AGE_TICK_W] > LIMIT_TICKS) begin
+        deadline_ticks <= LIMIT_TICKS;
+      end else begin
+        deadline_ticks <= cfg_ref_deadline[AGE_W-1:AGE_TICK_W];
+      end
+      for (int s = 0; s < SUBARRAYS; s++) begin
+        deadline_hold[s] <= age[s] >= hold_ticks;
+      end
+      hold_seen <= refresh_hold;
+    end
+  end
+
   // EVENT CHOICE
-  // One state change per channel per cycle keeps the table at one write per cycle. Completions
-  // go first, then refresh issue, then deadline marks, then stagger marks. Stagger marks take
-  // turns, because a dense table can mark faster than the channel refreshes and would otherwise
-  // starve the high subarrays. The state flops follow the choice at once, and the event goes to
-  // the table and the window in the next cycle. A subarray marked due in the last cycle does not
-  // issue yet, because the window sees its hold only from this cycle on and may have picked it.
+  // One state change per channel per cycle keeps the table at one write per cycle. Refresh
+  // issue goes first, so a held subarray waits for at most the other subarrays' issues. A
+  // held subarray is issued straight from idle, without a mark. Completions come next and
+  // wait in done_waiting, then stagger marks. Completions and marks take turns, because a
+  // dense table or a short deadline could otherwise starve the high subarrays. A subarray
+  // issues only once its hold was already set in the last cycle, because the window sees a
+  // hold a cycle late and may still have picked it.
   logic [SUBARRAYS-1:0]             idle;
   logic [SUBARRAYS-1:0]             due;
-  logic [SUBARRAYS-1:0]             overdue;
-  logic [SUBARRAYS-1:0]             after_turn;
   logic [SUBARRAYS-1:0]             issue_candidates;
-  logic [SUBARRAYS-1:0]             forced_candidates;
+  logic [SUBARRAYS-1:0]             done_candidates;
   logic [SUBARRAYS-1:0]             stagger_candidates;
   logic [SUBARRAYS-1:0]             issue_choice;
-  logic [SUBARRAYS-1:0]             forced_choice;
+  logic [SUBARRAYS-1:0]             done_choice;
   logic [SUBARRAYS-1:0]             stagger_choice;
   logic [SUBARRAYS-1:0]             choice;
   event_kind_t                      choice_kind;
   logic                             choice_valid;
   logic                             choice_forced;
+  logic                             choice_done;
   logic                             choice_stagger;
 
   always_comb begin
     for (int s = 0; s < SUBARRAYS; s++) begin
       idle[s] = state[s] == STATE_IDLE;
       due[s] = state[s] == STATE_DUE;
-      overdue[s] = age[s] >= deadline_ticks;
-      after_turn[s] = SUB_W'(s) > mark_turn;
     end
 
-    issue_candidates = due & row_idle & ~(event_here & {SUBARRAYS{event_kind == EVENT_MARK}});
-    forced_candidates = overdue & idle;
+    issue_candidates = (due | (idle & deadline_hold)) & row_idle & hold_seen;
+    done_candidates = done_waiting | (done_held ? sub_bit(done_held_sub) : '0);
     stagger_candidates = mark_pending & idle;
     issue_choice = lowest_one(issue_candidates);
-    forced_choice = lowest_one(forced_candidates);
-    if ((stagger_candidates & after_turn) != '0) begin
-      stagger_choice = lowest_one(stagger_candidates & after_turn);
-    end else begin
-      stagger_choice = lowest_one(stagger_candidates);
-    end
+    done_choice = next_in_turn(done_candidates, done_turn);
+    stagger_choice = next_in_turn(stagger_candidates, mark_turn);
 
-    // A completion waits one cycle at most, since it always wins and never meets its own
-    // subarray's event. A stagger candidate that is overdue would also be a forced one, so only a
-    // forced choice counts as forced.
     choice = '0;
     choice_kind = EVENT_MARK;
     if (init_done) begin
-      if (done_held) begin
-        choice = sub_bit(done_held_sub);
-        choice_kind = EVENT_DONE;
-      end else if (issue_choice != '0) begin
+      if (issue_candidates != '0) begin
         choice = issue_choice;
         choice_kind = EVENT_ISSUE;
-      end else if (forced_choice != '0) begin
-        choice = forced_choice;
+      end else if (done_candidates != '0) begin
+        choice = done_choice;
+        choice_kind = EVENT_DONE;
       end else begin
         choice = stagger_choice;
       end
     end
-    choice_valid = init_done && (done_held || issue_candidates != '0 || forced_candidates != '0
-                                 || stagger_candidates != '0);
-    choice_forced = init_done && !done_held && issue_candidates == '0 && forced_candidates != '0;
-    choice_stagger = init_done && !done_held && issue_candidates == '0 && forced_candidates == '0
-                     && stagger_candidates != '0;
+    choice_valid = init_done && (issue_candidates != '0 || done_candidates != '0 || stagger_candidates != '0);
+    choice_forced = init_done && (issue_choice & idle) != '0;
+    choice_done = init_done && issue_candidates == '0 && done_candidates != '0;
+    choice_stagger = init_done && issue_candidates == '0 && done_candidates == '0 && stagger_candidates != '0;
   end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       done_held <= 1'b0;
       done_held_sub <= '0;
+      done_waiting <= '0;
+      done_turn <= SUB_W'(SUBARRAYS - 1);
       event_valid <= 1'b0;
       event_kind <= EVENT_MARK;
       event_sub <= '0;
@@ -168,6 +196,8 @@ module etc_refresh_channel
     end else begin
       done_held <= done_valid;
       done_held_sub <= done_sub;
+      done_waiting <= done_candidates & ~(choice_done ? done_choice : '0);
+      if (choice_done) done_turn <= sub_index(done_choice);
       event_valid <= choice_valid;
       event_kind <= choice_kind;
       event_sub <= sub_index(choice);
@@ -185,8 +215,8 @@ module etc_refresh_channel
     event_due = event_valid && event_kind == EVENT_MARK;
   end
 
-  // The refresh command leaves a cycle after its subarray turns from due to refreshing, which
-  // only delays it behind the row cycle it waited for.
+  // The refresh command leaves a cycle after its subarray turns refreshing, which only delays
+  // it behind the row cycle it waited for.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       iss_ref_valid <= 1'b0;
@@ -233,14 +263,14 @@ module etc_refresh_channel
           default: state_next[s] = STATE_DUE;
         endcase
       end
-      refresh_hold[s] = state[s] != STATE_IDLE;
+      refresh_hold[s] = state[s] != STATE_IDLE || deadline_hold[s];
 
       // the state before this cycle's event, as the table still holds it
       refresh_state[s] = state[s];
       if (event_here[s]) begin
         case (event_kind)
           EVENT_DONE: refresh_state[s] = STATE_REFRESHING;
-          EVENT_ISSUE: refresh_state[s] = STATE_DUE;
+          EVENT_ISSUE: refresh_state[s] = forced_refresh ? STATE_IDLE : STATE_DUE;
           default: refresh_state[s] = STATE_IDLE;
         endcase
       end
@@ -255,20 +285,16 @@ module etc_refresh_channel
     end
   end
 
-  // The deadline is rounded down to whole ticks, so a forced refresh comes at most 30 cycles
-  // before REF_DEADLINE and never after it. Ages start s x 13 cycles apart, rounded up to whole
-  // ticks so that no forced refresh after reset comes later than with exact ages either. Each
-  // channel keeps its own copy of the deadline, which its 32 compares load heavily.
+  // Ages start REFRESH_STAGGER cycles apart, rounded up to whole ticks, so that the refreshes
+  // forced after reset are spread over the deadline and none comes later than with exact ages.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      deadline_ticks <= TICKS_W'(DEADLINE_RESET >> TICK_W);
       for (int s = 0; s < SUBARRAYS; s++) begin
         state[s] <= STATE_IDLE;
         refresh_pointer[s] <= '0;
-        age[s] <= TICKS_W'((s * AGE_STEP + (1 << TICK_W) - 1) >> TICK_W);
+        age[s] <= TICKS_W'((s * REFRESH_STAGGER + (1 << AGE_TICK_W) - 1) >> AGE_TICK_W);
       end
     end else begin
-      deadline_ticks <= cfg_ref_deadline[AGE_W-1:TICK_W];
       for (int s = 0; s < SUBARRAYS; s++) begin
         state[s] <= state_next[s];
         if (event_here[s] && event_kind == EVENT_DONE) begin
@@ -280,25 +306,34 @@ module etc_refresh_channel
   end
 
   // ASSERTIONS
+  // The checks start once the core reset has acted, because the synchronized reset is random
+  // at power-up. The flag is two-state, so it starts at zero, and only the checks read it.
+  bit reset_seen;
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst) begin
-      // one event at most, and only one refresh per cycle, only on an idle row
+    if (core_rst) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst && reset_seen) begin
+      // one event at most, and a refresh only on an idle row of a subarray held since the
+      // last cycle
       assert ((choice & (choice - SUBARRAYS'(1))) == '0);
       assert (choice_valid == (choice != '0));
       if (choice_kind == EVENT_ISSUE) begin
-        assert ((choice & row_idle & due) == choice);
+        assert ((choice & row_idle & hold_seen & (due | idle)) == choice);
       end
 
-      // completions only for a running refresh, and never for the subarray of the event
-      // being applied
+      // completions only for a running refresh, one at a time for each subarray
       if (done_valid) begin
         assert (int'(done_sub) < SUBARRAYS);
         assert (state[done_sub] == STATE_REFRESHING);
+        assert (!done_candidates[done_sub]);
       end
       if (done_held) begin
         assert (init_done);
-        assert (!event_here[done_held_sub]);
       end
+      assert ((done_candidates & (idle | due)) == '0);
     end
   end
 

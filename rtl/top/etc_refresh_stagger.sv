@@ -117,8 +117,16 @@ module etc_refresh_stagger
   end
 
   // ASSERTIONS
+  // The checks start once the core reset has acted, because the synchronized reset is random
+  // at power-up. The flag is two-state, so it starts at zero, and only the checks read it.
+  bit reset_seen;
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst) begin
+    if (core_rst) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst && reset_seen) begin
       assert (!(commit_grant && sweep_grant));
       assert (!(commit_grant && sched_commit_ack));
     end

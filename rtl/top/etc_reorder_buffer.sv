@@ -267,15 +267,23 @@ module etc_reorder_buffer
     end
   end
 
-  a_alloc_room: assert property (@(posedge core_clk) disable iff (core_rst)
+  // The checks start once the core reset has acted, because the synchronized reset is random
+  // at power-up. The flag is two-state, so it starts at zero, and only the checks read it.
+  bit reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) reset_seen <= 1'b1;
+  end
+
+  a_alloc_room: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen)
     !alloc_valid || rob_free >= alloc_count);
-  a_alloc_free_slot: assert property (@(posedge core_clk) disable iff (core_rst)
+  a_alloc_free_slot: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen)
     (alloc_hit & slot_allocated) == '0);
-  a_event_allocated: assert property (@(posedge core_clk) disable iff (core_rst)
+  a_event_allocated: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen)
     (slot_event & ~(slot_allocated | alloc_hit)) == '0);
-  a_event_once: assert property (@(posedge core_clk) disable iff (core_rst)
+  a_event_once: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen)
     slot_repeat == '0);
-  a_credit_range: assert property (@(posedge core_clk) disable iff (core_rst)
+  a_credit_range: assert property (@(posedge core_clk) disable iff (core_rst || !reset_seen)
     queue_credits <= CREDIT_W'(RSP_ENTRIES));
 
 endmodule

@@ -97,9 +97,17 @@ module etc_response_queue
   assign rsp_data = entry_data[0];
 
   // INVARIANTS
-  a_fill_has_entry: assert property (@(posedge clk) disable iff (rst)
+  // The checks start once the reset has acted, because the synchronized reset is random
+  // at power-up. The flag is two-state, so it starts at zero, and only the checks read it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
+  a_fill_has_entry: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !fill_valid || fill_target != '0);
-  a_fill_open_entry: assert property (@(posedge clk) disable iff (rst)
+  a_fill_open_entry: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !fill_valid || fill_start || (fill_target & entry_complete) == '0);
 
 endmodule

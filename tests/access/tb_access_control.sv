@@ -376,7 +376,7 @@ module tb_access_control;
           if (refreshing[c][iss_sub[c]]) begin
             fail($sformatf("channel %0d access to refreshing subarray %0d", c, iss_sub[c]));
           end
-          if (cycle - last_access[c][iss_sub[c]] < int'(cfg_trc)) begin
+          if (cycle - last_access[c][iss_sub[c]] < row_cycle_taken()) begin
             fail($sformatf("channel %0d subarray %0d accessed %0d cycles after the last", c, iss_sub[c],
                            cycle - last_access[c][iss_sub[c]]));
           end
@@ -404,7 +404,7 @@ module tb_access_control;
           int sub;
           sub = int'(iss_ref_sub[c]);
           if (refreshing[c][sub]) fail($sformatf("channel %0d refresh of refreshing subarray %0d", c, sub));
-          if (cycle - last_access[c][sub] < int'(cfg_trc)) fail($sformatf("channel %0d refresh in row cycle", c));
+          if (cycle - last_access[c][sub] < row_cycle_taken()) fail($sformatf("channel %0d refresh in row cycle", c));
           if (int'(iss_ref_group[c]) != refresh_group[c][sub]) begin
             fail($sformatf("channel %0d subarray %0d refreshed group %0d, expected %0d", c, sub,
                            iss_ref_group[c], refresh_group[c][sub]));
@@ -467,51 +467,78 @@ module tb_access_control;
     end
   end
 
-  // FORCED REFRESH AGE
-  // Each forced_refresh pulse is paired with the next refresh command of its channel, since both
-  // go in order of subarray. The age at the forced mark counts from the subarray's last refresh
-  // command. The first refresh after reset is not counted, because it waits for the table clear.
-  // A channel makes one refresh event a cycle: a forced mark seen on forced_refresh a cycle later,
-  // an issue seen on iss_ref two cycles later, or a completion a cycle after done_valid.
+  // DEADLINE RULES
+  // Ages count from a subarray's refresh on iss_ref to its next access or refresh, both on
+  // iss_*. Once a subarray has been refreshed after reset, no access may issue at an age past
+  // the deadline as the hardware takes it (whole ticks, at most DEADLINE_LIMIT), and no refresh
+  // may come later than that deadline, the row cycle and S - 1 cycles more. The ages at which
+  // refreshes were forced are kept for the early bound.
   typedef struct {
     int channel;
-    int mark;
     int age;
   } forced_t;
 
   bit      deadline_check;
-  int      forced_pulses[CHANNELS][$];
   int      last_command[CHANNELS][SUBARRAYS];
-  bit      slot_used[CHANNELS][int];
-  forced_t forced_marks[$];
+  int      oldest_access;
+  int      longest_gap;
+  forced_t forced_ages[$];
+  bit      forced_before[CHANNELS];      // forced_refresh of the last cycle, whose issue is on iss_ref now
+
+  function automatic int deadline_taken();
+    int ticks;
+    ticks = int'(cfg_ref_deadline) >> AGE_TICK_W;
+    if (ticks > (DEADLINE_LIMIT >> AGE_TICK_W)) ticks = DEADLINE_LIMIT >> AGE_TICK_W;
+    return ticks << AGE_TICK_W;
+  endfunction
+
+  function automatic int row_cycle_taken();
+    return (int'(cfg_trc) < TRC_MIN) ? TRC_MIN : int'(cfg_trc);
+  endfunction
 
   always @(posedge core_clk) begin
     if (core_rst) begin
-      for (int c = 0; c < CHANNELS; c++) forced_pulses[c].delete();
-    end else if (deadline_check) begin
       for (int c = 0; c < CHANNELS; c++) begin
-        if (forced_refresh[c]) begin
-          forced_pulses[c].push_back(cycle);
-          slot_used[c][cycle - 1] = 1'b1;
+        forced_before[c] = 1'b0;
+        for (int s = 0; s < SUBARRAYS; s++) last_command[c][s] = -1;
+      end
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (iss_valid[c] && last_command[c][iss_sub[c]] >= 0) begin
+          int age;
+          age = cycle - last_command[c][iss_sub[c]];
+          if (age > oldest_access) oldest_access = age;
+          if (deadline_check && age > deadline_taken()) begin
+            fail($sformatf("channel %0d subarray %0d accessed at age %0d, deadline %0d", c, iss_sub[c], age,
+                           deadline_taken()));
+          end
         end
-        if (done_valid[c]) slot_used[c][cycle + 1] = 1'b1;
         if (iss_ref_valid[c]) begin
           int sub;
-          int pulse;
+          bit forced;
           sub = int'(iss_ref_sub[c]);
-          slot_used[c][cycle - 2] = 1'b1;
-          if (forced_pulses[c].size() == 0) begin
-            fail($sformatf("channel %0d refresh of subarray %0d without a forced mark", c, sub));
-          end else begin
-            forced_t item;
-            pulse = forced_pulses[c].pop_front();
-            item.channel = c;
-            item.mark = pulse - 1;
-            item.age = pulse - 1 - last_command[c][sub];
-            if (last_command[c][sub] != 0) forced_marks.push_back(item);
+          forced = forced_before[c];
+          if (last_command[c][sub] >= 0) begin
+            int gap;
+            gap = cycle - last_command[c][sub];
+            if (gap > longest_gap) longest_gap = gap;
+            if (deadline_check && gap > RETENTION) fail($sformatf("channel %0d subarray %0d refresh interval %0d", c, sub, gap));
+            if (deadline_check && deadline_taken() >= DEADLINE_MIN
+                && gap > deadline_taken() + row_cycle_taken() + SUBARRAYS - 1) begin
+              fail($sformatf("channel %0d subarray %0d refreshed %0d cycles after the last, bound %0d", c, sub,
+                             gap, deadline_taken() + row_cycle_taken() + SUBARRAYS - 1));
+            end
+            if (deadline_check && forced) begin
+              forced_t item;
+              item.channel = c;
+              item.age = gap;
+              forced_ages.push_back(item);
+            end
           end
           last_command[c][sub] = cycle;
         end
+        if (forced_before[c] && !iss_ref_valid[c]) fail($sformatf("channel %0d forced refresh without a command", c));
+        forced_before[c] = forced_refresh[c];
       end
     end
   end
@@ -524,19 +551,19 @@ module tb_access_control;
   // Conflict-table stand-in contents, by channel.
   task automatic table_write(input int channel, input int word, input bit [63:0] value);
     case (channel)
-      0: dut.g_channel[0].u_table.u_table.memory[word] = value;
-      1: dut.g_channel[1].u_table.u_table.memory[word] = value;
-      2: dut.g_channel[2].u_table.u_table.memory[word] = value;
-      default: dut.g_channel[3].u_table.u_table.memory[word] = value;
+      0: dut.g_channel[0].u_table.u_table.u_macro.memory[word] = value;
+      1: dut.g_channel[1].u_table.u_table.u_macro.memory[word] = value;
+      2: dut.g_channel[2].u_table.u_table.u_macro.memory[word] = value;
+      default: dut.g_channel[3].u_table.u_table.u_macro.memory[word] = value;
     endcase
   endtask
 
   function automatic bit [63:0] table_read(input int channel, input int word);
     case (channel)
-      0: return dut.g_channel[0].u_table.u_table.memory[word];
-      1: return dut.g_channel[1].u_table.u_table.memory[word];
-      2: return dut.g_channel[2].u_table.u_table.memory[word];
-      default: return dut.g_channel[3].u_table.u_table.memory[word];
+      0: return dut.g_channel[0].u_table.u_table.u_macro.memory[word];
+      1: return dut.g_channel[1].u_table.u_table.u_macro.memory[word];
+      2: return dut.g_channel[2].u_table.u_table.u_macro.memory[word];
+      default: return dut.g_channel[3].u_table.u_table.u_macro.memory[word];
     endcase
   endfunction
 
@@ -769,47 +796,62 @@ module tb_access_control;
     $display("  %0d refreshes, %0d forced, longest interval %0d cycles", total_refresh, total_forced, longest_interval);
   endtask
 
-  // With an unloaded table every refresh is forced, when its age reaches REF_DEADLINE rounded
-  // down to 16-cycle ticks: at most 31 cycles early, and later only while every cycle since the
-  // deadline went to another event of the channel.
-  task automatic test_deadline();
-    int deadline;
+  // With an unloaded table every refresh is forced. With no traffic a subarray's refresh issues
+  // in the cycle after its hold, which starts up to 15 cycles before its age in whole ticks
+  // reaches the deadline, and later only behind the channel's other refreshes.
+  task automatic test_deadline(input int deadline);
     int lowest;
     int highest;
-    int late;
-    deadline = 290;
     $display("TEST forced refresh age against REF_DEADLINE %0d", deadline);
     cfg_ref_deadline = AGE_W'(deadline);
-    for (int c = 0; c < CHANNELS; c++) begin
-      slot_used[c].delete();
-      for (int s = 0; s < SUBARRAYS; s++) last_command[c][s] = 0;
-    end
-    forced_marks.delete();
+    forced_ages.delete();
+    oldest_access = 0;
+    longest_gap = 0;
     deadline_check = 1'b1;
     reset_dut(1'b0, 1'b0);
     wait_cycles(3000);
     deadline_check = 1'b0;
     lowest = 1 << 30;
     highest = 0;
-    late = 0;
-    foreach (forced_marks[i]) begin
-      if (forced_marks[i].age < lowest) lowest = forced_marks[i].age;
-      if (forced_marks[i].age > highest) highest = forced_marks[i].age;
-      if (forced_marks[i].age > deadline) begin
-        late++;
-        for (int x = forced_marks[i].mark - (forced_marks[i].age - deadline); x < forced_marks[i].mark; x++) begin
-          if (!slot_used[forced_marks[i].channel].exists(x)) begin
-            fail($sformatf("channel %0d marked at age %0d, with cycle %0d free", forced_marks[i].channel,
-                           forced_marks[i].age, x));
-            break;
-          end
-        end
-      end
+    foreach (forced_ages[i]) begin
+      if (forced_ages[i].age < lowest) lowest = forced_ages[i].age;
+      if (forced_ages[i].age > highest) highest = forced_ages[i].age;
     end
-    if (forced_marks.size() < CHANNELS * SUBARRAYS * 4) fail($sformatf("only %0d forced refreshes", forced_marks.size()));
-    if (lowest < deadline - 31) fail($sformatf("refresh forced at age %0d, deadline %0d", lowest, deadline));
-    $display("  %0d forced refreshes at ages %0d to %0d cycles, %0d late behind other events",
-             forced_marks.size(), lowest, highest, late);
+    if (forced_ages.size() < CHANNELS * SUBARRAYS * 4) fail($sformatf("only %0d forced refreshes", forced_ages.size()));
+    if (lowest < deadline_taken() - 16) fail($sformatf("refresh forced at age %0d, deadline %0d", lowest, deadline_taken()));
+    $display("  %0d forced refreshes at ages %0d to %0d cycles, deadline taken as %0d", forced_ages.size(), lowest,
+             highest, deadline_taken());
+    cfg_ref_deadline = AGE_W'(DEADLINE_RESET);
+  endtask
+
+  // Traffic over every subarray with the deadline, the row cycle and the activate spacing at
+  // the given values and an unloaded table, so that every refresh is forced under load. The
+  // monitor checks each access age and refresh interval against the deadline as taken.
+  task automatic test_deadline_traffic(input bit interleave, input int trc, input int trrd, input int deadline,
+                                       input int count);
+    $display("TEST deadline under traffic, %s interleave, tRC %0d, tRRD %0d, REF_DEADLINE %0d",
+             interleave ? "64-byte" : "16-byte", trc, trrd, deadline);
+    cfg_trc = TRC_W'(trc);
+    cfg_trrd = TRRD_W'(trrd);
+    cfg_ref_deadline = AGE_W'(deadline);
+    forced_ages.delete();
+    oldest_access = 0;
+    longest_gap = 0;
+    deadline_check = 1'b1;
+    reset_dut(interleave, 1'b0);
+    wait_ready();
+    for (int i = 0; i < count; i++) begin
+      push($urandom_range(0, 3) == 0, vector_address($urandom_range(0, 4095), $urandom_range(0, 7),
+                                                      $urandom_range(0, SUBARRAYS - 1)));
+    end
+    wait_drained(50 * count);
+    deadline_check = 1'b0;
+    if (forced_ages.size() == 0) fail("no refresh forced under traffic");
+    if (longest_gap > RETENTION) fail($sformatf("refresh interval %0d over %0d", longest_gap, RETENTION));
+    $display("  deadline taken as %0d: oldest access at age %0d, longest refresh interval %0d (bound %0d)",
+             deadline_taken(), oldest_access, longest_gap, deadline_taken() + row_cycle_taken() + SUBARRAYS - 1);
+    cfg_trc = TRC_W'(TRC_RESET);
+    cfg_trrd = TRRD_W'(1);
     cfg_ref_deadline = AGE_W'(DEADLINE_RESET);
   endtask
 
@@ -982,7 +1024,15 @@ module tb_access_control;
     if (name == "all" || name == "bypass") begin test_bypass(1'b0); close_test(); end
     if (name == "all" || name == "bypass") begin test_bypass(1'b1); close_test(); end
     if (name == "all" || name == "forced") begin test_forced_refresh(); close_test(); end
-    if (name == "all" || name == "forced") begin test_deadline(); close_test(); end
+    if (name == "all" || name == "forced") begin test_deadline(290); close_test(); end
+    if (name == "all" || name == "forced") begin test_deadline(1023); close_test(); end
+    if (name == "all" || name == "forced") begin test_deadline(0); close_test(); end
+    if (name == "all" || name == "deadline") begin test_deadline_traffic(1'b1, 31, 7, DEADLINE_RESET, 3000); close_test(); end
+    if (name == "all" || name == "deadline") begin test_deadline_traffic(1'b0, 31, 1, 1023, 3000); close_test(); end
+    if (name == "all" || name == "deadline") begin test_deadline_traffic(1'b1, 16, 3, 400, 3000); close_test(); end
+    if (name == "all" || name == "deadline") begin test_deadline_traffic(1'b0, 16, 3, 400, 3000); close_test(); end
+    if (name == "all" || name == "deadline") begin test_deadline_traffic(1'b0, 0, 1, DEADLINE_MIN, 2000); close_test(); end
+    if (name == "all" || name == "deadline") begin test_deadline_traffic(1'b1, 2, 0, DEADLINE_MIN, 1000); close_test(); end
     if (name == "all" || name == "loaded") begin test_loaded_table(); close_test(); end
     if (name == "all" || name == "random") begin test_random(1'b0, 10, 1, 3000, 100); close_test(); end
     if (name == "all" || name == "random") begin test_random(1'b1, 10, 1, 3000, 20); close_test(); end

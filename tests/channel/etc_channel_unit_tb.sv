@@ -5,6 +5,7 @@ module etc_channel_unit_tb;
   localparam longint CORE_PERIOD = 1000;   // ps
   localparam int LAUNCH_DELAY = 200;   // ps after the strobe edge, inside the read window
   localparam int ROUND_TRIP = 12;      // core cycles from command to returned beat
+  localparam int KEY_W = 19;           // {subarray, row, column} of a quarter at S = 16
 
   typedef enum int {GOOD, CORRECTED, UNCORRECTABLE} outcome_t;
   typedef enum int {LANE_UP, LANE_EITHER, LANE_DOWN} lane_t;
@@ -12,7 +13,7 @@ module etc_channel_unit_tb;
   typedef struct {
     int                   id;
     int                   slot;
-    logic [19:0]          key;
+    logic [KEY_W-1:0]     key;
     logic [QUARTER_W-1:0] data;
     outcome_t             outcome;
     lane_t                lane;
@@ -155,29 +156,32 @@ module etc_channel_unit_tb;
   endfunction
 
   // CHANNEL MODEL
-  // Field positions of the command word, typed from the interface specification
+  // Field positions of the command word at S = 16, typed from the interface specification
+  localparam logic [33:0] ACCESS_FIELDS = 34'h0_003f_ffff;
+
   function automatic logic [CMD_W-1:0] access_word(logic write, int sub, int row, int col);
     logic [CMD_W-1:0] word = '0;
     word[0] = 1'b1;
     word[1] = write;
     word[2] = 1'b1;
-    word[7:3] = 5'(sub);
-    word[19:8] = 12'(row);
-    word[22:20] = 3'(col);
+    word[6:3] = 4'(sub);
+    word[18:7] = 12'(row);
+    word[21:19] = 3'(col);
     return word;
   endfunction
 
   function automatic logic [CMD_W-1:0] refresh_word(int sub, int group);
     logic [CMD_W-1:0] word = '0;
-    word[23] = 1'b1;
-    word[28:24] = 5'(sub);
-    word[35:29] = 7'(group);
+    word[22] = 1'b1;
+    word[26:23] = 4'(sub);
+    word[33:27] = 7'(group);
     return word;
   endfunction
 
-  logic [CODE_W-1:0] memory [logic [19:0]];
-  logic [CODE_W-1:0] mask_of [logic [19:0]];
-  int                id_of [logic [19:0]];
+  // Two-state, so that a location never written reads as zero also from a random start
+  bit [CODE_W-1:0]   memory [logic [KEY_W-1:0]];
+  bit [CODE_W-1:0]   mask_of [logic [KEY_W-1:0]];
+  int                id_of [logic [KEY_W-1:0]];
   logic [CODE_W-1:0] beat_codeword [$];
   longint            beat_due [$];
   int                beat_id [$];
@@ -200,13 +204,13 @@ module etc_channel_unit_tb;
   int                underflow_events = 0;
 
   always @(negedge core_clk) begin
-    logic [19:0] key;
+    logic [KEY_W-1:0] key;
     logic [CMD_W-1:0] access;
     logic [CMD_W-1:0] refresh;
 
-    access = tx_cmd & CMD_W'(36'h0_007f_ffff);
-    refresh = tx_cmd & ~CMD_W'(36'h0_007f_ffff);
-    key = {tx_cmd[7:3], tx_cmd[19:8], tx_cmd[22:20]};
+    access = tx_cmd & CMD_W'(ACCESS_FIELDS);
+    refresh = tx_cmd & ~CMD_W'(ACCESS_FIELDS);
+    key = {tx_cmd[6:3], tx_cmd[18:7], tx_cmd[21:19]};
 
     if (!core_rst) begin
       // command word
@@ -243,8 +247,8 @@ module etc_channel_unit_tb;
         beat_due.push_back($time - CORE_PERIOD / 2 + ROUND_TRIP * CORE_PERIOD);
         beat_id.push_back(id_of.exists(key) ? id_of[key] : -1);
       end
-      if (refresh[23] && done_exact) begin
-        expected_done[cycle + int'(cfg_trfc)] = int'(refresh[28:24]);
+      if (refresh[22] && done_exact) begin
+        expected_done[cycle + int'(cfg_trfc)] = int'(refresh[26:23]);
       end
 
       // completion and status events
@@ -343,8 +347,8 @@ module etc_channel_unit_tb;
   end
 
   // STIMULUS STATE
-  logic [QUARTER_W-1:0] written [logic [19:0]];
-  logic [19:0]          written_keys [$];
+  bit [QUARTER_W-1:0]   written [logic [KEY_W-1:0]];
+  logic [KEY_W-1:0]     written_keys [$];
   int                   free_at [SUBARRAYS];
   bit [63:0]            slot_busy = '0;
   int                   entry_free_at [WBUF_ENTRIES];
@@ -421,21 +425,21 @@ module etc_channel_unit_tb;
     logic [CODE_W-1:0] mask;
     int                sub;
     int                slot;
-    logic [19:0]       key;
+    logic [KEY_W-1:0]  key;
     bit                found = 1'b0;
     if (&slot_busy) return 1'b0;
     if (forced_sub < 0 && written_keys.size() != 0 && $urandom_range(0, 3) != 0) begin
       for (int attempt = 0; attempt < 4 && !found; attempt++) begin
         key = written_keys[$urandom_range(0, written_keys.size() - 1)];
-        found = free_at[int'(key[19:15])] <= cycle + 2;
+        found = free_at[int'(key[KEY_W-1:15])] <= cycle + 2;
       end
     end
     if (!found) begin
       sub = (forced_sub >= 0) ? forced_sub : free_subarray();
       if (sub < 0) return 1'b0;
-      key = {5'(sub), 12'($urandom()), 3'($urandom())};
+      key = {4'(sub), 12'($urandom()), 3'($urandom())};
     end
-    sub = int'(key[19:15]);
+    sub = int'(key[KEY_W-1:15]);
     if (id_of.exists(key)) return 1'b0;
     do slot = $urandom_range(0, 63); while (slot_busy[slot]);
     slot_busy[slot] = 1'b1;
@@ -477,11 +481,11 @@ module etc_channel_unit_tb;
 
   function automatic bit try_write_command();
     int          sub;
-    logic [19:0] key;
+    logic [KEY_W-1:0] key;
     if (write_entry_waiting < 0) return 1'b0;
     sub = free_subarray();
     if (sub < 0) return 1'b0;
-    key = {5'(sub), 12'($urandom()), 3'($urandom())};
+    key = {4'(sub), 12'($urandom()), 3'($urandom())};
     if (id_of.exists(key)) return 1'b0;
     drive_access(1'b1, sub, int'(key[14:3]), int'(key[2:0]));
     iss_wbuf = WBUF_W'(write_entry_waiting);
@@ -576,6 +580,7 @@ module etc_channel_unit_tb;
     int down_cycle;
 
     build_columns();
+    if (SUBARRAYS != 16 || CMD_W != 34 || LOCAL_W != KEY_W) fail("the package sizes differ from those typed here");
     core_rst = 1'b1;
     rx_rst_n = 1'b0;
     cfg_trc = TRC_W'(TRC_RESET);

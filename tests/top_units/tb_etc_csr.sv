@@ -303,13 +303,13 @@ module tb_etc_csr;
     expect_read(TRC, 32'd10, "TRC");
     expect_read(TRRD, 32'd1, "TRRD");
     expect_read(TRFC, 32'd20, "TRFC");
-    expect_read(REF_DEADLINE, 32'd440, "REF_DEADLINE");
+    expect_read(REF_DEADLINE, 32'd448, "REF_DEADLINE");
     expect_read(SLOT_CYCLES, 32'd2, "SLOT_CYCLES");
     expect_read(STICKY, 32'd0, "STICKY");
     expect_read(SCHED_LO, 32'd0, "SCHED_LO");
     expect_read(SCHED_HI, 32'd0, "SCHED_HI");
     expect_read(SCHED_COMMIT, 32'd0, "SCHED_COMMIT");
-    check(cfg_trc == 5'd10 && cfg_trfc == 6'd20 && cfg_ref_deadline == 10'd440, "configuration outputs not at reset values");
+    check(cfg_trc == 5'd10 && cfg_trfc == 6'd20 && cfg_ref_deadline == 10'd448, "configuration outputs not at reset values");
   endtask
 
   task automatic wait_csr_ready();
