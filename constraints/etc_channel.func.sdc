@@ -61,7 +61,10 @@ set_input_delay -clock rx_clk -min 110 $tsv_inputs
 set strobe [at_mean_arrival rx_clk]
 set_input_delay {*}$strobe -max 500 [get_ports {scan_in[2]}]
 set_input_delay {*}$strobe -min 0 [get_ports {scan_in[2]}]
-set_output_delay {*}$strobe -max 500 [get_ports {scan_out[2]}]
+# The top times scan_out[2] from its rx_clk pin, behind which it sees no register, so the
+# partition's own clock insertion (about 130 ps at the slow corner) and the top's wire to its port
+# both fall in the top's 500 ps. The partition keeps 250 ps of it for them.
+set_output_delay {*}$strobe -max 750 [get_ports {scan_out[2]}]
 set_output_delay {*}$strobe -min 0 [get_ports {scan_out[2]}]
 
 # LANE RESET
@@ -71,10 +74,11 @@ set_output_delay {*}$strobe -min 0 [get_ports {scan_out[2]}]
 set_max_delay 540 -ignore_clock_latency -from [get_ports rx_rst_n]
 
 # CORE_CLK TO RX_CLK
-# The synchronized core reset is retimed into the strobe domain by a two-stage synchronizer.
-# Its path is bounded by the crossing limit, and hold does not apply across unrelated clocks.
-set_max_delay 640 -ignore_clock_latency -from [get_ports core_rst] -to [get_cells -hierarchical *u_rx_core_reset*stage1*]
-set_false_path -hold -from [get_ports core_rst] -to [get_cells -hierarchical *u_rx_core_reset*stage1*]
+# The core reset is registered once on core_clk and then retimed into the strobe domain by a
+# two-stage synchronizer. Its path is bounded by the crossing limit, and hold does not apply
+# across unrelated clocks.
+set_max_delay 640 -ignore_clock_latency -from [get_cells -hierarchical *u_lane_state*core_reset_launch*] -to [get_cells -hierarchical *u_rx_core_reset*stage1*]
+set_false_path -hold -from [get_cells -hierarchical *u_lane_state*core_reset_launch*] -to [get_cells -hierarchical *u_rx_core_reset*stage1*]
 
 # The read pointer is Gray coded, so the first stage never samples more than one changing bit.
 # The bound keeps the bits within one core cycle of each other at the synchronizer.

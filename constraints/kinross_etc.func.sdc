@@ -112,11 +112,3 @@ foreach lane {0 1 2 3} {
   set_max_delay 640 -ignore_clock_latency -from [get_ports rx_rst_n$lane] -to [get_pins u_channel$lane/rx_rst_n]
 }
 
-# CORE_CLK TO RX_CLK0 TO RX_CLK3
-# Each partition retimes the synchronized core reset into its strobe domain, and its views check
-# the core_rst pin against rx_clk too. That crossing keeps the 640 ps bound from the top's reset
-# register to the partition's first stage, and takes no hold check between unrelated clocks.
-foreach lane {0 1 2 3} {
-  set_max_delay 640 -ignore_clock_latency -from [get_cells -hierarchical *u_core_reset_sync*stage2*] -to [get_clocks rx_clk$lane]
-  set_false_path -hold -from [get_cells -hierarchical *u_core_reset_sync*stage2*] -to [get_clocks rx_clk$lane]
-}

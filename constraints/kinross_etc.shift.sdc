@@ -71,11 +71,3 @@ set_max_delay 640 -ignore_clock_latency -from [get_ports {core_rst_n csr_rst_n}]
 foreach lane {0 1 2 3} {
   set_max_delay 640 -ignore_clock_latency -from [get_ports rx_rst_n$lane] -to [get_pins u_channel$lane/rx_rst_n]
 }
-
-# CORE_CLK TO RX_CLK0 TO RX_CLK3
-# scan_en cuts the synchronized core reset from the partitions' strobe-side synchronizers, but
-# their views do not show that, so the path keeps its functional bound and takes no hold check.
-foreach lane {0 1 2 3} {
-  set_max_delay 640 -ignore_clock_latency -from [get_cells -hierarchical *u_core_reset_sync*stage2*] -to [get_clocks rx_clk$lane]
-  set_false_path -hold -from [get_cells -hierarchical *u_core_reset_sync*stage2*] -to [get_clocks rx_clk$lane]
-}

@@ -51,10 +51,8 @@ output_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# The synchronized core reset also crosses into the strobe domain. That path's 640 ps bound
-# counts from the clock edge at the mean-arrival register, so it holds the partition's clock
-# insertion (about 250 ps), the top's 200 ps to the pin and the partition's wire to the
-# strobe-side synchronizer.
+# The top drives the synchronized core reset from its own register, 200 ps to the pin, which
+# leaves the partition most of the cycle for the reset's fanout.
 [[timing.port]]
 name = "core_rst"
 modes = ["func"]
@@ -111,9 +109,9 @@ reason = "release of the write side, which resets the read pointer through a cor
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_rst"]
+from = ["*u_lane_state*core_reset_launch*"]
 to = ["*u_rx_core_reset*"]
-reason = "synchronized core reset, which resets the strobe domain through its own synchronizer"
+reason = "registered core reset, which resets the strobe domain through its own synchronizer"
 
 [[crossing]]
 scheme = "reset"

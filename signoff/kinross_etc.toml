@@ -47,12 +47,6 @@ reason = "asynchronous AXI4-Lite reset, synchronized on csr_clk"
 
 [[crossing]]
 scheme = "other"
-from = ["*u_core_reset_sync*stage2*"]
-to = ["u_channel*"]
-reason = "synchronized core reset, which each channel partition retimes into its strobe domain through its own synchronizer"
-
-[[crossing]]
-scheme = "other"
 from = ["rx_rst_n*"]
 reason = "asynchronous lane resets, which go straight to the channel partitions and are synchronized there"
 
