@@ -213,8 +213,11 @@ meet are:
    * - Two AXI4-Lite writes
      - Performed in the order of their write responses.
 
-Response latency is not part of the interface, with one bound: a read beat reaches the
+Response latency is not part of the interface, with two bounds. A read beat reaches the
 reorder buffer at most 12 core cycles after the strobe edge at the port that launched it.
+With ``cmp_rsp_ready`` held high, every response leaves at most 5,100 core cycles after
+its request was accepted, whatever the traffic, the schedule table and the register values
+within their ranges. The bound comes from the starvation guard (Registers, refresh rules).
 
 AXI4-Lite port
 --------------
@@ -248,6 +251,8 @@ Registers
 ---------
 
 ``TRC``, ``TRRD``, ``TRFC`` and ``CTRL`` may change only while no request is outstanding.
+The core takes ``CTRL.interleave`` and ``REF_DEADLINE`` only in a cycle with no request
+outstanding and keeps its previous values until then.
 A write-only register reads as 0 with OKAY. Addresses are byte addresses of 32-bit
 registers. An address with bits [1:0] not zero, or
 not listed, is unmapped. Unlisted bits read 0 and ignore writes.
@@ -274,23 +279,23 @@ not listed, is unmapped. Unlisted bits read 0 and ignore writes.
      - ``TRRD``
      - RW
      - 1
-     - [2:0] least spacing of activates on one channel, 1 to 7 cycles.
+     - [2:0] least spacing of activates on one channel, 1 to 7 cycles. 0 acts as 1.
    * - 0x00C
      - ``TRFC``
      - RW
      - 20
-     - [5:0] refresh time in core cycles, 4 to 63.
+     - [5:0] refresh time in core cycles, 4 to 63. Values below 4 act as 4.
    * - 0x010
      - ``REF_DEADLINE``
      - RW
      - 448
-     - [9:0] refresh deadline in core cycles, 144 to 1023. The age limit that the core
-       applies is the value rounded down to a multiple of 16, and at most 448.
+     - [9:0] refresh deadline in core cycles. The deadline D that the core applies is the
+       value rounded down to a multiple of 16, at least 288 and at most 448.
    * - 0x014
      - ``SLOT_CYCLES``
      - RW
      - 2
-     - [7:0] core cycles per schedule-table slot, 1 to 255.
+     - [7:0] core cycles per schedule-table slot, 1 to 255. 0 acts as 1.
    * - 0x018
      - ``STATUS``
      - RO
@@ -334,27 +339,41 @@ while no request is outstanding.
 
 Every subarray also has a refresh deadline. Its refresh age is the number of cycles since
 its last refresh command, counted between commands on ``tx_cmdN``. Ages count ticks of 16
-core cycles, so the deadline D is ``REF_DEADLINE`` rounded down to a multiple of 16, and at
-most 448. The rules are:
+core cycles, so the deadline D is ``REF_DEADLINE`` rounded down to a multiple of 16, at
+least 288 and at most 448. The rules are:
 
 * No access is sent to a subarray at an age above D. Each quarter of a 64-byte vector counts
   at its own command.
-* To keep this, a subarray takes no new access from up to 15 cycles before its age reaches
-  D. With 64-byte interleave this starts up to 3 x ``TRRD`` cycles earlier still.
+* To keep this, a subarray takes no new access from up to 16 cycles before its age reaches
+  D. With 64-byte interleave this starts up to 16 + 3 x ``TRRD`` cycles before D.
 * The refresh of such a subarray is sent once its last row cycle has ended, after the
   channel's other held or due subarrays, one per cycle. If no slot has marked the subarray
   due, the refresh sets the lane's forced-refresh sticky bit.
-* Each subarray's refresh age starts after reset at s x 28 cycles rounded up to whole ticks,
-  so the refreshes forced before a table is loaded are spread over the deadline.
+* Each subarray's refresh age starts after the release of the core reset at s x 28 cycles
+  rounded up to whole ticks (0, 32, 64, 96, 112, ... 432), and counts during the table
+  clear. The subarrays with the highest starting ages are therefore refreshed as soon as
+  the clear ends, and the refreshes forced before a table is loaded come 16 or 32 cycles
+  apart.
+
+A mark for a subarray whose refresh is due or running is dropped, and so is a mark still
+waiting when its subarray is refreshed by the deadline or the starvation guard. A loaded
+table therefore refreshes without forcing if each subarray's marks lie at most
+D - 6S - ``TRFC`` - 40 cycles apart, the wrap included (292 cycles at the reset values).
+
+A request that has been the oldest waiting for issue for 64 cycles starts the starvation
+guard for its subarrays: subarray s on every channel with 16-byte interleave, and its four
+subarrays on channel V[1:0] with 64-byte interleave. While the guard lasts, the schedule
+table does not mark these subarrays, and each of them is refreshed once more, after any
+refresh already running. These refreshes do not set the sticky bit. The guard ends when
+the request issues. It keeps refresh from holding off a request for ever, with a table
+that marks densely as well as with refreshes that fall at different times.
 
 The eDRAM retention time is 64 us (64,000 core cycles), so each subarray needs a refresh
 every 500 cycles. Two refreshes of a subarray are at most D + ``TRC`` + S - 1 cycles apart,
 with ``TRC`` taken as at least 4. For every ``TRC`` up to 31 that is within 500 only for D up
 to 500 - 31 - 15 = 454, rounded down to 448, so larger values of ``REF_DEADLINE`` act as 448.
-``REF_DEADLINE`` must be at least 144. A smaller deadline can leave a subarray no cycle
-between two of its refreshes in which it takes an access, and requests to it may then never
-be answered. A loaded table refreshes without forcing if each subarray's marks lie at most
-D - 4S - 40 cycles apart, the wrap included (344 cycles at the reset values).
+The guard needs D of at least 288, which leaves the guarded subarrays free together for
+long enough to issue the request, so smaller values act as 288.
 
 Weight broadcast
 ----------------

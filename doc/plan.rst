@@ -62,8 +62,9 @@ A read passes these steps.
    entry can hold a stale bit.
 #. The scheduler picks one request per cycle, the oldest whose quarters pass the free test
    below, and sends at most one quarter to each partition on ``iss_*``. A 16-byte vector
-   sends its four quarters in the same cycle. A 64-byte vector sends one quarter per cycle
-   for four cycles while its channel is reserved.
+   sends its four quarters in the same cycle. A 64-byte vector sends its quarters ``TRRD``
+   cycles apart, and its channel takes no other pick for 4 x ``TRRD`` cycles (28 cycles at
+   ``TRRD`` = 7, so 64-byte writes to one channel go at one per 28 cycles).
 #. The partition drives the command on ``tx_cmd`` two cycles after ``iss_*`` and pushes the
    slot into its tag queue.
 #. The beat comes back on the strobe with ``rx_valid``, passes the elastic buffer and the
@@ -101,8 +102,11 @@ A quarter is free when all of these hold:
 * its subarray's refresh is neither due nor running, taken from the channel's refresh
   state flops, which block all row groups of the subarray
 * the busy and due bits of its row group, from the table read at entry, are clear
-* its subarray has no row cycle in the channel's in-flight list, which is set at the pick
-  and expires after ``TRC`` cycles
+* its subarray has no row cycle in the channel's in-flight list. The entry must last from
+  the quarter's own issue, so quarter q of a 64-byte vector holds its subarray for
+  q x ``TRRD`` + ``TRC`` cycles from the pick. The list keeps one timer per block of four
+  subarrays and holds the whole block for 3 x ``TRRD`` + ``TRC`` cycles, which also keeps a
+  refresh of subarray 3 behind the last quarter's row cycle.
 * the channel's last activate is at least ``TRRD`` cycles old
 * the channel is not reserved by a 64-byte vector
 * no older request in the window to the same vector address conflicts with it, where any
@@ -221,7 +225,7 @@ The lengths follow from the TSV round trip and the reset pipeline.
   bound) = 32 cycles. We round it up to 48 cycles.
 * ``core_rst_n`` and ``rx_rst_nN`` need 64 core cycles. That covers the two synchronizer
   edges, the register through which each partition passes the core reset on to its
-  strobe domain, and the 48-cycle drain (2 + 1 + 48 = 51). A minimum-length reset thus
+  strobe domain, that domain's synchronizer and the 48-cycle drain (2 + 1 + 2 + 48 = 53). A minimum-length reset thus
   outlasts any beat that was in flight when it began.
 * ``csr_rst_n`` needs 8 ``csr_clk`` cycles. It only has to pass its synchronizer and clear
   the AXI4-Lite state.
@@ -280,12 +284,31 @@ within 500 for D up to 500 - 31 - 15 = 454 at S = 16, which rounds down to 448. 
 ``REF_DEADLINE`` above that act as 448, which is also the reset value. At the reset values
 the interval is at most 448 + 10 + 15 = 473 cycles.
 
-A refresh keeps its subarray from accesses until its completion has been applied: 2 cycles
-to ``tx_cmd``, ``TRFC`` (at most 63), 4 cycles back to the table, and up to 2(S - 1) = 30
-cycles behind other issues and completions. The hold begins up to 15 + 3 x 7 + 1 = 37
-cycles before D. A deadline of 2 + 63 + 4 + 30 + 37 = 136 cycles, rounded up to 144, thus
-still leaves a subarray cycles for accesses between its refreshes, and 144 is the least
-``REF_DEADLINE`` that the interface allows.
+A refresh keeps its subarray from accesses until its completion has been applied, at most
+C = ``TRFC`` + 6 + 2(S - 1) = 99 cycles after the refresh was chosen: 2 cycles to
+``tx_cmd``, ``TRFC`` (at most 63), 4 cycles back to the table, and up to 2(S - 1) = 30
+cycles behind other issues and completions. The hold begins up to 16 + 3 x ``TRRD`` = 37
+cycles before D, 16 for the tick and 3 x ``TRRD`` for the quarters of a 64-byte pick.
+
+One subarray alone is free between refreshes for D - 37 - C cycles, but a request needs
+all of its subarrays free at once. Without further measures a request can wait for ever.
+
+* Dense marks. With every schedule-table word 0xFFFF and ``TRFC`` = 63 each subarray is
+  marked again within two cycles of its completion, so subarrays 0 to 3 of a channel are
+  never idle together, and a 64-byte read to them is never picked.
+* Phases. Subarrays whose refreshes fall at different times are free at different times.
+  With four marks per sweep for subarrays 0 to 3, 64 cycles apart at ``SLOT_CYCLES`` = 1,
+  or with the reset stagger of 0 to 96 cycles at D = 144, the four free times never
+  overlap.
+
+In-order release then stops the response port. The starvation guard (Refresh, below) brings
+the subarrays of the oldest request into phase. It refreshes each of them once more after
+it starts, within G = C + S = 115 cycles, and they stay free together from the last
+completion, at most G + C cycles after the start, until the first hold, at least D - 37
+cycles after the start. The pick needs 4 x ``TRRD`` + 2 = 30 of these cycles, because a
+64-byte pick to another block can hold the channel for 4 x ``TRRD`` cycles. Hence
+D >= 37 + 115 + 99 + 30 = 281 cycles, which rounds up to 288, the least deadline that the
+core applies. Values of ``REF_DEADLINE`` below it act as 288.
 
 Round trip and reorder slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,8 +385,8 @@ vector per cycle with 16-byte interleave. Two effects block a quarter.
 * Row cycles. At one pick per cycle and a row cycle of 10, at most 10 subarrays of a
   channel are busy with accesses.
 * Refresh. Each subarray is held for about one row cycle (10) and refreshing for tRFC
-  (20) once every 448 to 500 cycles, which is 30/500 = 6.0% to 30/448 = 6.7% of its
-  time, about one of 16 subarrays at any moment.
+  (20) once every 432 to 473 cycles at the reset values, which is about 6.3% to 6.9% of
+  its time, about one of 16 subarrays at any moment.
 
 About 5 of 16 subarrays are thus free in a given cycle, and the window finds a free one
 among its 16 entries unless all of them wait. A 16-byte vector uses the same
@@ -374,6 +397,14 @@ a single quarter. The window passes a blocked request, and a pick is lost only w
 entries are blocked. We therefore expect the goal of 950 vectors per 1000 cycles to hold
 with refresh running. Refresh takes no access slot, because the refresh command travels
 beside the access in the command word.
+
+The peak figure is for a stream of consecutive vectors, which visits the subarrays in
+turn. 16-byte reads to random addresses reach only about 0.83 vectors per cycle at S = 16.
+Each subarray is then busy 62.5% of the time at ``TRC`` = 10 (10 of every 16 cycles at one
+pick per cycle), so requests often find their subarray in its row cycle. Release is in
+order, and with 64 reorder slots a request that waits more than 26 cycles in the window
+stops acceptance (64 - 33 round trip - 3 response queue - 2 entry stages = 26). The
+testbench reports both figures.
 
 Refresh
 ~~~~~~~
@@ -390,15 +421,42 @@ flops.
   the number of ticks still to come before that pick's last quarter issues. A held
   subarray that no mark has made due is refreshed from idle, which sets the channel's
   forced-refresh sticky bit. A table that never marks a subarray, or one not loaded,
-  cannot stop refresh.
-* Marks. A mark waits behind at most four events of each other subarray (a completion, a
-  mark, an issue and its completion), 4(S - 1) cycles, and the hold begins up to 37
-  cycles before D. Marks of a subarray that lie at most D - 4S - 40 cycles apart, the
-  wrap included, therefore refresh it before its deadline holds it, 344 cycles at the
-  reset values. At ``SLOT_CYCLES`` = 2 this means at least two marks per sweep.
-* Stagger at reset. The age of subarray s starts at s x 28 cycles, the reset deadline
-  divided by S, so that the 16 starting ages span the deadline. Refreshes forced before a
-  table is loaded then come one at a time, 28 cycles apart.
+  cannot stop refresh. The core takes a new ``REF_DEADLINE`` only while no request is
+  outstanding, like the interleave. A shorter deadline taken under traffic would find
+  picks made under the old one still issuing their quarters, up to 3 x ``TRRD`` + 4
+  cycles later, at ages above it.
+* Marks. A mark that reaches a subarray which is due or refreshing is dropped, and so is
+  a queued mark when its subarray is refreshed from idle. After a refresh is chosen, marks
+  are therefore lost for up to C = ``TRFC`` + 6 + 2(S - 1) cycles, until its completion.
+  The next mark then waits behind at most four events of each other subarray, 4(S - 1)
+  cycles, and must be applied before the hold, which begins up to 37 cycles before D.
+  Marks of a subarray that lie at most D - 6S - ``TRFC`` - 40 cycles apart, the wrap
+  included, therefore refresh it before its deadline holds it. That is 292 cycles at the
+  reset values and 249 with ``TRFC`` = 63. For example, with D = 448, ``TRFC`` = 63,
+  ``TRRD`` = 7 and ``SLOT_CYCLES`` = 2, marks in words 0, 34 and 206 (cycles 0, 68 and
+  412) lie 344 cycles apart at most, but the mark at 68 falls inside the refresh begun at
+  0 and is lost, so the refresh at 412 is forced.
+* Starvation guard. The scheduler finds the oldest window entry from its order flops and
+  counts the cycles that it has been the oldest. After 64 cycles it sends a registered
+  mask of the entry's subarrays to the refresh state: subarray s on every channel with
+  16-byte interleave, and the block of four on one channel with 64-byte interleave. The
+  refresh state then takes no marks for them, holds each of them, and refreshes each once
+  from idle after any refresh that was already running. The mask clears when the entry is
+  picked. No younger entry can take the subarrays first, because an entry with another
+  index shares no subarray with the oldest, and one with the same index fails the free
+  test whenever the oldest does. A guard refresh does not set the sticky bit.
+* Response bound. Each entry is picked at most 64 + 3 + G + C + 30 = 311 cycles after it
+  becomes the oldest, 3 being the registers between the count and the refresh state. A
+  request enters the window 4 cycles after acceptance behind at most 15 older entries, so
+  it is picked within 4 + 16 x 311 = 4,980 cycles. Every older request has been picked by
+  then too. The round trip (33) and the release of at most 63 older slots, one per cycle,
+  bring its response to 5,076 cycles after acceptance, which the interface states as
+  5,100 with ``cmp_rsp_ready`` held high.
+* Stagger at reset. The age of subarray s starts at s x 28 cycles rounded up to whole
+  ticks, which gives 0, 32, 64, 96, 112, ... up to 432. The ages count from the release
+  of the core reset, also during the table clear, so the subarrays with the highest
+  starting ages (11 to 15 at the reset deadline) are held as soon as refresh starts. Refreshes
+  forced before a table is loaded then come one at a time, 16 or 32 cycles apart.
 * Whole subarray. A due or held subarray takes no new pick. Its refresh issues once its
   last row cycle has expired, and the subarray stays busy until ``done_*`` reports
   completion ``TRFC`` cycles later.
@@ -447,10 +505,12 @@ The data and the mask are composed from the per-subarray refresh state and row-g
 pointer in flops, and no update reads the table. The read port is left to window entry,
 which uses it in each cycle at peak.
 
-A channel issues 16 x 128 = 2,048 refreshes per 64,000 cycles, one per 31.3 cycles. The
-write port then carries at most 3 / 31.3 = 0.10 writes per cycle. Updates wait in the
-refresh state as described under Refresh, one is written per cycle, and the bypass applies
-them to requests on their way into the window.
+A channel issues at least 16 x 128 = 2,048 refreshes per 64,000 cycles, one per 31.3
+cycles, so the write port carries at least 3 / 31.3 = 0.10 writes per cycle. The load
+rises with the refresh rate, to about 0.17 writes per cycle at the least deadline of 288
+cycles and to one per cycle with a table that marks every subarray in every slot. Updates
+wait in the refresh state as described under Refresh, one is written per cycle, and the
+bypass applies them to requests on their way into the window.
 
 Receive latency
 ~~~~~~~~~~~~~~~

@@ -87,7 +87,7 @@ module etc_command_issue
       refresh_sub <= iss_ref_sub;
       refresh_group <= iss_ref_group;
       row_cycle <= cfg_trc;
-      refresh_time <= cfg_trfc;
+      refresh_time <= (cfg_trfc < TRFC_W'(TRFC_MIN)) ? TRFC_W'(TRFC_MIN) : cfg_trfc;
     end
   end
 

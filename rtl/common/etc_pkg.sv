@@ -48,20 +48,33 @@ package etc_pkg;
   localparam int TRFC_W = 6;
   localparam int TRC_MIN = 4;                    // smaller TRC values act as this
   localparam int TRC_MAX = (1 << TRC_W) - 1;
+  localparam int TRRD_MAX = (1 << TRRD_W) - 1;
+  localparam int TRFC_MIN = 4;                   // smaller TRFC values act as this
 
   // REFRESH
   // A forced refresh issues at most TRC_MAX + SUBARRAYS - 1 cycles after its deadline, so the
-  // deadline is limited to keep every interval within the retention share of a row group. Below
-  // DEADLINE_MIN a subarray may have no cycle between its refreshes in which it takes an access.
+  // deadline is limited to keep every interval within the retention share of a row group.
   localparam int RETENTION_CYCLES = 64000;
   localparam int REFRESH_INTERVAL = RETENTION_CYCLES / GROUPS;
   localparam int AGE_W = 10;
   localparam int AGE_TICK_W = 4;                 // ages count ticks of 16 cycles
   localparam int TRFC_MAX = (1 << TRFC_W) - 1;
   localparam int DEADLINE_LIMIT = ((REFRESH_INTERVAL - TRC_MAX - (SUBARRAYS - 1)) >> AGE_TICK_W) << AGE_TICK_W;
-  localparam int DEADLINE_MIN = ((TRFC_MAX + 6 + 2 * (SUBARRAYS - 1) + 37 + 15) >> AGE_TICK_W) << AGE_TICK_W;
   localparam int DEADLINE_RESET = DEADLINE_LIMIT;
   localparam int REFRESH_STAGGER = DEADLINE_RESET / SUBARRAYS;
+
+  // STARVATION GUARD
+  // Once the oldest window entry has waited GUARD_WAIT cycles its subarrays take no marks and are
+  // refreshed once more, within GUARD_SPAN cycles. A completion is applied at most
+  // COMPLETION_WAIT cycles after its refresh was chosen, and a hold starts at most HOLD_LEAD
+  // cycles before the deadline. DEADLINE_MIN leaves the guarded subarrays free together for
+  // 4 x TRRD_MAX + 2 cycles, which is enough for one pick on a reserved channel.
+  localparam int GUARD_WAIT = 64;
+  localparam int COMPLETION_WAIT = TRFC_MAX + 6 + 2 * (SUBARRAYS - 1);
+  localparam int GUARD_SPAN = COMPLETION_WAIT + SUBARRAYS;
+  localparam int HOLD_LEAD = (1 << AGE_TICK_W) + 3 * TRRD_MAX;
+  localparam int DEADLINE_MIN = ((HOLD_LEAD + GUARD_SPAN + COMPLETION_WAIT + 4 * TRRD_MAX + 2 + (1 << AGE_TICK_W) - 1)
+                                 >> AGE_TICK_W) << AGE_TICK_W;
 
   // TSV COMMAND WORD
   localparam int CMD_W = 1 + 1 + 1 + SUB_W + ROW_W + COL_W + 1 + SUB_W + GROUP_W;

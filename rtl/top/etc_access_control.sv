@@ -66,6 +66,7 @@ module etc_access_control
 
   // REQUEST INPUT
   logic                                       interleave;
+  logic                                       core_quiet;
   logic [ADDR_W-1:0]                          alloc_address;
   logic [WBUF_W-1:0]                          alloc_wbuf;
   logic                                       window_leave;
@@ -85,6 +86,7 @@ module etc_access_control
     .init_done           (init_done),
     .rob_free            (rob_free),
     .interleave          (interleave),
+    .core_quiet          (core_quiet),
     .alloc_valid         (alloc_valid),
     .alloc_write         (alloc_write),
     .alloc_wide          (alloc_wide),
@@ -109,6 +111,8 @@ module etc_access_control
   logic [CHANNELS-1:0][GROUP_W-1:0]           event_group;
   logic [CHANNELS-1:0]                        event_busy;
   logic [CHANNELS-1:0]                        event_due;
+  logic [CHANNELS-1:0]                        event_idle;
+  logic [CHANNELS-1:0][SUBARRAYS-1:0]         refresh_guard;
   logic [CHANNELS-1:0][SUBARRAYS-1:0]         refresh_hold;
   logic [CHANNELS-1:0][SUBARRAYS-1:0][1:0]    refresh_state;
   logic [CHANNELS-1:0][SUBARRAYS-1:0][GROUP_W-1:0] refresh_pointer;
@@ -117,7 +121,7 @@ module etc_access_control
 
   // A refresh issued from a due subarray leaves its table bit set, and only the other events
   // change a bit that the window holds.
-  assign event_seen = event_valid & (~event_busy | forced_refresh);
+  assign event_seen = event_valid & (~event_busy | event_idle);
 
   etc_access_scheduler u_scheduler (
     .core_clk            (core_clk),
@@ -143,6 +147,7 @@ module etc_access_control
     .refresh_state       (refresh_state),
     .refresh_pointer     (refresh_pointer),
     .row_idle            (row_idle),
+    .refresh_guard       (refresh_guard),
     .iss_valid           (iss_valid),
     .iss_write           (iss_write),
     .iss_sub             (iss_sub),
@@ -213,11 +218,13 @@ module etc_access_control
       .age_tick          (age_tick),
       .window_ticks      (window_ticks),
       .cfg_ref_deadline  (cfg_ref_deadline),
+      .core_quiet        (core_quiet),
       .mark_valid        (mark_valid),
       .mark_word         (mark_word),
       .done_valid        (done_valid[c]),
       .done_sub          (done_sub[c]),
       .row_idle          (row_idle[c]),
+      .guard             (refresh_guard[c]),
       .refresh_hold      (refresh_hold[c]),
       .refresh_state     (refresh_state[c]),
       .refresh_pointer   (refresh_pointer[c]),
@@ -226,6 +233,7 @@ module etc_access_control
       .event_group       (event_group[c]),
       .event_busy        (event_busy[c]),
       .event_due         (event_due[c]),
+      .event_idle        (event_idle[c]),
       .iss_ref_valid     (iss_ref_valid[c]),
       .iss_ref_sub       (iss_ref_sub[c]),
       .iss_ref_group     (iss_ref_group[c]),

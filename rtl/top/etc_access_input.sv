@@ -17,6 +17,7 @@ module etc_access_input
   input  logic                                init_done,
   input  logic [SLOT_W:0]                     rob_free,
   output logic                                interleave,      // the interleave the core applies
+  output logic                                core_quiet,      // no request outstanding
 
   // accepted request, one cycle after acceptance
   output logic                                alloc_valid,
@@ -113,9 +114,11 @@ module etc_access_input
   // CORE INTERLEAVE
   // The core keeps its own copy of CTRL.interleave and takes a new value only while no request
   // is outstanding, so a register reset in mid-traffic cannot remap requests already accepted.
+  // The refresh deadline is taken under the same condition.
   logic idle;
 
   assign idle = rob_free == (SLOT_W+1)'(SLOTS) && !alloc_valid && !moving && !accept;
+  assign core_quiet = idle;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin

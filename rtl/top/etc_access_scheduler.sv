@@ -34,6 +34,7 @@ module etc_access_scheduler
   input  logic [CHANNELS-1:0][SUBARRAYS-1:0][1:0]         refresh_state,
   input  logic [CHANNELS-1:0][SUBARRAYS-1:0][GROUP_W-1:0] refresh_pointer,
   output logic [CHANNELS-1:0][SUBARRAYS-1:0]              row_idle,
+  output logic [CHANNELS-1:0][SUBARRAYS-1:0]              refresh_guard,
 
   // channel partitions
   output logic [CHANNELS-1:0]                             iss_valid,
@@ -478,6 +479,71 @@ module etc_access_scheduler
           if (insert_select[a]) begin
             entry_order[pair(a, b)] <= 1'b0;
             entry_same[pair(a, b)] <= insert_same[b];
+          end
+        end
+      end
+    end
+  end
+
+  // STARVATION GUARD
+  // Marks and deadlines can keep the subarrays of one request from ever being free together,
+  // and in-order release would then stop the response port. Once the oldest entry has waited
+  // GUARD_WAIT cycles, its subarrays are guarded: the refresh state takes no marks for them and
+  // refreshes each once more, so that they come free together before their next deadline. No
+  // younger entry can take them first, because an entry with another index shares no subarray
+  // with it and one with the same index is blocked whenever it is. The oldest entry is found
+  // from registers and reaches the guard through registers, outside the pick.
+  localparam int WAIT_W = $clog2(GUARD_WAIT + 1);
+
+  logic [WINDOW-1:0]                      oldest_entry;     // oldest valid entry of the last cycle
+  logic [SUB_W-1:0]                       oldest_index;
+  logic [WAIT_W-1:0]                      oldest_wait;
+  logic [WINDOW-1:0]                      oldest_next;
+  logic [SUB_W-1:0]                       oldest_index_next;
+  logic                                   oldest_stays;
+
+  always_comb begin
+    for (int e = 0; e < WINDOW; e++) begin
+      logic older_valid;
+      older_valid = 1'b0;
+      for (int j = 0; j < WINDOW; j++) begin
+        if (j < e) older_valid = older_valid || (entry_valid[j] && entry_order[pair(j, e)]);
+        if (j > e) older_valid = older_valid || (entry_valid[j] && !entry_order[pair(e, j)]);
+      end
+      oldest_next[e] = entry_valid[e] && !older_valid;
+    end
+
+    oldest_index_next = '0;
+    for (int e = 0; e < WINDOW; e++) begin
+      oldest_index_next = oldest_index_next | (entry[e].index & {SUB_W{oldest_next[e]}});
+    end
+
+    // issue_pick names the entry picked in the last cycle, for which oldest_entry still stands
+    oldest_stays = (oldest_entry & entry_valid) != '0 && (oldest_entry & issue_pick) == '0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      oldest_entry <= '0;
+      oldest_index <= '0;
+      oldest_wait <= '0;
+      refresh_guard <= '0;
+    end else begin
+      oldest_entry <= oldest_next;
+      oldest_index <= oldest_index_next;
+      if (!oldest_stays) begin
+        oldest_wait <= '0;
+      end else if (oldest_wait != WAIT_W'(GUARD_WAIT)) begin
+        oldest_wait <= oldest_wait + WAIT_W'(1);
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int s = 0; s < SUBARRAYS; s++) begin
+          if (interleave) begin
+            refresh_guard[c][s] <= oldest_wait == WAIT_W'(GUARD_WAIT) && oldest_stays
+                                   && oldest_index[1:0] == 2'(c) && oldest_index[SUB_W-1:2] == (SUB_W-2)'(s / 4);
+          end else begin
+            refresh_guard[c][s] <= oldest_wait == WAIT_W'(GUARD_WAIT) && oldest_stays
+                                   && oldest_index == SUB_W'(s);
           end
         end
       end

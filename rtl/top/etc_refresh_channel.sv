@@ -8,6 +8,7 @@ module etc_refresh_channel
   input  logic                                age_tick,
   input  logic [1:0]                          window_ticks,    // ticks from now to the last quarter of a pick next cycle
   input  logic [AGE_W-1:0]                    cfg_ref_deadline,
+  input  logic                                core_quiet,      // no request outstanding
 
   // stagger marks and partition completions
   input  logic                                mark_valid,
@@ -15,6 +16,7 @@ module etc_refresh_channel
   input  logic                                done_valid,
   input  logic [SUB_W-1:0]                    done_sub,
   input  logic [SUBARRAYS-1:0]                row_idle,
+  input  logic [SUBARRAYS-1:0]                guard,           // subarrays of a starving request
 
   // state towards the scheduler: the hold for its free test, and the state and pointer that the
   // table holds, for its assertions
@@ -28,12 +30,13 @@ module etc_refresh_channel
   output logic [GROUP_W-1:0]                  event_group,
   output logic                                event_busy,
   output logic                                event_due,
+  output logic                                event_idle,      // the event is a refresh issued from idle
 
   // refresh command
   output logic                                iss_ref_valid,
   output logic [SUB_W-1:0]                    iss_ref_sub,
   output logic [GROUP_W-1:0]                  iss_ref_group,
-  output logic                                forced_refresh   // the event is a refresh that no mark asked for
+  output logic                                forced_refresh   // the event is a refresh that the deadline forced
 );
 
   localparam logic [1:0] STATE_IDLE = 2'd0;
@@ -41,6 +44,7 @@ module etc_refresh_channel
   localparam logic [1:0] STATE_REFRESHING = 2'd2;
   localparam int TICKS_W = AGE_W - AGE_TICK_W;
   localparam logic [TICKS_W-1:0] LIMIT_TICKS = TICKS_W'(DEADLINE_LIMIT >> AGE_TICK_W);
+  localparam logic [TICKS_W-1:0] MIN_TICKS = TICKS_W'(DEADLINE_MIN >> AGE_TICK_W);
 
   typedef enum logic [1:0] {
     EVENT_DONE,
@@ -91,6 +95,8 @@ module etc_refresh_channel
   logic [TICKS_W-1:0]                deadline_ticks;
   logic [SUBARRAYS-1:0]              deadline_hold;
   logic [SUBARRAYS-1:0]              hold_seen;      // refresh_hold of the last cycle
+  logic [SUBARRAYS-1:0]              guard_seen;     // guard of the last cycle
+  logic [SUBARRAYS-1:0]              realign;        // guarded, and its guard refresh not yet chosen
   logic                              done_held;
   logic [SUB_W-1:0]                  done_held_sub;
   logic [SUBARRAYS-1:0]              done_waiting;
@@ -103,12 +109,16 @@ module etc_refresh_channel
   assign event_here = event_valid ? sub_bit(event_sub) : '0;
 
   // DEADLINE HOLD
-  // The deadline is taken in whole ticks and at most DEADLINE_LIMIT. A subarray is held from
-  // new picks once its age would reach the deadline before the last quarter of the next pick
-  // that the hold can still stop is issued, so no access is issued past the deadline.
+  // The deadline is taken in whole ticks, from DEADLINE_MIN to DEADLINE_LIMIT, and only while no
+  // request is outstanding, so that no pick made under a longer deadline is still issuing when a
+  // shorter one takes effect. A subarray is held from new picks once its age would reach the
+  // deadline before the last quarter of the next pick that the hold can still stop is issued, so
+  // no access is issued past the deadline.
   logic [TICKS_W-1:0] hold_ticks;
+  logic [TICKS_W-1:0] written_ticks;
 
-  assign hold_ticks = (deadline_ticks > TICKS_W'(window_ticks)) ? deadline_ticks - TICKS_W'(window_ticks) : '0;
+  assign hold_ticks = deadline_ticks - TICKS_W'(window_ticks);
+  assign written_ticks = cfg_ref_deadline[AGE_W-1:AGE_TICK_W];
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -116,10 +126,14 @@ module etc_refresh_channel
       deadline_hold <= '0;
       hold_seen <= '0;
     end else begin
-      if (cfg_ref_deadline[AGE_W-1:AGE_TICK_W] > LIMIT_TICKS) begin
-        deadline_ticks <= LIMIT_TICKS;
-      end else begin
-        deadline_ticks <= cfg_ref_deadline[AGE_W-1:AGE_TICK_W];
+      if (core_quiet) begin
+        if (written_ticks > LIMIT_TICKS) begin
+          deadline_ticks <= LIMIT_TICKS;
+        end else if (written_ticks < MIN_TICKS) begin
+          deadline_ticks <= MIN_TICKS;
+        end else begin
+          deadline_ticks <= written_ticks;
+        end
       end
       for (int s = 0; s < SUBARRAYS; s++) begin
         deadline_hold[s] <= age[s] >= hold_ticks;
@@ -135,7 +149,9 @@ module etc_refresh_channel
   // wait in done_waiting, then stagger marks. Completions and marks take turns, because a
   // dense table or a short deadline could otherwise starve the high subarrays. A subarray
   // issues only once its hold was already set in the last cycle, because the window sees a
-  // hold a cycle late and may still have picked it.
+  // hold a cycle late and may still have picked it. A guarded subarray takes no marks, and
+  // once after the guard starts it is held and refreshed from idle, after any refresh that was
+  // already running, so that the guarded subarrays come free together.
   logic [SUBARRAYS-1:0]             idle;
   logic [SUBARRAYS-1:0]             due;
   logic [SUBARRAYS-1:0]             issue_candidates;
@@ -148,6 +164,7 @@ module etc_refresh_channel
   event_kind_t                      choice_kind;
   logic                             choice_valid;
   logic                             choice_forced;
+  logic                             choice_idle;
   logic                             choice_done;
   logic                             choice_stagger;
 
@@ -157,9 +174,9 @@ module etc_refresh_channel
       due[s] = state[s] == STATE_DUE;
     end
 
-    issue_candidates = (due | (idle & deadline_hold)) & row_idle & hold_seen;
+    issue_candidates = (due | (idle & (deadline_hold | realign))) & row_idle & hold_seen;
     done_candidates = done_waiting | (done_held ? sub_bit(done_held_sub) : '0);
-    stagger_candidates = mark_pending & idle;
+    stagger_candidates = mark_pending & idle & ~guard;
     issue_choice = lowest_one(issue_candidates);
     done_choice = next_in_turn(done_candidates, done_turn);
     stagger_choice = next_in_turn(stagger_candidates, mark_turn);
@@ -178,7 +195,8 @@ module etc_refresh_channel
       end
     end
     choice_valid = init_done && (issue_candidates != '0 || done_candidates != '0 || stagger_candidates != '0);
-    choice_forced = init_done && (issue_choice & idle) != '0;
+    choice_idle = init_done && (issue_choice & idle) != '0;
+    choice_forced = init_done && (issue_choice & idle & deadline_hold) != '0;
     choice_done = init_done && issue_candidates == '0 && done_candidates != '0;
     choice_stagger = init_done && issue_candidates == '0 && done_candidates == '0 && stagger_candidates != '0;
   end
@@ -192,6 +210,7 @@ module etc_refresh_channel
       event_valid <= 1'b0;
       event_kind <= EVENT_MARK;
       event_sub <= '0;
+      event_idle <= 1'b0;
       forced_refresh <= 1'b0;
     end else begin
       done_held <= done_valid;
@@ -201,6 +220,7 @@ module etc_refresh_channel
       event_valid <= choice_valid;
       event_kind <= choice_kind;
       event_sub <= sub_index(choice);
+      event_idle <= choice_idle;
       forced_refresh <= choice_forced;
     end
   end
@@ -231,7 +251,7 @@ module etc_refresh_channel
 
   // PENDING MARKS
   // A stagger mark for a subarray that is not idle is dropped, since its refresh is already due
-  // or running.
+  // or running. A mark still waiting when its subarray is refreshed from idle is dropped too.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       mark_pending <= '0;
@@ -241,6 +261,19 @@ module etc_refresh_channel
       for (int s = 0; s < SUBARRAYS; s++) begin
         mark_pending[s] <= (mark_pending[s] && idle[s] && !(choice[s] && choice_kind == EVENT_MARK))
                            || (mark_valid && mark_word[s]);
+      end
+    end
+  end
+
+  // GUARD REFRESH
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      guard_seen <= '0;
+      realign <= '0;
+    end else begin
+      guard_seen <= guard;
+      for (int s = 0; s < SUBARRAYS; s++) begin
+        realign[s] <= guard[s] && (!guard_seen[s] || (realign[s] && !(choice[s] && choice_kind == EVENT_ISSUE)));
       end
     end
   end
@@ -263,14 +296,14 @@ module etc_refresh_channel
           default: state_next[s] = STATE_DUE;
         endcase
       end
-      refresh_hold[s] = state[s] != STATE_IDLE || deadline_hold[s];
+      refresh_hold[s] = state[s] != STATE_IDLE || deadline_hold[s] || realign[s];
 
       // the state before this cycle's event, as the table still holds it
       refresh_state[s] = state[s];
       if (event_here[s]) begin
         case (event_kind)
           EVENT_DONE: refresh_state[s] = STATE_REFRESHING;
-          EVENT_ISSUE: refresh_state[s] = forced_refresh ? STATE_IDLE : STATE_DUE;
+          EVENT_ISSUE: refresh_state[s] = event_idle ? STATE_IDLE : STATE_DUE;
           default: refresh_state[s] = STATE_IDLE;
         endcase
       end

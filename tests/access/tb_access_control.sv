@@ -155,15 +155,25 @@ module tb_access_control;
   // CORE INTERLEAVE
   // CTRL.interleave reaches a request only once nothing is outstanding: no slot allocated, none
   // being allocated and none accepted in this cycle.
+  // REF_DEADLINE is taken under the same condition.
   bit core_interleave;
+  bit [AGE_W-1:0] core_deadline;
+  int previous_deadline;                 // deadline taken before the last change
+  int deadline_change;
   int narrow_after_change;
 
   always @(posedge core_clk) begin
     if (core_rst) begin
       core_interleave <= 1'b0;
+      core_deadline <= AGE_W'(DEADLINE_RESET);
     end else begin
       if (rob_free == (SLOT_W+1)'(SLOTS) && !alloc_valid && !(cmp_req_valid && cmp_req_ready)) begin
         core_interleave <= cfg_interleave;
+        core_deadline <= cfg_ref_deadline;
+        if (cfg_ref_deadline != core_deadline) begin
+          previous_deadline = deadline_taken();
+          deadline_change = cycle;
+        end
       end
       if (alloc_valid && !alloc_wide && cfg_interleave) narrow_after_change++;
     end
@@ -183,6 +193,7 @@ module tb_access_control;
     bit [VECTOR_W-1:0]  expected;
     bit [VECTOR_W-1:0]  data;
     bit                 last;         // last slot of its request
+    int                 accept_cycle;
   } slot_t;
 
   typedef struct {
@@ -195,6 +206,7 @@ module tb_access_control;
   slot_t   slots[SLOTS];
   return_t returns[$];
   int      release_percent;
+  int      longest_response;    // acceptance to release, in cycles
   int      head;
   int      error_responses;
 
@@ -250,6 +262,7 @@ module tb_access_control;
             slots[slot].expected = record.expected;
             slots[slot].data = '0;
             slots[slot].last = k == taken - 1;
+            slots[slot].accept_cycle = record.accept_cycle;
           end
         end
       end
@@ -297,7 +310,10 @@ module tb_access_control;
               end
             end
           end
-          if (slots[head].last) released_count++;
+          if (slots[head].last) begin
+            released_count++;
+            if (cycle - slots[head].accept_cycle > longest_response) longest_response = cycle - slots[head].accept_cycle;
+          end
           slots[head].busy = 1'b0;
           head = (head + 1) % SLOTS;
           released = 1;
@@ -327,6 +343,7 @@ module tb_access_control;
   int                 refresh_count[CHANNELS][SUBARRAYS];
   int                 last_refresh[CHANNELS][SUBARRAYS];
   int                 longest_interval;
+  int                 closest_refresh;          // fewest cycles from an access to a refresh of its subarray
   int                 forced_count[CHANNELS];
   int                 issue_count[CHANNELS];
   int                 issue_down[CHANNELS];
@@ -405,6 +422,7 @@ module tb_access_control;
           sub = int'(iss_ref_sub[c]);
           if (refreshing[c][sub]) fail($sformatf("channel %0d refresh of refreshing subarray %0d", c, sub));
           if (cycle - last_access[c][sub] < row_cycle_taken()) fail($sformatf("channel %0d refresh in row cycle", c));
+          if (cycle - last_access[c][sub] < closest_refresh) closest_refresh = cycle - last_access[c][sub];
           if (int'(iss_ref_group[c]) != refresh_group[c][sub]) begin
             fail($sformatf("channel %0d subarray %0d refreshed group %0d, expected %0d", c, sub,
                            iss_ref_group[c], refresh_group[c][sub]));
@@ -487,9 +505,16 @@ module tb_access_control;
 
   function automatic int deadline_taken();
     int ticks;
-    ticks = int'(cfg_ref_deadline) >> AGE_TICK_W;
+    ticks = int'(core_deadline) >> AGE_TICK_W;
     if (ticks > (DEADLINE_LIMIT >> AGE_TICK_W)) ticks = DEADLINE_LIMIT >> AGE_TICK_W;
+    if (ticks < (DEADLINE_MIN >> AGE_TICK_W)) ticks = DEADLINE_MIN >> AGE_TICK_W;
     return ticks << AGE_TICK_W;
+  endfunction
+
+  // An interval that began before the deadline changed may run to the earlier deadline.
+  function automatic int interval_deadline();
+    if (cycle - deadline_change <= RETENTION && previous_deadline > deadline_taken()) return previous_deadline;
+    return deadline_taken();
   endfunction
 
   function automatic int row_cycle_taken();
@@ -523,10 +548,9 @@ module tb_access_control;
             gap = cycle - last_command[c][sub];
             if (gap > longest_gap) longest_gap = gap;
             if (deadline_check && gap > RETENTION) fail($sformatf("channel %0d subarray %0d refresh interval %0d", c, sub, gap));
-            if (deadline_check && deadline_taken() >= DEADLINE_MIN
-                && gap > deadline_taken() + row_cycle_taken() + SUBARRAYS - 1) begin
+            if (deadline_check && gap > interval_deadline() + row_cycle_taken() + SUBARRAYS - 1) begin
               fail($sformatf("channel %0d subarray %0d refreshed %0d cycles after the last, bound %0d", c, sub,
-                             gap, deadline_taken() + row_cycle_taken() + SUBARRAYS - 1));
+                             gap, interval_deadline() + row_cycle_taken() + SUBARRAYS - 1));
             end
             if (deadline_check && forced) begin
               forced_t item;
@@ -579,6 +603,8 @@ module tb_access_control;
       table_write(0, 0, '1);
     end
     test_errors = 0;
+    accepted_count = 0;
+    released_count = 0;
     reference.delete();
     unchecked.delete();
     source.delete();
@@ -989,6 +1015,121 @@ module tb_access_control;
     cfg_trc = TRC_W'(TRC_RESET);
   endtask
 
+  // STARVATION BY REFRESH
+  // One read to index 0 (subarrays 0 to 3 of channel 0 with 64-byte interleave, subarray 0 on
+  // every channel with 16-byte interleave), offered once the refresh pattern has settled. With
+  // the dense table every subarray is marked again within two cycles of its completion. With
+  // the phased table subarrays 0 to 3 are marked once per 256-cycle sweep, 64 cycles apart, so
+  // their free times never overlap. With no table the deadline is written in the cycle that
+  // subarray 0 of channel 0 is refreshed, so that subarrays 0 to 3 keep the reset stagger of 0,
+  // 32, 64 and 96 cycles at the new deadline. The read must respond within the response bound.
+  localparam int RESPONSE_BOUND = 5100;
+
+  task automatic test_starvation(input bit interleave, input int table_kind, input int slot_cycles, input int trfc,
+                                 input int deadline);
+    string kinds[3] = '{"no table", "dense table", "phased table"};
+    $display("TEST read against refresh, %s interleave, %s, SLOT_CYCLES %0d, tRFC %0d, REF_DEADLINE %0d",
+             interleave ? "64-byte" : "16-byte", kinds[table_kind], slot_cycles, trfc, deadline);
+    cfg_slot_cycles = 8'(slot_cycles);
+    cfg_trfc = TRFC_W'(trfc);
+    cfg_ref_deadline = AGE_W'(table_kind == 0 ? DEADLINE_RESET : deadline);
+    oldest_access = 0;
+    longest_gap = 0;
+    deadline_check = 1'b1;
+    reset_dut(interleave, 1'b0);
+    wait_ready();
+    if (table_kind == 0) begin
+      do @(posedge core_clk); while (!(iss_ref_valid[0] && iss_ref_sub[0] == SUB_W'(0)));
+      cfg_ref_deadline = AGE_W'(deadline);
+    end else begin
+      for (int w = 0; w < 256; w++) begin
+        bit [63:0] word;
+        word = '0;
+        if (table_kind == 1) word[SUBARRAYS-1:0] = '1;
+        if (table_kind == 2 && w % 64 == 0) word[w / 64] = 1'b1;
+        commit_word(w, w == 255, word);
+      end
+    end
+    wait_cycles(1500);
+    longest_response = 0;
+    push(1'b0, vector_address(5, 1, 0));
+    wait_drained(RESPONSE_BOUND + 200);
+    for (int i = 0; i < 8; i++) push(1'b0, vector_address(6 + i, 2, 0));
+    wait_drained(RESPONSE_BOUND + 200);
+    deadline_check = 1'b0;
+    $display("  longest response %0d cycles, oldest access at age %0d, longest refresh interval %0d",
+             longest_response, oldest_access, longest_gap);
+    if (longest_response > RESPONSE_BOUND) fail($sformatf("response after %0d cycles", longest_response));
+    if (longest_gap > RETENTION) fail($sformatf("refresh interval %0d over %0d", longest_gap, RETENTION));
+    cfg_slot_cycles = 8'(SLOT_CYCLES_RESET);
+    cfg_trfc = TRFC_W'(TRFC_RESET);
+    cfg_ref_deadline = AGE_W'(DEADLINE_RESET);
+    wait_cycles(2);
+  endtask
+
+  // A 64-byte read to subarrays 0 to 3 of channel 0 is accepted in each cycle of a 48-cycle
+  // sweep around the deadline of subarray 3, whose quarter issues 3 x tRRD cycles after the
+  // pick. The partition stand-in fails any refresh inside that quarter's row cycle and any
+  // access to a refreshing subarray, and the monitor any access past the deadline.
+  task automatic test_last_quarter_row_cycle();
+    $display("TEST 64-byte read picked at the deadline of its last quarter, tRRD 7, tRC 10, tRFC 20");
+    cfg_trc = TRC_W'(10);
+    cfg_trrd = TRRD_W'(7);
+    cfg_trfc = TRFC_W'(20);
+    oldest_access = 0;
+    longest_gap = 0;
+    deadline_check = 1'b1;
+    reset_dut(1'b1, 1'b0);
+    wait_ready();
+    closest_refresh = 1 << 30;
+    for (int offset = 0; offset < 48; offset++) begin
+      int refreshed;
+      do @(posedge core_clk); while (!(iss_ref_valid[0] && iss_ref_sub[0] == SUB_W'(3)));
+      refreshed = cycle;
+      push(1'b0, vector_address(offset, 0, 0), refreshed + deadline_taken() - 60 + offset);
+      wait_drained(1000);
+    end
+    deadline_check = 1'b0;
+    $display("  oldest access at age %0d, deadline %0d; closest refresh %0d cycles after an access", oldest_access,
+             deadline_taken(), closest_refresh);
+    if (closest_refresh > row_cycle_taken() + 3) fail("no refresh followed the last quarter's row cycle closely");
+    cfg_trc = TRC_W'(TRC_RESET);
+    cfg_trrd = TRRD_W'(1);
+    cfg_trfc = TRFC_W'(TRFC_RESET);
+  endtask
+
+  // REF_DEADLINE lowered in mid-traffic is taken only once nothing is outstanding, and the
+  // monitor checks every access against the value the core holds.
+  task automatic test_deadline_write();
+    int held_ticks;
+    $display("TEST REF_DEADLINE lowered during 64-byte traffic, tRRD 7");
+    cfg_trrd = TRRD_W'(7);
+    cfg_ref_deadline = AGE_W'(DEADLINE_RESET);
+    oldest_access = 0;
+    longest_gap = 0;
+    deadline_check = 1'b1;
+    reset_dut(1'b1, 1'b0);
+    wait_ready();
+    for (int i = 0; i < 600; i++) push(1'b0, vector_address($urandom_range(0, 4095), 0, $urandom_range(0, SUBARRAYS - 1)));
+    wait_cycles(700);
+    cfg_ref_deadline = AGE_W'(144);
+    wait_cycles(200);
+    held_ticks = int'(dut.g_channel[0].u_refresh.deadline_ticks);
+    if (source.size() == 0) fail("traffic ended before the write");
+    if (held_ticks != DEADLINE_RESET >> AGE_TICK_W) fail($sformatf("deadline of %0d ticks taken in traffic", held_ticks));
+    wait_drained(20000);
+    wait_cycles(4);
+    held_ticks = int'(dut.g_channel[0].u_refresh.deadline_ticks);
+    if (held_ticks != DEADLINE_MIN >> AGE_TICK_W) fail($sformatf("deadline of %0d ticks after the drain", held_ticks));
+    for (int i = 0; i < 300; i++) push(1'b0, vector_address($urandom_range(0, 4095), 0, $urandom_range(0, SUBARRAYS - 1)));
+    wait_drained(20000);
+    deadline_check = 1'b0;
+    $display("  deadline taken as %0d after the drain, oldest access at age %0d", deadline_taken(), oldest_access);
+    cfg_trrd = TRRD_W'(1);
+    cfg_ref_deadline = AGE_W'(DEADLINE_RESET);
+    wait_cycles(2);
+  endtask
+
   // SEQUENCE
   initial begin
     string name;
@@ -1042,6 +1183,17 @@ module tb_access_control;
     if (name == "all" || name == "blocked") begin test_blocked_writes(1'b1); close_test(); end
     if (name == "all" || name == "lane") begin test_lane_down(); close_test(); end
     if (name == "all" || name == "interleave") begin test_interleave_change(); close_test(); end
+    for (int slot_cycles = 1; slot_cycles <= 8; slot_cycles++) begin
+      if (name == "all" || name == "dense") begin test_starvation(1'b1, 1, slot_cycles, 63, DEADLINE_RESET); close_test(); end
+    end
+    if (name == "all" || name == "dense") begin test_starvation(1'b1, 1, 2, TRFC_RESET, DEADLINE_RESET); close_test(); end
+    if (name == "all" || name == "dense") begin test_starvation(1'b0, 1, 1, 63, DEADLINE_RESET); close_test(); end
+    if (name == "all" || name == "stagger") begin test_starvation(1'b1, 0, 2, 63, 144); close_test(); end
+    if (name == "all" || name == "stagger") begin test_starvation(1'b1, 0, 2, 63, 288); close_test(); end
+    if (name == "all" || name == "stagger") begin test_starvation(1'b1, 2, 1, 63, 288); close_test(); end
+    if (name == "all" || name == "stagger") begin test_starvation(1'b1, 2, 1, TRFC_RESET, DEADLINE_RESET); close_test(); end
+    if (name == "all" || name == "quarter") begin test_last_quarter_row_cycle(); close_test(); end
+    if (name == "all" || name == "write") begin test_deadline_write(); close_test(); end
 
     $display("%0d passed, %0d failed", tests_passed, tests_failed);
     if (errors != 0) $fatal(1, "access unit test: %0d errors", errors);
