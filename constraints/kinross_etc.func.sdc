@@ -112,3 +112,11 @@ foreach lane {0 1 2 3} {
   set_max_delay 640 -ignore_clock_latency -from [get_ports rx_rst_n$lane] -to [get_pins u_channel$lane/rx_rst_n]
 }
 
+# CORE_CLK TO CSR_CLK_OUT: CORE RESET BLOCK
+# csr_block, a core_clk register, holds the AXI4-Lite ready and valid outputs low while the core
+# reset and its history last. It rises only once the divider is held cleared, so csr_clk_out has
+# no rising edge left to capture the change until the divider restarts, and it falls while
+# csr_hold_sampled, a csr_clk register, still holds csr_rst. Its paths to these outputs therefore
+# take no setup check. Their hold check stays.
+set_false_path -setup -from [get_cells -hierarchical *u_clocking*csr_block*] \
+  -to [get_ports {axi_awready axi_wready axi_bvalid axi_arready axi_rvalid}]

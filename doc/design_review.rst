@@ -2,8 +2,8 @@ Kinross-ETC design review
 =========================
 
 The design was reviewed against the specification by working concrete cases through it.
-Rows DR-1 to DR-15 come from the first review and rows R2-1 to R2-5 from the review of the
-changed design. Each fix is part of Kinross-ETC design, and the last column names the
+Rows DR-1 to DR-15 come from the first review, rows R2-1 to R2-5 from the review of the
+changed design, and rows R3-1 to R3-7 from the review of the refresh rework at S = 16. Each fix is part of Kinross-ETC design, and the last column names the
 testbench run, model or check that covers it.
 
 .. list-table::
@@ -87,9 +87,11 @@ testbench run, model or check that covers it.
      - The divider stopped during core reset, so the csr flops were reset only after
        release and a stale ``axi_arready`` completed a handshake.
      - serious
-     - The csr reset covers the core reset and two ``csr_clk`` cycles more, with the
-       AXI4-Lite ready and valid outputs forced low.
-     - reset_all, resets
+     - The csr reset covers the core reset and three ``csr_clk`` edges after the divider
+       restarts. A ``core_clk`` register, known from the third edge of the reset, holds the
+       AXI4-Lite ready and valid outputs low meanwhile, and the csr schedule commit is held
+       low, which the four-state reset check first showed.
+     - reset_all, resets, four-state reset check, csr unit test
    * - DR-11
      - The centre of the top band could not hold five SRAMs, two reassembly pairs and
        their logic at 58%.
@@ -177,21 +179,23 @@ testbench run, model or check that covers it.
      - Testbench: in the credits run with ``TRC`` 31, refresh intervals reach 501 to 515
        cycles, over the 500 that retention allows.
      - serious
-     - Open. The deadline rule (``REF_DEADLINE`` + ``TRC`` + S at most 500) and the event
-       wait in the refresh channel are to be reworked.
-     - credits (fails)
+     - A subarray is held from picks a cycle ahead of its deadline and a held subarray
+       refreshes from idle, with refresh issue first among the table updates. The interval
+       is at most D + ``TRC`` + S - 1, and ``REF_DEADLINE`` is taken as at most 448.
+     - credits, unit test of the access control
    * - T-2
      - Testbench: accesses issue at refresh ages 405 to 408 with ``REF_DEADLINE`` 400,
        because marking due takes effect about six cycles late.
      - serious
-     - Open, same cause as T-1.
-     - mixed (fails)
+     - Fixed with T-1. The hold counts the ticks left before the pick's last quarter issues.
+     - mixed, unit test of the access control
    * - T-3
      - Testbench: from a random start the elastic-buffer pointer assertions fire before the
        synchronized resets have acted.
      - minor
-     - Open. The assertions need a disable that is itself valid from power-up.
-     - reset_all, mixed, resets with random start (fail)
+     - Assertions start once their reset has held 16 cycles. The buffer's storage selects
+       are one-hot, so no index can point past the twelfth entry.
+     - reset_all, mixed, resets with random start, channel unit test
    * - W-1
      - With refresh blocking the whole subarray, the conflict tables' row-group bits are
        implied by the refresh flops, so the four tables change no pick.
@@ -199,3 +203,56 @@ testbench run, model or check that covers it.
      - Kept, because the specification places the four 128x64 tables in the top. Their bits
        are asserted equal to what the flops imply.
      - model (b), unit test of the access control
+   * - R3-1
+     - A 64-byte read needs four subarrays free in one cycle. With every table word 0xFFFF
+       and ``TRFC`` 63, a mark follows each completion within two cycles and at most two of
+       the four are free at once. With ``REF_DEADLINE`` 144 written while subarray 0
+       refreshes, the reset stagger keeps their free windows apart. The read is never
+       picked, and in-order release then stops the response port.
+     - serious
+     - Starvation guard. Once the oldest window entry has waited 64 cycles, its subarrays
+       take no marks and refresh once more from idle, so their windows start together. The
+       least ``REF_DEADLINE`` is 288, and a response comes within 5,100 cycles.
+     - unit test of the access control (dense, stagger cases, seen to fail without the guard)
+   * - R3-2
+     - 16-byte reads to random addresses reach about 0.83 vectors per cycle at S = 16,
+       against 950 per 1,000 for the peak stream.
+     - serious as stated
+     - The peak figure is for consecutive vectors, which the workload run streams. Random
+       addresses are slower because a request that waits over 26 cycles stops acceptance
+       with 64 slots, which the 64x64 macros fix. The specification says so, and S stays at
+       16, nearest the size estimates.
+     - workload
+   * - R3-3
+     - A 64-byte quarter's row cycle must run from its own issue, q x ``TRRD`` after the
+       pick, or a refresh can reach ``tx_cmd`` inside it.
+     - serious
+     - The block's timer already ran 3 x ``TRRD`` + ``TRC`` from the pick. The free test in
+       the specification now says so.
+     - unit test of the access control (quarter case, seen to fail on a shortened timer)
+   * - R3-4
+     - The mark spacing rule left out marks dropped while the subarray refreshes, so a legal
+       table could leave a refresh to the deadline.
+     - minor
+     - Marks at most D - 6S - ``TRFC`` - 40 apart (292 cycles at reset values). A waiting
+       mark is dropped when its subarray refreshes from idle.
+     - refresh
+   * - R3-5
+     - A new ``REF_DEADLINE`` taken in traffic let a picked read reach ``tx_cmd`` past the
+       new deadline.
+     - minor
+     - The deadline is taken only with no request outstanding, like the interleave.
+     - unit test of the access control (write case, seen to fail on the old RTL)
+   * - R3-6
+     - Register values outside their ranges had no defined effect (``REF_DEADLINE`` 16
+       holds every subarray always, ``TRRD`` 0, ``TRFC`` below 4, ``SLOT_CYCLES`` 0).
+     - minor
+     - Each is clamped where it is used: ``REF_DEADLINE`` to 288, ``TRRD`` 0 and
+       ``SLOT_CYCLES`` 0 to 1, ``TRC`` and ``TRFC`` to 4.
+     - unit test of the access control, channel unit test
+   * - R3-7
+     - Figures in the specification were wrong: 64-byte issue at ``TRRD`` 7, table write
+       load, stagger ages after tick rounding, reset length, hold lead, refresh interval.
+     - minor
+     - Each corrected after checking.
+     - review only

@@ -199,10 +199,14 @@ the subarrays refreshed from reset on. The effect of each reset alone is listed 
 Kinross-ETC interface, Clocks and resets. The design behind it is as follows.
 
 * ``core_rst_n`` clears the core, the ``csr_clk`` divider, and each receive domain through
-  a synchronizer of that domain. The csr domain is held in reset for the whole core reset
-  and for two ``csr_clk`` cycles after the divider runs again. The AXI4-Lite ready and
-  valid outputs are forced low while it holds, and no handshake can complete against a
-  flop that has not been reset. After release the four conflict tables are written to
+  a synchronizer of that domain. The divider is held cleared for the whole core reset and
+  runs again six cycles after it. The csr domain is held in reset from the start of the
+  core reset until three ``csr_clk`` edges after the divider restarts, so it takes its
+  reset on a running clock. A ``core_clk`` register, defined from the third core edge of
+  the reset, forces the AXI4-Lite ready and valid outputs low over the same span, so no
+  handshake can complete against a flop that has not been reset. The csr domain's
+  schedule commit is also held low, because the core leaves reset a few cycles before the
+  csr registers are cleared. After release the four conflict tables are written to
   zero, 128 writes each in parallel. Refresh stops while the core is in reset, and the
   eDRAM contents are not guaranteed after a core reset.
 * ``csr_rst_n`` alone returns the registers to their reset values while core traffic goes

@@ -81,6 +81,7 @@ module etc_csr
     endcase
   endfunction
 
+  logic                 commit_requested;
   logic [31:0]          sched_lo;
   logic [31:0]          sched_hi;
   logic [STICKY_W-1:0]  sticky;
@@ -102,7 +103,7 @@ module etc_csr
 
   assign write_commit = write_address == ADDRESS_SCHED_COMMIT;
   assign write_perform = write_address_held && write_data_held && !write_response_valid
-                         && !sched_commit_valid && !(write_commit && sched_commit_ack);
+                         && !commit_requested && !(write_commit && sched_commit_ack);
 
   always_comb begin
     case (write_address)
@@ -142,7 +143,7 @@ module etc_csr
         write_response_valid <= 1'b1;
         write_response <= register_mapped(write_address) ? RESPONSE_OKAY : RESPONSE_SLVERR;
       end
-      if (sched_commit_valid && sched_commit_ack) begin
+      if (commit_requested && sched_commit_ack) begin
         write_response_valid <= 1'b1;
         write_response <= RESPONSE_OKAY;
       end
@@ -187,18 +188,22 @@ module etc_csr
   // has fallen, and the write response waits for the ack.
   always_ff @(posedge csr_clk) begin
     if (csr_rst) begin
-      sched_commit_valid <= 1'b0;
+      commit_requested <= 1'b0;
       sched_commit_address <= '0;
       sched_commit_last <= 1'b0;
     end else if (write_perform && write_commit) begin
-      sched_commit_valid <= 1'b1;
+      commit_requested <= 1'b1;
       sched_commit_address <= write_merged[7:0];
       sched_commit_last <= write_merged[31];
     end else if (sched_commit_ack) begin
-      sched_commit_valid <= 1'b0;
+      commit_requested <= 1'b0;
     end
   end
 
+  // After a core reset the core runs for a few cycles before csr_clk restarts and clears
+  // the commit. A commit left from before the reset, or a random one at power-up, would
+  // otherwise load the schedule table, so the core sees none while csr_rst holds.
+  assign sched_commit_valid = commit_requested & ~csr_rst;
   assign sched_commit_data = {sched_hi, sched_lo};
 
   // STICKY CLEAR
@@ -250,7 +255,7 @@ module etc_csr
       ADDRESS_TRFC: read_value = 32'(cfg_trfc);
       ADDRESS_REF_DEADLINE: read_value = 32'(cfg_ref_deadline);
       ADDRESS_SLOT_CYCLES: read_value = 32'(cfg_slot_cycles);
-      ADDRESS_STATUS: read_value = 32'({sched_commit_valid, sched_loaded, init_done, lane_up});
+      ADDRESS_STATUS: read_value = 32'({commit_requested, sched_loaded, init_done, lane_up});
       ADDRESS_STICKY: read_value = 32'(sticky);
       ADDRESS_SCHED_LO: read_value = sched_lo;
       ADDRESS_SCHED_HI: read_value = sched_hi;

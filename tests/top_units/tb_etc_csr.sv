@@ -386,10 +386,21 @@ module tb_etc_csr;
     int          waited;
 
     // POWER-UP RESET
+    // In four states this also shows that the handshakes and the commit are held low by
+    // defined signals, from the end of the reset until the csr reset falls.
     repeat (80) @(negedge core_clk);
+    check({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, sched_commit_valid} === 6'b0,
+          "handshake or commit not low at the end of the power-up reset");
     core_rst_n = 1'b1;
     csr_rst_n = 1'b1;
     counting_hold = 1'b1;
+    waited = 0;
+    while (csr_rst !== 1'b0 && waited < 100) begin
+      check({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, sched_commit_valid} === 6'b0,
+            $sformatf("handshake or commit not low %0d cycles after the power-up reset", waited));
+      @(negedge core_clk);
+      waited++;
+    end
     wait_csr_ready();
     check(csr_edges_in_hold >= 2, $sformatf("csr reset held for %0d csr_clk edges after core reset", csr_edges_in_hold));
     check((^{axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, sched_commit_valid, csr_ready}) !== 1'bx,
