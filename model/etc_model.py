@@ -1,14 +1,38 @@
+import pathlib
+import re
 from dataclasses import dataclass, field
 
+PACKAGE = pathlib.Path(__file__).resolve().parents[1] / "rtl" / "common" / "etc_pkg.sv"
+
+
+def package_subarrays(path=PACKAGE):
+    match = re.search(r"localparam\s+int\s+SUBARRAYS\s*=\s*(\d+)\s*;", path.read_text())
+    if match is None:
+        raise RuntimeError(f"no SUBARRAYS in {path}")
+    return int(match.group(1))
+
+
 # SIZES
-SUBARRAYS = 32
+# The sizing parameter S is taken from the package, and the address fields follow from it.
+SUBARRAYS = package_subarrays()
+SUBARRAY_BITS = (SUBARRAYS - 1).bit_length()
 CHANNELS = 4
-ADDRESS_BITS = 20
+ROW_BITS = 12
+COLUMN_BITS = 3
+ADDRESS_BITS = ROW_BITS + COLUMN_BITS + SUBARRAY_BITS
+GROUP_BITS = 7 if SUBARRAYS <= 32 else 6
+ROW_GROUPS = 1 << GROUP_BITS
 QUARTER_BITS = 128
 HALF_BITS = 64
 CHECK_BITS = 8
 CODE_BITS = 144
-ROW_GROUPS = 128
+
+# REFRESH
+# Two refreshes lie at most D + TRC + S - 1 apart, so D is limited for TRC up to 31 and taken in
+# ticks of 16 cycles. The reset value of REF_DEADLINE is that limit.
+RETENTION_CYCLES = 64000
+REFRESH_INTERVAL = RETENTION_CYCLES // ROW_GROUPS
+DEADLINE_LIMIT = (REFRESH_INTERVAL - 31 - (SUBARRAYS - 1)) // 16 * 16
 
 INTERLEAVE_16 = 0
 INTERLEAVE_64 = 1
@@ -98,19 +122,23 @@ class QuarterAddress:
 
     @property
     def subarray(self):
-        return self.local & 0x1F
+        return self.local & ((1 << SUBARRAY_BITS) - 1)
 
     @property
     def column(self):
-        return (self.local >> 5) & 0x7
+        return (self.local >> SUBARRAY_BITS) & ((1 << COLUMN_BITS) - 1)
 
     @property
     def row(self):
-        return self.local >> 8
+        return self.local >> (SUBARRAY_BITS + COLUMN_BITS)
 
     @property
     def row_group(self):
-        return self.row >> 5
+        return self.row >> (ROW_BITS - GROUP_BITS)
+
+
+def vector_address(row, column, subarray):
+    return (row << (SUBARRAY_BITS + COLUMN_BITS)) | (column << SUBARRAY_BITS) | subarray
 
 
 def quarter_addresses(vector, interleave):
@@ -141,7 +169,7 @@ REGISTERS = [
     Register("TRC", TRC, "RW", 10, 0x1F),
     Register("TRRD", TRRD, "RW", 1, 0x7),
     Register("TRFC", TRFC, "RW", 20, 0x3F),
-    Register("REF_DEADLINE", REF_DEADLINE, "RW", 440, 0x3FF),
+    Register("REF_DEADLINE", REF_DEADLINE, "RW", DEADLINE_LIMIT, 0x3FF),
     Register("SLOT_CYCLES", SLOT_CYCLES, "RW", 2, 0xFF),
     Register("STATUS", STATUS, "RO", 0, 0x7F),
     Register("STICKY", STICKY, "W1C", 0, 0xFFFFFF),

@@ -21,7 +21,8 @@ module etc_tb_edram_channel
   input  int                trc,
   input  int                trrd,
   input  int                trfc,
-  input  int                ref_deadline,
+  input  int                age_limit,            // no access above this refresh age
+  input  int                interval_limit,       // longest time between two refreshes
 
   output bit                launch_toggle,
   output int unsigned       launch_local,
@@ -140,7 +141,20 @@ module etc_tb_edram_channel
   endfunction
 
   function automatic bit [CODE_W-1:0] backdoor_load(input bit [ADDR_W-1:0] local_address);
-    return memory.exists(int'(local_address)) ? memory[int'(local_address)] : '0;
+    // Read the element only behind an if. The simulator may evaluate both arms of a ?:, and a
+    // read of a missing element adds it with a random value when variables start random.
+    if (memory.exists(int'(local_address))) return memory[int'(local_address)];
+    return '0;
+  endfunction
+
+  // A valid beat that answers no read, sent a few strobe edges from now
+  function automatic void orphan_beat();
+    beat_t beat;
+    beat.strobe_edge = edge_count + 4;
+    beat.codeword = '0;
+    beat.local_address = '0;
+    if (beats.size() > 0) fail("beat without a read requested while reads are outstanding");
+    else beats.push_back(beat);
   endfunction
 
   function automatic bit [7:0] syndrome(input bit [71:0] half);
@@ -182,6 +196,35 @@ module etc_tb_edram_channel
     return longest;
   endfunction
 
+  function automatic longint nearest_refresh(input int unsigned subarray, input longint around);
+    longint nearest;
+    longint distance;
+    longint best;
+    nearest = -1;
+    best = 64'h7FFF_FFFF_FFFF_FFFF;
+    foreach (refresh_log[i]) begin
+      if (refresh_log[i].subarray == subarray) begin
+        distance = refresh_log[i].cycle - around;
+        if (distance < 0) distance = -distance;
+        if (distance < best) begin
+          best = distance;
+          nearest = refresh_log[i].cycle;
+        end
+      end
+    end
+    return nearest;
+  endfunction
+
+  function automatic longint first_refresh_since(input longint since);
+    foreach (refresh_log[i]) if (refresh_log[i].cycle >= since) return refresh_log[i].cycle;
+    return -1;
+  endfunction
+
+  // Row group that the refresh pointer of a subarray names, as far as the commands show it
+  function automatic int unsigned pointer_group(input int unsigned subarray);
+    return (next_group[subarray] < 0) ? 0 : next_group[subarray];
+  endfunction
+
   // Locals whose subarray and row group were busy at this cycle, for reads after a core reset
   function automatic void busy_locals(output bit [ADDR_W-1:0] locals [$]);
     locals = {};
@@ -189,7 +232,7 @@ module etc_tb_edram_channel
       if (refresh_end[s] > cycle) begin
         foreach (refresh_log[i]) begin
           if (refresh_log[i].subarray == s && refresh_log[i].cycle + trfc > cycle)
-            locals.push_back(make_local(refresh_log[i].group << 5, 0, s));
+            locals.push_back(make_local(refresh_log[i].group << (ROW_W - GROUP_W), 0, s));
         end
       end
       if (cycle - last_access[s] < trc) locals.push_back(make_local(0, 0, s));
@@ -248,11 +291,9 @@ module etc_tb_edram_channel
                          cycle - last_access[subarray], trc));
         if (cycle < refresh_end[subarray])
           fail($sformatf("subarray %0d accessed while its refresh runs", subarray));
-        // The age counts from the refresh on iss_*, two cycles ahead of tx_cmd, and a pick
-        // reaches tx_cmd about three cycles later, so four cycles of slack.
-        if (tracking_armed && !first_refresh[subarray] && cycle - last_refresh[subarray] > ref_deadline + 4)
+        if (tracking_armed && !first_refresh[subarray] && cycle - last_refresh[subarray] > age_limit)
           fail($sformatf("subarray %0d accessed at refresh age %0d, past the deadline %0d", subarray,
-                         cycle - last_refresh[subarray], ref_deadline));
+                         cycle - last_refresh[subarray], age_limit));
         last_access[subarray] = cycle;
       end
       if (cycle - last_activate < trrd)
@@ -307,6 +348,9 @@ module etc_tb_edram_channel
         if (cycle < refresh_end[refresh_subarray])
           fail($sformatf("refresh of subarray %0d while its last refresh runs", refresh_subarray));
         if (tracking_armed) begin
+          if (!first_refresh[refresh_subarray] && cycle - last_refresh[refresh_subarray] > interval_limit)
+            fail($sformatf("subarray %0d refreshed %0d cycles after its last refresh, at most %0d", refresh_subarray,
+                           cycle - last_refresh[refresh_subarray], interval_limit));
           if (cycle - last_refresh[refresh_subarray] > REFRESH_INTERVAL)
             fail($sformatf("subarray %0d refreshed %0d cycles after its last refresh", refresh_subarray,
                            cycle - last_refresh[refresh_subarray]));

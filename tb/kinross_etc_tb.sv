@@ -53,6 +53,7 @@ module kinross_etc_tb;
   logic [CODE_W-1:0]   rx_data [CHANNELS];
   logic [3:0]          rx_valid;
   logic [15:0]         scan_out;
+  logic                scan_mode = 0;
 
   // BENCH CONTROLS
   // Tests change these at falling edges; the clocked processes below read them at rising edges.
@@ -73,7 +74,7 @@ module kinross_etc_tb;
   int                  trc = 10;
   int                  trrd = 1;
   int                  trfc = 20;
-  int                  ref_deadline = 440;
+  int                  ref_deadline = DEADLINE_RESET;
   bit                  latency_check = 0;
   bit                  cross_check = 0;
   int                  stall_percent = 0;
@@ -144,10 +145,44 @@ module kinross_etc_tb;
     .rx_valid2     (rx_valid[2]),
     .rx_valid3     (rx_valid[3]),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (16'h0000),
     .scan_out      (scan_out)
   );
+
+  // REFRESH LIMITS
+  // The deadline D is REF_DEADLINE rounded down to 16 cycles and at most DEADLINE_LIMIT. No access
+  // goes out above age D, and refreshes of a subarray lie at most D + TRC + S - 1 cycles apart
+  // (TRC at least 4). After a change the larger limits hold until every interval begun before
+  // it has ended.
+  int      age_limit = DEADLINE_LIMIT;
+  int      interval_limit = DEADLINE_LIMIT + 10 + SUBARRAYS - 1;
+  int      target_age_limit = DEADLINE_LIMIT;
+  int      target_interval_limit = DEADLINE_LIMIT + 10 + SUBARRAYS - 1;
+  longint  limits_settle = 0;
+
+  function automatic int deadline_of(input int value);
+    return (value / 16 * 16 > DEADLINE_LIMIT) ? DEADLINE_LIMIT : value / 16 * 16;
+  endfunction
+
+  always @(posedge core_clk) begin
+    int age;
+    int interval;
+    age = (ref_deadline >= UNCHECKED) ? UNCHECKED : deadline_of(ref_deadline);
+    interval = (ref_deadline >= UNCHECKED) ? UNCHECKED : age + ((trc < 4) ? 4 : trc) + SUBARRAYS - 1;
+    if (age != target_age_limit || interval != target_interval_limit) begin
+      target_age_limit = age;
+      target_interval_limit = interval;
+      limits_settle = cycle + 40 + REFRESH_INTERVAL;
+    end
+    if (cycle >= limits_settle) begin
+      age_limit = target_age_limit;
+      interval_limit = target_interval_limit;
+    end else begin
+      if (target_age_limit > age_limit) age_limit = target_age_limit;
+      if (target_interval_limit > interval_limit) interval_limit = target_interval_limit;
+    end
+  end
 
   // EDRAM CHANNELS
   bit [3:0]            launch_toggle;
@@ -157,22 +192,26 @@ module kinross_etc_tb;
   etc_tb_edram_channel #(.CHANNEL(0)) u_edram0 (
     .core_clk, .cycle, .tx_cmd(tx_cmd[0]), .tx_wdata(tx_wdata[0]), .rx_clk(rx_clk[0]), .rx_data(rx_data[0]),
     .rx_valid(rx_valid[0]), .period_ps, .checking, .access_forbidden(access_forbidden[0]), .refresh_forbidden,
-    .refresh_tracking, .sixty_four_byte(interleave), .quarters_together(quarters_holds == 0), .trc, .trrd, .trfc, .ref_deadline,
+    .refresh_tracking, .sixty_four_byte(interleave), .quarters_together(quarters_holds == 0), .trc, .trrd, .trfc,
+    .age_limit, .interval_limit,
     .launch_toggle(launch_toggle[0]), .launch_local(launch_local[0]), .launch_edge_ps(launch_edge_ps[0]));
   etc_tb_edram_channel #(.CHANNEL(1)) u_edram1 (
     .core_clk, .cycle, .tx_cmd(tx_cmd[1]), .tx_wdata(tx_wdata[1]), .rx_clk(rx_clk[1]), .rx_data(rx_data[1]),
     .rx_valid(rx_valid[1]), .period_ps, .checking, .access_forbidden(access_forbidden[1]), .refresh_forbidden,
-    .refresh_tracking, .sixty_four_byte(interleave), .quarters_together(quarters_holds == 0), .trc, .trrd, .trfc, .ref_deadline,
+    .refresh_tracking, .sixty_four_byte(interleave), .quarters_together(quarters_holds == 0), .trc, .trrd, .trfc,
+    .age_limit, .interval_limit,
     .launch_toggle(launch_toggle[1]), .launch_local(launch_local[1]), .launch_edge_ps(launch_edge_ps[1]));
   etc_tb_edram_channel #(.CHANNEL(2)) u_edram2 (
     .core_clk, .cycle, .tx_cmd(tx_cmd[2]), .tx_wdata(tx_wdata[2]), .rx_clk(rx_clk[2]), .rx_data(rx_data[2]),
     .rx_valid(rx_valid[2]), .period_ps, .checking, .access_forbidden(access_forbidden[2]), .refresh_forbidden,
-    .refresh_tracking, .sixty_four_byte(interleave), .quarters_together(quarters_holds == 0), .trc, .trrd, .trfc, .ref_deadline,
+    .refresh_tracking, .sixty_four_byte(interleave), .quarters_together(quarters_holds == 0), .trc, .trrd, .trfc,
+    .age_limit, .interval_limit,
     .launch_toggle(launch_toggle[2]), .launch_local(launch_local[2]), .launch_edge_ps(launch_edge_ps[2]));
   etc_tb_edram_channel #(.CHANNEL(3)) u_edram3 (
     .core_clk, .cycle, .tx_cmd(tx_cmd[3]), .tx_wdata(tx_wdata[3]), .rx_clk(rx_clk[3]), .rx_data(rx_data[3]),
     .rx_valid(rx_valid[3]), .period_ps, .checking, .access_forbidden(access_forbidden[3]), .refresh_forbidden,
-    .refresh_tracking, .sixty_four_byte(interleave), .quarters_together(quarters_holds == 0), .trc, .trrd, .trfc, .ref_deadline,
+    .refresh_tracking, .sixty_four_byte(interleave), .quarters_together(quarters_holds == 0), .trc, .trrd, .trfc,
+    .age_limit, .interval_limit,
     .launch_toggle(launch_toggle[3]), .launch_local(launch_local[3]), .launch_edge_ps(launch_edge_ps[3]));
 
   // AXI4-LITE MASTER
@@ -247,6 +286,15 @@ module kinross_etc_tb;
       1: return u_edram1.backdoor_load(local_address);
       2: return u_edram2.backdoor_load(local_address);
       default: return u_edram3.backdoor_load(local_address);
+    endcase
+  endfunction
+
+  function automatic void channel_orphan_beat(input int channel);
+    case (channel)
+      0: u_edram0.orphan_beat();
+      1: u_edram1.orphan_beat();
+      2: u_edram2.orphan_beat();
+      default: u_edram3.orphan_beat();
     endcase
   endfunction
 
@@ -410,7 +458,8 @@ module kinross_etc_tb;
           if (quarter_unknown.exists(key)) quarter_unknown.delete(key);
         end else begin
           undecided_serial[key] = entry.serial;
-          undecided_old[key] = quarter_memory.exists(key) ? quarter_memory[key] : '0;
+          undecided_old[key] = '0;
+          if (quarter_memory.exists(key)) undecided_old[key] = quarter_memory[key];
           undecided_new[key] = request.data[QUARTER_W*q +: QUARTER_W];
           quarter_unknown[key] = 1;
         end
@@ -494,11 +543,14 @@ module kinross_etc_tb;
   function automatic void settle_write(input expect_t entry, input bit error);
     bit [3:0]    uncertain;
     int unsigned key;
+    bit          own;
     uncertain = entry.may_error | entry.down_quarters;
     for (int q = 0; q < 4; q++) begin
       key = memory_key(quarter_channel(entry.address, entry.interleave, q),
                        quarter_local(entry.address, entry.interleave, q));
-      if (uncertain[q] && undecided_serial.exists(key) && undecided_serial[key] == entry.serial) begin
+      own = 0;
+      if (undecided_serial.exists(key)) own = undecided_serial[key] == entry.serial;
+      if (uncertain[q] && own) begin
         if (!error) begin
           quarter_memory[key] = undecided_new[key];
           quarter_unknown.delete(key);
@@ -606,10 +658,13 @@ module kinross_etc_tb;
   bit [ADDR_W-1:0]     address_pool [$];
   int                  gap_left = 0;
   longint              port_stalls = 0;
+  int unsigned         probe_subarray [$];
+  longint              probe_cycle [$];
 
   function automatic request_t background_request();
     request_t request;
     request.gap = 0;
+    request.probe = 0;
     request.directed = 0;
     request.directed_error = 0;
     request.directed_defined = 0;
@@ -647,6 +702,10 @@ module kinross_etc_tb;
     if (checking && cmp_req_valid && cmp_req_ready === 1'b1) begin
       accept_request(offered);
       accepted_total <= accepted_total + 1;
+      if (offered.probe) begin
+        probe_subarray.push_back(local_subarray(offered.address));
+        probe_cycle.push_back(cycle);
+      end
     end
     if (checking && cmp_req_valid && cmp_req_ready !== 1'b1) port_stalls <= port_stalls + 1;
 
@@ -777,12 +836,13 @@ module kinross_etc_tb;
   endtask
 
   task automatic push_request(input bit write, input bit [ADDR_W-1:0] address,
-                              input bit [VECTOR_W-1:0] data = '0, input int gap = 0);
+                              input bit [VECTOR_W-1:0] data = '0, input int gap = 0, input bit probe = 0);
     request_t request;
     request.write = write;
     request.address = address;
     request.data = data;
     request.gap = gap;
+    request.probe = probe;
     request.directed = 0;
     request.directed_error = 0;
     request.directed_defined = 0;
@@ -855,27 +915,38 @@ module kinross_etc_tb;
       fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
   endtask
 
-  // Timing registers: the channel checks take the smaller value while the design changes over
+  // Timing registers and the deadline change with no request outstanding, as the registers
+  // require, and traffic then resumes. The channel checks take the more lenient value until
+  // the new one has acted.
   task automatic set_timing(input logic [11:0] address, input int value);
     int old;
+    bit resume;
+    resume = background;
+    drain();
     old = (address == REG_TRC) ? trc : (address == REG_TRRD) ? trrd : trfc;
     if (value < old) set_model_timing(address, value);
     csr_write(address, value);
     cycles(8);
     set_model_timing(address, value);
+    background = resume;
   endtask
 
+  // Values below the legal range act as the least legal one: 4 for TRC and TRFC, 1 for TRRD
   function automatic void set_model_timing(input logic [11:0] address, input int value);
-    if (address == REG_TRC) trc = value;
-    else if (address == REG_TRRD) trrd = value;
-    else trfc = value;
+    if (address == REG_TRC) trc = (value < 4) ? 4 : value;
+    else if (address == REG_TRRD) trrd = (value < 1) ? 1 : value;
+    else trfc = (value < 4) ? 4 : value;
   endfunction
 
   task automatic set_deadline(input int value);
+    bit resume;
+    resume = background;
+    drain();
     if (value > ref_deadline) ref_deadline = value;
     csr_write(REG_REF_DEADLINE, value);
     cycles(8);
     ref_deadline = value;
+    background = resume;
   endtask
 
   task automatic set_interleave(input bit value);
@@ -968,7 +1039,7 @@ module kinross_etc_tb;
     trc = 10;
     trrd = 1;
     trfc = 20;
-    ref_deadline = 440;
+    ref_deadline = DEADLINE_RESET;
     until_cycle(start + length);
     @(negedge core_clk);
     #(offset_ps);
@@ -1003,7 +1074,7 @@ module kinross_etc_tb;
     axi_quiet_holds++;
     start = cycle;
     interleave = 0;
-    ref_deadline = 440;
+    ref_deadline = DEADLINE_RESET;
     until_cycle(start + 8);
     axi_low_holds++;
     ready_low_holds++;
@@ -1061,6 +1132,19 @@ module kinross_etc_tb;
   task automatic start_run();
     longint release_cycle;
     for (int c = 0; c < CHANNELS; c++) lane_state[c] = LANE_DOWN;
+
+    // Scan mode puts core_clk in place of csr_clk, which leaves on csr_clk_out
+    until_cycle(2);
+    scan_mode = 1;
+    cycles(2);
+    for (int i = 0; i < 4; i++) begin
+      #(period_ps / 4);
+      if (csr_clk_out !== 1'b0) fail("csr_clk_out is not core_clk in scan mode");
+      #(period_ps / 2);
+      if (csr_clk_out !== 1'b1) fail("csr_clk_out is not core_clk in scan mode");
+      @(negedge core_clk);
+    end
+    scan_mode = 0;
     until_cycle(8);
     checking = 1;
     ready_low_holds = 1;
@@ -1130,11 +1214,12 @@ module kinross_etc_tb;
   localparam int CASE_FLIP = 8;
   localparam int CASE_EXPECT_CODEWORD = 9;
 
-  logic [547:0] case_records [4096];
+  // Record fields: data [511:0], address [535:512], write [536], gap [544:537], kind [548:545]
+  logic [551:0] case_records [4096];
   logic [515:0] case_expected [4096];
 
   task automatic run_cases(input string name);
-    logic [547:0] record;
+    logic [551:0] record;
     logic [515:0] answer;
     request_t     request;
     int           kind;
@@ -1150,17 +1235,18 @@ module kinross_etc_tb;
     expected_index = 0;
     for (int index = 0; index < 4096; index++) begin
       record = case_records[index];
-      kind = int'(record[544:541]);
-      channel = int'(record[534:533]);
-      local_address = record[531:512];
+      kind = int'(record[548:545]);
+      channel = int'(record[538:537]);
+      local_address = record[512 +: ADDR_W];
       if (kind == CASE_END) break;
       case (kind)
         CASE_REQUEST: begin
           answer = case_expected[expected_index++];
-          request.write = record[532];
-          request.address = record[531:512];
+          request.write = record[536];
+          request.address = record[512 +: ADDR_W];
           request.data = record[511:0];
-          request.gap = int'(record[540:533]);
+          request.gap = int'(record[544:537]);
+          request.probe = 0;
           request.directed = 1;
           request.directed_defined = answer[513];
           request.directed_error = answer[512];
@@ -1170,7 +1256,7 @@ module kinross_etc_tb;
         end
         CASE_SET_INTERLEAVE: set_interleave(record[512]);
         CASE_SET_STALL: begin
-          stall_percent = int'(record[540:533]);
+          stall_percent = int'(record[544:537]);
           long_stall_percent = stall_percent / 10;
         end
         CASE_STORE, CASE_FLIP, CASE_EXPECT_CODEWORD: begin
@@ -1241,8 +1327,12 @@ module kinross_etc_tb;
     cycles(1000);
     window_start = cycle;
     count_start = responses_taken;
+
+    // Each subarray is marked every 192 cycles, well within the deadline, so none is forced
+    csr_write(REG_STICKY, 32'hF << STICKY_FORCED);
     until_cycle(window_start + window);
     $display("FIGURE read_vectors_per_kcycle %0d", (responses_taken - count_start) * 1000 / window);
+    csr_expect(REG_STICKY, 0, 32'hF << STICKY_FORCED);
     background = 0;
     end_run();
   endtask
@@ -1376,6 +1466,18 @@ module kinross_etc_tb;
       cycles(1 + int'(pick(TEST, 50)));
     end
     push_request(0, address_pool[0]);
+    drain();
+
+    // A beat that answers no read is dropped and reported as an underflow of its lane alone
+    for (int c = 0; c < CHANNELS; c++) begin
+      cycles(40);
+      channel_orphan_beat(c);
+      cycles(40);
+      csr_expect(REG_STICKY, 32'(1) << (STICKY_UNDERFLOW + c), 32'hFF);
+      csr_write(REG_STICKY, 32'(1) << (STICKY_UNDERFLOW + c));
+      for (int i = 0; i < 8; i++) push_request(0, address_pool[pick(TEST, address_pool.size())]);
+      drain();
+    end
     end_run();
   endtask
 
@@ -1391,11 +1493,17 @@ module kinross_etc_tb;
         background = 0;
         wait_queue_empty();
         push_request(1, target, fresh);
+
+        // Beats that answer no read, while the lane is down and while it drains, are dropped
+        // without an underflow, which end_run checks.
+        cycles(10);
+        channel_orphan_beat(channel);
         wait (rx_rst_n[channel] == 1'b1);
         push_request(0, target);
         for (int i = 0; i < 70; i++) begin
           push_request(0, address_pool[i % address_pool.size()]);
           cycles(1);
+          if (i == 20) channel_orphan_beat(channel);
         end
         background = 1;
       end
@@ -1458,7 +1566,7 @@ module kinross_etc_tb;
       begin
         wait (csr_rst_n == 1'b0);
         wait (csr_rst_n == 1'b1);
-        csr_expect(REG_REF_DEADLINE, 440);
+        csr_expect(REG_REF_DEADLINE, DEADLINE_RESET);
         csr_write(REG_SLOT_CYCLES, 6);
         csr_expect(REG_SLOT_CYCLES, 6);
       end
@@ -1562,8 +1670,107 @@ module kinross_etc_tb;
   endtask
 
   // REFRESH AND SCHEDULE TABLE
+  task automatic commit_words(input int first, input int last, input bit [63:0] value);
+    csr_write(REG_SCHED_LO, value[31:0]);
+    csr_write(REG_SCHED_HI, value[63:32]);
+    for (int word = first; word <= last; word++) csr_write(REG_SCHED_COMMIT, word);
+  endtask
+
+  // Channel 0 stands for all four: in 16-byte interleave they see the same accesses and marks
+  function automatic bit [ADDR_W-1:0] group_address(input int unsigned subarray, input int unsigned group);
+    return make_local((group << (ROW_W - GROUP_W)) | pick(TEST, 1 << (ROW_W - GROUP_W)), pick(TEST, 8), subarray);
+  endfunction
+
+  // One request to each subarray's next refresh row group, one a cycle from the given cycle
+  task automatic subarray_burst(input longint start, input bit descending);
+    int unsigned subarray;
+    until_cycle(start - 2);
+    for (int i = 0; i < SUBARRAYS; i++) begin
+      subarray = descending ? SUBARRAYS - 1 - i : i;
+      push_request(i % 3 == 0, group_address(subarray, u_edram0.pointer_group(subarray)), random_vector(TEST));
+    end
+  endtask
+
+  // Entry path: probes reach each subarray's refreshing row group at offsets from -24 to
+  // TRFC + 8 cycles of its refresh command, one offset per subarray and sweep, and each probe is
+  // followed by a read of the same address. The offsets span the mark, the issue and the
+  // completion, so a table update meets a request in each stage between its table read and
+  // the window.
+  localparam int PROBE_FIRST = -24;
+
+  task automatic entry_path_probes();
+    int unsigned     spacing;
+    int              span;
+    int              sweeps;
+    longint          phase [SUBARRAYS];
+    longint          target [$];
+    int unsigned     target_subarray [$];
+    longint          swap_cycle;
+    int unsigned     swap_subarray;
+    int unsigned     group;
+    bit [ADDR_W-1:0] address;
+    bit [255:0]      reached;
+    longint          offset;
+    int              missing;
+
+    spacing = 256 / SUBARRAYS;
+    span = trfc + 8 - PROBE_FIRST + 1;
+    sweeps = (span + SUBARRAYS - 1) / SUBARRAYS;
+    for (int s = 1; s < SUBARRAYS; s++) commit_words(s * spacing, s * spacing, 64'(1) << s);
+    commit_word_zero(64'(1));
+    // Phases from the second sweep, since the first may still meet refreshes forced during the load
+    until_cycle(table_commit_cycle + 560);
+    for (int s = 0; s < SUBARRAYS; s++)
+      phase[s] = u_edram0.nearest_refresh(s, table_commit_cycle + 256 + 8 + s * spacing);
+
+    // Probe cycles in order
+    for (int n = 1; n <= sweeps; n++) begin
+      for (int s = 0; s < SUBARRAYS; s++) begin
+        target.push_back(phase[s] + 256 * n + PROBE_FIRST + ((n - 1) * SUBARRAYS + s) % span);
+        target_subarray.push_back(s);
+      end
+    end
+    for (int i = 1; i < target.size(); i++) begin
+      for (int j = i; j > 0 && target[j] < target[j - 1]; j--) begin
+        swap_cycle = target[j]; target[j] = target[j - 1]; target[j - 1] = swap_cycle;
+        swap_subarray = target_subarray[j]; target_subarray[j] = target_subarray[j - 1];
+        target_subarray[j - 1] = swap_subarray;
+      end
+    end
+
+    probe_subarray.delete();
+    probe_cycle.delete();
+    foreach (target[i]) begin
+      until_cycle(target[i] - 2);
+      group = u_edram0.pointer_group(target_subarray[i]);
+      if (cycle - u_edram0.last_refresh[target_subarray[i]] < 128) group = (group + (1 << GROUP_W) - 1) % (1 << GROUP_W);
+      address = group_address(target_subarray[i], group);
+      push_request(i % 2 == 1, address, random_vector(TEST), 0, 1);
+      push_request(0, address);
+    end
+    drain();
+
+    // Offsets reached, acceptance against the refresh command of an undisturbed sweep. A probe
+    // picked ahead of the mark delays that refresh, so the actual command is not the reference.
+    reached = '0;
+    foreach (probe_cycle[i]) begin
+      offset = probe_cycle[i] - phase[probe_subarray[i]] + 128;
+      offset = offset - 256 * (offset / 256) - 128;
+      if (offset >= PROBE_FIRST && offset < PROBE_FIRST + 256) reached[offset - PROBE_FIRST] = 1;
+    end
+    missing = 0;
+    for (int k = PROBE_FIRST + 2; k <= trfc + 6; k++) if (!reached[k - PROBE_FIRST]) missing++;
+    $display("FIGURE entry_path_probes %0d", probe_cycle.size());
+    if (probe_cycle.size() != target.size() || missing > 0)
+      fail($sformatf("entry path: %0d of %0d probes accepted, %0d offsets from %0d to %0d not reached",
+                     probe_cycle.size(), target.size(), missing, PROBE_FIRST + 2, trfc + 6));
+    for (int s = 1; s < SUBARRAYS; s++) commit_words(s * spacing, s * spacing, '0);
+  endtask
+
   task automatic test_refresh();
     longint start;
+    longint base;
+    longint mark;
     int     subarray;
     int     missing;
     longint longest;
@@ -1593,7 +1800,9 @@ module kinross_etc_tb;
     background = 0;
     drain();
 
-    // Every subarray marked in word 0: no refresh is forced
+    // Every subarray marked in word 0, so the marks wait on the full update queue. Bursts of
+    // requests to each subarray's refreshing row group enter the window while its mark waits,
+    // at a new offset from the marks in each sweep. No refresh is forced.
     fill_pool(128, 4096);
     preload_pool();
     background_profile = PROFILE_RANDOM;
@@ -1603,9 +1812,12 @@ module kinross_etc_tb;
     load_table(TABLE_WORD_ZERO, all_subarrays());
     check_sweep_restart(SUBARRAYS - 4);
     csr_expect(REG_STATUS, 32'h3F, 32'h7F);
-    cycles(600);
-    csr_write(REG_STICKY, 32'hF << STICKY_FORCED);
-    cycles(600);
+    base = u_edram0.first_refresh_since(table_commit_cycle - 4);
+    for (int sweep = 1; sweep <= 7; sweep++) begin
+      subarray_burst(base + 256 * sweep - 16 + 4 * sweep, sweep % 2);
+      if (sweep == 2) csr_write(REG_STICKY, 32'hF << STICKY_FORCED);
+    end
+    cycles(300);
     csr_expect(REG_STICKY, 0, 32'hF << STICKY_FORCED);
 
     // One subarray never marked: only the deadline refreshes it
@@ -1629,12 +1841,38 @@ module kinross_etc_tb;
       check_sweep_restart(SUBARRAYS - 5);
     end
 
-    // Lane 2 held down across several refresh intervals
+    // Every subarray marked in words 0 to 63. Each completion then meets its own new mark and
+    // another subarray's refresh in the same cycle, which fills the update queue.
+    commit_words(1, 63, all_subarrays());
+    commit_word_zero(all_subarrays());
+    csr_write(REG_STICKY, 32'hF << STICKY_FORCED);
+    base = u_edram0.first_refresh_since(table_commit_cycle - 4);
+    for (int sweep = 1; sweep <= 3; sweep++) subarray_burst(base + 256 * sweep + 8 + 12 * sweep, sweep % 2);
+    cycles(300);
+    csr_expect(REG_STICKY, 0, 32'hF << STICKY_FORCED);
+    commit_words(1, 63, '0);
+    background = 0;
+    drain();
+
+    // Table updates against requests on their way into the window
+    entry_path_probes();
+
+    // Lane 2 held down across several refresh intervals. Requests that reach it answer with an
+    // error while it stays down.
+    commit_word_zero(all_subarrays());
+    background = 1;
     fork
       assert_rx_reset(2, 1500, int'(pick(TEST, period_ps / 2)));
       begin
         cycles(200);
         csr_expect(REG_STATUS, 32'h0B, 32'h0F);
+        for (int i = 0; i < 12; i++) push_request(i % 3 == 0, address_pool[i], random_vector(TEST));
+        wait_queue_empty();
+        cycles(2);
+        mark = accepted_total;
+        while (responses_taken < mark && rx_rst_n[2] == 1'b0) @(negedge core_clk);
+        if (responses_taken < mark)
+          fail($sformatf("%0d requests unanswered while lane 2 was down", mark - responses_taken));
       end
     join
     cycles(100);
@@ -1653,7 +1891,7 @@ module kinross_etc_tb;
           fail($sformatf("subarray %0d of channel %0d: longest refresh interval %0d with deadline 300", s, c, longest));
       end
     end
-    set_deadline(440);
+    set_deadline(DEADLINE_RESET);
 
     // Longer refresh time
     set_timing(REG_TRFC, 40);
@@ -1703,7 +1941,7 @@ module kinross_etc_tb;
     bit          done;
 
     // Registers take arbitrary values here, so the refresh deadline is not judged
-    ref_deadline = 1 << 20;
+    ref_deadline = UNCHECKED;
     load_register_table();
     for (int i = 0; i < 16 && register_table[i] != 0; i++) begin
       address = register_table[i][79:68];
@@ -1723,7 +1961,7 @@ module kinross_etc_tb;
         csr_write(address, reset_value);
       end
     end
-    ref_deadline = 440;
+    ref_deadline = DEADLINE_RESET;
 
     // Unmapped addresses and a read-only register
     csr_write(12'h02C, 32'h1234, 4'hF, RESP_SLVERR);
@@ -1807,7 +2045,7 @@ module kinross_etc_tb;
 
     // Seventeen 16-byte writes to one blocked vector
     set_interleave(0);
-    target = make_local(901, 5, 17);
+    target = make_local(901, 5, SUBARRAYS / 2 + 1);
     stalls = port_stalls;
     for (int i = 0; i < 17; i++) push_request(1, target, random_vector(TEST));
     push_request(0, target);
@@ -1848,22 +2086,69 @@ module kinross_etc_tb;
     background = 1;
     cycles(2000);
 
-    // Refresh time changed under traffic
+    // Refresh time changed between bursts of traffic
     set_timing(REG_TRFC, 4);
     cycles(1000);
     set_timing(REG_TRFC, 30);
     cycles(1000);
+
+    // Timing values below their range, under mixed traffic and then on one subarray
+    set_timing(REG_TRC, 2);
+    set_timing(REG_TRRD, 0);
+    set_timing(REG_TRFC, 2);
+    cycles(1000);
+    hammer_subarray = int'(pick(TEST, SUBARRAYS));
+    background_profile = PROFILE_HAMMER;
+    cycles(1000);
+    background = 0;
+    drain();
+
+    // Deadline holds at full load. No table is loaded, so every refresh is forced, and requests
+    // wait in the window as each hold begins. 64-byte vectors with TRRD 7 need the longest hold
+    // ahead of the deadline.
+    set_timing(REG_TRFC, 20);
+    set_deadline(320);
+    stall_percent = 0;
+    long_stall_percent = 0;
+    set_interleave(1);
+    set_timing(REG_TRRD, 7);
+    preload_range(0, 512);
+    background_profile = PROFILE_SEQUENTIAL;
+    background_base = 0;
+    background_span = 512;
+    background_write_percent = 20;
+    background_rate = 100;
+    background = 1;
+    cycles(3000);
+    background = 0;
+    drain();
+    set_timing(REG_TRRD, 1);
+    set_interleave(0);
+
+    // Four subarrays under more requests than they can take, so that one waits at every hold.
+    // A row cycle of 7 moves each refresh against the 16-cycle ticks.
+    set_timing(REG_TRC, 7);
+    fill_pool(64, 4096);
+    foreach (address_pool[i]) address_pool[i][SUB_W-1:0] = SUB_W'(3 + 4 * (i % 4));
+    preload_pool();
+    background_profile = PROFILE_RANDOM;
+    background = 1;
+    cycles(3000);
     background = 0;
     drain();
     set_timing(REG_TRC, 10);
     set_timing(REG_TRFC, 20);
-    set_deadline(440);
+    set_deadline(DEADLINE_RESET);
     stall_percent = 0;
     long_stall_percent = 0;
     end_run();
   endtask
 
   // MAIN
+  // Each test runs from an initial block of its own, which keeps the simulator's code for any
+  // one process small enough to compile quickly.
+  string chosen = "";
+
   initial begin
     for (int c = 0; c < CHANNELS; c++) begin
       lane_state[c] = LANE_DOWN;
@@ -1882,22 +2167,68 @@ module kinross_etc_tb;
     for (int stream = 0; stream < 4; stream++) random_state[stream] = mix64(64'(seed) * 64'h2545_F491_4F6C_DD1D + 64'(stream));
     $display("test %s seed %0d period %0d ps", test_name, seed, period_ps);
     case (test_name)
-      "workload": test_workload();
-      "wander": test_wander();
-      "order": test_ordering();
-      "ecc": test_ecc();
-      "backpressure": test_backpressure();
-      "sparse": test_sparse();
-      "resets": test_resets();
-      "reset_all": test_reset_sweep();
-      "refresh": test_refresh();
-      "credits": test_credits();
-      "mixed": test_mixed();
+      "workload", "wander", "order", "ecc", "backpressure", "sparse", "resets", "reset_all", "refresh", "credits",
+      "mixed": chosen = test_name;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
       end
     endcase
+  end
+
+  initial begin
+    wait (chosen != "");
+    if (chosen == "workload") test_workload();
+  end
+
+  initial begin
+    wait (chosen != "");
+    if (chosen == "wander") test_wander();
+  end
+
+  initial begin
+    wait (chosen != "");
+    if (chosen == "order") test_ordering();
+  end
+
+  initial begin
+    wait (chosen != "");
+    if (chosen == "ecc") test_ecc();
+  end
+
+  initial begin
+    wait (chosen != "");
+    if (chosen == "backpressure") test_backpressure();
+  end
+
+  initial begin
+    wait (chosen != "");
+    if (chosen == "sparse") test_sparse();
+  end
+
+  initial begin
+    wait (chosen != "");
+    if (chosen == "resets") test_resets();
+  end
+
+  initial begin
+    wait (chosen != "");
+    if (chosen == "reset_all") test_reset_sweep();
+  end
+
+  initial begin
+    wait (chosen != "");
+    if (chosen == "refresh") test_refresh();
+  end
+
+  initial begin
+    wait (chosen != "");
+    if (chosen == "credits") test_credits();
+  end
+
+  initial begin
+    wait (chosen != "");
+    if (chosen == "mixed") test_mixed();
   end
 
 endmodule

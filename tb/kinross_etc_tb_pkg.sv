@@ -27,7 +27,10 @@ package kinross_etc_tb_pkg;
   // TIMING
   localparam int READ_DELAY = 12;           // command to launching strobe edge, core cycles
   localparam int RETENTION_CYCLES = 64000;
-  localparam int REFRESH_INTERVAL = 500;    // retention over 128 row groups
+  localparam int REFRESH_INTERVAL = RETENTION_CYCLES / (1 << GROUP_W);   // retention over the row groups
+  localparam int DEADLINE_LIMIT = (REFRESH_INTERVAL - 31 - (SUBARRAYS - 1)) / 16 * 16;
+  localparam int DEADLINE_RESET = DEADLINE_LIMIT;
+  localparam int UNCHECKED = 1 << 30;       // deadline value that turns the refresh limits off
   localparam int FIRST_REFRESH_CYCLES = 700; // reset release to each subarray's first refresh
   localparam int DRAIN_CYCLES = 48;
   localparam int CORE_RESET_CYCLES = 64;
@@ -71,6 +74,7 @@ package kinross_etc_tb_pkg;
     bit [ADDR_W-1:0]     address;
     bit [VECTOR_W-1:0]   data;
     int                  gap;
+    bit                  probe;            // acceptance cycle is logged for the entry-path case
     bit                  directed;
     bit                  directed_error;
     bit                  directed_defined;

@@ -69,18 +69,58 @@ def test_codeword_layout():
 
 # ADDRESS MAP
 
+# Fields of local address 0x2BCDE (subarray, column, row, row group) for each subarray width
+FIELDS_OF_0X2BCDE = {
+    4: (0xE, 0x5, 0x579, 0x2B),
+    5: (0x1E, 0x6, 0x2BC, 0x15),
+    6: (0x1E, 0x3, 0x15E, 0x5),
+}
+
+
+def test_sizes_follow_the_package():
+    assert 16 <= model.SUBARRAYS <= 48
+    assert 1 << (model.SUBARRAY_BITS - 1) < model.SUBARRAYS <= 1 << model.SUBARRAY_BITS
+    assert model.ADDRESS_BITS == 15 + model.SUBARRAY_BITS
+    assert model.ROW_GROUPS == (128 if model.SUBARRAYS <= 32 else 64)
+
+
+def test_deadline_limit():
+    limits = {16: 448, 24: 432, 32: 432, 48: 912}
+    rounded = (500 if model.SUBARRAYS <= 32 else 1000) - 31 - (model.SUBARRAYS - 1)
+    assert model.DEADLINE_LIMIT == rounded // 16 * 16
+    if model.SUBARRAYS in limits:
+        assert model.DEADLINE_LIMIT == limits[model.SUBARRAYS]
+    assert model.DEADLINE_LIMIT + 31 + model.SUBARRAYS - 1 <= model.REFRESH_INTERVAL
+
+
+def test_package_parse(tmp_path):
+    package = tmp_path / "etc_pkg.sv"
+    package.write_text("package etc_pkg;\n  localparam int SUBARRAYS = 24;  // note\nendpackage\n")
+    assert model.package_subarrays(package) == 24
+    package.write_text("package etc_pkg;\nendpackage\n")
+    with pytest.raises(RuntimeError):
+        model.package_subarrays(package)
+
+
 def test_sixteen_byte_interleave():
-    quarters = model.quarter_addresses(0xABCDE, model.INTERLEAVE_16)
+    quarters = model.quarter_addresses(0x2BCDE, model.INTERLEAVE_16)
     assert [quarter.channel for quarter in quarters] == [0, 1, 2, 3]
-    assert all(quarter.local == 0xABCDE for quarter in quarters)
+    assert all(quarter.local == 0x2BCDE for quarter in quarters)
     first = quarters[0]
-    assert (first.subarray, first.column, first.row, first.row_group) == (0x1E, 0x6, 0xABC, 0x55)
+    fields = (first.subarray, first.column, first.row, first.row_group)
+    assert fields == FIELDS_OF_0X2BCDE[model.SUBARRAY_BITS]
+
+
+def test_vector_address_inverts_the_fields():
+    address = model.vector_address(0x579, 5, model.SUBARRAYS - 1)
+    quarter = model.quarter_addresses(address, model.INTERLEAVE_16)[0]
+    assert (quarter.row, quarter.column, quarter.subarray) == (0x579, 5, model.SUBARRAYS - 1)
 
 
 def test_sixty_four_byte_interleave():
-    quarters = model.quarter_addresses(0xABCDE, model.INTERLEAVE_64)
+    quarters = model.quarter_addresses(0x2BCDE, model.INTERLEAVE_64)
     assert {quarter.channel for quarter in quarters} == {2}
-    assert [quarter.local for quarter in quarters] == [0xABCDC, 0xABCDD, 0xABCDE, 0xABCDF]
+    assert [quarter.local for quarter in quarters] == [0x2BCDC, 0x2BCDD, 0x2BCDE, 0x2BCDF]
     assert len({quarter.subarray for quarter in quarters}) == 4
 
 
@@ -131,17 +171,18 @@ def test_ecc_errors_on_the_read_path():
 
 
 def test_subarray_outside_the_size_completes_with_error():
-    tile = model.Tile(subarrays=24)
-    assert tile.request(True, 23, 1) == model.Response(False, 0)
-    assert tile.request(True, 24, 1).error
-    assert tile.request(False, 24).error
+    size = model.SUBARRAYS - 1
+    tile = model.Tile(subarrays=size)
+    assert tile.request(True, size - 1, 1) == model.Response(False, 0)
+    assert tile.request(True, size, 1).error
+    assert tile.request(False, size).error
 
 
 # REGISTERS
 
 def test_register_reset_values_and_masks():
     tile = model.Tile()
-    expected = {0x000: 0, 0x004: 10, 0x008: 1, 0x00C: 20, 0x010: 440, 0x014: 2, 0x01C: 0}
+    expected = {0x000: 0, 0x004: 10, 0x008: 1, 0x00C: 20, 0x010: model.DEADLINE_LIMIT, 0x014: 2, 0x01C: 0}
     for address, value in expected.items():
         assert tile.register_read(address) == (value, model.OKAY)
     assert tile.register_write(model.TRC, 0xFFFFFFFF) == model.OKAY
@@ -184,5 +225,5 @@ def test_committed_cases_match_the_generator(tmp_path, name):
 
 def test_expected_responses_follow_requests():
     cases = generate_cases.ordering_cases(31)
-    requests = [line for line in cases.records if int(line, 16) >> 541 == generate_cases.REQUEST]
+    requests = [line for line in cases.records if int(line, 16) >> generate_cases.KIND_LSB == generate_cases.REQUEST]
     assert len(requests) == len(cases.responses) > 1000
