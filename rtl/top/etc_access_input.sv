@@ -72,8 +72,9 @@ module etc_access_input
 
   function automatic logic [WBUF_ENTRIES-1:0] block_bits(input logic [BLOCK_W-1:0] block);
     logic [WBUF_ENTRIES-1:0] mask;
-    mask = '0;
-    mask[{block, 2'b00} +: 4] = 4'hf;
+    for (int i = 0; i < WBUF_ENTRIES; i++) begin
+      mask[i] = BLOCK_W'(i / 4) == block;
+    end
     return mask;
   endfunction
 
