@@ -1,6 +1,8 @@
 EQCHECK ?= eqcheck
 SIGNOFF ?= signoff
 CI_THREADS ?= 4
+# Mutants and coverage rerun the bench many times, so that step takes more threads.
+CI_FUNCTION_THREADS ?= 8
 CI = $(BUILD)/ci
 
 comma := ,
@@ -106,7 +108,7 @@ ci-function: $(addprefix ci-function-,$(FLOW_LEVELS))
 $(addprefix ci-function-,$(FLOW_LEVELS)): ci-function-%:
 	@mkdir -p $(CI)
 	@echo "function checks of $*"
-	@$(SIGNOFF) run signoff/$*.toml -j $(CI_THREADS) --only lock,design,bench \
+	@$(SIGNOFF) run signoff/$*.toml -j $(CI_FUNCTION_THREADS) --only lock,design,bench,mutants,coverage \
 	  --out $(CI)/$*-function > $(CI)/$*-function.log 2>&1; \
 	status=$$?; grep -E '^(FAIL|ERROR) |^ +fail ' $(CI)/$*-function.log | head -20; \
 	tail -1 $(CI)/$*-function.log; \
