@@ -290,7 +290,7 @@ not listed, is unmapped. Unlisted bits read 0 and ignore writes.
      - RW
      - 448
      - [9:0] refresh deadline in core cycles. The deadline D that the core applies is the
-       value rounded down to a multiple of 16, at least 288 and at most 448.
+       value rounded down to a multiple of 16, at least 304 and at most 448.
    * - 0x014
      - ``SLOT_CYCLES``
      - RW
@@ -340,7 +340,7 @@ while no request is outstanding.
 Every subarray also has a refresh deadline. Its refresh age is the number of cycles since
 its last refresh command, counted between commands on ``tx_cmdN``. Ages count ticks of 16
 core cycles, so the deadline D is ``REF_DEADLINE`` rounded down to a multiple of 16, at
-least 288 and at most 448. The rules are:
+least 304 and at most 448. The rules are:
 
 * No access is sent to a subarray at an age above D. Each quarter of a 64-byte vector counts
   at its own command.
@@ -358,7 +358,7 @@ least 288 and at most 448. The rules are:
 A mark for a subarray whose refresh is due or running is dropped, and so is a mark still
 waiting when its subarray is refreshed by the deadline or the starvation guard. A loaded
 table therefore refreshes without forcing if each subarray's marks lie at most
-D - 6S - ``TRFC`` - 40 cycles apart, the wrap included (292 cycles at the reset values).
+D - 6S - ``TRFC`` - 52 cycles apart, the wrap included (280 cycles at the reset values).
 
 A request that has been the oldest waiting for issue for 64 cycles starts the starvation
 guard for its subarrays: subarray s on every channel with 16-byte interleave, and its four
@@ -369,11 +369,12 @@ the request issues. It keeps refresh from holding off a request for ever, with a
 that marks densely as well as with refreshes that fall at different times.
 
 The eDRAM retention time is 64 us (64,000 core cycles), so each subarray needs a refresh
-every 500 cycles. Two refreshes of a subarray are at most D + ``TRC`` + S - 1 cycles apart,
-with ``TRC`` taken as at least 4. For every ``TRC`` up to 31 that is within 500 only for D up
-to 500 - 31 - 15 = 454, rounded down to 448, so larger values of ``REF_DEADLINE`` act as 448.
-The guard needs D of at least 288, which leaves the guarded subarrays free together for
-long enough to issue the request, so smaller values act as 288.
+every 500 cycles. Two refreshes of a subarray are at most D + ``TRC`` + S + 3 cycles apart,
+with ``TRC`` taken as at least 4, and at most D + ``TRC`` + S - 1 while no guard is active.
+For every ``TRC`` up to 31 that is within 500 only for D up to 500 - 31 - 19 = 450, rounded
+down to 448, so larger values of ``REF_DEADLINE`` act as 448. The guard needs D of at least
+304, which leaves the guarded subarrays free together for long enough to issue the request,
+so smaller values act as 304.
 
 Weight broadcast
 ----------------

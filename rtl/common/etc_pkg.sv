@@ -52,14 +52,16 @@ package etc_pkg;
   localparam int TRFC_MIN = 4;                   // smaller TRFC values act as this
 
   // REFRESH
-  // A forced refresh issues at most TRC_MAX + SUBARRAYS - 1 cycles after its deadline, so the
-  // deadline is limited to keep every interval within the retention share of a row group.
+  // A forced refresh issues at most TRC_MAX + SUBARRAYS - 1 + GUARD_QUARTERS cycles after its
+  // deadline, so the deadline is limited to keep every interval within the retention share of a
+  // row group. The guard's extra refreshes of one 64-byte block can issue ahead of it.
   localparam int RETENTION_CYCLES = 64000;
   localparam int REFRESH_INTERVAL = RETENTION_CYCLES / GROUPS;
   localparam int AGE_W = 10;
   localparam int AGE_TICK_W = 4;                 // ages count ticks of 16 cycles
   localparam int TRFC_MAX = (1 << TRFC_W) - 1;
-  localparam int DEADLINE_LIMIT = ((REFRESH_INTERVAL - TRC_MAX - (SUBARRAYS - 1)) >> AGE_TICK_W) << AGE_TICK_W;
+  localparam int GUARD_QUARTERS = 4;
+  localparam int DEADLINE_LIMIT = ((REFRESH_INTERVAL - TRC_MAX - (SUBARRAYS - 1) - GUARD_QUARTERS) >> AGE_TICK_W) << AGE_TICK_W;
   localparam int DEADLINE_RESET = DEADLINE_LIMIT;
   localparam int REFRESH_STAGGER = DEADLINE_RESET / SUBARRAYS;
 
@@ -70,7 +72,7 @@ package etc_pkg;
   // cycles before the deadline. DEADLINE_MIN leaves the guarded subarrays free together for
   // 4 x TRRD_MAX + 2 cycles, which is enough for one pick on a reserved channel.
   localparam int GUARD_WAIT = 64;
-  localparam int COMPLETION_WAIT = TRFC_MAX + 6 + 2 * (SUBARRAYS - 1);
+  localparam int COMPLETION_WAIT = TRFC_MAX + 6 + 2 * (SUBARRAYS - 1) + GUARD_QUARTERS;
   localparam int GUARD_SPAN = COMPLETION_WAIT + SUBARRAYS;
   localparam int HOLD_LEAD = (1 << AGE_TICK_W) + 3 * TRRD_MAX;
   localparam int DEADLINE_MIN = ((HOLD_LEAD + GUARD_SPAN + COMPLETION_WAIT + 4 * TRRD_MAX + 2 + (1 << AGE_TICK_W) - 1)

@@ -1189,8 +1189,8 @@ module tb_access_control;
     if (name == "all" || name == "dense") begin test_starvation(1'b1, 1, 2, TRFC_RESET, DEADLINE_RESET); close_test(); end
     if (name == "all" || name == "dense") begin test_starvation(1'b0, 1, 1, 63, DEADLINE_RESET); close_test(); end
     if (name == "all" || name == "stagger") begin test_starvation(1'b1, 0, 2, 63, 144); close_test(); end
-    if (name == "all" || name == "stagger") begin test_starvation(1'b1, 0, 2, 63, 288); close_test(); end
-    if (name == "all" || name == "stagger") begin test_starvation(1'b1, 2, 1, 63, 288); close_test(); end
+    if (name == "all" || name == "stagger") begin test_starvation(1'b1, 0, 2, 63, DEADLINE_MIN); close_test(); end
+    if (name == "all" || name == "stagger") begin test_starvation(1'b1, 2, 1, 63, DEADLINE_MIN); close_test(); end
     if (name == "all" || name == "stagger") begin test_starvation(1'b1, 2, 1, TRFC_RESET, DEADLINE_RESET); close_test(); end
     if (name == "all" || name == "quarter") begin test_last_quarter_row_cycle(); close_test(); end
     if (name == "all" || name == "write") begin test_deadline_write(); close_test(); end
