@@ -281,17 +281,20 @@ subarray follows from the hold and the order of issue.
   ``TRC`` taken as at least 4. The 64-byte gaps are already inside D.
 * Refresh issue has the channel's one table update per cycle before completions and
   marks, and a held subarray issues from idle without a mark. Each other subarray of the
-  channel issues at most once before it, so it waits at most S - 1 cycles.
+  channel issues at most once before it, and the starvation guard (below) adds at most one
+  more refresh for each of the four subarrays of one block, so it waits at most S - 1 + 4
+  cycles.
 
-The interval is therefore at most D + ``TRC`` + S - 1. For every ``TRC`` up to 31 it stays
-within 500 for D up to 500 - 31 - 15 = 454 at S = 16, which rounds down to 448. Values of
+The interval is therefore at most D + ``TRC`` + S + 3. For every ``TRC`` up to 31 it stays
+within 500 for D up to 500 - 31 - 19 = 450 at S = 16, which rounds down to 448. Values of
 ``REF_DEADLINE`` above that act as 448, which is also the reset value. At the reset values
-the interval is at most 448 + 10 + 15 = 473 cycles.
+the interval is at most 448 + 10 + 19 = 477 cycles, and 473 while no guard is active.
 
 A refresh keeps its subarray from accesses until its completion has been applied, at most
-C = ``TRFC`` + 6 + 2(S - 1) = 99 cycles after the refresh was chosen: 2 cycles to
-``tx_cmd``, ``TRFC`` (at most 63), 4 cycles back to the table, and up to 2(S - 1) = 30
-cycles behind other issues and completions. The hold begins up to 16 + 3 x ``TRRD`` = 37
+C = ``TRFC`` + 6 + 2(S - 1) + 4 = 103 cycles after the refresh was chosen: 2 cycles to
+``tx_cmd``, ``TRFC`` (at most 63), 4 cycles back to the table, up to 2(S - 1) = 30
+cycles behind other issues and completions, and 4 behind the guard's refreshes of one
+block, which issue ahead of completions. The hold begins up to 16 + 3 x ``TRRD`` = 37
 cycles before D, 16 for the tick and 3 x ``TRRD`` for the quarters of a 64-byte pick.
 
 One subarray alone is free between refreshes for D - 37 - C cycles, but a request needs
@@ -307,12 +310,13 @@ all of its subarrays free at once. Without further measures a request can wait f
 
 In-order release then stops the response port. The starvation guard (Refresh, below) brings
 the subarrays of the oldest request into phase. It refreshes each of them once more after
-it starts, within G = C + S = 115 cycles, and they stay free together from the last
+it starts, within G = C + S = 119 cycles, and they stay free together from the last
 completion, at most G + C cycles after the start, until the first hold, at least D - 37
 cycles after the start. The pick needs 4 x ``TRRD`` + 2 = 30 of these cycles, because a
 64-byte pick to another block can hold the channel for 4 x ``TRRD`` cycles. Hence
-D >= 37 + 115 + 99 + 30 = 281 cycles, which rounds up to 288, the least deadline that the
-core applies. Values of ``REF_DEADLINE`` below it act as 288.
+D >= 37 + 119 + 103 + 30 = 289 cycles, which rounds up to 304, the least deadline that the
+core applies. Values of ``REF_DEADLINE`` below it act as 304. The conflict-table model first
+showed the four cycles that the guard's refreshes add to C (Model checking).
 
 Round trip and reorder slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -431,12 +435,12 @@ flops.
   cycles later, at ages above it.
 * Marks. A mark that reaches a subarray which is due or refreshing is dropped, and so is
   a queued mark when its subarray is refreshed from idle. After a refresh is chosen, marks
-  are therefore lost for up to C = ``TRFC`` + 6 + 2(S - 1) cycles, until its completion.
-  The next mark then waits behind at most four events of each other subarray, 4(S - 1)
-  cycles, and must be applied before the hold, which begins up to 37 cycles before D.
-  Marks of a subarray that lie at most D - 6S - ``TRFC`` - 40 cycles apart, the wrap
-  included, therefore refresh it before its deadline holds it. That is 292 cycles at the
-  reset values and 249 with ``TRFC`` = 63. For example, with D = 448, ``TRFC`` = 63,
+  are therefore lost for up to C cycles, until its completion. The next mark then waits
+  behind at most four events of each other subarray and two of each guarded one,
+  4(S - 1) + 8 cycles, and must be applied before the hold, which begins up to 37 cycles before D.
+  Marks of a subarray that lie at most D - 6S - ``TRFC`` - 52 cycles apart, the wrap
+  included, therefore refresh it before its deadline holds it. That is 280 cycles at the
+  reset values and 237 with ``TRFC`` = 63. For example, with D = 448, ``TRFC`` = 63,
   ``TRRD`` = 7 and ``SLOT_CYCLES`` = 2, marks in words 0, 34 and 206 (cycles 0, 68 and
   412) lie 344 cycles apart at most, but the mark at 68 falls inside the refresh begun at
   0 and is lost, so the refresh at 412 is forced.
@@ -511,7 +515,7 @@ which uses it in each cycle at peak.
 
 A channel issues at least 16 x 128 = 2,048 refreshes per 64,000 cycles, one per 31.3
 cycles, so the write port carries at least 3 / 31.3 = 0.10 writes per cycle. The load
-rises with the refresh rate, to about 0.17 writes per cycle at the least deadline of 288
+rises with the refresh rate, to about 0.16 writes per cycle at the least deadline of 304
 cycles and to one per cycle with a table that marks every subarray in every slot. Updates
 wait in the refresh state as described under Refresh, one is written per cycle, and the
 bypass applies them to requests on their way into the window.
