@@ -256,3 +256,19 @@ testbench run, model or check that covers it.
      - minor
      - Each corrected after checking.
      - review only
+   * - M-4
+     - Found by the conflict-table model with the starvation guard: a guard refresh is an
+       issue and goes ahead of completions, so at three subarrays a completion waited five
+       events where 2(S - 1) = 4 had been assumed, and a forced refresh left no cycle for
+       accesses.
+     - serious
+     - The completion wait, the mark spacing, the refresh interval and the least deadline
+       count one cycle (two for a mark) for each guarded subarray of a block. The least
+       ``REF_DEADLINE`` is 304 and the interval at most D + ``TRC`` + S + 3.
+     - model (refresh events with the guard), unit test of the access control
+   * - W-2
+     - The grown bounds of M-4 are not proved. At two subarrays the guard model passes with
+       and without them, and at three it ran past five minutes undecided.
+     - minor
+     - Open. The bounds rest on the derivation in the specification (eDRAM timing).
+     - none beyond the derivation

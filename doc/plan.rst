@@ -774,24 +774,36 @@ Model checking
 --------------
 
 We check the request ordering and the conflict-table pipeline with two Murphi models in
-formal/. ``make model`` translates both with rumur (Debian package ``rumur``), compiles
-each checker with ``-O2 -mcx16``, runs it on two threads with a limit of five minutes, and
-fails on an error, a deadlock or a time-out. ``make model-mutants`` breaks each model once
-for each property and requires the checker to report that property (17 broken copies, all
-reported). Neither target runs in CI.
+formal/. ``make model`` translates them with rumur (Debian package ``rumur``), compiles each
+checker with ``-O2 -mcx16``, runs it on two threads with a limit of five minutes, and fails on
+an error, a deadlock or a time-out. It runs three checkers: the ordering model, the pipeline
+model, and the refresh-events run, which the build derives from the pipeline model.
+``make model-guard`` runs the refresh events with the starvation guard, and
+``make model-mutants`` breaks the models once for each property and requires the checker to
+report that property (25 broken copies, all reported). None of these targets runs in CI.
 
 The request-ordering model (``request_order.m``) works on messages. The cluster sends reads
 and writes in either interleave, the window picks any entry that the order rule allows,
 each channel issues in order, the die answers reads in order, and responses leave from the
 reorder slots in request order. Any lane may go down at any time. A message that its
 receiver does not expect is an error, for example a beat with no outstanding read or a
-second completion of one quarter.
+second completion of one quarter. Because the window may pick at any time, the refresh hold,
+which only delays picks, changes nothing that this model checks. That holds for a quarter
+whose lane is down as well, because the partition completes a refresh whatever the lane
+state and the hold therefore ends.
 
-The pipeline model (``conflict_table.m``) steps one channel cycle by cycle through the
-refresh flops, the row-cycle timers, the table with one read and one write port, the
-update queue, the read stage, the entry register, the window and the pick. It contains
-the forward of a same-cycle write, the bypasses on the read stage and the entry register,
-the broadcast to the window and the queue stall below, and no other stall or bypass.
+The pipeline model (``conflict_table.m``) steps one channel cycle by cycle. It holds the
+refresh flops (state, row-group pointer, age and deadline hold), the completion and mark bits
+with their turns, the event register, the table with one read and one write port, the read
+stage, the entry register, the window, the pick and the row-cycle timers. Each cycle makes at
+most one refresh event, an issue before a completion before a mark, and the event reaches the
+table a cycle later. The pick sees the refresh hold of the last cycle, and a refresh issues
+only once its hold has been seen. A held subarray issues from idle. The model contains the
+forward of a same-cycle write, the bypasses on the read stage and the entry register and the
+broadcast to the window, and no other stall or bypass. Ages count cycles, and the hold is
+taken two cycles ahead of the access that it stops. The deadline D is ``TRFC`` + 2S, the
+least at which a subarray still has a cycle for accesses between two refreshes. Marks come
+at any time, and the order of issue among ready subarrays is left free.
 
 .. list-table::
    :header-rows: 1
@@ -801,53 +813,84 @@ the broadcast to the window and the queue stall below, and no other stall or byp
      - Checks
      - Leaves out
      - States, time
-   * - Ordering, lanes up
+   * - Ordering
      - 2 channels, 2 vector addresses, 2 locations per channel, 4 slots, window 3,
-       2 write-buffer entries per channel, both interleaves
+       2 write-buffer entries per channel, both interleaves; with lane outages one vector
+       address and at most 3 slots
      - slot and write-buffer ownership, read data is the latest write, responses in request
-       order, every request responds
-     - conflict tables, row cycles, tRRD, the response queue, resets, ECC, AXI4-Lite
-     - 815,456 states, 95 s with the next row
-   * - Ordering, lane outages
-     - as above with one vector address and at most 3 slots
-     - as above, and errors only from a request whose lane was down, and every request
-       responds while a lane stays down
-     - the second address and the fourth slot (the full size had not finished in 14 min)
-     - 1,072,288 states
+       order, every request responds, errors only from a request whose lane was down, every
+       request responds while a lane stays down
+     - conflict tables, row cycles, tRRD, refresh, the response queue, resets, ECC,
+       AXI4-Lite
+     - 1,887,744 states, 88 s
    * - Conflict-table pipeline
-     - 1 channel, 2 subarrays, 2 row groups, window 2, tRC 2, tRFC 2, queue depth 2
-     - no stale table bit anywhere on the entry path, no access to a due or refreshing
-       subarray or within its row cycle, no refresh within a row cycle, no queue overflow,
-       every request picked and every due subarray refreshed
-     - lanes, tRRD, the 64-byte reservation, other channels, the two-word format above
-       S = 32, the clear after reset, the deadline (a forced refresh is a mark at any time)
-     - 33,216 states, 3 s
+     - 1 channel, 2 subarrays, 2 row groups, window 2, tRC 2, tRFC 2, D 6
+     - no stale bit in the table or on the entry path, no table bit in the window without
+       the hold, no access to a subarray whose refresh is due or running, within a row cycle
+       or at an age of D, no refresh within the row cycle of an access, requests to one row
+       group picked in arrival order, refresh interval at most D + tRC + S - 1, a ready
+       refresh waits at most S - 1 cycles, a mark at most 4(S - 1), a cycle for accesses
+       between two forced refreshes, every request picked
+     - lanes, tRRD, 64-byte vectors and the reservation, other channels, age ticks, the
+       starvation guard, the two-word format above S = 32, the clear after reset, register
+       changes, the sticky bit
+     - 708,742 states, 90 s
+   * - Refresh events
+     - 1 channel, 3 subarrays, tRFC 1, D 7, no requests
+     - the refresh checks above
+     - as above, and the entry path and window
+     - 543,874 states, 30 s
+   * - Refresh events with the guard
+     - 1 channel, 2 subarrays, tRFC 1, D 6, the guard on any set of subarrays
+     - the refresh checks above, each bound grown by one cycle (two for a mark) for each
+       other guarded subarray
+     - as above
+     - 107,782 states, 2 s
 
-The pipeline model also passed with queue depth 1, window 3, three subarrays, three row
-groups and tRC = tRFC = 3. Deadlock freedom is checked as liveness (from every state some
-path reaches the goal), not under fairness.
+The refresh bounds are checked as safety properties on every path. Deadlock freedom of
+requests is checked as liveness (from every state some path reaches the goal), not under
+fairness. At two subarrays the S - 1 wait cannot tell issue-first from completion-first,
+which is why the refresh events run at three. With requests and the guard together the
+pipeline model took 415 s, over the five-minute limit, so the guard is checked on the
+refresh events alone, and its purpose, a request that is no longer starved, rests on the
+unit test of the access control. At two subarrays the guard's extra wait does not show: the
+run also passes with the bounds that leave it out. At three subarrays, where it showed, the
+checker with the grown bounds had explored 4.5 million states after five minutes and was
+stopped, so the grown bounds rest on the derivation under eDRAM timing and are not proved.
 
 What the models settled:
 
 * A down lane counts as free in the pick and its quarters complete with an error there.
   If the pick waited for the lane, a request to a lane that stays down would never respond.
-* The pick tests the refresh flops and the row-cycle timer as well as the entry's table
-  bits. Without the flop test an access reaches a subarray whose due mark is still queued.
+* The pick tests the refresh hold and the row-cycle timer as well as the entry's table
+  bits. Without the hold an access reaches a subarray whose refresh is due or running but
+  not yet in the table. A table bit in the window is always covered by the hold, so the
+  bits decide no pick (W-1).
+* A refresh issues only once the pick has seen its hold. Issued in the cycle after its
+  mark, it met an access picked in that same cycle.
+* The deadline hold looks two cycles ahead, one for its register and one for the
+  registered free test. With one cycle an access issued at an age of D.
+* Refresh issue has the table update before completions and marks. With completions first,
+  a ready refresh at three subarrays waited S cycles instead of S - 1.
 * Refresh issues, completions and marks share one table update per cycle. Without a stall
-  the model's update queue overflowed in five cycles (subarray 0 completing while
-  subarray 1 issues and subarray 0 is marked again). The design therefore makes one update
-  per cycle and keeps completions and marks waiting in their flops. It gives refresh issue
-  the update first (Refresh, above), while the model still gives a completion its entry
-  first.
+  the first model's update queue overflowed in five cycles (M-1).
+* A guard refresh is an issue, so it goes ahead of completions and marks. At three
+  subarrays with the guard on two, a completion waited five events where 2(S - 1) = 4 had
+  been assumed, and left no cycle for accesses (M-4). C, the mark spacing and the refresh
+  interval now count one cycle (two for a mark) for each guarded subarray of a block, and
+  the least deadline is 304.
 * A write that responds with an error may have left each of its quarters either old or
   new, up to the next write there.
 * An interleave change moves every vector address to other locations, so data written
   before the change is not read back at the same vector address.
 
-Each counterexample is a directed case of the testbench: a schedule word that marks every
-subarray at once (queue stall), a read after a write that failed on a lane that then came
-back, requests to a lane held down, a read after an interleave change, an update at each
-point of the entry path (DR-2), and a mark queued in the request's first window cycle.
+Each counterexample is a directed case of the testbench or of the access control's unit
+test: a schedule word that marks every subarray at once, a mark chosen in the cycle before a
+request to its subarray is picked, a refresh that becomes ready while another subarray's
+completion waits, a pick in the last cycle before the deadline hold, a read after a write
+that failed on a lane that then came back, requests to a lane held down, a read after an
+interleave change, an update at each point of the entry path (DR-2), and the starvation
+cases of the unit test.
 
 Verification
 ------------

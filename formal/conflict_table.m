@@ -5,21 +5,30 @@ const
   WINDOW: 2;
   TRC: 2;
   TRFC: 2;
-  QUEUE_DEPTH: 2;
-  MARK_SETS: 1 << SUBARRAYS;
+  DEADLINE: TRFC + 2 * SUBARRAYS;        -- least that leaves accesses a cycle between refreshes
+  LOOKAHEAD: 2;                          -- age sample to the access of the pick that its hold stops
+  GUARDS: false;                         -- starvation guard
+  GUARD_EXTRA: GUARDS ? SUBARRAYS - 1 : 0;   -- guard refreshes of other subarrays ahead of an event
+  INTERVAL: DEADLINE + TRC + SUBARRAYS - 1 + GUARD_EXTRA;
+  MARK_WAIT: 4 * (SUBARRAYS - 1) + 2 * GUARD_EXTRA;
+  SUBARRAY_SETS: 1 << SUBARRAYS;
+  REQUESTS: true;                        -- false checks the refresh events alone
 
 -- TYPES
 type
   subarray_t: 0..SUBARRAYS-1;
+  mask_t: 0..SUBARRAY_SETS-1;            -- a set of subarrays, one bit each
   group_t: 0..GROUPS-1;
   window_t: 0..WINDOW-1;
   window_fill_t: 0..WINDOW;
-  queue_t: 0..QUEUE_DEPTH-1;
-  queue_fill_t: 0..QUEUE_DEPTH;
   row_timer_t: 0..TRC-1;
   refresh_timer_t: 0..TRFC-1;
   since_t: 1..TRC;
+  age_t: 0..INTERVAL+1;                  -- saturates one past the bound
+  ready_wait_t: 1..SUBARRAYS-1+GUARD_EXTRA;
+  mark_wait_t: 1..MARK_WAIT;
   refresh_t: enum { IDLE, DUE, REFRESHING };
+  presence_t: array [subarray_t] of boolean;
 
   bits_r: record
     busy: boolean;
@@ -27,6 +36,7 @@ type
   end;
 
   update_r: record
+    valid: boolean;
     group: group_t;
     subarray: subarray_t;
     bits: bits_r;
@@ -41,32 +51,48 @@ type
 
 -- STATE
 var
+  -- refresh state of the channel
   refresh: array [subarray_t] of refresh_t;
   pointer: array [subarray_t] of group_t;
+  age: array [subarray_t] of age_t;            -- cycles since the last refresh issue
+  deadline_hold: array [subarray_t] of boolean;
+  hold_seen: array [subarray_t] of boolean;    -- refresh hold of the last cycle, as the pick sees it
+  refresh_timer: array [subarray_t] of refresh_timer_t;   -- while the die refreshes
+  done_waiting: presence_t;
+  done_turn: subarray_t;
+  mark_pending: presence_t;
+  mark_turn: subarray_t;
+  guard: presence_t;                           -- subarrays of a starving request
+  guard_seen: presence_t;                      -- guard of the last cycle
+  realign: presence_t;                         -- guarded, and its guard refresh not yet chosen
+  guarded: boolean;                            -- a guard has risen
+  update: update_r;                            -- last cycle's event, written to the table now
+
+  -- entry path and window
   row_timer: array [subarray_t] of row_timer_t;
-  refresh_timer: array [subarray_t] of refresh_timer_t;
   table: array [group_t] of array [subarray_t] of bits_r;
-  queue: array [queue_t] of update_r;
-  queue_fill: queue_fill_t;
   read_stage: request_r;
   entry_register: request_r;
-  window: array [window_t] of request_r;    -- entry 0 is the oldest
+  window: array [window_t] of request_r;       -- entry 0 is the oldest
   window_fill: window_fill_t;
-  since_access: array [subarray_t] of since_t;   -- cycles since the last access, for the checks
-  quiet: boolean;                           -- no new requests or marks
+
+  -- for the checks
+  since_access: array [subarray_t] of since_t;
+  ready_wait: array [subarray_t] of ready_wait_t;
+  mark_wait: array [subarray_t] of mark_wait_t;
+  unheld: presence_t;                          -- seen without a hold since the last refresh issue
+  quiet: boolean;                              -- no new requests or marks
 
 -- HELPERS
--- True when the bits, with every queued update to (group, subarray) applied, match the flops.
+-- True when the bits, with the pending update to (group, subarray) applied, match the flops.
 function coherent(group: group_t; subarray: subarray_t; bits: bits_r): boolean;
 var
   settled: bits_r;
 begin
   settled := bits;
-  for i: queue_t do
-    if i < queue_fill then
-      if queue[i].group = group & queue[i].subarray = subarray then
-        settled := queue[i].bits;
-      end;
+  if update.valid then
+    if update.group = group & update.subarray = subarray then
+      settled := update.bits;
     end;
   end;
   return settled.busy = (refresh[subarray] = REFRESHING & pointer[subarray] = group)
@@ -75,7 +101,7 @@ end;
 
 function hits(request: request_r; write: update_r): boolean;
 begin
-  return request.group = write.group & request.subarray = write.subarray;
+  return write.valid & request.group = write.group & request.subarray = write.subarray;
 end;
 
 function free(request: request_r): boolean;
@@ -84,14 +110,83 @@ var
 begin
   subarray := request.subarray;
   return row_timer[subarray] = 0
-       & refresh[subarray] = IDLE
+       & !hold_seen[subarray]
        & !request.bits.busy
        & !request.bits.due;
 end;
 
-function refresh_ready(subarray: subarray_t): boolean;
+-- A held subarray refreshes from idle, and only once the pick has seen its hold.
+function issue_ready(subarray: subarray_t): boolean;
 begin
-  return refresh[subarray] = DUE & row_timer[subarray] = 0;
+  return (refresh[subarray] = DUE
+          | (refresh[subarray] = IDLE & (deadline_hold[subarray] | realign[subarray])))
+       & row_timer[subarray] = 0
+       & hold_seen[subarray];
+end;
+
+function in_mask(mask: mask_t; subarray: subarray_t): boolean;
+begin
+  return (mask >> subarray) % 2 = 1;
+end;
+
+function mask_of(set: presence_t): mask_t;
+var
+  mask: mask_t;
+begin
+  mask := 0;
+  for s: subarray_t do
+    if set[s] then
+      mask := mask + (1 << s);
+    end;
+  end;
+  return mask;
+end;
+
+-- The guard may rise at any time for the subarray of the oldest window entry, and it stays
+-- until that entry leaves the window. Without requests it may rise for any set of subarrays,
+-- as for the block of a 64-byte request, and fall at any time, but only once. The guards of
+-- two requests lie at least the guard wait apart, longer than any wait checked here.
+function guard_allowed(next_guard: mask_t): boolean;
+var
+  oldest: mask_t;
+begin
+  if !GUARDS then
+    return next_guard = 0;
+  end;
+  if !REQUESTS then
+    return (mask_of(guard) = 0 & !guarded) | next_guard = mask_of(guard) | next_guard = 0;
+  end;
+  oldest := window_fill > 0 ? 1 << window[0].subarray : 0;
+  if mask_of(guard) = 0 then
+    return next_guard = 0 | next_guard = oldest;
+  end;
+  return next_guard = (oldest = mask_of(guard) ? oldest : 0);
+end;
+
+function any(candidates: presence_t): boolean;
+begin
+  return exists s: subarray_t do candidates[s] end;
+end;
+
+-- The lowest candidate above the last one served, or else the lowest of all.
+function next_in_turn(candidates: presence_t; last: subarray_t): subarray_t;
+begin
+  for s: subarray_t do
+    if candidates[s] & s > last then
+      return s;
+    end;
+  end;
+  for s: subarray_t do
+    if candidates[s] then
+      return s;
+    end;
+  end;
+  error "turn with no candidate";
+end;
+
+function table_shows(subarray: subarray_t): boolean;
+begin
+  return exists g: group_t do table[g][subarray].busy | table[g][subarray].due end;
 end;
 
 procedure clear_request(var request: request_r);
@@ -102,36 +197,51 @@ begin
   undefine request.bits;
 end;
 
-procedure push_update(var next_queue: array [queue_t] of update_r;
-                      var next_fill: queue_fill_t;
-                      group: group_t; subarray: subarray_t; busy: boolean; due: boolean);
+procedure set_update(var next_update: update_r; group: group_t; subarray: subarray_t;
+                     busy: boolean; due: boolean);
 begin
-  assert "update queue overflow" next_fill < QUEUE_DEPTH;
-  next_queue[next_fill].group := group;
-  next_queue[next_fill].subarray := subarray;
-  next_queue[next_fill].bits.busy := busy;
-  next_queue[next_fill].bits.due := due;
-  next_fill := next_fill + 1;
+  next_update.valid := true;
+  next_update.group := group;
+  next_update.subarray := subarray;
+  next_update.bits.busy := busy;
+  next_update.bits.due := due;
 end;
 
 -- RESET
+-- Ages start DEADLINE / SUBARRAYS apart, as the stagger at reset spreads them over the deadline.
 startstate "reset"
 begin
   for s: subarray_t do
     refresh[s] := IDLE;
     pointer[s] := 0;
-    row_timer[s] := 0;
+    age[s] := s * (DEADLINE / SUBARRAYS);
+    deadline_hold[s] := false;
+    hold_seen[s] := false;
     undefine refresh_timer[s];
+    done_waiting[s] := false;
+    mark_pending[s] := false;
+    row_timer[s] := 0;
     since_access[s] := TRC;
+    undefine ready_wait[s];
+    undefine mark_wait[s];
+    unheld[s] := true;
   end;
+  done_turn := SUBARRAYS - 1;
+  mark_turn := SUBARRAYS - 1;
+  for s: subarray_t do
+    guard[s] := false;
+    guard_seen[s] := false;
+    realign[s] := false;
+  end;
+  guarded := false;
+  undefine update;
+  update.valid := false;
   for g: group_t do
     for s: subarray_t do
       table[g][s].busy := false;
       table[g][s].due := false;
     end;
   end;
-  undefine queue;
-  queue_fill := 0;
   clear_request(read_stage);
   clear_request(entry_register);
   for w: window_t do
@@ -142,53 +252,48 @@ begin
 end;
 
 -- ONE CORE CYCLE
--- Every decision in the cycle uses the registers as they were at its start.
+-- Every decision in the cycle uses the registers as they were at its start. The order of issue
+-- among ready subarrays is left free.
 ruleset arrive: boolean; arrive_group: group_t; arrive_subarray: subarray_t;
-        mark_set: 0..MARK_SETS-1; refresh_choice: subarray_t do
+        mark_set: mask_t; issue_choice: subarray_t;
+        guard_choice: 0..(GUARDS ? SUBARRAY_SETS - 1 : 0) do
 rule "cycle"
   (arrive | (arrive_group = 0 & arrive_subarray = 0))
-  & (!arrive | (!quiet & window_fill + (read_stage.valid ? 1 : 0)
-                         + (entry_register.valid ? 1 : 0) < WINDOW))
+  & (!arrive | (REQUESTS & !quiet & window_fill + (read_stage.valid ? 1 : 0)
+                                    + (entry_register.valid ? 1 : 0) < WINDOW))
   & (mark_set = 0 | !quiet)
+  & (issue_ready(issue_choice)
+     | (issue_choice = 0 & !exists s: subarray_t do issue_ready(s) end))
+  & guard_allowed(guard_choice)
 ==>
 var
-  writing: boolean;
   write: update_r;
+  next_update: update_r;
   next_read: request_r;
   next_entry: request_r;
   next_window: array [window_t] of request_r;
   next_window_fill: window_fill_t;
-  next_queue: array [queue_t] of update_r;
-  next_fill: queue_fill_t;
   next_refresh: array [subarray_t] of refresh_t;
   next_pointer: array [subarray_t] of group_t;
-  next_row_timer: array [subarray_t] of row_timer_t;
   next_refresh_timer: array [subarray_t] of refresh_timer_t;
+  next_row_timer: array [subarray_t] of row_timer_t;
+  next_done_waiting: presence_t;
+  mark_candidates: presence_t;
   picked: boolean;
   picked_subarray: subarray_t;
+  issuing: boolean;
+  completing: boolean;
+  marking: boolean;
   chosen: subarray_t;
-  any_eligible: boolean;
 begin
   next_refresh := refresh;
   next_pointer := pointer;
-  next_row_timer := row_timer;
   next_refresh_timer := refresh_timer;
+  next_row_timer := row_timer;
+  next_done_waiting := done_waiting;
 
-  -- table write from the queue head
-  writing := queue_fill > 0;
-  if writing then
-    write := queue[0];
-  else
-    undefine write;
-  end;
-  undefine next_queue;
-  next_fill := 0;
-  for i: queue_t do
-    if i > 0 & i < queue_fill then
-      next_queue[next_fill] := queue[i];
-      next_fill := next_fill + 1;
-    end;
-  end;
+  -- table write of the last event
+  write := update;
 
   -- table read at window entry
   -- The memory returns the old word when it is written in the same cycle, so that write is forwarded.
@@ -197,10 +302,8 @@ begin
     next_read.group := arrive_group;
     next_read.subarray := arrive_subarray;
     next_read.bits := table[arrive_group][arrive_subarray];
-    if writing then
-      if hits(next_read, write) then
-        next_read.bits := write.bits;
-      end;
+    if hits(next_read, write) then
+      next_read.bits := write.bits;
     end;
   else
     clear_request(next_read);
@@ -208,7 +311,7 @@ begin
 
   -- bypass on the read stage
   next_entry := read_stage;
-  if read_stage.valid & writing then
+  if read_stage.valid then
     if hits(read_stage, write) then
       next_entry.bits := write.bits;
     end;
@@ -226,25 +329,33 @@ begin
       if !picked & free(window[w]) then
         picked := true;
         picked_subarray := window[w].subarray;
+        for older: window_t do
+          if older < w then
+            assert "same row group picked out of order"
+              window[older].group != window[w].group | window[older].subarray != window[w].subarray;
+          end;
+        end;
       else
         next_window[next_window_fill] := window[w];
         next_window_fill := next_window_fill + 1;
       end;
     end;
   end;
+  -- The table still holds the state of the last cycle. A subarray marked in that cycle may
+  -- take this pick, and its refresh then waits for the row cycle.
   if picked then
-    assert "access to a due or refreshing subarray" refresh[picked_subarray] = IDLE;
+    assert "access to a subarray whose refresh is due or running"
+      !table_shows(picked_subarray) & refresh[picked_subarray] != REFRESHING;
     assert "access within the row cycle" since_access[picked_subarray] = TRC;
+    assert "access at the refresh deadline" age[picked_subarray] < DEADLINE;
     next_row_timer[picked_subarray] := TRC - 1;
   end;
 
   -- broadcast to the window
-  if writing then
-    for w: window_t do
-      if w < next_window_fill then
-        if hits(next_window[w], write) then
-          next_window[w].bits := write.bits;
-        end;
+  for w: window_t do
+    if w < next_window_fill then
+      if hits(next_window[w], write) then
+        next_window[w].bits := write.bits;
       end;
     end;
   end;
@@ -252,70 +363,132 @@ begin
   -- bypass on the entry register
   if entry_register.valid then
     next_window[next_window_fill] := entry_register;
-    if writing then
-      if hits(entry_register, write) then
-        next_window[next_window_fill].bits := write.bits;
-      end;
+    if hits(entry_register, write) then
+      next_window[next_window_fill].bits := write.bits;
     end;
     next_window_fill := next_window_fill + 1;
   end;
 
-  -- refresh completion
+  -- one refresh event per cycle
   for s: subarray_t do
-    if refresh[s] = REFRESHING & refresh_timer[s] = 0 then
-      push_update(next_queue, next_fill, pointer[s], s, false, false);
-      next_refresh[s] := IDLE;
-      next_pointer[s] := (pointer[s] + 1) % GROUPS;
-      undefine next_refresh_timer[s];
-    end;
+    mark_candidates[s] := mark_pending[s] & refresh[s] = IDLE & !guard[s];
   end;
+  issuing := issue_ready(issue_choice);
+  completing := !issuing & any(done_waiting);
+  marking := !issuing & !completing & any(mark_candidates);
+  undefine next_update;
+  next_update.valid := false;
+  undefine chosen;
 
-  -- refresh issue, one per cycle
-  -- An issue waits while the update queue is full, because its table update cannot be dropped.
-  any_eligible := false;
-  for s: subarray_t do
-    if refresh_ready(s) then
-      any_eligible := true;
-    end;
-  end;
-  if any_eligible & next_fill < QUEUE_DEPTH then
-    chosen := refresh_choice;
-    if !refresh_ready(chosen) then
-      for s: subarray_t do
-        if refresh_ready(s) then
-          chosen := s;
-        end;
-      end;
-    end;
-    assert "refresh within the row cycle" since_access[chosen] = TRC;
-    push_update(next_queue, next_fill, pointer[chosen], chosen, true, false);
+  if issuing then
+    chosen := issue_choice;
+    assert "refresh within the row cycle of an access"
+      since_access[chosen] = TRC & !(picked & picked_subarray = chosen);
+    assert "no cycle for accesses between two refreshes"
+      unheld[chosen] | refresh[chosen] = DUE | realign[chosen];
+    set_update(next_update, pointer[chosen], chosen, true, false);
     next_refresh[chosen] := REFRESHING;
     next_refresh_timer[chosen] := TRFC - 1;
   end;
 
-  -- stagger marks
-  -- A mark waits while the update queue is full.
+  if completing then
+    chosen := next_in_turn(done_waiting, done_turn);
+    set_update(next_update, pointer[chosen], chosen, false, false);
+    next_refresh[chosen] := IDLE;
+    next_pointer[chosen] := (pointer[chosen] + 1) % GROUPS;
+    next_done_waiting[chosen] := false;
+    done_turn := chosen;
+  end;
+
+  if marking then
+    chosen := next_in_turn(mark_candidates, mark_turn);
+    set_update(next_update, pointer[chosen], chosen, false, true);
+    next_refresh[chosen] := DUE;
+    mark_turn := chosen;
+  end;
+
+  -- waiting refreshes and marks
   for s: subarray_t do
-    if (mark_set >> s) % 2 = 1 & refresh[s] = IDLE & next_fill < QUEUE_DEPTH then
-      push_update(next_queue, next_fill, pointer[s], s, false, true);
-      next_refresh[s] := DUE;
+    if issue_ready(s) & !(issuing & chosen = s) then
+      if isundefined(ready_wait[s]) then
+        ready_wait[s] := 1;
+      else
+        assert "a ready refresh waits more than S - 1 cycles and the guard refreshes" ready_wait[s] < SUBARRAYS - 1 + GUARD_EXTRA;
+        ready_wait[s] := ready_wait[s] + 1;
+      end;
+    else
+      undefine ready_wait[s];
+    end;
+
+    if mark_candidates[s] & !((issuing | marking) & chosen = s) then
+      if isundefined(mark_wait[s]) then
+        mark_wait[s] := 1;
+      else
+        assert "a mark waits more than 4(S - 1) cycles and two a guarded subarray" mark_wait[s] < MARK_WAIT;
+        mark_wait[s] := mark_wait[s] + 1;
+      end;
+    else
+      undefine mark_wait[s];
     end;
   end;
 
-  -- timers
+  -- completions from the die
+  for s: subarray_t do
+    if refresh[s] = REFRESHING & !done_waiting[s] then
+      if refresh_timer[s] = 0 then
+        next_done_waiting[s] := true;
+        undefine next_refresh_timer[s];
+      else
+        next_refresh_timer[s] := refresh_timer[s] - 1;
+      end;
+    end;
+  end;
+
+  -- marks from the stagger
+  -- A mark for a subarray that is not idle is dropped, since its refresh is already due or running.
+  for s: subarray_t do
+    mark_pending[s] := (mark_pending[s] & refresh[s] = IDLE & !(marking & chosen = s))
+                       | in_mask(mark_set, s);
+  end;
+
+  -- deadline hold and ages
+  -- The hold is registered from the age two cycles before the pick that it stops, so it looks
+  -- LOOKAHEAD cycles ahead.
+  for s: subarray_t do
+    if !hold_seen[s] then
+      unheld[s] := true;
+    end;
+    if issuing & chosen = s then
+      unheld[s] := false;
+    end;
+    hold_seen[s] := refresh[s] != IDLE | deadline_hold[s] | realign[s];
+    deadline_hold[s] := age[s] + LOOKAHEAD >= DEADLINE;
+    if issuing & chosen = s then
+      age[s] := 0;
+    elsif age[s] <= INTERVAL then
+      age[s] := age[s] + 1;
+    end;
+  end;
+
+  -- guard refresh
+  -- A guarded subarray takes no marks, and once after the guard rises it is held and refreshed
+  -- from idle, behind a refresh already running.
+  for s: subarray_t do
+    realign[s] := guard[s] & (!guard_seen[s] | (realign[s] & !(issuing & chosen = s)));
+    guard_seen[s] := guard[s];
+    guard[s] := in_mask(guard_choice, s);
+  end;
+  if guard_choice != 0 then
+    guarded := true;
+  end;
+
+  -- row timers
   for s: subarray_t do
     if row_timer[s] > 0 then
       next_row_timer[s] := row_timer[s] - 1;
     end;
-    if refresh[s] = REFRESHING & refresh_timer[s] > 0 then
-      next_refresh_timer[s] := refresh_timer[s] - 1;
-    end;
-    if picked then
-      if picked_subarray = s then
-        since_access[s] := 1;
-      elsif since_access[s] < TRC then
-        since_access[s] := since_access[s] + 1;
-      end;
+    if picked & picked_subarray = s then
+      since_access[s] := 1;
     elsif since_access[s] < TRC then
       since_access[s] := since_access[s] + 1;
     end;
@@ -324,13 +497,13 @@ begin
   -- register update
   refresh := next_refresh;
   pointer := next_pointer;
-  row_timer := next_row_timer;
   refresh_timer := next_refresh_timer;
-  if writing then
+  done_waiting := next_done_waiting;
+  row_timer := next_row_timer;
+  if write.valid then
     table[write.group][write.subarray] := write.bits;
   end;
-  queue := next_queue;
-  queue_fill := next_fill;
+  update := next_update;
   read_stage := next_read;
   entry_register := next_entry;
   window := next_window;
@@ -371,8 +544,14 @@ invariant "no stale bit in the window"
     w < window_fill -> coherent(window[w].group, window[w].subarray, window[w].bits)
   end;
 
+-- The table bits are implied by the refresh hold, so they never decide a pick.
+invariant "no table bit in the window without the hold"
+  forall w: window_t do
+    w < window_fill -> ((window[w].bits.busy | window[w].bits.due) -> hold_seen[window[w].subarray])
+  end;
+
+invariant "refresh interval within D + TRC + S - 1 and the guard refreshes"
+  forall s: subarray_t do age[s] <= INTERVAL end;
+
 liveness "every request is picked"
   quiet & window_fill = 0 & !read_stage.valid & !entry_register.valid;
-
-liveness "every due subarray is refreshed"
-  quiet & forall s: subarray_t do refresh[s] != DUE end;

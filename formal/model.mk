@@ -1,18 +1,48 @@
 # MODEL CHECKING
 FORMAL_BUILD = $(BUILD)/formal
-FORMAL_MODELS = request_order conflict_table
+FORMAL_MODELS = request_order conflict_table refresh_events
 FORMAL_THREADS = 2
 FORMAL_CFLAGS = -std=c11 -O2 -mcx16
 RUMUR ?= rumur
 
-.PHONY: model model-mutants
-.PRECIOUS: $(FORMAL_BUILD)/%.c $(FORMAL_BUILD)/%.check
+.PHONY: model model-guard model-mutants
+.PRECIOUS: $(FORMAL_BUILD)/%.m $(FORMAL_BUILD)/%.c $(FORMAL_BUILD)/%.check
 
 model: $(foreach name,$(FORMAL_MODELS),$(FORMAL_BUILD)/$(name).log)
+
+# The refresh events alone at three subarrays and the shortest refresh, where a completion ahead
+# of an issue would make a ready refresh wait longer than S - 1 cycles. Two subarrays cannot show it.
+REFRESH_EVENTS = -e 's/^  SUBARRAYS: 2;/  SUBARRAYS: 3;/' -e 's/^  TRFC: 2;/  TRFC: 1;/' \
+                 -e 's/^  REQUESTS: true;/  REQUESTS: false;/'
+
+$(FORMAL_BUILD)/refresh_events.m: formal/conflict_table.m
+	@mkdir -p $(FORMAL_BUILD)
+	sed $(REFRESH_EVENTS) $< > $@.part
+	test $$(grep -c -e '^  SUBARRAYS: 3;' -e '^  TRFC: 1;' -e '^  REQUESTS: false;' $@.part) = 3
+	mv $@.part $@
+
+# The refresh events with the starvation guard, at two subarrays: at three the checker runs past
+# five minutes. A completion, a mark or a ready refresh can also wait behind the guard refreshes
+# of the other subarrays, so the bounds and the deadline grow by one cycle for each, as under
+# eDRAM timing in Kinross-ETC design.
+$(FORMAL_BUILD)/refresh_guard.m: formal/conflict_table.m
+	@mkdir -p $(FORMAL_BUILD)
+	sed -e 's/^  TRFC: 2;/  TRFC: 1;/' -e 's/^  REQUESTS: true;/  REQUESTS: false;/' \
+	    -e 's/^  GUARDS: false;/  GUARDS: true;/' \
+	    -e 's/^  DEADLINE: TRFC + 2 \* SUBARRAYS;/  DEADLINE: TRFC + 2 * SUBARRAYS + SUBARRAYS - 1;/' $< > $@.part
+	test $$(grep -c -e '^  TRFC: 1;' -e '^  REQUESTS: false;' -e '^  GUARDS: true;' \
+	  -e '^  DEADLINE: TRFC + 2 \* SUBARRAYS + SUBARRAYS - 1;' $@.part) = 4
+	mv $@.part $@
+
+model-guard: $(FORMAL_BUILD)/refresh_guard.log
 
 $(FORMAL_BUILD)/%.c: formal/%.m
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found (Debian package rumur)"; exit 1; }
 	@mkdir -p $(FORMAL_BUILD)
+	$(RUMUR) --threads $(FORMAL_THREADS) --output $@ $<
+
+$(FORMAL_BUILD)/%.c: $(FORMAL_BUILD)/%.m
+	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found (Debian package rumur)"; exit 1; }
 	$(RUMUR) --threads $(FORMAL_THREADS) --output $@ $<
 
 $(FORMAL_BUILD)/%.check: $(FORMAL_BUILD)/%.c
@@ -27,5 +57,5 @@ $(FORMAL_BUILD)/%.log: $(FORMAL_BUILD)/%.check
 	@tail -n 3 $@
 
 # Each broken copy of a model must fail on the property it breaks.
-model-mutants:
-	$(PYTHON) formal/mutants.py --build $(FORMAL_BUILD)/mutants
+model-mutants: $(FORMAL_BUILD)/refresh_events.m
+	$(PYTHON) formal/mutants.py --build $(FORMAL_BUILD)/mutants --derived $(FORMAL_BUILD)
