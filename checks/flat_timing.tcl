@@ -54,6 +54,16 @@ set_clock_uncertainty -hold $limit(timing.hold_uncertainty_ps) [all_clocks]
 set_timing_derate -early [expr {1.0 - $limit(timing.ocv_derate_pct) / 100.0}]
 set_timing_derate -late [expr {1.0 + $limit(timing.ocv_derate_pct) / 100.0}]
 
+# The csr clock mux is one AND-OR gate whose consensus term joins core_clk and the divided clock.
+# This timer infers a clock-gating check on that term, which sign-off's timer does not. The term
+# changes only together with the selected one, so it cannot pulse the output, and the check is
+# dropped here as in the layout flow's constraints.
+set csr_mux_gate [get_cells -quiet -hierarchical *u_csr_clock_mux* -filter "ref_name !~ INV*"]
+if {[llength $csr_mux_gate] != 1} {
+  error "expected one csr clock mux gate, found [llength $csr_mux_gate]"
+}
+set_disable_inferred_clock_gating $csr_mux_gate
+
 set figures [open $out/flat_$corner.txt w]
 puts $figures "corner $corner"
 puts $figures [format "core_clk_period_ps %.1f" [get_property [get_clocks core_clk] period]]
