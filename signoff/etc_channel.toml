@@ -118,6 +118,16 @@ scheme = "reset"
 from = ["rx_rst_n"]
 reason = "asynchronous lane reset, synchronized in each of its two domains"
 
+# EXTRA BENCH
+# The channel unit testbench drives the partition's own ports, which the top never does in some
+# ways: commands to a busy subarray, completions that end together, lane resets around the drain
+# time and a strobe flood.
+[[extra_bench]]
+top = "etc_channel_unit_tb"
+files = ["tests/channel/etc_channel_unit_tb.sv"]
+plusargs = ["+verilator+seed+1", "+verilator+seed+2"]
+timescale = "1ps/1ps"
+
 # MACROS OF THE TOP'S RTL
 # The testbench runs the whole top, so its memories need their models here.
 [[macro]]

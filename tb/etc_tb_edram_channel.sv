@@ -79,6 +79,7 @@ module etc_tb_edram_channel
   longint              wander_edges = 0;
   int                  jitter_percent = 0;
   bit [63:0]           random_state = 64'h1;
+  bit                  strobe_stopped = 0;   // no strobe edges, while the count of edges keeps pace
   longint              edge_count;
   int                  phase_ps;
   int                  phase_min_ps;
@@ -217,6 +218,13 @@ module etc_tb_edram_channel
 
   function automatic longint first_refresh_since(input longint since);
     foreach (refresh_log[i]) if (refresh_log[i].cycle >= since) return refresh_log[i].cycle;
+    return -1;
+  endfunction
+
+  function automatic longint first_refresh_of(input int unsigned subarray, input longint since);
+    foreach (refresh_log[i]) begin
+      if (refresh_log[i].subarray == subarray && refresh_log[i].cycle >= since) return refresh_log[i].cycle;
+    end
     return -1;
   endfunction
 
@@ -412,6 +420,10 @@ module etc_tb_edram_channel
     wait (strobe_configured);
     #(initial_phase_ps);
     forever begin
+      while (strobe_stopped) begin
+        edge_count++;
+        #(period_ps);
+      end
       rx_clk = 1;
       #(period_ps / 2);
       rx_clk = 0;

@@ -151,10 +151,10 @@ module kinross_etc_tb;
   );
 
   // REFRESH LIMITS
-  // The deadline D is REF_DEADLINE rounded down to 16 cycles and at most DEADLINE_LIMIT. No access
-  // goes out above age D, and refreshes of a subarray lie at most D + TRC + S - 1 cycles apart
-  // (TRC at least 4). After a change the larger limits hold until every interval begun before
-  // it has ended.
+  // The deadline D is REF_DEADLINE rounded down to 16 cycles, at least DEADLINE_MIN and at most
+  // DEADLINE_LIMIT. No access goes out above age D, and refreshes of a subarray lie at most
+  // D + TRC + S - 1 cycles apart (TRC at least 4). After a change the larger limits hold until
+  // every interval begun before it has ended.
   int      age_limit = DEADLINE_LIMIT;
   int      interval_limit = DEADLINE_LIMIT + 10 + SUBARRAYS - 1;
   int      target_age_limit = DEADLINE_LIMIT;
@@ -162,7 +162,9 @@ module kinross_etc_tb;
   longint  limits_settle = 0;
 
   function automatic int deadline_of(input int value);
-    return (value / 16 * 16 > DEADLINE_LIMIT) ? DEADLINE_LIMIT : value / 16 * 16;
+    if (value / 16 * 16 > DEADLINE_LIMIT) return DEADLINE_LIMIT;
+    if (value / 16 * 16 < DEADLINE_MIN) return DEADLINE_MIN;
+    return value / 16 * 16;
   endfunction
 
   always @(posedge core_clk) begin
@@ -324,6 +326,25 @@ module kinross_etc_tb;
       1: return u_edram1.longest_interval_since(subarray, since);
       2: return u_edram2.longest_interval_since(subarray, since);
       default: return u_edram3.longest_interval_since(subarray, since);
+    endcase
+  endfunction
+
+  function automatic longint channel_first_refresh_of(input int channel, input int unsigned subarray,
+                                                      input longint since);
+    case (channel)
+      0: return u_edram0.first_refresh_of(subarray, since);
+      1: return u_edram1.first_refresh_of(subarray, since);
+      2: return u_edram2.first_refresh_of(subarray, since);
+      default: return u_edram3.first_refresh_of(subarray, since);
+    endcase
+  endfunction
+
+  function automatic void channel_stop_strobe(input int channel, input bit stopped);
+    case (channel)
+      0: u_edram0.strobe_stopped = stopped;
+      1: u_edram1.strobe_stopped = stopped;
+      2: u_edram2.strobe_stopped = stopped;
+      default: u_edram3.strobe_stopped = stopped;
     endcase
   endfunction
 
@@ -1016,6 +1037,9 @@ module kinross_etc_tb;
   endfunction
 
   // RESETS
+  longint   core_release_cycle = 0;
+  bit [3:0] strobe_held = '0;          // lanes whose strobe is stopped, which stay down
+
   task automatic assert_core_reset(input int length, input int offset_ps);
     longint start;
     longint release_cycle;
@@ -1045,6 +1069,7 @@ module kinross_etc_tb;
     #(offset_ps);
     core_rst_n = 1;
     release_cycle = cycle;
+    core_release_cycle = cycle;
     $display("core reset from cycle %0d to %0d", start, cycle);
     until_cycle(release_cycle + 2);
     refresh_forbidden = 0;
@@ -1055,8 +1080,12 @@ module kinross_etc_tb;
     axi_quiet_holds--;
     core_in_reset = 0;
     until_cycle(release_cycle + DRAIN_CYCLES + 12);
-    access_forbidden = '0;
-    for (int c = 0; c < CHANNELS; c++) lane_state[c] = LANE_UP;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!strobe_held[c]) begin
+        access_forbidden[c] = 0;
+        lane_state[c] = LANE_UP;
+      end
+    end
     until_cycle(release_cycle + TABLE_CLEAR_CYCLES);
     ready_low_holds--;
     while (cycle <= release_cycle + READY_AFTER_RESET + 1 && ready_rise_cycle < release_cycle) @(negedge core_clk);
@@ -1128,6 +1157,41 @@ module kinross_etc_tb;
     quarters_holds--;
   endtask
 
+  // Stopped strobes: a receive domain cannot leave reset without its strobe, so the lane stays
+  // down until the drain time after the strobe runs again.
+  task automatic stop_strobes(input bit [3:0] lanes);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (lanes[c]) begin
+        channel_stop_strobe(c, 1);
+        lane_up_earliest[c] = 64'h7FFF_FFFF_FFFF_FFFF;
+        access_forbidden[c] = 1;
+        lane_state[c] = LANE_DOWN;
+      end
+    end
+    strobe_held = strobe_held | lanes;
+  endtask
+
+  task automatic restart_strobes();
+    longint restart;
+    bit [3:0] lanes;
+    lanes = strobe_held;
+    @(negedge core_clk);
+    restart = cycle;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (lanes[c]) begin
+        channel_stop_strobe(c, 0);
+        lane_up_earliest[c] = restart + DRAIN_CYCLES;
+      end
+    end
+    until_cycle(restart + 30);
+    for (int c = 0; c < CHANNELS; c++) if (lanes[c]) lane_state[c] = LANE_UNSURE;
+    until_cycle(restart + DRAIN_CYCLES - 2);
+    for (int c = 0; c < CHANNELS; c++) if (lanes[c]) access_forbidden[c] = 0;
+    until_cycle(restart + DRAIN_CYCLES + 14);
+    for (int c = 0; c < CHANNELS; c++) if (lanes[c]) lane_state[c] = LANE_UP;
+    strobe_held = '0;
+  endtask
+
   // RUN START AND END
   task automatic start_run();
     longint release_cycle;
@@ -1159,6 +1223,7 @@ module kinross_etc_tb;
     rx_rst_n = '1;
     core_rst_n = 1;
     release_cycle = cycle;
+    core_release_cycle = cycle;
     $display("all resets released at cycle %0d", cycle);
     until_cycle(release_cycle + 2);
     refresh_forbidden = 0;
@@ -1515,6 +1580,7 @@ module kinross_etc_tb;
   endtask
 
   task automatic test_resets();
+    longint          mark;
     bit [ADDR_W-1:0] busy [$];
     bit [ADDR_W-1:0] locals [$];
     bit [ADDR_W-1:0] target;
@@ -1542,6 +1608,28 @@ module kinross_etc_tb;
     assert_core_reset(CORE_RESET_CYCLES, int'(pick(TEST, period_ps / 2)));
     foreach (busy[i]) push_request(0, busy[i]);
     cycles(300);
+
+    // Core reset with every strobe stopped from its middle until 200 cycles after its release.
+    // Every lane stays down meanwhile, so reads answer with an error and none goes out.
+    background = 0;
+    drain();
+    fork
+      assert_core_reset(CORE_RESET_CYCLES, int'(pick(TEST, period_ps / 2)));
+      begin
+        wait (core_rst_n == 1'b0);
+        cycles(24);
+        stop_strobes('1);
+      end
+    join
+    mark = responses_taken;
+    for (int i = 0; i < 16; i++) push_request(0, address_pool[i]);
+    while (responses_taken < mark + 16 && cycle < core_release_cycle + 200) @(negedge core_clk);
+    if (responses_taken < mark + 16)
+      fail($sformatf("%0d reads unanswered while the strobes were stopped", mark + 16 - responses_taken));
+    until_cycle(core_release_cycle + 200);
+    restart_strobes();
+    for (int i = 0; i < 16; i++) push_request(0, address_pool[i]);
+    drain();
 
     // Csr reset alone, with a write response held back when it comes
     background = 0;
@@ -1767,6 +1855,45 @@ module kinross_etc_tb;
     for (int s = 1; s < SUBARRAYS; s++) commit_words(s * spacing, s * spacing, '0);
   endtask
 
+  // Ages start at s x REFRESH_STAGGER cycles, rounded up to whole ticks, and count from the release
+  // of the core reset. With no traffic and no table, the subarrays held by the end of the clear
+  // refresh together, one a cycle, and the others then follow their starting ages exactly. Every
+  // channel refreshes in the same cycles.
+  localparam int AGE_TICK = 16;
+  localparam int REFRESH_STAGGER = DEADLINE_RESET / SUBARRAYS;
+
+  task automatic check_reset_stagger();
+    int     start_ticks [SUBARRAYS];
+    bit     in_burst [SUBARRAYS];
+    longint first [CHANNELS][SUBARRAYS];
+    longint burst_start;
+
+    for (int s = 0; s < SUBARRAYS; s++) begin
+      start_ticks[s] = (s * REFRESH_STAGGER + AGE_TICK - 1) / AGE_TICK;
+      in_burst[s] = DEADLINE_RESET - start_ticks[s] * AGE_TICK <= TABLE_CLEAR_CYCLES + AGE_TICK;
+    end
+    until_cycle(core_release_cycle + DEADLINE_RESET + 64);
+    for (int c = 0; c < CHANNELS; c++) begin
+      burst_start = 64'h7FFF_FFFF_FFFF_FFFF;
+      for (int s = 0; s < SUBARRAYS; s++) begin
+        first[c][s] = channel_first_refresh_of(c, s, core_release_cycle);
+        if (first[c][s] < 0) fail($sformatf("channel %0d: no refresh of subarray %0d after reset", c, s));
+        if (in_burst[s] && first[c][s] < burst_start) burst_start = first[c][s];
+      end
+      for (int s = 0; s < SUBARRAYS; s++) begin
+        if (in_burst[s] && first[c][s] >= burst_start + SUBARRAYS)
+          fail($sformatf("channel %0d: subarray %0d refreshed %0d cycles after the first refresh of the clear",
+                         c, s, first[c][s] - burst_start));
+        if (s > 0 && !in_burst[s] && first[c][s - 1] - first[c][s] != AGE_TICK * (start_ticks[s] - start_ticks[s - 1]))
+          fail($sformatf("channel %0d: first refreshes of subarrays %0d and %0d %0d cycles apart, expected %0d", c, s,
+                         s - 1, first[c][s - 1] - first[c][s], AGE_TICK * (start_ticks[s] - start_ticks[s - 1])));
+        if (first[c][s] != first[0][s])
+          fail($sformatf("subarray %0d first refreshed in cycle %0d on channel %0d and %0d on channel 0", s,
+                         first[c][s], c, first[0][s]));
+      end
+    end
+  endtask
+
   task automatic test_refresh();
     longint start;
     longint base;
@@ -1780,6 +1907,7 @@ module kinross_etc_tb;
     default_strobes();
     watchdog_cycles = 60000;
     start_run();
+    check_reset_stagger();
 
     // Refresh of row group 3 blocks the whole subarray; the deadline alone places refresh here
     subarray = int'(pick(TEST, SUBARRAYS));
@@ -1898,6 +2026,20 @@ module kinross_etc_tb;
     cycles(1000);
     set_timing(REG_TRFC, 20);
     background = 0;
+    drain();
+
+    // Slots of 255 cycles with every subarray marked in the even words only. The marks come 510
+    // cycles apart, longer than any refresh interval, so the deadline must force refreshes.
+    csr_write(REG_SLOT_CYCLES, 255);
+    for (int word = 1; word < 8; word++) commit_words(word, word, (word % 2 == 0) ? all_subarrays() : '0);
+    commit_word_zero(all_subarrays());
+    until_cycle(table_commit_cycle + 100);
+    csr_write(REG_STICKY, 32'hF << STICKY_FORCED);
+    until_cycle(table_commit_cycle + 1100);
+    csr_expect(REG_STICKY, 32'hF << STICKY_FORCED, 32'hF << STICKY_FORCED);
+    commit_words(1, 7, '0);
+    csr_write(REG_SLOT_CYCLES, 2);
+
     longest = 0;
     for (int c = 0; c < CHANNELS; c++) if (channel_max_interval(c) > longest) longest = channel_max_interval(c);
     $display("FIGURE max_refresh_interval %0d", longest);

@@ -30,6 +30,7 @@ package kinross_etc_tb_pkg;
   localparam int REFRESH_INTERVAL = RETENTION_CYCLES / (1 << GROUP_W);   // retention over the row groups
   localparam int DEADLINE_LIMIT = (REFRESH_INTERVAL - 31 - (SUBARRAYS - 1)) / 16 * 16;
   localparam int DEADLINE_RESET = DEADLINE_LIMIT;
+  localparam int DEADLINE_MIN = etc_pkg::DEADLINE_MIN;   // smaller REF_DEADLINE values act as this
   localparam int UNCHECKED = 1 << 30;       // deadline value that turns the refresh limits off
   localparam int FIRST_REFRESH_CYCLES = 700; // reset release to each subarray's first refresh
   localparam int DRAIN_CYCLES = 48;

@@ -621,24 +621,26 @@ module etc_channel_unit_tb;
     traffic(400, 50, 10, 20);
     drain();
 
-    // commands to a busy subarray, one cycle early and exactly on time
+    // commands to a busy subarray, one cycle early and exactly on time, on every subarray
     cfg_trc = TRC_W'(TRC_RESET);
     cfg_trfc = TRFC_W'(TRFC_RESET);
     errors_enabled = 1'b0;
     repeat (70) next_cycle();
-    conflict_sub = $urandom_range(0, SUBARRAYS - 1);
-    if (!try_read(conflict_sub)) fail("conflict test could not issue its first read");
-    repeat (TRC_RESET - 1) next_cycle();
-    void'(try_read(conflict_sub));
-    repeat (TRC_RESET) next_cycle();
-    drive_refresh(conflict_sub);
-    repeat (TRFC_RESET) next_cycle();
-    void'(try_read(conflict_sub));
-    repeat (TRC_RESET - 1) next_cycle();
-    drive_refresh(conflict_sub);
-    next_cycle();
-    drain();
-    if (conflict_events != 2) fail($sformatf("%0d conflicts in the conflict test, expected 2", conflict_events));
+    for (conflict_sub = 0; conflict_sub < SUBARRAYS; conflict_sub++) begin
+      if (!try_read(conflict_sub)) fail("conflict test could not issue its first read");
+      repeat (TRC_RESET - 1) next_cycle();
+      void'(try_read(conflict_sub));
+      repeat (TRC_RESET) next_cycle();
+      drive_refresh(conflict_sub);
+      repeat (TRFC_RESET) next_cycle();
+      void'(try_read(conflict_sub));
+      repeat (TRC_RESET - 1) next_cycle();
+      drive_refresh(conflict_sub);
+      next_cycle();
+      drain();
+    end
+    if (conflict_events != 2 * SUBARRAYS)
+      fail($sformatf("%0d conflicts in the conflict test, expected %0d", conflict_events, 2 * SUBARRAYS));
     errors_enabled = 1'b1;
 
     // two refreshes that end in the same cycle after TRFC is lowered
@@ -736,14 +738,14 @@ module etc_channel_unit_tb;
 
     $display("%0d returns, %0d with error, %0d corrected, %0d uncorrectable, %0d overflow and %0d underflow events",
              returned, returned_error, corrected_count, uncorrected_count, overflow_events, underflow_events);
-    if (errors == 0) $display("PASS");
-    else $display("FAIL: %0d errors", errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
     $finish;
   end
 
   initial begin
     #(40_000_000);
-    $display("FAIL: timeout");
+    $display("BENCH FAIL timeout");
     $finish;
   end
 

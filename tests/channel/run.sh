@@ -12,10 +12,10 @@ verilator --binary --timing --assert --timescale 1ps/1ps --no-sched-zero-delay -
   || { tail -20 "$out.build.log"; exit 1; }
 for seed in ${SEEDS:-1 2 3}; do
   "$out/Vetc_channel_unit_tb" +verilator+seed+"$seed" | tee "$out/run_$seed.log"
-  grep -q '^PASS$' "$out/run_$seed.log"
+  grep -q '^BENCH PASS$' "$out/run_$seed.log"
   if [ "${RANDOM_START:-0}" = 1 ]; then
     "$out/Vetc_channel_unit_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 > "$out/random_$seed.log" 2>&1 || true
-    grep -q '^PASS$' "$out/random_$seed.log" || { grep -m 5 'ERROR\|%Error' "$out/random_$seed.log"; exit 1; }
+    grep -q '^BENCH PASS$' "$out/random_$seed.log" || { grep -m 5 'ERROR\|%Error' "$out/random_$seed.log"; exit 1; }
     echo "seed $seed from a random start: PASS"
   fi
 done
