@@ -7,5 +7,5 @@ read_db $::env(INPUT_DB)
 
 # OBSTRUCTIONS
 # M1 to M5 are taken over the whole outline, so the top crosses the partition on M6 and up
-# and reaches its pins and supply straps from above.
+# and reaches its pins and supply straps from above or from beside its edges.
 write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/etc_channel.lef

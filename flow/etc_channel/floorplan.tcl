@@ -13,19 +13,22 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # OUTLINE
 # The first outline holds the synthesized cells at 45% of the core, so that scan, the trees and
-# repair still fit under 58%. Its shape is that of the 72 by 98 um slot at the top.
+# repair still fit under 58%. Its width is fixed by the top, which sets the partitions 10 um apart
+# on a pitch of 86.4 um: eight steps of 10.8 um, the least common step of its 0.432 um partition
+# grid and the 5.4 um M5 strap pitch of both levels, so that the top's straps line up with this
+# partition's own wherever they meet its edges. The height follows from the area.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [instance_area $inst]}]
 }
 set core_area [expr {$cell_area / 0.45}]
-set aspect [expr {98.0 / 72.0}]
-set sites [expr {int(ceil(sqrt($core_area / $aspect) / $site_width))}]
-set rows [expr {2 * int(ceil(sqrt($core_area * $aspect) / $row_height / 2))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {4 * $row_height}]
+set top_pitch 86.4
+set sites [expr {int(floor(($top_pitch - 10.0) / $site_width)) - 40}]
+set core_width [expr {$sites * $site_width}]
+set rows [expr {2 * int(ceil($core_area / $core_width / $row_height / 2))}]
+set core_height [expr {$rows * $row_height}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
@@ -125,7 +128,31 @@ foreach port [get_ports *] {
 }
 set_io_pin_constraint -pin_names $south_ports -region bottom:*
 set_io_pin_constraint -pin_names $north_ports -region top:*
-place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# Neither edge has a pin within 0.15 um of an M5 strap, where the top's straps and their vias
+# to the rails stand in line with them.
+set strap_columns {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        dict set strap_columns [$box xMin] [$box xMax]
+      }
+    }
+  }
+}
+set strap_spans {}
+dict for {left right} $strap_columns {
+  set span [format "%.3f-%.3f" [expr {double($left) / $dbu - 0.15}] [expr {double($right) / $dbu + 0.15}]]
+  lappend strap_spans -exclude bottom:$span -exclude top:$span
+}
+
+# The abstract closes M1 to M5 over the whole outline, pins included, so the top's router must
+# land its vias inside the pin shapes. Pins 0.3 um long leave room for a via's enclosure, where the
+# least length had the top's M5 run into the obstruction.
+set_pin_length -hor_length 0.3 -ver_length 0.3
+place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks \
+  {*}$strap_spans
 
 write_db $::env(STAGE_DIR)/floorplan.odb
 write_def $::env(STAGE_DIR)/floorplan.def

@@ -96,6 +96,18 @@ foreach inst $source_cells {
 }
 puts "csr clock source: [llength $source_cells] cells at [expr {$csr_x / 1000.0}] [expr {$csr_y / 1000.0}] um, [llength $csr_flops] csr flops"
 
+# The divider's other loads, its own next state and the scan chain, move behind a buffer, so
+# that the clock path from the divider stays as it is while hold repair pads those paths.
+set divider_output [[$divider findITerm QN] getNet]
+set other_loads {}
+foreach iterm [$divider_output getITerms] {
+  if {[$iterm isInputSignal] && [lsearch -exact $source_cells [$iterm getInst]] < 0} {
+    lappend other_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $other_loads -buffer_name csr_divider_loads \
+  -net_name csr_divider_loads -location [list [expr {$csr_x / 1000.0}] [expr {$csr_y / 1000.0}]]
+
 # OFF THE TREE
 # The SRAM clock pins join the register tree once it stands, and the csr source is hung on it
 # then, so that the tree builder sees neither.
@@ -276,8 +288,7 @@ foreach inst [$block getInsts] {
 # stands, so they are read again after the tree's wires are estimated.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_mode_constraints $timing_modes $::env(SDC_FILE)
 
 # TIMING REPAIR
 # Setup at the slow corner, then hold at the fast one.

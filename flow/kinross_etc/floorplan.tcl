@@ -52,20 +52,53 @@ foreach master {SDFHx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
 }
 set bits_per_row [expr {$row_height * [llength [get_ports wbc_in_*]] / $partition_height}]
 set strip_width [expr {$grid * ceil(($margin_x + $halo + $bits_per_row * $bit_width / 0.5) / $grid)}]
+
+# The partitions' M5 straps stand at the same place in their outline as the top's do in the
+# die, so the partitions start on a step of 10.8 um (the least common step of the grid and the
+# 5.4 um strap pitch), and their width keeps that step from one to the next. The top's straps
+# and their rail vias then stand in line with each partition's own, which its pins keep clear of.
 set partition_x {}
-set x $strip_width
+set x [expr {10.8 * ceil($strip_width / 10.8 - 1e-9)}]
+set strip_width $x
 foreach item $partitions {
   lappend partition_x $x
   set x [expr {$grid * ceil(($x + $partition_width + 10.0) / $grid)}]
 }
 set row_end [expr {[lindex $partition_x end] + $partition_width}]
+foreach x $partition_x {
+  if {abs($x / 5.4 - round($x / 5.4)) > 1e-6} {
+    error [format "a partition starts at %.3f um, off the 5.4 um strap pitch" $x]
+  }
+}
+
+# Port strip
+# The TSV ports lie on the south edge straight below the partitions' own pins. A strip of rows
+# under each partition holds every port's buffer, at a fifth of the rows' area, since each port's
+# wire climbs through the strip to the pin above its buffer. The partition pads the hold of its
+# read pins itself, so no hold buffers come here.
+set tsv_cells 0
+foreach mterm [$partition_master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    if {[[$mpin getBBox] yMin] == 0} {
+      incr tsv_cells
+    }
+  }
+}
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set buffer_area [expr {double([$buffer_master getWidth]) * [$buffer_master getHeight] / $dbu / $dbu}]
+set south_gap [expr {$grid * ceil($tsv_cells * $buffer_area / 0.2 / $partition_width / $grid)}]
+set strip_rows [expr {int(floor($south_gap / $row_height))}]
+puts [format "port strip: %d cells a partition, %.3f um, %d rows" $tsv_cells $south_gap $strip_rows]
 
 # OUTLINE
-# 2.3 to 1. The core keeps 4 rows from the north edge and none from the south one, on which the
-# partitions stand.
+# 2.3 to 1 above the port strip, which adds its rows. The core keeps 4 rows from the north edge and
+# none from the south one.
 set margin_y [expr {4 * $row_height}]
 set die_width [expr {$site_width * ceil(($row_end + $strip_width) / $site_width)}]
-set rows [expr {2 * int(round(($die_width / 2.3 - $margin_y) / $row_height / 2))}]
+set rows [expr {$strip_rows + 2 * int(round(($die_width / 2.3 - $margin_y) / $row_height / 2))}]
 set core_top [expr {$rows * $row_height}]
 set die_height [expr {$core_top + $margin_y}]
 set core_right [expr {$die_width - $margin_x}]
@@ -75,9 +108,9 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 puts [format "outline %.3f x %.3f um, band %.3f um" $die_width $die_height [expr {$die_height - $partition_height}]]
 
-# Partitions flush with the south edge
+# Partitions above the port strip
 foreach item $partitions x $partition_x {
-  place_macro -macro_name [[lindex $item 1] getName] -location [list $x 0] -orientation R0 -exact
+  place_macro -macro_name [[lindex $item 1] getName] -location [list $x $south_gap] -orientation R0 -exact
 }
 
 # WEIGHT BUS
@@ -104,12 +137,16 @@ for {set channel 1} {$channel < [llength $partitions]} {incr channel} {
   lappend lanes [expr {$centre - 2 * $grid}] [expr {$centre + 2 * $grid}]
 }
 foreach {left right} $lanes {
-  [odb::dbBlockage_create $block [um $left] 0 [um $right] [um $partition_height]] setSoft
+  [odb::dbBlockage_create $block [um $left] 0 [um $right] [um [expr {$south_gap + $partition_height}]]] setSoft
 }
 
 # SRAMS
 # Each macro faces its logic with its pin edge (R0 for pins on the west edge, MY for the east).
 # It stands on the partitions' grid below the core's top, which puts its M4 pins on tracks.
+# Along x, its pins sit between the M3 and M5 tracks, as they do on an MY macro at the grid, so
+# that the router enters them along M4: where a via could drop onto a pin, the router left M4
+# wires too close to the macro's own obstruction beside it. An R0 macro therefore stands
+# 16 nm west of the grid.
 # A soft blockage along that edge keeps room for five hold buffers an input (0.0729 um2 each)
 # at half density, which global placement leaves free.
 proc place_sram {inst x facing} {
@@ -127,16 +164,19 @@ proc place_sram {inst x facing} {
   }
   set room [expr {$::grid * ceil($inputs * 5 * 0.0729 / 0.5 / $height / $::grid)}]
   if {$facing eq "east"} {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
-    set blockage [odb::dbBlockage_create $block [um [expr {$x + $width}]] [um $y] \
-      [um [expr {$x + $width + $room}]] [um $::core_top]]
+    set left [expr {$::grid * ceil($x / $::grid)}]
+    place_macro -macro_name [$inst getName] -location [list $left $y] -orientation MY -exact
+    set blockage [odb::dbBlockage_create $block [um [expr {$left + $width}]] [um $y] \
+      [um [expr {$left + $width + $room}]] [um $::core_top]]
+    set used [expr {$left + $width + $room - $x}]
   } else {
-    place_macro -macro_name [$inst getName] -location [list [expr {$x - $width}] $y] -orientation R0 -exact
-    set blockage [odb::dbBlockage_create $block [um [expr {$x - $width - $room}]] [um $y] \
-      [um [expr {$x - $width}]] [um $::core_top]]
+    set left [expr {$::grid * floor(($x - $width) / $::grid) - 0.016}]
+    place_macro -macro_name [$inst getName] -location [list $left $y] -orientation R0 -exact
+    set blockage [odb::dbBlockage_create $block [um [expr {$left - $room}]] [um $y] [um $left] [um $::core_top]]
+    set used [expr {$x - $left + $room}]
   }
   $blockage setSoft
-  return [expr {$width + $room}]
+  return $used
 }
 
 # Macros by channel and slice
@@ -162,7 +202,7 @@ foreach inst [$block getInsts] {
 # Control end
 # The schedule table takes the west end. The refresh stagger and the AXI4-Lite registers get
 # room for their cells at half density east of it.
-set band_height [expr {$core_top - $partition_height}]
+set band_height [expr {$core_top - $south_gap - $partition_height}]
 set control_area 0.0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -196,29 +236,32 @@ foreach item $partitions x $partition_x {
 }
 
 # TAPS
+# Rows keep a halo beside macros but none above or below them, so that the port strip under the
+# partitions keeps every row.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $halo \
-  -halo_width_y $halo
+  -halo_width_y 0
 
 # POWER GRID
 source [file dirname [info script]]/pdn.tcl
 
-# PINS ON THE PARTITIONS
-# The TSV pins of channel N lie exactly on partition N's own pins at the south edge.
+# PINS BELOW THE PARTITIONS
+# The TSV pins of channel N lie on the south edge straight below partition N's own pins, on the
+# same layer and with the same shape.
 foreach item $partitions {
   set inst [lindex $item 1]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] == 0} {
       continue
     }
     set box [$iterm getBBox]
-    if {[$box yMin] != 0} {
+    if {[$box yMin] != [[$inst getBBox] yMin]} {
       continue
     }
     set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
     set port [[lindex [$net getBTerms] 0] getName]
     place_pin -pin_name $port -layer [[$shape getTechLayer] getName] \
-      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / 2.0 / $dbu}]] \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box dy] / 2.0 / $dbu}]] \
       -pin_size [list [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
   }
 }
@@ -269,7 +312,19 @@ for {set bit [expr {3 * [llength $partitions]}]} {$bit < [llength [get_ports sca
 }
 set_io_pin_constraint -pin_names $centre_pins \
   -region top:[expr {[lindex $partition_x 1] + $partition_width / 2}]-[expr {[lindex $partition_x 2] + $partition_width / 2}]
-place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# No pin stands above an SRAM, since a wire there can leave the edge only above M4 and meets the
+# SRAM's own grid at once.
+set sram_spans {}
+foreach inst [$block getInsts] {
+  if {[string match fake* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend sram_spans -exclude [format "top:%.3f-%.3f" [expr {double([$box xMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}]]
+  }
+}
+place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks \
+  {*}$sram_spans
 
 # WEIGHT BUS CELLS
 # Each bit runs straight across at the height of its pins: the cells ahead of its first repeater

@@ -4,8 +4,39 @@ source $flow_lib/scan.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# PORT STRIP
+# The rows under the partitions are kept for the TSV port buffers, which come after global
+# placement.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] 1
+  }
+}
+set tsv_ports {}
+set strip_blockages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "etc_channel"} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend strip_blockages [odb::dbBlockage_create $block [$box xMin] 0 [$box xMax] [$box yMin]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0 && ![$net isSpecial]
+        && [[$iterm getBBox] yMin] == [$box yMin] && ![dict exists $clock_ports [[lindex [$net getBTerms] 0] getName]]} {
+      lappend tsv_ports [lindex [$net getBTerms] 0]
+    }
+  }
+}
+
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.6
+# Half density, since the band beside the two central conflict tables routes only with room.
+global_placement -timing_driven -density 0.5
+
+foreach blockage $strip_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # WEIGHT BUS
 # The floorplan fixed the bus's cells in their columns and kept their nets from buffers. They
@@ -49,39 +80,34 @@ foreach inst [$block getInsts] {
 }
 
 # PORT BUFFERS AND REPAIR
-# The TSV ports lie on the partitions' own pins at the south edge, so their nets take no buffer:
-# the one that the port buffering puts there goes again, and the nets are kept from repair.
-set tsv_pins {}
-foreach item $partitions {
-  foreach iterm [[lindex $item 1] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]] > 0 && ![$net isSpecial] && [[$iterm getBBox] yMin] == 0} {
-      lappend tsv_pins $iterm
-    }
-  }
+# Ports under case analysis keep their loads through port buffering and repair, so scan_en and
+# scan_mode are let go for these steps and held again after: scan_mode alone runs to every
+# partition and the csr clock mux. Each TSV port's buffer moves next to its pin, in the strip's
+# lowest row.
+foreach mode $timing_modes {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en scan_mode}]
 }
+set_mode [lindex $timing_modes 0]
 estimate_parasitics -placement
 buffer_ports
-set tsv_buffers {}
-foreach iterm $tsv_pins {
-  foreach pin [[$iterm getNet] getITerms] {
-    set inst [$pin getInst]
-    if {$inst ne [$iterm getInst] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend tsv_buffers [$inst getName]
+set tsv_buffers 0
+foreach port $tsv_ports {
+  set box [$port getBBox]
+  foreach iterm [[$port getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] 0
+      incr tsv_buffers
     }
   }
 }
-if {[llength $tsv_buffers] > 0} {
-  remove_buffers {*}$tsv_buffers
+if {$tsv_buffers != [llength $tsv_ports]} {
+  error "[llength $tsv_ports] TSV ports, but $tsv_buffers port buffers"
 }
-foreach iterm $tsv_pins {
-  [$iterm getNet] setDoNotTouch 1
-  if {[llength [[$iterm getNet] getBTerms]] != 1 || [[$iterm getNet] getITermCount] != 1} {
-    error "TSV pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] does not reach its port alone"
-  }
-}
-puts "TSV ports: [llength $tsv_pins], port buffers taken off: [llength $tsv_buffers]"
+puts "TSV ports: [llength $tsv_ports], each with its buffer"
 repair_design
+read_mode_constraints $timing_modes $::env(SDC_FILE)
 
 # LEGALIZATION
 detailed_placement

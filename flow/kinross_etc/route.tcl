@@ -11,8 +11,7 @@ global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 # once the routes give the clock nets their load.
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_mode_constraints $timing_modes $::env(SDC_FILE)
 
 # TIMING REPAIR ON GLOBAL ROUTES
 # Hold is repaired with 15 ps in hand, because flat timing reads a partition's hold a few ps

@@ -7,7 +7,7 @@ source $flow_lib/scan.tcl
 # name, so they are read once the flops are swapped.
 set flops [swap_scan_flops]
 puts "scan flops: [llength $flops]"
-read_sdc $::env(SDC_FILE)
+read_mode_constraints $timing_modes $::env(SDC_FILE)
 
 # FIRST PLACEMENT
 # The chains follow this placement. The scan enable tree waits for the final one, since timing

@@ -2,13 +2,15 @@ set flow_lib [file normalize [file dirname [info script]]/../lib]
 source $flow_lib/kit.tcl
 source $flow_lib/report.tcl
 
-# CORNERS
-# The slow corner alone up to placement. A stage that repairs hold names the fast corner too.
+# CORNERS AND MODES
+# The slow corner alone up to placement. A stage that repairs hold names the fast corner too. Each
+# corner is timed in both of sign-off's modes.
 if {![info exists timing_corners]} {
   set timing_corners SS
 }
+set timing_modes {func shift}
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-read_cell_views $timing_corners
+set libraries [read_cell_libraries $timing_corners]
 
 # MACROS
 # The kit's SRAM views are typical only, so every corner reads the same one. The channel
@@ -23,17 +25,17 @@ foreach view $::env(BLOCK_VIEWS) {
     read_lef $view
   }
 }
+foreach macro $srams {
+  read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
+}
 foreach corner $timing_corners {
-  set scene {}
-  if {[llength $timing_corners] > 1} {
-    set scene [list -corner $corner]
-  }
   foreach macro $srams {
-    read_liberty {*}$scene $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
+    dict lappend libraries $corner $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
   }
   foreach view $::env(BLOCK_VIEWS) {
     if {[string match *_[dict get $partition_views $corner].lib $view]} {
-      read_liberty {*}$scene $view
+      read_liberty $view
+      dict lappend libraries $corner $view
     }
   }
 }
@@ -45,9 +47,11 @@ if {[info exists ::env(INPUT_DB)]} {
   link_design kinross_etc
 }
 
+define_timing_scenes $timing_modes $libraries
+
 # The scan stage reads the constraints itself once the flops are swapped.
 if {![info exists constraints_after_scan]} {
-  read_sdc $::env(SDC_FILE)
+  read_mode_constraints $timing_modes $::env(SDC_FILE)
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 

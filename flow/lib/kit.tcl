@@ -22,3 +22,51 @@ proc read_cell_views {corners} {
     }
   }
 }
+
+# Reads the cell views of each corner into one session with no corners of its own, and returns the
+# Liberty files by corner for the scenes.
+proc read_cell_libraries {corners} {
+  set platform $::env(PLATFORM_DIR)
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  set libraries {}
+  foreach corner $corners {
+    foreach vt {LVT RVT SLVT} {
+      foreach group {INVBUF SIMPLE AO OA SEQ} {
+        set file [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] end]
+        read_liberty $file
+        dict lappend libraries $corner $file
+      }
+    }
+  }
+  return $libraries
+}
+
+# One scene for each mode and corner, named MODE_CORNER, in the order of the modes and then the
+# corners, so that the first scene is the main mode at the slow corner. Commands stay in the main
+# mode.
+proc define_timing_scenes {modes libraries} {
+  foreach mode $modes {
+    set_mode $mode
+    dict for {corner files} $libraries {
+      define_scene ${mode}_$corner -mode $mode -liberty $files
+    }
+  }
+  set_mode [lindex $modes 0]
+}
+
+# Each mode reads the flow's constraints with flow_mode naming it. Once the tree stands, the port
+# budgets count from the registers' mean clock arrival, so every clock is propagated first.
+proc read_mode_constraints {modes file} {
+  foreach mode $modes {
+    set ::flow_mode $mode
+    read_sdc -mode $mode $file
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode [lindex $modes 0]
+}

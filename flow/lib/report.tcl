@@ -43,6 +43,8 @@ proc clock_spread {clock scene pins} {
   set latest 0.0
   set first 1e9
   set last -1e9
+  set first_pin {}
+  set last_pin {}
   foreach pin $pins {
     set arrival [clock_arrival $clock $scene $pin]
     if {$arrival eq {}} {
@@ -51,10 +53,16 @@ proc clock_spread {clock scene pins} {
     lassign $arrival early late
     set middle [expr {($early + $late) / 2}]
     set latest [expr {max($latest, $late)}]
-    set first [expr {min($first, $middle)}]
-    set last [expr {max($last, $middle)}]
+    if {$middle < $first} {
+      set first $middle
+      set first_pin [get_full_name $pin]
+    }
+    if {$middle > $last} {
+      set last $middle
+      set last_pin [get_full_name $pin]
+    }
   }
-  return [list $latest [expr {$last - $first}]]
+  return [list $latest [expr {$last - $first}] $first_pin $last_pin]
 }
 
 # The mean early and mean late arrival over the pins that the clock reaches.
@@ -142,9 +150,15 @@ proc report_layout {file {figures {}}} {
       }
     }
   }
+  # Scenes are named MODE_CORNER where there are several modes. The clocks are reported in the
+  # main mode, whose slow scene comes first.
   set scenes [lmap scene [sta::scenes] {$scene name}]
   set slow [lindex $scenes 0]
-  set fast [lindex $scenes end]
+  set main $scenes
+  if {[regexp {^(.+)_[^_]+$} $slow -> mode]} {
+    set main [lsearch -all -inline -glob $scenes ${mode}_*]
+  }
+  set fast [lindex $main end]
 
   set channel [open $file w]
   puts $channel [format "core_um2 %.1f" $core_area]
@@ -169,15 +183,37 @@ proc report_layout {file {figures {}}} {
     puts $channel "clock_source_registers [dict keys $sources]"
   }
   puts $channel "corners $scenes"
-  puts $channel [format "setup_wns_ps %.1f" [sta::worst_slack -max -scene $slow]]
-  puts $channel [format "setup_tns_ps %.1f" [sta::total_negative_slack -max -scene $slow]]
-  puts $channel [format "hold_wns_ps %.1f" [sta::worst_slack -min -scene $fast]]
-  puts $channel [format "hold_tns_ps %.1f" [sta::total_negative_slack -min -scene $fast]]
+  set setup_wns 1e9
+  set setup_tns 0.0
+  set hold_wns 1e9
+  set hold_tns 0.0
+  foreach scene $scenes {
+    set setup_wns [expr {min($setup_wns, [sta::worst_slack -max -scene $scene])}]
+    set setup_tns [expr {min($setup_tns, [sta::total_negative_slack -max -scene $scene])}]
+    set hold_wns [expr {min($hold_wns, [sta::worst_slack -min -scene $scene])}]
+    set hold_tns [expr {min($hold_tns, [sta::total_negative_slack -min -scene $scene])}]
+  }
+  puts $channel [format "setup_wns_ps %.1f" $setup_wns]
+  puts $channel [format "setup_tns_ps %.1f" $setup_tns]
+  puts $channel [format "hold_wns_ps %.1f" $hold_wns]
+  puts $channel [format "hold_tns_ps %.1f" $hold_tns]
+  if {[llength $main] < [llength $scenes]} {
+    foreach scene $scenes {
+      puts $channel [format "%s_setup_wns_ps %.1f" $scene [sta::worst_slack -max -scene $scene]]
+      puts $channel [format "%s_hold_wns_ps %.1f" $scene [sta::worst_slack -min -scene $scene]]
+    }
+  }
   foreach clock [all_clocks] {
     set name [get_name $clock]
+    # The clock pins of macros stand apart, each kind with its earliest and latest edge: a
+    # partition's registers lie behind its own insertion, which its own report gives.
     set pins {}
+    set block_pins {}
     foreach pin [all_registers -clock $name -clock_pins] {
-      if {![dict exists $sources [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]]} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] isBlock]} {
+        dict lappend block_pins [[$inst getMaster] getName] $pin
+      } elseif {![dict exists $sources [$inst getName]]} {
         lappend pins $pin
       }
     }
@@ -185,9 +221,24 @@ proc report_layout {file {figures {}}} {
       continue
     }
     foreach scene [lsort -unique [list $slow $fast]] {
-      lassign [clock_spread $name $scene $pins] insertion skew
+      lassign [clock_spread $name $scene $pins] insertion skew earliest latest
       puts $channel [format "%s_%s_insertion_ps %.1f" $name $scene $insertion]
       puts $channel [format "%s_%s_skew_ps %.1f" $name $scene $skew]
+      puts $channel [format "%s_%s_skew_from %s to %s" $name $scene $earliest $latest]
+      foreach master [dict keys $block_pins] {
+        set early 1e9
+        set late 0.0
+        foreach pin [dict get $block_pins $master] {
+          set arrival [clock_arrival $name $scene $pin]
+          if {$arrival eq {}} {
+            continue
+          }
+          lassign $arrival pin_early pin_late
+          set early [expr {min($early, $pin_early)}]
+          set late [expr {max($late, $pin_late)}]
+        }
+        puts $channel [format "%s_%s_%s_pins_ps %.1f %.1f" $name $scene $master $early $late]
+      }
     }
   }
   puts $channel ""
