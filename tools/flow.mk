@@ -134,7 +134,7 @@ $(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/final/inputs.md5
 
 $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.spef: $(BUILD)/$(1)/final/final.odb ;
 
-$(BUILD)/$(1)/final/stream.md5: $(BUILD)/$(1)/final/final.def FORCE
+$(BUILD)/$(1)/final/stream.md5: $(BUILD)/$(1)/final/final.def $$(filter $(BUILD)/%,$$($(1)_STREAM_GDS)) FORCE
 	$$(call content_stamp,$$< flow/lib/stream.py $$(KIT_LEFS) $$(KIT_GDS) $$($(1)_STREAM_LEFS) $$($(1)_STREAM_GDS),$$($(1)_EMPTY_CELLS))
 
 $(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/stream.md5
@@ -161,6 +161,13 @@ kinross_etc_STREAM_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_
                           $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BUILD)/etc_channel/views/etc_channel.lef
 kinross_etc_STREAM_GDS = $(BUILD)/etc_channel/final/final.gds
 kinross_etc_EMPTY_CELLS = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
+
+# BUMP FEED POINTS
+# The top's final stage lists each bump's feed points on its M9 strap, and sign-off takes them
+# as the [power] sources of its configuration.
+.PHONY: kinross_etc-power-sources
+kinross_etc-power-sources: $(BUILD)/kinross_etc/final/final.odb
+	$(PYTHON) flow/lib/power_sources.py $(BUILD)/kinross_etc/final/bump_points.txt signoff/kinross_etc.toml
 
 # $(1) level, $(2) the DEF to stream
 define stream_gds
