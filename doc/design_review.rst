@@ -272,3 +272,13 @@ testbench run, model or check that covers it.
      - minor
      - Open. The bounds rest on the derivation in the specification (eDRAM timing).
      - none beyond the derivation
+   * - W-3
+     - Mutants that survive the testbench at the top: a refresh-age tick one cycle off (9),
+       conflict-table due bits (11, 92), schedule-table bit 45 (22), a doubled elastic-buffer
+       write select (94), a partition timer load seen only in its sticky bit (99).
+     - minor
+     - 9 breaks the deadline hold for two cycles and is caught on some seeds only; a
+       reliable test needs a refresh in the first cycles of a tick. 11 and 92 change only the
+       table bits of W-1. Bit 45 is unused at S = 16. 94 corrupts data only with eight or more
+       words waiting, beyond the specified wander. 99 is caught by the channel unit test.
+     - mutants (top 27 of 30, partition 30 of 30)

@@ -635,6 +635,13 @@ the placed partition after scan, the clock tree and repair, which add 15 to 30% 
 synthesized area. The first outline is therefore set at about 45% of the synthesized area,
 which places at 0.45 x 1.15 = 52% to 0.45 x 1.30 = 58.5%.
 
+As built, the outline is 357.16 x 157.14 um (2.27:1). The partitions are 76.356 x 92.34 um,
+so that their M5 straps and the top's share an 86.4 um pitch and the top's wires meet no
+strap at a partition edge. Each partition stands on a strip of rows 1.728 um tall that
+holds the buffers of its TSV ports right under its pins, because every port needs a buffer.
+The band above is 63 um tall, since a 45 um band did not route (record s16_closure). The
+figures below give the first plan.
+
 .. list-table::
    :header-rows: 1
 
@@ -643,7 +650,7 @@ which places at 0.45 x 1.15 = 52% to 0.45 x 1.30 = 58.5%.
      - Size (um)
      - Contents
    * - Partitions
-     - flush with the south edge, channel 0 to 3 from west to east
+     - on the port strip at the south edge, channel 0 to 3 from west to east
      - 72 x 98 each
      - ``u_channel0`` to ``u_channel3``
    * - Channels

@@ -119,3 +119,53 @@ global and detailed routing.
      - 
      - 
      - sizing_trial.rst
+   * - 11
+     - kinross_etc
+     - routed at S = 32, first route
+     - -287.6 (flow); -15.6 sign-off func
+     - -15,766 (flow)
+     - -518.3 (flow)
+     - 
+     - 43
+     - 8,419
+     - top_first_route.rst
+   * - 12
+     - etc_channel
+     - routed at S = 16
+     - +49.1
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 3,754
+     - s16_closure.rst
+   * - 13
+     - kinross_etc
+     - routed at S = 16
+     - +66.2
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 7,934
+     - s16_closure.rst
+   * - 14
+     - etc_channel
+     - sign-off, whole run, recorded
+     - +58.0
+     - 0
+     - +11.8
+     - 
+     - 0
+     - 3,754
+     - s16_closure.rst
+   * - 15
+     - kinross_etc
+     - sign-off, whole run, recorded
+     - +67.1
+     - 0
+     - +11.1
+     - 
+     - 0
+     - 7,934
+     - s16_closure.rst

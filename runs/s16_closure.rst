@@ -132,5 +132,40 @@ The first flat-timing run read -10.9 ps of hold on the csr clock mux, a clock-ga
 that this timer infers on the mux's consensus term and sign-off's does not. The term cannot
 pulse the output, so the check drops it as the layout flow does.
 
+Recorded runs (``--record``, runs/signoff.csv), after the pending list had emptied:
+
+::
+
+  SIGNOFF PASS etc_channel: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS kinross_etc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - etc_channel
+     - kinross_etc
+   * - setup slack, func, SS
+     - +58.0 ps
+     - +67.1 ps
+   * - hold slack, func, FF
+     - +11.8 ps
+     - +11.1 ps
+   * - setup slack, shift, SS
+     - +438.3 ps
+     - +512.0 ps
+   * - static IR drop
+     - 0.28% (limit 0.5%)
+     - 1.87% (limit 2.5%)
+   * - mutants caught, all and control
+     - 100%, 80%
+     - 90%, 85%
+   * - line and branch coverage
+     - 100%, 100%
+     - 99.5%, 99.0%
+   * - cells over all levels
+     -
+     - 115,038
+
 Not checked: the routed SRAMs' contents (they are black boxes taken as their LEF pins), and
 the guard's grown refresh bounds by model (review row W-2).

@@ -13,6 +13,8 @@ CHANNEL_WIDTH_MAX_UM = 12.0
 ASPECT_TARGET = 2.3
 ASPECT_TOLERANCE = 0.15
 EDGE_TOLERANCE_UM = 1.0
+# The TSV port buffers stand in a strip of rows below each partition, right under its pins.
+PORT_STRIP_MAX_UM = 2.0
 MACRO_ORIENTATIONS = {"N", "FN"}
 
 LEVELS = {
@@ -240,8 +242,10 @@ def check_top(layout, macros, failures, report):
         if channel > CHANNEL_WIDTH_MAX_UM:
             failures.append(f"channel between {left['name']} and {right['name']} is {channel:.2f} um")
     for partition in partitions:
-        if partition["y"] - y0 > EDGE_TOLERANCE_UM:
-            failures.append(f"{partition['name']} is not flush with the south edge")
+        report.append(f"{partition['name']} {partition['y'] - y0:.3f} um above the south edge")
+        if partition["y"] - y0 > PORT_STRIP_MAX_UM:
+            failures.append(f"{partition['name']} stands {partition['y'] - y0:.3f} um above the south edge, "
+                            f"over the {PORT_STRIP_MAX_UM} um port strip")
 
     for pin in layout["pins"]:
         match = TSV_PIN.match(pin["name"])

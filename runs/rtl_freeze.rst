@@ -1,0 +1,46 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit f16239c ("Refresh bounds count the starvation guard's refreshes;
+least deadline 304"), the last commit that touches ``rtl/``. From here on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit and in a record here.
+
+What stood at the freeze:
+
+* Sizing parameter S = 16 (``SUBARRAYS`` in the package), set from the trial synthesis
+  (record sizing_trial): partition 20,453 cells and top 33,249 of its own at synthesis.
+* Testbench, 12 runs on the RTL, all passing in about 3.3 s of simulation. The workload run
+  streams 1,000 vectors per 1,000 cycles and the wander run keeps every vector within
+  10,000 ps of its launching strobe, with no elastic-buffer overflow or underflow.
+* Coverage at the top 99.5% of lines and 99.0% of branches, with no exclusion; at the
+  partition 100% of both.
+* Mutants: at the top 27 of 30 caught (17 of 20 in control logic), at the partition 30 of 30
+  (16 of 20 in control logic with the channel unit test as an extra bench). The survivors and
+  why no test at the ports reaches them are listed in Kinross-ETC design review, W-3.
+* Unit tests of the partition, the access control (42 cases) and the top units pass; the
+  Murphi models pass (``make model``).
+
+The last RTL changes before the freeze, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 40b3595
+     - exact refresh-deadline hold, random-start-safe assertions, partition core reset
+       register, S = 16
+     - testbench findings T-1 to T-3, the crossing check, the sizing trial
+   * - 92953c7
+     - starvation guard, deadline taken only when idle, register clamps
+     - review of the refresh change, R3-1 to R3-7
+   * - 779334a
+     - control outputs known from release
+     - the four-state reset check
+   * - 04ef00a
+     - write-buffer block mask as a loop of compares
+     - mutation runs read the part-select wrongly from the synthesis front end
+   * - f16239c
+     - refresh bounds and least deadline count the guard's refreshes
+     - conflict-table model, M-4
