@@ -10,8 +10,8 @@ lane deskew into one core clock. The block is built in ASAP7 at 1.0 GHz as a top
 
 ![Routed top: four channel partitions along the south edge, SRAMs and the top's logic in the band above, under the M8 and M9 power mesh](doc/layout.png)
 
-Both levels are signed off: the recorded sign-off runs give SIGNOFF PASS for the partition
-and the top, and every one of the project's own checks passes. SUBARRAYS is 16. The RTL is frozen at commit f16239c (runs/rtl_freeze.rst). Figures below
+Both levels are signed off: `make signoff` from a clean checkout gives SIGNOFF PASS for the
+partition and the top, and every one of the project's own checks passes. SUBARRAYS is 16. The RTL is frozen at commit f16239c (runs/rtl_freeze.rst). Figures below
 come from the recorded sign-off runs of both levels on the layouts of runs 12 and 13
 (runs/s16_closure.rst) and from the project's own checks (`make checks`) on the same layouts.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
