@@ -91,3 +91,7 @@ macro_mw = { fakeregfile_128x64 = 3.0, fakeregfile_64x64 = 2.0, fakeram_256x64 =
 [[goal]]
 figure = "bench_read_vectors_per_kcycle"
 min = 950
+
+[[goal]]
+figure = "die_area_um2"
+max = 54400
