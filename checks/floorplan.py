@@ -144,17 +144,20 @@ def main():
 
     # PARTITION UTILIZATION
     # Standard cells and taps over the core less any block, as the layout flow counts it. The
-    # floorplan sizes the partition so that it stays at or under the stated figure after placement.
+    # partition is judged after placement with its scan flops, before the clock tree; the final
+    # figure is shown.
+    target = limits["partition_utilization_pct"]
+    tolerance = limits["partition_utilization_tolerance_pct"]
     for stage, layout, counts in (("after placement", placed, placed_counts), ("final", partition, partition_counts)):
         area = core_area(layout, options.placed)
         utilization = 100.0 * (counts["cell_area"] + counts["tap_area"]) / (area - counts["block_area"])
         judged = stage == "after placement"
-        ok = utilization <= limits["partition_utilization_max_pct"]
-        rows.append(["utilization", f"{options.name} {stage}", f"{utilization:.1f}% of {area:.1f} um2",
-                     f"at most {limits['partition_utilization_max_pct']}%" if judged else "",
+        ok = abs(utilization - target) <= tolerance
+        rows.append(["utilization", f"{options.name} {stage}", f"{utilization:.2f}% of {area:.1f} um2",
+                     f"{target}% +/- {tolerance}" if judged else "",
                      ("yes" if ok else "NO") if judged else "shown"])
         if judged and not ok:
-            misses.append(f"partition utilization after placement is {utilization:.1f}%")
+            misses.append(f"partition utilization after placement is {utilization:.2f}%")
 
     # CHANNELS BETWEEN PARTITIONS
     boxes = []

@@ -8,7 +8,10 @@ import re
 import sys
 
 # TARGETS
-PARTITION_UTILIZATION_MAX = 58.0
+# The partition is sized to the stated utilization after placement with its scan flops, before
+# the clock tree, within half a point either way: row pairs step it by 0.35 points.
+PARTITION_UTILIZATION = 58.0
+PARTITION_UTILIZATION_TOLERANCE = 0.5
 CHANNEL_WIDTH_MAX_UM = 12.0
 ASPECT_TARGET = 2.3
 ASPECT_TOLERANCE = 0.15
@@ -194,9 +197,10 @@ def check_partition(layout, macros, failures, report):
     if unknown:
         failures.append(f"no LEF size for {sorted(unknown)[:5]}")
     utilization = 100.0 * cell_area / core_area(layout)
-    report.append(f"utilization_pct {utilization:.1f}")
-    if utilization > PARTITION_UTILIZATION_MAX:
-        failures.append(f"partition utilization {utilization:.1f}% above {PARTITION_UTILIZATION_MAX}%")
+    report.append(f"utilization_pct {utilization:.2f}")
+    if abs(utilization - PARTITION_UTILIZATION) > PARTITION_UTILIZATION_TOLERANCE:
+        failures.append(f"partition utilization {utilization:.2f}% outside {PARTITION_UTILIZATION}% "
+                        f"+/- {PARTITION_UTILIZATION_TOLERANCE} points")
 
 
 def overlap(a, b):
