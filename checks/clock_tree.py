@@ -58,7 +58,8 @@ def main():
                          f"{common.number(figures, key + '_insertion_ps', path):.1f}",
                          f"{common.number(figures, key + '_skew_ps', path):.1f}", "", "shown"])
         if "core_clk_dividers" in figures:
-            print(f"{corner}: left out as clock dividers: {' '.join(figures['core_clk_dividers'][1:]) or 'none'}")
+            print(f"{corner}: clock dividers among the registers: "
+                  f"{' '.join(figures['core_clk_dividers'][1:]) or 'none'}")
 
     print()
     print(common.table(["clock", "corner", "sinks", "count", "insertion ps", "skew ps", "limits ps", "pass"], rows))

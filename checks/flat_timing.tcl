@@ -255,8 +255,9 @@ close $report
 
 # CLOCK TREES
 # Each register's arrival is taken midway between its early and late rising edge, and the skew is
-# the spread of these. The insertion is the latest late edge. Registers that drive a clock (the
-# csr_clk divider) stand apart from the balanced sinks, as do the SRAMs' clock pins.
+# the spread of these. The insertion is the latest late edge. Every register on core_clk counts,
+# the csr_clk divider included, whose clock must come early for the csr flops to come in time.
+# The SRAMs' clock pins are shown apart.
 proc clock_figures {channel name pins} {
   set latest -1e9
   set first 1e9
@@ -313,7 +314,7 @@ foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
     lappend macro_pins $pin
-  } elseif {![dict exists $dividers [get_full_name $cell]]} {
+  } else {
     lappend sinks $pin
     dict lappend by_owner [owner [get_full_name $pin] $partitions] $pin
   }
