@@ -105,11 +105,11 @@ foreach lane {0 1 2 3} {
 # their synchronizers, so they are bounded by the crossing limit instead of a port budget.
 set_max_delay 640 -ignore_clock_latency -from [get_ports {core_rst_n csr_rst_n}]
 
-# Each lane reset goes straight to its channel partition, whose views check the pin against the
-# first stages inside. The partition holds its own part of the 640 ps to 540 ps, since it sits
-# on the south edge beside these pins.
+# Each lane reset goes straight to its channel partition, which holds 540 ps of the 640 ps from
+# its pin to the first stages inside. The top keeps the other 100 ps from the port to the pin,
+# since the partition sits on the south edge right above these pins.
 foreach lane {0 1 2 3} {
-  set_max_delay 640 -ignore_clock_latency -from [get_ports rx_rst_n$lane] -to [get_pins u_channel$lane/rx_rst_n]
+  set_max_delay 100 -ignore_clock_latency -from [get_ports rx_rst_n$lane] -to [get_pins u_channel$lane/rx_rst_n]
 }
 
 # CORE_CLK TO CSR_CLK_OUT: CORE RESET BLOCK

@@ -66,8 +66,9 @@ foreach lane {0 1 2 3} {
 }
 
 # RESETS
-# The resets stay asynchronous while shifting, and keep their bounds to the first stages.
+# The resets stay asynchronous while shifting, and keep their bounds to the first stages. Each
+# lane reset keeps the top's 100 ps share to its partition's pin.
 set_max_delay 640 -ignore_clock_latency -from [get_ports {core_rst_n csr_rst_n}]
 foreach lane {0 1 2 3} {
-  set_max_delay 640 -ignore_clock_latency -from [get_ports rx_rst_n$lane] -to [get_pins u_channel$lane/rx_rst_n]
+  set_max_delay 100 -ignore_clock_latency -from [get_ports rx_rst_n$lane] -to [get_pins u_channel$lane/rx_rst_n]
 }
