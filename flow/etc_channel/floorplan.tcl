@@ -12,23 +12,28 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # OUTLINE
-# The first outline holds the synthesized cells at 45% of the core, so that scan, the trees and
-# repair still fit under 58%. Its width is fixed by the top, which sets the partitions 10 um apart
-# on a pitch of 86.4 um: eight steps of 10.8 um, the least common step of its 0.432 um partition
-# grid and the 5.4 um M5 strap pitch of both levels, so that the top's straps line up with this
-# partition's own wherever they meet its edges. The height follows from the area.
+# The partition is judged at 58% utilization after placement with its scan flops, before the
+# clock tree. Taps, the scan flops and placement repair add 20.6% to the synthesized area (a
+# placed 3,626.5 um2 from 3,006.6), so the core holds the synthesized cells at 58% / 1.206 =
+# 48.1%, rounded to the nearest pair of rows. Its width is fixed by the top, which sets the
+# partitions 10 um apart on a pitch of 86.4 um: eight steps of 10.8 um, the least common step of
+# its 0.432 um partition grid and the 5.4 um M5 strap pitch of both levels, so that the top's
+# straps line up with this partition's own wherever they meet its edges. The height follows
+# from the area.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [instance_area $inst]}]
 }
-set core_area [expr {$cell_area / 0.45}]
+set core_area [expr {$cell_area / 0.481}]
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {4 * $row_height}]
 set top_pitch 86.4
 set sites [expr {int(floor(($top_pitch - 10.0) / $site_width)) - 40}]
 set core_width [expr {$sites * $site_width}]
-set rows [expr {2 * int(ceil($core_area / $core_width / $row_height / 2))}]
+set rows [expr {2 * int(round($core_area / $core_width / $row_height / 2))}]
 set core_height [expr {$rows * $row_height}]
+puts [format "core %.3f x %.3f um, %d rows, %.1f%% at synthesis" $core_width $core_height $rows \
+  [expr {100.0 * $cell_area / $core_width / $core_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \

@@ -210,18 +210,20 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
   $repeater setPlacementStatus PLACED
 }
 [$divider findITerm CLK] connect $net
+set branch_net [$net getName]
 foreach iterm $mux_clock_pins {
   $iterm connect $net
 }
 puts "csr clock branch: $stages repeaters over [expr {$length / $dbu}] um"
 
 # BALANCE
-# The top's core flops and the csr flops in either mode are held to one mean arrival at the
-# slow corner. Where the csr flops come late, the core tree waits behind delay buffers at its
-# root, and where they come early, the divider's clock does. The mux also passes core_clk in
-# the functional mode as far as the timer can tell, through its third term, so the early edge of
-# csr_clk follows the shift path there. That path waits until it reaches the mux with the
-# divider's output.
+# The divider is a core_clk register like any other, so its clock may come no more than 100 ps
+# before the latest register's, the partitions' included. Its branch waits until it comes at
+# most 55 ps before the mean of the top's core flops at the slow corner. The csr flops then
+# come about 130 ps after the core flops, which the timing repair of the paths between the two
+# clocks allows for. The mux also passes core_clk in the functional mode as far as the timer can
+# tell, through its third term, so the early edge of csr_clk follows the shift path there. That
+# path waits until it reaches the mux with the divider's output.
 estimate_parasitics -placement
 set slow [[lindex [sta::scenes] 0] name]
 set core_pins {}
@@ -232,11 +234,7 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
   }
 }
 set csr_pins [all_registers -clock csr_clk -clock_pins]
-foreach iterm [$core_net getITerms] {
-  if {[$iterm isInputSignal] && ![string match csr_clock_* [[$iterm getInst] getName]]} {
-    set root [$iterm getInst]
-  }
-}
+set divider_pin [get_pins [$divider getName]/CLK]
 set mux_pins [lmap iterm $mux_clock_pins {get_pins [$mux getName]/[[$iterm getMTerm] getName]}]
 foreach iterm [$mux getITerms] {
   set net [$iterm getNet]
@@ -245,23 +243,20 @@ foreach iterm [$mux getITerms] {
   }
 }
 set source_location [list [expr {$divider_x / $dbu}] [expr {$divider_y / $dbu}]]
-for {set round 0} {$round < 16} {incr round} {
+for {set round 0} {$round < 32} {incr round} {
   estimate_parasitics -placement
-  set core [tcl::mathop::+ {*}[clock_mean core_clk $slow $core_pins]]
-  set func [tcl::mathop::+ {*}[clock_mean csr_clk $slow $csr_pins]]
+  set core [expr {[tcl::mathop::+ {*}[clock_mean core_clk $slow $core_pins]] / 2}]
+  set func [expr {[tcl::mathop::+ {*}[clock_mean csr_clk $slow $csr_pins]] / 2}]
+  set divider_clock [expr {[tcl::mathop::+ {*}[clock_arrival core_clk $slow $divider_pin]] / 2}]
   set shift [lindex [clock_arrival core_clk $slow [lindex $mux_pins 0]] 1]
   set divided [lindex [clock_arrival core_clk $slow $divided_pin] 1]
-  puts [format "balance %d: core flops %.1f ps, csr flops %.1f ps, at the mux %.1f ps from the divider and %.1f ps direct" \
-    $round [expr {$core / 2}] [expr {$func / 2}] $divided $shift]
+  puts [format "balance %d: core flops %.1f ps, divider %.1f ps, csr flops %.1f ps, at the mux %.1f ps from the divider and %.1f ps direct" \
+    $round $core $divider_clock $func $divided $shift]
   if {$shift < $divided - 12} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $mux_pins -buffer_name csr_clock_shift_delay \
       -net_name csr_clock_shift_delay -location $source_location
-  } elseif {$func > $core + 24} {
-    lassign [instance_center $root] x y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$root getName]/A] \
-      -buffer_name core_clock_delay -net_name core_clock_delay -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
-  } elseif {$func < $core - 24} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -buffer_name csr_clock_delay \
+  } elseif {$divider_clock < $core - 55} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $branch_net] -buffer_name csr_clock_delay \
       -net_name csr_clock_delay -location $source_location
   } else {
     break

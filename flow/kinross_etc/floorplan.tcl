@@ -94,11 +94,16 @@ set strip_rows [expr {int(floor($south_gap / $row_height))}]
 puts [format "port strip: %d cells a partition, %.3f um, %d rows" $tsv_cells $south_gap $strip_rows]
 
 # OUTLINE
-# 2.3 to 1 above the port strip, which adds its rows. The core keeps 4 rows from the north edge and
-# none from the south one.
+# The width follows the partition row and its end strips. The height is the port strip, the
+# partitions and a band of 63 um above them, which holds the SRAMs (42 um at most) with the
+# rows between and above them for the scheduler, the crossbar and the compute port registers.
+# With the partitions at 86.4 um that gives 2.36 to 1. The core keeps 4 rows from the north edge
+# and none from the south one.
+set band_height 63.0
 set margin_y [expr {4 * $row_height}]
 set die_width [expr {$site_width * ceil(($row_end + $strip_width) / $site_width)}]
-set rows [expr {$strip_rows + 2 * int(round(($die_width / 2.3 - $margin_y) / $row_height / 2))}]
+set above_strip [expr {$south_gap - $strip_rows * $row_height + $partition_height + $band_height - $margin_y}]
+set rows [expr {$strip_rows + 2 * int(round($above_strip / $row_height / 2))}]
 set core_top [expr {$rows * $row_height}]
 set die_height [expr {$core_top + $margin_y}]
 set core_right [expr {$die_width - $margin_x}]
@@ -149,6 +154,13 @@ foreach {left right} $lanes {
 # 16 nm west of the grid.
 # A soft blockage along that edge keeps room for five hold buffers an input (0.0729 um2 each)
 # at half density, which global placement leaves free.
+# An edge of a macro must not lie on a row boundary, where the M1 and M2 rails would run half
+# over it: one grid step in five does.
+proc on_rail {y} {
+  set offset [expr {fmod($y + 1e-6, $::row_height)}]
+  return [expr {$offset < 0.02 || $offset > $::row_height - 0.02}]
+}
+
 proc place_sram {inst x facing} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -156,6 +168,9 @@ proc place_sram {inst x facing} {
   set width [expr {double([$master getWidth]) / $dbu}]
   set height [expr {double([$master getHeight]) / $dbu}]
   set y [expr {$::grid * floor(($::core_top - $height) / $::grid)}]
+  while {[on_rail $y] || [on_rail [expr {$y + $height}]]} {
+    set y [expr {$y - $::grid}]
+  }
   set inputs 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {

@@ -25,6 +25,10 @@ estimate_parasitics -global_routing
 report_layout $::env(STAGE_DIR)/global_route.txt
 
 # DETAILED ROUTE
+# The router's first call stops after a fixed number of rounds, and at this size can leave a few
+# dozen markers in the crossings west of the SRAM clusters. A second call starts from the routed
+# die and clears them.
+detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt
 detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 check_placement
