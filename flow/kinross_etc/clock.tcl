@@ -180,6 +180,38 @@ foreach sram [dict keys $srams] {
   $leaf setPlacementStatus PLACED
 }
 
+# BROADCAST INPUT STAGE
+# The west stage's flops take the broadcast straight from its pins. The input budget counts
+# from the early clock of the register nearest the mean, while these flops stand at the far west
+# end and take a late one, so every bit would need several hold buffers. Their leaf buffers take
+# their clock one tree level earlier, which keeps them within the port registers' spread.
+set moved 0
+foreach leaf [dict keys $leaves] {
+  set output [[$leaf findITerm Y] getNet]
+  set sinks 0
+  set west 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+      if {[string match *u_stage_west* [[$iterm getInst] getName]]} {
+        incr west
+      }
+    }
+  }
+  if {$sinks == 0 || $west != $sinks} {
+    continue
+  }
+  set parent [[[$leaf findITerm A] getNet] getFirstDriverInst]
+  if {$parent eq "NULL" || [$parent findITerm A] eq "NULL"} {
+    continue
+  }
+  set upper [[$parent findITerm A] getNet]
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $upper
+  incr moved
+}
+puts "broadcast input stage: $moved leaves one level earlier"
+
 # CSR CLOCK BRANCH
 # The csr tree starts behind the divider, whose clock comes straight from the port along a row of
 # repeaters, up the channel and west along the band. The mux's core_clk pins hang on the same

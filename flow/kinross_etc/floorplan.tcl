@@ -351,6 +351,18 @@ for {set channel 1} {$channel < [llength $partitions]} {incr channel} {
   lappend columns [expr {([lindex $partition_x [expr {$channel - 1}]] + $partition_width + [lindex $partition_x $channel]) / 2}]
 }
 lappend columns [expr {($row_end + $halo + $core_right) / 2}]
+# The first hop is as long as the others, so its driver, an inverter behind the west flop's
+# inverting output, takes the repeaters' drive.
+proc drive_hop {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regsub {^INVx[0-9p]+_} $master {INVx4_} strong]} {
+    error "the weight bus's first hop is driven by $master, not an inverter"
+  }
+  if {$strong ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $strong]
+  }
+}
+
 set weight_cells 0
 foreach port [port_names wbc_in_*] {
   set net [[$block findBTerm $port] getNet]
@@ -371,6 +383,9 @@ foreach port [port_names wbc_in_*] {
     if {[string match weight_repeater* [$inst getName]]} {
       incr column
       set x [lindex $columns $column]
+      if {$column == 1} {
+        drive_hop $previous
+      }
     } elseif {$column == 0} {
       set x [lindex $columns 0]
     } else {
@@ -379,6 +394,7 @@ foreach port [port_names wbc_in_*] {
     $inst setLocation [um $x] $y
     $inst setPlacementStatus FIRM
     incr weight_cells
+    set previous $inst
     set net NULL
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {

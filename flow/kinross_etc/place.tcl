@@ -60,6 +60,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The hops between the strips stay as the floorplan built them: a strong driver and a repeater in
+# each channel carry every bit within the slew limit, and a buffer added in a hop over a
+# partition finds no row there and goes down into the port strip and back.
+set bus_nets {}
+foreach inst [$block getInsts] {
+  if {![string match weight_repeater* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] eq "SIGNAL" && $net ne "NULL"} {
+      $net setDoNotTouch 1
+      dict set bus_nets [$net getName] 1
+    }
+  }
+}
+puts "weight bus: [dict size $bus_nets] hop nets kept from repair"
+
 # SCAN ENABLE TREE
 # Leaves over runs of neighbouring scan flops, taken in a serpentine through the whole core.
 set scan_flops {}

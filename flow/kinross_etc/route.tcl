@@ -14,11 +14,11 @@ set ::clock_tree_built 1
 read_mode_constraints $timing_modes $::env(SDC_FILE)
 
 # TIMING REPAIR ON GLOBAL ROUTES
-# Hold is repaired with 15 ps in hand, because flat timing reads a partition's hold a few ps
-# worse than its timing view does.
+# Hold keeps the 10 ps of the clock-tree stage. The few ps by which flat timing reads hold worse
+# than the views do lie inside the partitions, which keep 15 ps of their own.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
