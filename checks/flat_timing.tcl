@@ -93,40 +93,38 @@ puts $figures "unannotated_loaded_drivers [llength $missing] [join [lrange $miss
 # GRAY POINTER BUSES
 # Measured ahead of the partition's crossing exceptions, which take the hold check off these
 # paths. Each bit's data path runs from the launching flop's clock pin to the first synchronizer
-# stage, late for its longest and early for its shortest delay.
-if {$corner eq "SS"} {
-  set gray [open $out/gray_$corner.txt w]
-  foreach partition $partitions {
-    foreach {bus source target} {
-      write *u_elastic_buffer*write_gray* *u_write_pointer_sync*stage1*
-      read *u_elastic_buffer*read_gray* *u_read_pointer_sync*stage1*
-    } {
-      set sources [get_cells $partition/$source]
-      set targets [get_cells $partition/$target]
-      puts $gray "bus_$partition/$bus [llength $sources] [llength $targets]"
-      foreach target_cell $targets {
-        set target_pin [get_pins [get_full_name $target_cell]/D]
-        set delays {}
-        set launch {}
-        foreach {type clock_property} {max arrival_max_rise min arrival_min_rise} {
-          set path [lindex [find_timing_paths -from $sources -to $target_pin -path_delay $type \
-            -group_path_count 1 -endpoint_path_count 1] 0]
-          if {$path eq ""} {
-            lappend delays none
-            continue
-          }
-          set start_cell [get_cells -of_objects [get_property $path startpoint]]
-          set launch [get_full_name $start_cell]
-          set clock_arrival [get_property [get_pins $launch/CLK] $clock_property]
-          set data_arrival [get_property [lindex [get_property $path points] end] arrival]
-          lappend delays [format %.2f [expr {$data_arrival - $clock_arrival}]]
+# stage, late for its longest and early for its shortest delay, at each corner.
+set gray [open $out/gray_$corner.txt w]
+foreach partition $partitions {
+  foreach {bus source target} {
+    write *u_elastic_buffer*write_gray* *u_write_pointer_sync*stage1*
+    read *u_elastic_buffer*read_gray* *u_read_pointer_sync*stage1*
+  } {
+    set sources [get_cells $partition/$source]
+    set targets [get_cells $partition/$target]
+    puts $gray "bus_$partition/$bus [llength $sources] [llength $targets]"
+    foreach target_cell $targets {
+      set target_pin [get_pins [get_full_name $target_cell]/D]
+      set delays {}
+      set launch {}
+      foreach {type clock_property} {max arrival_max_rise min arrival_min_rise} {
+        set path [lindex [find_timing_paths -from $sources -to $target_pin -path_delay $type \
+          -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path eq ""} {
+          lappend delays none
+          continue
         }
-        puts $gray "bit_[get_full_name $target_cell] $bus $partition $delays $launch"
+        set start_cell [get_cells -of_objects [get_property $path startpoint]]
+        set launch [get_full_name $start_cell]
+        set clock_arrival [get_property [get_pins $launch/CLK] $clock_property]
+        set data_arrival [get_property [lindex [get_property $path points] end] arrival]
+        lappend delays [format %.2f [expr {$data_arrival - $clock_arrival}]]
       }
+      puts $gray "bit_[get_full_name $target_cell] $bus $partition $delays $launch"
     }
   }
-  close $gray
 }
+close $gray
 
 # PARTITION CROSSINGS
 # The partition's own constraints bound its crossings between the strobe and core_clk. They are
