@@ -72,7 +72,7 @@ check-clock-tree: $(CHECKS)/timing/flat_SS.txt $(CHECKS)/timing/flat_FF.txt
 	@$(CHECK_PYTHON) checks/clock_tree.py --dir $(CHECKS)/timing $(CHECK_NETLISTS) > $(CHECKS)/clock_tree.txt; \
 	status=$$?; cat $(CHECKS)/clock_tree.txt; exit $$status
 
-check-gray-pointers: $(CHECKS)/timing/flat_SS.txt
+check-gray-pointers: $(CHECKS)/timing/flat_SS.txt $(CHECKS)/timing/flat_FF.txt
 	@$(CHECK_PYTHON) checks/gray_pointers.py --dir $(CHECKS)/timing $(CHECK_NETLISTS) \
 	  --spef $(CHECK_PARTITION_FINAL)/final.spef --package rtl/common/etc_pkg.sv \
 	  --report $(CHECKS)/gray_pointers.rst > $(CHECKS)/gray_pointers.txt; \
