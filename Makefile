@@ -15,3 +15,4 @@ include tb/bench.mk
 include tools/flow.mk
 -include tools/ci.mk
 -include tools/checks.mk
+-include tools/handoff.mk
