@@ -59,6 +59,7 @@ module etc_tb_edram_channel
   longint              group_refresh [SUBARRAYS][1 << GROUP_W];
   longint              last_activate;
   longint              max_interval;
+  longint              oldest_access;        // highest refresh age at an access, cleared by the bench
   bit                  tracking_armed;
 
   bit [ADDR_W-1:2]     vector_key;
@@ -80,6 +81,11 @@ module etc_tb_edram_channel
   int                  jitter_percent = 0;
   bit [63:0]           random_state = 64'h1;
   bit                  strobe_stopped = 0;   // no strobe edges, while the count of edges keeps pace
+  bit                  steering = 0;         // the phase follows phase_target_ps instead of the triangle
+  int                  phase_target_ps = 0;
+  int                  steer_edges = 1;      // strobe edges for each 1 ps step towards the target
+  int                  catch_up_cycles = 0;  // pause for this many periods, then run at twice the rate
+  int                  strobe_period_ps = 1000;
   longint              edge_count;
   int                  phase_ps;
   int                  phase_min_ps;
@@ -94,6 +100,7 @@ module etc_tb_edram_channel
     refreshes = 0;
     last_activate = -1000;
     max_interval = 0;
+    oldest_access = 0;
     tracking_armed = 0;
     vector_count = -1;
     vector_key = '0;
@@ -148,14 +155,23 @@ module etc_tb_edram_channel
     return '0;
   endfunction
 
-  // A valid beat that answers no read, sent a few strobe edges from now
-  function automatic void orphan_beat();
+  // Valid beats that answer no read, on consecutive strobe edges from the given one on
+  function automatic void orphan_beats(input int count, input int first_edge = 4);
     beat_t beat;
-    beat.strobe_edge = edge_count + 4;
-    beat.codeword = '0;
-    beat.local_address = '0;
-    if (beats.size() > 0) fail("beat without a read requested while reads are outstanding");
-    else beats.push_back(beat);
+    if (beats.size() > 0) begin
+      fail("beat without a read requested while reads are outstanding");
+      return;
+    end
+    for (int i = 0; i < count; i++) begin
+      beat.strobe_edge = edge_count + first_edge + i;
+      beat.codeword = '0;
+      beat.local_address = '0;
+      beats.push_back(beat);
+    end
+  endfunction
+
+  function automatic void orphan_beat();
+    orphan_beats(1);
   endfunction
 
   function automatic bit [7:0] syndrome(input bit [71:0] half);
@@ -302,6 +318,8 @@ module etc_tb_edram_channel
         if (tracking_armed && !first_refresh[subarray] && cycle - last_refresh[subarray] > age_limit)
           fail($sformatf("subarray %0d accessed at refresh age %0d, past the deadline %0d", subarray,
                          cycle - last_refresh[subarray], age_limit));
+        if (tracking_armed && !first_refresh[subarray] && cycle - last_refresh[subarray] > oldest_access)
+          oldest_access = cycle - last_refresh[subarray];
         last_access[subarray] = cycle;
       end
       if (cycle - last_activate < trrd)
@@ -396,14 +414,19 @@ module etc_tb_edram_channel
   end
 
   // STROBE
-  // The phase follows a triangle of the given amplitude with one period of 1 ps more or less at a
-  // time, and random single-picosecond steps on top.
+  // The phase follows a triangle of the given amplitude, or a target that the bench sets, with
+  // one period of 1 ps more or less at a time, and random single-picosecond steps on top.
   function automatic int wander_step();
     longint position;
     longint target;
     int step;
     step = 0;
-    if (wander_edges > 0) begin
+    if (steering) begin
+      if (edge_count % steer_edges == 0) begin
+        if (phase_target_ps > phase_ps) step = 1;
+        else if (phase_target_ps < phase_ps) step = -1;
+      end
+    end else if (wander_edges > 0) begin
       position = edge_count % wander_edges;
       if (position < wander_edges / 2) target = wander_amplitude_ps * position * 2 / wander_edges;
       else target = wander_amplitude_ps * (wander_edges - position) * 2 / wander_edges;
@@ -418,12 +441,30 @@ module etc_tb_edram_channel
     int step;
     rx_clk = 0;
     wait (strobe_configured);
+    strobe_period_ps = period_ps;
     #(initial_phase_ps);
     forever begin
       while (strobe_stopped) begin
         edge_count++;
         #(period_ps);
       end
+
+      // A pause and a burst at twice the rate bring the edges back onto their grid, so the beats
+      // of the pause arrive two per core cycle. This is a phase step far beyond the specified
+      // wander, used only to fill the elastic buffer.
+      if (catch_up_cycles > 0) begin
+        #(catch_up_cycles * period_ps);
+        strobe_period_ps = period_ps / 2;
+        repeat (2 * catch_up_cycles) begin
+          rx_clk = 1;
+          #(period_ps / 4);
+          rx_clk = 0;
+          #(period_ps / 2 - period_ps / 4);
+        end
+        strobe_period_ps = period_ps;
+        catch_up_cycles = 0;
+      end
+
       rx_clk = 1;
       #(period_ps / 2);
       rx_clk = 0;
@@ -467,8 +508,8 @@ module etc_tb_edram_channel
       launch_toggle = !launch_toggle;
       void'(beats.pop_front());
     end
-    low = period_ps * 110 / 1000;
-    high = period_ps * 375 / 1000;
+    low = strobe_period_ps * 110 / 1000;
+    high = strobe_period_ps * 375 / 1000;
     launch_delay = low + int'(pick(high - low + 1));
     #(launch_delay);
     rx_data = value;

@@ -300,6 +300,15 @@ module kinross_etc_tb;
     endcase
   endfunction
 
+  function automatic void channel_orphan_beats(input int channel, input int count, input int first_edge);
+    case (channel)
+      0: u_edram0.orphan_beats(count, first_edge);
+      1: u_edram1.orphan_beats(count, first_edge);
+      2: u_edram2.orphan_beats(count, first_edge);
+      default: u_edram3.orphan_beats(count, first_edge);
+    endcase
+  endfunction
+
   function automatic int channel_distinct_refreshed(input int channel, input longint since, input longint last_cycle);
     case (channel)
       0: return u_edram0.distinct_refreshed(since, last_cycle);
@@ -367,9 +376,9 @@ module kinross_etc_tb;
   endfunction
 
   task automatic configure_strobe(input int channel, input int extra_delay, input int amplitude_ps,
-                                  input longint wander_edges, input int jitter_percent);
+                                  input longint wander_edges, input int jitter_percent, input int initial_phase = -1);
     int phase;
-    phase = int'(pick(TEST, period_ps));
+    phase = (initial_phase < 0) ? int'(pick(TEST, period_ps)) : initial_phase;
     case (channel)
       0: begin
         u_edram0.extra_delay = extra_delay; u_edram0.initial_phase_ps = phase;
@@ -404,6 +413,54 @@ module kinross_etc_tb;
       1: return u_edram1.phase_max_ps - u_edram1.phase_min_ps;
       2: return u_edram2.phase_max_ps - u_edram2.phase_min_ps;
       default: return u_edram3.phase_max_ps - u_edram3.phase_min_ps;
+    endcase
+  endfunction
+
+  function automatic int channel_phase(input int channel);
+    case (channel)
+      0: return u_edram0.phase_ps;
+      1: return u_edram1.phase_ps;
+      2: return u_edram2.phase_ps;
+      default: return u_edram3.phase_ps;
+    endcase
+  endfunction
+
+  // The phase moves 1 ps every edges_per_ps strobe edges until it reaches the target
+  function automatic void steer_strobe(input int channel, input int target_ps, input int edges_per_ps);
+    case (channel)
+      0: begin u_edram0.phase_target_ps = target_ps; u_edram0.steer_edges = edges_per_ps; u_edram0.steering = 1; end
+      1: begin u_edram1.phase_target_ps = target_ps; u_edram1.steer_edges = edges_per_ps; u_edram1.steering = 1; end
+      2: begin u_edram2.phase_target_ps = target_ps; u_edram2.steer_edges = edges_per_ps; u_edram2.steering = 1; end
+      default: begin
+        u_edram3.phase_target_ps = target_ps; u_edram3.steer_edges = edges_per_ps; u_edram3.steering = 1;
+      end
+    endcase
+  endfunction
+
+  function automatic void set_jitter(input int channel, input int percent);
+    case (channel)
+      0: u_edram0.jitter_percent = percent;
+      1: u_edram1.jitter_percent = percent;
+      2: u_edram2.jitter_percent = percent;
+      default: u_edram3.jitter_percent = percent;
+    endcase
+  endfunction
+
+  function automatic void channel_clear_oldest_access(input int channel);
+    case (channel)
+      0: u_edram0.oldest_access = 0;
+      1: u_edram1.oldest_access = 0;
+      2: u_edram2.oldest_access = 0;
+      default: u_edram3.oldest_access = 0;
+    endcase
+  endfunction
+
+  function automatic void channel_catch_up(input int channel, input int pause_cycles);
+    case (channel)
+      0: u_edram0.catch_up_cycles = pause_cycles;
+      1: u_edram1.catch_up_cycles = pause_cycles;
+      2: u_edram2.catch_up_cycles = pause_cycles;
+      default: u_edram3.catch_up_cycles = pause_cycles;
     endcase
   endfunction
 
@@ -460,6 +517,7 @@ module kinross_etc_tb;
     entry.accept_cycle = cycle;
     entry.launched = '0;
     entry.launch_ps = '0;
+    entry.beat_number = '0;
 
     for (int q = 0; q < 4; q++) begin
       channel = quarter_channel(request.address, interleave, q);
@@ -499,7 +557,8 @@ module kinross_etc_tb;
     pending.push_back(entry);
   endfunction
 
-  function automatic void note_launch(input int channel, input int unsigned local_address, input longint edge_ps);
+  function automatic void note_launch(input int channel, input int unsigned local_address, input longint edge_ps,
+                                     input longint beat_number);
     foreach (pending[i]) begin
       if (!pending[i].write) begin
         for (int q = 0; q < 4; q++) begin
@@ -507,6 +566,7 @@ module kinross_etc_tb;
               int'(quarter_local(pending[i].address, pending[i].interleave, q)) == local_address) begin
             pending[i].launched[q] = 1;
             pending[i].launch_ps[q] = edge_ps;
+            pending[i].beat_number[q] = beat_number;
             return;
           end
         end
@@ -544,9 +604,203 @@ module kinross_etc_tb;
   endfunction
 
   longint  offer_ps = 0;
-  longint  previous_take_ps = 0;
-  longint  max_latency_ps = 0;
-  longint  latency_samples = 0;
+
+  longint launch_count [CHANNELS] = '{0, 0, 0, 0};
+
+  // ELASTIC BUFFERS AS THE BENCH SEES THEM
+  // The bench cannot look inside the design, so it rebuilds each lane's buffer from the beats it
+  // drives and the clock edges, with the specified pipeline: capture on the next strobe edge, the
+  // write and the write pointer on the one after, two synchronizer stages into core_clk, and a
+  // read in every core cycle in which the reader sees a word. The write side sees the read pointer
+  // through two strobe-domain stages and takes no word while it counts twelve. A pointer that
+  // changes in the picosecond of the sampling edge is taken as missed. Lane resets are not
+  // rebuilt, so a run turns this on only where no lane is reset.
+  bit      rebuild = 0;
+  bit      rebuild_capture [CHANNELS];
+  longint  rebuild_written [CHANNELS];
+  longint  rebuild_read [CHANNELS];
+  longint  rebuild_dropped [CHANNELS];
+  longint  rebuild_reader_sees [CHANNELS];
+  longint  rebuild_reader_stage [CHANNELS][2];
+  longint  rebuild_writer_sees [CHANNELS];
+  longint  rebuild_writer_stage [CHANNELS][2];
+  longint  rebuild_write_ps [CHANNELS][$];
+  longint  rebuild_read_ps [CHANNELS][$];
+  longint  rebuild_read_time [CHANNELS][longint];  // read edge of each beat, by its order on the lane
+  longint  rebuild_first_beat [CHANNELS];          // launch count at the clear
+  longint  rebuild_peak [CHANNELS];                // words held
+  longint  rebuild_writer_peak [CHANNELS];         // words as the write side counts them
+  longint  rebuild_recent_peak [CHANNELS];         // words held since the test last cleared it
+  longint  rebuild_empty_edges [CHANNELS];         // strobe edges that wrote no word
+  longint  last_strobe_ps [CHANNELS];
+
+  function automatic void rebuild_clear();
+    for (int c = 0; c < CHANNELS; c++) begin
+      rebuild_capture[c] = 0;
+      rebuild_written[c] = 0;
+      rebuild_read[c] = 0;
+      rebuild_dropped[c] = 0;
+      rebuild_reader_sees[c] = 0;
+      rebuild_reader_stage[c] = '{0, 0};
+      rebuild_writer_sees[c] = 0;
+      rebuild_writer_stage[c] = '{0, 0};
+      rebuild_write_ps[c].delete();
+      rebuild_read_ps[c].delete();
+      rebuild_read_time[c].delete();
+      rebuild_peak[c] = 0;
+      rebuild_writer_peak[c] = 0;
+      rebuild_recent_peak[c] = 0;
+      rebuild_empty_edges[c] = 0;
+      rebuild_first_beat[c] = launch_count[c];
+    end
+  endfunction
+
+  function automatic void rebuild_held(input int channel);
+    longint held;
+    held = rebuild_written[channel] - rebuild_read[channel];
+    if (held > rebuild_peak[channel]) rebuild_peak[channel] = held;
+    if (held > rebuild_recent_peak[channel]) rebuild_recent_peak[channel] = held;
+  endfunction
+
+  function automatic void rebuild_strobe(input int channel);
+    longint counted;
+    last_strobe_ps[channel] = $time;
+    if (!rebuild) return;
+    while (rebuild_read_ps[channel].size() > 0 && rebuild_read_ps[channel][0] < $time) begin
+      void'(rebuild_read_ps[channel].pop_front());
+      rebuild_writer_sees[channel]++;
+    end
+    if (!rebuild_capture[channel]) rebuild_empty_edges[channel]++;
+    else if (rebuild_written[channel] - rebuild_writer_stage[channel][1] >= ELASTIC_ENTRIES) rebuild_dropped[channel]++;
+    else begin
+      rebuild_written[channel]++;
+      rebuild_write_ps[channel].push_back($time);
+    end
+    rebuild_writer_stage[channel][1] = rebuild_writer_stage[channel][0];
+    rebuild_writer_stage[channel][0] = rebuild_writer_sees[channel];
+    rebuild_capture[channel] = rx_valid[channel] === 1'b1;
+    counted = rebuild_written[channel] - rebuild_writer_stage[channel][1];
+    if (counted > rebuild_writer_peak[channel]) rebuild_writer_peak[channel] = counted;
+    rebuild_held(channel);
+  endfunction
+
+  function automatic void rebuild_core(input int channel);
+    while (rebuild_write_ps[channel].size() > 0 && rebuild_write_ps[channel][0] < $time) begin
+      void'(rebuild_write_ps[channel].pop_front());
+      rebuild_reader_sees[channel]++;
+    end
+    if (rebuild_reader_stage[channel][1] > rebuild_read[channel]) begin
+      rebuild_read_time[channel][rebuild_read[channel]] = $time;
+      rebuild_read[channel]++;
+      rebuild_read_ps[channel].push_back($time);
+    end
+    rebuild_reader_stage[channel][1] = rebuild_reader_stage[channel][0];
+    rebuild_reader_stage[channel][0] = rebuild_reader_sees[channel];
+    rebuild_held(channel);
+  endfunction
+
+  always @(posedge core_clk) if (rebuild) for (int c = 0; c < CHANNELS; c++) rebuild_core(c);
+  always @(posedge rx_clk[0]) rebuild_strobe(0);
+  always @(posedge rx_clk[1]) rebuild_strobe(1);
+  always @(posedge rx_clk[2]) rebuild_strobe(2);
+  always @(posedge rx_clk[3]) rebuild_strobe(3);
+
+  // RECEIVE LATENCY
+  // Runs that judge latency keep cmp_rsp_ready high and send only reads meanwhile. The bench adds
+  // a fixed two cycles from the reassembly write to the response: the completion test and the slot
+  // read register take the first, and the crossbar writes the response-queue register, which
+  // drives cmp_rsp_valid, at the end of the second. Where every read is launched in request order
+  // (latency_in_order), each read is judged from the latest launching strobe edge of its own
+  // quarters and nothing else. Elsewhere an older read picked later holds the younger ones, which
+  // then leave one per cycle after it, so a read may also leave one cycle after the response
+  // before it, and only reads that did not leave so are timed.
+  bit      latency_in_order = 0;
+  longint  release_floor_ps = 0;            // latest launching edge of any read judged so far
+  longint  previous_offer_ps = 0;
+  longint  judged = 0;
+  longint  worst_latency_ps = 0;
+  longint  worst_latency_cycle = 0;
+  longint  widest_spread_ps = 0;
+  longint  window_start_ps = 0;             // reads launched inside this window have their own worst
+  longint  window_end_ps = 0;
+  longint  window_worst_ps = 0;
+  longint  rebuild_compared = 0;
+  longint  rebuild_agreed = 0;
+
+  function automatic void judge_latency(input expect_t entry);
+    longint earliest;
+    longint latest;
+    longint latency;
+    longint bound;
+    longint predicted;
+    longint beat;
+    int     channel;
+    bit     known;
+    bit     own;
+
+    if (entry.write || stall_percent > 0) begin
+      fail($sformatf("request %0d: receive latency judged with writes or response stalls in the stream", entry.serial));
+      return;
+    end
+    if (cmp_rsp_error !== 1'b0 || entry.launched != 4'hF) begin
+      fail($sformatf("read %0d to %h cannot be judged: error %b, quarters launched %b", entry.serial, entry.address,
+                     cmp_rsp_error, entry.launched));
+      return;
+    end
+
+    earliest = entry.launch_ps[0];
+    latest = entry.launch_ps[0];
+    for (int q = 1; q < 4; q++) begin
+      if (entry.launch_ps[q] < earliest) earliest = entry.launch_ps[q];
+      if (entry.launch_ps[q] > latest) latest = entry.launch_ps[q];
+    end
+    if (latest - earliest > widest_spread_ps) widest_spread_ps = latest - earliest;
+    latency = offer_ps - longint'(RELEASE_CYCLES) * period_ps - latest;
+    bound = latest + longint'(LATENCY_CYCLES + RELEASE_CYCLES) * period_ps;
+    judged++;
+
+    if (latency_in_order) begin
+      own = 1;
+      if (latest < release_floor_ps)
+        fail($sformatf("read %0d to %h launched %0d ps before an older read, so it was picked out of request order",
+                       entry.serial, entry.address, release_floor_ps - latest));
+    end else begin
+      own = offer_ps > previous_offer_ps + period_ps;
+      if (previous_offer_ps + period_ps > bound) bound = previous_offer_ps + period_ps;
+    end
+    if (latest > release_floor_ps) release_floor_ps = latest;
+    previous_offer_ps = offer_ps;
+    if (offer_ps > bound)
+      fail($sformatf("read %0d to %h reached the reassembly buffer %0d ps after its latest launching edge", entry.serial,
+                     entry.address, latency));
+    if (!own) return;
+
+    if (latency > worst_latency_ps) begin
+      worst_latency_ps = latency;
+      worst_latency_cycle = cycle;
+    end
+    if (latest >= window_start_ps && latest < window_end_ps && latency > window_worst_ps) window_worst_ps = latency;
+
+    // The rebuilt buffers predict the reassembly write
+    if (rebuild) begin
+      known = 1;
+      predicted = 0;
+      for (int q = 0; q < 4; q++) begin
+        channel = quarter_channel(entry.address, entry.interleave, q);
+        beat = longint'(entry.beat_number[q]) - rebuild_first_beat[channel];
+        if (!rebuild_read_time[channel].exists(beat)) known = 0;
+        else begin
+          if (rebuild_read_time[channel][beat] > predicted) predicted = rebuild_read_time[channel][beat];
+          rebuild_read_time[channel].delete(beat);
+        end
+      end
+      if (known) begin
+        rebuild_compared++;
+        if (predicted + longint'(READ_TO_REASSEMBLY) * period_ps == offer_ps - longint'(RELEASE_CYCLES) * period_ps)
+          rebuild_agreed++;
+      end
+    end
+  endfunction
 
   // A quarter accepted while its lane was down must complete with error when its response comes
   // before the lane can be up again; later, it may also have been issued after the lane came up.
@@ -586,8 +840,6 @@ module kinross_etc_tb;
 
   function automatic void check_response();
     expect_t entry;
-    longint  latest;
-    longint  bound;
 
     if (pending.size() == 0) begin
       fail("response with no request outstanding");
@@ -623,39 +875,23 @@ module kinross_etc_tb;
       end
     end
 
-    // Receive latency: launching strobe edge to the edge that raised cmp_rsp_valid
-    if (latency_check && !entry.write && cmp_rsp_error === 1'b0 && entry.launched == 4'hF) begin
-      latest = entry.launch_ps[0];
-      for (int q = 1; q < 4; q++) if (entry.launch_ps[q] > latest) latest = entry.launch_ps[q];
-      bound = latest + longint'(LATENCY_CYCLES + RELEASE_EDGES) * period_ps;
-      if (previous_take_ps + RELEASE_EDGES * period_ps > bound) bound = previous_take_ps + RELEASE_EDGES * period_ps;
-      if (offer_ps > bound)
-        fail($sformatf("read %0d to %h offered %0d ps after its latest launching edge", entry.serial,
-                       entry.address, offer_ps - latest));
-      if (offer_ps > previous_take_ps + RELEASE_EDGES * period_ps) begin
-        latency_samples++;
-        if (offer_ps - latest > max_latency_ps) max_latency_ps = offer_ps - latest;
-      end
-    end
-    previous_take_ps = $time;
+    if (latency_check) judge_latency(entry);
   endfunction
 
-  longint launch_count [CHANNELS] = '{0, 0, 0, 0};
-
   always @(launch_toggle[0]) begin
-    note_launch(0, launch_local[0], launch_edge_ps[0]);
+    note_launch(0, launch_local[0], launch_edge_ps[0], launch_count[0]);
     launch_count[0]++;
   end
   always @(launch_toggle[1]) begin
-    note_launch(1, launch_local[1], launch_edge_ps[1]);
+    note_launch(1, launch_local[1], launch_edge_ps[1], launch_count[1]);
     launch_count[1]++;
   end
   always @(launch_toggle[2]) begin
-    note_launch(2, launch_local[2], launch_edge_ps[2]);
+    note_launch(2, launch_local[2], launch_edge_ps[2], launch_count[2]);
     launch_count[2]++;
   end
   always @(launch_toggle[3]) begin
-    note_launch(3, launch_local[3], launch_edge_ps[3]);
+    note_launch(3, launch_local[3], launch_edge_ps[3], launch_count[3]);
     launch_count[3]++;
   end
 
@@ -664,6 +900,7 @@ module kinross_etc_tb;
   localparam int PROFILE_RANDOM = 1;       // reads and writes from the address pool
   localparam int PROFILE_HAMMER = 2;       // one subarray, random rows
   localparam int PROFILE_CHANNEL = 3;      // 64-byte vectors of one channel
+  localparam int PROFILE_CLEAR = 4;        // reads of the first 1024 vectors, subarrays in turn, none near a refresh
 
   request_t            request_queue [$];
   request_t            offered;
@@ -682,6 +919,44 @@ module kinross_etc_tb;
   int unsigned         probe_subarray [$];
   longint              probe_cycle [$];
 
+  // Reads of subarrays near a refresh would be picked out of request order and wait at the
+  // response port for older reads. A subarray is skipped from 40 cycles before its next refresh is
+  // due until TRFC + 12 cycles after its refresh command, and before its first refresh. The next
+  // refresh is due one mark period after the last one where the schedule table marks the
+  // subarray evenly (clear_period), and else at the deadline. Channel 0 stands for all four,
+  // which refresh alike in 16-byte interleave. A subarray is read again once TRC cycles have
+  // passed.
+  localparam int CLEAR_LEAD = 40;
+  localparam int CLEAR_TRAIL = 12;
+
+  longint              clear_last_offer [SUBARRAYS];
+  int unsigned         clear_next [SUBARRAYS];
+  int                  clear_turn = 0;
+  int                  clear_choice = -1;
+  int                  clear_period = 0;
+
+  function automatic bit refresh_near(input int unsigned subarray);
+    longint age;
+    longint due;
+    age = cycle - u_edram0.last_refresh[subarray];
+    due = (clear_period > 0) ? clear_period : deadline_of(ref_deadline);
+    return u_edram0.first_refresh[subarray] || age >= due - CLEAR_LEAD || age < trfc + CLEAR_TRAIL;
+  endfunction
+
+  function automatic bit background_available();
+    int unsigned subarray;
+    if (background_profile != PROFILE_CLEAR) return 1;
+    clear_choice = -1;
+    for (int i = 0; i < SUBARRAYS; i++) begin
+      subarray = (clear_turn + i) % SUBARRAYS;
+      if (!refresh_near(subarray) && cycle - clear_last_offer[subarray] >= trc) begin
+        clear_choice = subarray;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic request_t background_request();
     request_t request;
     request.gap = 0;
@@ -698,6 +973,14 @@ module kinross_etc_tb;
                                                    hammer_subarray);
       PROFILE_CHANNEL: request.address = ADDR_W'(((background_base + background_count % background_span) << 2) |
                                                  background_channel);
+      PROFILE_CLEAR: begin
+        request.write = 0;
+        request.data = '0;
+        request.address = ADDR_W'(clear_choice + SUBARRAYS * (clear_next[clear_choice] % (1024 / SUBARRAYS)));
+        clear_next[clear_choice]++;
+        clear_last_offer[clear_choice] = cycle;
+        clear_turn = (clear_choice + 1) % SUBARRAYS;
+      end
       default: begin
         if (request.write)
           request.address = background_base + ADDR_W'((background_count + background_span / 2) % background_span);
@@ -740,7 +1023,7 @@ module kinross_etc_tb;
         cmp_req_valid <= 0;
       end else if (request_queue.size() > 0) begin
         drive(request_queue.pop_front());
-      end else if (background && pick(DRIVER, 100) < background_rate) begin
+      end else if (background && pick(DRIVER, 100) < background_rate && background_available()) begin
         drive(background_request());
       end else begin
         cmp_req_valid <= 0;
@@ -1403,36 +1686,143 @@ module kinross_etc_tb;
   endtask
 
   // WANDER
-  // Lanes sit 0 to 3 cycles apart and wander 2.05 unit intervals in opposite directions, so the
-  // arrival spread stays within three cycles.
-  task automatic test_wander();
-    longint start;
-    int extra [CHANNELS] = '{0, 3, 1, 2};
-    int amplitude [CHANNELS] = '{2050, -2050, 2050, -2050};
-    for (int c = 0; c < CHANNELS; c++) configure_strobe(c, extra[c], amplitude[c], 20000, 10);
-    watchdog_cycles = 60000;
-    start_run();
-    preload_range(0, 1024);
-    latency_check = 1;
-    background_profile = PROFILE_SEQUENTIAL;
-    background_base = 0;
-    background_span = 1024;
-    background_write_percent = 10;
-    background_rate = 100;
-    start = cycle;
-    while (cycle < start + 40000) begin
+  // The strobes share one phase, 2 ps behind core_clk, and the lanes lie 0 to 3 edges apart,
+  // with lanes 0, 2 and 3 a little later so that no two lanes arrive more than three cycles
+  // apart. Each strobe wanders within the two unit intervals below that phase that the
+  // specification allows. Only reads are sent, to subarrays away from their refreshes, so every
+  // read is launched in request order and judged against the receive latency bound from its own
+  // strobe edges. First the lanes wander against each other under bursts of reads, and lane 1
+  // ends its excursion drifting late until the reader's synchronizer just misses the edge that
+  // moves its write pointer. Then comes the case of review row R2-4: every lane drifts two unit
+  // intervals early under an unbroken read stream, which leaves two more words waiting in each
+  // buffer and brings the latest lane, lane 1, to its worst latency. Last, the lanes drift back
+  // under bursts until the run has lasted 40,000 cycles.
+  localparam int WANDER_PS = 2000;
+  localparam int MISSED_BY_PS = 2;
+  localparam int CASE_LANE = 1;
+
+  task automatic read_bursts(input longint last_cycle);
+    while (cycle < last_cycle) begin
       background = 1;
       cycles(1 + int'(pick(TEST, 48)));
       background = 0;
       cycles(1 + int'(pick(TEST, 120)));
     end
+  endtask
+
+  function automatic bit strobes_at(input int target [CHANNELS]);
+    for (int c = 0; c < CHANNELS; c++) if (channel_phase(c) != target[c]) return 0;
+    return 1;
+  endfunction
+
+  // Picoseconds from the last core_clk rising edge to the lane's last strobe edge
+  function automatic int strobe_after_core(input int channel);
+    return int'((last_strobe_ps[channel] - period_ps / 2) % period_ps);
+  endfunction
+
+  task automatic test_wander();
+    longint start;
+    longint drift_start;
+    longint empty_edges;
+    longint held_before;
+    longint responses_before;
+    int     extra [CHANNELS] = '{0, 3, 1, 2};
+    int     trail [CHANNELS] = '{30, 0, 10, 10};
+    int     target [CHANNELS];
+    int     missed_by;
+
+    for (int c = 0; c < CHANNELS; c++)
+      configure_strobe(c, extra[c], 0, 0, 10, period_ps / 2 + MISSED_BY_PS + trail[c]);
+    watchdog_cycles = 60000;
+    start_run();
+    start = cycle;
+    rebuild_clear();
+    rebuild = 1;
+    preload_range(0, 1024);
+    for (int s = 0; s < SUBARRAYS; s++) begin
+      clear_last_offer[s] = -1000;
+      clear_next[s] = 0;
+    end
+    background_profile = PROFILE_CLEAR;
+    background_rate = 100;
+    responses_before = responses_taken;
+    latency_in_order = 1;
+    latency_check = 1;
+
+    // Marks every 256 cycles for each subarray, 16 cycles apart, so that refreshes never come
+    // together. The reads start once every subarray has been refreshed after the table's first
+    // sweep.
+    csr_write(REG_SLOT_CYCLES, 4);
+    load_table(TABLE_SPREAD, '0);
+    clear_period = 64 * 4;
+    until_cycle(table_commit_cycle + clear_period + 32);
+    for (int s = 0; s < SUBARRAYS; s++) while (cycle - u_edram0.last_refresh[s] > clear_period - 32) cycles(16);
+
+    // Lanes wander against each other, and lane 1 drifts late back to the phase just behind
+    // core_clk
+    target = '{-950, -WANDER_PS, -950, -950};
+    for (int c = 0; c < CHANNELS; c++) steer_strobe(c, target[c], (c == CASE_LANE) ? 5 : 10);
+    read_bursts(start + 10500);
+    for (int c = 0; c < CHANNELS; c++) steer_strobe(c, 0, (c == CASE_LANE) ? 5 : 10);
+    read_bursts(start + 19500);
+    for (int c = 0; c < CHANNELS; c++) set_jitter(c, 0);
+    target = '{0, 0, 0, 0};
+    while (!strobes_at(target)) read_bursts(cycle + 50);
+
+    // Case R2-4: every lane drifts early under an unbroken read stream
+    background = 1;
+    cycles(80);
+    missed_by = strobe_after_core(CASE_LANE);
+    drift_start = cycle;
+    held_before = rebuild_written[CASE_LANE] - rebuild_read[CASE_LANE];
+    rebuild_recent_peak[CASE_LANE] = 0;
+    empty_edges = rebuild_empty_edges[CASE_LANE];
+    window_start_ps = $time;
+    window_end_ps = 64'h7FFF_FFFF_FFFF_FFFF;
+    target = '{-WANDER_PS, -WANDER_PS, -WANDER_PS, -WANDER_PS};
+    for (int c = 0; c < CHANNELS; c++) steer_strobe(c, target[c], 2);
+    while (!strobes_at(target)) cycles(16);
+    cycles(40);
+    empty_edges = rebuild_empty_edges[CASE_LANE] - empty_edges;
+    window_end_ps = $time;
+    background = 0;
     drain();
+    $display("case R2-4: strobe %0d edges %0d ps after core_clk edges, then %0d cycles of reads while every strobe drifted %0d ps early, %0d strobe edges without a beat on lane %0d",
+             CASE_LANE, missed_by, cycle - drift_start, WANDER_PS, empty_edges, CASE_LANE);
+    $display("case R2-4: lane %0d held %0d words before the drift and up to %0d during it (bench reconstruction), worst latency %0.3f cycles",
+             CASE_LANE, held_before, rebuild_recent_peak[CASE_LANE], real'(window_worst_ps) / period_ps);
+    if (missed_by != MISSED_BY_PS || empty_edges != 0)
+      fail("case R2-4 not reached: the drift did not start just behind a core_clk edge or the read stream broke");
+
+    // Lanes drift back
     for (int c = 0; c < CHANNELS; c++) begin
+      set_jitter(c, 10);
+      steer_strobe(c, -WANDER_PS / 2, 4);
+    end
+    read_bursts(start + 40000);
+    drain();
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("FIGURE strobe_excursion_ui_lane%0d %0.3f", c, real'(channel_phase_span(c)) / period_ps);
       if (channel_phase_span(c) < 2 * period_ps)
         fail($sformatf("strobe %0d wandered only %0d ps", c, channel_phase_span(c)));
     end
-    if (latency_samples < 300) fail($sformatf("only %0d reads timed against the latency bound", latency_samples));
-    $display("FIGURE max_receive_latency_ps %0d", max_latency_ps);
+    $display("FIGURE lane_arrival_spread_cycles %0.3f", real'(widest_spread_ps) / period_ps);
+    if (widest_spread_ps < 5 * period_ps / 2)
+      fail($sformatf("lanes arrived at most %0d ps apart", widest_spread_ps));
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("FIGURE ebuf_peak_words_lane%0d %0d", c, rebuild_peak[c]);
+      $display("FIGURE ebuf_peak_writer_count_lane%0d %0d", c, rebuild_writer_peak[c]);
+    end
+    $display("FIGURE latency_vectors_judged %0d", judged);
+    $display("FIGURE worst_receive_latency_cycles %0.3f", real'(worst_latency_ps) / period_ps);
+    $display("receive latency: worst %0.3f cycles (response in cycle %0d) against the bound of %0d",
+             real'(worst_latency_ps) / period_ps, worst_latency_cycle, LATENCY_CYCLES);
+    $display("reconstruction: predicted reassembly writes agree with the response port for %0d of %0d reads",
+             rebuild_agreed, rebuild_compared);
+    if (judged != responses_taken - responses_before || judged < 10000)
+      fail($sformatf("%0d of %0d reads judged against the latency bound", judged, responses_taken - responses_before));
+    rebuild = 0;
     end_run();
   endtask
 
@@ -1521,10 +1911,10 @@ module kinross_etc_tb;
     default_strobes();
     watchdog_cycles = 30000;
     start_run();
-    latency_check = 1;
     fill_pool(96, 4096);
     for (int i = 0; i < 64; i++) push_request(1, address_pool[i], random_vector(TEST), int'(pick(TEST, 4)));
     drain();
+    latency_check = 1;
     for (int i = 0; i < 150; i++) begin
       push_request(0, address_pool[pick(TEST, address_pool.size())]);
       wait_queue_empty();
@@ -1543,7 +1933,69 @@ module kinross_etc_tb;
       for (int i = 0; i < 8; i++) push_request(0, address_pool[pick(TEST, address_pool.size())]);
       drain();
     end
+    latency_check = 0;
+    elastic_buffer_fill();
     end_run();
+  endtask
+
+  // ELASTIC BUFFERS FILLED
+  // Every strobe pauses for six cycles under a stream of reads and then catches up at twice the
+  // rate, which leaves eight or more words waiting in each buffer by the bench's reconstruction,
+  // short of full. The reads return their data. Then an unsolicited burst overfills one buffer at
+  // a time, 32 beats that answer no read in 16 core cycles. The lane reports an overflow and an
+  // underflow of its own, stays up, and the reads that follow return their data. The pause is a
+  // phase step far beyond the specified wander, which the buffer's occupancy assertion would
+  // report. That assertion stops at the first unsolicited beat, which this run sends earlier.
+  localparam int FILL_PAUSE = 6;
+  localparam int OVERFILL_PAUSE = 16;
+
+  task automatic elastic_buffer_fill();
+    longint launches [CHANNELS];
+    bit     flowing;
+    logic [31:0] both;
+
+    preload_range(0, 128);
+    rebuild_clear();
+    rebuild = 1;
+    for (int c = 0; c < CHANNELS; c++) launches[c] = launch_count[c];
+    for (int i = 0; i < 64; i++) push_request(0, ADDR_W'(i));
+    flowing = 0;
+    while (!flowing) begin
+      @(negedge core_clk);
+      flowing = 1;
+      for (int c = 0; c < CHANNELS; c++) if (launch_count[c] < launches[c] + 8) flowing = 0;
+    end
+    for (int c = 0; c < CHANNELS; c++) channel_catch_up(c, FILL_PAUSE);
+    drain();
+    cycles(8);
+    rebuild = 0;
+    $display("elastic buffers filled to %0d %0d %0d %0d words, the write sides counting %0d %0d %0d %0d (bench reconstruction)",
+             rebuild_peak[0], rebuild_peak[1], rebuild_peak[2], rebuild_peak[3], rebuild_writer_peak[0],
+             rebuild_writer_peak[1], rebuild_writer_peak[2], rebuild_writer_peak[3]);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (rebuild_peak[c] < 8 || rebuild_writer_peak[c] >= ELASTIC_ENTRIES)
+        fail($sformatf("elastic buffer %0d filled to %0d words, the write side counting %0d", c, rebuild_peak[c],
+                       rebuild_writer_peak[c]));
+    end
+    csr_expect(REG_STICKY, 0, 32'hFF);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      cycles(40);
+      rebuild_clear();
+      rebuild = 1;
+      channel_orphan_beats(c, 2 * OVERFILL_PAUSE, 1);
+      channel_catch_up(c, OVERFILL_PAUSE);
+      cycles(2 * OVERFILL_PAUSE + 40);
+      rebuild = 0;
+      $display("lane %0d: %0d unsolicited beats in %0d cycles, %0d of them not taken by the buffer (bench reconstruction)",
+               c, 2 * OVERFILL_PAUSE, OVERFILL_PAUSE, rebuild_dropped[c]);
+      both = (32'(1) << (STICKY_OVERFLOW + c)) | (32'(1) << (STICKY_UNDERFLOW + c));
+      csr_expect(REG_STICKY, both, 32'hFF);
+      csr_write(REG_STICKY, both);
+      csr_expect(REG_STATUS, 32'hF, 32'hF);
+      for (int i = 0; i < 16; i++) push_request(0, ADDR_W'(64 + 16 * c + i));
+      drain();
+    end
   endtask
 
   // RESETS ONE AT A TIME
@@ -1894,6 +2346,97 @@ module kinross_etc_tb;
     end
   endtask
 
+  // Refresh ages count whole ticks of 16 cycles, so a refresh in the first cycles of a tick leaves
+  // the least room before the deadline. Word 0 refreshes every subarray, then slots of 17 cycles
+  // with word k + 4 marking subarray k place a second refresh of each at every phase of the tick,
+  // and a commit without last stops the sweep. Reads then hammer each subarray with TRC = 4 from
+  // 20 cycles before its deadline on, so that its row is busy when the deadline hold begins and
+  // a read is waiting whenever the row frees. Each of four passes puts the reads' tx_cmd ages at
+  // another remainder modulo 4. At the tick phase where the refresh leaves the least room, some
+  // read then meets the first cycle past the deadline and must be held. Subarrays 17 cycles apart
+  // take reads in different cycles modulo 4, so the hammers do not delay one another.
+  localparam int HAMMER_LEAD = 20;
+  localparam int HAMMER_READS = 6;
+
+  task automatic deadline_pass(input int remainder, input longint latency, inout int unsigned row);
+    longint    refresh [SUBARRAYS];
+    longint    accept [$];
+    int        subarray [$];
+    longint    first;
+    longint    swap_cycle;
+    int        swap_subarray;
+    bit [15:0] phases;
+    int        deadline;
+
+    deadline = deadline_of(ref_deadline);
+    csr_write(REG_SLOT_CYCLES, 17);
+    for (int k = 0; k < SUBARRAYS; k++) commit_words(k + 4, k + 4, 64'(1) << k);
+    commit_word_zero(all_subarrays());
+    until_cycle(table_commit_cycle + 17 * (SUBARRAYS + 4) + 40);
+    commit_words(SUBARRAYS + 4, SUBARRAYS + 4, '0);
+
+    // Refresh commands of the marks, one at each phase of the tick
+    phases = '0;
+    for (int k = 0; k < SUBARRAYS; k++) begin
+      refresh[k] = channel_first_refresh_of(0, k, table_commit_cycle + 17 * (k + 4) - 4);
+      phases[refresh[k] % 16] = 1;
+    end
+
+    // Acceptance cycles of the reads, in order
+    for (int k = 0; k < SUBARRAYS; k++) begin
+      first = refresh[k] + deadline - HAMMER_LEAD - latency;
+      first = first + (remainder - (first + latency - refresh[k]) % 4 + 4) % 4;
+      for (int j = 0; j < HAMMER_READS; j++) begin
+        accept.push_back(first + 4 * j);
+        subarray.push_back(k);
+      end
+    end
+    for (int i = 1; i < accept.size(); i++) begin
+      for (int j = i; j > 0 && accept[j] < accept[j - 1]; j--) begin
+        swap_cycle = accept[j]; accept[j] = accept[j - 1]; accept[j - 1] = swap_cycle;
+        swap_subarray = subarray[j]; subarray[j] = subarray[j - 1]; subarray[j - 1] = swap_subarray;
+      end
+    end
+    if (phases != 16'hFFFF || accept[0] <= cycle + 2)
+      fail($sformatf("deadline case: marked refreshes at tick phases %b, first read due in cycle %0d", phases, accept[0]));
+
+    foreach (accept[i]) begin
+      until_cycle(accept[i] - 1);
+      push_request(0, make_local(row, 0, subarray[i]));
+      row++;
+    end
+    drain();
+  endtask
+
+  task automatic deadline_at_every_tick_phase();
+    longint      latency;
+    int unsigned row;
+
+    background = 0;
+    drain();
+    set_timing(REG_TRC, 4);
+
+    // Acceptance to tx_cmd of a read to a free subarray
+    probe_cycle.delete();
+    probe_subarray.delete();
+    push_request(0, make_local(3000, 0, 5), '0, 0, 1);
+    drain();
+    latency = u_edram0.last_access[5] - probe_cycle[0];
+
+    row = 2000;
+    for (int c = 0; c < CHANNELS; c++) channel_clear_oldest_access(c);
+    for (int remainder = 0; remainder < 4; remainder++) deadline_pass(remainder, latency, row);
+    $display("deadline case: %0d reads timed to the deadlines of subarrays refreshed at every tick phase, %0d cycles from acceptance to tx_cmd, oldest access at refresh age %0d",
+             4 * SUBARRAYS * HAMMER_READS, latency, u_edram0.oldest_access);
+    if (u_edram0.oldest_access < deadline_of(ref_deadline))
+      fail($sformatf("deadline case: no access reached the deadline, oldest at age %0d", u_edram0.oldest_access));
+
+    for (int k = 0; k < SUBARRAYS; k++) commit_words(k + 4, k + 4, '0);
+    commit_word_zero(all_subarrays());
+    csr_write(REG_SLOT_CYCLES, 2);
+    set_timing(REG_TRC, 10);
+  endtask
+
   task automatic test_refresh();
     longint start;
     longint base;
@@ -2039,6 +2582,8 @@ module kinross_etc_tb;
     csr_expect(REG_STICKY, 32'hF << STICKY_FORCED, 32'hF << STICKY_FORCED);
     commit_words(1, 7, '0);
     csr_write(REG_SLOT_CYCLES, 2);
+
+    deadline_at_every_tick_phase();
 
     longest = 0;
     for (int c = 0; c < CHANNELS; c++) if (channel_max_interval(c) > longest) longest = channel_max_interval(c);

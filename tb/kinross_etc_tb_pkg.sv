@@ -40,7 +40,9 @@ package kinross_etc_tb_pkg;
   localparam int READY_AFTER_RESET = 140;
   localparam int TABLE_CLEAR_CYCLES = 128;
   localparam int LATENCY_CYCLES = 12;       // strobe edge to reassembly write
-  localparam int RELEASE_EDGES = 3;         // reassembly write to cmp_rsp_valid
+  localparam int RELEASE_CYCLES = 2;        // reassembly write edge to the edge that raises cmp_rsp_valid
+  localparam int READ_TO_REASSEMBLY = 3;    // buffer read register to reassembly write: syndrome, correction, SRAM
+  localparam int ELASTIC_ENTRIES = 12;
 
   // REGISTERS
   localparam logic [11:0] REG_CTRL = 12'h000;
@@ -99,6 +101,7 @@ package kinross_etc_tb_pkg;
     longint              accept_cycle;
     bit [3:0]            launched;
     bit [3:0][63:0]      launch_ps;
+    bit [3:0][63:0]      beat_number;      // order of the quarter's beat on its lane
   } expect_t;
 
   // RANDOM NUMBERS
