@@ -107,6 +107,7 @@ module etc_channel
     .read_hold   (read_hold),
     .read_reset  (read_reset),
     .lane_up     (lane_up),
+    .orphan      (orphan),
     .read_valid  (read_valid),
     .read_data   (read_data),
     .overflow    (sts_overflow),

@@ -11,6 +11,7 @@ module etc_elastic_buffer
   input  logic              read_hold,
   input  logic              read_reset,
   input  logic              lane_up,
+  input  logic              orphan,       // a word read with no read outstanding, for the checks
   output logic              read_valid,   // a word left the buffer while the lane was up
   output logic [CODE_W-1:0] read_data,    // buffer read register
   output logic              overflow,
@@ -220,5 +221,30 @@ module etc_elastic_buffer
 
   one_read_entry: assert property (@(posedge core_clk) disable iff (read_reset || !read_side_checked)
     single_entry(read_select));
+
+  // OCCUPANCY BOUND
+  // The reader takes one word per cycle whenever it sees one. The first word of a run of reads
+  // is read one cycle after its pointer leaves the second synchronizer stage, at worst 6.03
+  // cycles after its strobe edge, and every later word one cycle after the word before it. A
+  // later word thus waits longer only by the phase that its strobe has gained since the run
+  // began. The reassembly write follows the read by 3.10 cycles, so the 12-cycle receive latency
+  // allows a gain of 2.87 unit intervals, of which wander takes two. While the gain stays below
+  // three the read side sees at most four words. A beat that answers no read shows a strobe
+  // outside its specification, so the check stops at the first one until the next read reset.
+  localparam int SEEN_WORDS_MAX = 4;
+
+  bit orphan_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (read_reset) begin
+      orphan_seen <= 1'b0;
+    end else if (orphan) begin
+      orphan_seen <= 1'b1;
+    end
+  end
+
+  read_occupancy_bound: assert property (@(posedge core_clk)
+    disable iff (read_reset || !read_side_checked || !lane_up || orphan_seen)
+    distance(write_count_seen, read_count) <= EBUF_PTR_W'(SEEN_WORDS_MAX));
 
 endmodule

@@ -252,6 +252,8 @@ module etc_access_control
       .event_sub         (event_sub[c]),
       .event_busy        (event_busy[c]),
       .event_due         (event_due[c]),
+      .refresh_state     (refresh_state[c]),
+      .refresh_pointer   (refresh_pointer[c]),
       .cleared           (table_cleared[c])
     );
   end

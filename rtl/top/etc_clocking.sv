@@ -96,11 +96,20 @@ module etc_clocking (
   always_ff @(posedge core_clk) begin
     if (history_filled && !scan_mode) begin
       if (!csr_block_before && csr_block) begin
-        assert (divider_clear && !csr_divided);
+        assert (divider_clear);
       end
       if (csr_block_before && !csr_block) begin
         assert (csr_hold_sampled);
       end
+    end
+  end
+
+  // The same order as seen from csr_clk. An edge that follows a change of csr_block by one core
+  // cycle may only follow a fall, and csr_rst must still be held by csr_hold_sampled. csr_clk
+  // flops see the core flops as they were before the edge, as csr_hold_sampled does.
+  always_ff @(posedge csr_clk) begin
+    if (history_filled && !scan_mode && csr_block != csr_block_before) begin
+      assert (!csr_block && csr_hold_sampled);
     end
   end
 

@@ -18,6 +18,10 @@ module etc_conflict_table
   input  logic                         event_busy,
   input  logic                         event_due,
 
+  // refresh state and row-group pointer of every subarray, read only by the checks
+  input  logic [SUBARRAYS-1:0][1:0]         refresh_state,
+  input  logic [SUBARRAYS-1:0][GROUP_W-1:0] refresh_pointer,
+
   output logic                         cleared
 );
 
@@ -119,12 +123,45 @@ module etc_conflict_table
     if (core_rst) reset_seen <= 1'b1;
   end
 
+  // The word read at an edge holds every event written before it, and refresh_state and
+  // refresh_pointer give the state that those events leave. In the row group that its pointer
+  // names, a subarray has its busy bit set while it refreshes and its due bit while it is due.
+  // Every other bit of the word is clear.
+  localparam logic [1:0] STATE_DUE = 2'd1;
+  localparam logic [1:0] STATE_REFRESHING = 2'd2;
+
+  function automatic logic [63:0] implied_word(input logic [GROUP_W-1:0] group,
+                                               input logic [SUB_W-1:0] sub);
+    logic [63:0] word;
+    int          first;
+    word = '0;
+    first = (int'(sub) >= SUBS_PER_WORD) ? SUBS_PER_WORD : 0;
+    for (int i = 0; i < SUBS_PER_WORD; i++) begin
+      if (first + i < SUBARRAYS && refresh_pointer[first + i] == group) begin
+        word[i] = refresh_state[first + i] == STATE_REFRESHING;
+        word[DUE_OFFSET + i] = refresh_state[first + i] == STATE_DUE;
+      end
+    end
+    return word;
+  endfunction
+
+  bit        word_checked;
+  bit [63:0] word_expected;
+
+  always_ff @(posedge core_clk) begin
+    word_checked <= read_valid && cleared && !core_rst && reset_seen;
+    word_expected <= implied_word(read_group, read_sub);
+  end
+
   // Each event is written in its own cycle, so updates can only be lost if one arrives while the
   // clear still owns the write port.
   always_ff @(posedge core_clk) begin
     if (!core_rst && reset_seen) begin
       assert (!(event_valid && clear_issue));
       assert (!(read_valid && !cleared));
+      if (word_checked) begin
+        assert (read_data == word_expected);
+      end
     end
   end
 
