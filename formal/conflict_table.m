@@ -8,9 +8,11 @@ const
   DEADLINE: TRFC + 2 * SUBARRAYS;        -- least that leaves accesses a cycle between refreshes
   LOOKAHEAD: 2;                          -- age sample to the access of the pick that its hold stops
   GUARDS: false;                         -- starvation guard
-  GUARD_EXTRA: GUARDS ? SUBARRAYS - 1 : 0;   -- guard refreshes of other subarrays ahead of an event
-  INTERVAL: DEADLINE + TRC + SUBARRAYS - 1 + GUARD_EXTRA;
-  MARK_WAIT: 4 * (SUBARRAYS - 1) + 2 * GUARD_EXTRA;
+  GUARD_EXTRA: GUARDS ? SUBARRAYS - 1 : 0;   -- other subarrays that the guard can refresh
+  INTERVAL: DEADLINE + TRC + SUBARRAYS - 1;
+  READY_WAIT: SUBARRAYS - 1;
+  COMPLETION_WAIT: 2 * (SUBARRAYS - 1) + GUARD_EXTRA;
+  MARK_WAIT: 4 * (SUBARRAYS - 1) + GUARD_EXTRA;
   SUBARRAY_SETS: 1 << SUBARRAYS;
   REQUESTS: true;                        -- false checks the refresh events alone
 
@@ -25,7 +27,7 @@ type
   refresh_timer_t: 0..TRFC-1;
   since_t: 1..TRC;
   age_t: 0..INTERVAL+1;                  -- saturates one past the bound
-  ready_wait_t: 1..SUBARRAYS-1+GUARD_EXTRA;
+  ready_wait_t: 1..READY_WAIT;
   mark_wait_t: 1..MARK_WAIT;
   refresh_t: enum { IDLE, DUE, REFRESHING };
   presence_t: array [subarray_t] of boolean;
@@ -154,7 +156,7 @@ begin
     return next_guard = 0;
   end;
   if !REQUESTS then
-    return (mask_of(guard) = 0 & !guarded) | next_guard = mask_of(guard) | next_guard = 0;
+    return next_guard = 0 | !guarded | next_guard = mask_of(guard);
   end;
   oldest := window_fill > 0 ? 1 << window[0].subarray : 0;
   if mask_of(guard) = 0 then
@@ -254,17 +256,16 @@ end;
 -- ONE CORE CYCLE
 -- Every decision in the cycle uses the registers as they were at its start. The order of issue
 -- among ready subarrays is left free.
-ruleset arrive: boolean; arrive_group: group_t; arrive_subarray: subarray_t;
-        mark_set: mask_t; issue_choice: subarray_t;
+ruleset arrivals: 0..(REQUESTS ? 1 : 0); arrive_group: 0..(REQUESTS ? GROUPS - 1 : 0);
+        arrive_subarray: 0..(REQUESTS ? SUBARRAYS - 1 : 0); issue_choice: subarray_t;
         guard_choice: 0..(GUARDS ? SUBARRAY_SETS - 1 : 0) do
 rule "cycle"
-  (arrive | (arrive_group = 0 & arrive_subarray = 0))
-  & (!arrive | (REQUESTS & !quiet & window_fill + (read_stage.valid ? 1 : 0)
-                                    + (entry_register.valid ? 1 : 0) < WINDOW))
-  & (mark_set = 0 | !quiet)
+  (arrivals = 1 | (arrive_group = 0 & arrive_subarray = 0))
+  & (arrivals = 0 | (!quiet & window_fill + (read_stage.valid ? 1 : 0)
+                              + (entry_register.valid ? 1 : 0) < WINDOW))
+  & guard_allowed(guard_choice)
   & (issue_ready(issue_choice)
      | (issue_choice = 0 & !exists s: subarray_t do issue_ready(s) end))
-  & guard_allowed(guard_choice)
 ==>
 var
   write: update_r;
@@ -297,7 +298,7 @@ begin
 
   -- table read at window entry
   -- The memory returns the old word when it is written in the same cycle, so that write is forwarded.
-  if arrive then
+  if arrivals = 1 then
     next_read.valid := true;
     next_read.group := arrive_group;
     next_read.subarray := arrive_subarray;
@@ -393,6 +394,8 @@ begin
 
   if completing then
     chosen := next_in_turn(done_waiting, done_turn);
+    assert "a completion waits more than 2(S - 1) cycles and one per other guarded subarray"
+      age[chosen] <= TRFC + COMPLETION_WAIT;
     set_update(next_update, pointer[chosen], chosen, false, false);
     next_refresh[chosen] := IDLE;
     next_pointer[chosen] := (pointer[chosen] + 1) % GROUPS;
@@ -413,7 +416,7 @@ begin
       if isundefined(ready_wait[s]) then
         ready_wait[s] := 1;
       else
-        assert "a ready refresh waits more than S - 1 cycles and the guard refreshes" ready_wait[s] < SUBARRAYS - 1 + GUARD_EXTRA;
+        assert "a ready refresh waits more than S - 1 cycles" ready_wait[s] < READY_WAIT;
         ready_wait[s] := ready_wait[s] + 1;
       end;
     else
@@ -424,7 +427,8 @@ begin
       if isundefined(mark_wait[s]) then
         mark_wait[s] := 1;
       else
-        assert "a mark waits more than 4(S - 1) cycles and two a guarded subarray" mark_wait[s] < MARK_WAIT;
+        assert "a mark waits more than 4(S - 1) cycles and one per other guarded subarray"
+          mark_wait[s] < MARK_WAIT;
         mark_wait[s] := mark_wait[s] + 1;
       end;
     else
@@ -444,27 +448,28 @@ begin
     end;
   end;
 
-  -- marks from the stagger
-  -- A mark for a subarray that is not idle is dropped, since its refresh is already due or running.
+  -- pending marks
+  -- A pending mark is dropped when its subarray leaves idle, by its mark or by a forced refresh.
   for s: subarray_t do
-    mark_pending[s] := (mark_pending[s] & refresh[s] = IDLE & !(marking & chosen = s))
-                       | in_mask(mark_set, s);
+    mark_pending[s] := mark_pending[s] & next_refresh[s] = IDLE;
   end;
 
   -- deadline hold and ages
   -- The hold is registered from the age two cycles before the pick that it stops, so it looks
-  -- LOOKAHEAD cycles ahead.
+  -- LOOKAHEAD cycles ahead. A value that no later cycle reads (the hold of a subarray just
+  -- issued, the unheld bit of a due one) is cleared, so that such states merge.
   for s: subarray_t do
     if !hold_seen[s] then
       unheld[s] := true;
     end;
-    if issuing & chosen = s then
+    if (issuing & chosen = s) | next_refresh[s] = DUE then
       unheld[s] := false;
     end;
     hold_seen[s] := refresh[s] != IDLE | deadline_hold[s] | realign[s];
     deadline_hold[s] := age[s] + LOOKAHEAD >= DEADLINE;
     if issuing & chosen = s then
       age[s] := 0;
+      deadline_hold[s] := false;
     elsif age[s] <= INTERVAL then
       age[s] := age[s] + 1;
     end;
@@ -472,10 +477,11 @@ begin
 
   -- guard refresh
   -- A guarded subarray takes no marks, and once after the guard rises it is held and refreshed
-  -- from idle, behind a refresh already running.
+  -- from idle, behind a refresh already running. The guard of the last cycle is kept only
+  -- while the guard stays, as nothing else reads it.
   for s: subarray_t do
     realign[s] := guard[s] & (!guard_seen[s] | (realign[s] & !(issuing & chosen = s)));
-    guard_seen[s] := guard[s];
+    guard_seen[s] := guard[s] & in_mask(guard_choice, s);
     guard[s] := in_mask(guard_choice, s);
   end;
   if guard_choice != 0 then
@@ -503,7 +509,10 @@ begin
   if write.valid then
     table[write.group][write.subarray] := write.bits;
   end;
-  update := next_update;
+  -- Without requests nothing reads the table, so the event register is left idle.
+  if REQUESTS then
+    update := next_update;
+  end;
   read_stage := next_read;
   entry_register := next_entry;
   window := next_window;
@@ -512,8 +521,20 @@ end;
 end;
 
 -- ENVIRONMENT
+-- A mark from the stagger is taken between two cycles, which is the same as taking it at the
+-- end of the cycle before. A mark that reaches a subarray that is not idle is dropped.
+ruleset s: subarray_t do
+rule "mark"
+  !quiet & refresh[s] = IDLE & !mark_pending[s]
+==>
+begin
+  mark_pending[s] := true;
+end;
+end;
+
+-- Without requests a stop would only withhold marks, which every path may do anyway.
 rule "requests and marks stop"
-  !quiet
+  REQUESTS & !quiet
 ==>
 begin
   quiet := true;
@@ -528,7 +549,7 @@ end;
 
 -- PROPERTIES
 invariant "table matches the refresh state"
-  forall g: group_t do forall s: subarray_t do
+  REQUESTS -> forall g: group_t do forall s: subarray_t do
     coherent(g, s, table[g][s])
   end end;
 
@@ -550,8 +571,8 @@ invariant "no table bit in the window without the hold"
     w < window_fill -> ((window[w].bits.busy | window[w].bits.due) -> hold_seen[window[w].subarray])
   end;
 
-invariant "refresh interval within D + TRC + S - 1 and the guard refreshes"
+invariant "refresh interval within D + TRC + S - 1"
   forall s: subarray_t do age[s] <= INTERVAL end;
 
 liveness "every request is picked"
-  quiet & window_fill = 0 & !read_stage.valid & !entry_register.valid;
+  !REQUESTS | (quiet & window_fill = 0 & !read_stage.valid & !entry_register.valid);

@@ -1,6 +1,6 @@
 # MODEL CHECKING
 FORMAL_BUILD = $(BUILD)/formal
-FORMAL_MODELS = request_order conflict_table refresh_events
+FORMAL_MODELS = request_order conflict_table refresh_events refresh_guard
 FORMAL_THREADS = 2
 FORMAL_CFLAGS = -std=c11 -O2 -mcx16
 RUMUR ?= rumur
@@ -21,17 +21,21 @@ $(FORMAL_BUILD)/refresh_events.m: formal/conflict_table.m
 	test $$(grep -c -e '^  SUBARRAYS: 3;' -e '^  TRFC: 1;' -e '^  REQUESTS: false;' $@.part) = 3
 	mv $@.part $@
 
-# The refresh events with the starvation guard, at two subarrays: at three the checker runs past
-# five minutes. A completion, a mark or a ready refresh can also wait behind the guard refreshes
-# of the other subarrays, so the bounds and the deadline grow by one cycle for each, as under
-# eDRAM timing in Kinross-ETC design.
+# The refresh events with the starvation guard on any set of subarrays, at three subarrays and
+# the shortest refresh. A completion can then wait behind a guard refresh of each other
+# subarray, 2(S - 1) + S - 1 events, so the least deadline that leaves accesses a cycle between
+# two refreshes is TRFC + 3S. Row groups and row timers are cut to one, since without requests
+# nothing reads them.
+REFRESH_GUARD = -e 's/^  SUBARRAYS: 2;/  SUBARRAYS: 3;/' -e 's/^  TRFC: 2;/  TRFC: 1;/' \
+                -e 's/^  GROUPS: 2;/  GROUPS: 1;/' -e 's/^  TRC: 2;/  TRC: 1;/' \
+                -e 's/^  REQUESTS: true;/  REQUESTS: false;/' -e 's/^  GUARDS: false;/  GUARDS: true;/' \
+                -e 's/^  DEADLINE: TRFC + 2 \* SUBARRAYS;/  DEADLINE: TRFC + 3 * SUBARRAYS;/'
+
 $(FORMAL_BUILD)/refresh_guard.m: formal/conflict_table.m
 	@mkdir -p $(FORMAL_BUILD)
-	sed -e 's/^  TRFC: 2;/  TRFC: 1;/' -e 's/^  REQUESTS: true;/  REQUESTS: false;/' \
-	    -e 's/^  GUARDS: false;/  GUARDS: true;/' \
-	    -e 's/^  DEADLINE: TRFC + 2 \* SUBARRAYS;/  DEADLINE: TRFC + 2 * SUBARRAYS + SUBARRAYS - 1;/' $< > $@.part
-	test $$(grep -c -e '^  TRFC: 1;' -e '^  REQUESTS: false;' -e '^  GUARDS: true;' \
-	  -e '^  DEADLINE: TRFC + 2 \* SUBARRAYS + SUBARRAYS - 1;' $@.part) = 4
+	sed $(REFRESH_GUARD) $< > $@.part
+	test $$(grep -c -e '^  SUBARRAYS: 3;' -e '^  TRFC: 1;' -e '^  GROUPS: 1;' -e '^  TRC: 1;' \
+	  -e '^  REQUESTS: false;' -e '^  GUARDS: true;' -e '^  DEADLINE: TRFC + 3 \* SUBARRAYS;' $@.part) = 7
 	mv $@.part $@
 
 model-guard: $(FORMAL_BUILD)/refresh_guard.log
@@ -57,5 +61,5 @@ $(FORMAL_BUILD)/%.log: $(FORMAL_BUILD)/%.check
 	@tail -n 3 $@
 
 # Each broken copy of a model must fail on the property it breaks.
-model-mutants: $(FORMAL_BUILD)/refresh_events.m
+model-mutants: $(FORMAL_BUILD)/refresh_events.m $(FORMAL_BUILD)/refresh_guard.m
 	$(PYTHON) formal/mutants.py --build $(FORMAL_BUILD)/mutants --derived $(FORMAL_BUILD)

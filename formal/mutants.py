@@ -119,6 +119,24 @@ MUTANTS = [
      "      if !picked & free(window[w]) then\n",
      "      if !picked & free(window[w]) & window_fill < WINDOW then\n",
      ["--deadlock-detection", "off"], "liveness property \"every request is picked\" violated"),
+    # The bounds as they stood before the guard refreshes were counted.
+    ("guard_bounds_ungrown", "refresh_guard",
+     ["  GUARD_EXTRA: GUARDS ? SUBARRAYS - 1 : 0;", "  DEADLINE: TRFC + 3 * SUBARRAYS;"],
+     ["  GUARD_EXTRA: 0;", "  DEADLINE: TRFC + 2 * SUBARRAYS;"],
+     [], "no cycle for accesses between two refreshes"),
+    ("guard_completion_wait_ungrown", "refresh_guard",
+     "  COMPLETION_WAIT: 2 * (SUBARRAYS - 1) + GUARD_EXTRA;",
+     "  COMPLETION_WAIT: 2 * (SUBARRAYS - 1);",
+     [], "a completion waits more than 2(S - 1) cycles"),
+    ("guard_mark_wait_ungrown", "refresh_guard",
+     "  MARK_WAIT: 4 * (SUBARRAYS - 1) + GUARD_EXTRA;",
+     "  MARK_WAIT: 4 * (SUBARRAYS - 1);",
+     [], "a mark waits more than 4(S - 1) cycles"),
+    # The deadline of the former guard model, one cycle for each other guarded subarray.
+    ("guard_deadline_short", "refresh_guard",
+     "  DEADLINE: TRFC + 3 * SUBARRAYS;",
+     "  DEADLINE: TRFC + 3 * SUBARRAYS - 1;",
+     [], "no cycle for accesses between two refreshes"),
 ]
 
 
