@@ -3,7 +3,9 @@ Kinross-ETC design review
 
 The design was reviewed against the specification by working concrete cases through it.
 Rows DR-1 to DR-15 come from the first review, rows R2-1 to R2-5 from the review of the
-changed design, and rows R3-1 to R3-7 from the review of the refresh rework at S = 16. Each fix is part of Kinross-ETC design, and the last column names the
+changed design, rows R3-1 to R3-7 from the review of the refresh rework at S = 16, and rows
+RV-1 to RV-8 from the review of the signed-off layouts. Each fix is part of Kinross-ETC
+design, and the last column names the
 testbench run, model or check that covers it.
 
 .. list-table::
@@ -201,7 +203,7 @@ testbench run, model or check that covers it.
        implied by the refresh flops, so the four tables change no pick.
      - minor
      - Kept, because the specification places the four 128x64 tables in the top. Their bits
-       are asserted equal to what the flops imply.
+       are asserted equal to what the flops imply, in the table controller since RV-4.
      - model (b), unit test of the access control
    * - R3-1
      - A 64-byte read needs four subarrays free in one cycle. With every table word 0xFFFF
@@ -212,7 +214,8 @@ testbench run, model or check that covers it.
      - serious
      - Starvation guard. Once the oldest window entry has waited 64 cycles, its subarrays
        take no marks and refresh once more from idle, so their windows start together. The
-       least ``REF_DEADLINE`` is 288, and a response comes within 5,100 cycles.
+       least ``REF_DEADLINE`` was 288 (304 since M-4), and a response comes within 5,100
+       cycles.
      - unit test of the access control (dense, stagger cases, seen to fail without the guard)
    * - R3-2
      - 16-byte reads to random addresses reach about 0.83 vectors per cycle at S = 16,
@@ -234,8 +237,8 @@ testbench run, model or check that covers it.
      - The mark spacing rule left out marks dropped while the subarray refreshes, so a legal
        table could leave a refresh to the deadline.
      - minor
-     - Marks at most D - 6S - ``TRFC`` - 40 apart (292 cycles at reset values). A waiting
-       mark is dropped when its subarray refreshes from idle.
+     - Marks at most D - 6S - ``TRFC`` - 40 apart (292 cycles at reset values; - 52 and
+       280 cycles since M-4). A waiting mark is dropped when its subarray refreshes from idle.
      - refresh
    * - R3-5
      - A new ``REF_DEADLINE`` taken in traffic let a picked read reach ``tx_cmd`` past the
@@ -247,7 +250,7 @@ testbench run, model or check that covers it.
      - Register values outside their ranges had no defined effect (``REF_DEADLINE`` 16
        holds every subarray always, ``TRRD`` 0, ``TRFC`` below 4, ``SLOT_CYCLES`` 0).
      - minor
-     - Each is clamped where it is used: ``REF_DEADLINE`` to 288, ``TRRD`` 0 and
+     - Each is clamped where it is used: ``REF_DEADLINE`` to 288 (304 since M-4), ``TRRD`` 0 and
        ``SLOT_CYCLES`` 0 to 1, ``TRC`` and ``TRFC`` to 4.
      - unit test of the access control, channel unit test
    * - R3-7
@@ -270,15 +273,121 @@ testbench run, model or check that covers it.
      - The grown bounds of M-4 are not proved. At two subarrays the guard model passes with
        and without them, and at three it ran past five minutes undecided.
      - minor
-     - Open. The bounds rest on the derivation in the specification (eDRAM timing).
-     - none beyond the derivation
+     - Closed by RV-8: the cut-down model at three subarrays decides in 33 s.
+     - model (refresh events with the guard)
    * - W-3
      - Mutants that survive the testbench at the top: a refresh-age tick one cycle off (9),
        conflict-table due bits (11, 92), schedule-table bit 45 (22), a doubled elastic-buffer
        write select (94), a partition timer load seen only in its sticky bit (99).
      - minor
-     - 9 breaks the deadline hold for two cycles and is caught on some seeds only; a
-       reliable test needs a refresh in the first cycles of a tick. 11 and 92 change only the
-       table bits of W-1. Bit 45 is unused at S = 16. 94 corrupts data only with eight or more
-       words waiting, beyond the specified wander. 99 is caught by the channel unit test.
-     - mutants (top 27 of 30, partition 30 of 30)
+     - Answered in RV-4: 9 and 94 are caught by new cases, 22 is equivalent, and 11, 92
+       and 99 stay with their reasons.
+     - mutants (top 28 of 30 and 18 of 20, partition 30 of 30)
+   * - RV-1
+     - The partition placed at 54.2% against the specified 58%, so each partition was about 7%
+       larger than needed and the outline followed. The floorplan checks held 58% as a
+       ceiling only, and the specification judged it after the clock tree, where the
+       floorplan cannot hold it.
+     - serious
+     - The core holds the synthesized cells at 58 / 1.206 = 48.1%, from the growth measured
+       to placement, and the partition is 76.356 x 86.4 um. Utilization is judged after
+       placement with the scan flops, before the tree, at 58% +/- 0.5 points, and both
+       checks failed on the old partition (54.25%). The outline is the strip, the partition
+       and a 63 um band, 357.16 x 151.2 um (2.36:1). Both die-area goals are met (6,597 and
+       54,002 um²). A 45 um band again failed at global route (-192 ps, overflow).
+     - floorplan check, CI floorplan check (57.86%), sign-off goals, record
+       utilization_closure
+   * - RV-2
+     - The cell count was compared with the specification's placed instances at synthesis.
+       Placed and routed, the design holds more, and the classes of the growth were not
+       known.
+     - minor
+     - Counts by class at each stage over both levels: 139,615 placed and 152,046 routed
+       without taps, fillers and macros. The growth is repair on unbuffered high-fanout nets
+       and band wires, hold padding and port buffers. Repair on the weight bus's hops and
+       the broadcast inputs' hold were fixed in the flow. The specification gives the
+       corrected size and its reasons, and S stays at the bottom of its range.
+     - record cell_counts
+   * - RV-3
+     - The wander run judged a read's latency only where the previous response had not held
+       it back, so in the unbroken stream where wander builds up in the elastic buffer no
+       read was judged, and the maximum read exactly 10,000 ps.
+     - serious
+     - Every read of the wander run is judged from its latest lane's launching edge plus two
+       release cycles, with no allowance. The run reaches the case of R2-4 (a strobe edge
+       2 ps behind a core_clk edge, then 2 unit intervals early under 4,075 cycles of
+       reads): 12,510 reads judged, worst 9.998 cycles in RTL with ideal clocks, which with
+       the 1.13 cycles of insertion, crossing and SRAM clock gives 11.13 of 12. An assertion
+       holds the read side of each elastic buffer to four words, the bound that the budget
+       allows, and failed at three on a 2.05 unit-interval drift and at one on the old bench.
+     - wander, assertion in every run
+   * - RV-4
+     - Six top mutants survived (9, 11, 22, 92, 94, 99), and the table assertion that W-1
+       names was not where the top bench sees it.
+     - minor
+     - 9: a refresh at each of the 16 phases of the age tick, caught on every seed tried.
+       94: an elastic-buffer fill and an overflow by unsolicited beats with its sticky
+       report, caught. 11 and 92: the table-word assertion is now in the table controller and
+       fails on mutant 11 applied by hand, but the mutant runs leave assertions out. 11
+       changes no port in any run, and 92 moves two accesses by a cycle, an order that the
+       specification leaves free, so neither can be caught against the specification
+       without a cycle-exact reference. 22: the only reader of the schedule table takes bits
+       15 to 0 and no register reads the table back, so no input sequence reaches bit 45 at
+       S = 16. 99 is caught by the channel unit test, an extra bench of the partition only.
+     - mutants (top 28 of 30, 18 of 20), refresh, sparse
+   * - RV-5
+     - The sign-off command read 186 ps of clock skew for the top while the flat check read
+       29.2 ps. Its figure is the spread of the top's core_clk registers, from the csr_clk
+       divider at 155 ps to a csr flop at 343 ps in the shift mode (177 ps in the functional
+       mode), and the flat check had left the divider out.
+     - serious
+     - The divider counts as a core_clk register, and the flat check failed with it on the
+       old layout (187.5 ps). Its clock now comes within 55 ps of the core flops' mean, and
+       the csr flops come about 145 ps after the core flops, which timing repair takes on the
+       paths between the two clocks. The flat check reads 70.0 ps over 22,297 registers at
+       SS. In the shift mode the csr flops are core_clk registers and keep that offset, so
+       the sign-off command's figure, taken over both modes, stays above 100 ps there.
+     - flat clock-tree check, sign-off clocks
+   * - RV-6
+     - The top bounded each lane reset to its partition pin at 640 ps, and the partition
+       bounds its own part at 540 ps, so the two levels allowed 1,180 ps.
+     - minor
+     - The top holds its 100 ps share in both modes (59 ps of slack at SS).
+     - sign-off slack and constrained
+   * - RV-7
+     - The setup false path from csr_block to the AXI4-Lite ready and valid outputs rests on
+       the order of events after a core reset, and no check watched the csr_clk edges.
+     - minor
+     - A check on every csr_clk edge requires that a change of csr_block on the last core
+       edge is a fall with csr_hold_sampled still set. With the rise and fall checks it was
+       seen to fail on two changed reset orders in the four runs with mid-run core resets.
+       The rise check's term on the divider's output was dropped, because it read a value
+       written on the same edge. The csr_block path to the outputs stays unbounded in setup.
+     - resets, reset_all, credits, resets_random
+   * - RV-8
+     - The guard model at three subarrays ran past five minutes undecided (W-2).
+     - minor
+     - Cut down to one row group and a row cycle of one, with idle values cleared and marks
+       as a rule of their own: 1,890,375 states in 33 s. It fails with the old bounds and
+       passes with the grown ones. The model's own least deadline is tRFC + 3S, one cycle
+       more than its old stand-in, and the RTL's 304 stands. Four broken copies are reported.
+     - model (refresh events with the guard), model mutants
+   * - W-4
+     - The bench overfilled an elastic buffer with real reads and the design returned wrong
+       data and stalled. The specification gives overflow only as a sticky report, and not
+       which beat is lost or what follows.
+     - minor
+     - Open. The bench overfills only with unsolicited beats, and its fill case passes the
+       occupancy assertion only because an earlier unsolicited beat in the same run has
+       switched that assertion off.
+     - sparse
+   * - W-5
+     - The top's Liberty views read six AXI4-Lite outputs 10.3 to 16.8 ps worse in setup than
+       flat timing, since a view cannot carry the clock reconvergence that csr_clk_out shares
+       with the csr flops, and ``axi_rvalid``'s hold 17.3 ps better. The timer writes one
+       clock's arcs at an output, and the views keep the csr flops' arcs, so the shortest hold
+       path, from csr_block on core_clk, is left out.
+     - minor
+     - Open. The integration notes ask for 18 ps of hold margin on the five ready and valid
+       outputs. The read-back fails on these seven of 96 port checks.
+     - make handoff (timing read-back), record handoff_views

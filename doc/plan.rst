@@ -344,6 +344,10 @@ to the response queue, is:
    * - Total
      - 33
 
+In the RTL the response reaches the port two cycles after the reassembly write, because the
+completion test and the slot read share a cycle. The table keeps three, which sizes the slots
+with a cycle in hand.
+
 With 16-byte interleave a vector takes one slot, and at one vector per cycle the slots in
 use are the 16 window entries, the round trip and the response queue,
 16 + 33 + 3 = 52 of 64. With 64-byte interleave a vector takes four slots and release
@@ -576,6 +580,19 @@ about three cycles late, and wander adds two more. It sees at most ten entries. 
 not reached in normal operation, and overflow and underflow are guarded and reported as
 sticky status.
 
+As the read side sees it, the buffer holds at most four words while the strobe stays within
+its specification. The first word of a run of reads is read one cycle after its pointer
+leaves the second synchronizer stage, at worst 6.03 cycles after its strobe edge, and every
+later word one cycle after the one before it. A later word thus waits longer only by the
+phase that its strobe has gained since the run began. The reassembly write follows the read
+by 3.10 cycles, so the 12-cycle budget allows a gain of 12 - 9.13 = 2.87 unit intervals, of
+which the specified wander uses two (11.13 cycles). With a gain of g unit intervals the read
+side sees at most 1 + ceil(g) words, three at exactly two unit intervals and four for any gain
+under three. An assertion in the buffer holds the read side to four words while the lane is
+up, until a beat arrives that answers no read. The wander run stays within it, and its own
+reconstruction, which counts a word from its strobe edge to its read, finds at most five
+(record handoff_results).
+
 The pointers count modulo 24, twice the depth, which tells full from empty. They are
 carried as the 5-bit reflected Gray code of count + 4. The wrap from 23 to 0 (the codes
 of 27 and 4) then changes one bit, as the other steps do.
@@ -630,17 +647,26 @@ as the top's limits give it, and the partition is closed against the same budget
 Floorplan
 ---------
 
-The outline is about 330 um by 143 um (2.3:1). Partition utilization of 58% is judged on
-the placed partition after scan, the clock tree and repair, which add 15 to 30% to the
-synthesized area. The first outline is therefore set at about 45% of the synthesized area,
-which places at 0.45 x 1.15 = 52% to 0.45 x 1.30 = 58.5%.
+The partition is sized to 58% utilization after placement with its scan flops, before the
+clock tree, within half a point either way. That is the stage at which the floorplan can hold
+it; the tree, hold repair and routing add about 2.5 points more (60.4% on the routed
+partition, record utilization_closure). Taps, scan flops and placement repair add 20.6% to
+the synthesized area (3,006.6 um² to 3,626.5 um² in the placement of record
+s16_closure), so the partition's core holds the synthesized cells at 58 / 1.206 = 48.1%,
+rounded to the nearest pair of rows (0.35 points a pair).
 
-As built, the outline is 357.16 x 157.14 um (2.27:1). The partitions are 76.356 x 92.34 um,
-so that their M5 straps and the top's share an 86.4 um pitch and the top's wires meet no
-strap at a partition edge. Each partition stands on a strip of rows 1.728 um tall that
-holds the buffers of its TSV ports right under its pins, because every port needs a buffer.
-The band above is 63 um tall, since a 45 um band did not route (record s16_closure). The
-figures below give the first plan.
+As built, the partitions are 76.356 x 86.4 um (6,597 um²), so that their M5 straps and the
+top's share an 86.4 um pitch and the top's wires meet no strap at a partition edge. Each
+partition stands on a strip of rows 1.728 um tall that holds the buffers of its TSV ports
+right under its pins, because every port needs a buffer. The band above is 63 um tall, and
+the outline is 357.16 x 151.2 um (54,002 um², 2.36:1).
+
+The band height is set by the outline and checked by routing. The width follows from four
+partitions, three 10 um channels and the end strips. A band of 60.7 um gives 2.4:1 and one of
+66.3 um gives 2.3:1, and 63 um lies between. A 45 um band, tried again at global route on
+the present partitions, left 4 tracks of overflow west of channel 2's SRAMs and setup at
+-192 ps after repair, with the band's rows at 43 to 47% before the tree (record
+utilization_closure). It would also give 2.68:1. The figures below give the first plan.
 
 .. list-table::
    :header-rows: 1
@@ -704,6 +730,12 @@ Clock tree, power and scan
   minus the partition's own insertion. The limits are 600 ps insertion and 100 ps skew
   over all ``core_clk`` registers, partitions included. Deskew depends on this, because
   ``core_clk`` must reach all four elastic-buffer read sides within the skew.
+* The ``csr_clk`` divider is a ``core_clk`` register and counts in that skew. Its clock
+  comes from a branch off the port, delayed until it arrives at most 55 ps before the mean
+  of the top's core flops. The csr flops, behind the divider, the clock mux and their own
+  tree, then come about 145 ps after the core flops, and the paths between the two clocks
+  are repaired for that offset. In the shift mode the mux's ``core_clk`` input is delayed
+  to match, so the csr flops keep that offset there too.
 * Each ``rx_clk`` tree is local to its partition. The rx domain (about 1,900 flops,
   mostly the 12 x 144 buffer bits and the 145 capture flops) is kept in a region along the
   partition's south edge, a strip about 15 um tall at half density. The limits are 350 ps
@@ -757,6 +789,38 @@ S = 16 comes nearest the total and the top's estimate, and the design is built a
 The top stays above its estimate at every S, because the access control holds about 3,800
 flops at S = 16 and each costs about three cells.
 
+Placed, the design is larger than the estimate of 110,000 instances, because the top's own
+logic is, and S is already at the bottom of its range. The layouts of runs 16 and 20 (record
+cell_counts) count, without taps, fillers and macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized
+     - Placed
+     - Routed
+   * - ``etc_channel``, each
+     - 20,453
+     - 22,326
+     - 23,868
+   * - ``kinross_etc``, its own cells
+     - 33,349
+     - 50,311
+     - 56,574
+   * - Whole block
+     - 115,161
+     - 139,615
+     - 152,046
+
+The corrected size is therefore about 140,000 placed instances and 152,000 routed, 9,584
+taps and the 13 SRAMs besides. Of the 17,000 cells that the top adds at placement, 12,088
+are repair buffers on its high-fanout nets, which synthesis leaves unbuffered, and on the
+512-bit write data and partition return bits that cross the band, 2,985 are port buffers and
+1,539 the broadcast repeaters. Hold buffers (10,107 over all levels) come mostly from the
+read data of the TSV ports, whose shift-mode budget starts at the strobe edge, and from the
+broadcast inputs and the SRAM inputs at the top.
+
 Same-address order needs no address check in the window. Two requests to one vector address
 map to the same channels, subarrays, row group and table bits, so the free test passes both
 or neither, and the older one, picked first, holds the younger for tRC. An assertion in the
@@ -784,10 +848,11 @@ We check the request ordering and the conflict-table pipeline with two Murphi mo
 formal/. ``make model`` translates them with rumur (Debian package ``rumur``), compiles each
 checker with ``-O2 -mcx16``, runs it on two threads with a limit of five minutes, and fails on
 an error, a deadlock or a time-out. It runs three checkers: the ordering model, the pipeline
-model, and the refresh-events run, which the build derives from the pipeline model.
-``make model-guard`` runs the refresh events with the starvation guard, and
+model, and the refresh-events runs without and with the starvation guard, which the build
+derives from the pipeline model. ``make model-guard`` runs the last alone, and
 ``make model-mutants`` breaks the models once for each property and requires the checker to
-report that property (25 broken copies, all reported). None of these targets runs in CI.
+report that property (29 broken copies, all reported). None of these targets runs in CI. The
+whole of ``make model`` takes about 145 s.
 
 The request-ordering model (``request_order.m``) works on messages. The cluster sends reads
 and writes in either interleave, the window picks any entry that the order rule allows,
@@ -829,7 +894,7 @@ at any time, and the order of issue among ready subarrays is left free.
        request responds while a lane stays down
      - conflict tables, row cycles, tRRD, refresh, the response queue, resets, ECC,
        AXI4-Lite
-     - 1,887,744 states, 88 s
+     - 1,887,744 states, 84 s
    * - Conflict-table pipeline
      - 1 channel, 2 subarrays, 2 row groups, window 2, tRC 2, tRFC 2, D 6
      - no stale bit in the table or on the entry path, no table bit in the window without
@@ -841,29 +906,50 @@ at any time, and the order of issue among ready subarrays is left free.
      - lanes, tRRD, 64-byte vectors and the reservation, other channels, age ticks, the
        starvation guard, the two-word format above S = 32, the clear after reset, register
        changes, the sticky bit
-     - 708,742 states, 90 s
+     - 348,034 states, 19 s
    * - Refresh events
      - 1 channel, 3 subarrays, tRFC 1, D 7, no requests
      - the refresh checks above
      - as above, and the entry path and window
-     - 543,874 states, 30 s
+     - 115,224 states, 1 s
    * - Refresh events with the guard
-     - 1 channel, 2 subarrays, tRFC 1, D 6, the guard on any set of subarrays
-     - the refresh checks above, each bound grown by one cycle (two for a mark) for each
-       other guarded subarray
-     - as above
-     - 107,782 states, 2 s
+     - 1 channel, 3 subarrays, 1 row group, tRC 1, tRFC 1, D 10, the guard rising once on
+       any set of subarrays
+     - the refresh checks above, a completion waits at most 2(S - 1) + (S - 1) events and a
+       mark 4(S - 1) + (S - 1)
+     - as above, and requests and the pick, row cycles, guards closer together than the
+       waits it checks
+     - 1,890,375 states, 33 s
 
 The refresh bounds are checked as safety properties on every path. Deadlock freedom of
 requests is checked as liveness (from every state some path reaches the goal), not under
 fairness. At two subarrays the S - 1 wait cannot tell issue-first from completion-first,
 which is why the refresh events run at three. With requests and the guard together the
-pipeline model took 415 s, over the five-minute limit, so the guard is checked on the
-refresh events alone, and its purpose, a request that is no longer starved, rests on the
-unit test of the access control. At two subarrays the guard's extra wait does not show: the
-run also passes with the bounds that leave it out. At three subarrays, where it showed, the
-checker with the grown bounds had explored 4.5 million states after five minutes and was
-stopped, so the grown bounds rest on the derivation under eDRAM timing and are not proved.
+pipeline model took 253 s at two subarrays, too near the five-minute limit to keep, so the
+guard is checked on the refresh events alone, and its purpose, a request that is no longer
+starved, rests on the unit test of the access control.
+
+At three subarrays the guard can refresh every other subarray, as a block of four does at
+S = 16. To make that model decide within the limit it is cut down. It has one row group and
+a row cycle of one, because without requests nothing reads the pointers, row timers or table.
+The event register stays idle and marks are never stopped. Marks are a rule of their own
+between two cycles, which reaches the same states with a sixteenth of the rule instances. A
+pending mark of a subarray that is not idle, the hold of a subarray just issued, the unheld
+bit of a due one and the last guard after the guard falls are cleared, since nothing reads
+them. Uncut, the same model has 15.1 million states and takes 268 s on one run. It leaves
+out requests and the pick, row cycles, tRRD, age ticks, other channels, the sticky bit,
+register changes and guards that come closer together than the waits it checks.
+
+In that model a completion waits 2(S - 1) + (S - 1) events and a mark 4(S - 1) + (S - 1), and
+both figures are reached. The least deadline that leaves a cycle for accesses between two
+refreshes is then tRFC + 3S. With the bounds that leave the guard out the checker reports a
+completion and a mark that wait too long and a forced refresh with no cycle for accesses, and
+with a deadline of tRFC + 2S + S - 1 it still reports the last. The guard does not lengthen
+the wait of a ready refresh (S - 1) or the refresh interval, because no subarray issues twice
+while another is ready. The specification's C, which counts the guard's refreshes, is thus
+confirmed, and its mark spacing, ready wait and interval bounds are safe and a few cycles
+longer than needed. That each other guarded subarray adds one event is shown for up to two of
+them, and the block of four at S = 16 rests on the same argument.
 
 What the models settled:
 
@@ -885,7 +971,8 @@ What the models settled:
   subarrays with the guard on two, a completion waited five events where 2(S - 1) = 4 had
   been assumed, and left no cycle for accesses (M-4). C, the mark spacing and the refresh
   interval now count one cycle (two for a mark) for each guarded subarray of a block, and
-  the least deadline is 304.
+  the least deadline is 304. The cut-down guard model at three subarrays confirms the
+  completion wait exactly and the others as safe bounds.
 * A write that responds with an error may have left each of its quarters either old or
   new, up to the next write there.
 * An interleave change moves every vector address to other locations, so data written

@@ -169,3 +169,73 @@ global and detailed routing.
      - 0
      - 7,934
      - s16_closure.rst
+   * - 16
+     - etc_channel
+     - routed at 58% (76.356 x 86.4 um)
+     - +54.5
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 3,748
+     - utilization_closure.rst
+   * - 17
+     - kinross_etc
+     - routed on the 151.2 um outline, divider moved
+     - +49.3
+     - 0
+     - +12.3
+     - 
+     - 74
+     - 7,729
+     - utilization_closure.rst
+   * - 18
+     - kinross_etc
+     - routed, macros off the rail lines
+     - +49.2
+     - 0
+     - +13.7
+     - 1 edge
+     - 0
+     - 7,630
+     - utilization_closure.rst
+   * - 19
+     - kinross_etc
+     - 45 um band, stopped at global route
+     - -192.3
+     - -4,708
+     - +15.0
+     - 4 edges
+     - 
+     - 7,935
+     - utilization_closure.rst
+   * - 20
+     - kinross_etc
+     - routed, weight-bus hops, broadcast clock, hold margin
+     - +49.4
+     - 0
+     - +10.3
+     - 1 edge
+     - 0
+     - 7,462
+     - cell_counts.rst
+   * - 21
+     - etc_channel
+     - sign-off, whole run, recorded
+     - +69.2
+     - 0
+     - +13.0
+     - 
+     - 0
+     - 3,748
+     - utilization_closure.rst
+   * - 22
+     - kinross_etc
+     - sign-off, whole run, recorded
+     - +51.4
+     - 0
+     - +10.3
+     - 
+     - 0
+     - 7,462
+     - utilization_closure.rst
