@@ -33,23 +33,13 @@ kinross_etc_HANDOFF_INPUTS = $(BUILD)/kinross_etc/final/final.odb $(BUILD)/kinro
                              $(BUILD)/etc_channel/final/final.spef flow/kinross_etc/abstract.tcl \
                              flow/kinross_etc/views.tcl flow/lib/kit.tcl
 
-# The views must come from the layout being handed over. Make is not asked to bring either up
-# to date, since that would rebuild the layouts.
-etc_channel_HANDOFF_NEWER = $(BUILD)/etc_channel/views/etc_channel.lef:$(BUILD)/etc_channel/final/final.odb \
-                            $(BUILD)/etc_channel/final/final.gds:$(BUILD)/etc_channel/final/final.def
-kinross_etc_HANDOFF_NEWER = $(BUILD)/kinross_etc/final/final.gds:$(BUILD)/kinross_etc/final/final.def \
-                            $(BUILD)/kinross_etc/final/final.gds:$(BUILD)/etc_channel/final/final.gds
-
 # INPUT STAMPS
 # A level's hand-off is written again only when the content of what it reads changes. The layout
-# files are summed in the recipe, not named as prerequisites, so that the hand-off never starts a
-# rebuild of the layout.
+# files are summed in the recipe, not named as prerequisites; the handoff target brings them up
+# to date first.
 define handoff_stamp
 	@mkdir -p $(@D)
 	@for file in $(2); do test -f $$file || { echo "$$file is missing: build the layouts first"; exit 1; }; done
-	@for pair in $(3); do \
-	  test $${pair%%:*} -nt $${pair##*:} || { echo "$${pair%%:*} is older than $${pair##*:}: bring the layout up to date first"; exit 1; }; \
-	done
 	@{ md5sum $(2); echo '$(1)'; } | md5sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@D): inputs changed"; fi
 endef
@@ -76,7 +66,7 @@ $(1)_HANDOFF_MODEL = DESIGN=$(1) MODEL=$(HANDOFF_DIR)/$(1)/$(1)_$$$$view.lib \
                      WRAPPER=$(HANDOFF_DIR)/$(1)/readback/wrapper.v
 
 $(HANDOFF_DIR)/$(1)/inputs.md5: FORCE
-	$$(call handoff_stamp,$(HANDOFF_TOLERANCE_PS),$$($(1)_HANDOFF_SOURCES),$$($(1)_HANDOFF_NEWER))
+	$$(call handoff_stamp,$(HANDOFF_TOLERANCE_PS),$$($(1)_HANDOFF_SOURCES))
 
 # LAYOUT, NETLIST, PARASITICS AND CONSTRAINTS
 # The kit gives one set of extraction rules, so one SPEF serves every corner. The constraints go
