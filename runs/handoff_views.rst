@@ -108,7 +108,7 @@ Read-back of the timing views
 The wrapper instantiates the block once, by its view, and is timed with the functional
 constraints' port delays. The port budgets count from a reference register inside the block,
 which the wrapper cannot name, so the flat run at the same corner gives that register's clock
-arrival (at SS, 296.4 ps late and 253.6 ps early for ``core_clk``; 142.3 and 119.0 ps for each
+arrival (at SS, 292.6 ps late and 251.4 ps early for ``core_clk``; 142.3 and 119.0 ps for each
 strobe), and both runs then take the delays with those arrivals as numbers. The flat run on
 the constraints as they stand is listed too (as is). It is up to 30 ps better at the outputs,
 by the credit for the clock path that the reference register shares with the launching
@@ -226,7 +226,7 @@ A view of the wrong corner (the typical view timed against the slow flat run) fa
 96 checks, so the comparison does fail on a bad view.
 
 Both top misses come from the clocking of the AXI4-Lite port and not from the flat timing,
-which passes there by 28 ps or more. A view cannot carry either effect. The chip can take the
+which passes there by 23 ps or more. A view cannot carry either effect. The chip can take the
 setup pessimism, and should keep 18 ps of hold margin on ``axi_awready``, ``axi_wready``,
 ``axi_bvalid``, ``axi_arready`` and ``axi_rvalid`` against the view. Driving these five outputs
 from ``csr_clk`` registers alone would remove the second miss.
