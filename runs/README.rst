@@ -239,3 +239,23 @@ global and detailed routing.
      - 0
      - 7,462
      - utilization_closure.rst
+   * - 23
+     - both
+     - make signoff from a clean checkout of 466a904
+     - +69.2 / +51.4
+     - 0
+     - +13.0 / +10.3
+     - 
+     - 0
+     - 3,748 / 7,462
+     - release.rst
+   * - 24
+     - both
+     - signoff run --release
+     - +69.2 / +51.4
+     - 0
+     - +13.0 / +10.3
+     - 
+     - 0
+     - 3,748 / 7,462
+     - release.rst

@@ -44,3 +44,10 @@ The last RTL changes before the freeze, each with its reason:
    * - f16239c
      - refresh bounds and least deadline count the guard's refreshes
      - conflict-table model, M-4
+
+After the freeze, commit 6c23e63 added assertions only, for review findings RV-3, RV-4 and
+RV-7: the conflict-table word against the refresh flops, the csr_block changes against the
+csr_clk edges, and the elastic buffer's occupancy as the read side sees it. Two check-only
+inputs reach the table controller and the elastic buffer, which synthesis removes. The
+partition's synthesized netlist is byte for byte the same, and the top's layout stages found
+its netlist unchanged, so neither layout was rebuilt for them.

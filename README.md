@@ -10,53 +10,66 @@ lane deskew into one core clock. The block is built in ASAP7 at 1.0 GHz as a top
 
 ![Routed top: four channel partitions along the south edge, SRAMs and the top's logic in the band above, under the M8 and M9 power mesh](doc/layout.png)
 
-Both levels are signed off: `make signoff` from a clean checkout gives SIGNOFF PASS for the
-partition and the top, and every one of the project's own checks passes. SUBARRAYS is 16. The RTL is frozen at commit f16239c (runs/rtl_freeze.rst). Figures below
-come from the recorded sign-off runs of both levels on the layouts of runs 12 and 13
-(runs/s16_closure.rst) and from the project's own checks (`make checks`) on the same layouts.
-Figures that rest on the SRAMs' typical-only timing views are estimates.
+Both levels are signed off, and commit 466a904 is release 1.0. From a clean checkout of it,
+`make signoff` gives SIGNOFF PASS for the partition and the top and every one of the project's
+own checks passes, and `signoff run --release` passes at both levels (runs/release.rst).
+SUBARRAYS is 16, and the RTL is that of the freeze at commit f16239c with assertions added
+since (runs/rtl_freeze.rst). The figures below come from the recorded sign-off runs 21 and 22
+on the layouts of runs 16 and 20 (runs/utilization_closure.rst) and from the project's own
+checks (`make checks`) on the same layouts. Figures that rest on the SRAMs' typical-only
+timing views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func, with 5% OCV and 30 ps uncertainty | 1,000 ps | partition +58.0 ps, top +67.1 ps, flat across both levels +64.5 ps | sign-off 14, 15; flat check |
-| Hold at FF, func | met | partition +11.8 ps, top +11.1 ps, flat +12.1 ps | sign-off 14, 15; flat check |
-| Setup and hold in shift (200 MHz) | met | top +512.0 ps and +11.1 ps | sign-off 15 |
-| core_clk insertion and skew, partitions included | 600 ps, 100 ps | 360.2 ps, 29.2 ps over 22,296 registers at SS | own check |
-| rx_clk insertion and skew over capture flops | 350 ps, 80 ps | 146.9 ps, 9.2 ps | own check |
-| Gray pointer buses (8) from routed parasitics | 640 ps, 120 ps spread | at most 194.1 ps, spread at most 78.6 ps | own check |
-| Receive latency | 12 core cycles | at most 10,000 ps from launching strobe to response (wander run) | bench |
+| Setup at SS, func, with 5% OCV and 30 ps uncertainty | 1,000 ps | partition +69.2 ps, top +51.4 ps, flat across both levels +55.0 ps | sign-off 21, 22; flat check |
+| Hold at FF, func | met | partition +13.0 ps, top +10.3 ps, flat +10.3 ps | sign-off 21, 22; flat check |
+| Setup and hold in shift (200 MHz) | met | top +59.0 ps and +10.3 ps | sign-off 22 |
+| core_clk insertion and skew, partitions included | 600 ps, 100 ps | 335.5 ps, 70.0 ps over 22,297 registers at SS, the csr_clk divider included | own check |
+| rx_clk insertion and skew over capture flops | 350 ps, 80 ps | 148.4 ps, 11.8 ps | own check |
+| Gray pointer buses (8) from routed parasitics | 640 ps, 120 ps spread | at most 224.9 ps, spread at most 88.2 ps at SS; 102.1 ps and 38.5 ps at FF | own check |
+| Receive latency | 12 core cycles | worst 9.998 cycles over 12,510 judged reads in RTL, 11.13 with clock insertion and crossing | bench wander |
 | Peak read throughput | 950 per 1,000 cycles | 1,000 (consecutive vectors) | bench workload |
-| 40,000-cycle wander run | no overflow, no underflow | passes | bench wander |
-| SLVT share | 35% of cells | partition 0.2%, top 6.1%, whole 2.4% | own check |
-| Partition utilization | 58% | 54.2% after placement, 56.5% routed | own check |
+| 40,000-cycle wander run | no overflow, no underflow | passes; strobes 2.01 to 2.04 unit intervals, lanes 3.0 cycles apart | bench wander |
+| SLVT share | 35% of cells | partition 0.1%, top 6.1%, whole 2.3% | own check |
+| Partition utilization | 58% | 57.86% after placement, 60.41% routed | own check |
+| Die area (goals) | partition 6,680 um², top 54,400 um² | 6,597 um² and 54,002 um² | sign-off 21, 22 |
 | Channels between partitions | 12 um | 10.04 um | own check |
-| Block outline | about 2.3:1 | 357.16 x 157.14 um, 2.27:1 | own check |
-| Layers | partition M1-M5, top M7, M8-M9 power | as limited; no router violation at either level | sign-off 14, 15 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.28%, top 1.87%, from the bumps | sign-off 14, 15 |
-| DRC and LVS | no class beyond a stock block's | pass at both levels | sign-off 14, 15 |
-| Cells | about 110,000 placed | 115,038 over all levels (partition 20,453 and top 33,249 at synthesis) | sign-off 15 |
+| Block outline | about 2.3:1 | 357.16 x 151.2 um, 2.36:1 | own check |
+| Layers | partition M1-M5, top M7, M8-M9 power | as limited; no router violation at either level | sign-off 21, 22 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.30% (VDD), top 2.10% (VDD), from the bumps | sign-off 21, 22 |
+| DRC and LVS | no class beyond a stock block's | pass at both levels | sign-off 21, 22 |
+| Instances | about 110,000 placed | 139,615 placed and 152,046 routed without taps, fillers and macros; 115,161 at synthesis | runs/cell_counts.rst |
 | Scan | 16 chains, shift at 200 MHz | every chain flushed, no wrong or unknown bit | own check |
 | Four-state reset | no control output unknown | 17 outputs known from release, RTL and netlists | own check |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (partition 26 checks, top 29), recorded in runs/signoff.csv | sign-off 14, 15 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (partition 27 checks, top 29), recorded in runs/signoff.csv; release runs 28 and 30 checks | sign-off 21 to 24 |
 
-The sign-off command's own clock_skew_ns figure for the top reads 186 ps. Its definition is
-not given, and it has no limit in the configuration; the project's flat check of the
-specification's skew over every core_clk register gives 29.2 ps.
+Open or not met:
 
-Open items are listed in `doc/design_review.rst`: the starvation guard's grown refresh
-bounds rest on a derivation, since the model that would prove them runs past five minutes
-(W-2), and six mutants survive at the top with the reason for each (W-3). Random addresses
-stream at about 0.83 vectors per cycle against 1.0 for consecutive vectors (R3-2).
+- The design is larger than the specification's estimate of about 110,000 placed instances.
+  The top's own logic is 33,349 cells at synthesis against an estimate of 18,000, and S is
+  already at the bottom of its range (Kinross-ETC design, Size).
+- The sign-off command's clock_skew_ns for the top reads 189.8 ps. It is taken in the shift
+  mode, where the csr flops run on core_clk about 145 ps after the core flops, because the
+  divider now counts in the functional skew (review RV-5). In the functional mode the top's
+  core_clk registers spread over 71.4 ps.
+- The top's Liberty views differ from flat timing by more than 10 ps at seven AXI4-Lite
+  checks (review W-5); `make handoff` reports them and the item stands in `signoff/pending`.
+- Mutants 11 and 92 survive at the top, with a specification that leaves their effect free,
+  and the overflow outcome with real reads is not specified (review RV-4, W-4).
+- Random addresses stream at about 0.83 vectors per cycle against 1.0 for consecutive
+  vectors (R3-2).
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with the derivation of sizes and margins, floorplan,
   clocking and the model-checking results.
 - `doc/interface.rst`: ports, registers, address map, ordering outcomes and resets.
+- `doc/integration.rst`: the notes for chip integration.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
-- `runs/`: the table of runs and a record of each run that decided something.
-- `runs/handoff_results.rst`: the report of the eight Gray crossings from routed parasitics,
-  and the 40,000-cycle wander run.
+- `runs/`: the table of runs and a record of each run that decided something;
+  `runs/release.rst` records release 1.0.
+- `runs/handoff_results.rst`: the report of the eight Gray crossings from routed parasitics at
+  SS and FF, and the 40,000-cycle wander run.
 - `tools/README.rst`: which tool runs each step, and their versions.
 
 ## Building and testing
@@ -77,21 +90,23 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make sim` | every testbench run in the simulator, with the figures each prints |
-| `make model` | the Murphi models (needs Debian's `rumur`; outside CI); `make model-guard` adds the starvation guard |
+| `make model` | the Murphi models, the starvation guard included (needs Debian's `rumur`; outside CI) |
 | `make etc_channel-views` | the partition from RTL to GDS, its LEF and a Liberty view a corner |
 | `make kinross_etc-gds` | the top from RTL to GDS, with the partition's views |
 | `make checks` | the project's own checks on the builds: flat timing, clock trees, Gray pointer buses, floorplan figures, scan shift, four-state reset |
 | `make signoff` | both levels from the checkout to GDS, the sign-off command at each level, then `make checks` (outside CI) |
+| `make handoff` | the hand-off views of both levels and their read-back, in `build/handoff/` |
 
 Sign-off is the machine's `signoff` command, configured in `signoff/etc_channel.toml` and
 `signoff/kinross_etc.toml` with the locked limits beside them; only SIGNOFF PASS counts as
 signed off. The targets that the command does not measure are judged by the project's own checks
 (`make checks`, listed in `tools/README.rst`).
 
-The hand-off views are written under `build/`: each level's GDS, DEF, netlist and SPEF in
-`build/LEVEL/final/`, and the partition's LEF and one Liberty view per corner in
-`build/etc_channel/views/`. The constraints for both modes are `constraints/LEVEL.func.sdc`
-and `constraints/LEVEL.shift.sdc`.
+`make handoff` writes, for each level, the GDS, the abstract LEF, a Liberty view at the slow,
+typical and fast corners, the final netlist, the SPEF (the kit has one set of extraction rules,
+which serves every corner) and the SDC of both modes, as written and as the timer read them.
+The LEF is read back against the GDS, and each Liberty view against flat timing of the same
+port constraints (runs/handoff_views.rst).
 
 The project needs the installed ASAP7 kit and flow scripts (`$FLOW_HOME`), OpenROAD, Yosys,
 Verilator, KLayout, Python 3 with pytest, the `signoff` command and the four tools named in
