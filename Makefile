@@ -16,3 +16,4 @@ include tools/flow.mk
 -include tools/ci.mk
 -include tools/checks.mk
 -include tools/handoff.mk
+-include tools/eco.mk
