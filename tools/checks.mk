@@ -11,7 +11,10 @@ CHECKS = $(BUILD)/checks
 CHECK_TOP = kinross_etc
 CHECK_PARTITION = etc_channel
 CHECK_SRAMS = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
-CHECK_TOP_FINAL = $(BUILD)/$(CHECK_TOP)/final
+# The checks judge release 1.1: the ECO's layout of the top, its constraints and its patched RTL.
+CHECK_TOP_FINAL ?= $(BUILD)/eco/final
+CHECK_TOP_SDC ?= eco/constraints/$(CHECK_TOP).func.sdc
+CHECK_RTL_TREE ?= $(BUILD)/eco/src/tree
 CHECK_PARTITION_FINAL = $(BUILD)/$(CHECK_PARTITION)/final
 CHECK_LIMITS = checks/limits.toml checks/common.py
 
@@ -34,7 +37,7 @@ endef
 # One laypnr session a corner, on the final netlists and extractions of both levels. Each session
 # also measures the clock trees, and the slow one the Gray pointer buses.
 CHECK_TIMING_INPUTS = $(CHECK_TOP_FINAL)/final.v $(CHECK_TOP_FINAL)/final.spef $(CHECK_PARTITION_FINAL)/final.v \
-                      $(CHECK_PARTITION_FINAL)/final.spef constraints/$(CHECK_TOP).func.sdc checks/flat_timing.tcl \
+                      $(CHECK_PARTITION_FINAL)/final.spef $(CHECK_TOP_SDC) checks/flat_timing.tcl \
                       $(CHECK_LIMITS)
 
 $(CHECKS)/timing/inputs.md5: FORCE
@@ -49,7 +52,7 @@ define flat_session
 	SRAMS="$(CHECK_SRAMS)" TOP=$(CHECK_TOP) PARTITION=$(CHECK_PARTITION) \
 	TOP_NETLIST=$(CHECK_TOP_FINAL)/final.v TOP_SPEF=$(CHECK_TOP_FINAL)/final.spef \
 	PARTITION_NETLIST=$(CHECK_PARTITION_FINAL)/final.v PARTITION_SPEF=$(CHECK_PARTITION_FINAL)/final.spef \
-	SDC_FILE=constraints/$(CHECK_TOP).func.sdc \
+	SDC_FILE=$(CHECK_TOP_SDC) \
 	timeout 1200 $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) checks/flat_timing.tcl \
 	  > $(CHECKS)/timing/$(1).log 2>&1 \
 	  || { grep -i -B2 -A2 'error' $(CHECKS)/timing/$(1).log | tail -20; rm -f $(CHECKS)/timing/*_$(1).txt; exit 1; }
@@ -130,8 +133,10 @@ check-scan-shift: $(CHECKS)/scan/shift.log
 # The RTL runs without its assertions: from unknown state the core reset is itself unknown until
 # its synchronizer has filled, and every assertion that it disables would fire. The testbench
 # runs them from a defined start.
-CHECK_RTL_FILES = rtl/common/etc_pkg.sv $(filter-out %/etc_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
-                  $(sort $(wildcard rtl/channel/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(CHECK_SRAM_MODELS)
+CHECK_RTL = $(CHECK_RTL_TREE)/rtl
+CHECK_RTL_FILES = $(CHECK_RTL)/common/etc_pkg.sv $(filter-out %/etc_pkg.sv,$(sort $(wildcard $(CHECK_RTL)/common/*.sv))) \
+                  $(sort $(wildcard $(CHECK_RTL)/channel/*.sv)) $(sort $(wildcard $(CHECK_RTL)/top/*.sv)) \
+                  $(CHECK_SRAM_MODELS)
 
 $(CHECKS)/reset/inputs.md5: FORCE
 	$(call check_stamp,$(CHECK_RTL_FILES) $(CHECK_GATE_FILES) checks/reset_known_tb.sv checks/reset_known.py \
@@ -176,8 +181,8 @@ checks:
 	@! grep -q ' FAILED' $(CHECKS)/steps.txt
 
 # SIGN-OFF
-# Both levels to GDS from whatever the build folder holds, a sign-off run of each into its own
-# folder, then the checks above. The partition's run comes before the top's layout, whose drop
+# Both levels of release 1.0 to GDS from whatever the build folder holds, then the ECO of release
+# 1.1, a sign-off run of each into its own folder, then the checks above on release 1.1. The partition's run comes before the top's layout, whose drop
 # estimate takes the partition's power from it. Only a broken build stops the sequence.
 # $(1) level
 define signoff_run
@@ -195,8 +200,10 @@ signoff:
 	@$(call signoff_run,$(CHECK_PARTITION))
 	@$(MAKE) --no-print-directory $(CHECK_TOP)-gds
 	@$(call signoff_run,$(CHECK_TOP))
+	@$(MAKE) --no-print-directory eco-gds
+	@$(call signoff_run,$(CHECK_TOP)_eco)
 	@if $(MAKE) --no-print-directory checks; then echo "checks PASS" >> $(CHECKS)/signoff.txt; \
 	else echo "checks FAIL" >> $(CHECKS)/signoff.txt; fi
 	@echo "== sign-off"
 	@cat $(CHECKS)/signoff.txt
-	@test $$(grep -c 'SIGNOFF PASS\|checks PASS' $(CHECKS)/signoff.txt) -eq 3
+	@test $$(grep -c 'SIGNOFF PASS\|checks PASS' $(CHECKS)/signoff.txt) -eq 4

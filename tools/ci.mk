@@ -17,7 +17,8 @@ space := $(empty) $(empty)
 # Every step runs even after one has failed, so that one run shows all faults. The run fails at
 # the end if any step did.
 CI_STEPS = ci-flow ci-flow-top ci-eqcheck $(addprefix ci-early-,$(FLOW_LEVELS)) \
-           $(addprefix ci-floorplan-,$(FLOW_LEVELS)) $(addprefix ci-function-,$(FLOW_LEVELS)) model-test
+           $(addprefix ci-floorplan-,$(FLOW_LEVELS)) $(addprefix ci-function-,$(FLOW_LEVELS)) ci-function-eco \
+           model-test
 
 ci:
 	@mkdir -p $(CI)
@@ -103,13 +104,27 @@ $(addprefix ci-floorplan-,$(FLOW_LEVELS)): ci-floorplan-%: $(BUILD)/%/place/plac
 	  $(addprefix --lef ,$(filter $(BUILD)/%,$($*_IMAGE_LEFS))) --chains $(BUILD)/$*/scan/chains.txt
 
 # FUNCTION
-ci-function: $(addprefix ci-function-,$(FLOW_LEVELS))
+# The released top's RTL and bench are locked, so its mutants and coverage stay as released and the
+# ECO's patched RTL and bench take them on.
+CI_FUNCTION_etc_channel = lock,design,bench,mutants,coverage
+CI_FUNCTION_kinross_etc = lock,design,bench
+CI_FUNCTION_kinross_etc_eco = lock,design,bench,mutants,coverage
+
+ci-function: $(addprefix ci-function-,$(FLOW_LEVELS)) ci-function-eco
+
+# $(1) configuration
+define ci_function
+	@mkdir -p $(CI)
+	@echo "function checks of $(1)"
+	@$(SIGNOFF) run signoff/$(1).toml -j $(CI_FUNCTION_THREADS) --only $(CI_FUNCTION_$(1)) \
+	  --out $(CI)/$(1)-function > $(CI)/$(1)-function.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|ERROR) |^ +fail ' $(CI)/$(1)-function.log | head -20; \
+	tail -1 $(CI)/$(1)-function.log; \
+	test $$status -eq 0 && tail -1 $(CI)/$(1)-function.log | grep -q '^SIGNOFF PARTIAL'
+endef
 
 $(addprefix ci-function-,$(FLOW_LEVELS)): ci-function-%:
-	@mkdir -p $(CI)
-	@echo "function checks of $*"
-	@$(SIGNOFF) run signoff/$*.toml -j $(CI_FUNCTION_THREADS) --only lock,design,bench,mutants,coverage \
-	  --out $(CI)/$*-function > $(CI)/$*-function.log 2>&1; \
-	status=$$?; grep -E '^(FAIL|ERROR) |^ +fail ' $(CI)/$*-function.log | head -20; \
-	tail -1 $(CI)/$*-function.log; \
-	test $$status -eq 0 && tail -1 $(CI)/$*-function.log | grep -q '^SIGNOFF PARTIAL'
+	$(call ci_function,$*)
+
+ci-function-eco: eco-src
+	$(call ci_function,kinross_etc_eco)

@@ -9,6 +9,7 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 # A view may differ from the flat run by 10 ps at a port: a third of the setup uncertainty and
 # about one gate at SS, so that no port's verdict moves by more than the margin the chip keeps.
 HANDOFF_TOLERANCE_PS ?= 10
+HANDOFF_STRICT_TOLERANCE_PS ?= 1
 
 HANDOFF_LEVELS = etc_channel kinross_etc
 HANDOFF_SRAMS = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
@@ -19,17 +20,25 @@ HANDOFF_CORNER_fast = FF
 
 # LEVELS
 # The partition's abstract and timing views are those that the top's layout read. The top's are
-# written here from its routed layout, with the partitions timed from their own netlist and
-# extraction.
+# written here from the routed layout of release 1.1, the ECO on the 1.0 top, with the partitions
+# timed from their own netlist and extraction.
+etc_channel_HANDOFF_FINAL = $(BUILD)/etc_channel/final
+etc_channel_HANDOFF_SDC = constraints
+etc_channel_HANDOFF_STRICT =
 etc_channel_HANDOFF_NETLISTS = $(BUILD)/etc_channel/final/final.v
 etc_channel_HANDOFF_BLOCK =
 etc_channel_HANDOFF_INPUTS = $(BUILD)/etc_channel/views/etc_channel.lef \
                              $(foreach view,$(HANDOFF_CORNERS),$(BUILD)/etc_channel/views/etc_channel_$(view).lib)
 
-kinross_etc_HANDOFF_NETLISTS = $(BUILD)/etc_channel/final/final.v $(BUILD)/kinross_etc/final/final.v
+# The AXI4-Lite outputs are launched by csr_clk registers alone in release 1.1, so their views may
+# read no better than flat timing there, and worse only by the clock reconvergence credit.
+kinross_etc_HANDOFF_FINAL = $(BUILD)/eco/final
+kinross_etc_HANDOFF_SDC = eco/constraints
+kinross_etc_HANDOFF_STRICT = axi_*
+kinross_etc_HANDOFF_NETLISTS = $(BUILD)/etc_channel/final/final.v $(kinross_etc_HANDOFF_FINAL)/final.v
 kinross_etc_HANDOFF_BLOCK = etc_channel
-kinross_etc_HANDOFF_INPUTS = $(BUILD)/kinross_etc/final/final.odb $(BUILD)/kinross_etc/final/bumps.txt \
-                             $(BUILD)/kinross_etc/final/bump_points.txt $(BUILD)/etc_channel/final/final.gds \
+kinross_etc_HANDOFF_INPUTS = $(kinross_etc_HANDOFF_FINAL)/final.odb $(kinross_etc_HANDOFF_FINAL)/bumps.txt \
+                             $(kinross_etc_HANDOFF_FINAL)/bump_points.txt $(BUILD)/etc_channel/final/final.gds \
                              $(BUILD)/etc_channel/final/final.spef flow/kinross_etc/abstract.tcl \
                              flow/kinross_etc/views.tcl flow/lib/kit.tcl
 
@@ -55,10 +64,9 @@ endef
 
 # $(1) level
 define handoff_rules
-$(1)_HANDOFF_FINAL = $(BUILD)/$(1)/final
 $(1)_HANDOFF_SOURCES = $$($(1)_HANDOFF_FINAL)/final.gds $$($(1)_HANDOFF_FINAL)/final.v \
                        $$($(1)_HANDOFF_FINAL)/final.spef $$($(1)_HANDOFF_NETLISTS) $$($(1)_HANDOFF_INPUTS) \
-                       constraints/$(1).func.sdc constraints/$(1).shift.sdc scripts/port_slack.tcl \
+                       $$($(1)_HANDOFF_SDC)/$(1).func.sdc $$($(1)_HANDOFF_SDC)/$(1).shift.sdc scripts/port_slack.tcl \
                        scripts/model_readback.py scripts/abstract_readback.py
 $(1)_HANDOFF_FLAT = NETLISTS="$$($(1)_HANDOFF_NETLISTS)" DESIGN=$(1) SPEF=$$($(1)_HANDOFF_FINAL)/final.spef \
                     BLOCK=$$($(1)_HANDOFF_BLOCK) BLOCK_SPEF=$(BUILD)/$$($(1)_HANDOFF_BLOCK)/final/final.spef
@@ -76,11 +84,12 @@ $(HANDOFF_DIR)/$(1)/files.txt: $(HANDOFF_DIR)/$(1)/inputs.md5
 	@cp -f $$($(1)_HANDOFF_FINAL)/final.gds $$(@D)/$(1).gds
 	@cp -f $$($(1)_HANDOFF_FINAL)/final.v $$(@D)/$(1).v
 	@cp -f $$($(1)_HANDOFF_FINAL)/final.spef $$(@D)/$(1).spef
-	@cp -f constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(@D)/
+	@cp -f $$($(1)_HANDOFF_SDC)/$(1).func.sdc $$(@D)/
+	@cp -f $$($(1)_HANDOFF_SDC)/$(1).shift.sdc $$(@D)/$(1).shift.sdc
 	@start=$$$$(date +%s); \
-	$$(call handoff_timing,flat,SS,$$(@D)/readback/shift,constraints/$(1).shift.sdc,$$($(1)_HANDOFF_FLAT)) && \
+	$$(call handoff_timing,flat,SS,$$(@D)/readback/shift,$$($(1)_HANDOFF_SDC)/$(1).shift.sdc,$$($(1)_HANDOFF_FLAT)) && \
 	cp -f $$(@D)/readback/shift/constraints_SS.sdc $$(@D)/$(1).shift.written.sdc && \
-	$$(call handoff_timing,flat,SS,$$(@D)/readback/as_is,constraints/$(1).func.sdc,$$($(1)_HANDOFF_FLAT)) && \
+	$$(call handoff_timing,flat,SS,$$(@D)/readback/as_is,$$($(1)_HANDOFF_SDC)/$(1).func.sdc,$$($(1)_HANDOFF_FLAT)) && \
 	cp -f $$(@D)/readback/as_is/constraints_SS.sdc $$(@D)/$(1).func.written.sdc && \
 	echo "files $$$$(( $$$$(date +%s) - start ))" > $$(@D)/files_time.txt
 	@ls -l $$(@D)/$(1).gds $$(@D)/$(1).v $$(@D)/$(1).spef $$(@D)/$(1).*.sdc > $$@
@@ -107,7 +116,7 @@ $(HANDOFF_DIR)/$(1)/readback/timing.pass: $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF
 	@start=$$$$(date +%s); \
 	for corner in SS FF; do \
 	  case $$$$corner in SS) view=slow;; FF) view=fast;; esac; \
-	  { test $$$$corner = SS || $$(call handoff_timing,flat,$$$$corner,$$(@D)/as_is,constraints/$(1).func.sdc,$$($(1)_HANDOFF_FLAT)); } && \
+	  { test $$$$corner = SS || $$(call handoff_timing,flat,$$$$corner,$$(@D)/as_is,$$($(1)_HANDOFF_SDC)/$(1).func.sdc,$$($(1)_HANDOFF_FLAT)); } && \
 	  $(PYTHON) -B scripts/model_readback.py constraints --design $(1) --netlist $$($(1)_HANDOFF_FINAL)/final.v \
 	    --constraints $$(@D)/as_is/constraints_$$$$corner.sdc --references $$(@D)/as_is/references_$$$$corner.txt \
 	    --wrapper $$(@D)/wrapper.v --flat-sdc $$(@D)/flat_$$$$corner.sdc --model-sdc $$(@D)/model_$$$$corner.sdc \
@@ -121,7 +130,8 @@ $(HANDOFF_DIR)/$(1)/readback/timing.pass: $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF
 	  --as-is-setup $$(@D)/as_is/port_slack_SS.txt --flat-setup $$(@D)/flat/port_slack_SS.txt \
 	  --model-setup $$(@D)/model/port_slack_SS.txt --as-is-hold $$(@D)/as_is/port_slack_FF.txt \
 	  --flat-hold $$(@D)/flat/port_slack_FF.txt --model-hold $$(@D)/model/port_slack_FF.txt \
-	  --bounded $$(@D)/bounded.txt --tolerance $(HANDOFF_TOLERANCE_PS) --report $$(@D)/timing.txt > /dev/null; \
+	  --bounded $$(@D)/bounded.txt --tolerance $(HANDOFF_TOLERANCE_PS) $$(addprefix --strict ,$$($(1)_HANDOFF_STRICT)) \
+	  --strict-tolerance $(HANDOFF_STRICT_TOLERANCE_PS) --report $$(@D)/timing.txt > /dev/null; \
 	status=$$$$?; tail -1 $$(@D)/timing.txt; test $$$$status -eq 0
 	@touch $$@
 
@@ -151,17 +161,17 @@ define handoff_view
 	  || { grep -B2 -A2 ERROR $(@D)/views/$(2).log | tail -20; false; }
 endef
 
-HANDOFF_TOP_FLAT = TOP_NETLIST=$(BUILD)/kinross_etc/final/final.v TOP_SPEF=$(BUILD)/kinross_etc/final/final.spef \
+HANDOFF_TOP_FLAT = TOP_NETLIST=$(kinross_etc_HANDOFF_FINAL)/final.v TOP_SPEF=$(kinross_etc_HANDOFF_FINAL)/final.spef \
                    PARTITION_NETLIST=$(BUILD)/etc_channel/final/final.v \
                    PARTITION_SPEF=$(BUILD)/etc_channel/final/final.spef SDC_FILE=$(HANDOFF_DIR)/kinross_etc/views/views.sdc
 
 $(HANDOFF_DIR)/kinross_etc/kinross_etc.lef: $(HANDOFF_DIR)/kinross_etc/inputs.md5
 	@mkdir -p $(@D)/views
-	@grep -v '^ *set_driving_cell' constraints/kinross_etc.func.sdc > $(@D)/views/kinross_etc.func.sdc
+	@grep -v '^ *set_driving_cell' $(kinross_etc_HANDOFF_SDC)/kinross_etc.func.sdc > $(@D)/views/kinross_etc.func.sdc
 	@printf 'source [file join [file dirname [info script]] kinross_etc.func.sdc]\n' > $(@D)/views/views.sdc
 	@start=$$(date +%s); \
-	$(call handoff_view,abstract,abstract,SS,INPUT_DB=$(BUILD)/kinross_etc/final/final.odb \
-	  BUMPS_FILE=$(BUILD)/kinross_etc/final/bumps.txt BUMP_POINTS_FILE=$(BUILD)/kinross_etc/final/bump_points.txt) && \
+	$(call handoff_view,abstract,abstract,SS,INPUT_DB=$(kinross_etc_HANDOFF_FINAL)/final.odb \
+	  BUMPS_FILE=$(kinross_etc_HANDOFF_FINAL)/bumps.txt BUMP_POINTS_FILE=$(kinross_etc_HANDOFF_FINAL)/bump_points.txt) && \
 	$(foreach view,$(HANDOFF_CORNERS),$(call handoff_view,views,$(view),$(HANDOFF_CORNER_$(view)),$(HANDOFF_TOP_FLAT)) &&) \
 	echo "views $$(( $$(date +%s) - start ))" > $(@D)/views_time.txt
 	@grep -h 'supply pins' $(@D)/views/abstract.log
@@ -177,7 +187,7 @@ HANDOFF_STEPS = $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)-views handoff
 
 .PHONY: handoff
 handoff:
-	@$(MAKE) --no-print-directory etc_channel-views etc_channel-gds kinross_etc-gds
+	@$(MAKE) --no-print-directory etc_channel-views etc_channel-gds kinross_etc-gds eco-gds
 	@mkdir -p $(HANDOFF_DIR)
 	@rm -f $(HANDOFF_DIR)/steps.txt
 	@for step in $(HANDOFF_STEPS); do \
