@@ -33,6 +33,12 @@ def judge(options):
         outputs = re.findall(r"^output (.+) unknown (\d+) last (-?\d+)$", text, re.M)
         if not outputs:
             raise common.CheckError(f"{path}: no output was sampled")
+        port_clock = re.search(r"^port clock from (-?\d+)$", text, re.M)
+        if not port_clock:
+            raise common.CheckError(f"{path}: the {design} run gave no csr_clk_out edge line")
+        if int(port_clock.group(1)) < 0:
+            misses.append(f"{design}: csr_clk_out never rose after release, so the AXI4-Lite outputs "
+                          "were not judged")
         for name, unknown, last in outputs:
             ok = int(unknown) == 0
             rows.append([design, name, unknown, last if int(last) >= 0 else "", "yes" if ok else "NO"])
@@ -40,7 +46,8 @@ def judge(options):
                 misses.append(f"{design}: {name} unknown in {unknown} of {finished.group(2)} samples, "
                               f"last seen {last} cycles after release")
         print(f"{design}: {path}, all resets held {finished.group(1)} core cycles, then "
-              f"{int(finished.group(2)) - 1} cycles observed")
+              f"{int(finished.group(2)) - 1} cycles observed, the AXI4-Lite ready and valid outputs "
+              f"from the first csr_clk_out edge, {port_clock.group(1)} cycles after release")
     for path in options.build:
         print(common.build_of(path))
     print("Sampled mid-cycle from the last reset cycle on; 'last' counts core cycles after release.\n")

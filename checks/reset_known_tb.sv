@@ -111,6 +111,21 @@ module reset_known_tb;
   int unknown [OUTPUTS];
   int last_unknown [OUTPUTS];
 
+  // The AXI4-Lite ready and valid outputs count at csr_clk_out edges only, and csr_clk_out stays
+  // stopped after a core reset until the csr domain has been cleared. They are judged from the
+  // sample just ahead of its first rising edge after release on, which holds the values that
+  // edge takes.
+  localparam int FIRST_AXI = 2;
+  localparam int LAST_AXI = 6;
+  bit released;
+  int port_clock_cycle = -1;
+  int cycle_now;
+  bit axi_unknown [int][OUTPUTS];
+
+  always @(posedge csr_clk_out) begin
+    if (released && port_clock_cycle < 0) port_clock_cycle = cycle_now;
+  end
+
   initial begin
     automatic int reset_cycles;
     automatic logic [OUTPUTS-1:0] sample;
@@ -135,14 +150,20 @@ module reset_known_tb;
 
     for (int cycle = 1; cycle <= reset_cycles + observe_cycles; cycle++) begin
       @(negedge core_clk);
+      cycle_now = cycle - reset_cycles;
       if (cycle == reset_cycles) begin
         core_rst_n = 1;
         csr_rst_n = 1;
         {rx_rst_n0, rx_rst_n1, rx_rst_n2, rx_rst_n3} = '1;
+        released = 1;
       end
       if (cycle >= reset_cycles) begin
         sample = controls();
         for (int index = 0; index < OUTPUTS; index++) begin
+          if (index >= FIRST_AXI && index <= LAST_AXI) begin
+            axi_unknown[cycle_now][index] = $isunknown(sample[OUTPUTS - 1 - index]);
+            continue;
+          end
           if ($isunknown(sample[OUTPUTS - 1 - index])) begin
             unknown[index]++;
             last_unknown[index] = cycle - reset_cycles;
@@ -151,9 +172,19 @@ module reset_known_tb;
       end
     end
 
+    foreach (axi_unknown[cycle]) begin
+      if (port_clock_cycle < 0 || cycle < port_clock_cycle) continue;
+      for (int index = FIRST_AXI; index <= LAST_AXI; index++) begin
+        if (axi_unknown[cycle][index]) begin
+          unknown[index]++;
+          last_unknown[index] = cycle;
+        end
+      end
+    end
     for (int index = 0; index < OUTPUTS; index++) begin
       $display("output %s unknown %0d last %0d", names[index], unknown[index], last_unknown[index]);
     end
+    $display("port clock from %0d", port_clock_cycle);
     $display("reset cycles %0d observed cycles %0d", reset_cycles, observe_cycles + 1);
     $finish;
   end

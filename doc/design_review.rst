@@ -4,9 +4,10 @@ Kinross-ETC design review
 The design was reviewed against the specification by working concrete cases through it.
 Rows DR-1 to DR-15 come from the first review, rows R2-1 to R2-5 from the review of the
 changed design, rows R3-1 to R3-7 from the review of the refresh rework at S = 16, and rows
-RV-1 to RV-8 from the review of the signed-off layouts. Each fix is part of Kinross-ETC
-design, and the last column names the
-testbench run, model or check that covers it.
+RV-1 to RV-8 from the review of the signed-off layouts, and rows R4-1 to R4-3 from the review
+of the release 1.1 change, which puts a clock gate on ``csr_clk_out`` and masks the AXI4-Lite
+outputs by ``csr_clk`` registers alone. Each fix is part of Kinross-ETC design, and the last
+column names the testbench run, model or check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -90,10 +91,11 @@ testbench run, model or check that covers it.
        release and a stale ``axi_arready`` completed a handshake.
      - serious
      - The csr reset covers the core reset and three ``csr_clk`` edges after the divider
-       restarts. A ``core_clk`` register, known from the third edge of the reset, holds the
-       AXI4-Lite ready and valid outputs low meanwhile, and the csr schedule commit is held
-       low, which the four-state reset check first showed.
-     - reset_all, resets, four-state reset check, csr unit test
+       restarts. In release 1.0 a ``core_clk`` register, known from the third edge of the
+       reset, held the AXI4-Lite ready and valid outputs low meanwhile. In release 1.1 the
+       ``csr_clk_out`` gate keeps those edges off the port instead (R4-1). The csr schedule
+       commit is held low, which the four-state reset check first showed.
+     - reset_all, resets, csr_resets, four-state reset check, csr unit test
    * - DR-11
      - The centre of the top band could not hold five SRAMs, two reassembly pairs and
        their logic at 58%.
@@ -361,9 +363,9 @@ testbench run, model or check that covers it.
      - A check on every csr_clk edge requires that a change of csr_block on the last core
        edge is a fall with csr_hold_sampled still set. With the rise and fall checks it was
        seen to fail on two changed reset orders in the four runs with mid-run core resets.
-       The rise check's term on the divider's output was dropped, because it read a value
-       written on the same edge. The csr_block path to the outputs stays unbounded in setup.
-     - resets, reset_all, credits, resets_random
+       Fixed in release 1.1 by the ECO: csr_block no longer reaches the outputs, and the
+       false path is gone from the ECO's constraints.
+     - resets, reset_all, credits, resets_random, csr_resets
    * - RV-8
      - The guard model at three subarrays ran past five minutes undecided (W-2).
      - minor
@@ -372,6 +374,40 @@ testbench run, model or check that covers it.
        passes with the grown ones. The model's own least deadline is tRFC + 3S, one cycle
        more than its old stand-in, and the RTL's 304 stands. Four broken copies are reported.
      - model (refresh events with the guard), model mutants
+   * - R4-1
+     - With the outputs masked by csr_clk registers alone, nothing on csr_clk is clocked
+       between the divider's stop at a + 2 and its restart at b + 8. After power-up the five
+       ready and valid outputs are unknown until b + 8 (the four-state run sees them unknown
+       for 8 cycles after release), from a random start two of them stay at 1 through the
+       whole reset in 6 of 40 seeds, and in a later core reset they keep their values from
+       before it.
+     - high
+     - No csr_clk register can become known before the first csr_clk edge, so the interface
+       states that the outputs count at ``csr_clk_out`` edges only and are known from the
+       first edge after a core reset on. ``csr_clk_out`` is known and low from a + 2 to
+       b + 12. The four-state check judges the five outputs from that first edge, and
+       ``csr_clk_out`` itself from release. Between edges while ``csr_clk_out`` is stopped the
+       outputs are not low, which the AXI4-Lite reset rule asks of a slave in reset. That
+       stays a listed weakness (W-6).
+     - four-state reset check, csr_resets_random
+   * - R4-2
+     - In scan mode, with the gate held open by ``scan_mode``, a core reset in mid-traffic
+       resets the csr registers at the port edge a + 3 while the outputs still show their
+       state from before it. In 200 bench resets 94 completed a handshake there that the
+       registers then dropped.
+     - medium
+     - The gate's test enable is ``scan_en``, as the plan gives every clock gate, so the gate
+       follows csr_block in capture and opens only for the shift.
+     - csr_resets (scan capture case), scan shift check
+   * - R4-3
+     - The gate adds 38 to 61 ps at SS and 18 to 28 ps at FF to ``csr_clk_out``. The
+       integration notes' arrival figures, the 18 ps hold-margin request, the plan's sentence
+       on csr_block and DR-10 then no longer hold, and the AXI4-Lite outputs lose that much
+       hold slack.
+     - low
+     - The gate replaces the buffer that synthesis put ahead of the port, the ECO repairs hold
+       on every AXI4-Lite output, and the documents give the figures of the ECO's layout.
+     - sign-off of the ECO, make handoff (timing read-back)
    * - W-4
      - The bench overfilled an elastic buffer with real reads and the design returned wrong
        data and stalled. The specification gives overflow only as a sticky report, and not
@@ -388,6 +424,14 @@ testbench run, model or check that covers it.
        clock's arcs at an output, and the views keep the csr flops' arcs, so the shortest hold
        path, from csr_block on core_clk, is left out.
      - minor
-     - Open. The integration notes ask for 18 ps of hold margin on the five ready and valid
-       outputs. The read-back fails on these seven of 96 port checks.
-     - make handoff (timing read-back), record handoff_views
+     - Fixed in release 1.1 by the ECO, whose AXI4-Lite outputs are launched by csr_clk
+       registers alone. Their views may read no better than flat timing and worse only by the
+       flat path's reconvergence credit, each by at most 1 ps.
+     - make handoff (timing read-back), record eco_release_1_1
+   * - W-6
+     - While ``csr_clk_out`` is stopped by a core reset, and after power-up until edge b + 8,
+       the AXI4-Lite ready and valid outputs are not held low between edges.
+     - minor
+     - Open. The interface defines the outputs at ``csr_clk_out`` edges only, and the port has
+       no edge from a + 2 to b + 12.
+     - csr_resets, csr_resets_random

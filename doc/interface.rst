@@ -24,7 +24,8 @@ Clocks and resets
        and to each other.
    * - ``csr_clk_out``
      - out
-     - ``csr_clk`` (``core_clk`` divided by two) forwarded for the AXI4-Lite master.
+     - ``csr_clk`` (``core_clk`` divided by two) forwarded for the AXI4-Lite master, through a
+       clock gate that holds it low after a core reset.
    * - ``core_rst_n``
      - in
      - Core reset, active low, asynchronous assertion and release.
@@ -66,9 +67,24 @@ during every reset. Minimum lengths and effects:
        down from the reset until 48 core cycles (the drain time) after both sides have left
        reset. Refresh of channel N continues.
 
-The csr domain is held in reset for the whole core reset and for two ``csr_clk`` cycles
-after the divider runs again. The AXI4-Lite ready and valid outputs are low while the csr
-domain is in reset.
+The csr domain is held in reset for the whole core reset and for three ``csr_clk`` edges
+after the divider runs again. The AXI4-Lite ready and valid outputs are low at every
+``csr_clk_out`` edge at which the csr domain is in reset, and no transfer is accepted and no
+response is given at an edge at which the core or the csr domain is in reset.
+
+``csr_clk_out`` stops low during a core reset. Counting ``core_clk`` edges, let ``core_rst_n``
+be low at edge a for the first time and high at edge b for the first time after it (the port
+is sampled at each edge). Then ``csr_clk_out`` has no rising edge after edge a + 1 and none
+before edge b + 12. From edge b + 12 on it rises at every second ``core_clk`` edge, with no
+runt pulse. The rising edge at b + 12 finds the ready and valid outputs low, so the first
+transfer after a core reset can be accepted at edge b + 14. A ``csr_rst_n`` reset alone does
+not stop ``csr_clk_out``. In release 1.0 ``csr_clk_out`` kept its edges at b + 8 and b + 10,
+at which the outputs were held low by a ``core_clk`` register.
+
+The AXI4-Lite outputs are defined at ``csr_clk_out`` rising edges. While ``csr_clk_out`` is
+stopped they keep the values of the csr registers from before the core reset, and after
+power-up they are unknown until edge b + 8, so a master must not act on them between edges.
+They are known from the first ``csr_clk_out`` edge after a core reset on.
 
 ``cmp_req_ready`` rises at most 140 core cycles after ``core_rst_n`` and ``csr_rst_n`` have
 both been released (two synchronizer cycles, 128 conflict-table clear writes, then the
@@ -449,7 +465,8 @@ Test ports
 ----------
 
 ``scan_mode`` selects ``core_clk`` in place of ``csr_clk`` so that every flop shifts on
-``core_clk``. With ``scan_en`` high, chain k shifts from ``scan_in[k]`` to ``scan_out[k]``.
+``core_clk``. ``scan_en`` holds the ``csr_clk_out`` gate open, so that ``csr_clk_out``
+follows ``core_clk`` during the shift. With ``scan_en`` high, chain k shifts from ``scan_in[k]`` to ``scan_out[k]``.
 Chains 0 to 11 run through the partitions (three per partition, in partition order) and
 chains 12 to 15 through the top. Both are 0 in the functional mode.
 

@@ -170,7 +170,7 @@ Clocks, modes and resets
      - 2.000 ns
      - 5.000 ns (``core_clk`` through the scan mux)
    * - ``csr_clk_out``
-     - ``csr_clk`` forwarded on an output port
+     - ``csr_clk`` forwarded on an output port through a clock gate
      - 2.000 ns
      - as ``csr_clk``
    * - ``rx_clk0`` to ``rx_clk3``
@@ -202,9 +202,15 @@ Kinross-ETC interface, Clocks and resets. The design behind it is as follows.
   a synchronizer of that domain. The divider is held cleared for the whole core reset and
   runs again six cycles after it. The csr domain is held in reset from the start of the
   core reset until three ``csr_clk`` edges after the divider restarts, so it takes its
-  reset on a running clock. A ``core_clk`` register, defined from the third core edge of
-  the reset, forces the AXI4-Lite ready and valid outputs low over the same span, so no
-  handshake can complete against a flop that has not been reset. The csr domain's
+  reset on a running clock. The AXI4-Lite outputs are masked by ``csr_clk`` registers
+  alone (the csr reset synchronizer and ``csr_hold_sampled``), so that they are launched
+  by one clock. At the first two ``csr_clk`` edges after the restart those registers still
+  hold their state from before the reset, so ``csr_clk_out`` leaves the block through a
+  latch-based clock gate whose enable is the inverse of ``csr_block``, the ``core_clk``
+  register that holds the csr reset. Those two edges never reach the port, and the first
+  edge that does finds the outputs low. The gate opens for the shift on ``scan_en``. In
+  release 1.0 ``csr_block`` masked the outputs directly and needed a setup false path.
+  The csr domain's
   schedule commit is also held low, because the core leaves reset a few cycles before the
   csr registers are cleared. After release the four conflict tables are written to
   zero, 128 writes each in parallel. Refresh stops while the core is in reset, and the

@@ -2,6 +2,7 @@
 """Time a block's Liberty model in a wrapper and compare its port slacks with the flat run."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -197,8 +198,9 @@ def read_slacks(path):
             words = line.split()
             if len(words) == 4 and words[3] == "none":
                 slacks[(words[0], words[2])] = None
-            elif len(words) == 7:
-                slacks[(words[0], words[2])] = (float(words[3]), words[4], words[5], words[6] == "sram")
+            elif len(words) == 8:
+                slacks[(words[0], words[2])] = (float(words[3]), words[4], words[5], words[6] == "sram",
+                                                float(words[7]))
             else:
                 raise SystemExit(f"{path}: cannot read '{line.strip()}'")
     if not slacks:
@@ -230,11 +232,26 @@ def compare(options):
             model_value = model[key]
             if flat_value is None and model_value is None:
                 continue
+            credit = "-"
             if port in bounded:
                 verdict = "bounded"
             elif flat_value is None or model_value is None:
                 verdict = "NO"
                 misses.append(f"{port} {check}: timed in one run only")
+            elif any(fnmatch.fnmatchcase(port, pattern) for pattern in options.strict):
+                # A view may not read better than flat timing here, and may read worse only by the
+                # clock reconvergence credit of the flat path.
+                difference = model_value[0] - flat_value[0]
+                credit = f"{flat_value[4]:.1f}"
+                optimistic = difference > options.strict_tolerance
+                pessimistic = -difference > flat_value[4] + options.strict_tolerance
+                verdict = "NO" if optimistic or pessimistic else "yes"
+                if optimistic:
+                    misses.append(f"{port} {check}: model {model_value[0]:.1f} ps better than flat "
+                                  f"{flat_value[0]:.1f} ps")
+                if pessimistic:
+                    misses.append(f"{port} {check}: model {model_value[0]:.1f} ps below flat {flat_value[0]:.1f} ps "
+                                  f"by more than its credit of {flat_value[4]:.1f} ps")
             else:
                 difference = model_value[0] - flat_value[0]
                 verdict = "yes" if abs(difference) <= options.tolerance else "NO"
@@ -247,11 +264,15 @@ def compare(options):
                          "-" if flat_value is None else f"{flat_value[0]:.1f}",
                          "-" if model_value is None else f"{model_value[0]:.1f}",
                          "-" if flat_value is None or model_value is None else f"{model_value[0] - flat_value[0]:+.1f}",
-                         verdict, "estimate" if sram else "",
+                         credit, verdict, "estimate" if sram else "",
                          "-" if flat_value is None else f"{flat_value[1]} > {flat_value[2]}"])
-    header = ["port", "check", "as is ps", "flat ps", "model ps", "model-flat", "within", "SRAM", "flat path"]
+    header = ["port", "check", "as is ps", "flat ps", "model ps", "model-flat", "credit", "within", "SRAM",
+              "flat path"]
     widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
+    strict = ", ".join(options.strict) or "none"
     lines = [f"setup at {options.setup_corner}, hold at {options.hold_corner}; tolerance {options.tolerance:g} ps",
+             f"strict ports ({strict}): the model may read at most {options.strict_tolerance:g} ps better than flat, "
+             f"and worse only by the flat path's clock reconvergence credit and {options.strict_tolerance:g} ps",
              "as is: flat run on the constraints as written, port delays against their reference registers",
              "flat, model: both runs on the same port delays, the reference registers' arrivals taken as numbers",
              "bounded: asynchronous input under a set_max_delay -ignore_clock_latency, which the model's check "
@@ -261,7 +282,7 @@ def compare(options):
               for row in [header] + rows]
     lines.append("")
     lines += [f"miss: {text}" for text in misses]
-    judged = sum(1 for row in rows if row[6] in ("yes", "NO"))
+    judged = sum(1 for row in rows if row[7] in ("yes", "NO"))
     lines.append(f"model read-back of {options.design}: {'PASS' if not misses else 'FAIL'}, {judged} port checks "
                  f"judged, {len(misses)} misses, {estimates} estimates")
     with open(options.report, "w") as handle:
@@ -293,6 +314,8 @@ def main():
         judging.add_argument(f"--model-{check}", required=True)
     judging.add_argument("--bounded", required=True, help="ports under a bound, one a line")
     judging.add_argument("--tolerance", type=float, required=True, help="ps")
+    judging.add_argument("--strict", action="append", default=[], help="port pattern held to --strict-tolerance")
+    judging.add_argument("--strict-tolerance", type=float, default=1.0, help="ps")
     judging.add_argument("--report", required=True)
     options = parser.parse_args()
     return constraints(options) if options.command == "constraints" else compare(options)

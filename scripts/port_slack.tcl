@@ -122,8 +122,20 @@ foreach key [lsort [dict keys $groups]] {
         set through sram
       }
     }
-    puts $slacks [format "%s %s %s %.2f %s %s %s" $bus $direction $check [get_property $path slack] $start $end \
-      $through]
+    # The clock reconvergence credit that the timer gave the path, which no timing view carries.
+    set credit 0.0
+    if {$flat} {
+      with_output_to_variable text {
+        report_checks -from [get_property $path startpoint] -to [get_property $path endpoint] \
+          -path_delay $type -format full
+      }
+      if {![regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit]} {
+        error "no clock reconvergence line for $bus $check"
+      }
+      set credit [expr {abs($credit)}]
+    }
+    puts $slacks [format "%s %s %s %.2f %s %s %s %.2f" $bus $direction $check [get_property $path slack] $start \
+      $end $through $credit]
   }
 }
 close $slacks
