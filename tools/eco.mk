@@ -116,3 +116,20 @@ $(ECO)/final/layout.png: $(ECO)/final/final.odb
 eco-layout: $(ECO)/final/final.odb
 eco-gds: $(ECO)/final/final.gds
 eco: eco-gds
+
+# BEFORE AND AFTER
+# The worst setup and hold of the AXI4-Lite outputs and of the clocking unit's paths, on the
+# released top and on the ECO's, for the ECO's record.
+# $(1) layout folder, $(2) constraints, $(3) report
+define eco_endpoint_slack
+	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS="$(kinross_etc_BLOCK_VIEWS)" INPUT_DB=$(1)/final.odb SPEF=$(1)/final.spef \
+	SDC_FILE=$(2) REPORT=$(3) $(LAYPNR) -exit -no_splash -threads $(ECO_THREADS) scripts/endpoint_slack.tcl \
+	  > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+endef
+
+.PHONY: eco-compare
+eco-compare: $(ECO)/final/final.odb
+	@mkdir -p $(ECO)/compare
+	@$(call eco_endpoint_slack,$(ECO_START),$(kinross_etc_SDC),$(ECO)/compare/release_1_0.txt)
+	@$(call eco_endpoint_slack,$(ECO)/final,$(ECO_SDC),$(ECO)/compare/release_1_1.txt)
+	@cat $(ECO)/compare/release_1_0.txt $(ECO)/compare/release_1_1.txt
