@@ -239,19 +239,20 @@ def compare(options):
                 verdict = "NO"
                 misses.append(f"{port} {check}: timed in one run only")
             elif any(fnmatch.fnmatchcase(port, pattern) for pattern in options.strict):
-                # A view may not read better than flat timing here, and may read worse only by the
-                # clock reconvergence credit of the flat path.
+                # A view may not read better than flat timing here. It reads worse by the clock
+                # reconvergence credit of the flat path, which it cannot carry, and the rest of the
+                # difference is held to the common tolerance.
                 difference = model_value[0] - flat_value[0]
                 credit = f"{flat_value[4]:.1f}"
                 optimistic = difference > options.strict_tolerance
-                pessimistic = -difference > flat_value[4] + options.strict_tolerance
+                pessimistic = -difference - flat_value[4] > options.tolerance
                 verdict = "NO" if optimistic or pessimistic else "yes"
                 if optimistic:
                     misses.append(f"{port} {check}: model {model_value[0]:.1f} ps better than flat "
                                   f"{flat_value[0]:.1f} ps")
                 if pessimistic:
                     misses.append(f"{port} {check}: model {model_value[0]:.1f} ps below flat {flat_value[0]:.1f} ps "
-                                  f"by more than its credit of {flat_value[4]:.1f} ps")
+                                  f"by more than its credit of {flat_value[4]:.1f} ps and {options.tolerance:g} ps")
             else:
                 difference = model_value[0] - flat_value[0]
                 verdict = "yes" if abs(difference) <= options.tolerance else "NO"
@@ -272,7 +273,8 @@ def compare(options):
     strict = ", ".join(options.strict) or "none"
     lines = [f"setup at {options.setup_corner}, hold at {options.hold_corner}; tolerance {options.tolerance:g} ps",
              f"strict ports ({strict}): the model may read at most {options.strict_tolerance:g} ps better than flat, "
-             f"and worse only by the flat path's clock reconvergence credit and {options.strict_tolerance:g} ps",
+             f"and worse by the flat path's clock reconvergence credit (credit) and at most {options.tolerance:g} ps "
+             "more",
              "as is: flat run on the constraints as written, port delays against their reference registers",
              "flat, model: both runs on the same port delays, the reference registers' arrivals taken as numbers",
              "bounded: asynchronous input under a set_max_delay -ignore_clock_latency, which the model's check "

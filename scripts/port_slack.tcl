@@ -129,7 +129,9 @@ foreach key [lsort [dict keys $groups]] {
         report_checks -from [get_property $path startpoint] -to [get_property $path endpoint] \
           -path_delay $type -format full
       }
-      if {![regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit]} {
+      # A path from an input port shares no clock path with its capture, and gets no such line.
+      if {![regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit]
+          && ![get_property [get_property $path startpoint] is_port]} {
         error "no clock reconvergence line for $bus $check"
       }
       set credit [expr {abs($credit)}]

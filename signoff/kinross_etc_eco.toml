@@ -66,8 +66,32 @@ reason = "scan flops and their chains are put in after the floorplan"
 [frozen]
 start = "build/kinross_etc/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "release 1.1 changes only the AXI4-Lite ready and valid outputs and the clock gate of csr_clk_out"
+# The ECO sweeps the five ports' old cones and the buffer ahead of csr_clk_out, and puts the gate
+# in its place.
+except = [
+  "_42610_",
+  "output16319",
+  "output16358",
+  "output16322",
+  "output16318",
+  "output16357",
+  "hold21772",
+  "hold21774",
+  "hold21553",
+  "hold21770",
+  "u_csr._0959_",
+  "hold21771",
+  "hold21773",
+  "hold21552",
+  "hold21769",
+  "u_csr._0953_",
+  "u_csr._0954_",
+  "u_csr._0957_",
+  "u_csr._0955_",
+  "rebuffer14769",
+  "u_clocking.u_csr_port_gate.u_cell",
+]
+reason = "release 1.1 changes only the AXI4-Lite ready and valid outputs, the clock gate of csr_clk_out and the hold buffers that the gate's delay needs"
 
 # POWER
 # Each bump feeds its M9 strap at five points 3 um apart, under its 14 um pad. The points come
