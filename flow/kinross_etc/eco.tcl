@@ -322,10 +322,10 @@ proc repair_new_logic {start_cells start_nets repair_nets margin} {
       $net setDoNotTouch 1
     }
   }
+  lock_start_cells $start_cells
   repair_design
   repair_timing -setup -setup_margin 5
   repair_timing -hold -hold_margin $margin
-  lock_start_cells $start_cells
   detailed_placement
   global_connect
   release_start_cells $start_cells
