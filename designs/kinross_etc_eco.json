@@ -98,7 +98,8 @@
       "+test=mixed +seed=11 +verilator+rand+reset+2",
       "+test=resets +seed=12 +verilator+rand+reset+2",
       "+test=csr_resets +seed=13",
-      "+test=csr_resets +seed=14 +verilator+rand+reset+2"
+      "+test=csr_resets +seed=14 +verilator+rand+reset+2",
+      "+test=csr_resets_capture +seed=15"
     ]
   },
   "spec": "doc/plan.rst",

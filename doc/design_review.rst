@@ -4,8 +4,8 @@ Kinross-ETC design review
 The design was reviewed against the specification by working concrete cases through it.
 Rows DR-1 to DR-15 come from the first review, rows R2-1 to R2-5 from the review of the
 changed design, rows R3-1 to R3-7 from the review of the refresh rework at S = 16, and rows
-RV-1 to RV-8 from the review of the signed-off layouts, and rows R4-1 to R4-3 from the review
-of the release 1.1 change, which puts a clock gate on ``csr_clk_out`` and masks the AXI4-Lite
+RV-1 to RV-8 from the review of the signed-off layouts, and rows R4-1 to R4-4 from the review
+of the release 1.1 change and its testbench, which puts a clock gate on ``csr_clk_out`` and masks the AXI4-Lite
 outputs by ``csr_clk`` registers alone. Each fix is part of Kinross-ETC design, and the last
 column names the testbench run, model or check that covers it.
 
@@ -398,7 +398,16 @@ column names the testbench run, model or check that covers it.
      - medium
      - The gate's test enable is ``scan_en``, as the plan gives every clock gate, so the gate
        follows csr_block in capture and opens only for the shift.
-     - csr_resets (scan capture case), scan shift check
+     - csr_resets_capture, scan shift check
+   * - R4-4
+     - Found by the testbench after R4-2's fix. With ``scan_mode`` high and ``scan_en`` low,
+       csr_block rises after edge a + 2, so the gate passes the edge a + 2, at which the core
+       is in reset but the csr registers take the reset only at a + 3. A transfer or a held
+       write response completed there and was then dropped, in every core reset of the run.
+     - medium
+     - The gate's enable is the inverse of ``csr_block | core_rst``, so it closes one edge
+       earlier. In the functional mode the divider has no edge there, and nothing changes.
+     - csr_resets_capture (failed before the fix)
    * - R4-3
      - The gate adds 38 to 61 ps at SS and 18 to 28 ps at FF to ``csr_clk_out``. The
        integration notes' arrival figures, the 18 ps hold-margin request, the plan's sentence

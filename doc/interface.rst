@@ -74,8 +74,9 @@ response is given at an edge at which the core or the csr domain is in reset.
 
 ``csr_clk_out`` stops low during a core reset. Counting ``core_clk`` edges, let ``core_rst_n``
 be low at edge a for the first time and high at edge b for the first time after it (the port
-is sampled at each edge). Then ``csr_clk_out`` has no rising edge after edge a + 1 and none
-before edge b + 12. From edge b + 12 on it rises at every second ``core_clk`` edge, with no
+is sampled at each edge). The core registers take the reset at edges a + 2 to b + 1. Then
+``csr_clk_out`` has no rising edge after edge a + 1 and none before edge b + 12, and a
+transfer at edge a + 1 completes as usual. From edge b + 12 on it rises at every second ``core_clk`` edge, with no
 runt pulse. The rising edge at b + 12 finds the ready and valid outputs low, so the first
 transfer after a core reset can be accepted at edge b + 14. A ``csr_rst_n`` reset alone does
 not stop ``csr_clk_out``. In release 1.0 ``csr_clk_out`` kept its edges at b + 8 and b + 10,
@@ -466,7 +467,9 @@ Test ports
 
 ``scan_mode`` selects ``core_clk`` in place of ``csr_clk`` so that every flop shifts on
 ``core_clk``. ``scan_en`` holds the ``csr_clk_out`` gate open, so that ``csr_clk_out``
-follows ``core_clk`` during the shift. With ``scan_en`` high, chain k shifts from ``scan_in[k]`` to ``scan_out[k]``.
+follows ``core_clk`` during the shift. With ``scan_mode`` high and ``scan_en`` low a core
+reset stops ``csr_clk_out`` over the same edges as in the functional mode, and it then rises
+at every ``core_clk`` edge from b + 12 on. With ``scan_en`` high, chain k shifts from ``scan_in[k]`` to ``scan_out[k]``.
 Chains 0 to 11 run through the partitions (three per partition, in partition order) and
 chains 12 to 15 through the top. Both are 0 in the functional mode.
 

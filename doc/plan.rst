@@ -206,9 +206,11 @@ Kinross-ETC interface, Clocks and resets. The design behind it is as follows.
   alone (the csr reset synchronizer and ``csr_hold_sampled``), so that they are launched
   by one clock. At the first two ``csr_clk`` edges after the restart those registers still
   hold their state from before the reset, so ``csr_clk_out`` leaves the block through a
-  latch-based clock gate whose enable is the inverse of ``csr_block``, the ``core_clk``
-  register that holds the csr reset. Those two edges never reach the port, and the first
-  edge that does finds the outputs low. The gate opens for the shift on ``scan_en``. In
+  latch-based clock gate whose enable is low while ``core_rst`` or ``csr_block``, the
+  ``core_clk`` register that holds the csr reset, is set. Those two edges never reach the
+  port, and the first edge that does finds the outputs low. The gate opens for the shift on
+  ``scan_en``, and in scan capture it stops the port over the same edges as in the
+  functional mode. In
   release 1.0 ``csr_block`` masked the outputs directly and needed a setup false path.
   The csr domain's
   schedule commit is also held low, because the core leaves reset a few cycles before the
