@@ -133,3 +133,8 @@ eco-compare: $(ECO)/final/final.odb
 	@$(call eco_endpoint_slack,$(ECO_START),$(kinross_etc_SDC),$(ECO)/compare/release_1_0.txt)
 	@$(call eco_endpoint_slack,$(ECO)/final,$(ECO_SDC),$(ECO)/compare/release_1_1.txt)
 	@cat $(ECO)/compare/release_1_0.txt $(ECO)/compare/release_1_1.txt
+
+# PATCHED TESTBENCH
+.PHONY: eco-sim
+eco-sim: $(ECO_SRC)/applied
+	@$(MAKE) --no-print-directory -C $(ECO_TREE) -f tb/bench.mk BUILD=$(abspath $(ECO)) PYTHON=$(PYTHON) sim
