@@ -34,6 +34,13 @@ worst $out "from u_clocking" setup func_SS -from $clocking
 worst $out "from u_clocking" hold func_FF -from $clocking
 worst $out "to u_clocking" setup func_SS -to $clocking
 worst $out "to u_clocking" hold func_FF -to $clocking
+set gate_enable [get_pins -quiet u_clocking.u_csr_port_gate.u_cell/ENA]
+if {[llength $gate_enable] > 0} {
+  worst $out "csr_clk_out gate enable" setup func_SS -to $gate_enable
+  worst $out "csr_clk_out gate enable" hold func_FF -to $gate_enable
+} else {
+  puts $out [format "%-28s %-6s %9s  %s" "csr_clk_out gate enable" - none "no gate"]
+}
 close $out
 
 # PORT CLOCK
