@@ -99,7 +99,7 @@ check-floorplan:
 $(CHECKS)/cells/cells.f: checks/cell_models.py
 	@$(CHECK_PYTHON) checks/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $(@D)
 
-CHECK_SRAM_MODELS = $(sort $(wildcard rtl/models/*.sv))
+CHECK_SRAM_MODELS = $(sort $(wildcard rtl/models/fake*.sv))
 CHECK_GATE_FILES = $(CHECK_SRAM_MODELS) rtl/common/etc_pkg.sv $(CHECK_PARTITION_FINAL)/final.v \
                    $(CHECK_TOP_FINAL)/final.v
 
@@ -136,7 +136,7 @@ check-scan-shift: $(CHECKS)/scan/shift.log
 CHECK_RTL = $(CHECK_RTL_TREE)/rtl
 CHECK_RTL_FILES = $(CHECK_RTL)/common/etc_pkg.sv $(filter-out %/etc_pkg.sv,$(sort $(wildcard $(CHECK_RTL)/common/*.sv))) \
                   $(sort $(wildcard $(CHECK_RTL)/channel/*.sv)) $(sort $(wildcard $(CHECK_RTL)/top/*.sv)) \
-                  $(CHECK_SRAM_MODELS)
+                  $(sort $(wildcard $(CHECK_RTL)/models/*.sv))
 
 $(CHECKS)/reset/inputs.md5: FORCE
 	$(call check_stamp,$(CHECK_RTL_FILES) $(CHECK_GATE_FILES) checks/reset_known_tb.sv checks/reset_known.py \
