@@ -70,6 +70,7 @@
   "bench": {
     "top": "kinross_etc_tb",
     "files": [
+      "build/eco/src/tree/rtl/models/ICGx1_ASAP7_75t_R.sv",
       "build/eco/src/tree/tb/kinross_etc_tb_pkg.sv",
       "build/eco/src/tree/tb/etc_tb_edram_channel.sv",
       "build/eco/src/tree/tb/etc_tb_axi_master.sv",
@@ -96,10 +97,7 @@
       "+test=refresh +seed=9",
       "+test=credits +seed=10",
       "+test=mixed +seed=11 +verilator+rand+reset+2",
-      "+test=resets +seed=12 +verilator+rand+reset+2",
-      "+test=csr_resets +seed=13",
-      "+test=csr_resets +seed=14 +verilator+rand+reset+2",
-      "+test=csr_resets_capture +seed=15"
+      "+test=resets +seed=12 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

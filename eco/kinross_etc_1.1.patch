@@ -1,8 +1,31 @@
+diff -ruN -x '*.pyc' -x __pycache__ a/rtl/models/ICGx1_ASAP7_75t_R.sv b/rtl/models/ICGx1_ASAP7_75t_R.sv
+--- a/rtl/models/ICGx1_ASAP7_75t_R.sv
++++ b/rtl/models/ICGx1_ASAP7_75t_R.sv
+@@ -0,0 +1,19 @@
++// Behavioural model of the kit's integrated clock gate, for simulation of the RTL.
++module ICGx1_ASAP7_75t_R (
++  input  logic CLK,
++  input  logic ENA,
++  input  logic SE,
++  output logic GCLK
++);
++
++  logic enable_latched;
++
++  always_latch begin
++    if (!CLK) begin
++      enable_latched = ENA | SE;
++    end
++  end
++
++  assign GCLK = CLK & enable_latched;
++
++endmodule
 diff -ruN -x '*.pyc' -x __pycache__ a/rtl/top/etc_clock_gate.sv b/rtl/top/etc_clock_gate.sv
 --- a/rtl/top/etc_clock_gate.sv
 +++ b/rtl/top/etc_clock_gate.sv
-@@ -0,0 +1,28 @@
-+// Latch-based clock gate: the enable is taken while the clock is low.
+@@ -0,0 +1,16 @@
++// Clock gate: the kit's integrated cell, whose latch takes the enable while the clock is low.
 +module etc_clock_gate (
 +  input  logic clk,
 +  input  logic enable,
@@ -10,24 +33,12 @@ diff -ruN -x '*.pyc' -x __pycache__ a/rtl/top/etc_clock_gate.sv b/rtl/top/etc_cl
 +  output logic gated_clk
 +);
 +
-+`ifdef SYNTHESIS
 +  ICGx1_ASAP7_75t_R u_cell (
 +    .CLK  (clk),
 +    .ENA  (enable),
 +    .SE   (test_enable),
 +    .GCLK (gated_clk)
 +  );
-+`else
-+  logic enable_latched;
-+
-+  always_latch begin
-+    if (!clk) begin
-+      enable_latched = enable | test_enable;
-+    end
-+  end
-+
-+  assign gated_clk = clk & enable_latched;
-+`endif
 +
 +endmodule
 diff -ruN -x '*.pyc' -x __pycache__ a/rtl/top/etc_clocking.sv b/rtl/top/etc_clocking.sv
@@ -163,16 +174,18 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/bench.mk b/tb/bench.mk
  TB_TOP = kinross_etc_tb
  TB_RTL = rtl/common/etc_pkg.sv rtl/common/etc_sync.sv rtl/common/etc_reset_sync.sv \
           $(sort $(wildcard rtl/models/*.sv)) $(sort $(wildcard rtl/channel/*.sv)) \
-@@ -17,7 +20,7 @@
+@@ -17,7 +20,10 @@
                       --x-assign unique --x-initial unique --timescale 1ns/1ps
  
  # RUNS
--TB_RUNS = workload wander order ecc backpressure sparse resets reset_all refresh credits mixed resets_random
-+TB_RUNS = workload wander order ecc backpressure sparse resets reset_all refresh credits mixed resets_random csr_resets csr_resets_random csr_resets_capture
++# Sign-off takes at most 12 runs, so the AXI4-Lite reset cases of release 1.1 run inside resets and
++# resets_random. The csr_* runs give them alone.
+ TB_RUNS = workload wander order ecc backpressure sparse resets reset_all refresh credits mixed resets_random
++TB_ALONE = csr_resets csr_resets_random csr_resets_capture
  TB_ARGS_workload = +test=workload +seed=1
  TB_ARGS_wander = +test=wander +seed=2
  TB_ARGS_order = +test=order +seed=3
-@@ -30,6 +33,9 @@
+@@ -30,8 +36,11 @@
  TB_ARGS_credits = +test=credits +seed=10
  TB_ARGS_mixed = +test=mixed +seed=11 +verilator+rand+reset+2
  TB_ARGS_resets_random = +test=resets +seed=12 +verilator+rand+reset+2
@@ -180,11 +193,28 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/bench.mk b/tb/bench.mk
 +TB_ARGS_csr_resets_random = +test=csr_resets +seed=14 +verilator+rand+reset+2
 +TB_ARGS_csr_resets_capture = +test=csr_resets_capture +seed=15
  
- .PHONY: sim model-test cases $(addprefix sim-,$(TB_RUNS))
+-.PHONY: sim model-test cases $(addprefix sim-,$(TB_RUNS))
++.PHONY: sim model-test cases $(addprefix sim-,$(TB_RUNS) $(TB_ALONE))
  
-@@ -53,12 +59,12 @@
+ $(TB_SIM): $(TB_RTL) $(TB_FILES)
+ 	@mkdir -p $(TB_BUILD)
+@@ -39,8 +48,8 @@
+ 	  $(TB_RTL) $(TB_FILES) > $(TB_BUILD)/build.log 2>&1 || { tail -20 $(TB_BUILD)/build.log; exit 1; }
  
- $(addprefix sim-,$(TB_RUNS)): sim-%: $(TB_SIM) $(TB_CASES)
+ # A run passes when its last line of its own is BENCH PASS and nothing failed on the way.
+-.PHONY: $(addprefix tb-run-,$(TB_RUNS))
+-$(addprefix tb-run-,$(TB_RUNS)): tb-run-%: $(TB_SIM) $(TB_CASES)
++.PHONY: $(addprefix tb-run-,$(TB_RUNS) $(TB_ALONE))
++$(addprefix tb-run-,$(TB_RUNS) $(TB_ALONE)): tb-run-%: $(TB_SIM) $(TB_CASES)
+ 	@/usr/bin/time -f '%e' -o $(TB_BUILD)/$*.seconds $(TB_SIM) $(TB_ARGS_$*) +period_ns=1 \
+ 	  > $(TB_BUILD)/$*.log 2>&1; \
+ 	if grep -v '^- ' $(TB_BUILD)/$*.log | tail -1 | grep -qx 'BENCH PASS' && \
+@@ -51,14 +60,14 @@
+ 	  grep -m 3 'ERROR\|%Error' $(TB_BUILD)/$*.log; touch $(TB_BUILD)/failed; \
+ 	fi; grep '^FIGURE' $(TB_BUILD)/$*.log | sed 's/^/  /'
+ 
+-$(addprefix sim-,$(TB_RUNS)): sim-%: $(TB_SIM) $(TB_CASES)
++$(addprefix sim-,$(TB_RUNS) $(TB_ALONE)): sim-%: $(TB_SIM) $(TB_CASES)
  	@rm -f $(TB_BUILD)/failed
 -	@$(MAKE) --no-print-directory tb-run-$*
 +	@$(MAKE) --no-print-directory -f $(TB_MAKEFILE) tb-run-$*
@@ -781,7 +811,21 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
      core_in_reset = 0;
      until_cycle(release_cycle + DRAIN_CYCLES + 12);
      access_forbidden = '0;
-@@ -2831,6 +2964,293 @@
+@@ -2137,6 +2270,13 @@
+     rx_reset_case(1, make_local(4010, 1, 9) | 1);
+     set_interleave(0);
+     stall_percent = 0;
++
++    // Release 1.1: the AXI4-Lite port through each reset, and in scan capture
++    drain();
++    watchdog_cycles = cycle + 200000;
++    csr_reset_cases();
++    drain();
++    capture_reset_cases();
+     end_run();
+   endtask
+ 
+@@ -2831,6 +2971,305 @@
      end_run();
    endtask
  
@@ -988,6 +1032,11 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
 +    default_strobes();
 +    watchdog_cycles = 120000;
 +    start_run();
++    csr_reset_cases();
++    end_run();
++  endtask
++
++  task automatic csr_reset_cases();
 +    fill_pool(128, 4096);
 +    preload_pool();
 +    background_profile = PROFILE_RANDOM;
@@ -1023,11 +1072,12 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
 +          if (phase_hits[kind][phase][on_edge] == 0)
 +            fail($sformatf("%s reset never met transfer phase %0d with its first edge %s a csr_clk_out edge",
 +                           kind_name(kind), phase, on_edge ? "on" : "off"));
-+    for (int kind = 0; kind < RESET_CAPTURE_CORE; kind++)
-+      $display("FIGURE first_access_edges_after_release_%s %0d to %0d in %0d cases", kind_name(kind),
-+               accept_least[kind], accept_most[kind], kind_cases[kind]);
++    for (int kind = 0; kind < RESET_CAPTURE_CORE; kind++) begin
++      $display("FIGURE first_access_least_edges_%s %0d", kind_name(kind), accept_least[kind]);
++      $display("FIGURE first_access_most_edges_%s %0d", kind_name(kind), accept_most[kind]);
++      $display("FIGURE reset_cases_%s %0d", kind_name(kind), kind_cases[kind]);
++    end
 +    background = 0;
-+    end_run();
 +  endtask
 +
 +  // Scan capture: scan_mode high and scan_en low, so csr_clk runs on core_clk and the gate follows
@@ -1036,6 +1086,11 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
 +    default_strobes();
 +    watchdog_cycles = 40000;
 +    start_run();
++    capture_reset_cases();
++    end_run();
++  endtask
++
++  task automatic capture_reset_cases();
 +    fill_pool(128, 4096);
 +    preload_pool();
 +    background_profile = PROFILE_RANDOM;
@@ -1065,17 +1120,18 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
 +        scan_mode = 0;
 +      end
 +    join
-+    for (int kind = RESET_CAPTURE_CORE; kind <= RESET_CAPTURE_CSR; kind++)
-+      $display("FIGURE first_access_edges_after_release_%s %0d to %0d in %0d cases", kind_name(kind),
-+               accept_least[kind], accept_most[kind], kind_cases[kind]);
++    for (int kind = RESET_CAPTURE_CORE; kind <= RESET_CAPTURE_CSR; kind++) begin
++      $display("FIGURE first_access_least_edges_%s %0d", kind_name(kind), accept_least[kind]);
++      $display("FIGURE first_access_most_edges_%s %0d", kind_name(kind), accept_most[kind]);
++      $display("FIGURE reset_cases_%s %0d", kind_name(kind), kind_cases[kind]);
++    end
 +    background = 0;
-+    end_run();
 +  endtask
 +
    // MAIN
    // Each test runs from an initial block of its own, which keeps the simulator's code for any
    // one process small enough to compile quickly.
-@@ -2855,7 +3275,7 @@
+@@ -2855,7 +3294,7 @@
      $display("test %s seed %0d period %0d ps", test_name, seed, period_ps);
      case (test_name)
        "workload", "wander", "order", "ecc", "backpressure", "sparse", "resets", "reset_all", "refresh", "credits",
@@ -1084,7 +1140,7 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
        default: begin
          $display("BENCH FAIL unknown test %s", test_name);
          $finish;
-@@ -2918,4 +3338,14 @@
+@@ -2918,4 +3357,14 @@
      if (chosen == "mixed") test_mixed();
    end
  
