@@ -126,5 +126,5 @@ endef
 $(addprefix ci-function-,$(FLOW_LEVELS)): ci-function-%:
 	$(call ci_function,$*)
 
-ci-function-eco: eco-src
+ci-function-eco: eco-synth
 	$(call ci_function,kinross_etc_eco)
