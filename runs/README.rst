@@ -259,3 +259,53 @@ global and detailed routing.
      - 0
      - 3,748 / 7,462
      - release.rst
+   * - 25
+     - kinross_etc ECO
+     - ECO stage, gate spliced at the port, repair on the 1.0 extraction
+     - +49.4
+     - 0
+     - -36.7 (-60.8 shift at SS)
+     -
+     - 0
+     - 7,464
+     - eco_release_1_1.rst
+   * - 26
+     - kinross_etc ECO
+     - gate in place of the synthesis buffer, second repair on the ECO's extraction
+     - +49.4
+     - 0
+     - -4.1 (+2.2 functional)
+     -
+     - 0
+     - 7,464
+     - eco_release_1_1.rst
+   * - 27
+     - kinross_etc ECO
+     - AXI4-Lite output cones open to hold repair
+     - +49.4
+     - 0
+     - +10.3
+     -
+     - 0
+     - 7,468
+     - eco_release_1_1.rst
+   * - 28
+     - kinross_etc ECO
+     - released cells locked through repair (0 moved)
+     - +49.4
+     - 0
+     - +10.3
+     -
+     - 0
+     - 7,468
+     - eco_release_1_1.rst
+   * - 29
+     - kinross_etc ECO
+     - gate closed by core_rst as well (R4-4), final ECO layout
+     - +49.4
+     - 0
+     - +10.3
+     -
+     - 0
+     - 7,469
+     - eco_release_1_1.rst

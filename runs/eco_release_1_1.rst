@@ -1,0 +1,142 @@
+Release 1.1 ECO
+===============
+
+Release 1.1 is a functional ECO on the routed top of release 1.0. In 1.0 the five AXI4-Lite
+ready and valid outputs were masked by ``csr_rst``, which holds ``csr_block``, a ``core_clk``
+register. The outputs were then launched by two clocks, the constraints needed a setup false
+path from ``csr_block``, and the top's timing views, which keep one clock's arcs at an output,
+read ``axi_rvalid``'s hold 17.3 ps better than flat timing (review W-5). In 1.1 the outputs are
+masked by ``csr_clk`` registers alone, and ``csr_clk_out`` passes a clock gate that keeps the
+two ``csr_clk`` edges after a core reset, at which those registers still hold their old state,
+off the port (Kinross-ETC design, Resets; review R4-1 to R4-4).
+
+We change nothing of release 1.0. ``make`` still rebuilds its databases, and the ECO starts
+from ``build/kinross_etc/final``.
+
+What was patched
+----------------
+
+``eco/kinross_etc_1.1.patch`` is applied by make to a copy of ``rtl``, ``tb``, ``tests`` and
+``model`` under ``build/eco/src/tree``.
+
+===================================  ===========================================================
+File                                 Change
+===================================  ===========================================================
+``rtl/top/etc_clocking.sv``          ``csr_output_block`` (reset synchronizer and
+                                     ``csr_hold_sampled``), the gate ``u_csr_port_gate`` on
+                                     ``csr_clk``, enable ``~(csr_block | core_rst)``, test
+                                     enable ``scan_en``
+``rtl/top/etc_clock_gate.sv``        new wrapper of the kit's ICGx1 cell
+``rtl/models/ICGx1_ASAP7_75t_R.sv``  new behavioural model of that cell, for simulation only
+``rtl/top/etc_csr.sv``               ready and valid outputs masked by ``csr_output_block``
+``rtl/top/kinross_etc.sv``           ``csr_clk_out`` from the gate, ``scan_en`` to the clocking unit
+``tb/*``                             port checks at every ``csr_clk_out`` edge, the AXI4-Lite reset
+                                     cases inside ``resets`` and ``resets_random``, three runs of
+                                     their own, ``scan_en`` driven in the shift check
+===================================  ===========================================================
+
+The ECO's constraints (``eco/constraints``) are those of 1.0 without the false path. The
+Python model and its tests are unchanged, because they describe transfers and registers and
+not clock edges. The interface states what the port now sees (Kinross-ETC interface, Clocks
+and resets).
+
+The ECO stage
+-------------
+
+The patched RTL is synthesized with the released script and settings. The cones of the five
+outputs and the gate's enable and test pins are taken from that netlist back to register
+outputs and ports (``scripts/eco_cones.py``): 14 gates and the gate cell, reading 10 nets of
+the layout, the QN pins of ``csr_block``, ``csr_hold_sampled``, both reset synchronizers'
+second stages and the five state registers of ``etc_csr``, and the port ``scan_en``.
+``flow/kinross_etc/eco.tcl`` then works on the routed 1.0 database:
+
+* fillers out, the copied gates created and wired, the old drivers of the five ports swept
+  back to the first cell that still has a load
+* the gate in place of the buffer that synthesis had put ahead of ``csr_clk_out``, so the
+  port buffer and the clock tree above it stay
+* new cells placed at the mean of their connections and legalized, every released cell
+  locked
+* repair of setup, slew and hold with released cells locked in place and kept from resizing,
+  and released nets kept apart from the ECO's nets and the AXI4-Lite output cones, first on
+  the 1.0 extraction and again on the ECO's own after routing
+* incremental global route, detailed route of the changed nets, fillers back
+
+The released final stage then extracts, reports and places the bumps on that database.
+
+Runs
+----
+
+Run 25 spliced the gate between the port buffer and the port and repaired on the extraction
+of 1.0. The gate adds about 55 ps at SS and 25 ps at FF to ``csr_clk_out``, and every
+AXI4-Lite output is timed against it, so the untouched ``axi_rdata`` paths missed hold:
+
+::
+
+    axi_rdata[3] (output)     374.28  337.62  -36.66 (VIOLATED)      func_FF
+    axi_rdata[3] (output)     672.18  611.40  -60.78 (VIOLATED)      shift_SS
+
+Run 26 put the gate in place of the synthesis buffer ahead of the port buffer, which takes one
+buffer delay back, and repaired a second time on the ECO's own extraction, since the first
+round's timer had read ``axi_rdata[3]`` at +0.3 ps. It still left -4.1 ps in shift at FF: the
+output nets were open to repair, but the buffers that drive them were not. Run 27 opened every
+net of the AXI4-Lite output cones back to their registers, and hold closed at +10.3 ps. The
+frozen check then found 55 released cells moved by one to three sites: repair legalizes its
+buffers itself, and the released cells were locked only around the stage's own legalization.
+Run 28 locks them before repair, and no released cell moves. Run 29 has the gate's enable of
+R4-4, found by the testbench in scan capture after R4-2's fix, and is the final layout.
+
+=================================  =======  =======  =======  =======  =======
+Figure (flow report)               Run 25   Run 26   Run 27   Run 28   Run 29
+=================================  =======  =======  =======  =======  =======
+setup at SS, ps                    +49.4    +49.4    +49.4    +49.4    +49.4
+hold at FF, functional, ps         -36.7    +2.2     +10.3    +10.3    +10.3
+hold, worst scene, ps              -60.8    -4.1     +10.3    +10.3    +10.3
+cells added                        44       46       102      102      107
+cells removed                      19       20       20       20       20
+released cells moved               0        0        55       0        0
+nets rerouted by the stage         57       59       157      157      162
+=================================  =======  =======  =======  =======  =======
+
+The 107 cells of run 29 are the 14 copied gates, the clock gate, 85 hold buffers, 5 slew
+buffers and 2 wire-length buffers. The 20 removed cells are the five ports' old output gates
+and port buffers, 11 buffers of their old cones and the buffer that the gate replaces. The
+router also rewired neighbours of the changed nets, which the sign-off command counts among
+its rerouted nets.
+
+Before and after
+----------------
+
+``make eco-compare`` times the released top and the ECO on the same corners, setup at SS and
+hold at FF in the functional mode, with each layout's own constraints:
+
+========================  ======  ======================  ======================
+Paths                     Check   Release 1.0 ps          Release 1.1 ps
+========================  ======  ======================  ======================
+``axi_arready``           setup   476.4                   504.5
+``axi_arready``           hold    40.0                    51.5
+``axi_awready``           setup   473.4                   515.0
+``axi_awready``           hold    41.0                    47.2
+``axi_bvalid``            setup   487.2                   556.1
+``axi_bvalid``            hold    46.7                    44.2
+``axi_rvalid``            setup   555.4                   511.4
+``axi_rvalid``            hold    24.7 (from csr_block)   56.0
+``axi_wready``            setup   492.2                   537.8
+``axi_wready``            hold    31.7                    34.0
+``axi_rdata``             setup   650.5                   654.8
+``axi_rdata``             hold    27.6                    17.5
+``axi_rresp``             hold    61.9                    38.6
+``axi_bresp``             hold    34.6                    28.3
+from ``u_clocking``       setup   68.2                    58.6
+from ``u_clocking``       hold    11.9                    12.0
+to ``u_clocking``         setup   195.6                   185.7
+to ``u_clocking``         hold    14.6                    14.8
+gate enable               setup   (no gate)               479.9
+gate enable               hold    (no gate)               84.2
+``csr_clk_out`` at SS     arrival 437.3 to 527.4          490.4 to 587.5
+``csr_clk_out`` at FF     arrival 256.6 to 306.6          279.9 to 333.1
+========================  ======  ======================  ======================
+
+In 1.0 the ready and valid setup paths started at ``csr_hold_sampled`` because those from
+``csr_block`` were false. In 1.1 they start at the csr reset synchronizer, which is timed in
+full. The worst path from ``u_clocking``, the csr reset synchronizer to ``u_csr.sticky[20]``,
+lost 9.6 ps to the load of the copied gate on that net and keeps 58.6 ps.
