@@ -93,6 +93,31 @@ except = [
 ]
 reason = "release 1.1 changes only the AXI4-Lite ready and valid outputs, the clock gate of csr_clk_out and the hold buffers that the gate's delay needs"
 
+# ECO TARGETS
+# What the change needs (record eco_release_1_1): 14 copied gates, the clock gate and the hold and
+# slew buffers of the 41 AXI4-Lite output paths that the gate delays; the five old output cones and
+# the buffer that the gate replaces; no released cell moved or resized; the changed nets and the
+# neighbours that the router rewires with them.
+[[goal]]
+figure = "cells_added"
+max = 110
+
+[[goal]]
+figure = "cells_removed"
+max = 20
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
+
 # POWER
 # Each bump feeds its M9 strap at five points 3 um apart, under its 14 um pad. The points come
 # from the final layout (make kinross_etc-power-sources).
