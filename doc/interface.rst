@@ -469,7 +469,10 @@ Test ports
 ``core_clk``. ``scan_en`` holds the ``csr_clk_out`` gate open, so that ``csr_clk_out``
 follows ``core_clk`` during the shift. With ``scan_mode`` high and ``scan_en`` low a core
 reset stops ``csr_clk_out`` over the same edges as in the functional mode, and it then rises
-at every ``core_clk`` edge from b + 12 on. With ``scan_en`` high, chain k shifts from ``scan_in[k]`` to ``scan_out[k]``.
+at every ``core_clk`` edge from b + 12 on. A shift leaves shift data in every flop, the
+``csr_clk`` divider and the reset synchronizers included, so the end of scan mode is a new
+start, as at power-up: ``csr_clk_out`` is defined again from the second ``core_clk`` edge
+after ``scan_mode`` falls with ``core_rst_n`` low. With ``scan_en`` high, chain k shifts from ``scan_in[k]`` to ``scan_out[k]``.
 Chains 0 to 11 run through the partitions (three per partition, in partition order) and
 chains 12 to 15 through the top. Both are 0 in the functional mode.
 

@@ -547,7 +547,7 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
    // RANDOM STREAMS
    localparam int TEST = 0;
    localparam int DRIVER = 1;
-@@ -261,6 +253,140 @@
+@@ -261,6 +253,150 @@
      return errors + u_axi.errors + u_edram0.errors + u_edram1.errors + u_edram2.errors + u_edram3.errors;
    endfunction
  
@@ -583,12 +583,22 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
 +    return (number - 1) * period_ps + period_ps / 2;
 +  endfunction
 +
-+  // Pulse widths, for pulses that start and end outside scan mode
++  // Pulse widths, for pulses that start and end outside scan mode. In a netlist a shift leaves
++  // shift data in every flop, the divider and the reset synchronizers included, so the two
++  // core_clk edges after scan mode ends are a new start, as at power-up.
++  longint scan_exit_ps = -1;
++
++  always @(negedge scan_mode) scan_exit_ps = $time;
++
++  function automatic bit after_scan_exit();
++    return scan_exit_ps >= 0 && $time - scan_exit_ps <= 2 * period_ps;
++  endfunction
++
 +  always @(posedge csr_clk_out) begin
 +    if ($time > 0) begin
-+      if (!scan_mode && !scan_at_fall && fall_ps >= 0 && $time - fall_ps < period_ps)
++      if (!scan_mode && !scan_at_fall && !after_scan_exit() && fall_ps >= 0 && $time - fall_ps < period_ps)
 +        fail($sformatf("csr_clk_out low for only %0d ps", $time - fall_ps));
-+      if (!scan_mode && ($time < period_ps / 2 || ($time - period_ps / 2) % period_ps != 0))
++      if (!scan_mode && !after_scan_exit() && ($time < period_ps / 2 || ($time - period_ps / 2) % period_ps != 0))
 +        fail("csr_clk_out rose between core_clk edges");
 +      rise_ps = $time;
 +      scan_at_rise = scan_mode;
@@ -597,7 +607,7 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
 +
 +  always @(negedge csr_clk_out) begin
 +    if ($time > 0) begin
-+      if (!scan_mode && !scan_at_rise && rise_ps >= 0 && $time - rise_ps < period_ps)
++      if (!scan_mode && !scan_at_rise && !after_scan_exit() && rise_ps >= 0 && $time - rise_ps < period_ps)
 +        fail($sformatf("csr_clk_out high for only %0d ps", $time - rise_ps));
 +      fall_ps = $time;
 +      scan_at_fall = scan_mode;
@@ -688,7 +698,7 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
    // CHANNEL BACKDOOR
    function automatic void channel_store(input int channel, input bit [ADDR_W-1:0] local_address,
                                          input bit [CODE_W-1:0] codeword);
-@@ -1062,10 +1188,6 @@
+@@ -1062,10 +1198,6 @@
          fail("response changed or withdrawn before it was taken");
        if (response_low_holds > 0 && cmp_rsp_valid !== 1'b0) fail("cmp_rsp_valid high during core reset");
        if (ready_low_holds > 0 && cmp_req_ready !== 1'b0) fail("cmp_req_ready high during reset");
@@ -699,7 +709,22 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
      end
      previous_rsp_valid = cmp_rsp_valid === 1'b1;
      previous_rsp_ready = cmp_rsp_ready;
-@@ -1323,7 +1445,8 @@
+@@ -1091,9 +1223,13 @@
+   logic [VECTOR_W-1:0] broadcast_data_history [2];
+   longint              broadcast_checked = 0;
+ 
++  // The broadcast stages are scan flops, so they do not forward during a shift.
++  longint last_shift_cycle = -10;
++
+   always @(posedge core_clk) begin
+     logic [VECTOR_W-1:0] next_broadcast;
+-    if (cycle >= 3) begin
++    if (scan_en) last_shift_cycle = cycle;
++    if (cycle >= 3 && cycle - last_shift_cycle > 2) begin
+       if (wbc_out_valid !== broadcast_valid_history[1] || wbc_out_data !== broadcast_data_history[1])
+         fail("weight broadcast output is not its input of two cycles before");
+       broadcast_checked <= broadcast_checked + 1;
+@@ -1323,7 +1459,8 @@
    longint   core_release_cycle = 0;
    bit [3:0] strobe_held = '0;          // lanes whose strobe is stopped, which stay down
  
@@ -709,7 +734,7 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
      longint start;
      longint release_cycle;
      @(negedge core_clk);
-@@ -1338,7 +1461,6 @@
+@@ -1338,7 +1475,6 @@
      ready_low_holds++;
      response_low_holds++;
      until_cycle(start + 8);
@@ -717,7 +742,7 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
      access_forbidden = '1;
      refresh_forbidden = 1;
      for (int c = 0; c < CHANNELS; c++) lane_state[c] = LANE_DOWN;
-@@ -1354,12 +1476,25 @@
+@@ -1354,12 +1490,25 @@
      release_cycle = cycle;
      core_release_cycle = cycle;
      $display("core reset from cycle %0d to %0d", start, cycle);
@@ -744,7 +769,7 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
      axi_quiet_holds--;
      core_in_reset = 0;
      until_cycle(release_cycle + DRAIN_CYCLES + 12);
-@@ -1376,19 +1511,18 @@
+@@ -1376,19 +1525,18 @@
        fail($sformatf("cmp_req_ready rose %0d cycles after core reset", ready_rise_cycle - release_cycle));
    endtask
  
@@ -766,7 +791,7 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
      ready_low_holds++;
      until_cycle(start + 2 * length);
      @(negedge core_clk);
-@@ -1398,7 +1532,6 @@
+@@ -1398,7 +1546,6 @@
      release_cycle = cycle;
      $display("csr reset from cycle %0d to %0d", start, cycle);
      until_cycle(release_cycle + 2);
@@ -774,7 +799,7 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
      axi_quiet_holds--;
      ready_low_holds--;
      while (core_rst_n !== 1'b1) @(negedge core_clk);
-@@ -1480,23 +1613,24 @@
+@@ -1480,24 +1627,28 @@
      longint release_cycle;
      for (int c = 0; c < CHANNELS; c++) lane_state[c] = LANE_DOWN;
  
@@ -795,15 +820,21 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
      end
 +    scan_en = 0;
      scan_mode = 0;
-     until_cycle(8);
+-    until_cycle(8);
++
++    // In a netlist the shift has moved every flop, the reset synchronizers included, so the
++    // checks start once the held resets have passed their synchronizers again.
++    until_cycle(16);
      checking = 1;
      ready_low_holds = 1;
      response_low_holds = 1;
 -    axi_low_holds = 1;
-     until_cycle(12);
+-    until_cycle(12);
++    until_cycle(20);
      axi_quiet = 0;
      until_cycle(100);
-@@ -1513,7 +1647,6 @@
+     @(negedge core_clk);
+@@ -1513,7 +1664,6 @@
      refresh_tracking = 1;
      until_cycle(release_cycle + 4);
      response_low_holds = 0;
@@ -811,7 +842,7 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
      core_in_reset = 0;
      until_cycle(release_cycle + DRAIN_CYCLES + 12);
      access_forbidden = '0;
-@@ -2137,6 +2270,13 @@
+@@ -2137,6 +2287,13 @@
      rx_reset_case(1, make_local(4010, 1, 9) | 1);
      set_interleave(0);
      stall_percent = 0;
@@ -825,7 +856,7 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
      end_run();
    endtask
  
-@@ -2831,6 +2971,305 @@
+@@ -2831,6 +2988,305 @@
      end_run();
    endtask
  
@@ -1131,7 +1162,7 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
    // MAIN
    // Each test runs from an initial block of its own, which keeps the simulator's code for any
    // one process small enough to compile quickly.
-@@ -2855,7 +3294,7 @@
+@@ -2855,7 +3311,7 @@
      $display("test %s seed %0d period %0d ps", test_name, seed, period_ps);
      case (test_name)
        "workload", "wander", "order", "ecc", "backpressure", "sparse", "resets", "reset_all", "refresh", "credits",
@@ -1140,7 +1171,7 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/kinross_etc_tb.sv b/tb/kinross_etc_tb.s
        default: begin
          $display("BENCH FAIL unknown test %s", test_name);
          $finish;
-@@ -2918,4 +3357,14 @@
+@@ -2918,4 +3374,14 @@
      if (chosen == "mixed") test_mixed();
    end
  
