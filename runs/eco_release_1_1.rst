@@ -140,3 +140,67 @@ In 1.0 the ready and valid setup paths started at ``csr_hold_sampled`` because t
 ``csr_block`` were false. In 1.1 they start at the csr reset synchronizer, which is timed in
 full. The worst path from ``u_clocking``, the csr reset synchronizer to ``u_csr.sticky[20]``,
 lost 9.6 ps to the load of the copied gate on that net and keeps 58.6 ps.
+
+View read-back
+--------------
+
+``make handoff`` writes the top's views from the ECO's layout and reads them back against flat
+timing of the same port delays. At the AXI4-Lite ports a view may read at most 1 ps better
+than flat timing, and worse by the flat path's clock reconvergence credit and at most 10 ps
+more. Every other port is held within 10 ps as before. Seen to fail: with the view's hold
+slack of ``axi_rvalid`` set 14 ps above flat timing, the comparison gives ``model 70.0 ps
+better than flat 56.0 ps`` and FAIL.
+
+::
+
+    abstract read-back of kinross_etc: PASS, 0 mismatches
+    model read-back of etc_channel: PASS, 68 port checks judged, 0 misses, 0 estimates
+    model read-back of kinross_etc: PASS, 96 port checks judged, 0 misses, 0 estimates
+
+======================  =================  ==============  ================
+``axi_rvalid`` hold FF  Flat timing ps     View ps         View - flat ps
+======================  =================  ==============  ================
+Release 1.0             24.7               42.1            +17.3
+Release 1.1             56.0               48.9            -7.1 (credit 8.7)
+======================  =================  ==============  ================
+
+No AXI4-Lite port reads better in a view than in flat timing. The setup views of the ready
+and valid outputs read 9.9 to 10.3 ps worse, against a credit of 9.1 ps, and the hold views
+3.1 to 7.2 ps worse, against 4.7 or 8.7 ps (doc/integration.rst, Hand-off views).
+
+Own checks on release 1.1
+-------------------------
+
+``make checks`` judges the ECO's layout, constraints and patched RTL. All six pass:
+
+::
+
+    setup  SS      54.6    0.0     0        85.8          97.6               >= 0   yes
+    hold   FF      10.3    0.0     0        28.4          14.3               >= 0   yes
+    core_clk  SS      every register               22297  335.9         70.4     600 / 100  yes
+    Gray pointers: PASS
+    3894 shift cycles at 5000 ps, scan_mode and scan_en high
+    scan shift: PASS
+    RTL: ... the AXI4-Lite ready and valid outputs from the first csr_clk_out edge, 12 cycles after release
+    netlist: ... the AXI4-Lite ready and valid outputs from the first csr_clk_out edge, 12 cycles after release
+    four-state reset: PASS
+
+The four-state check now judges the five ready and valid outputs from the sample just ahead of
+the first ``csr_clk_out`` edge after release, since they count at its edges only (review
+R4-1). Seen to fail: with the gate's enable tied high, that edge comes 8 cycles after release
+and finds all five unknown. The worst flat path through a partition pin, the core reset into
+the partitions' command issue, lost 29 ps to the copied gate that now also reads that net and
+keeps 85.8 ps.
+
+The patched testbench, written from the interface, checks at every ``csr_clk_out`` edge that no transfer is accepted and no response given while the core
+or the csr domain is in reset, and on ``core_clk`` that ``csr_clk_out`` has no edge that the
+interface does not allow. Its reset cases run inside ``resets`` and ``resets_random``,
+because sign-off takes at most 12 runs: each reset alone at its minimum length from 14
+cycles of four kinds of transfer (56 each), both together in four arrangements (31 cases),
+14 back-to-back core resets, and scan capture (24 core and 4 csr resets). After every core
+reset the first access offered is taken at edge b + 14 exactly. On the released 1.0 RTL the
+edge check fires at b + 8 and b + 10 of every core reset, and nine broken copies of the 1.1 RTL
+make every new check fire at least once. On the final netlist the shift at the start of
+every run moves every scan flop, so the output checks start once the held resets have passed
+their synchronizers again, and the end of scan mode counts as a new start. All 12 runs then
+pass on the ECO's final netlist from three random starts and from all ones.
