@@ -204,3 +204,39 @@ make every new check fire at least once. On the final netlist the shift at the s
 every run moves every scan flop, so the output checks start once the held resets have passed
 their synchronizers again, and the end of scan mode counts as a new start. All 12 runs then
 pass on the ECO's final netlist from three random starts and from all ones.
+
+Sign-off
+--------
+
+Run 30 is ``signoff run signoff/kinross_etc_eco.toml --release`` on the layout of run 29:
+
+::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      28 of 30 caught, 18 of 20 in control logic
+    PASS  coverage     lines 99.637 %, branches 99.01 %
+    PASS  ir           drop/VDD 2.1006 %, drop/VSS 1.7894 % (at most 2.5)
+    PASS  drc, lvs
+    PASS  goals        cells_added 107 (at most 110), cells_removed 20 (at most 20),
+                       cells_moved 0, cells_resized 0, nets_rerouted 318 (at most 400)
+    FAIL  record       1 figures are not in runs/signoff.csv (--record writes them): power_mw
+    SIGNOFF FAIL kinross_etc_eco (not signed off): 30 passed; failed: record
+
+Every check of the design passed. The record missed ``power_mw`` because the first recording
+run, made before the testbench's netlist fix, had failed its power check and left that figure
+out. A run of ``--only power --record`` wrote it, and the
+release runs that followed are recorded in runs/release.rst.
+
+Setup at SS is +51.4 ps and hold at FF +10.3 ps, as in release 1.0, and the worst paths are
+the same. The goals on the frozen figures follow from the change: 14 copied gates, the gate,
+and the hold and slew buffers of the 41 AXI4-Lite output paths that the gate delays (92);
+the five old output cones and the buffer that the gate replaces (20); and the changed nets
+with the neighbours that the router rewires (318 counted by sign-off, 162 by the stage).
+The survivors of the mutants are those of release 1.0 (11, 22, 92, 99, review RV-4 and W-3),
+none in the changed logic.
+
+Not run: a shift-mode timing view, and the read-back of the typical views.

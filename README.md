@@ -44,7 +44,7 @@ typical-only timing views are estimates.
 | Channels between partitions | 12 um | 10.04 um | own check |
 | Block outline | about 2.3:1 | 357.16 x 151.2 um, 2.36:1 | own check |
 | Layers | partition M1-M5, top M7, M8-M9 power | as limited; no router violation at either level | sign-off 21, 30 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.30% (VDD, 1.0), top IR_TOP (VDD, 1.1), from the bumps | sign-off 21, 30 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.30% (VDD, 1.0), top 2.10% (VDD, 1.1), from the bumps | sign-off 21, 30 |
 | DRC and LVS | no class beyond a stock block's | pass at both levels | sign-off 21, 30 |
 | Instances | about 110,000 placed | 139,615 placed and 152,046 routed without taps, fillers and macros; 115,161 at synthesis (1.0); the ECO adds 107 and removes 20 | runs/cell_counts.rst |
 | Scan | 16 chains, shift at 200 MHz | every chain flushed, no wrong or unknown bit | own check |
