@@ -7,12 +7,14 @@ these blocks under the eDRAM cache die. Each block holds four copies of the chan
 with the 13 SRAMs and the top's logic. The ports and registers are specified in Kinross-ETC
 interface, and the design behind them in Kinross-ETC design.
 
-The figures below come from the final layouts, run 16 for the partition and run 20 for the
-top, from their sign-off runs 21 and 22, and from the project's own checks on the same
-layouts. Both levels pass sign-off, the partition with 27 checks and the top with 29, and the
-project's checks of flat timing, clock trees, Gray pointers, floorplan, scan shift and
-four-state reset pass. Figures that rest on the SRAMs' typical-only timing views are
-estimates.
+These notes describe release 1.1, a functional ECO on the routed top of release 1.0 that puts
+a clock gate on ``csr_clk_out`` and launches the AXI4-Lite outputs from ``csr_clk`` registers
+alone (runs/eco_release_1_1.rst). The figures below come from the final layouts, run 16 for
+the partition and run 20 for the top of release 1.0, from their sign-off runs 21 and 22, from
+the ECO's layout (run 29) and its sign-off (run 30), and from the project's own checks on
+release 1.1. The ECO keeps the outline, the pins, the partitions and every placed cell of the
+top but 20, so the figures of release 1.0 that it does not name stand for release 1.1 as
+well. Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 Outline and pins
 ----------------
@@ -275,7 +277,8 @@ from the pin to its partition's ``rx_rst_n`` pin, with 59.0 ps of slack at SS, a
 partition holds the other 540 ps inside.
 
 With these budgets the top closes at +51.4 ps of setup at SS and +10.3 ps of hold at FF in the
-functional mode (run 22), and flat timing over both levels at +55.0 ps and +10.3 ps. The worst
+functional mode (run 30, as in run 22), and flat timing over both levels at +54.6 ps and
++10.3 ps. The worst
 setup path starts at ``cmp_rsp_ready``. In shift the worst setup path is that 100 ps bound of
 a lane reset. The partition closes at +69.2 ps and +13.0 ps (run 21).
 

@@ -309,3 +309,13 @@ global and detailed routing.
      - 0
      - 7,469
      - eco_release_1_1.rst
+   * - 30
+     - kinross_etc ECO
+     - signoff run --release, every design check passing, record short of one figure
+     - +51.4
+     - 0
+     - +10.3
+     -
+     - 0
+     - 7,469
+     - eco_release_1_1.rst
