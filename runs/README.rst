@@ -319,3 +319,13 @@ global and detailed routing.
      - 0
      - 7,469
      - eco_release_1_1.rst
+   * - 31
+     - kinross_etc ECO
+     - signoff run --release
+     - +51.4
+     - 0
+     - +10.3
+     -
+     - 0
+     - 7,469
+     - release.rst

@@ -1,5 +1,67 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ec706cc, the ECO of runs/eco_release_1_1.rst on release 1.0. The commits
+after it hold records only.
+From a clean checkout, ``make signoff`` rebuilt release 1.0 at both levels from RTL to GDS,
+then the ECO, ran the sign-off command on the partition, the 1.0 top and the ECO, and then the
+project's own checks on release 1.1, on four flow threads and six check threads while other
+runs shared the machine. The checkout was of commit dd625f6, whose sources are those of the
+release, but whose runs/signoff.csv did not yet hold the ECO's record, so its ECO run failed
+only its record check:
+
+::
+
+    == sign-off
+    etc_channel SIGNOFF PASS etc_channel: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    kinross_etc SIGNOFF PASS kinross_etc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    kinross_etc_eco SIGNOFF FAIL kinross_etc_eco (not signed off): 29 passed; failed: record; not applicable: lock, antenna, rebuilt, faults
+    checks PASS
+
+The same checkout was then brought to commit ec706cc, which adds the record and documents,
+and the ECO's sign-off was run again there on the same build. At the time of this record it
+had passed 27 checks (every one but mutants, which was still running, goals and record), and
+failed none:
+
+::
+
+    PASS size, structure, design, equiv, frozen, placement, crossings, rtl, parasitics,
+         electrical, slack, corners, lvs, coverage, grid, power, routing, bench, ir, macros,
+         gatesim, exceptions, clocks, constrained, sdc, drc
+
+The rebuilt final DEFs of the partition, the 1.0 top and the ECO have the same checksums as
+the working build's (runs 16, 20 and 29).
+
+``signoff run signoff/kinross_etc_eco.toml --release`` on the working copy, run 31 (run 30
+had failed only its record, which then lacked ``power_mw``):
+
+::
+
+    SIGNOFF PASS kinross_etc_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.0's ``--release`` runs of the partition and the 1.0 top (runs 23, 24) stand, since
+neither changed. ``make handoff`` on the working build, whose layouts have those checksums,
+passes all six steps; the top's views are those of the ECO:
+
+::
+
+    handoff-etc_channel-views passed
+    handoff-etc_channel-abstract passed
+    handoff-etc_channel-timing passed
+    handoff-kinross_etc-views passed
+    handoff-kinross_etc-abstract passed
+    handoff-kinross_etc-timing passed
+
+A CI trial on a clean checkout of commit dd625f6, with an empty HOME, two flow threads and
+four threads for the function checks, while both sign-off runs above shared the machine,
+gave ``ci: 11 passed, 0 failed`` in 46 minutes. The ECO's mutants and coverage took 984 s of
+it. Not run on this checkout: the hand-off.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 466a904. From a clean checkout of it, ``make signoff`` rebuilt both
 levels from RTL to GDS, ran the sign-off command at each level and then the project's own

@@ -15,7 +15,9 @@ Its AXI4-Lite outputs are launched by csr_clk registers alone, and csr_clk_out p
 gate that holds it low after a core reset, so that the top's timing views read no AXI4-Lite
 port better than flat timing (runs/eco_release_1_1.rst). The patch, its sign-off
 configuration `signoff/kinross_etc_eco.toml` and the ECO stage leave release 1.0 as it was,
-and `make` still rebuilds it. RELEASE_LINE
+and `make` still rebuilds it. Commit ec706cc is release 1.1: `make signoff` from a clean
+checkout gives SIGNOFF PASS for the partition, the 1.0 top and the ECO and every own check
+passes, and `signoff run --release` passes on the ECO's configuration (runs/release.rst).
 
 SUBARRAYS is 16, and the RTL is that of the freeze at commit f16239c with assertions added
 since (runs/rtl_freeze.rst). The partition and everything in the top but the ECO's 107 cells
@@ -49,17 +51,17 @@ typical-only timing views are estimates.
 | Instances | about 110,000 placed | 139,615 placed and 152,046 routed without taps, fillers and macros; 115,161 at synthesis (1.0); the ECO adds 107 and removes 20 | runs/cell_counts.rst |
 | Scan | 16 chains, shift at 200 MHz | every chain flushed, no wrong or unknown bit | own check |
 | Four-state reset | no control output unknown | 17 outputs known, RTL and netlists of 1.1: 12 from release, the AXI4-Lite ready and valid outputs from the first csr_clk_out edge | own check |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF_LINE | sign-off 21, 22, 30, 31 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS for the partition (27 checks, 1.0), the 1.0 top (29) and the ECO (31 with the release bars, 1.1), recorded in runs/signoff.csv | sign-off 21, 22, 30, 31 |
 
 Open or not met:
 
 - The design is larger than the specification's estimate of about 110,000 placed instances.
   The top's own logic is 33,349 cells at synthesis against an estimate of 18,000, and S is
   already at the bottom of its range (Kinross-ETC design, Size).
-- The sign-off command's clock_skew_ns for the top reads 189.8 ps. It is taken in the shift
-  mode, where the csr flops run on core_clk about 145 ps after the core flops, because the
-  divider now counts in the functional skew (review RV-5). In the functional mode the top's
-  core_clk registers spread over 71.4 ps.
+- The sign-off command's clock_skew_ns for the top reads 192.9 ps in release 1.1 (189.8 ps
+  in 1.0). It is taken in the shift mode, where the csr flops run on core_clk about 145 ps
+  after the core flops, because the divider now counts in the functional skew (review RV-5).
+  In the functional mode the top's core_clk registers spread over 71.4 ps.
 - The AXI4-Lite ready and valid outputs are defined at csr_clk_out edges only. While
   csr_clk_out is stopped by a core reset they keep their old values between edges (review
   W-6, Kinross-ETC interface, Clocks and resets).
