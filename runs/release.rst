@@ -22,15 +22,11 @@ only its record check:
     checks PASS
 
 The same checkout was then brought to commit ec706cc, which adds the record and documents,
-and the ECO's sign-off was run again there on the same build. At the time of this record it
-had passed 27 checks (every one but mutants, which was still running, goals and record), and
-failed none:
+and the ECO's sign-off was run again there on the same build:
 
 ::
 
-    PASS size, structure, design, equiv, frozen, placement, crossings, rtl, parasitics,
-         electrical, slack, corners, lvs, coverage, grid, power, routing, bench, ir, macros,
-         gatesim, exceptions, clocks, constrained, sdc, drc
+    SIGNOFF PASS kinross_etc_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 The rebuilt final DEFs of the partition, the 1.0 top and the ECO have the same checksums as
 the working build's (runs 16, 20 and 29).
