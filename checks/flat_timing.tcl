@@ -123,6 +123,23 @@ foreach partition $partitions {
       puts $gray "bit_[get_full_name $target_cell] $bus $partition $delays $launch"
     }
   }
+
+  # The write side's stop flag crosses into core_clk under the same bound.
+  set flag [get_cells $partition/*u_elastic_buffer*write_stopped*]
+  set flag_target [get_pins $partition/*u_overflow_sync*stage1*/D]
+  set delays {}
+  foreach {type clock_property} {max arrival_max_rise min arrival_min_rise} {
+    set path [lindex [find_timing_paths -from $flag -to $flag_target -path_delay $type \
+      -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path eq "" || [llength $flag] != 1} {
+      lappend delays none
+      continue
+    }
+    set clock_arrival [get_property [get_pins [get_full_name $flag]/CLK] $clock_property]
+    set data_arrival [get_property [lindex [get_property $path points] end] arrival]
+    lappend delays [format %.2f [expr {$data_arrival - $clock_arrival}]]
+  }
+  puts $gray "flag_$partition $delays [llength $flag]"
 }
 close $gray
 
@@ -134,7 +151,9 @@ foreach {from to} {
   *u_elastic_buffer*read_gray* *u_read_pointer_sync*stage1*
   *u_elastic_buffer*write_gray* *u_write_pointer_sync*stage1*
   *u_elastic_buffer*entry* *u_elastic_buffer*read_data*
-  *u_elastic_buffer*overflow_toggle* *u_overflow_sync*stage1*
+  *u_elastic_buffer*write_stopped* *u_overflow_sync*stage1*
+  *u_elastic_buffer*entry_lap* *u_elastic_buffer*lap_next*
+  *u_elastic_buffer*entry_lap* *u_elastic_buffer*late_flush*
   *u_lane_state*rx_release* *u_write_side_reset*stage1*
 } {
   foreach partition $partitions {

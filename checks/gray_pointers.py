@@ -37,6 +37,20 @@ def read_buses(path):
     return buses
 
 
+def read_flags(path):
+    flags = {}
+    for name, words in common.read_figures(path).items():
+        if not name.startswith("flag_"):
+            continue
+        if len(words) != 3:
+            raise common.CheckError(f"{path}: cannot read {name} {' '.join(words)}")
+        late, early, count = words
+        if count != "1" or "none" in (late, early):
+            raise common.CheckError(f"{path}: no single timed path from the stop flag of {name[len('flag_'):]}")
+        flags[name[len("flag_"):]] = (float(late), float(early))
+    return flags
+
+
 # The strobe of each partition, as the clock session found it
 def read_strobes(path):
     strobes = {}
@@ -62,9 +76,20 @@ def main():
 
     misses = []
     rows = []
+    flag_rows = []
     for corner in ("SS", "FF"):
         path = os.path.join(options.dir, f"gray_{corner}.txt")
         buses = read_buses(path)
+        flags = read_flags(path)
+        if len(flags) != limits["stop_flags"]:
+            misses.append(f"{corner}: {len(flags)} stop flags found, {limits['stop_flags']} expected")
+        for partition in sorted(flags):
+            late, early = flags[partition]
+            ok = late <= limits["delay_max_ps"]
+            flag_rows.append([f"{partition} stop flag, strobe to core_clk", corner, 1, f"{late:.1f}", f"{early:.1f}",
+                              "", f"{limits['delay_max_ps']}", "yes" if ok else "NO"])
+            if not ok:
+                misses.append(f"{corner} {partition} stop flag: delay {late:.1f} ps over {limits['delay_max_ps']} ps")
         strobes = read_strobes(os.path.join(options.dir, f"clocks_{corner}.txt"))
         if len(buses) != limits["buses"]:
             misses.append(f"{corner}: {len(buses)} Gray pointer buses found, {limits['buses']} expected")
@@ -96,6 +121,8 @@ def main():
           "5% derates: late for the max delay, early for the min. The spread is the longest late delay less "
           "the shortest early one.\n")
     print(common.table(header, rows))
+    print("\nThe write side's stop flag of each elastic buffer crosses as a level under the same delay bound.\n")
+    print(common.table(header, flag_rows))
 
     with open(options.report, "w") as handle:
         handle.write("Gray pointer crossings\n======================\n\n")
@@ -107,6 +134,12 @@ def main():
         handle.write("Built from:\n\n" + "".join(f"- ``{source}``\n" for source in sources) + "\n")
         handle.write(".. list-table::\n   :header-rows: 1\n\n")
         for row in [header] + rows:
+            handle.write(f"   * - {row[0]}\n" + "".join(f"     - {value}\n" for value in row[1:]))
+        handle.write("\nThe write side's stop flag of each elastic buffer, which takes the lane down after a lost "
+                     "beat, crosses into core_clk as a level through a two-stage synchronizer under the same delay "
+                     "bound.\n\n")
+        handle.write(".. list-table::\n   :header-rows: 1\n\n")
+        for row in [header] + flag_rows:
             handle.write(f"   * - {row[0]}\n" + "".join(f"     - {value}\n" for value in row[1:]))
     print(f"\nreport: {options.report}\n")
     common.verdict("Gray pointers", misses)

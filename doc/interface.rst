@@ -100,6 +100,65 @@ is judged against the lane state when it is issued, and no access reaches ``tx_c
 than 10 core cycles after ``rx_rst_nN`` falls. Beats
 that arrive while the lane is down or draining are dropped.
 
+Lane faults
+-----------
+
+A strobe outside its specification can overfill lane N's elastic buffer, or make its two
+pointers disagree. From release 1.2 the lane then goes down by itself, as for a lane reset,
+and comes up again without ``rx_rst_nN``. Every read quarter on the lane completes with its
+own data or with ``cmp_rsp_error``, never with the data of another read, and the response
+port does not stall. The other lanes are not affected. This holds for those two events. A
+beat lost or added at the capture register while reads are outstanding (a missing strobe
+pulse, or ``rx_valid`` high with no read) still pairs the following reads on that lane with
+the wrong beats, and reads on a lane whose strobe stops wait until ``rx_rst_nN``. In release 1.1 a lost beat paired
+every later beat of the lane with the next read, with a clean ECC, and the last read never
+completed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Lane down (``STATUS`` bit N low)
+     - Report
+   * - Overflow: a beat arrives while the buffer is full, and is lost
+     - 5 to 8 core cycles after the strobe edge at the port that launched the lost beat
+     - ``STICKY`` overflow bit N
+   * - Disagreement: the read side sees a write pointer that is not one of the 24 codes,
+       is more than 12 words ahead, or names an entry not yet written in the reader's lap
+     - 2 core cycles after the cycle in which the reader checks that pointer
+     - ``STICKY`` underflow bit N
+   * - A word is overwritten while it is read
+     - 4 core cycles after the read
+     - ``STICKY`` underflow bit N. The quarter completes with an error.
+   * - The write side sees a read pointer that is not one of the 24 codes or is ahead of
+       the writer
+     - as for an overflow
+     - as for an overflow
+
+The ``STICKY`` and ``STATUS`` bits change at the same edge. At the partition's ports
+``sts_overflow`` or ``sts_underflow`` pulses one cycle before ``sts_lane_up`` falls.
+
+No beat is written into the buffer after the lost beat until the lane has gone down, so
+words already in the buffer still go to their own reads. From the event on, the read side
+delivers no word that could belong to another read. The lane then passes through the
+sequence of a lane reset: the write side and then the read side are reset through the
+partition's own reset path, and the 48-cycle drain follows. The lane comes up 58 to 70 core
+cycles after it went down, at a cycle in which its tag queue is empty and no read is being
+added to it, like after ``rx_rst_nN``.
+
+A read quarter that reaches the lane in the cycles between the event and the lane going
+down is forwarded and completes with an error. A quarter issued while the lane is down
+completes with an error, and a write quarter then is not performed, as described above.
+The first quarter issued in the cycle after the lane comes up is served as usual. The
+5,100-cycle response bound holds through lane faults.
+
+Each event is reported once. While the lane is held down by a fault or a reset, or in the
+cycle after its read side leaves reset, a further overflow or disagreement is not reported,
+and the lane stays down. During the drain a new overflow or disagreement is reported and
+takes the lane down again. A strobe that keeps overfilling the buffer thus takes the lane
+down again each time, and reads on it complete with an error. Beats that arrive with no
+read outstanding are reported as underflow only while the lane is up.
+
 Compute request port
 --------------------
 
@@ -549,8 +608,8 @@ ports ``scan_en``, ``scan_mode``, ``scan_in[2:0]`` and ``scan_out[2:0]``. All ar
      - out
      - 1 each
      - One-cycle events. Underflow also marks a beat that arrives with no read
-       outstanding, which is dropped. Overflow and underflow are not reported while the
-       lane is down.
+       outstanding, which is dropped. Overflow and underflow are reported once per event,
+       and not while the lane is held down (Lane faults).
 
 A command reaches ``tx_cmd`` two cycles after it is on ``iss_*``. Idle command words are
 zero. A command to a subarray whose timer still runs raises ``sts_conflict`` and is still

@@ -605,6 +605,86 @@ The pointers count modulo 24, twice the depth, which tells full from empty. They
 carried as the 5-bit reflected Gray code of count + 4. The wrap from 23 to 0 (the codes
 of 27 and 4) then changes one bit, as the other steps do.
 
+Lane faults
+~~~~~~~~~~~
+
+Release 1.2 takes a lane down from inside the partition when its buffer overflows or its
+pointers disagree (Kinross-ETC interface, Lane faults). The change stays inside
+``etc_elastic_buffer`` and ``etc_lane_state``, and the partition's ports are kept.
+
+* Overflow. A beat that finds the buffer full sets a sticky ``write_stopped`` flag on
+  ``rx_clk``, and no beat is written after it until the write side is reset. Every word in
+  the buffer then still belongs to the read at the head of the tag queue when it is read,
+  so the time to take the lane down does not bound correctness. The flag crosses into
+  ``core_clk`` as a level through the two-stage ``u_overflow_sync``, which replaces the
+  release's toggle, so two losses within one core cycle cannot cancel. ``sts_overflow``
+  pulses once on the flag's rise.
+* Write-side check. The writer also stops, as for an overflow, when its synchronized read
+  pointer is not one of the 24 codes or is more than twelve words behind the write count
+  modulo 24, which means that the reader is seen ahead of the writer.
+* Read-side check. Each entry keeps a lap bit, written with the word as the writer's
+  count divided by twelve, modulo 2, and reset with the write side to 1, the wrong value
+  for the reader's first lap. Every core cycle, ``lap_next`` samples the lap bit of the entry
+  that the next read will take. In the cycle in which the reader checks the synchronized
+  write pointer, it also compares that sample with its own lap. A code
+  outside the 24, a pointer more than twelve words ahead, or a lap mismatch sets a sticky
+  ``read_stopped`` flag. The word of that cycle is not passed on, no later word is passed on
+  until the read side is reset, and ``sts_underflow`` pulses once. The compare adds a
+  12-to-1 select and one gate ahead of the read-valid register, and no stage. Because the
+  sample is a cycle old, a word is taken only if its lap bit, and so its write, had settled a
+  cycle before the read, and the decision comes from core registers alone, so the read-valid
+  and stop registers cannot resolve it differently. A pointer that shows one to twelve codes
+  ahead of the writer leads the reader into entries that hold an earlier lap's word, which
+  the lap bit rejects.
+* Recheck. A writer that overwrites an unread entry, because its view of the read pointer is
+  ahead, leaves a lap bit of the next lap there. Every word passed on is checked again one
+  cycle after its read (``late_flush``), from the live lap bit of the entry that it came
+  from. By then any write that could have reached the read register has set that bit, since
+  the lap bit path is bounded at 640 ps. A mismatch sets ``read_stopped``, and the decoder
+  returns that word with ``ret_error``, because the flag meets the word in the decoder's
+  syndrome stage.
+* Lane down. Either flag, held until the read side is reset, sets ``fault_down`` in
+  ``etc_lane_state``. It joins the lane-down request, so the read side holds and the lane
+  goes down one edge later, and it is ORed into the registered core reset that already
+  resets the write side through ``u_rx_core_reset``. ``fault_down`` clears once the core
+  sees the write side in reset (``read_reset``). The read side is then reset and released
+  after the write side, and the drain and the tag-queue flush follow, as for ``rx_rst_nN``.
+  Because the flags are levels, an event in the hold cycle after the read reset still takes
+  the lane down again, although it is not reported.
+* Reports. Overflow and underflow pulses are masked by the lane-down request and by the
+  read hold, so each event gives one pulse.
+
+The counts of the interface come from this chain, with the strobe at its nominal rate, and
+count from the strobe edge at the port that launched the lost beat. The beat is captured at
+the next strobe edge and found the buffer full at the one after (2.35 cycles with the
+port's 375 ps and the strobe insertion). The flag reaches the first synchronizer stage at
+the first core edge that follows by more than its 640 ps bound, or one edge later after
+metastability, the second stage one edge later, ``fault_down`` one after that, and the lane
+is down at the next edge: 5 to 8 cycles, 5 to 6 in a simulation without delays. The write
+side enters reset 4 to 6 cycles after the lane goes down (registered core reset, two
+synchronizer edges and the two release flops), the core sees it 2 to 3 cycles later, clears
+``fault_down`` and the registered reset, and the write side leaves reset 4 to 6 cycles
+after that. The read side follows 2 to 3 cycles later, the hold one cycle after it, and the
+48-cycle drain then ends with the lane up: 58 to 70 cycles from the lane going down.
+
+``write_stopped`` and the lap bits are new crossings. The flag is bounded like the Gray
+buses, 640 ps without a hold check, and is reported with them. The lap bits reach their two
+samples (``lap_next`` and ``late_flush``) with the word path's bound. A lap bit is written
+with its word, two core cycles before the synchronized pointer shows it, so in normal
+operation both samples see it settled.
+
+The change covers a beat lost to a full buffer and pointers that disagree. A beat lost or
+added at the capture register while reads are outstanding, such as a missing strobe pulse
+or ``rx_valid`` high without a read, still pairs the following reads with the wrong beats,
+and a strobe that stops leaves the reads on its lane waiting. A tag-queue timeout and an
+unsolicited beat taken as a fault would cover those, and are not part of release 1.2.
+
+The buffer's assertions on pointer agreement (``read_pointers_agree``,
+``write_never_passes_read``) and on occupancy (``read_occupancy_bound``) assume a strobe
+within its specification. The fault tests turn them off by name and list them. The occupancy
+assertion still stops at the first beat that answers no read, so the fill case is judged in
+a run that has no such beat.
+
 Crossings and port timing
 -------------------------
 
