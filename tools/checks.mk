@@ -11,11 +11,14 @@ CHECKS = $(BUILD)/checks
 CHECK_TOP = kinross_etc
 CHECK_PARTITION = etc_channel
 CHECK_SRAMS = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
-# The checks judge release 1.1: the ECO's layout of the top, its constraints and its patched RTL.
+# The checks judge release 1.2: the top's layout of release 1.1 with the partition's ECO inside,
+# their constraints, and the RTL with both patches.
 CHECK_TOP_FINAL ?= $(BUILD)/eco/final
 CHECK_TOP_SDC ?= eco/constraints/$(CHECK_TOP).func.sdc
-CHECK_RTL_TREE ?= $(BUILD)/eco/src/tree
-CHECK_PARTITION_FINAL = $(BUILD)/$(CHECK_PARTITION)/final
+CHECK_RTL_TREE ?= $(BUILD)/eco2/src/tree
+CHECK_PARTITION_FINAL ?= $(BUILD)/eco2/final
+CHECK_PARTITION_CHAINS ?= $(BUILD)/eco2/layout/chains.txt
+CHECK_PARTITION_LEF ?= $(BUILD)/eco2/views/$(CHECK_PARTITION).lef
 CHECK_LIMITS = checks/limits.toml checks/common.py
 
 CHECK_STEPS = check-flat-timing check-clock-tree check-gray-pointers check-floorplan check-scan-shift \
@@ -77,7 +80,7 @@ check-clock-tree: $(CHECKS)/timing/flat_SS.txt $(CHECKS)/timing/flat_FF.txt
 
 check-gray-pointers: $(CHECKS)/timing/flat_SS.txt $(CHECKS)/timing/flat_FF.txt
 	@$(CHECK_PYTHON) checks/gray_pointers.py --dir $(CHECKS)/timing $(CHECK_NETLISTS) \
-	  --spef $(CHECK_PARTITION_FINAL)/final.spef --package rtl/common/etc_pkg.sv \
+	  --spef $(CHECK_PARTITION_FINAL)/final.spef --package $(CHECK_RTL_TREE)/rtl/common/etc_pkg.sv \
 	  --report $(CHECKS)/gray_pointers.rst > $(CHECKS)/gray_pointers.txt; \
 	status=$$?; cat $(CHECKS)/gray_pointers.txt; exit $$status
 
@@ -85,7 +88,7 @@ check-gray-pointers: $(CHECKS)/timing/flat_SS.txt $(CHECKS)/timing/flat_FF.txt
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach macro,$(CHECK_SRAMS),$(PLATFORM_DIR)/lef/$(macro).lef) \
-             $(BUILD)/$(CHECK_PARTITION)/views/$(CHECK_PARTITION).lef
+             $(CHECK_PARTITION_LEF)
 
 check-floorplan:
 	@mkdir -p $(CHECKS)
@@ -109,11 +112,11 @@ CHECK_GATE_FILES = $(CHECK_SRAM_MODELS) rtl/common/etc_pkg.sv $(CHECK_PARTITION_
 # their hold margins are timed by the sign-off runs in the shift mode.
 CHECK_CHAINS = --top-netlist $(CHECK_TOP_FINAL)/final.v --partition-netlist $(CHECK_PARTITION_FINAL)/final.v \
                --partition $(CHECK_PARTITION) --top-chains $(BUILD)/$(CHECK_TOP)/scan/chains.txt \
-               --partition-chains $(BUILD)/$(CHECK_PARTITION)/scan/chains.txt
+               --partition-chains $(CHECK_PARTITION_CHAINS)
 
 $(CHECKS)/scan/inputs.md5: FORCE
 	$(call check_stamp,$(CHECK_GATE_FILES) $(BUILD)/$(CHECK_TOP)/scan/chains.txt \
-	  $(BUILD)/$(CHECK_PARTITION)/scan/chains.txt checks/scan_shift_tb.sv checks/scan_shift.py $(CHECK_LIMITS))
+	  $(CHECK_PARTITION_CHAINS) checks/scan_shift_tb.sv checks/scan_shift.py $(CHECK_LIMITS))
 
 $(CHECKS)/scan/shift.log: $(CHECKS)/scan/inputs.md5 $(CHECKS)/cells/cells.f
 	@rm -f $@
@@ -181,10 +184,12 @@ checks:
 	@! grep -q ' FAILED' $(CHECKS)/steps.txt
 
 # SIGN-OFF
-# Both levels of release 1.0 to GDS from whatever the build folder holds, then the ECO of release
-# 1.1, a sign-off run of each into its own folder, then the checks above on release 1.1. The partition's run comes before the top's layout, whose drop
-# estimate takes the partition's power from it. Only a broken build stops the sequence.
-# $(1) level
+# Both levels of release 1.0 to their routed databases from whatever the build folder holds, the
+# ECO of release 1.1 on the top, the ECO of release 1.2 on the partition with its views, and the
+# 1.2 top's GDS. Then a sign-off run of each 1.2 configuration into its own folder, and the checks
+# above on release 1.2. The superseded configurations of 1.0 and 1.1 are not run again here;
+# their recorded runs stand (runs/release.rst). Only a broken build stops the sequence.
+# $(1) configuration
 define signoff_run
 	echo "== sign-off of $(1)"; \
 	$(SIGNOFF) run signoff/$(1).toml -j $(CHECK_THREADS) --out $(BUILD)/signoff/$(1)-full \
@@ -193,17 +198,15 @@ define signoff_run
 	echo "$(1) $$verdict" >> $(CHECKS)/signoff.txt
 endef
 
+SIGNOFF_CONFIGS = $(CHECK_PARTITION)_1_2 $(CHECK_TOP)_1_2
+
 signoff:
 	@mkdir -p $(CHECKS) $(BUILD)/signoff
 	@rm -f $(CHECKS)/signoff.txt
-	@$(MAKE) --no-print-directory $(CHECK_PARTITION)-views $(CHECK_PARTITION)-gds
-	@$(call signoff_run,$(CHECK_PARTITION))
-	@$(MAKE) --no-print-directory $(CHECK_TOP)-gds
-	@$(call signoff_run,$(CHECK_TOP))
-	@$(MAKE) --no-print-directory eco-gds
-	@$(call signoff_run,$(CHECK_TOP)_eco)
+	@$(MAKE) --no-print-directory eco2 $(BUILD)/eco2/layout/chains.txt
+	@$(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_run,$(config));)
 	@if $(MAKE) --no-print-directory checks; then echo "checks PASS" >> $(CHECKS)/signoff.txt; \
 	else echo "checks FAIL" >> $(CHECKS)/signoff.txt; fi
 	@echo "== sign-off"
 	@cat $(CHECKS)/signoff.txt
-	@test $$(grep -c 'SIGNOFF PASS\|checks PASS' $(CHECKS)/signoff.txt) -eq 4
+	@test $$(grep -c 'SIGNOFF PASS\|checks PASS' $(CHECKS)/signoff.txt) -eq $(words $(SIGNOFF_CONFIGS) checks)

@@ -1,38 +1,55 @@
 EQCHECK ?= eqcheck
 SIGNOFF ?= signoff
 CI_THREADS ?= 4
-# Mutants and coverage rerun the bench many times, so that step takes more threads.
-CI_FUNCTION_THREADS ?= 8
+# Mutants and coverage rerun the bench many times, so those lanes take more threads.
+CI_PARTITION_THREADS ?= 5
+CI_TOP_THREADS ?= 6
 CI = $(BUILD)/ci
 
 comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: ci ci-flow ci-flow-top ci-eqcheck ci-early ci-floorplan ci-function \
+.PHONY: ci ci-flow ci-flow-top ci-eqcheck ci-early ci-floorplan ci-function ci-faults ci-model-1.2 \
         $(addprefix ci-early-,$(FLOW_LEVELS)) $(addprefix ci-floorplan-,$(FLOW_LEVELS)) \
-        $(addprefix ci-function-,$(FLOW_LEVELS))
+        $(addprefix ci-function-,$(CI_FUNCTION_CONFIGS)) $(addprefix ci-lane-,$(CI_LANES))
 
-# ALL STEPS
-# Every step runs even after one has failed, so that one run shows all faults. The run fails at
-# the end if any step did.
-CI_STEPS = ci-flow ci-flow-top ci-eqcheck $(addprefix ci-early-,$(FLOW_LEVELS)) \
-           $(addprefix ci-floorplan-,$(FLOW_LEVELS)) $(addprefix ci-function-,$(FLOW_LEVELS)) ci-function-eco \
-           model-test
+# LANES
+# Three lanes of steps run side by side, and the steps of a lane one after the other. They share
+# no build target: the flow lane builds the released layouts, and the two function lanes read only
+# sources, the patched ones in their own copy. Every step runs even after one has failed, so that
+# one run shows all faults, and the run fails at the end if any step did. Each step's time goes
+# into the record.
+CI_LANES = flow partition top
+CI_LANE_flow = ci-flow ci-eqcheck ci-early-etc_channel ci-floorplan-etc_channel ci-flow-top \
+               ci-early-kinross_etc ci-floorplan-kinross_etc
+CI_LANE_partition = ci-function-etc_channel ci-function-etc_channel_1_2
+CI_LANE_top = model-test ci-model-1.2 ci-faults ci-function-kinross_etc ci-function-kinross_etc_1_2
 
 ci:
 	@mkdir -p $(CI)
-	@rm -f $(CI)/steps.txt
-	@for step in $(CI_STEPS); do \
+	@rm -f $(CI)/steps.txt $(CI)/lane-*.txt
+	@start=$$(date +%s); \
+	for lane in $(CI_LANES); do \
+	  $(MAKE) --no-print-directory ci-lane-$$lane > $(CI)/lane-$$lane.log 2>&1 & \
+	done; \
+	wait; \
+	echo "ci_time_s $$(( $$(date +%s) - start ))" > $(CI)/time.txt
+	@for lane in $(CI_LANES); do echo "== lane $$lane"; cat $(CI)/lane-$$lane.log; done
+	@echo "== steps"
+	@cat $(CI)/lane-*.txt | tee $(CI)/steps.txt
+	@cat $(CI)/time.txt
+	@echo "ci: $$(grep -c ' passed ' $(CI)/steps.txt) passed, $$(grep -c ' FAILED ' $(CI)/steps.txt) failed"
+	@test $$(wc -l < $(CI)/steps.txt) -eq $(words $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane))))
+	@! grep -q ' FAILED ' $(CI)/steps.txt
+
+$(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
+	@for step in $(CI_LANE_$*); do \
 	  echo "== $$step"; \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; fi; \
-	  echo "$$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(CI)/steps.txt; \
+	  echo "$$step $$result $$(( $$(date +%s) - start )) s lane $*" >> $(CI)/lane-$*.txt; \
 	done
-	@echo "== steps"
-	@cat $(CI)/steps.txt
-	@echo "ci: $$(grep -c ' passed ' $(CI)/steps.txt) passed, $$(grep -c ' FAILED ' $(CI)/steps.txt) failed"
-	@! grep -q ' FAILED ' $(CI)/steps.txt
 
 # PLACEMENT GATE
 # Unconstrained endpoints, constraints that match nothing, illegal cells and macros, and supply
@@ -104,27 +121,35 @@ $(addprefix ci-floorplan-,$(FLOW_LEVELS)): ci-floorplan-%: $(BUILD)/%/place/plac
 	  $(addprefix --lef ,$(filter $(BUILD)/%,$($*_IMAGE_LEFS))) --chains $(BUILD)/$*/scan/chains.txt
 
 # FUNCTION
-# The released top's RTL and bench are locked, so its mutants and coverage stay as released and the
-# ECO's patched RTL and bench take them on.
-CI_FUNCTION_etc_channel = lock,design,bench,mutants,coverage
+# The released RTL and benches are locked, so their mutants and coverage stay as released, and the
+# newest patched RTL and bench of each level take them on: release 1.2's, which holds the
+# patches of 1.1 and 1.2. They read only sources, the patched ones from their own copy.
+CI_FUNCTION_CONFIGS = etc_channel kinross_etc etc_channel_1_2 kinross_etc_1_2
+CI_FUNCTION_etc_channel = lock,design,bench
 CI_FUNCTION_kinross_etc = lock,design,bench
-CI_FUNCTION_kinross_etc_eco = lock,design,bench,mutants,coverage
+CI_FUNCTION_etc_channel_1_2 = lock,design,bench,mutants,coverage
+CI_FUNCTION_kinross_etc_1_2 = lock,design,bench,mutants,coverage
+CI_THREADS_etc_channel = $(CI_PARTITION_THREADS)
+CI_THREADS_etc_channel_1_2 = $(CI_PARTITION_THREADS)
+CI_THREADS_kinross_etc = $(CI_TOP_THREADS)
+CI_THREADS_kinross_etc_1_2 = $(CI_TOP_THREADS)
 
-ci-function: $(addprefix ci-function-,$(FLOW_LEVELS)) ci-function-eco
+ci-function: $(addprefix ci-function-,$(CI_FUNCTION_CONFIGS))
 
-# $(1) configuration
-define ci_function
+$(addprefix ci-function-,$(CI_FUNCTION_CONFIGS)): ci-function-%: $(ECO2_SRC)/applied
 	@mkdir -p $(CI)
-	@echo "function checks of $(1)"
-	@$(SIGNOFF) run signoff/$(1).toml -j $(CI_FUNCTION_THREADS) --only $(CI_FUNCTION_$(1)) \
-	  --out $(CI)/$(1)-function > $(CI)/$(1)-function.log 2>&1; \
-	status=$$?; grep -E '^(FAIL|ERROR) |^ +fail ' $(CI)/$(1)-function.log | head -20; \
-	tail -1 $(CI)/$(1)-function.log; \
-	test $$status -eq 0 && tail -1 $(CI)/$(1)-function.log | grep -q '^SIGNOFF PARTIAL'
-endef
+	@echo "function checks of $*"
+	@$(SIGNOFF) run signoff/$*.toml -j $(CI_THREADS_$*) --only $(CI_FUNCTION_$*) \
+	  --out $(CI)/$*-function > $(CI)/$*-function.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|ERROR) |^ +fail ' $(CI)/$*-function.log | head -20; \
+	tail -1 $(CI)/$*-function.log; \
+	test $$status -eq 0 && tail -1 $(CI)/$*-function.log | grep -q '^SIGNOFF PARTIAL'
 
-$(addprefix ci-function-,$(FLOW_LEVELS)): ci-function-%:
-	$(call ci_function,$*)
+# REFERENCE MODEL OF RELEASE 1.2
+ci-model-1.2: $(ECO2_SRC)/applied
+	@$(MAKE) --no-print-directory -C $(ECO2_TREE) -f tb/bench.mk PYTHON=$(PYTHON) model-test
 
-ci-function-eco: eco-synth
-	$(call ci_function,kinross_etc_eco)
+# FAULT TESTS
+# Release 1.2's out-of-specification strobe cases, on the patched sources.
+ci-faults: $(ECO2_SRC)/applied
+	@$(MAKE) --no-print-directory faults FAULT_TREE=$(ECO2_TREE) FAULT_BUILD=$(CI)/faults

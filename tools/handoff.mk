@@ -19,27 +19,32 @@ HANDOFF_CORNER_typical = TT
 HANDOFF_CORNER_fast = FF
 
 # LEVELS
-# The partition's abstract and timing views are those that the top's layout read. The top's are
-# written here from the routed layout of release 1.1, the ECO on the 1.0 top, with the partitions
-# timed from their own netlist and extraction.
-etc_channel_HANDOFF_FINAL = $(BUILD)/etc_channel/final
-etc_channel_HANDOFF_SDC = constraints
+# Release 1.2: the partition's ECO with its own abstract and timing views, and the top's layout of
+# release 1.1 with that partition inside. The top's views are written here, with the partitions
+# timed from their own netlist and extraction, and its GDS is the one streamed with the new
+# partition.
+etc_channel_HANDOFF_FINAL = $(BUILD)/eco2/final
+etc_channel_HANDOFF_GDS = $(etc_channel_HANDOFF_FINAL)/final.gds
+etc_channel_HANDOFF_SDC = eco/constraints
 etc_channel_HANDOFF_STRICT =
-etc_channel_HANDOFF_NETLISTS = $(BUILD)/etc_channel/final/final.v
+etc_channel_HANDOFF_NETLISTS = $(etc_channel_HANDOFF_FINAL)/final.v
 etc_channel_HANDOFF_BLOCK =
-etc_channel_HANDOFF_INPUTS = $(BUILD)/etc_channel/views/etc_channel.lef \
-                             $(foreach view,$(HANDOFF_CORNERS),$(BUILD)/etc_channel/views/etc_channel_$(view).lib)
+etc_channel_HANDOFF_BLOCK_SPEF =
+etc_channel_HANDOFF_INPUTS = $(BUILD)/eco2/views/etc_channel.lef \
+                             $(foreach view,$(HANDOFF_CORNERS),$(BUILD)/eco2/views/etc_channel_$(view).lib)
 
 # The AXI4-Lite outputs are launched by csr_clk registers alone in release 1.1, so their views may
 # read no better than flat timing there, and worse only by the clock reconvergence credit.
 kinross_etc_HANDOFF_FINAL = $(BUILD)/eco/final
+kinross_etc_HANDOFF_GDS = $(BUILD)/eco2/top/final.gds
 kinross_etc_HANDOFF_SDC = eco/constraints
 kinross_etc_HANDOFF_STRICT = axi_*
-kinross_etc_HANDOFF_NETLISTS = $(BUILD)/etc_channel/final/final.v $(kinross_etc_HANDOFF_FINAL)/final.v
+kinross_etc_HANDOFF_NETLISTS = $(etc_channel_HANDOFF_FINAL)/final.v $(kinross_etc_HANDOFF_FINAL)/final.v
 kinross_etc_HANDOFF_BLOCK = etc_channel
+kinross_etc_HANDOFF_BLOCK_SPEF = $(etc_channel_HANDOFF_FINAL)/final.spef
 kinross_etc_HANDOFF_INPUTS = $(kinross_etc_HANDOFF_FINAL)/final.odb $(kinross_etc_HANDOFF_FINAL)/bumps.txt \
-                             $(kinross_etc_HANDOFF_FINAL)/bump_points.txt $(BUILD)/etc_channel/final/final.gds \
-                             $(BUILD)/etc_channel/final/final.spef flow/kinross_etc/abstract.tcl \
+                             $(kinross_etc_HANDOFF_FINAL)/bump_points.txt $(etc_channel_HANDOFF_GDS) \
+                             $(kinross_etc_HANDOFF_BLOCK_SPEF) flow/kinross_etc/abstract.tcl \
                              flow/kinross_etc/views.tcl flow/lib/kit.tcl
 
 # INPUT STAMPS
@@ -64,12 +69,12 @@ endef
 
 # $(1) level
 define handoff_rules
-$(1)_HANDOFF_SOURCES = $$($(1)_HANDOFF_FINAL)/final.gds $$($(1)_HANDOFF_FINAL)/final.v \
+$(1)_HANDOFF_SOURCES = $$($(1)_HANDOFF_GDS) $$($(1)_HANDOFF_FINAL)/final.v \
                        $$($(1)_HANDOFF_FINAL)/final.spef $$($(1)_HANDOFF_NETLISTS) $$($(1)_HANDOFF_INPUTS) \
                        $$($(1)_HANDOFF_SDC)/$(1).func.sdc $$($(1)_HANDOFF_SDC)/$(1).shift.sdc scripts/port_slack.tcl \
                        scripts/model_readback.py scripts/abstract_readback.py
 $(1)_HANDOFF_FLAT = NETLISTS="$$($(1)_HANDOFF_NETLISTS)" DESIGN=$(1) SPEF=$$($(1)_HANDOFF_FINAL)/final.spef \
-                    BLOCK=$$($(1)_HANDOFF_BLOCK) BLOCK_SPEF=$(BUILD)/$$($(1)_HANDOFF_BLOCK)/final/final.spef
+                    BLOCK=$$($(1)_HANDOFF_BLOCK) BLOCK_SPEF=$$($(1)_HANDOFF_BLOCK_SPEF)
 $(1)_HANDOFF_MODEL = DESIGN=$(1) MODEL=$(HANDOFF_DIR)/$(1)/$(1)_$$$$view.lib \
                      WRAPPER=$(HANDOFF_DIR)/$(1)/readback/wrapper.v
 
@@ -81,7 +86,7 @@ $(HANDOFF_DIR)/$(1)/inputs.md5: FORCE
 # as they stand, and also as the timer read them, which needs none of the files they source.
 $(HANDOFF_DIR)/$(1)/files.txt: $(HANDOFF_DIR)/$(1)/inputs.md5
 	@echo "hand-off files of $(1)"
-	@cp -f $$($(1)_HANDOFF_FINAL)/final.gds $$(@D)/$(1).gds
+	@cp -f $$($(1)_HANDOFF_GDS) $$(@D)/$(1).gds
 	@cp -f $$($(1)_HANDOFF_FINAL)/final.v $$(@D)/$(1).v
 	@cp -f $$($(1)_HANDOFF_FINAL)/final.spef $$(@D)/$(1).spef
 	@cp -f $$($(1)_HANDOFF_SDC)/$(1).func.sdc $$(@D)/
@@ -162,8 +167,8 @@ define handoff_view
 endef
 
 HANDOFF_TOP_FLAT = TOP_NETLIST=$(kinross_etc_HANDOFF_FINAL)/final.v TOP_SPEF=$(kinross_etc_HANDOFF_FINAL)/final.spef \
-                   PARTITION_NETLIST=$(BUILD)/etc_channel/final/final.v \
-                   PARTITION_SPEF=$(BUILD)/etc_channel/final/final.spef SDC_FILE=$(HANDOFF_DIR)/kinross_etc/views/views.sdc
+                   PARTITION_NETLIST=$(etc_channel_HANDOFF_FINAL)/final.v \
+                   PARTITION_SPEF=$(etc_channel_HANDOFF_FINAL)/final.spef SDC_FILE=$(HANDOFF_DIR)/kinross_etc/views/views.sdc
 
 $(HANDOFF_DIR)/kinross_etc/kinross_etc.lef: $(HANDOFF_DIR)/kinross_etc/inputs.md5
 	@mkdir -p $(@D)/views
@@ -187,7 +192,7 @@ HANDOFF_STEPS = $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)-views handoff
 
 .PHONY: handoff
 handoff:
-	@$(MAKE) --no-print-directory etc_channel-views etc_channel-gds kinross_etc-gds eco-gds
+	@$(MAKE) --no-print-directory eco2
 	@mkdir -p $(HANDOFF_DIR)
 	@rm -f $(HANDOFF_DIR)/steps.txt
 	@for step in $(HANDOFF_STEPS); do \
