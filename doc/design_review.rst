@@ -6,8 +6,13 @@ Rows DR-1 to DR-15 come from the first review, rows R2-1 to R2-5 from the review
 changed design, rows R3-1 to R3-7 from the review of the refresh rework at S = 16, and rows
 RV-1 to RV-8 from the review of the signed-off layouts, and rows R4-1 to R4-4 from the review
 of the release 1.1 change and its testbench, which puts a clock gate on ``csr_clk_out`` and masks the AXI4-Lite
-outputs by ``csr_clk`` registers alone. Each fix is part of Kinross-ETC design, and the last
-column names the testbench run, model or check that covers it.
+outputs by ``csr_clk`` registers alone. Rows E2-1 to E2-4 come from the review of the release
+1.2 change plan, in which a broken elastic buffer takes its lane down, rows R5-1 to R5-4 from
+the review of its design before the patch was written, and rows R6-1 and R6-2 from the review
+of the revised lap check. Each fix is part of Kinross-ETC design, and the last column names the
+testbench run, model or check that covers it. The fault runs are the project's own tests of an
+out-of-specification strobe (tests/faults), which turn off by name the three buffer assertions
+that assume a strobe within its specification.
 
 .. list-table::
    :header-rows: 1
@@ -422,10 +427,10 @@ column names the testbench run, model or check that covers it.
        data and stalled. The specification gives overflow only as a sticky report, and not
        which beat is lost or what follows.
      - minor
-     - Open. The bench overfills only with unsolicited beats, and its fill case passes the
-       occupancy assertion only because an earlier unsolicited beat in the same run has
-       switched that assertion off.
-     - sparse
+     - Fixed in release 1.2 by the ECO on the partition: an overflow or a pointer
+       disagreement takes the lane down, and every read on it completes with its own data or
+       an error (Kinross-ETC interface, Lane faults; rows E2-1 to R6-2).
+     - fault runs, sparse
    * - W-5
      - The top's Liberty views read six AXI4-Lite outputs 10.3 to 16.8 ps worse in setup than
        flat timing, since a view cannot carry the clock reconvergence that csr_clk_out shares
@@ -444,3 +449,96 @@ column names the testbench run, model or check that covers it.
      - Open. The interface defines the outputs at ``csr_clk_out`` edges only, and the port has
        no edge from a + 2 to b + 12.
      - csr_resets, csr_resets_random
+   * - E2-1
+     - The synchronized write pointer shows a code one to twelve ahead of the true pointer (an
+       upset in a synchronizer flop). The pointers look consistent, the reader takes an entry
+       that still holds a word of an earlier read and returns it with a clean ECC. The write
+       side's view of the read pointer had no check.
+     - serious
+     - Each entry keeps a lap bit, reset to the wrong lap for the reader's first lap, and a
+       read of an entry not written in the reader's lap is a disagreement. The write side
+       stops, as for an overflow, on a read pointer outside the 24 codes or seen ahead of it.
+     - fault runs read_side, write_side
+   * - E2-2
+     - The fault runs fire the buffer's own assertions, the first unsolicited beat switches the
+       occupancy check off so a fill case behind it judges nothing, and underflow stays high
+       for two or three cycles after a disagreement.
+     - minor
+     - The assertions say that they assume a strobe within its specification, and the fault
+       runs turn them off by name and list them. Overflow and underflow pulse once per event,
+       masked by the lane-down request and the read hold. The fill case runs with no
+       unsolicited beat before it.
+     - fault runs, fill case of the sign-off bench
+   * - E2-3
+     - Nothing bounded the overflow toggle's crossing, two losses within one core cycle
+       cancelled in the toggle, and no test placed the lost beat at each ``core_clk`` phase.
+     - minor
+     - A sticky ``write_stopped`` flag stops writing at the first lost beat and crosses as a
+       level through the existing two stages, bounded at 640 ps and reported with the Gray
+       buses.
+     - fault run overflow_phases, Gray crossing report
+   * - E2-4
+     - CI took 46 minutes at release 1.1, and the change adds fault runs that mutants would
+       repeat.
+     - minor
+     - CI runs in three lanes side by side, mutants and coverage run on the 1.2 sources only,
+       and the fault runs are outside the sign-off bench, which mutants repeat.
+     - CI time by step (runs/eco_release_1_2.rst)
+   * - R5-1
+     - With the pointer one ahead, the reader can take an entry in the cycle in which the
+       writer writes it. A live lap compare then passes half of an old word with a clean ECC,
+       or resolves differently in the read-valid and stop registers, and the reader slips by
+       one word, as in release 1.1.
+     - high
+     - The lap bit of the entry that the next read takes is sampled a cycle ahead
+       (``lap_next``), so a word is taken only if its write was over a cycle before, and the
+       decision comes from core registers alone. Each word passed on is checked again a cycle
+       after its read (``late_flush``), which catches an overwrite and returns the word with
+       an error through the decoder.
+     - fault runs read_side, write_side
+   * - R5-2
+     - Strobe faults other than an overflow or a disagreement still pair reads with the wrong
+       beats or stall the lane: ``rx_valid`` high with no read, a missing strobe pulse, a
+       stopped strobe.
+     - medium
+     - Open in release 1.2 (W-7). The interface states that the outcome holds for an overflow
+       and a disagreement only, and what those other faults still do. A tag-queue timeout and
+       an unsolicited beat taken as a fault would close it.
+     - none
+   * - R5-3
+     - The lane-down counts named no reference edge and did not add up from it, and the
+       report order differs between the partition's ports and the registers.
+     - low
+     - The interface counts from the strobe edge at the port that launched the lost beat (5 to
+       8 cycles), and says that ``STICKY`` and ``STATUS`` change at the same edge.
+     - fault runs (measured counts)
+   * - R5-4
+     - The constraints and crossing entries named the removed toggle, and the lap bits' paths
+       were in no list.
+     - low
+     - The ECO's constraints and configuration name ``write_stopped`` and bound the lap bits to
+       their two samples.
+     - sign-off crossings and exceptions of the 1.2 partition
+   * - R6-1
+     - A stopped writer still wrote beats into the entry at its pointer without changing its
+       lap bit. With the writer's view of the read pointer ahead, that entry could be unread,
+       and its word went out with a clean ECC.
+     - high
+     - The write enable of the entries is closed by the stop flag too, so every write moves a
+       lap bit and a stopped writer writes nothing. The ECO makes that change with one gate on
+       the captured valid, which reaches all 1,728 entry enables.
+     - fault run write_side
+   * - R6-2
+     - A word torn by an overwrite and returned with an error can also raise the lane's
+       corrected or uncorrectable ECC report.
+     - low
+     - Not changed: masking both reports would copy the decoder's whole check logic into the
+       ECO. The interface says that such a word may also set those bits.
+     - none
+   * - W-7
+     - An unsolicited beat while reads are outstanding, a missing strobe pulse or a stopped
+       strobe still mispairs or stalls the reads on that lane (R5-2).
+     - minor
+     - Open. Outside the two events that release 1.2 covers.
+     - none
+

@@ -129,7 +129,8 @@ completed.
      - ``STICKY`` underflow bit N
    * - A word is overwritten while it is read
      - 4 core cycles after the read
-     - ``STICKY`` underflow bit N. The quarter completes with an error.
+     - ``STICKY`` underflow bit N. The quarter completes with an error, and its word may also
+       set the corrected or uncorrectable bit.
    * - The write side sees a read pointer that is not one of the 24 codes or is ahead of
        the writer
      - as for an overflow
