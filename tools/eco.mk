@@ -322,3 +322,20 @@ eco2-sim: $(ECO2_SRC)/applied
 # gave some of their registers.
 $(ECO2)/layout/chains.txt: $(ECO2)/layout/edits.txt $(BUILD)/etc_channel/scan/chains.txt scripts/eco_chains.py
 	@$(PYTHON) scripts/eco_chains.py --chains $(BUILD)/etc_channel/scan/chains.txt --edits $< --out $@
+
+# BEFORE AND AFTER
+# The worst setup and hold of the partition's port groups and of the changed registers, on the
+# released partition and on the ECO's, for the ECO's record.
+# $(1) layout folder, $(2) constraints, $(3) report
+define eco2_endpoint_slack
+	PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(1)/final.odb SPEF=$(1)/final.spef SDC_FILE=$(2) REPORT=$(3) \
+	$(LAYPNR) -exit -no_splash -threads $(ECO_THREADS) scripts/partition_slack.tcl > $(3).log 2>&1 \
+	  || { tail -20 $(3).log; exit 1; }
+endef
+
+.PHONY: eco2-compare
+eco2-compare: $(ECO2)/final/final.odb
+	@mkdir -p $(ECO2)/compare
+	@$(call eco2_endpoint_slack,$(ECO2_START),$(etc_channel_SDC),$(ECO2)/compare/release_1_0.txt)
+	@$(call eco2_endpoint_slack,$(ECO2)/final,$(ECO2_SDC),$(ECO2)/compare/release_1_2.txt)
+	@cat $(ECO2)/compare/release_1_0.txt $(ECO2)/compare/release_1_2.txt
