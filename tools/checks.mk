@@ -13,7 +13,7 @@ CHECK_PARTITION = etc_channel
 CHECK_SRAMS = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
 # The checks judge release 1.2: the top's layout of release 1.1 with the partition's ECO inside,
 # their constraints, and the RTL with both patches.
-CHECK_TOP_FINAL ?= $(BUILD)/eco/final
+CHECK_TOP_FINAL ?= $(BUILD)/eco2/top
 CHECK_TOP_SDC ?= eco/constraints/$(CHECK_TOP).func.sdc
 CHECK_RTL_TREE ?= $(BUILD)/eco2/src/tree
 CHECK_PARTITION_FINAL ?= $(BUILD)/eco2/final

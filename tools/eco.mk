@@ -295,19 +295,41 @@ eco2-gds: $(ECO2)/final/final.gds
 eco2-views: $(ECO2)/views/etc_channel.lef
 
 # TOP OF RELEASE 1.2
-# The 1.1 top's layout streamed with the new partition's abstract and GDS.
+# The 1.1 top's layout with the new partition's views, timed at its boundary and written again,
+# then streamed with the new partition's abstract and GDS.
+ECO2_TOP_VIEWS = $(ECO2)/views/etc_channel.lef \
+                 $(foreach corner,slow typical fast,$(ECO2)/views/etc_channel_$(corner).lib)
 ECO2_TOP_STREAM_LEFS = $(filter-out %/etc_channel.lef,$(kinross_etc_STREAM_LEFS)) $(ECO2)/views/etc_channel.lef
 
-$(ECO2)/top/stream.md5: $(ECO)/final/final.def $(ECO2)/final/final.gds $(ECO2)/views/etc_channel.lef FORCE
+$(ECO2)/top/inputs.md5: $(ECO)/final/final.odb $(ECO2)/views/etc_channel.lef FORCE
+	$(call content_stamp,$(ECO)/final/final.odb $(ECO)/final/final.spef $(ECO2_TOP_VIEWS) $(ECO_SDC_FILES) \
+	  $(kinross_etc_LAYOUT_SCRIPTS) flow/kinross_etc/partition_views.tcl,)
+
+$(ECO2)/top/final.odb: $(ECO2)/top/inputs.md5
+	@echo "1.2 top on the new partition views"
+	@start=$$(date +%s); \
+	PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(ECO_SDC) STAGE_DIR=$(@D) BLOCK_VIEWS="$(ECO2_TOP_VIEWS)" \
+	INPUT_DB=$(ECO)/final/final.odb START_SPEF=$(ECO)/final/final.spef \
+	$(LAYPNR) -exit -no_splash -threads $(ECO_THREADS) flow/kinross_etc/partition_views.tcl > $(@D)/log 2>&1 \
+	  || { grep -B2 -A2 ERROR $(@D)/log | tail -20; exit 1; }; \
+	echo "run_time_s $$(( $$(date +%s) - start ))" > $(@D)/time.txt
+	@cat $(@D)/boundary.txt $(@D)/time.txt
+
+$(ECO2)/top/final.def $(ECO2)/top/final.v $(ECO2)/top/final.spef: $(ECO2)/top/final.odb ;
+
+$(ECO2)/top/stream.md5: $(ECO2)/top/final.def $(ECO2)/final/final.gds FORCE
 	$(call content_stamp,$< flow/lib/stream.py $(KIT_LEFS) $(KIT_GDS) $(ECO2_TOP_STREAM_LEFS) $(ECO2)/final/final.gds,$(kinross_etc_EMPTY_CELLS))
 
 $(ECO2)/top/final.gds: $(ECO2)/top/stream.md5
 	@echo "GDS of the 1.2 top"
 	@$(KLAYOUT) -zz -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(ECO2_TOP_STREAM_LEFS)" \
 	  -rd gds="$(KIT_GDS)" -rd blocks="$(ECO2)/final/final.gds" -rd empty_cells="$(kinross_etc_EMPTY_CELLS)" \
-	  -rd def_file=$(ECO)/final/final.def -rd top_cell=kinross_etc -rd output=$@ \
+	  -rd def_file=$(ECO2)/top/final.def -rd top_cell=kinross_etc -rd output=$@ \
 	  -r flow/lib/stream.py > $(@D)/stream.log 2>&1 || { tail -5 $(@D)/stream.log; rm -f $@; exit 1; }
 	@tail -1 $(@D)/stream.log
+
+$(ECO2)/top/layout.png: $(ECO2)/top/final.odb
+	$(call layout_image,$(ECO2)/top/final.def,$(ECO2_TOP_STREAM_LEFS))
 
 eco2-top: $(ECO2)/top/final.gds
 eco2: eco2-gds eco2-views eco2-top
