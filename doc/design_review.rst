@@ -535,6 +535,17 @@ that assume a strobe within its specification.
      - Not changed: masking both reports would copy the decoder's whole check logic into the
        ECO. The interface says that such a word may also set those bits.
      - none
+   * - T-4
+     - The fault run overflow_fast_race, with the strobe racing at three and four times its
+       rate, found the lane down 3 edges after the lost beat with an underflow reported and no
+       overflow. The writer had rewritten an entry within a core cycle of its read, which the
+       recheck takes for an overwrite. Every read still had its own data or an error.
+     - low
+     - The interface gives the reports and counts for a strobe at up to twice its rate, and
+       says what a faster one shows. The case now judges that: the outcome as before, the
+       lane down 2 to 6 edges after the lost beat, and one overflow or underflow report or
+       both, on that lane alone.
+     - fault run overflow_fast_race
    * - W-7
      - An unsolicited beat while reads are outstanding, a missing strobe pulse or a stopped
        strobe still mispairs or stalls the reads on that lane (R5-2).

@@ -121,7 +121,8 @@ completed.
      - Lane down (``STATUS`` bit N low)
      - Report
    * - Overflow: a beat arrives while the buffer is full, and is lost
-     - 5 to 8 core cycles after the strobe edge at the port that launched the lost beat
+     - 4 to 6 core edges after the strobe edge at which the lost beat found the buffer
+       full, the second strobe edge after the one that launched it at the port
      - ``STICKY`` overflow bit N
    * - Disagreement: the read side sees a write pointer that is not one of the 24 codes,
        is more than 12 words ahead, or names an entry not yet written in the reader's lap
@@ -148,10 +149,17 @@ cycles after it went down, at a cycle in which its tag queue is empty and no rea
 added to it, like after ``rx_rst_nN``.
 
 A read quarter that reaches the lane in the cycles between the event and the lane going
-down is forwarded and completes with an error. A quarter issued while the lane is down
+down is forwarded and completes with an error. Quarters that the top picked before it saw the
+lane down still reach ``tx_cmdN`` up to 4 core cycles after ``STATUS`` bit N falls. A write
+among them is performed and completes without error, and a read completes with an error. A quarter issued while the lane is down
 completes with an error, and a write quarter then is not performed, as described above.
 The first quarter issued in the cycle after the lane comes up is served as usual. The
 5,100-cycle response bound holds through lane faults.
+
+For a strobe at up to twice its rate the reports and counts are as given. A faster strobe
+can rewrite an entry within a core cycle of its read, which the read side takes for an
+overwrite: the quarter then completes with an error, the event shows as an underflow as well
+as or instead of an overflow, and the lane can go down two core edges sooner.
 
 Each event is reported once. While the lane is held down by a fault or a reset, or in the
 cycle after its read side leaves reset, a further overflow or disagreement is not reported,

@@ -655,12 +655,11 @@ pointers disagree (Kinross-ETC interface, Lane faults). The change stays inside
   read hold, so each event gives one pulse.
 
 The counts of the interface come from this chain, with the strobe at its nominal rate, and
-count from the strobe edge at the port that launched the lost beat. The beat is captured at
-the next strobe edge and found the buffer full at the one after (2.35 cycles with the
-port's 375 ps and the strobe insertion). The flag reaches the first synchronizer stage at
-the first core edge that follows by more than its 640 ps bound, or one edge later after
-metastability, the second stage one edge later, ``fault_down`` one after that, and the lane
-is down at the next edge: 5 to 8 cycles, 5 to 6 in a simulation without delays. The write
+count from the strobe edge at which the lost beat found the buffer full, two strobe edges
+after it left the port. The flag reaches the first synchronizer stage at the first core edge
+after it, or one or two edges later with its 640 ps bound and metastability, the second stage
+one edge later, ``fault_down`` one after that, and the lane is down at the next edge: 4 to 6
+edges, 4 in a simulation without delays. The write
 side enters reset 4 to 6 cycles after the lane goes down (registered core reset, two
 synchronizer edges and the two release flops), the core sees it 2 to 3 cycles later, clears
 ``fault_down`` and the registered reset, and the write side leaves reset 4 to 6 cycles
@@ -672,6 +671,11 @@ buses, 640 ps without a hold check, and is reported with them. The lap bits reac
 samples (``lap_next`` and ``late_flush``) with the word path's bound. A lap bit is written
 with its word, two core cycles before the synchronized pointer shows it, so in normal
 operation both samples see it settled.
+
+The recheck assumes that the writer cannot reach an entry again within a core cycle of its
+read: the new read pointer needs two strobe edges to pass the writer's synchronizer. A strobe
+faster than twice its rate breaks that, so a correct word can be taken for an overwrite. It is
+then returned with an error and the lane goes down, which is safe, and the interface says so.
 
 The change covers a beat lost to a full buffer and pointers that disagree. A beat lost or
 added at the capture register while reads are outstanding, such as a missing strobe pulse
