@@ -33,6 +33,68 @@ etc_channel,setup_slack_ns,0.069231
 etc_channel,synth_cells,20453
 etc_channel,timed_endpoints,23050
 etc_channel,wire_length_um,142317
+etc_channel_1_2,bench_cycles,10558
+etc_channel_1_2,bench_ebuf_peak_words_lane0,5
+etc_channel_1_2,bench_ebuf_peak_words_lane1,5
+etc_channel_1_2,bench_ebuf_peak_words_lane2,5
+etc_channel_1_2,bench_ebuf_peak_words_lane3,5
+etc_channel_1_2,bench_ebuf_peak_writer_count_lane0,6
+etc_channel_1_2,bench_ebuf_peak_writer_count_lane1,6
+etc_channel_1_2,bench_ebuf_peak_writer_count_lane2,6
+etc_channel_1_2,bench_ebuf_peak_writer_count_lane3,6
+etc_channel_1_2,bench_entry_path_probes,64
+etc_channel_1_2,bench_first_access_least_edges_capture_core,13
+etc_channel_1_2,bench_first_access_least_edges_capture_csr,2
+etc_channel_1_2,bench_first_access_least_edges_core,14
+etc_channel_1_2,bench_first_access_least_edges_core_in_csr,4
+etc_channel_1_2,bench_first_access_least_edges_core_then_csr,4
+etc_channel_1_2,bench_first_access_least_edges_core_twice,14
+etc_channel_1_2,bench_first_access_least_edges_csr,4
+etc_channel_1_2,bench_first_access_least_edges_csr_in_core,14
+etc_channel_1_2,bench_first_access_least_edges_csr_then_core,14
+etc_channel_1_2,bench_first_access_most_edges_capture_core,13
+etc_channel_1_2,bench_first_access_most_edges_capture_csr,2
+etc_channel_1_2,bench_first_access_most_edges_core,14
+etc_channel_1_2,bench_first_access_most_edges_core_in_csr,5
+etc_channel_1_2,bench_first_access_most_edges_core_then_csr,14
+etc_channel_1_2,bench_first_access_most_edges_core_twice,14
+etc_channel_1_2,bench_first_access_most_edges_csr,5
+etc_channel_1_2,bench_first_access_most_edges_csr_in_core,14
+etc_channel_1_2,bench_first_access_most_edges_csr_then_core,14
+etc_channel_1_2,bench_lane_arrival_spread_cycles,2.999
+etc_channel_1_2,bench_lanes_up_polls,34
+etc_channel_1_2,bench_latency_vectors_judged,12609
+etc_channel_1_2,bench_max_refresh_interval,457
+etc_channel_1_2,bench_read_vectors_per_kcycle,1000
+etc_channel_1_2,bench_reset_cases_capture_core,24
+etc_channel_1_2,bench_reset_cases_capture_csr,4
+etc_channel_1_2,bench_reset_cases_core,56
+etc_channel_1_2,bench_reset_cases_core_in_csr,4
+etc_channel_1_2,bench_reset_cases_core_then_csr,16
+etc_channel_1_2,bench_reset_cases_core_twice,14
+etc_channel_1_2,bench_reset_cases_csr,56
+etc_channel_1_2,bench_reset_cases_csr_in_core,4
+etc_channel_1_2,bench_reset_cases_csr_then_core,7
+etc_channel_1_2,bench_sixty_four_byte_one_channel_per_kcycle,197
+etc_channel_1_2,bench_sixty_four_byte_round_robin_per_kcycle,240
+etc_channel_1_2,bench_strobe_excursion_ui_lane0,2.018
+etc_channel_1_2,bench_strobe_excursion_ui_lane1,2.043
+etc_channel_1_2,bench_strobe_excursion_ui_lane2,2.017
+etc_channel_1_2,bench_strobe_excursion_ui_lane3,2.013
+etc_channel_1_2,bench_worst_receive_latency_cycles,9.998
+etc_channel_1_2,cell_area_um2,3791.62
+etc_channel_1_2,core_area_um2,6250.27
+etc_channel_1_2,die_area_um2,6597.16
+etc_channel_1_2,excepted_endpoints,322
+etc_channel_1_2,exceptions,20
+etc_channel_1_2,hold_slack_ns,0.01193
+etc_channel_1_2,max_delays_ns,1.18
+etc_channel_1_2,period_ns,1
+etc_channel_1_2,power_mw,11.479
+etc_channel_1_2,setup_slack_ns,0.063211
+etc_channel_1_2,synth_cells,20525
+etc_channel_1_2,timed_endpoints,23082
+etc_channel_1_2,wire_length_um,147045
 kinross_etc,bench_cycles,10558
 kinross_etc,bench_ebuf_peak_words_lane0,5
 kinross_etc,bench_ebuf_peak_words_lane1,5

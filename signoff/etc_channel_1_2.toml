@@ -229,13 +229,17 @@ except = [
 reason = "release 1.2 changes only the elastic buffer's write pointer, stop flags, lap bits and checks, the decoder's error output and the lane state's fault request"
 
 # ECO TARGETS
+# What the change needs (record eco_release_1_2): 419 gates copied from the resynthesis, 16 new
+# registers, one gate on the captured valid and a few hold buffers, with the 7 renamed registers
+# counted again; 17 swept gates of the old cones and the 7 old names; no released cell moved or
+# resized; the changed nets and the neighbours that the router rewires with them.
 [[goal]]
 figure = "cells_added"
-max = 500
+max = 460
 
 [[goal]]
 figure = "cells_removed"
-max = 60
+max = 24
 
 [[goal]]
 figure = "cells_moved"
@@ -247,4 +251,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 800
+max = 700
