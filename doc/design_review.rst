@@ -546,6 +546,15 @@ that assume a strobe within its specification.
        lane down 2 to 6 edges after the lost beat, and one overflow or underflow report or
        both, on that lane alone.
      - fault run overflow_fast_race
+   * - T-5
+     - The top's sign-off ran ``sparse`` on its netlists and on the RTL as the mutant tool reads
+       it, and the check that no other lane's commands pause while one lane is down failed: a
+       refresh on every channel at once paused all four lanes for 21 cycles. The check took any
+       pause over 16 cycles for a lane that was down.
+     - low
+     - A pause counts as a lane down only above 40 cycles: a lane is down for at least 58, and
+       a refresh pauses the lanes for about tRFC (20 at reset).
+     - sparse on the top's netlists (sign-off gatesim)
    * - W-7
      - An unsolicited beat while reads are outstanding, a missing strobe pulse or a stopped
        strobe still mispairs or stalls the reads on that lane (R5-2).

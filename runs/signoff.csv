@@ -129,6 +129,68 @@ kinross_etc,setup_slack_ns,0.051384
 kinross_etc,synth_cells,33353
 kinross_etc,timed_endpoints,39972
 kinross_etc,wire_length_um,719825
+kinross_etc_1_2,bench_cycles,10558
+kinross_etc_1_2,bench_ebuf_peak_words_lane0,5
+kinross_etc_1_2,bench_ebuf_peak_words_lane1,5
+kinross_etc_1_2,bench_ebuf_peak_words_lane2,5
+kinross_etc_1_2,bench_ebuf_peak_words_lane3,5
+kinross_etc_1_2,bench_ebuf_peak_writer_count_lane0,6
+kinross_etc_1_2,bench_ebuf_peak_writer_count_lane1,6
+kinross_etc_1_2,bench_ebuf_peak_writer_count_lane2,6
+kinross_etc_1_2,bench_ebuf_peak_writer_count_lane3,6
+kinross_etc_1_2,bench_entry_path_probes,64
+kinross_etc_1_2,bench_first_access_least_edges_capture_core,13
+kinross_etc_1_2,bench_first_access_least_edges_capture_csr,2
+kinross_etc_1_2,bench_first_access_least_edges_core,14
+kinross_etc_1_2,bench_first_access_least_edges_core_in_csr,4
+kinross_etc_1_2,bench_first_access_least_edges_core_then_csr,4
+kinross_etc_1_2,bench_first_access_least_edges_core_twice,14
+kinross_etc_1_2,bench_first_access_least_edges_csr,4
+kinross_etc_1_2,bench_first_access_least_edges_csr_in_core,14
+kinross_etc_1_2,bench_first_access_least_edges_csr_then_core,14
+kinross_etc_1_2,bench_first_access_most_edges_capture_core,13
+kinross_etc_1_2,bench_first_access_most_edges_capture_csr,2
+kinross_etc_1_2,bench_first_access_most_edges_core,14
+kinross_etc_1_2,bench_first_access_most_edges_core_in_csr,5
+kinross_etc_1_2,bench_first_access_most_edges_core_then_csr,14
+kinross_etc_1_2,bench_first_access_most_edges_core_twice,14
+kinross_etc_1_2,bench_first_access_most_edges_csr,5
+kinross_etc_1_2,bench_first_access_most_edges_csr_in_core,14
+kinross_etc_1_2,bench_first_access_most_edges_csr_then_core,14
+kinross_etc_1_2,bench_lane_arrival_spread_cycles,2.999
+kinross_etc_1_2,bench_lanes_up_polls,34
+kinross_etc_1_2,bench_latency_vectors_judged,12609
+kinross_etc_1_2,bench_max_refresh_interval,457
+kinross_etc_1_2,bench_read_vectors_per_kcycle,1000
+kinross_etc_1_2,bench_reset_cases_capture_core,24
+kinross_etc_1_2,bench_reset_cases_capture_csr,4
+kinross_etc_1_2,bench_reset_cases_core,56
+kinross_etc_1_2,bench_reset_cases_core_in_csr,4
+kinross_etc_1_2,bench_reset_cases_core_then_csr,16
+kinross_etc_1_2,bench_reset_cases_core_twice,14
+kinross_etc_1_2,bench_reset_cases_csr,56
+kinross_etc_1_2,bench_reset_cases_csr_in_core,4
+kinross_etc_1_2,bench_reset_cases_csr_then_core,7
+kinross_etc_1_2,bench_sixty_four_byte_one_channel_per_kcycle,197
+kinross_etc_1_2,bench_sixty_four_byte_round_robin_per_kcycle,240
+kinross_etc_1_2,bench_strobe_excursion_ui_lane0,2.018
+kinross_etc_1_2,bench_strobe_excursion_ui_lane1,2.043
+kinross_etc_1_2,bench_strobe_excursion_ui_lane2,2.017
+kinross_etc_1_2,bench_strobe_excursion_ui_lane3,2.013
+kinross_etc_1_2,bench_worst_receive_latency_cycles,9.998
+kinross_etc_1_2,cell_area_um2,7468.68
+kinross_etc_1_2,core_area_um2,53292
+kinross_etc_1_2,die_area_um2,54002
+kinross_etc_1_2,excepted_endpoints,12
+kinross_etc_1_2,exceptions,8
+kinross_etc_1_2,hold_slack_ns,0.010332
+kinross_etc_1_2,max_delays_ns,0.74
+kinross_etc_1_2,period_ns,1
+kinross_etc_1_2,power_mw,172.674
+kinross_etc_1_2,setup_slack_ns,0.051351
+kinross_etc_1_2,synth_cells,32889
+kinross_etc_1_2,timed_endpoints,39974
+kinross_etc_1_2,wire_length_um,721493
 kinross_etc_eco,bench_cycles,10558
 kinross_etc_eco,bench_ebuf_peak_words_lane0,5
 kinross_etc_eco,bench_ebuf_peak_words_lane1,5
