@@ -35,7 +35,7 @@ eco_rtl = $(ECO_TREE)/rtl/common/etc_pkg.sv \
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same script and settings as the released top, so that registers keep their names.
-$(ECO)/synth/inputs.md5: $(ECO_SRC)/applied FORCE
+$(ECO)/synth/inputs.md5: $(ECO_SRC)/applied $(filter $(BUILD)/%,$(kinross_etc_MACROS)) FORCE
 	$(call content_stamp,$(ECO_SRC)/inputs.md5 $(ECO_SDC_FILES) $(kinross_etc_MACROS) tools/synth.tcl,$(kinross_etc_KEEP) $(kinross_etc_BLACKBOXES))
 
 $(ECO)/synth/netlist.v: $(ECO)/synth/inputs.md5
@@ -260,7 +260,7 @@ $(ECO2)/views/inputs.md5: $(ECO2)/final/final.odb FORCE
 	$(call content_stamp,$< $(ECO2_SDC_FILES) $(etc_channel_LAYOUT_SCRIPTS) flow/etc_channel/abstract.tcl \
 	  flow/etc_channel/views.tcl,)
 
-$(ECO2)/views/etc_channel.lef: $(ECO2)/views/inputs.md5
+$(ECO2)/views/etc_channel.lef: $(ECO2)/views/inputs.md5 $(BUILD)/etc_channel/views/etc_channel.lef
 	@grep -v '^ *set_driving_cell' eco/constraints/etc_channel.func.sdc > $(@D)/etc_channel.func.sdc
 	@printf 'set ::scan_pins_free 1\nsource [file join [file dirname [info script]] etc_channel.func.sdc]\n' \
 	  > $(@D)/etc_channel.views.sdc
