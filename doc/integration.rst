@@ -7,14 +7,23 @@ these blocks under the eDRAM cache die. Each block holds four copies of the chan
 with the 13 SRAMs and the top's logic. The ports and registers are specified in Kinross-ETC
 interface, and the design behind them in Kinross-ETC design.
 
-These notes describe release 1.1, a functional ECO on the routed top of release 1.0 that puts
-a clock gate on ``csr_clk_out`` and launches the AXI4-Lite outputs from ``csr_clk`` registers
-alone (runs/eco_release_1_1.rst). The figures below come from the final layouts, run 16 for
-the partition and run 20 for the top of release 1.0, from their sign-off runs 21 and 22, from
-the ECO's layout (run 29) and its sign-off (run 30), and from the project's own checks on
-release 1.1. The ECO keeps the outline, the pins, the partitions and every placed cell of the
-top but 20, so the figures of release 1.0 that it does not name stand for release 1.1 as
-well. Figures that rest on the SRAMs' typical-only timing views are estimates.
+These notes describe release 1.2. It is a functional ECO on the routed channel partition of
+release 1.0, in which an elastic-buffer overflow or a pointer disagreement takes the lane down
+and every read on it completes with its own data or an error (runs/eco_release_1_2.rst,
+Kinross-ETC interface, Lane faults), inside the top of release 1.1, which puts a clock gate on
+``csr_clk_out`` and launches the AXI4-Lite outputs from ``csr_clk`` registers alone
+(runs/eco_release_1_1.rst). The partition keeps its ports, pins, outline and LEF, and the top's
+layout is that of 1.1. The figures below come from the final layouts, run 16 for the partition
+and run 20 for the top of release 1.0, from their sign-off runs 21 and 22, from the 1.1 ECO's
+layout (run 29) and sign-off (run 30), from the 1.2 ECO's layout (run 32) and the sign-off runs
+of the 1.2 configurations (runs 33 and 34), and from the project's own checks on release 1.2.
+Figures of earlier releases that 1.2 does not name stand for it as well. Figures that rest on
+the SRAMs' typical-only timing views are estimates.
+
+For integration, release 1.2 changes the partition's timing views slightly (its arcs come from
+the ECO's extraction) and its GDS, and nothing at the block's ports. A lane that goes down by
+itself shows in ``STATUS`` and ``STICKY`` as described in the interface. The write side's stop
+flag is a new crossing inside each partition, reported with the Gray buses.
 
 Outline and pins
 ----------------

@@ -329,3 +329,46 @@ global and detailed routing.
      - 0
      - 7,469
      - release.rst
+   * - 32
+     - etc_channel ECO 1.2
+     - ECO stage, final stage and views on the routed 1.0 partition (419 gates copied, 16
+       registers, one gate on the captured valid), extracted
+     - +44.6
+     - 0
+     - +12.0
+     -
+     - 0
+     - 3,792
+     - eco_release_1_2.rst
+   * - 33
+     - etc_channel ECO 1.2
+     - sign-off of the working build: every check but the record, which had no rows yet;
+       figures then recorded
+     - +63.2
+     - 0
+     - +11.9
+     -
+     - 0
+     - 3,792
+     - eco_release_1_2.rst
+   * - 34
+     - kinross_etc 1.2
+     - sign-off of the working build (1.1 layout, 1.2 partition views): mutants and gatesim
+       failed on the sparse run's pause check (review T-5), levels on run 33's record
+     - +51.4
+     - 0
+     - +10.3
+     -
+     - 0
+     - 7,469
+     - eco_release_1_2.rst
+   * - 35
+     - kinross_etc 1.2
+     - bench, gatesim, mutants and coverage after the pause check was fixed
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_release_1_2.rst

@@ -1,6 +1,40 @@
 Hand-off results
 ================
 
+Release 1.2
+-----------
+
+Release 1.2 changes the channel partition (runs/eco_release_1_2.rst), so both results were
+taken again on it: the Gray crossings from the ECO's routed parasitics inside the top of
+release 1.1 (``make check-gray-pointers`` on ``build/eco2/final`` and ``build/eco2/top``), and
+the wander run on the RTL with both patches. The four partitions are copies of one layout, so
+each has the same figures.
+
+=====================================  ======  =========  =========  =========  ======
+Crossing, each of the four partitions  Corner  Max ps     Min ps     Spread ps  Limit
+=====================================  ======  =========  =========  =========  ======
+read pointer, core_clk to rx_clkN      SS      241.9      131.9      110.0      640 / 120
+write pointer, rx_clkN to core_clk     SS      221.5      160.3      61.2       640 / 120
+stop flag, rx_clkN to core_clk         SS      225.7      195.1                 640
+read pointer                           FF      110.7      62.3       48.4       640 / 120
+write pointer                          FF      100.7      77.3       23.3       640 / 120
+stop flag                              FF      106.0      89.2                  640
+=====================================  ======  =========  =========  =========  ======
+
+The stop flag (``write_stopped``) is new in 1.2 and crosses as a level through a two-stage
+synchronizer. The read pointer's spread grew from 88.2 to 110.0 ps, since the ECO's wires run
+beside its bits.
+
+The wander run of 1.2 lasts 40,396 cycles. The strobes wander through 2.018, 2.043, 2.017 and
+2.013 unit intervals, and lanes arrive up to 2.999 core cycles apart. No overflow, underflow or
+lane-down event occurs: ``STICKY`` stays clear and ``STATUS`` shows every lane up at each of 34
+polls and at the end. Each buffer held at most 5 words, the write side counting 6. Of 12,609
+judged reads, the worst took 9.998 cycles from its launching strobe edge to the reassembly
+write in RTL, 11.13 with the clock insertion and crossing delay, against the bound of 12.
+
+The sections below are those of release 1.0.
+
+
 The two results that the specification asks for beyond closure, from the final layouts (runs
 16 and 20, built from commit 78ff351, records utilization_closure and cell_counts) and the
 testbench of commit 4e1236d on the RTL of commit 6c23e63, whose logic is that of the freeze.
