@@ -372,3 +372,13 @@ global and detailed routing.
      -
      -
      - eco_release_1_2.rst
+   * - 36
+     - etc_channel ECO 1.2
+     - signoff run --release
+     - +63.2
+     - 0
+     - +11.9
+     -
+     - 0
+     - 3,792
+     - release.rst

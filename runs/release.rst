@@ -1,6 +1,19 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 0ce20ae, the ECO of runs/eco_release_1_2.rst on the partition of release
+1.0, inside the top of release 1.1. The commits after it hold records and documents only.
+
+``signoff run signoff/etc_channel_1_2.toml --release`` on the working build, run 36:
+
+::
+
+    SIGNOFF PASS etc_channel_1_2: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+
 Release 1.1
 -----------
 
