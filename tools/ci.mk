@@ -26,10 +26,12 @@ CI_LANE_flow = ci-flow ci-eqcheck ci-early-etc_channel ci-floorplan-etc_channel 
 CI_LANE_partition = ci-function-etc_channel ci-function-etc_channel_1_2
 CI_LANE_top = model-test ci-model-1.2 ci-faults ci-function-kinross_etc ci-function-kinross_etc_1_2
 
+# The patched sources are made once, ahead of the lanes that read them.
 ci:
 	@mkdir -p $(CI)
 	@rm -f $(CI)/steps.txt $(CI)/lane-*.txt
 	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(ECO2_SRC)/applied || exit 1; \
 	for lane in $(CI_LANES); do \
 	  $(MAKE) --no-print-directory ci-lane-$$lane > $(CI)/lane-$$lane.log 2>&1 & \
 	done; \
