@@ -382,3 +382,13 @@ global and detailed routing.
      - 0
      - 3,792
      - release.rst
+   * - 37
+     - both levels, release 1.2
+     - clean checkout: make signoff, SIGNOFF PASS on both 1.2 configurations, checks 6 of 6
+     - +63.2 / +51.4
+     - 0
+     - +11.9 / +10.3
+     -
+     - 0
+     - 3,792 / 7,469
+     - release.rst

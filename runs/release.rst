@@ -5,7 +5,30 @@ Release 1.2
 -----------
 
 Release 1.2 is commit 0ce20ae, the ECO of runs/eco_release_1_2.rst on the partition of release
-1.0, inside the top of release 1.1. The commits after it hold records and documents only.
+1.0, inside the top of release 1.1. The commits after it hold records and documents, and one
+change to CI (the patched sources made once before the lanes start), which ``make signoff``
+does not read.
+
+From a clean checkout of 0ce20ae, with an empty build folder and an empty HOME, one
+uninterrupted ``make signoff FLOW_THREADS=4 CHECK_THREADS=8 ECO_THREADS=4`` of 83 minutes
+(run 37) rebuilt both levels of release 1.0 to their routed databases, the 1.1 ECO on the top,
+the 1.2 ECO on the partition with its views, and the 1.2 top, then ran the sign-off command on
+both 1.2 configurations and the project's own checks on release 1.2:
+
+::
+
+    == sign-off
+    etc_channel_1_2 SIGNOFF PASS etc_channel_1_2: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+    kinross_etc_1_2 SIGNOFF PASS kinross_etc_1_2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    checks PASS
+
+    checks: 6 passed, 0 failed
+
+The lock check has nothing to compare in a checkout outside the project's own folder. The
+rebuilt final DEFs have the working build's checksums: partition of 1.0 265dd238, partition of
+1.2 43acebb6, top of 1.1 and of 1.2 140f051c (the same file content, see eco_release_1_2).
+The superseded configurations of 1.0 and 1.1 were not run again; their recorded runs below
+stand.
 
 ``signoff run signoff/etc_channel_1_2.toml --release`` on the working build, run 36:
 
