@@ -156,6 +156,38 @@ down a cycle sooner, with every read still its own data or an error (review T-4)
 interface now bounds the reports and counts to twice the strobe rate, and the case judges the
 faster strobe by what the interface gives for it.
 
+CI
+--
+
+CI now runs in three lanes side by side (tools/ci.mk), with mutants and coverage on the 1.2
+configurations only, and the fault runs outside the sign-off bench that mutants repeat. A trial
+of ``.ci/run`` on a clean checkout of a062dd0 with an empty HOME took 15 min 12 s (912 s) and
+passed every step, while a sign-off run of the top (8 threads) shared the machine. The CI
+machine's own time is reported with the landing.
+
+=============================  ==========  ======  ================================================
+Step                           Lane        s       Notes
+=============================  ==========  ======  ================================================
+ci-flow                        flow        20      partition through placement, placement gate
+ci-eqcheck                     flow        14      placed partition against its RTL
+ci-early-etc_channel           flow        127
+ci-floorplan-etc_channel       flow        3
+ci-flow-top                    flow        449     partition to its views, top through placement
+ci-early-kinross_etc           flow        248
+ci-floorplan-kinross_etc       flow        3
+ci-function-etc_channel        partition   110     lock, design, bench of 1.0
+ci-function-etc_channel_1_2    partition   589     lock, design, bench, mutants, coverage of 1.2
+model-test                     top         3
+ci-model-1.2                   top         2
+ci-faults                      top         16      ten fault cases
+ci-function-kinross_etc        top         108     lock, design, bench of 1.0
+ci-function-kinross_etc_1_2    top         783     lock, design, bench, mutants, coverage of 1.2
+whole run                                  912     lanes of 864, 699 and 912 s
+=============================  ==========  ======  ================================================
+
+At release 1.1 the same steps ran one after the other in 1,580 s on the CI machine and in
+46 minutes in a loaded trial.
+
 Open
 ----
 
