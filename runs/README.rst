@@ -392,3 +392,13 @@ global and detailed routing.
      - 0
      - 3,792 / 7,469
      - release.rst
+   * - 38
+     - kinross_etc 1.2
+     - signoff run --release
+     - +51.4
+     - 0
+     - +10.3
+     -
+     - 0
+     - 7,469
+     - release.rst

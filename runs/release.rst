@@ -30,6 +30,12 @@ rebuilt final DEFs have the working build's checksums: partition of 1.0 265dd238
 The superseded configurations of 1.0 and 1.1 were not run again; their recorded runs below
 stand.
 
+``signoff run signoff/kinross_etc_1_2.toml --release`` on the working build, run 38:
+
+::
+
+    SIGNOFF PASS kinross_etc_1_2: 31 passed; not applicable: antenna, rebuilt, faults
+
 ``signoff run signoff/etc_channel_1_2.toml --release`` on the working build, run 36:
 
 ::

@@ -18,7 +18,7 @@ response port never stalls (Kinross-ETC interface, Lane faults; runs/eco_release
 The partition's ports, pins, outline and LEF are those of 1.0, and the top's layout is 1.1's
 byte for byte. The patches in `eco/`, the configurations `signoff/etc_channel_1_2.toml` and
 `signoff/kinross_etc_1_2.toml` and the ECO stages leave releases 1.0 and 1.1 as they were, and
-`make` still rebuilds them. runs/release.rst names the release commit and its sign-off.
+`make` still rebuilds them. Commit 0ce20ae (tag 1.2) is release 1.2 (runs/release.rst).
 
 SUBARRAYS is 16, and the RTL is that of the freeze at commit f16239c with assertions added
 since (runs/rtl_freeze.rst), with the patches of 1.1 and 1.2. Figures marked 1.2 come from the
@@ -51,7 +51,7 @@ unchanged in 1.2. Figures that rest on the SRAMs' typical-only timing views are 
 | Instances | about 110,000 placed | 139,615 placed and 152,046 routed without taps, fillers and macros; 115,161 at synthesis (1.0); the 1.1 ECO adds 107 and removes 20, the 1.2 ECO 449 and 24 per partition | runs/cell_counts.rst |
 | Scan | 16 chains, shift at 200 MHz | every chain flushed, no wrong or unknown bit (1.2) | own check |
 | Four-state reset | no control output unknown | 17 outputs known, RTL and netlists of 1.2 | own check |
-| Sign-off | SIGNOFF PASS at every level | see runs/release.rst for the 1.2 configurations, recorded in runs/signoff.csv | runs/release.rst |
+| Sign-off | SIGNOFF PASS at every level | clean-checkout make signoff: SIGNOFF PASS for the 1.2 partition (28 checks) and the 1.2 top (30), every own check passing; with the release bars 29 and 31 | sign-off 36, 37, 38 |
 
 Open or not met:
 
