@@ -13,7 +13,6 @@ test: ci
 include tb/bench.mk
 -include formal/model.mk
 include tools/flow.mk
--include tools/eco.mk
 -include tools/faults.mk
 -include tools/ci.mk
 -include tools/checks.mk

@@ -95,9 +95,17 @@ set_false_path -hold -from [get_cells -hierarchical *u_elastic_buffer*write_gray
 set_max_delay 640 -ignore_clock_latency -from [get_cells -hierarchical *u_elastic_buffer*entry*] -to [get_cells -hierarchical *u_elastic_buffer*read_data*]
 set_false_path -hold -from [get_cells -hierarchical *u_elastic_buffer*entry*] -to [get_cells -hierarchical *u_elastic_buffer*read_data*]
 
-# The overflow toggle changes once per event and is edge-detected after its synchronizer.
-set_max_delay 640 -ignore_clock_latency -from [get_cells -hierarchical *u_elastic_buffer*overflow_toggle*] -to [get_cells -hierarchical *u_overflow_sync*stage1*]
-set_false_path -hold -from [get_cells -hierarchical *u_elastic_buffer*overflow_toggle*] -to [get_cells -hierarchical *u_overflow_sync*stage1*]
+# The lap bits are written with their words and sampled on core_clk twice: before the read, to
+# let it go ahead, and after it, to catch an overwrite. They take the word path's bound, which
+# keeps each sample within a cycle of the write.
+set lap_samples [get_cells -hierarchical {*u_elastic_buffer*lap_next* *u_elastic_buffer*late_flush*}]
+set_max_delay 640 -ignore_clock_latency -from [get_cells -hierarchical *u_elastic_buffer*entry_lap*] -to $lap_samples
+set_false_path -hold -from [get_cells -hierarchical *u_elastic_buffer*entry_lap*] -to $lap_samples
+
+# The write side's stop flag is a level that holds until the write side is reset. It takes the
+# Gray buses' bound, so that the core sees it within the cycle that the lane-down time assumes.
+set_max_delay 640 -ignore_clock_latency -from [get_cells -hierarchical *u_elastic_buffer*write_stopped*] -to [get_cells -hierarchical *u_overflow_sync*stage1*]
+set_false_path -hold -from [get_cells -hierarchical *u_elastic_buffer*write_stopped*] -to [get_cells -hierarchical *u_overflow_sync*stage1*]
 
 # The write side's release is an asynchronous reset for the read pointer, synchronized in the
 # core domain like the other resets, so that neither side samples the other's pointer jumping.

@@ -11,6 +11,8 @@ set csr_mux_output [get_pins -of_objects $csr_mux_gate -filter "direction == out
 create_generated_clock -name csr_clk -source [get_ports core_clk] -divide_by 2 $csr_mux_output
 
 # The AXI4-Lite master takes csr_clk from csr_clk_out, and its port delays count from that pin.
+# The port's clock gate holds it low after a core reset, and its enable is timed as the gate's own
+# check against csr_clk.
 create_generated_clock -name csr_clk_out -source $csr_mux_output -divide_by 1 [get_ports csr_clk_out]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -111,12 +113,3 @@ set_max_delay 640 -ignore_clock_latency -from [get_ports {core_rst_n csr_rst_n}]
 foreach lane {0 1 2 3} {
   set_max_delay 100 -ignore_clock_latency -from [get_ports rx_rst_n$lane] -to [get_pins u_channel$lane/rx_rst_n]
 }
-
-# CORE_CLK TO CSR_CLK_OUT: CORE RESET BLOCK
-# csr_block, a core_clk register, holds the AXI4-Lite ready and valid outputs low while the core
-# reset and its history last. It rises only once the divider is held cleared, so csr_clk_out has
-# no rising edge left to capture the change until the divider restarts, and it falls while
-# csr_hold_sampled, a csr_clk register, still holds csr_rst. Its paths to these outputs therefore
-# take no setup check. Their hold check stays.
-set_false_path -setup -from [get_cells -hierarchical *u_clocking*csr_block*] \
-  -to [get_ports {axi_awready axi_wready axi_bvalid axi_arready axi_rvalid}]

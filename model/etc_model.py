@@ -185,6 +185,18 @@ def strobe_mask(strobe):
     return sum(0xFF << (8 * byte) for byte in range(4) if (strobe >> byte) & 1)
 
 
+# LANE STATES
+LANE_UP = "up"
+LANE_HELD = "held"            # in a lane reset, or in the reset sequence that a fault starts
+LANE_DRAINING = "draining"
+
+# Lane faults and the sticky field that reports each
+OVERFLOW = "overflow"         # a beat lost because the buffer was full
+WRITER_CHECK = "writer"       # the write side sees an unused code or a reader ahead of it
+DISAGREEMENT = "disagreement" # the read side sees an unused code, a pointer too far ahead or an unwritten entry
+FAULT_FIELD = {OVERFLOW: STICKY_OVERFLOW, WRITER_CHECK: STICKY_OVERFLOW, DISAGREEMENT: STICKY_UNDERFLOW}
+
+
 @dataclass
 class Response:
     error: bool
@@ -203,6 +215,9 @@ class Tile:
     staging: int = 0
     schedule: dict = field(default_factory=dict)
     table_loaded: bool = False
+    lane_state: list = field(default_factory=lambda: [LANE_UP] * CHANNELS)
+    lane_in_reset: list = field(default_factory=lambda: [False] * CHANNELS)
+    lane_in_fault: list = field(default_factory=lambda: [False] * CHANNELS)
 
     def __post_init__(self):
         self.reset_registers()
@@ -275,6 +290,48 @@ class Tile:
         if error:
             return Response(True, None)
         return Response(False, 0 if write else result)
+
+    # LANE RESETS AND FAULTS
+    # A fault takes the lane down as a lane reset does, and the lane then releases itself. Each
+    # event is reported once, and not while the lane is held down. A fault while the lane drains
+    # is reported and holds the lane again.
+    def set_lane(self, channel, state):
+        self.lane_state[channel] = state
+        self.lane_up[channel] = state == LANE_UP
+
+    def lane_reset(self, channel):
+        self.lane_in_reset[channel] = True
+        self.set_lane(channel, LANE_HELD)
+
+    def lane_release(self, channel):
+        self.lane_in_reset[channel] = False
+        if not self.lane_in_fault[channel]:
+            self.set_lane(channel, LANE_DRAINING)
+
+    def lane_fault(self, channel, event):
+        """Return whether the event is reported."""
+        if event not in FAULT_FIELD:
+            raise ValueError(f"unknown lane fault {event}")
+        if self.lane_state[channel] == LANE_HELD:
+            return False
+        self.set_sticky(FAULT_FIELD[event], channel)
+        self.lane_in_fault[channel] = True
+        self.set_lane(channel, LANE_HELD)
+        return True
+
+    def fault_reset_done(self, channel):
+        self.lane_in_fault[channel] = False
+        if not self.lane_in_reset[channel]:
+            self.set_lane(channel, LANE_DRAINING)
+
+    def lane_drained(self, channel):
+        if self.lane_state[channel] == LANE_DRAINING:
+            self.set_lane(channel, LANE_UP)
+
+    def unsolicited_beat(self, channel):
+        """A beat with no read outstanding is dropped, and reported only while the lane is up."""
+        if self.lane_state[channel] == LANE_UP:
+            self.set_sticky(STICKY_UNDERFLOW, channel)
 
     # BACKDOOR
     def store(self, channel, local, codeword):

@@ -81,13 +81,15 @@ load_ff = 5
 scheme = "synchroniser"
 from = ["*u_elastic_buffer*write_gray*"]
 to = ["*u_write_pointer_sync*"]
-reason = "Gray-coded write pointer of the elastic buffer, from rx_clk into core_clk"
+gated_by = ["*u_lane_state*u_write_side_reset*"]
+reason = "Gray-coded write pointer of the elastic buffer, from rx_clk into core_clk; cleared by the read side's reset, which a lane fault also raises"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["*u_elastic_buffer*read_gray*"]
 to = ["*u_read_pointer_sync*"]
-reason = "Gray-coded read pointer of the elastic buffer, from core_clk into rx_clk"
+gated_by = ["*u_lane_state*rx_release*"]
+reason = "Gray-coded read pointer of the elastic buffer, from core_clk into rx_clk; cleared by the write side's reset, which a lane fault also raises"
 
 [[crossing]]
 scheme = "qualified"
@@ -96,10 +98,17 @@ to = ["*u_elastic_buffer*read_data*"]
 reason = "buffer words, read only once the synchronized write pointer shows them written"
 
 [[crossing]]
+scheme = "qualified"
+from = ["*u_elastic_buffer*entry_lap*"]
+to = ["*u_elastic_buffer*lap_next*", "*u_elastic_buffer*late_flush*"]
+reason = "lap bits of the buffer words, sampled through the read select a cycle before a read to let it go ahead and a cycle after it to catch an overwrite"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["*u_elastic_buffer*overflow_toggle*"]
+from = ["*u_elastic_buffer*write_stopped*"]
 to = ["*u_overflow_sync*"]
-reason = "overflow toggle, which changes once per event and is edge-detected in core_clk"
+gated_by = ["*u_lane_state*u_write_side_reset*"]
+reason = "write side's stop flag, a level that holds until the write side is reset"
 
 [[crossing]]
 scheme = "reset"

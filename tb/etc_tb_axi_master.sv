@@ -3,7 +3,7 @@ module etc_tb_axi_master
 (
   input  logic        aclk,
   input  bit          abort,        // csr reset: drop the transfer in progress
-  input  bit          in_reset,     // csr domain in reset: no handshake may complete
+  input  bit          in_reset,     // core or csr domain in reset: no handshake, outputs low
   input  bit          quiet,        // responses may drop out without a handshake
 
   output logic        awvalid,
@@ -28,14 +28,12 @@ module etc_tb_axi_master
   timeunit 1ps;
   timeprecision 1ps;
 
-  localparam int ORDER_TOGETHER = 0;
-  localparam int ORDER_ADDRESS_FIRST = 1;
-  localparam int ORDER_DATA_FIRST = 2;
   localparam int TIMEOUT_CYCLES = 3000;
 
   typedef enum int {IDLE, WRITE_ADDRESS, WRITE_RESPONSE, READ_ADDRESS, READ_DATA} state_t;
 
   typedef struct {
+    int          id;
     bit          write;
     logic [11:0] address;
     logic [31:0] data;
@@ -49,10 +47,13 @@ module etc_tb_axi_master
     bit          done;
     logic [1:0]  response;
     logic [31:0] data;
+    longint      first_handshake_ps;
   } result_t;
 
   command_t    commands [$];
-  result_t     results [$];
+  result_t     results [int];
+  int          next_id;
+  int          results_stored;
   state_t      state;
   command_t    current;
   int          timer;
@@ -61,6 +62,15 @@ module etc_tb_axi_master
   bit          data_done;
   int          errors;
   longint      handshakes;
+  longint      current_first_ps;
+  longint      first_handshake_ps;   // of the transfer that returned last
+  bit          hold_off;             // queued transfers wait for start_now
+  bit          ready_hold;           // bready and rready held high
+  logic        bready_drive;
+  logic        rready_drive;
+
+  assign bready = bready_drive | ready_hold;
+  assign rready = rready_drive | ready_hold;
 
   logic        previous_bvalid;
   logic        previous_bready;
@@ -72,8 +82,14 @@ module etc_tb_axi_master
 
   initial begin
     state = IDLE;
+    next_id = 0;
+    results_stored = 0;
     errors = 0;
     handshakes = 0;
+    current_first_ps = 0;
+    first_handshake_ps = 0;
+    hold_off = 0;
+    ready_hold = 0;
     timer = 0;
     wait_left = 0;
     address_done = 0;
@@ -83,10 +99,10 @@ module etc_tb_axi_master
     wvalid = 0;
     wdata = '0;
     wstrb = '0;
-    bready = 0;
+    bready_drive = 0;
     arvalid = 0;
     araddr = '0;
-    rready = 0;
+    rready_drive = 0;
     previous_bvalid = 0;
     previous_bready = 0;
     previous_bresp = '0;
@@ -101,13 +117,26 @@ module etc_tb_axi_master
     if (errors <= 20) $display("ERROR %0t ps axi: %s", $time, message);
   endfunction
 
-  task automatic finish(input bit done, input logic [1:0] response, input logic [31:0] data);
+  function automatic void store_result(input bit done, input logic [1:0] response, input logic [31:0] data);
     result_t result;
     result.done = done;
     result.response = response;
     result.data = data;
-    results.push_back(result);
+    result.first_handshake_ps = current_first_ps;
+    results[current.id] = result;
+    results_stored++;
+  endfunction
+
+  task automatic finish(input bit done, input logic [1:0] response, input logic [31:0] data);
+    store_result(done, response, data);
     state <= IDLE;
+  endtask
+
+  task automatic wait_result(input int id, output result_t result);
+    while (!results.exists(id)) @(results_stored);
+    result = results[id];
+    results.delete(id);
+    first_handshake_ps = result.first_handshake_ps;
   endtask
 
   // TRANSFERS
@@ -123,9 +152,9 @@ module etc_tb_axi_master
     command.order = order;
     command.lag = lag;
     command.ready_delay = ready_delay;
+    command.id = next_id++;
     commands.push_back(command);
-    wait (results.size() > 0);
-    result = results.pop_front();
+    wait_result(command.id, result);
     response = result.response;
     done = result.done;
   endtask
@@ -141,19 +170,55 @@ module etc_tb_axi_master
     command.order = ORDER_TOGETHER;
     command.lag = 0;
     command.ready_delay = ready_delay;
+    command.id = next_id++;
     commands.push_back(command);
-    wait (results.size() > 0);
-    result = results.pop_front();
+    wait_result(command.id, result);
     data = result.data;
     response = result.response;
     done = result.done;
   endtask
 
+  function automatic int transfer_phase();
+    bit address_active;
+    bit data_active;
+    address_active = address_done || awvalid;
+    data_active = data_done || wvalid;
+    case (state)
+      WRITE_ADDRESS: begin
+        if (address_active && data_active) return PHASE_BOTH;
+        if (address_active) return PHASE_ADDRESS;
+        if (data_active) return PHASE_DATA;
+        return PHASE_NONE;
+      end
+      WRITE_RESPONSE: return PHASE_RESPONSE;
+      READ_ADDRESS: return PHASE_READ_ADDRESS;
+      READ_DATA: return PHASE_READ_DATA;
+      default: return PHASE_NONE;
+    endcase
+  endfunction
+
+  // Drops the transfer in progress without a response, as a master reset with the block would.
+  // The response rules start again from the next edge.
+  task automatic drop_now();
+    if (state != IDLE) begin
+      awvalid = 0;
+      wvalid = 0;
+      arvalid = 0;
+      bready_drive = 0;
+      rready_drive = 0;
+      store_result(0, '0, '0);
+      state = IDLE;
+    end
+    previous_bvalid = 0;
+    previous_rvalid = 0;
+  endtask
+
   // Raises the valids of the next transfer at once, for a transfer offered while aclk stands
-  // still in a core reset.
+  // still in a core reset or between two edges.
   task automatic start_now();
     if (state == IDLE && commands.size() > 0) begin
       current = commands.pop_front();
+      current_first_ps = 0;
       timer = 0;
       address_done = 0;
       data_done = 0;
@@ -188,8 +253,13 @@ module etc_tb_axi_master
     ar_shake = arvalid && arready === 1'b1;
     r_shake = rvalid === 1'b1 && rready;
     if (in_reset && (aw_shake || w_shake || b_shake || ar_shake || r_shake))
-      fail("handshake completed while the csr domain is in reset");
+      fail($sformatf("handshake while in reset: aw %b w %b b %b ar %b r %b", aw_shake, w_shake, b_shake, ar_shake,
+                     r_shake));
+    if (in_reset && (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0 || bvalid !== 1'b0 || rvalid !== 1'b0))
+      fail($sformatf("outputs while in reset: awready %b wready %b arready %b bvalid %b rvalid %b", awready, wready,
+                     arready, bvalid, rvalid));
     if (aw_shake || w_shake || b_shake || ar_shake || r_shake) handshakes++;
+    if (state != IDLE && current_first_ps == 0 && (aw_shake || w_shake || ar_shake)) current_first_ps = $time;
 
     // Response channel rules
     if (!quiet && !in_reset) begin
@@ -213,22 +283,23 @@ module etc_tb_axi_master
       awvalid <= 0;
       wvalid <= 0;
       arvalid <= 0;
-      bready <= 0;
-      rready <= 0;
+      bready_drive <= 0;
+      rready_drive <= 0;
       finish(0, '0, '0);
     end else if (state != IDLE && timer > TIMEOUT_CYCLES) begin
       fail($sformatf("transfer to %h timed out", current.address));
       awvalid <= 0;
       wvalid <= 0;
       arvalid <= 0;
-      bready <= 0;
-      rready <= 0;
+      bready_drive <= 0;
+      rready_drive <= 0;
       finish(0, '0, '0);
     end else begin
       case (state)
         IDLE: begin
-          if (commands.size() > 0 && !abort) begin
+          if (commands.size() > 0 && !abort && !hold_off) begin
             current = commands.pop_front();
+            current_first_ps = 0;
             timer = 0;
             address_done = 0;
             data_done = 0;
@@ -266,18 +337,18 @@ module etc_tb_axi_master
           end
           if (address_done && data_done) begin
             wait_left = current.ready_delay;
-            bready <= current.ready_delay == 0;
+            bready_drive <= current.ready_delay == 0;
             state <= WRITE_RESPONSE;
           end
         end
 
         WRITE_RESPONSE: begin
           if (b_shake) begin
-            bready <= 0;
+            bready_drive <= 0;
             finish(1, bresp, '0);
           end else if (wait_left > 0) begin
             wait_left--;
-            if (wait_left == 0) bready <= 1;
+            if (wait_left == 0) bready_drive <= 1;
           end
         end
 
@@ -285,18 +356,18 @@ module etc_tb_axi_master
           if (ar_shake) begin
             arvalid <= 0;
             wait_left = current.ready_delay;
-            rready <= current.ready_delay == 0;
+            rready_drive <= current.ready_delay == 0;
             state <= READ_DATA;
           end
         end
 
         READ_DATA: begin
           if (r_shake) begin
-            rready <= 0;
+            rready_drive <= 0;
             finish(1, rresp, rdata);
           end else if (wait_left > 0) begin
             wait_left--;
-            if (wait_left == 0) rready <= 1;
+            if (wait_left == 0) rready_drive <= 1;
           end
         end
 

@@ -26,7 +26,8 @@ module etc_tb_edram_channel
 
   output bit                launch_toggle,
   output int unsigned       launch_local,
-  output longint            launch_edge_ps
+  output longint            launch_edge_ps,
+  output longint            launch_command_cycle
 );
 
   timeunit 1ps;
@@ -36,6 +37,7 @@ module etc_tb_edram_channel
     longint            strobe_edge;
     bit [CODE_W-1:0]   codeword;
     bit [ADDR_W-1:0]   local_address;
+    longint            command_cycle;
   } beat_t;
 
   typedef struct {
@@ -72,6 +74,15 @@ module etc_tb_edram_channel
   longint              writes;
   longint              refreshes;
 
+  // Pauses in the access stream, which show a lane that was down. A lane is down for at least
+  // 58 cycles, while a refresh that takes the stream's subarrays on every channel at once pauses
+  // all lanes for about tRFC (20 at reset), so only a longer pause counts.
+  localparam int ACCESS_GAP = 40;
+  longint              last_any_access;
+  longint              gap_count;
+  longint              gap_start;          // last access before the latest pause
+  longint              gap_end;            // first access after it
+
   // Strobe setup, written by the bench before it sets strobe_configured
   bit                  strobe_configured = 0;
   int                  extra_delay = 0;
@@ -84,7 +95,9 @@ module etc_tb_edram_channel
   bit                  steering = 0;         // the phase follows phase_target_ps instead of the triangle
   int                  phase_target_ps = 0;
   int                  steer_edges = 1;      // strobe edges for each 1 ps step towards the target
-  int                  catch_up_cycles = 0;  // pause for this many periods, then run at twice the rate
+  int                  catch_up_cycles = 0;  // pause for this many periods, then race until the edges are back
+  int                  race_period_ps = 0;   // period of the race, half the period where zero
+  bit                  race_stop = 0;        // back to the rate before the edges are on their grid again
   int                  strobe_period_ps = 1000;
   longint              edge_count;
   int                  phase_ps;
@@ -98,6 +111,10 @@ module etc_tb_edram_channel
     reads = 0;
     writes = 0;
     refreshes = 0;
+    last_any_access = -1;
+    gap_count = 0;
+    gap_start = -1;
+    gap_end = -1;
     last_activate = -1000;
     max_interval = 0;
     oldest_access = 0;
@@ -108,6 +125,7 @@ module etc_tb_edram_channel
     launch_toggle = 0;
     launch_local = 0;
     launch_edge_ps = 0;
+    launch_command_cycle = 0;
     edge_count = 0;
     phase_ps = 0;
     phase_min_ps = 0;
@@ -166,6 +184,7 @@ module etc_tb_edram_channel
       beat.strobe_edge = edge_count + first_edge + i;
       beat.codeword = '0;
       beat.local_address = '0;
+      beat.command_cycle = -1;
       beats.push_back(beat);
     end
   endfunction
@@ -306,6 +325,12 @@ module etc_tb_edram_channel
     // Access
     if (access_valid) begin
       accesses++;
+      if (last_any_access >= 0 && cycle - last_any_access > ACCESS_GAP) begin
+        gap_count++;
+        gap_start = last_any_access;
+        gap_end = cycle;
+      end
+      last_any_access = cycle;
       if (tx_cmd[2] !== 1'b1) fail("access without auto-precharge");
       if (access_forbidden) fail($sformatf("access to subarray %0d while the lane is down or in reset", subarray));
       if (subarray >= SUBARRAYS) fail($sformatf("access to subarray %0d, not below %0d", subarray, SUBARRAYS));
@@ -356,6 +381,7 @@ module etc_tb_edram_channel
         beat.strobe_edge = cycle + READ_DELAY + extra_delay;
         beat.codeword = backdoor_load(local_address);
         beat.local_address = local_address;
+        beat.command_cycle = cycle;
         beats.push_back(beat);
       end
     end
@@ -439,6 +465,9 @@ module etc_tb_edram_channel
 
   initial begin
     int step;
+    int lag;
+    int gain;
+    int owed;
     rx_clk = 0;
     wait (strobe_configured);
     strobe_period_ps = period_ps;
@@ -449,20 +478,29 @@ module etc_tb_edram_channel
         #(period_ps);
       end
 
-      // A pause and a burst at twice the rate bring the edges back onto their grid, so the beats
-      // of the pause arrive two per core cycle. This is a phase step far beyond the specified
-      // wander, used only to fill the elastic buffer.
+      // A pause and a faster burst bring the edges back onto their grid, so the beats of the pause
+      // arrive more than one per core cycle. This is a phase step far beyond the specified wander,
+      // used only to fill the elastic buffer. A race stopped early leaves out the edges still
+      // owed, and their beats are lost, and the next edge comes on the grid again.
       if (catch_up_cycles > 0) begin
         #(catch_up_cycles * period_ps);
-        strobe_period_ps = period_ps / 2;
-        repeat (2 * catch_up_cycles) begin
+        strobe_period_ps = (race_period_ps > 0) ? race_period_ps : period_ps / 2;
+        gain = period_ps - strobe_period_ps;
+        lag = catch_up_cycles * period_ps;
+        race_stop = 0;
+        while (lag >= gain && !race_stop) begin
           rx_clk = 1;
-          #(period_ps / 4);
+          #(strobe_period_ps / 2);
           rx_clk = 0;
-          #(period_ps / 2 - period_ps / 4);
+          #(strobe_period_ps - strobe_period_ps / 2);
+          lag = lag - gain;
         end
         strobe_period_ps = period_ps;
         catch_up_cycles = 0;
+        owed = (lag + period_ps - 1) / period_ps;
+        edge_count += owed;
+        while (beats.size() > 0 && beats[0].strobe_edge <= edge_count) void'(beats.pop_front());
+        #(owed * period_ps - lag);
       end
 
       rx_clk = 1;
@@ -505,6 +543,7 @@ module etc_tb_edram_channel
       valid = 1;
       launch_local = int'(beats[0].local_address);
       launch_edge_ps = $time;
+      launch_command_cycle = beats[0].command_cycle;
       launch_toggle = !launch_toggle;
       void'(beats.pop_front());
     end

@@ -54,6 +54,7 @@ module kinross_etc_tb;
   logic [3:0]          rx_valid;
   logic [15:0]         scan_out;
   logic                scan_mode = 0;
+  logic                scan_en = 0;
 
   // BENCH CONTROLS
   // Tests change these at falling edges; the clocked processes below read them at rising edges.
@@ -64,7 +65,6 @@ module kinross_etc_tb;
   int                  quarters_holds = 0;
   int                  ready_low_holds = 0;
   int                  response_low_holds = 0;
-  int                  axi_low_holds = 0;
   bit                  axi_abort = 0;
   bit                  axi_quiet = 1;
   int                  axi_quiet_holds = 0;
@@ -144,7 +144,7 @@ module kinross_etc_tb;
     .rx_valid1     (rx_valid[1]),
     .rx_valid2     (rx_valid[2]),
     .rx_valid3     (rx_valid[3]),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (16'h0000),
     .scan_out      (scan_out)
@@ -190,39 +190,36 @@ module kinross_etc_tb;
   bit [3:0]            launch_toggle;
   int unsigned         launch_local [CHANNELS];
   longint              launch_edge_ps [CHANNELS];
+  longint              launch_command_cycle [CHANNELS];
 
   etc_tb_edram_channel #(.CHANNEL(0)) u_edram0 (
     .core_clk, .cycle, .tx_cmd(tx_cmd[0]), .tx_wdata(tx_wdata[0]), .rx_clk(rx_clk[0]), .rx_data(rx_data[0]),
     .rx_valid(rx_valid[0]), .period_ps, .checking, .access_forbidden(access_forbidden[0]), .refresh_forbidden,
     .refresh_tracking, .sixty_four_byte(interleave), .quarters_together(quarters_holds == 0), .trc, .trrd, .trfc,
     .age_limit, .interval_limit,
-    .launch_toggle(launch_toggle[0]), .launch_local(launch_local[0]), .launch_edge_ps(launch_edge_ps[0]));
+    .launch_toggle(launch_toggle[0]), .launch_local(launch_local[0]), .launch_edge_ps(launch_edge_ps[0]),
+    .launch_command_cycle(launch_command_cycle[0]));
   etc_tb_edram_channel #(.CHANNEL(1)) u_edram1 (
     .core_clk, .cycle, .tx_cmd(tx_cmd[1]), .tx_wdata(tx_wdata[1]), .rx_clk(rx_clk[1]), .rx_data(rx_data[1]),
     .rx_valid(rx_valid[1]), .period_ps, .checking, .access_forbidden(access_forbidden[1]), .refresh_forbidden,
     .refresh_tracking, .sixty_four_byte(interleave), .quarters_together(quarters_holds == 0), .trc, .trrd, .trfc,
     .age_limit, .interval_limit,
-    .launch_toggle(launch_toggle[1]), .launch_local(launch_local[1]), .launch_edge_ps(launch_edge_ps[1]));
+    .launch_toggle(launch_toggle[1]), .launch_local(launch_local[1]), .launch_edge_ps(launch_edge_ps[1]),
+    .launch_command_cycle(launch_command_cycle[1]));
   etc_tb_edram_channel #(.CHANNEL(2)) u_edram2 (
     .core_clk, .cycle, .tx_cmd(tx_cmd[2]), .tx_wdata(tx_wdata[2]), .rx_clk(rx_clk[2]), .rx_data(rx_data[2]),
     .rx_valid(rx_valid[2]), .period_ps, .checking, .access_forbidden(access_forbidden[2]), .refresh_forbidden,
     .refresh_tracking, .sixty_four_byte(interleave), .quarters_together(quarters_holds == 0), .trc, .trrd, .trfc,
     .age_limit, .interval_limit,
-    .launch_toggle(launch_toggle[2]), .launch_local(launch_local[2]), .launch_edge_ps(launch_edge_ps[2]));
+    .launch_toggle(launch_toggle[2]), .launch_local(launch_local[2]), .launch_edge_ps(launch_edge_ps[2]),
+    .launch_command_cycle(launch_command_cycle[2]));
   etc_tb_edram_channel #(.CHANNEL(3)) u_edram3 (
     .core_clk, .cycle, .tx_cmd(tx_cmd[3]), .tx_wdata(tx_wdata[3]), .rx_clk(rx_clk[3]), .rx_data(rx_data[3]),
     .rx_valid(rx_valid[3]), .period_ps, .checking, .access_forbidden(access_forbidden[3]), .refresh_forbidden,
     .refresh_tracking, .sixty_four_byte(interleave), .quarters_together(quarters_holds == 0), .trc, .trrd, .trfc,
     .age_limit, .interval_limit,
-    .launch_toggle(launch_toggle[3]), .launch_local(launch_local[3]), .launch_edge_ps(launch_edge_ps[3]));
-
-  // AXI4-LITE MASTER
-  etc_tb_axi_master u_axi (
-    .aclk(csr_clk_out), .abort(axi_abort), .in_reset(axi_low_holds > 0), .quiet(axi_quiet || axi_quiet_holds > 0),
-    .awvalid(axi_awvalid), .awready(axi_awready), .awaddr(axi_awaddr), .wvalid(axi_wvalid), .wready(axi_wready),
-    .wdata(axi_wdata), .wstrb(axi_wstrb), .bvalid(axi_bvalid), .bready(axi_bready), .bresp(axi_bresp),
-    .arvalid(axi_arvalid), .arready(axi_arready), .araddr(axi_araddr), .rvalid(axi_rvalid), .rready(axi_rready),
-    .rdata(axi_rdata), .rresp(axi_rresp));
+    .launch_toggle(launch_toggle[3]), .launch_local(launch_local[3]), .launch_edge_ps(launch_edge_ps[3]),
+    .launch_command_cycle(launch_command_cycle[3]));
 
   // RANDOM STREAMS
   localparam int TEST = 0;
@@ -260,6 +257,150 @@ module kinross_etc_tb;
   function automatic int all_errors();
     return errors + u_axi.errors + u_edram0.errors + u_edram1.errors + u_edram2.errors + u_edram3.errors;
   endfunction
+
+  // CSR_CLK_OUT AND THE RESET TIMELINE AT THE PORTS
+  // Core edge n comes at (n - 1) x period + period / 2, and cycle reads n after it. Edge a is the
+  // first to sample core_rst_n low and edge b the first to sample it high again. The bench moves
+  // the ports between edges, so they are sampled at rising edges and judged at the falling edge
+  // that follows, which also sets the state of the next csr_clk_out edge.
+  localparam int PORT_FREE = 0;
+  localparam int PORT_EITHER = 1;          // the interface leaves open whether the edge is in reset
+  localparam int PORT_RESET = 2;
+
+  bit      core_port_high = 1;             // core_rst_n at the last edge
+  longint  edge_a = -1;
+  longint  edge_b = -1;
+  bit      rhythm_lost = 0;
+  longint  rise_ps = -1;
+  longint  fall_ps = -1;
+  bit      scan_at_rise = 0;
+  bit      scan_at_fall = 0;
+  bit      core_sample = 0;
+  bit      csr_sample = 0;
+  bit      scan_sample = 0;
+  bit      scan_before = 0;
+  bit      shift_sample = 0;
+  bit      shift_before = 0;
+  bit      csr_port_high = 1;              // csr_rst_n at the last csr_clk edge
+  int      csr_run = 2;                    // csr_clk edges since csr_rst_n last changed there
+  int      port_state = PORT_FREE;         // of the next csr_clk_out edge
+  int      capture_state = PORT_FREE;      // the same in scan capture, with csr_clk on core_clk
+
+  function automatic longint edge_ps(input longint number);
+    return (number - 1) * period_ps + period_ps / 2;
+  endfunction
+
+  // Pulse widths, for pulses that start and end outside scan mode. In a netlist a shift leaves
+  // shift data in every flop, the divider and the reset synchronizers included, so the two
+  // core_clk edges after scan mode ends are a new start, as at power-up.
+  longint scan_exit_ps = -1;
+
+  always @(negedge scan_mode) scan_exit_ps = $time;
+
+  function automatic bit after_scan_exit();
+    return scan_exit_ps >= 0 && $time - scan_exit_ps <= 2 * period_ps;
+  endfunction
+
+  always @(posedge csr_clk_out) begin
+    if ($time > 0) begin
+      if (!scan_mode && !scan_at_fall && !after_scan_exit() && fall_ps >= 0 && $time - fall_ps < period_ps)
+        fail($sformatf("csr_clk_out low for only %0d ps", $time - fall_ps));
+      if (!scan_mode && !after_scan_exit() && ($time < period_ps / 2 || ($time - period_ps / 2) % period_ps != 0))
+        fail("csr_clk_out rose between core_clk edges");
+      rise_ps = $time;
+      scan_at_rise = scan_mode;
+    end
+  end
+
+  always @(negedge csr_clk_out) begin
+    if ($time > 0) begin
+      if (!scan_mode && !scan_at_rise && !after_scan_exit() && rise_ps >= 0 && $time - rise_ps < period_ps)
+        fail($sformatf("csr_clk_out high for only %0d ps", $time - rise_ps));
+      fall_ps = $time;
+      scan_at_fall = scan_mode;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_sample = core_rst_n;
+    csr_sample = csr_rst_n;
+    scan_before = scan_sample;
+    scan_sample = scan_mode;
+    shift_before = shift_sample;
+    shift_sample = scan_mode && scan_en;
+  end
+
+  always @(negedge core_clk) begin
+    longint core_edge;
+    bit     rose;
+    bit     stopped;
+    bit     running;
+    bit     csr_edge;
+    int     core_state;
+    int     csr_state;
+    core_edge = cycle;
+    rose = rise_ps == edge_ps(core_edge);
+
+    if (!core_sample && core_port_high) edge_a = core_edge;
+    if (core_sample && !core_port_high) begin
+      edge_b = core_edge;
+      rhythm_lost = 0;
+    end
+    core_port_high = core_sample;
+    if (scan_sample) rhythm_lost = 1;
+
+    // Stopped from a + 2 to b + 11, then rising at b + 12 and every second edge up to the next a + 1
+    stopped = core_port_high ? (edge_b > edge_a && core_edge <= edge_b + 11) : core_edge >= edge_a + 2;
+    running = edge_b > 0 && !rhythm_lost && core_edge >= edge_b + 12 &&
+              (core_port_high || core_edge <= edge_a + 1);
+    if (!scan_sample && !scan_before) begin
+      if (stopped && rose) begin
+        if (core_port_high) fail($sformatf("csr_clk_out rose at b + %0d of a core reset", core_edge - edge_b));
+        else fail($sformatf("csr_clk_out rose at a + %0d of a core reset", core_edge - edge_a));
+      end else if (running && rose != ((core_edge - edge_b) % 2 == 0)) begin
+        fail($sformatf("csr_clk_out %s at b + %0d of the last core reset", rose ? "rose" : "did not rise",
+                       core_edge - edge_b));
+      end
+    end
+    if (shift_sample && shift_before && !rose) fail("csr_clk_out did not follow core_clk in a shift");
+
+    // The csr_clk edges are those at the port and, after a core reset, b + 8 and b + 10, which
+    // csr_clk_out does not show
+    csr_edge = rose || (edge_b > 0 && (core_edge == edge_b + 8 || core_edge == edge_b + 10) &&
+                        (core_port_high || core_edge <= edge_a + 1));
+    if (csr_edge) begin
+      if (csr_sample == csr_port_high) begin
+        if (csr_run < 1000) csr_run++;
+      end else begin
+        csr_port_high = csr_sample;
+        csr_run = 1;
+      end
+    end
+
+    // State of the next edge. Each synchronizer acts at its second edge, which may or may not
+    // count as in reset.
+    if (!core_port_high) core_state = (core_edge == edge_a) ? PORT_EITHER : PORT_RESET;
+    else core_state = (edge_b > edge_a && core_edge + 1 <= edge_b + 12) ? PORT_RESET : PORT_FREE;
+    if (!csr_port_high) csr_state = (csr_run >= 2) ? PORT_RESET : PORT_EITHER;
+    else csr_state = (csr_run == 1) ? PORT_EITHER : PORT_FREE;
+    port_state = (core_state > csr_state) ? core_state : csr_state;
+
+    // In scan capture every core edge is a csr_clk edge. The core reset holds from a + 2 to b, and
+    // the interface gives no release timing for this mode, so b + 1 to b + 12 may be either.
+    if (!core_port_high) core_state = (core_edge == edge_a) ? PORT_EITHER : PORT_RESET;
+    else core_state = (edge_b > edge_a && core_edge + 1 <= edge_b + 12) ? PORT_EITHER : PORT_FREE;
+    capture_state = (core_state > csr_state) ? core_state : csr_state;
+  end
+
+  // AXI4-LITE MASTER
+  etc_tb_axi_master u_axi (
+    .aclk(csr_clk_out), .abort(axi_abort),
+    .in_reset(scan_mode ? !scan_en && capture_state == PORT_RESET : port_state == PORT_RESET),
+    .quiet(axi_quiet || axi_quiet_holds > 0),
+    .awvalid(axi_awvalid), .awready(axi_awready), .awaddr(axi_awaddr), .wvalid(axi_wvalid), .wready(axi_wready),
+    .wdata(axi_wdata), .wstrb(axi_wstrb), .bvalid(axi_bvalid), .bready(axi_bready), .bresp(axi_bresp),
+    .arvalid(axi_arvalid), .arready(axi_arready), .araddr(axi_araddr), .rvalid(axi_rvalid), .rready(axi_rready),
+    .rdata(axi_rdata), .rresp(axi_rresp));
 
   // CHANNEL BACKDOOR
   function automatic void channel_store(input int channel, input bit [ADDR_W-1:0] local_address,
@@ -345,6 +486,33 @@ module kinross_etc_tb;
       1: return u_edram1.first_refresh_of(subarray, since);
       2: return u_edram2.first_refresh_of(subarray, since);
       default: return u_edram3.first_refresh_of(subarray, since);
+    endcase
+  endfunction
+
+  function automatic longint channel_gap_end(input int channel);
+    case (channel)
+      0: return u_edram0.gap_end;
+      1: return u_edram1.gap_end;
+      2: return u_edram2.gap_end;
+      default: return u_edram3.gap_end;
+    endcase
+  endfunction
+
+  function automatic longint channel_gap_start(input int channel);
+    case (channel)
+      0: return u_edram0.gap_start;
+      1: return u_edram1.gap_start;
+      2: return u_edram2.gap_start;
+      default: return u_edram3.gap_start;
+    endcase
+  endfunction
+
+  function automatic longint channel_gap_count(input int channel);
+    case (channel)
+      0: return u_edram0.gap_count;
+      1: return u_edram1.gap_count;
+      2: return u_edram2.gap_count;
+      default: return u_edram3.gap_count;
     endcase
   endfunction
 
@@ -455,12 +623,21 @@ module kinross_etc_tb;
     endcase
   endfunction
 
-  function automatic void channel_catch_up(input int channel, input int pause_cycles);
+  function automatic void channel_catch_up(input int channel, input int pause_cycles, input int race_ps = 0);
     case (channel)
-      0: u_edram0.catch_up_cycles = pause_cycles;
-      1: u_edram1.catch_up_cycles = pause_cycles;
-      2: u_edram2.catch_up_cycles = pause_cycles;
-      default: u_edram3.catch_up_cycles = pause_cycles;
+      0: begin u_edram0.race_period_ps = race_ps; u_edram0.catch_up_cycles = pause_cycles; end
+      1: begin u_edram1.race_period_ps = race_ps; u_edram1.catch_up_cycles = pause_cycles; end
+      2: begin u_edram2.race_period_ps = race_ps; u_edram2.catch_up_cycles = pause_cycles; end
+      default: begin u_edram3.race_period_ps = race_ps; u_edram3.catch_up_cycles = pause_cycles; end
+    endcase
+  endfunction
+
+  function automatic void channel_stop_race(input int channel);
+    case (channel)
+      0: u_edram0.race_stop = 1;
+      1: u_edram1.race_stop = 1;
+      2: u_edram2.race_stop = 1;
+      default: u_edram3.race_stop = 1;
     endcase
   endfunction
 
@@ -493,6 +670,13 @@ module kinross_etc_tb;
   longint              accepted_total = 0;
   longint              responses_taken = 0;
   longint              serial = 0;
+  longint              response_stalls = 0;   // cycles with a response offered and cmp_rsp_ready low
+  longint              bound_reported = -1;
+
+  // Lane faults. From the trigger of a fault on a lane, the first access on its tx_cmd after a
+  // pause marks the lane up again, and every read quarter issued from then on must be served.
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint              fault_watch [CHANNELS] = '{NEVER, NEVER, NEVER, NEVER};
 
   function automatic void accept_request(input request_t request);
     expect_t     entry;
@@ -518,6 +702,8 @@ module kinross_etc_tb;
     entry.launched = '0;
     entry.launch_ps = '0;
     entry.beat_number = '0;
+    entry.issue_cycle = '0;
+    entry.stalls_at_accept = response_stalls;
 
     for (int q = 0; q < 4; q++) begin
       channel = quarter_channel(request.address, interleave, q);
@@ -558,7 +744,7 @@ module kinross_etc_tb;
   endfunction
 
   function automatic void note_launch(input int channel, input int unsigned local_address, input longint edge_ps,
-                                     input longint beat_number);
+                                     input longint beat_number, input longint command_cycle);
     foreach (pending[i]) begin
       if (!pending[i].write) begin
         for (int q = 0; q < 4; q++) begin
@@ -567,6 +753,7 @@ module kinross_etc_tb;
             pending[i].launched[q] = 1;
             pending[i].launch_ps[q] = edge_ps;
             pending[i].beat_number[q] = beat_number;
+            pending[i].issue_cycle[q] = command_cycle;
             return;
           end
         end
@@ -631,6 +818,9 @@ module kinross_etc_tb;
   longint  rebuild_peak [CHANNELS];                // words held
   longint  rebuild_writer_peak [CHANNELS];         // words as the write side counts them
   longint  rebuild_recent_peak [CHANNELS];         // words held since the test last cleared it
+  longint  rebuild_reader_peak [CHANNELS];         // words the read side sees, as the occupancy assertion counts
+  longint  rebuild_first_drop_ps [CHANNELS];       // strobe edge of the first beat not taken
+  bit [3:0] race_to_loss = '0;                     // lanes whose strobe races only until a beat is lost
   longint  rebuild_empty_edges [CHANNELS];         // strobe edges that wrote no word
   longint  last_strobe_ps [CHANNELS];
 
@@ -650,6 +840,8 @@ module kinross_etc_tb;
       rebuild_peak[c] = 0;
       rebuild_writer_peak[c] = 0;
       rebuild_recent_peak[c] = 0;
+      rebuild_reader_peak[c] = 0;
+      rebuild_first_drop_ps[c] = -1;
       rebuild_empty_edges[c] = 0;
       rebuild_first_beat[c] = launch_count[c];
     end
@@ -671,7 +863,13 @@ module kinross_etc_tb;
       rebuild_writer_sees[channel]++;
     end
     if (!rebuild_capture[channel]) rebuild_empty_edges[channel]++;
-    else if (rebuild_written[channel] - rebuild_writer_stage[channel][1] >= ELASTIC_ENTRIES) rebuild_dropped[channel]++;
+    else if (rebuild_written[channel] - rebuild_writer_stage[channel][1] >= ELASTIC_ENTRIES) begin
+      if (rebuild_dropped[channel] == 0) begin
+        rebuild_first_drop_ps[channel] = $time;
+        if (race_to_loss[channel]) channel_stop_race(channel);
+      end
+      rebuild_dropped[channel]++;
+    end
     else begin
       rebuild_written[channel]++;
       rebuild_write_ps[channel].push_back($time);
@@ -685,6 +883,8 @@ module kinross_etc_tb;
   endfunction
 
   function automatic void rebuild_core(input int channel);
+    if (rebuild_reader_stage[channel][1] - rebuild_read[channel] > rebuild_reader_peak[channel])
+      rebuild_reader_peak[channel] = rebuild_reader_stage[channel][1] - rebuild_read[channel];
     while (rebuild_write_ps[channel].size() > 0 && rebuild_write_ps[channel][0] < $time) begin
       void'(rebuild_write_ps[channel].pop_front());
       rebuild_reader_sees[channel]++;
@@ -838,6 +1038,21 @@ module kinross_etc_tb;
     end
   endfunction
 
+  function automatic longint lane_return_cycle(input int channel);
+    if (fault_watch[channel] == NEVER || channel_gap_end(channel) <= fault_watch[channel]) return NEVER;
+    return channel_gap_end(channel);
+  endfunction
+
+  function automatic void check_served_after_return(input expect_t entry);
+    int channel;
+    for (int q = 0; q < 4; q++) begin
+      channel = quarter_channel(entry.address, entry.interleave, q);
+      if (entry.launched[q] && longint'(entry.issue_cycle[q]) >= lane_return_cycle(channel))
+        fail($sformatf("read %0d to %h completed with error, its quarter %0d issued on lane %0d in cycle %0d, after the lane came back in cycle %0d",
+                       entry.serial, entry.address, q, channel, entry.issue_cycle[q], lane_return_cycle(channel)));
+    end
+  endfunction
+
   function automatic void check_response();
     expect_t entry;
 
@@ -861,6 +1076,7 @@ module kinross_etc_tb;
       if (!entry.must_error && entry.may_error == 0)
         fail($sformatf("%s %0d to %h completed with error", entry.write ? "write" : "read", entry.serial,
                        entry.address));
+      if (!entry.write) check_served_after_return(entry);
     end else begin
       if (entry.must_error)
         fail($sformatf("%s %0d to %h accepted in cycle %0d on a down lane completed without error",
@@ -879,19 +1095,19 @@ module kinross_etc_tb;
   endfunction
 
   always @(launch_toggle[0]) begin
-    note_launch(0, launch_local[0], launch_edge_ps[0], launch_count[0]);
+    note_launch(0, launch_local[0], launch_edge_ps[0], launch_count[0], launch_command_cycle[0]);
     launch_count[0]++;
   end
   always @(launch_toggle[1]) begin
-    note_launch(1, launch_local[1], launch_edge_ps[1], launch_count[1]);
+    note_launch(1, launch_local[1], launch_edge_ps[1], launch_count[1], launch_command_cycle[1]);
     launch_count[1]++;
   end
   always @(launch_toggle[2]) begin
-    note_launch(2, launch_local[2], launch_edge_ps[2], launch_count[2]);
+    note_launch(2, launch_local[2], launch_edge_ps[2], launch_count[2], launch_command_cycle[2]);
     launch_count[2]++;
   end
   always @(launch_toggle[3]) begin
-    note_launch(3, launch_local[3], launch_edge_ps[3], launch_count[3]);
+    note_launch(3, launch_local[3], launch_edge_ps[3], launch_count[3], launch_command_cycle[3]);
     launch_count[3]++;
   end
 
@@ -1061,11 +1277,17 @@ module kinross_etc_tb;
           (cmp_rsp_valid !== 1'b1 || cmp_rsp_rdata !== previous_rsp_rdata || cmp_rsp_error !== previous_rsp_error))
         fail("response changed or withdrawn before it was taken");
       if (response_low_holds > 0 && cmp_rsp_valid !== 1'b0) fail("cmp_rsp_valid high during core reset");
+      if (cmp_rsp_valid === 1'b1 && !cmp_rsp_ready) response_stalls++;
+
+      // With cmp_rsp_ready high since acceptance, every response leaves within the bound
+      if (pending.size() > 0 && !core_in_reset && pending[0].stalls_at_accept == response_stalls &&
+          cycle - pending[0].accept_cycle > RESPONSE_BOUND && bound_reported != pending[0].serial) begin
+        bound_reported = pending[0].serial;
+        fail($sformatf("response port stalled: %s %0d to %h accepted in cycle %0d has no response after %0d cycles",
+                       pending[0].write ? "write" : "read", pending[0].serial, pending[0].address,
+                       pending[0].accept_cycle, RESPONSE_BOUND));
+      end
       if (ready_low_holds > 0 && cmp_req_ready !== 1'b0) fail("cmp_req_ready high during reset");
-      if (axi_low_holds > 0 && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
-                                axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
-        fail($sformatf("AXI4-Lite outputs while the csr domain is in reset: awready %b wready %b arready %b bvalid %b rvalid %b",
-                       axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
     end
     previous_rsp_valid = cmp_rsp_valid === 1'b1;
     previous_rsp_ready = cmp_rsp_ready;
@@ -1091,9 +1313,13 @@ module kinross_etc_tb;
   logic [VECTOR_W-1:0] broadcast_data_history [2];
   longint              broadcast_checked = 0;
 
+  // The broadcast stages are scan flops, so they do not forward during a shift.
+  longint last_shift_cycle = -10;
+
   always @(posedge core_clk) begin
     logic [VECTOR_W-1:0] next_broadcast;
-    if (cycle >= 3) begin
+    if (scan_en) last_shift_cycle = cycle;
+    if (cycle >= 3 && cycle - last_shift_cycle > 2) begin
       if (wbc_out_valid !== broadcast_valid_history[1] || wbc_out_data !== broadcast_data_history[1])
         fail("weight broadcast output is not its input of two cycles before");
       broadcast_checked <= broadcast_checked + 1;
@@ -1323,11 +1549,16 @@ module kinross_etc_tb;
   longint   core_release_cycle = 0;
   bit [3:0] strobe_held = '0;          // lanes whose strobe is stopped, which stay down
 
-  task automatic assert_core_reset(input int length, input int offset_ps);
+  // A second gap starts the reset again at that core edge after its first release, b + gap. With
+  // at_once the reset falls at once, not at the offset after the next falling edge.
+  task automatic assert_core_reset(input int length, input int offset_ps, input int second_gap = 0,
+                                   input bit at_once = 0);
     longint start;
     longint release_cycle;
-    @(negedge core_clk);
-    #(offset_ps);
+    if (!at_once) begin
+      @(negedge core_clk);
+      #(offset_ps);
+    end
     core_rst_n = 0;
     start = cycle;
     core_in_reset = 1;
@@ -1338,7 +1569,6 @@ module kinross_etc_tb;
     ready_low_holds++;
     response_low_holds++;
     until_cycle(start + 8);
-    axi_low_holds++;
     access_forbidden = '1;
     refresh_forbidden = 1;
     for (int c = 0; c < CHANNELS; c++) lane_state[c] = LANE_DOWN;
@@ -1354,12 +1584,25 @@ module kinross_etc_tb;
     release_cycle = cycle;
     core_release_cycle = cycle;
     $display("core reset from cycle %0d to %0d", start, cycle);
+    if (second_gap > 0) begin
+      until_cycle(release_cycle + second_gap - 1);
+      @(negedge core_clk);
+      #(offset_ps);
+      core_rst_n = 0;
+      start = cycle;
+      until_cycle(start + length);
+      @(negedge core_clk);
+      #(offset_ps);
+      core_rst_n = 1;
+      release_cycle = cycle;
+      core_release_cycle = cycle;
+      $display("core reset again from cycle %0d to %0d", start, cycle);
+    end
     until_cycle(release_cycle + 2);
     refresh_forbidden = 0;
     refresh_tracking = 1;
     until_cycle(release_cycle + 4);
     response_low_holds--;
-    axi_low_holds--;
     axi_quiet_holds--;
     core_in_reset = 0;
     until_cycle(release_cycle + DRAIN_CYCLES + 12);
@@ -1376,19 +1619,18 @@ module kinross_etc_tb;
       fail($sformatf("cmp_req_ready rose %0d cycles after core reset", ready_rise_cycle - release_cycle));
   endtask
 
-  task automatic assert_csr_reset(input int length, input int offset_ps);
+  task automatic assert_csr_reset(input int length, input int offset_ps, input bit abort_master = 1);
     longint start;
     longint release_cycle;
     @(negedge core_clk);
     #(offset_ps);
     csr_rst_n = 0;
-    axi_abort = 1;
+    axi_abort = abort_master;
     axi_quiet_holds++;
     start = cycle;
     interleave = 0;
     ref_deadline = DEADLINE_RESET;
     until_cycle(start + 8);
-    axi_low_holds++;
     ready_low_holds++;
     until_cycle(start + 2 * length);
     @(negedge core_clk);
@@ -1398,7 +1640,6 @@ module kinross_etc_tb;
     release_cycle = cycle;
     $display("csr reset from cycle %0d to %0d", start, cycle);
     until_cycle(release_cycle + 2);
-    axi_low_holds--;
     axi_quiet_holds--;
     ready_low_holds--;
     while (core_rst_n !== 1'b1) @(negedge core_clk);
@@ -1410,10 +1651,12 @@ module kinross_etc_tb;
 
   longint rx_release_cycle [CHANNELS];
 
-  task automatic assert_rx_reset(input int channel, input int length, input int offset_ps);
+  task automatic assert_rx_reset(input int channel, input int length, input int offset_ps, input bit at_once = 0);
     longint start;
-    @(negedge core_clk);
-    #(offset_ps);
+    if (!at_once) begin
+      @(negedge core_clk);
+      #(offset_ps);
+    end
     rx_rst_n[channel] = 0;
     quarters_holds++;
     start = cycle;
@@ -1480,24 +1723,28 @@ module kinross_etc_tb;
     longint release_cycle;
     for (int c = 0; c < CHANNELS; c++) lane_state[c] = LANE_DOWN;
 
-    // Scan mode puts core_clk in place of csr_clk, which leaves on csr_clk_out
+    // A shift puts core_clk in place of csr_clk, and scan_en holds the csr_clk_out gate open
     until_cycle(2);
     scan_mode = 1;
+    scan_en = 1;
     cycles(2);
     for (int i = 0; i < 4; i++) begin
       #(period_ps / 4);
-      if (csr_clk_out !== 1'b0) fail("csr_clk_out is not core_clk in scan mode");
+      if (csr_clk_out !== 1'b0) fail("csr_clk_out is not core_clk in a shift");
       #(period_ps / 2);
-      if (csr_clk_out !== 1'b1) fail("csr_clk_out is not core_clk in scan mode");
+      if (csr_clk_out !== 1'b1) fail("csr_clk_out is not core_clk in a shift");
       @(negedge core_clk);
     end
+    scan_en = 0;
     scan_mode = 0;
-    until_cycle(8);
+
+    // In a netlist the shift has moved every flop, the reset synchronizers included, so the
+    // checks start once the held resets have passed their synchronizers again.
+    until_cycle(16);
     checking = 1;
     ready_low_holds = 1;
     response_low_holds = 1;
-    axi_low_holds = 1;
-    until_cycle(12);
+    until_cycle(20);
     axi_quiet = 0;
     until_cycle(100);
     @(negedge core_clk);
@@ -1513,7 +1760,6 @@ module kinross_etc_tb;
     refresh_tracking = 1;
     until_cycle(release_cycle + 4);
     response_low_holds = 0;
-    axi_low_holds = 0;
     core_in_reset = 0;
     until_cycle(release_cycle + DRAIN_CYCLES + 12);
     access_forbidden = '0;
@@ -1720,6 +1966,22 @@ module kinross_etc_tb;
     return int'((last_strobe_ps[channel] - period_ps / 2) % period_ps);
   endfunction
 
+  bit      lanes_polling = 0;
+  bit      lanes_poll_busy = 0;
+  longint  lanes_polls = 0;
+
+  task automatic poll_lanes_up();
+    logic [31:0] status;
+    lanes_poll_busy = 1;
+    while (lanes_polling) begin
+      csr_read(REG_STATUS, status);
+      lanes_polls++;
+      if (status[3:0] !== 4'hF) fail($sformatf("STATUS %h: a lane is down", status));
+      cycles(1000);
+    end
+    lanes_poll_busy = 0;
+  endtask
+
   task automatic test_wander();
     longint start;
     longint drift_start;
@@ -1730,6 +1992,7 @@ module kinross_etc_tb;
     int     trail [CHANNELS] = '{30, 0, 10, 10};
     int     target [CHANNELS];
     int     missed_by;
+    logic [31:0] status;
 
     for (int c = 0; c < CHANNELS; c++)
       configure_strobe(c, extra[c], 0, 0, 10, period_ps / 2 + MISSED_BY_PS + trail[c]);
@@ -1757,6 +2020,12 @@ module kinross_etc_tb;
     clear_period = 64 * 4;
     until_cycle(table_commit_cycle + clear_period + 32);
     for (int s = 0; s < SUBARRAYS; s++) while (cycle - u_edram0.last_refresh[s] > clear_period - 32) cycles(16);
+
+    // No lane goes down by itself during the run
+    lanes_polling = 1;
+    fork
+      poll_lanes_up();
+    join_none
 
     // Lanes wander against each other, and lane 1 drifts late back to the phase just behind
     // core_clk
@@ -1814,6 +2083,12 @@ module kinross_etc_tb;
       $display("FIGURE ebuf_peak_words_lane%0d %0d", c, rebuild_peak[c]);
       $display("FIGURE ebuf_peak_writer_count_lane%0d %0d", c, rebuild_writer_peak[c]);
     end
+    lanes_polling = 0;
+    wait (!lanes_poll_busy);
+    csr_read(REG_STATUS, status);
+    $display("FIGURE lanes_up_polls %0d", lanes_polls);
+    if (status[3:0] !== 4'hF || lanes_polls < 30)
+      fail($sformatf("wander: STATUS %h at the end after %0d polls", status, lanes_polls));
     $display("FIGURE latency_vectors_judged %0d", judged);
     $display("FIGURE worst_receive_latency_cycles %0.3f", real'(worst_latency_ps) / period_ps);
     $display("receive latency: worst %0.3f cycles (response in cycle %0d) against the bound of %0d",
@@ -1909,7 +2184,7 @@ module kinross_etc_tb;
   // SPARSE READS
   task automatic test_sparse();
     default_strobes();
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     start_run();
     fill_pool(96, 4096);
     for (int i = 0; i < 64; i++) push_request(1, address_pool[i], random_vector(TEST), int'(pick(TEST, 4)));
@@ -1922,6 +2197,10 @@ module kinross_etc_tb;
     end
     push_request(0, address_pool[0]);
     drain();
+    latency_check = 0;
+
+    // No beat without a read has arrived yet, so the occupancy assertion judges the fill
+    elastic_buffer_fill();
 
     // A beat that answers no read is dropped and reported as an underflow of its lane alone
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1933,26 +2212,22 @@ module kinross_etc_tb;
       for (int i = 0; i < 8; i++) push_request(0, address_pool[pick(TEST, address_pool.size())]);
       drain();
     end
-    latency_check = 0;
-    elastic_buffer_fill();
+    elastic_buffer_overfill();
+    preload_range(1024, 1024);
+    for (int c = 0; c < CHANNELS; c++) overflow_with_reads(c, ADDR_W'(1024 + 256 * c));
     end_run();
   endtask
 
   // ELASTIC BUFFERS FILLED
-  // Every strobe pauses for six cycles under a stream of reads and then catches up at twice the
-  // rate, which leaves eight or more words waiting in each buffer by the bench's reconstruction,
-  // short of full. The reads return their data. Then an unsolicited burst overfills one buffer at
-  // a time, 32 beats that answer no read in 16 core cycles. The lane reports an overflow and an
-  // underflow of its own, stays up, and the reads that follow return their data. The pause is a
-  // phase step far beyond the specified wander, which the buffer's occupancy assertion would
-  // report. That assertion stops at the first unsolicited beat, which this run sends earlier.
-  localparam int FILL_PAUSE = 6;
-  localparam int OVERFILL_PAUSE = 16;
+  // Every strobe pauses for FILL_PAUSE cycles under a stream of reads and then catches up at twice
+  // the rate. The pause is as long as the occupancy assertion allows: the read side then sees
+  // exactly four words, the most that a strobe within its specification gives. The reads return
+  // their data and nothing is reported.
+  localparam int FILL_PAUSE = 4;
 
   task automatic elastic_buffer_fill();
     longint launches [CHANNELS];
     bit     flowing;
-    logic [31:0] both;
 
     preload_range(0, 128);
     rebuild_clear();
@@ -1969,16 +2244,35 @@ module kinross_etc_tb;
     drain();
     cycles(8);
     rebuild = 0;
-    $display("elastic buffers filled to %0d %0d %0d %0d words, the write sides counting %0d %0d %0d %0d (bench reconstruction)",
-             rebuild_peak[0], rebuild_peak[1], rebuild_peak[2], rebuild_peak[3], rebuild_writer_peak[0],
+    $display("elastic buffers filled to %0d %0d %0d %0d words, the read sides seeing %0d %0d %0d %0d and the write sides counting %0d %0d %0d %0d (bench reconstruction)",
+             rebuild_peak[0], rebuild_peak[1], rebuild_peak[2], rebuild_peak[3], rebuild_reader_peak[0],
+             rebuild_reader_peak[1], rebuild_reader_peak[2], rebuild_reader_peak[3], rebuild_writer_peak[0],
              rebuild_writer_peak[1], rebuild_writer_peak[2], rebuild_writer_peak[3]);
     for (int c = 0; c < CHANNELS; c++) begin
-      if (rebuild_peak[c] < 8 || rebuild_writer_peak[c] >= ELASTIC_ENTRIES)
-        fail($sformatf("elastic buffer %0d filled to %0d words, the write side counting %0d", c, rebuild_peak[c],
-                       rebuild_writer_peak[c]));
+      if (rebuild_reader_peak[c] != SEEN_WORDS_LIMIT || rebuild_writer_peak[c] >= ELASTIC_ENTRIES)
+        fail($sformatf("elastic buffer %0d: the read side saw %0d words, expected %0d, the write side counting %0d", c,
+                       rebuild_reader_peak[c], SEEN_WORDS_LIMIT, rebuild_writer_peak[c]));
     end
     csr_expect(REG_STICKY, 0, 32'hFF);
+  endtask
 
+  // STATUS until every lane is up
+  task automatic wait_lanes_up(input longint limit, input string what);
+    logic [31:0] status;
+    longint      start;
+    start = cycle;
+    status = '0;
+    while (status[3:0] != 4'hF && cycle < start + limit) csr_read(REG_STATUS, status);
+    if (status[3:0] != 4'hF) fail($sformatf("%s: STATUS %h, lanes still down after %0d cycles", what, status, limit));
+  endtask
+
+  // An unsolicited burst overfills one buffer at a time, 32 beats that answer no read in 16 core
+  // cycles. The lane reports an underflow and an overflow of its own, goes down by itself, comes
+  // back, and the reads that follow return their data.
+  localparam int OVERFILL_PAUSE = 16;
+
+  task automatic elastic_buffer_overfill();
+    logic [31:0] both;
     for (int c = 0; c < CHANNELS; c++) begin
       cycles(40);
       rebuild_clear();
@@ -1989,13 +2283,95 @@ module kinross_etc_tb;
       rebuild = 0;
       $display("lane %0d: %0d unsolicited beats in %0d cycles, %0d of them not taken by the buffer (bench reconstruction)",
                c, 2 * OVERFILL_PAUSE, OVERFILL_PAUSE, rebuild_dropped[c]);
+      wait_lanes_up(200, $sformatf("unsolicited overfill of lane %0d", c));
       both = (32'(1) << (STICKY_OVERFLOW + c)) | (32'(1) << (STICKY_UNDERFLOW + c));
       csr_expect(REG_STICKY, both, 32'hFF);
       csr_write(REG_STICKY, both);
-      csr_expect(REG_STATUS, 32'hF, 32'hF);
       for (int i = 0; i < 16; i++) push_request(0, ADDR_W'(64 + 16 * c + i));
       drain();
     end
+  endtask
+
+  // OVERFLOW WITH READS
+  // One beat that answers no read, sent while none is outstanding, stops the occupancy assertion
+  // until the lane's next read reset. Then, under a stream of reads, the lane's strobe pauses for
+  // OVERFLOW_PAUSE cycles and races at twice the rate until a beat is lost. Every read
+  // completes with its own data or with an error, the response port keeps to its bound, the lane
+  // goes down and comes back, the first read issued after that is served, and the other lanes
+  // keep their commands flowing and stay up.
+  localparam int OVERFLOW_PAUSE = 20;
+  localparam int FAULT_WINDOW = 400;
+
+  task automatic overflow_with_reads(input int channel, input bit [ADDR_W-1:0] base);
+    longint      trigger;
+    longint      back;
+    longint      gaps [CHANNELS];
+    logic [31:0] status;
+    logic [31:0] sticky;
+    bit          seen_down;
+    bit          seen_up;
+
+    drain();
+    cycles(40);
+    channel_orphan_beat(channel);
+    cycles(40);
+    csr_write(REG_STICKY, 32'hFF);
+
+    rebuild_clear();
+    rebuild = 1;
+    background_profile = PROFILE_SEQUENTIAL;
+    background_base = base;
+    background_span = 256;
+    background_count = 0;
+    background_write_percent = 0;
+    background_rate = 100;
+    lane_state[channel] = LANE_UNSURE;
+    background = 1;
+    cycles(40);
+    lane_going_down(channel);
+    for (int c = 0; c < CHANNELS; c++) gaps[c] = channel_gap_count(c);
+    trigger = cycle;
+    fault_watch[channel] = trigger;
+    race_to_loss[channel] = 1;
+    channel_catch_up(channel, OVERFLOW_PAUSE);
+
+    seen_down = 0;
+    seen_up = 0;
+    while (!seen_up && cycle < trigger + FAULT_WINDOW) begin
+      csr_read(REG_STATUS, status);
+      if ((status[3:0] | (4'b1 << channel)) != 4'hF)
+        fail($sformatf("overflow of lane %0d: STATUS %h shows another lane down", channel, status));
+      if (!status[channel]) seen_down = 1;
+      else if (seen_down) seen_up = 1;
+      if (cycle > trigger + 2 * OVERFLOW_PAUSE + 20) rebuild = 0;
+    end
+    rebuild = 0;
+    race_to_loss[channel] = 0;
+    lane_state[channel] = LANE_UP;
+    cycles(100);
+    background = 0;
+    drain(RESPONSE_BOUND + 500);
+    back = lane_return_cycle(channel);
+    fault_watch[channel] = NEVER;
+
+    $display("overflow of lane %0d with reads: %0d beats not taken by the buffer (bench reconstruction), first at %0d ps; tx_cmd of the lane paused from cycle %0d to %0d, %0d cycles after the trigger in cycle %0d",
+             channel, rebuild_dropped[channel], rebuild_first_drop_ps[channel], channel_gap_start(channel),
+             channel_gap_end(channel), channel_gap_end(channel) - trigger, trigger);
+    if (rebuild_dropped[channel] == 0) fail($sformatf("overflow of lane %0d not reached", channel));
+    if (!seen_down || !seen_up)
+      fail($sformatf("overflow of lane %0d: STATUS %s", channel,
+                     !seen_down ? "never showed the lane down" : "did not show the lane up again"));
+    if (back == NEVER || channel_gap_start(channel) < trigger)
+      fail($sformatf("overflow of lane %0d: no pause in its commands, so the lane was never down", channel));
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c != channel && channel_gap_count(c) != gaps[c])
+        fail($sformatf("overflow of lane %0d: commands of lane %0d paused from cycle %0d to %0d", channel, c,
+                       channel_gap_start(c), channel_gap_end(c)));
+    end
+    csr_read(REG_STICKY, sticky);
+    if (sticky[7:0] !== 8'(1) << (STICKY_OVERFLOW + channel))
+      fail($sformatf("overflow of lane %0d: STICKY %h, expected its overflow bit alone", channel, sticky));
+    csr_write(REG_STICKY, 32'hFF);
   endtask
 
   // RESETS ONE AT A TIME
@@ -2137,6 +2513,13 @@ module kinross_etc_tb;
     rx_reset_case(1, make_local(4010, 1, 9) | 1);
     set_interleave(0);
     stall_percent = 0;
+
+    // Release 1.1: the AXI4-Lite port through each reset, and in scan capture
+    drain();
+    watchdog_cycles = cycle + 200000;
+    csr_reset_cases();
+    drain();
+    capture_reset_cases();
     end_run();
   endtask
 
@@ -2831,6 +3214,305 @@ module kinross_etc_tb;
     end_run();
   endtask
 
+  // AXI4-LITE ACROSS RESETS
+  localparam int RESET_CORE = 0;
+  localparam int RESET_CSR = 1;
+  localparam int RESET_CSR_IN_CORE = 2;
+  localparam int RESET_CORE_IN_CSR = 3;
+  localparam int RESET_CSR_THEN_CORE = 4;
+  localparam int RESET_CORE_THEN_CSR = 5;
+  localparam int RESET_CORE_TWICE = 6;
+  localparam int RESET_CAPTURE_CORE = 7;   // in scan capture
+  localparam int RESET_CAPTURE_CSR = 8;
+  localparam int RESET_KINDS = 9;
+
+  localparam int TRANSFER_ADDRESS_FIRST = 0;
+  localparam int TRANSFER_DATA_FIRST = 1;
+  localparam int TRANSFER_TOGETHER = 2;
+  localparam int TRANSFER_READ = 3;
+
+  localparam int SWEEP_CYCLES = 14;        // reset offsets from the first cycle of a transfer
+  localparam int SLOT_CYCLES_RESET = 2;
+
+  int      phase_hits [2][PHASES][2];      // reset alone, phase, first edge a csr_clk_out edge or not
+  int      kind_cases [RESET_KINDS];
+  longint  accept_least [RESET_KINDS];
+  longint  accept_most [RESET_KINDS];
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      RESET_CORE: return "core";
+      RESET_CSR: return "csr";
+      RESET_CSR_IN_CORE: return "csr_in_core";
+      RESET_CORE_IN_CSR: return "core_in_csr";
+      RESET_CSR_THEN_CORE: return "csr_then_core";
+      RESET_CORE_THEN_CSR: return "core_then_csr";
+      RESET_CORE_TWICE: return "core_twice";
+      RESET_CAPTURE_CORE: return "capture_core";
+      default: return "capture_csr";
+    endcase
+  endfunction
+
+  task automatic transfer_in_progress(input int transfer);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    case (transfer)
+      TRANSFER_ADDRESS_FIRST: u_axi.write(REG_SCHED_LO, next_random(TEST), 4'hF, ORDER_ADDRESS_FIRST, 3, 3, response,
+                                          done);
+      TRANSFER_DATA_FIRST: u_axi.write(REG_SCHED_HI, next_random(TEST), 4'hF, ORDER_DATA_FIRST, 3, 3, response, done);
+      TRANSFER_TOGETHER: u_axi.write(REG_SLOT_CYCLES, 100, 4'hF, ORDER_TOGETHER, 0, 3, response, done);
+      default: u_axi.read(REG_SCHED_LO, 3, data, response, done);
+    endcase
+  endtask
+
+  // The access offered from the first csr_clk_out edge after the last release
+  task automatic first_access(input int choice, input logic [31:0] value, output logic [31:0] data,
+                              output logic [1:0] response, output bit done);
+    case (choice)
+      0: u_axi.read(REG_SCHED_LO, 0, data, response, done);
+      1: u_axi.read(REG_SLOT_CYCLES, 0, data, response, done);
+      2: u_axi.write(REG_SCHED_HI, value, 4'hF, ORDER_TOGETHER, 0, 0, response, done);
+      default: u_axi.write(REG_SLOT_CYCLES, value, 4'hF, ORDER_TOGETHER, 0, 0, response, done);
+    endcase
+  endtask
+
+  task automatic apply_resets(input int kind, input int detail, input int offset);
+    int other;
+    other = int'(pick(TEST, period_ps / 2 - 10));
+    case (kind)
+      RESET_CORE, RESET_CAPTURE_CORE: assert_core_reset(CORE_RESET_CYCLES, offset);
+      RESET_CSR, RESET_CAPTURE_CSR: assert_csr_reset(CSR_RESET_CYCLES, offset, 0);
+      RESET_CSR_IN_CORE: begin
+        fork
+          assert_core_reset(CORE_RESET_CYCLES, offset);
+          begin
+            cycles(16 + detail);
+            assert_csr_reset(CSR_RESET_CYCLES, other, 0);
+          end
+        join
+      end
+      RESET_CORE_IN_CSR: begin
+        fork
+          assert_csr_reset(3 * CORE_RESET_CYCLES / 4, offset, 0);
+          begin
+            cycles(6 + detail);
+            assert_core_reset(CORE_RESET_CYCLES, other);
+          end
+        join
+      end
+      RESET_CSR_THEN_CORE: begin
+        fork
+          assert_csr_reset(CSR_RESET_CYCLES, offset, 0);
+          begin
+            cycles(detail);
+            assert_core_reset(CORE_RESET_CYCLES, other);
+          end
+        join
+      end
+      RESET_CORE_THEN_CSR: begin
+        // The csr reset ends from b + 1 to b + 16, across the divider restart
+        fork
+          assert_core_reset(CORE_RESET_CYCLES, offset);
+          begin
+            cycles(CORE_RESET_CYCLES - 2 * CSR_RESET_CYCLES + detail);
+            assert_csr_reset(CSR_RESET_CYCLES, other, 0);
+          end
+        join
+      end
+      RESET_CORE_TWICE: assert_core_reset(CORE_RESET_CYCLES, offset, detail);
+      default: ;
+    endcase
+  endtask
+
+  task automatic reset_case(input int kind, input int transfer, input int delay, input int detail);
+    logic [31:0] marker;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    longint      start;
+    longint      release_edge;
+    longint      accept_edge;
+    int          choice;
+    int          phase;
+    bit          first_on_edge;
+    int          releases;
+
+    // Registers away from their reset values
+    marker = next_random(TEST) | 32'h100;
+    csr_write(REG_SCHED_LO, marker);
+    csr_write(REG_SCHED_HI, ~marker);
+    csr_write(REG_SLOT_CYCLES, 3 + pick(TEST, 250));
+    choice = kind_cases[kind] % 4;
+    value = (choice == 2) ? next_random(TEST) : 32'(3 + pick(TEST, 250));
+
+    // A transfer from the next csr_clk_out edge, and the resets from its cycle delay
+    @(posedge csr_clk_out);
+    @(negedge core_clk);
+    start = scan_mode ? cycle + 1 : cycle + 2;
+    fork
+      transfer_in_progress(transfer);
+    join_none
+    until_cycle(start + delay - 2);
+    fork
+      apply_resets(kind, detail, int'(pick(TEST, period_ps / 2 - 10)));
+      begin
+        wait (core_rst_n == 1'b0 || csr_rst_n == 1'b0);
+        phase = u_axi.transfer_phase();
+        first_on_edge = rise_ps != edge_ps(cycle);
+        if (kind <= RESET_CSR) phase_hits[kind][phase][first_on_edge]++;
+        u_axi.ready_hold = 1;
+
+        // The master drops its transfer at the last release and offers the next one at once
+        releases = (kind == RESET_CORE_TWICE) ? 2 : 1;
+        while (releases > 0) begin
+          wait (core_rst_n === 1'b1 && csr_rst_n === 1'b1);
+          releases--;
+          if (releases > 0) wait (core_rst_n == 1'b0);
+        end
+        release_edge = cycle + 1;
+        u_axi.hold_off = 1;
+        u_axi.drop_now();
+        fork
+          first_access(choice, value, data, response, done);
+        join_none
+        #1;                                // the access queues its command
+        u_axi.start_now();
+        u_axi.hold_off = 0;
+        wait fork;
+        u_axi.ready_hold = 0;
+
+        accept_edge = (u_axi.first_handshake_ps - period_ps / 2) / period_ps + 1;
+        if (!done)
+          fail($sformatf("%s reset: the first access after it did not complete", kind_name(kind)));
+        else if (response !== RESP_OKAY)
+          fail($sformatf("%s reset: the first access after it answered %0d", kind_name(kind), response));
+        else if (choice == 0 && data !== 0)
+          fail($sformatf("%s reset: SCHED_LO reads %h after it", kind_name(kind), data));
+        else if (choice == 1 && data !== SLOT_CYCLES_RESET)
+          fail($sformatf("%s reset: SLOT_CYCLES reads %0d after it", kind_name(kind), data));
+
+        // A core reset that ends last lets the first transfer in at b + 14
+        if (done && (kind == RESET_CORE || kind == RESET_CSR_IN_CORE || kind == RESET_CSR_THEN_CORE ||
+                     kind == RESET_CORE_TWICE) && accept_edge != edge_b + 14)
+          fail($sformatf("%s reset: the first access after it was taken at b + %0d", kind_name(kind),
+                         accept_edge - edge_b));
+        if (done) begin
+          if (accept_edge - release_edge < accept_least[kind]) accept_least[kind] = accept_edge - release_edge;
+          if (accept_edge - release_edge > accept_most[kind]) accept_most[kind] = accept_edge - release_edge;
+        end
+      end
+    join
+    kind_cases[kind]++;
+
+    // Every register of the case at its reset value, or as the first access wrote it
+    csr_expect(REG_SCHED_LO, 0);
+    csr_expect(REG_SCHED_HI, (choice == 2) ? value : 0);
+    csr_expect(REG_SLOT_CYCLES, (choice == 3) ? value : SLOT_CYCLES_RESET);
+    csr_expect(REG_CTRL, 0);
+  endtask
+
+  task automatic test_csr_resets();
+    default_strobes();
+    watchdog_cycles = 120000;
+    start_run();
+    csr_reset_cases();
+    end_run();
+  endtask
+
+  task automatic csr_reset_cases();
+    fill_pool(128, 4096);
+    preload_pool();
+    background_profile = PROFILE_RANDOM;
+    background_write_percent = 30;
+    background_rate = 50;
+    background = 1;
+    foreach (accept_least[k]) begin
+      accept_least[k] = 1 << 30;
+      accept_most[k] = 0;
+    end
+
+    // Each reset alone at its minimum length, from each cycle of each kind of transfer
+    for (int kind = RESET_CORE; kind <= RESET_CSR; kind++)
+      for (int transfer = TRANSFER_ADDRESS_FIRST; transfer <= TRANSFER_READ; transfer++)
+        for (int delay = 1; delay <= SWEEP_CYCLES; delay++) reset_case(kind, transfer, delay, 0);
+
+    // Both resets, overlapping in either order and one inside the other
+    for (int detail = 0; detail < 4; detail++) begin
+      reset_case(RESET_CSR_IN_CORE, detail, 1 + 2 * detail, detail);
+      reset_case(RESET_CORE_IN_CSR, detail, 2 + 2 * detail, detail);
+    end
+    for (int detail = 0; detail < 14; detail += 2)
+      reset_case(RESET_CSR_THEN_CORE, detail % 4, 1 + detail, detail);
+    for (int detail = 0; detail < 16; detail++)
+      reset_case(RESET_CORE_THEN_CSR, detail % 4, 1 + detail % 8, detail);
+
+    // A second core reset from each edge of the divider restart after the first
+    for (int gap = 1; gap <= 14; gap++) reset_case(RESET_CORE_TWICE, gap % 4, 1 + gap % 8, gap);
+
+    for (int kind = RESET_CORE; kind <= RESET_CSR; kind++)
+      for (int phase = 0; phase < PHASE_NONE; phase++)
+        for (int on_edge = 0; on_edge < 2; on_edge++)
+          if (phase_hits[kind][phase][on_edge] == 0)
+            fail($sformatf("%s reset never met transfer phase %0d with its first edge %s a csr_clk_out edge",
+                           kind_name(kind), phase, on_edge ? "on" : "off"));
+    for (int kind = 0; kind < RESET_CAPTURE_CORE; kind++) begin
+      $display("FIGURE first_access_least_edges_%s %0d", kind_name(kind), accept_least[kind]);
+      $display("FIGURE first_access_most_edges_%s %0d", kind_name(kind), accept_most[kind]);
+      $display("FIGURE reset_cases_%s %0d", kind_name(kind), kind_cases[kind]);
+    end
+    background = 0;
+  endtask
+
+  // Scan capture: scan_mode high and scan_en low, so csr_clk runs on core_clk and the gate follows
+  // the core reset
+  task automatic test_csr_resets_capture();
+    default_strobes();
+    watchdog_cycles = 40000;
+    start_run();
+    capture_reset_cases();
+    end_run();
+  endtask
+
+  task automatic capture_reset_cases();
+    fill_pool(128, 4096);
+    preload_pool();
+    background_profile = PROFILE_RANDOM;
+    background_write_percent = 30;
+    background_rate = 50;
+    background = 1;
+    foreach (accept_least[k]) begin
+      accept_least[k] = 1 << 30;
+      accept_most[k] = 0;
+    end
+
+    // Capture starts at a falling edge with csr_clk low, so csr_clk takes no extra edge
+    @(posedge csr_clk_out);
+    cycles(2);
+    scan_mode = 1;
+    for (int transfer = TRANSFER_ADDRESS_FIRST; transfer <= TRANSFER_READ; transfer++)
+      for (int delay = 1; delay <= 6; delay++) reset_case(RESET_CAPTURE_CORE, transfer, delay, 0);
+    for (int transfer = TRANSFER_ADDRESS_FIRST; transfer <= TRANSFER_READ; transfer++)
+      reset_case(RESET_CAPTURE_CSR, transfer, 2 + transfer, 0);
+
+    // Capture ends inside a core reset, while the divider is held
+    fork
+      assert_core_reset(CORE_RESET_CYCLES, int'(pick(TEST, period_ps / 2)));
+      begin
+        wait (core_rst_n == 1'b0);
+        cycles(20);
+        scan_mode = 0;
+      end
+    join
+    for (int kind = RESET_CAPTURE_CORE; kind <= RESET_CAPTURE_CSR; kind++) begin
+      $display("FIGURE first_access_least_edges_%s %0d", kind_name(kind), accept_least[kind]);
+      $display("FIGURE first_access_most_edges_%s %0d", kind_name(kind), accept_most[kind]);
+      $display("FIGURE reset_cases_%s %0d", kind_name(kind), kind_cases[kind]);
+    end
+    background = 0;
+  endtask
+
   // MAIN
   // Each test runs from an initial block of its own, which keeps the simulator's code for any
   // one process small enough to compile quickly.
@@ -2855,7 +3537,9 @@ module kinross_etc_tb;
     $display("test %s seed %0d period %0d ps", test_name, seed, period_ps);
     case (test_name)
       "workload", "wander", "order", "ecc", "backpressure", "sparse", "resets", "reset_all", "refresh", "credits",
-      "mixed": chosen = test_name;
+      "mixed", "csr_resets", "csr_resets_capture": chosen = test_name;
+      // A fault run starts nothing here: a second top drives the bench through its tasks
+      "faults": chosen = test_name;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -2916,6 +3600,16 @@ module kinross_etc_tb;
   initial begin
     wait (chosen != "");
     if (chosen == "mixed") test_mixed();
+  end
+
+  initial begin
+    wait (chosen != "");
+    if (chosen == "csr_resets") test_csr_resets();
+  end
+
+  initial begin
+    wait (chosen != "");
+    if (chosen == "csr_resets_capture") test_csr_resets_capture();
   end
 
 endmodule

@@ -43,6 +43,8 @@ package kinross_etc_tb_pkg;
   localparam int RELEASE_CYCLES = 2;        // reassembly write edge to the edge that raises cmp_rsp_valid
   localparam int READ_TO_REASSEMBLY = 3;    // buffer read register to reassembly write: syndrome, correction, SRAM
   localparam int ELASTIC_ENTRIES = 12;
+  localparam int SEEN_WORDS_LIMIT = 4;      // words the read side sees with the strobe in its specification
+  localparam int RESPONSE_BOUND = 5100;     // acceptance to response with cmp_rsp_ready high
 
   // REGISTERS
   localparam logic [11:0] REG_CTRL = 12'h000;
@@ -59,6 +61,21 @@ package kinross_etc_tb_pkg;
 
   localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
+
+  // AXI4-LITE TRANSFERS
+  localparam int ORDER_TOGETHER = 0;
+  localparam int ORDER_ADDRESS_FIRST = 1;
+  localparam int ORDER_DATA_FIRST = 2;
+
+  // Phase of a transfer when a reset reaches the port
+  localparam int PHASE_ADDRESS = 0;         // write address alone
+  localparam int PHASE_DATA = 1;            // write data alone
+  localparam int PHASE_BOTH = 2;            // write address and data
+  localparam int PHASE_RESPONSE = 3;        // write taken, response not yet
+  localparam int PHASE_READ_ADDRESS = 4;
+  localparam int PHASE_READ_DATA = 5;       // read taken, data not yet
+  localparam int PHASE_NONE = 6;
+  localparam int PHASES = 7;
 
   localparam int STICKY_OVERFLOW = 0;
   localparam int STICKY_UNDERFLOW = 4;
@@ -102,6 +119,8 @@ package kinross_etc_tb_pkg;
     bit [3:0]            launched;
     bit [3:0][63:0]      launch_ps;
     bit [3:0][63:0]      beat_number;      // order of the quarter's beat on its lane
+    bit [3:0][63:0]      issue_cycle;      // cycle of the quarter's command on tx_cmd
+    longint              stalls_at_accept; // response stalls counted before acceptance
   } expect_t;
 
   // RANDOM NUMBERS

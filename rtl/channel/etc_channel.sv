@@ -54,6 +54,7 @@ module etc_channel
   logic                 rx_reset;
   logic                 read_hold;
   logic                 read_reset;
+  logic                 down_request;
   logic                 lane_up;
 
   logic [CODE_W-1:0]    beat_data;
@@ -61,6 +62,8 @@ module etc_channel
   logic                 read_valid;
   logic [CODE_W-1:0]    read_data;
   logic                 buffer_underflow;
+  logic                 buffer_fault;
+  logic                 late_flush;
 
   logic                 tag_push;
   logic [SLOT_W-1:0]    tag_slot;
@@ -75,15 +78,17 @@ module etc_channel
 
   // LANE STATE
   etc_lane_state u_lane_state (
-    .core_clk    (core_clk),
-    .core_rst    (core_rst),
-    .rx_clk      (rx_clk),
-    .rx_rst_n    (rx_rst_n),
-    .queue_idle  (queue_idle),
-    .rx_reset    (rx_reset),
-    .read_hold   (read_hold),
-    .read_reset  (read_reset),
-    .lane_up     (lane_up)
+    .core_clk     (core_clk),
+    .core_rst     (core_rst),
+    .rx_clk       (rx_clk),
+    .rx_rst_n     (rx_rst_n),
+    .queue_idle   (queue_idle),
+    .buffer_fault (buffer_fault),
+    .rx_reset     (rx_reset),
+    .read_hold    (read_hold),
+    .read_reset   (read_reset),
+    .down_request (down_request),
+    .lane_up      (lane_up)
   );
 
   assign sts_lane_up = lane_up;
@@ -99,19 +104,22 @@ module etc_channel
   );
 
   etc_elastic_buffer u_elastic_buffer (
-    .rx_clk      (rx_clk),
-    .rx_reset    (rx_reset),
-    .write_valid (beat_valid),
-    .write_data  (beat_data),
-    .core_clk    (core_clk),
-    .read_hold   (read_hold),
-    .read_reset  (read_reset),
-    .lane_up     (lane_up),
-    .orphan      (orphan),
-    .read_valid  (read_valid),
-    .read_data   (read_data),
-    .overflow    (sts_overflow),
-    .underflow   (buffer_underflow)
+    .rx_clk       (rx_clk),
+    .rx_reset     (rx_reset),
+    .write_valid  (beat_valid),
+    .write_data   (beat_data),
+    .core_clk     (core_clk),
+    .read_hold    (read_hold),
+    .read_reset   (read_reset),
+    .down_request (down_request),
+    .lane_up      (lane_up),
+    .orphan       (orphan),
+    .read_valid   (read_valid),
+    .read_data    (read_data),
+    .overflow     (sts_overflow),
+    .underflow    (buffer_underflow),
+    .late_flush   (late_flush),
+    .fault        (buffer_fault)
   );
 
   etc_tag_queue u_tag_queue (
@@ -133,6 +141,7 @@ module etc_channel
     .core_rst    (core_rst),
     .in_valid    (pop_valid),
     .in_flush    (pop_flush),
+    .late_flush  (late_flush),
     .in_slot     (pop_slot),
     .in_codeword (read_data),
     .ret_valid   (ret_valid),

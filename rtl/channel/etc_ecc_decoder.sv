@@ -6,6 +6,7 @@ module etc_ecc_decoder
   input  logic                 core_rst,
   input  logic                 in_valid,
   input  logic                 in_flush,      // return the slot with an error, ignore the word
+  input  logic                 late_flush,    // return the word in the syndrome stage with an error
   input  logic [SLOT_W-1:0]    in_slot,
   input  logic [CODE_W-1:0]    in_codeword,
 
@@ -108,7 +109,7 @@ module etc_ecc_decoder
       if (syndrome_valid) begin
         ret_slot <= syndrome_slot;
       end
-      ret_error <= syndrome_valid & (syndrome_flush | (|uncorrectable));
+      ret_error <= syndrome_valid & (syndrome_flush | late_flush | (|uncorrectable));
       corrected <= syndrome_valid & ~syndrome_flush & (|correctable);
       uncorrected <= syndrome_valid & ~syndrome_flush & (|uncorrectable);
     end

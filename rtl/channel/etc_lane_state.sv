@@ -7,10 +7,12 @@ module etc_lane_state
   input  logic rx_clk,
   input  logic rx_rst_n,
   input  logic queue_idle,
+  input  logic buffer_fault, // overflow or pointer disagreement
 
   output logic rx_reset,     // strobe domain: capture and write side
   output logic read_hold,    // core domain: the read side stops reading
   output logic read_reset,   // core domain: read pointer and its synchronizers
+  output logic down_request,
   output logic lane_up
 );
 
@@ -21,7 +23,7 @@ module etc_lane_state
   logic               rx_core_reset;
   logic [1:0]         rx_release;
   logic               core_port_reset;
-  logic               down_request;
+  logic               fault_down;
   logic               read_release;
   logic [DRAIN_W-1:0] drain_count;
 
@@ -30,7 +32,7 @@ module etc_lane_state
   // starts at a flop of this partition and not at the port. Like the synchronizers, the
   // register carries the reset itself and has none of its own.
   always_ff @(posedge core_clk) begin
-    core_reset_launch <= core_rst;
+    core_reset_launch <= core_rst | fault_down;
   end
 
   etc_reset_sync u_rx_port_reset (
@@ -74,7 +76,19 @@ module etc_lane_state
     .rst         (read_reset)
   );
 
-  assign down_request = core_port_reset | read_reset;
+  // BUFFER FAULT
+  // A fault takes the lane down and resets the write side through the registered core reset.
+  // The request ends once the core sees the write side in reset, and the lane then comes up as
+  // after a lane reset.
+  always_ff @(posedge core_clk) begin
+    if (core_rst | read_reset) begin
+      fault_down <= 1'b0;
+    end else if (buffer_fault) begin
+      fault_down <= 1'b1;
+    end
+  end
+
+  assign down_request = core_port_reset | read_reset | fault_down;
 
   // LANE STATE
   // Down, draining, then up with the tag queue idle

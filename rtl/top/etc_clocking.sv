@@ -4,9 +4,12 @@ module etc_clocking (
   input  logic core_rst_n,
   input  logic csr_rst_n,
   input  logic scan_mode,
+  input  logic scan_en,
   output logic core_rst,
   output logic csr_clk,
   output logic csr_rst,
+  output logic csr_output_block,
+  output logic csr_clk_out,
   output logic csr_ready
 );
 
@@ -68,9 +71,25 @@ module etc_clocking (
 
   // csr_block enters csr_rst from core_clk, because csr_clk is stopped during the core reset
   // and no csr_clk flop is defined then. It rises only once the divider is held, and it falls
-  // while csr_hold_sampled still holds csr_rst. No csr_clk_out edge takes one of its changes
-  // at the AXI4-Lite outputs, so that path takes no setup check.
+  // while csr_hold_sampled still holds csr_rst.
   assign csr_rst = csr_port_rst | csr_hold_sampled | csr_block;
+
+  // CSR PORT
+  // The AXI4-Lite outputs are masked by csr_clk registers alone. At the first csr_clk edge after
+  // the divider restarts those registers still hold their state from before the core reset, so
+  // the port clock is gated while csr_block holds and that edge and the next never leave the
+  // block. The first edge that does leave finds csr_hold_sampled set. The gate opens for the
+  // shift only, because in scan mode csr_clk keeps running through a core reset and its first
+  // edges after the reset acts would show the outputs from before it. core_rst closes the gate
+  // one edge before csr_block does, for the same reason.
+  assign csr_output_block = csr_port_rst | csr_hold_sampled;
+
+  etc_clock_gate u_csr_port_gate (
+    .clk         (csr_clk),
+    .enable      (~(csr_block | core_rst)),
+    .test_enable (scan_en),
+    .gated_clk   (csr_clk_out)
+  );
 
   // CSR READY IN THE CORE DOMAIN
   always_ff @(posedge core_clk) begin

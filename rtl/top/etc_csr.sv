@@ -6,6 +6,7 @@ module etc_csr
   input  logic                 core_rst,
   input  logic                 csr_clk,
   input  logic                 csr_rst,
+  input  logic                 csr_output_block,
   input  logic                 axi_awvalid,
   output logic                 axi_awready,
   input  logic [11:0]          axi_awaddr,
@@ -289,12 +290,13 @@ module etc_csr
 
   // HANDSHAKE OUTPUTS
   // Forced low while the csr domain is in reset, so that no transfer completes against a flop
-  // that has not yet been cleared.
-  assign axi_awready = !write_address_held && !csr_rst;
-  assign axi_wready = !write_data_held && !csr_rst;
-  assign axi_bvalid = write_response_valid && !csr_rst;
+  // that has not yet been cleared. The mask holds csr_clk registers only, so that these outputs
+  // are launched by csr_clk alone.
+  assign axi_awready = !write_address_held && !csr_output_block;
+  assign axi_wready = !write_data_held && !csr_output_block;
+  assign axi_bvalid = write_response_valid && !csr_output_block;
   assign axi_bresp = write_response;
-  assign axi_arready = !read_address_held && !csr_rst;
-  assign axi_rvalid = read_response_valid && !csr_rst;
+  assign axi_arready = !read_address_held && !csr_output_block;
+  assign axi_rvalid = read_response_valid && !csr_output_block;
 
 endmodule

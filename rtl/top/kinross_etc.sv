@@ -79,19 +79,21 @@ module kinross_etc
   logic csr_clk;
   logic csr_rst;
   logic csr_ready;
+  logic csr_output_block;
 
   etc_clocking u_clocking (
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
-    .csr_rst_n  (csr_rst_n),
-    .scan_mode  (scan_mode),
-    .core_rst   (core_rst),
-    .csr_clk    (csr_clk),
-    .csr_rst    (csr_rst),
-    .csr_ready  (csr_ready)
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .csr_rst_n        (csr_rst_n),
+    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
+    .core_rst         (core_rst),
+    .csr_clk          (csr_clk),
+    .csr_rst          (csr_rst),
+    .csr_output_block (csr_output_block),
+    .csr_clk_out      (csr_clk_out),
+    .csr_ready        (csr_ready)
   );
-
-  assign csr_clk_out = csr_clk;
 
   // CONFIGURATION AND STATUS
   logic                                 cfg_interleave;
@@ -120,6 +122,7 @@ module kinross_etc
     .core_rst             (core_rst),
     .csr_clk              (csr_clk),
     .csr_rst              (csr_rst),
+    .csr_output_block     (csr_output_block),
     .axi_awvalid          (axi_awvalid),
     .axi_awready          (axi_awready),
     .axi_awaddr           (axi_awaddr),

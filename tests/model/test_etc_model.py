@@ -159,6 +159,81 @@ def test_write_to_a_down_lane():
     assert tile.request(False, 12).data == (new & ~mask) | (old & mask)
 
 
+def test_lane_fault_acts_as_a_lane_reset():
+    generator = random.Random(11)
+    old = generator.getrandbits(512)
+    new = generator.getrandbits(512)
+    faulted = model.Tile()
+    reset = model.Tile()
+    for tile in (faulted, reset):
+        tile.request(True, 40, old)
+    assert faulted.lane_fault(1, model.OVERFLOW)
+    reset.lane_reset(1)
+    reset.lane_release(1)
+    for tile in (faulted, reset):
+        assert tile.status() & 0xF == 0b1101
+        assert tile.request(False, 40) == model.Response(True, None)
+        assert tile.request(True, 40, new) == model.Response(True, None)
+    faulted.fault_reset_done(1)
+    for tile in (faulted, reset):
+        assert tile.request(False, 40).error
+        tile.lane_drained(1)
+        assert tile.status() & 0xF == 0xF
+    mask = ((1 << 128) - 1) << 128
+    expected = (new & ~mask) | (old & mask)
+    assert faulted.request(False, 40) == reset.request(False, 40) == model.Response(False, expected)
+    assert faulted.registers[model.STICKY] == 1 << (model.STICKY_OVERFLOW + 1)
+    assert reset.registers[model.STICKY] == 0
+
+
+def test_lane_fault_reports():
+    tile = model.Tile()
+    assert tile.lane_fault(2, model.DISAGREEMENT)
+    assert tile.registers[model.STICKY] == 1 << (model.STICKY_UNDERFLOW + 2)
+    tile.register_write(model.STICKY, 0xFF)
+
+    # Held down: a further event is not reported, and no beat counts as underflow
+    assert not tile.lane_fault(2, model.OVERFLOW)
+    tile.unsolicited_beat(2)
+    assert tile.registers[model.STICKY] == 0
+
+    # Draining: an event is reported and holds the lane again
+    tile.fault_reset_done(2)
+    assert tile.lane_state[2] == model.LANE_DRAINING
+    tile.unsolicited_beat(2)
+    assert tile.registers[model.STICKY] == 0
+    assert tile.lane_fault(2, model.WRITER_CHECK)
+    assert tile.registers[model.STICKY] == 1 << (model.STICKY_OVERFLOW + 2)
+    tile.lane_drained(2)
+    assert not tile.lane_up[2]
+    tile.fault_reset_done(2)
+    tile.lane_drained(2)
+    assert tile.lane_up[2]
+    tile.unsolicited_beat(2)
+    assert tile.registers[model.STICKY] >> model.STICKY_UNDERFLOW & 0xF == 0b0100
+    with pytest.raises(ValueError):
+        tile.lane_fault(0, "glitch")
+
+
+def test_lane_fault_in_a_lane_reset():
+    tile = model.Tile()
+    tile.lane_reset(3)
+    assert not tile.lane_fault(3, model.OVERFLOW)
+    tile.lane_release(3)
+    tile.lane_drained(3)
+    assert tile.lane_up[3] and tile.registers[model.STICKY] == 0
+
+    # A fault whose reset sequence outlasts the lane reset keeps the lane down until it ends
+    assert tile.lane_fault(3, model.OVERFLOW)
+    tile.lane_reset(3)
+    tile.lane_release(3)
+    tile.lane_drained(3)
+    assert not tile.lane_up[3]
+    tile.fault_reset_done(3)
+    tile.lane_drained(3)
+    assert tile.lane_up[3]
+
+
 def test_ecc_errors_on_the_read_path():
     tile = model.Tile()
     tile.request(True, 5, 0xFF)

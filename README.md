@@ -8,23 +8,30 @@ own strobe, so most of the design brings four recovered clocks, their elastic bu
 lane deskew into one core clock. The block is built in ASAP7 at 1.0 GHz as a top
 `kinross_etc` with a channel partition `etc_channel` placed four times.
 
-![Routed top of release 1.2: four channel partitions along the south edge, SRAMs and the top's logic in the band above, under the M8 and M9 power mesh](doc/layout.png)
+![Routed top of release 1.2 (commit 0ce20ae): four channel partitions along the south edge, SRAMs and the top's logic in the band above, under the M8 and M9 power mesh](doc/layout.png)
 
-Release 1.2 is a functional ECO on the routed channel partition of release 1.0 (commit 466a904,
-tag 1.0), inside the top of release 1.1 (commit ec706cc, tag 1.1). An elastic-buffer overflow
-or a pointer disagreement now takes the lane down from inside the partition, and the lane
-comes up again by itself: every read on it completes with its own data or an error, and the
-response port never stalls (Kinross-ETC interface, Lane faults; runs/eco_release_1_2.rst).
-The partition's ports, pins, outline and LEF are those of 1.0, and the top's layout is 1.1's
-byte for byte. The patches in `eco/`, the configurations `signoff/etc_channel_1_2.toml` and
-`signoff/kinross_etc_1_2.toml` and the ECO stages leave releases 1.0 and 1.1 as they were, and
-`make` still rebuilds them. Commit 0ce20ae (tag 1.2) is release 1.2 (runs/release.rst).
+The sources hold release 1.2's function: the RTL, testbench, tests and reference model of
+release 1.0 with the changes of 1.1 and 1.2 applied, which those releases kept as patches. Main
+is on its way to release 2.0, which implements both levels again from synthesis with clock
+gates and fewer buffers (Kinross-ETC design, Release 2.0). Until 2.0 is signed off, the
+figures below are those of release 1.2.
+
+| Release | Commit | What changed | How it is rebuilt |
+|---|---|---|---|
+| 1.0 | 466a904 | both levels from RTL to GDS, signed off | `make`, `make signoff` from that commit |
+| 1.1 | ec706cc | functional ECO on the routed top: AXI4-Lite outputs held low in a core reset, a clock gate on `csr_clk_out` | `make eco`, `make signoff` from that commit |
+| 1.2 | 0ce20ae | functional ECO on the routed partition: an elastic-buffer overflow or pointer disagreement takes the lane down, and it comes up again by itself | `make eco2`, `make signoff` from that commit |
+
+Each release's databases and views rebuild with make from its commit, and its recorded
+sign-off runs stand (runs/release.rst). The sign-off's lock now holds release 1.2's testbench,
+so a repeated sign-off of an earlier release needs the limits and testbench of its time, which
+its commit holds.
 
 SUBARRAYS is 16, and the RTL is that of the freeze at commit f16239c with assertions added
-since (runs/rtl_freeze.rst), with the patches of 1.1 and 1.2. Figures marked 1.2 come from the
-sign-off runs of the 1.2 configurations and the project's own checks (`make checks`), which
-judge release 1.2. Figures marked 1.0 or 1.1 come from those releases' recorded runs and are
-unchanged in 1.2. Figures that rest on the SRAMs' typical-only timing views are estimates.
+since (runs/rtl_freeze.rst) and the changes of 1.1 and 1.2. Figures marked 1.2 come from the
+sign-off runs of the 1.2 configurations and the project's own checks. Figures marked 1.0 or 1.1
+come from those releases' recorded runs and are unchanged in 1.2. Figures that rest on the
+SRAMs' typical-only timing views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -101,10 +108,9 @@ It runs in three lanes side by side: the flow through placement of both levels w
 (no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply
 connected), the equivalence proof of the placed partition against its RTL, the early sign-off
 and the floorplan and scan check of both levels; the sign-off command's function checks of the
-partition (lock, design and bench of 1.0, and lock, design, bench, mutants and coverage of
-1.2); and the reference model's tests of 1.0 and 1.2, the lane fault runs of 1.2 and the
-function checks of the top (lock, design and bench of 1.0, and lock, design, bench, mutants and
-coverage of 1.2). It ends with `ci: N passed, N failed` and each step's time.
+partition (lock, design, bench, mutants and coverage); and the reference model's tests, the
+lane fault runs and the function checks of the top (lock, design, bench, mutants and
+coverage). It ends with `ci: N passed, N failed` and each step's time.
 
 Other targets:
 
@@ -115,17 +121,13 @@ Other targets:
 | `make etc_channel-views` | the partition from RTL to GDS, its LEF and a Liberty view a corner |
 | `make kinross_etc-gds` | the top from RTL to GDS, with the partition's views |
 | `make checks` | the project's own checks on the builds: flat timing, clock trees, Gray pointer buses, floorplan figures, scan shift, four-state reset |
-| `make eco` | the ECO of release 1.1: the patch in `eco/` applied to a copy of the sources, synthesis of the patched top, the ECO stage on the routed 1.0 top, GDS |
-| `make eco-sim` | the testbench with the 1.1 patch |
-| `make eco2` | the ECO of release 1.2: both patches applied to a copy of the sources, synthesis of the patched partition, the ECO stage on the routed 1.0 partition, its GDS and views, the 1.2 top on the 1.1 top's layout |
-| `make eco2-sim`, `make faults FAULT_TREE=build/eco2/src/tree` | the testbench and the lane fault runs with both patches |
-| `make signoff` | both levels of release 1.0 from the checkout to their routed databases, the 1.1 and 1.2 ECOs, the sign-off command on the two 1.2 configurations, then `make checks` on release 1.2 (outside CI); the superseded 1.0 and 1.1 configurations are not run again |
-| `make handoff` | the hand-off views of release 1.2 and their read-back, in `build/handoff/` |
+| `make faults` | the lane fault runs, out-of-specification strobes and injected pointer codes |
+| `make signoff` | both levels from the checkout to GDS, the sign-off command on both configurations, then `make checks` (outside CI) |
+| `make handoff` | the hand-off views of both levels and their read-back, in `build/handoff/` |
 
-Sign-off is the machine's `signoff` command, configured in `signoff/etc_channel.toml`,
-`signoff/kinross_etc.toml`, for release 1.1 `signoff/kinross_etc_eco.toml`, and for release
-1.2 `signoff/etc_channel_1_2.toml` and `signoff/kinross_etc_1_2.toml`, with the
-locked limits beside them; only SIGNOFF PASS counts as signed off. The targets that the command does not measure are judged by the project's own checks
+Sign-off is the machine's `signoff` command, configured in `signoff/etc_channel.toml` and
+`signoff/kinross_etc.toml`, with the locked limits beside them; only SIGNOFF PASS counts as
+signed off. The targets that the command does not measure are judged by the project's own checks
 (`make checks`, listed in `tools/README.rst`).
 
 `make handoff` writes, for each level, the GDS, the abstract LEF, a Liberty view at the slow,
