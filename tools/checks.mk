@@ -11,14 +11,12 @@ CHECKS = $(BUILD)/checks
 CHECK_TOP = kinross_etc
 CHECK_PARTITION = etc_channel
 CHECK_SRAMS = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
-# The checks judge release 1.2: the top's layout of release 1.1 with the partition's ECO inside,
-# their constraints, and the RTL with both patches.
-CHECK_TOP_FINAL ?= $(BUILD)/eco2/top
-CHECK_TOP_SDC ?= eco/constraints/$(CHECK_TOP).func.sdc
-CHECK_RTL_TREE ?= $(BUILD)/eco2/src/tree
-CHECK_PARTITION_FINAL ?= $(BUILD)/eco2/final
-CHECK_PARTITION_CHAINS ?= $(BUILD)/eco2/layout/chains.txt
-CHECK_PARTITION_LEF ?= $(BUILD)/eco2/views/$(CHECK_PARTITION).lef
+CHECK_TOP_FINAL ?= $(BUILD)/$(CHECK_TOP)/final
+CHECK_TOP_SDC ?= constraints/$(CHECK_TOP).func.sdc
+CHECK_RTL_TREE ?= .
+CHECK_PARTITION_FINAL ?= $(BUILD)/$(CHECK_PARTITION)/final
+CHECK_PARTITION_CHAINS ?= $(BUILD)/$(CHECK_PARTITION)/scan/chains.txt
+CHECK_PARTITION_LEF ?= $(BUILD)/$(CHECK_PARTITION)/views/$(CHECK_PARTITION).lef
 CHECK_LIMITS = checks/limits.toml checks/common.py
 
 CHECK_STEPS = check-flat-timing check-clock-tree check-gray-pointers check-floorplan check-scan-shift \
@@ -184,11 +182,9 @@ checks:
 	@! grep -q ' FAILED' $(CHECKS)/steps.txt
 
 # SIGN-OFF
-# Both levels of release 1.0 to their routed databases from whatever the build folder holds, the
-# ECO of release 1.1 on the top, the ECO of release 1.2 on the partition with its views, and the
-# 1.2 top's GDS. Then a sign-off run of each 1.2 configuration into its own folder, and the checks
-# above on release 1.2. The superseded configurations of 1.0 and 1.1 are not run again here;
-# their recorded runs stand (runs/release.rst). Only a broken build stops the sequence.
+# Both levels to GDS from whatever the build folder holds, a sign-off run of each into its own
+# folder, then the checks above. The partition's run comes before the top's layout, whose drop
+# estimate takes the partition's power from it. Only a broken build stops the sequence.
 # $(1) configuration
 define signoff_run
 	echo "== sign-off of $(1)"; \
@@ -198,13 +194,15 @@ define signoff_run
 	echo "$(1) $$verdict" >> $(CHECKS)/signoff.txt
 endef
 
-SIGNOFF_CONFIGS = $(CHECK_PARTITION)_1_2 $(CHECK_TOP)_1_2
+SIGNOFF_CONFIGS = $(CHECK_PARTITION) $(CHECK_TOP)
 
 signoff:
 	@mkdir -p $(CHECKS) $(BUILD)/signoff
 	@rm -f $(CHECKS)/signoff.txt
-	@$(MAKE) --no-print-directory eco2 $(BUILD)/eco2/layout/chains.txt
-	@$(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_run,$(config));)
+	@$(MAKE) --no-print-directory $(CHECK_PARTITION)-views $(CHECK_PARTITION)-gds
+	@$(call signoff_run,$(CHECK_PARTITION))
+	@$(MAKE) --no-print-directory $(CHECK_TOP)-gds
+	@$(call signoff_run,$(CHECK_TOP))
 	@if $(MAKE) --no-print-directory checks; then echo "checks PASS" >> $(CHECKS)/signoff.txt; \
 	else echo "checks FAIL" >> $(CHECKS)/signoff.txt; fi
 	@echo "== sign-off"

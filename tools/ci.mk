@@ -10,28 +10,26 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: ci ci-flow ci-flow-top ci-eqcheck ci-early ci-floorplan ci-function ci-faults ci-model-1.2 \
+.PHONY: ci ci-flow ci-flow-top ci-eqcheck ci-early ci-floorplan ci-function ci-faults \
         $(addprefix ci-early-,$(FLOW_LEVELS)) $(addprefix ci-floorplan-,$(FLOW_LEVELS)) \
         $(addprefix ci-function-,$(CI_FUNCTION_CONFIGS)) $(addprefix ci-lane-,$(CI_LANES))
 
 # LANES
 # Three lanes of steps run side by side, and the steps of a lane one after the other. They share
-# no build target: the flow lane builds the released layouts, and the two function lanes read only
-# sources, the patched ones in their own copy. Every step runs even after one has failed, so that
+# no build target: the flow lane builds the layouts, and the two function lanes read only sources.
+# Every step runs even after one has failed, so that
 # one run shows all faults, and the run fails at the end if any step did. Each step's time goes
 # into the record.
 CI_LANES = flow partition top
 CI_LANE_flow = ci-flow ci-eqcheck ci-early-etc_channel ci-floorplan-etc_channel ci-flow-top \
                ci-early-kinross_etc ci-floorplan-kinross_etc
-CI_LANE_partition = ci-function-etc_channel ci-function-etc_channel_1_2
-CI_LANE_top = model-test ci-model-1.2 ci-faults ci-function-kinross_etc ci-function-kinross_etc_1_2
+CI_LANE_partition = ci-function-etc_channel
+CI_LANE_top = model-test ci-faults ci-function-kinross_etc
 
-# The patched sources are made once, ahead of the lanes that read them.
 ci:
 	@mkdir -p $(CI)
 	@rm -f $(CI)/steps.txt $(CI)/lane-*.txt
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory $(ECO2_SRC)/applied || exit 1; \
 	for lane in $(CI_LANES); do \
 	  $(MAKE) --no-print-directory ci-lane-$$lane > $(CI)/lane-$$lane.log 2>&1 & \
 	done; \
@@ -123,22 +121,15 @@ $(addprefix ci-floorplan-,$(FLOW_LEVELS)): ci-floorplan-%: $(BUILD)/%/place/plac
 	  $(addprefix --lef ,$(filter $(BUILD)/%,$($*_IMAGE_LEFS))) --chains $(BUILD)/$*/scan/chains.txt
 
 # FUNCTION
-# The released RTL and benches are locked, so their mutants and coverage stay as released, and the
-# newest patched RTL and bench of each level take them on: release 1.2's, which holds the
-# patches of 1.1 and 1.2. They read only sources, the patched ones from their own copy.
-CI_FUNCTION_CONFIGS = etc_channel kinross_etc etc_channel_1_2 kinross_etc_1_2
-CI_FUNCTION_etc_channel = lock,design,bench
-CI_FUNCTION_kinross_etc = lock,design,bench
-CI_FUNCTION_etc_channel_1_2 = lock,design,bench,mutants,coverage
-CI_FUNCTION_kinross_etc_1_2 = lock,design,bench,mutants,coverage
+CI_FUNCTION_CONFIGS = etc_channel kinross_etc
+CI_FUNCTION_etc_channel = lock,design,bench,mutants,coverage
+CI_FUNCTION_kinross_etc = lock,design,bench,mutants,coverage
 CI_THREADS_etc_channel = $(CI_PARTITION_THREADS)
-CI_THREADS_etc_channel_1_2 = $(CI_PARTITION_THREADS)
 CI_THREADS_kinross_etc = $(CI_TOP_THREADS)
-CI_THREADS_kinross_etc_1_2 = $(CI_TOP_THREADS)
 
 ci-function: $(addprefix ci-function-,$(CI_FUNCTION_CONFIGS))
 
-$(addprefix ci-function-,$(CI_FUNCTION_CONFIGS)): ci-function-%: $(ECO2_SRC)/applied
+$(addprefix ci-function-,$(CI_FUNCTION_CONFIGS)): ci-function-%:
 	@mkdir -p $(CI)
 	@echo "function checks of $*"
 	@$(SIGNOFF) run signoff/$*.toml -j $(CI_THREADS_$*) --only $(CI_FUNCTION_$*) \
@@ -147,11 +138,7 @@ $(addprefix ci-function-,$(CI_FUNCTION_CONFIGS)): ci-function-%: $(ECO2_SRC)/app
 	tail -1 $(CI)/$*-function.log; \
 	test $$status -eq 0 && tail -1 $(CI)/$*-function.log | grep -q '^SIGNOFF PARTIAL'
 
-# REFERENCE MODEL OF RELEASE 1.2
-ci-model-1.2: $(ECO2_SRC)/applied
-	@$(MAKE) --no-print-directory -C $(ECO2_TREE) -f tb/bench.mk PYTHON=$(PYTHON) model-test
-
 # FAULT TESTS
-# Release 1.2's out-of-specification strobe cases, on the patched sources.
-ci-faults: $(ECO2_SRC)/applied
-	@$(MAKE) --no-print-directory faults FAULT_TREE=$(ECO2_TREE) FAULT_BUILD=$(CI)/faults
+# The out-of-specification strobe cases.
+ci-faults:
+	@$(MAKE) --no-print-directory faults FAULT_BUILD=$(CI)/faults

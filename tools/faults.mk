@@ -1,5 +1,5 @@
 # LANE FAULT CASES
-# Each case is one four-state run of the patched testbench with tests/faults/etc_fault_control.sv
+# Each case is one four-state run of the testbench with tests/faults/etc_fault_control.sv
 # as a second top, from the project root. FAULT_TREE names the tree under test.
 FAULT_TREE ?= .
 FAULT_BUILD ?= build/faults

@@ -19,25 +19,22 @@ HANDOFF_CORNER_typical = TT
 HANDOFF_CORNER_fast = FF
 
 # LEVELS
-# Release 1.2: the partition's ECO with its own abstract and timing views, and the top's layout of
-# release 1.1 with that partition inside. The top's views are written here, with the partitions
-# timed from their own netlist and extraction, and its GDS is the one streamed with the new
-# partition.
-etc_channel_HANDOFF_FINAL = $(BUILD)/eco2/final
+# The top's views are written with the partitions timed from their own netlist and extraction.
+etc_channel_HANDOFF_FINAL = $(BUILD)/etc_channel/final
 etc_channel_HANDOFF_GDS = $(etc_channel_HANDOFF_FINAL)/final.gds
-etc_channel_HANDOFF_SDC = eco/constraints
+etc_channel_HANDOFF_SDC = constraints
 etc_channel_HANDOFF_STRICT =
 etc_channel_HANDOFF_NETLISTS = $(etc_channel_HANDOFF_FINAL)/final.v
 etc_channel_HANDOFF_BLOCK =
 etc_channel_HANDOFF_BLOCK_SPEF =
-etc_channel_HANDOFF_INPUTS = $(BUILD)/eco2/views/etc_channel.lef \
-                             $(foreach view,$(HANDOFF_CORNERS),$(BUILD)/eco2/views/etc_channel_$(view).lib)
+etc_channel_HANDOFF_INPUTS = $(BUILD)/etc_channel/views/etc_channel.lef \
+                             $(foreach view,$(HANDOFF_CORNERS),$(BUILD)/etc_channel/views/etc_channel_$(view).lib)
 
-# The AXI4-Lite outputs are launched by csr_clk registers alone in release 1.1, so their views may
-# read no better than flat timing there, and worse only by the clock reconvergence credit.
-kinross_etc_HANDOFF_FINAL = $(BUILD)/eco/final
-kinross_etc_HANDOFF_GDS = $(BUILD)/eco2/top/final.gds
-kinross_etc_HANDOFF_SDC = eco/constraints
+# The AXI4-Lite outputs are launched by csr_clk registers alone, so their views may read no better
+# than flat timing there, and worse only by the clock reconvergence credit.
+kinross_etc_HANDOFF_FINAL = $(BUILD)/kinross_etc/final
+kinross_etc_HANDOFF_GDS = $(kinross_etc_HANDOFF_FINAL)/final.gds
+kinross_etc_HANDOFF_SDC = constraints
 kinross_etc_HANDOFF_STRICT = axi_*
 kinross_etc_HANDOFF_NETLISTS = $(etc_channel_HANDOFF_FINAL)/final.v $(kinross_etc_HANDOFF_FINAL)/final.v
 kinross_etc_HANDOFF_BLOCK = etc_channel
@@ -192,7 +189,7 @@ HANDOFF_STEPS = $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)-views handoff
 
 .PHONY: handoff
 handoff:
-	@$(MAKE) --no-print-directory eco2
+	@$(MAKE) --no-print-directory etc_channel-views etc_channel-gds kinross_etc-gds
 	@mkdir -p $(HANDOFF_DIR)
 	@rm -f $(HANDOFF_DIR)/steps.txt
 	@for step in $(HANDOFF_STEPS); do \
