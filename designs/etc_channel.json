@@ -4,6 +4,7 @@
     "rtl/common/etc_pkg.sv",
     "rtl/common/etc_sync.sv",
     "rtl/common/etc_reset_sync.sv",
+    "rtl/common/etc_clock_gate.sv",
     "rtl/channel/*.sv"
   ],
   "inc": [],

@@ -9,7 +9,9 @@ of the release 1.1 change and its testbench, which puts a clock gate on ``csr_cl
 outputs by ``csr_clk`` registers alone. Rows E2-1 to E2-4 come from the review of the release
 1.2 change plan, in which a broken elastic buffer takes its lane down, rows R5-1 to R5-4 from
 the review of its design before the patch was written, and rows R6-1 and R6-2 from the review
-of the revised lap check. Each fix is part of Kinross-ETC design, and the last column names the
+of the revised lap check. Rows E3-1 to E3-5 come from the review of the release 2.0 change
+plan, which gates register groups and recovers buffers, and rows G-1 to G-6 from the review
+of the gate list and the strobe tree budget before the gates' RTL was written. Each fix is part of Kinross-ETC design, and the last column names the
 testbench run, model or check that covers it. The fault runs are the project's own tests of an
 out-of-specification strobe (tests/faults), which turn off by name the three buffer assertions
 that assume a strobe within its specification.
@@ -561,4 +563,99 @@ that assume a strobe within its specification.
      - minor
      - Open. Outside the two events that release 1.2 covers.
      - none
-
+   * - E3-1
+     - A gate opened only by its load enable gives its group no edge during a synchronous
+       reset. Entries 0 to 7 of a lane hold lap 0, the lane goes down, the lap bits are never
+       set back, and after lane up a pointer injected ahead passes a stale word with a clean
+       ECC. A CSR written and then reset by ``csr_rst_n`` alone keeps its value. The
+       four-state check cannot see either, because the empty buffer masks the lap bits.
+     - serious
+     - Every gate opens on its group's load enable or its own synchronous reset, and bits with
+       a reset that load under another enable (the lap bits among them) stay on the free clock
+       (Kinross-ETC design, Clock gating). An assertion in each gated group with a reset
+       requires its gate open in every cycle of that reset.
+     - reset-value check on RTL and netlists, fault runs after a previous lane down, CSR
+       reset alone and read back
+   * - E3-2
+     - Without the multiplexer, capture register to buffer word is a bare wire, and a gate with
+       one buffer level puts the words' clock 30 to 50 ps after the capture flops at FF, so
+       hold fails on about 1,740 paths a lane, or the tree delays the capture flops out of
+       the port check's window.
+     - serious
+     - The strobe tree is budgeted (Kinross-ETC design, Strobe tree budget): the word gates,
+       the capture flops and the domain's other flops form one skew group, and any padding is
+       counted in the instance figures.
+     - partition sign-off hold at FF and port check, rx_clk check, cells by class
+   * - E3-3
+     - The plan allowed a shift-mode constraint to remove the hold padding on the TSV read
+       data (about 980 cells a partition). The sign-off keeps the hold check of every clocked
+       port and counts inputs from the registers' mean clock arrival, so neither an exception
+       nor the insertion removes it.
+     - serious
+     - That route is dropped. The padding can shrink only through the capture flops' spread
+       and hold time or fewer, larger delay cells, and the instance targets are set without
+       it.
+     - cells by class on the routed partition
+   * - E3-4
+     - The lock moves to release 1.2's testbench, so a rebuild of release 1.0, 1.1 or 1.2 from
+       its commit fails the sign-off's lock check.
+     - serious
+     - The README's release table gives each release's commit, says that its databases and
+       views rebuild with make from that commit and that its recorded sign-off runs stand. A
+       repeated sign-off of an earlier release needs the limits and testbench of its time.
+     - README release table, runs/release.rst
+   * - E3-5
+     - The power targets did not add up: four partitions at 8.0 mW, the top's own cells 30%
+       below 25.8 mW and 101 mW of SRAMs give 151 mW against a block target of 150 mW.
+     - minor
+     - Targets restated: partition at most 8.0 mW, the top's own cells at most 17.0 mW, the
+       block at most 150 mW, the SRAMs' figure unchanged.
+     - power of the 2.0 sign-off runs
+   * - G-1
+     - The refresh group's gate opened on the age tick or a refresh issue, but the row-group
+       pointer steps on the completion event. On an idle channel the completion lands about
+       tRFC + 7 cycles after the issue, with no tick and no issue, so the pointer stays and
+       the next refresh repeats its row group: 1,233 of 1,424 refreshes repeated in a
+       40,000-cycle run of the refresh channel alone, and row groups 1 to 127 passed the
+       retention time.
+     - serious
+     - Ages and pointers are two groups: the ages open on the tick, the cycle a refresh is
+       chosen or core reset, the pointers on a completion event or core reset.
+     - testbench refresh and workload runs with the die model's row-group check, gate
+       behaviour checks
+   * - G-2
+     - The window entries were listed without a reset, but the RTL clears them on core reset.
+       A gate opened only on insert keeps the old fields through a core reset, and the gated
+       netlist no longer matches the RTL.
+     - minor
+     - The entries' gate also opens on core reset.
+     - equivalence of the top's netlist, reset-value check
+   * - G-3
+     - Two enables were worded narrower than the loads. A response-queue entry also loads when
+       a later 64-byte quarter joins it, and a push-only gate returns quarters 1 to 3 as zero
+       with no error. The AXI4-Lite write address and data load on their own handshakes, so a
+       gate on the register write performs an address-first write at the old address.
+     - minor
+     - Enables named as signals: ``fill_target[i]``, a pop or core reset; the AW handshake and
+       the W handshake, each or ``csr_rst``.
+     - testbench 64-byte runs and AXI4-Lite runs, gate behaviour checks
+   * - G-4
+     - The strobe domain's scan chain links words behind different gates with as little as
+       11.9 ps of shift hold slack, so two gates 45 ps apart fail those links by up to 33 ps,
+       outside the padding that the budget counted.
+     - minor
+     - The word gates, capture flops and other strobe-domain flops form one skew group, with
+       every word clock within 5 ps of the capture flops' mean.
+     - partition sign-off hold in shift at FF, hold cells in the strobe region
+   * - G-5
+     - The plan missed the input stage's write data (``wrq_data``, ``move_data``, 896 flops),
+       which loads in every cycle and took 1.08 mW on a workload without writes.
+     - minor
+     - Gated, one gate per quarter register, opening while a write is offered or moving.
+     - sign-off power, testbench write runs
+   * - G-6
+     - A gate on a one-bit CSR saves nothing: a closed gate costs about as much as one flop's
+       clock pin, and it adds a tree sink.
+     - minor
+     - Only registers of four bits or more are gated.
+     - sign-off power by instance

@@ -846,6 +846,186 @@ Clock tree, power and scan
   ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test pin, and
   ``scan_en`` is buffered as a tree.
 
+Clock gating
+------------
+
+Release 2.0 gates the register groups that load under one enable and are wide enough to pay
+for a gate. In release 1.2 synthesis gave 5,292 of the partition's 5,614 flops and 4,497 of the
+top's 7,784 a load enable, built as a multiplexer in front of each flop, and every one of them
+was clocked in each cycle. Flops took 7.04 of the partition's 11.48 mW on the workload and
+the tree 3.00 mW, most of it in the groups below.
+
+Each gate is the kit's integrated clock gate behind ``etc_clock_gate``. Its latch takes the
+enable while the clock is low, and its test enable is ``scan_en``, so every gated flop shifts.
+The gated flops lose their multiplexer. A gate opens on its group's load enable, or on the
+load enable or the group's own synchronous reset where the group has a reset value. Bits with
+a reset value that load under another enable than the word beside them stay on the free clock,
+apart from it. A reset of one domain alone therefore reaches every register that has a reset
+value. Enables are launched by flops through at most a few gates, except where a group loads
+from a port (the compute request's write data), whose 470 ps input delay still leaves the
+enable well ahead of a gate's clock. A closed gate costs about as much as one flop's clock
+pin, so registers under four bits stay on the free clock with their multiplexers.
+
+Partition groups (activity is the enable's duty on the workload of release 1.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Bits
+     - Gates
+     - Enable
+     - Reset
+     - Activity
+   * - Write buffer entries (``u_write_buffer.entry``)
+     - ``core_clk``
+     - 16 x 144
+     - 16
+     - ``write_valid`` and ``write_entry`` = k
+     - none
+     - 0.0003 over all entries
+   * - Write buffer input (``write_data``)
+     - ``core_clk``
+     - 128
+     - 1
+     - ``wrq_valid``
+     - none
+     - 0.0003
+   * - Elastic-buffer words (``u_elastic_buffer.entry``)
+     - ``rx_clk``
+     - 12 x 144
+     - 12
+     - ``write_enable`` and ``write_select[i]``
+     - none, the lap bits stay free
+     - 0.040 each
+   * - Buffer read register (``read_data``)
+     - ``core_clk``
+     - 144
+     - 1
+     - ``read_enable``
+     - none
+     - 0.475
+   * - Syndrome stage (``syndrome``, ``syndrome_data``)
+     - ``core_clk``
+     - 144
+     - 1
+     - ``in_valid``
+     - none, valid, flush and slot stay free
+     - 0.475
+   * - Return data (``ret_data``)
+     - ``core_clk``
+     - 128
+     - 1
+     - ``syndrome_valid``
+     - none, slot and error stay free
+     - 0.475
+   * - Tag queue slots (``u_tag_queue.slot``)
+     - ``core_clk``
+     - 64 x 6
+     - 64
+     - ``push_valid`` and ``tail`` = j
+     - none
+     - 0.0074 each
+   * - Write data to the die (``tx_wdata``)
+     - ``core_clk``
+     - 144
+     - 1
+     - write issue, or ``core_rst``
+     - ``core_rst``
+     - 0.0003
+
+Top groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Bits
+     - Gates
+     - Enable
+     - Reset
+   * - Response queue data (``u_response_queue.entry_data``)
+     - ``core_clk``
+     - 3 x 512
+     - 3
+     - ``fill_target[i]`` (a new vector or a later 64-byte quarter joining it), a pop, or
+       core reset
+     - core reset
+   * - Window entries (``u_scheduler.entry``)
+     - ``core_clk``
+     - 16 x 30
+     - 16
+     - entry e takes a request, or core reset
+     - core reset
+   * - Refresh ages (``u_refresh.age``)
+     - ``core_clk``
+     - 4 x 96
+     - 4
+     - the channel's age tick, or a refresh chosen for issue (``choice_kind`` is an issue and
+       ``choice`` is not empty), or core reset
+     - core reset
+   * - Row-group pointers (``u_refresh.refresh_pointer``)
+     - ``core_clk``
+     - 4 x 112
+     - 4
+     - a completion event (``event_valid`` with ``event_kind`` a completion), or core reset
+     - core reset
+   * - Write data of the input stage (``u_input.wrq_data``, ``move_data``)
+     - ``core_clk``
+     - 7 x 128
+     - 7
+     - a write offered or moving, one gate per quarter register
+     - none
+   * - Reorder slot fields (``slot_channel``, ``slot_quarter``, ``slot_wide``, ``slot_write``)
+     - ``core_clk``
+     - 64 x 6
+     - 64
+     - slot allocated, or core reset
+     - core reset
+   * - Control and status registers (``u_csr`` configuration and schedule staging)
+     - ``csr_clk``
+     - about 130
+     - one per register of four bits or more
+     - the register's write (``write_perform`` and its address), or ``csr_rst``
+     - ``csr_rst``
+   * - AXI4-Lite write address, write data and strobe (``u_csr``)
+     - ``csr_clk``
+     - 12, 36
+     - 2
+     - the AW handshake, and the W handshake for data and strobe, or ``csr_rst``
+     - ``csr_rst``
+
+The tree builder treats each gate as a stage of the tree and places it at its group. The
+insertion and skew limits stand with the gates in the trees: 600 ps and 100 ps over every
+``core_clk`` register, partitions included, and 350 ps and 80 ps over each lane's capture
+flops.
+
+Strobe tree budget
+~~~~~~~~~~~~~~~~~~
+
+The buffer words load straight from the capture register, with no logic between. At FF the
+scan flop's clock-to-output is about 34 ps, and release 1.2 had at least 47.6 ps of hold
+slack from capture to word with every clock within a few ps. The gate and its buffer put the
+words' clock about 30 to 50 ps after a free capture flop if nothing balances them, which
+would use up that slack. The scan chain of the strobe domain also links words behind
+different gates, with as little as 11.9 ps of shift-mode hold slack in release 1.2, so the
+gates must agree with each other as well as with the capture flops.
+
+We therefore treat the twelve word gates, the capture flops and the other free flops of the
+domain as one skew group. The budget at FF is every word flop's clock within 5 ps of the
+capture flops' mean and of each other, and the capture flops within the port check's 30 ps of
+their mean, which the rx_data hold slack of 144.5 ps (release 1.2) easily allows. Any path
+left short is padded on the capture output or the chain link, and those cells are counted in
+the instance figures. Setup from capture to word has almost the whole cycle.
+
+The crossings keep their bounds. The write pointer, the lap bits and the stop flag stay on the
+free ``rx_clk``. A word is written at the same strobe edge as its pointer moves, at most the
+gate's delay later, and is read two ``core_clk`` cycles after that pointer has passed its
+first synchronizer stage, so the word path keeps its 640 ps bound with more than a cycle in
+hand. The eight Gray buses (640 ps, spread 120 ps) are unchanged.
+
 Size
 ----
 

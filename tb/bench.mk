@@ -6,7 +6,7 @@ TB_BUILD = $(BUILD)/tb
 # or is this one.
 TB_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 TB_TOP = kinross_etc_tb
-TB_RTL = rtl/common/etc_pkg.sv rtl/common/etc_sync.sv rtl/common/etc_reset_sync.sv \
+TB_RTL = rtl/common/etc_pkg.sv rtl/common/etc_sync.sv rtl/common/etc_reset_sync.sv rtl/common/etc_clock_gate.sv \
          $(sort $(wildcard rtl/models/*.sv)) $(sort $(wildcard rtl/channel/*.sv)) \
          $(sort $(wildcard rtl/top/*.sv))
 TB_FILES = tb/kinross_etc_tb_pkg.sv tb/etc_tb_edram_channel.sv tb/etc_tb_axi_master.sv \
