@@ -27,7 +27,7 @@ POPPY_FLAGS = --timescale 1ns/1ps --threads 1 --build-threads 1
 fault-files:
 	@mkdir -p $(FAULT_DIR)
 	@cd $(FAULT_ROOT) && { \
-	  echo rtl/common/etc_pkg.sv; echo rtl/common/etc_sync.sv; echo rtl/common/etc_reset_sync.sv; \
+	  echo rtl/common/etc_pkg.sv; echo rtl/common/etc_sync.sv; echo rtl/common/etc_reset_sync.sv; echo rtl/common/etc_clock_gate.sv; \
 	  ls rtl/models/*.sv rtl/channel/*.sv rtl/top/*.sv; \
 	  echo tb/kinross_etc_tb_pkg.sv; echo tb/etc_tb_edram_channel.sv; echo tb/etc_tb_axi_master.sv; \
 	  echo tb/kinross_etc_tb.sv; echo tests/faults/etc_fault_control.sv; } > $(FAULT_DIR)/files.f
