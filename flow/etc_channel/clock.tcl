@@ -27,7 +27,7 @@ set_propagated_clock [all_clocks]
 # TIMING REPAIR
 set known [instance_names]
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_hold 10
 puts "repair cells in regions: [join_regions_of_loads $known]"
 detailed_placement
 check_placement

@@ -20,7 +20,7 @@ set_propagated_clock [all_clocks]
 set known [instance_names]
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 15
+repair_hold 15
 puts "repair cells in regions: [join_regions_of_loads $known]"
 detailed_placement
 global_route -end_incremental

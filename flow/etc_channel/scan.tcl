@@ -44,8 +44,15 @@ foreach item [lrange $by_x $half end] {
 
 set chains {}
 set all_ordered {}
+# The strobe chain runs through the buffer words one gate at a time, because words behind
+# different gates see the clock a few ps apart and a chain link between them has little hold
+# slack in the shift mode.
 foreach {name clock members} [list 0 core_clk $west 1 core_clk $east 2 rx_clk $rx_flops] {
-  set order [keep_synchronizers_off_end [order_by_location $members]]
+  if {$clock eq "rx_clk"} {
+    set order [keep_synchronizers_off_end [order_by_clock_branch $members]]
+  } else {
+    set order [keep_synchronizers_off_end [order_by_location $members]]
+  }
   stitch_chain $order "scan_in\[$name\]" "scan_out\[$name\]" BUFx2_ASAP7_75t_R
   lappend chains $name $clock "scan_in\[$name\]" "scan_out\[$name\]" $order
   set all_ordered [concat $all_ordered $order]
@@ -54,7 +61,16 @@ foreach {name clock members} [list 0 core_clk $west 1 core_clk $east 2 rx_clk $r
 write_chains $::env(STAGE_DIR)/chains.txt $chains
 
 # SCAN ENABLE TREE
-lassign [build_enable_tree scan_en $all_ordered 24 16 BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+# The clock gates whose test pin is on scan_en join the tree after the flops.
+set scan_en_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+set gates {}
+foreach gate [clock_gates] {
+  if {[[$gate findITerm SE] getNet] eq $scan_en_net} {
+    [$gate findITerm SE] disconnect
+    lappend gates $gate
+  }
+}
+lassign [build_enable_tree scan_en [concat $all_ordered $gates] 24 16 BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
   BUFx12f_ASAP7_75t_R] leaves branches
 puts "scan enable tree: 1 root, $branches branches, $leaves leaves"
 

@@ -320,7 +320,7 @@ read_mode_constraints $timing_modes $::env(SDC_FILE)
 # TIMING REPAIR
 # Setup at the slow corner, then hold at the fast one.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement
 global_connect

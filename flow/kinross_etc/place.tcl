@@ -86,7 +86,16 @@ foreach inst [$block getInsts] {
     lappend scan_flops $inst
   }
 }
-lassign [build_enable_tree scan_en [order_by_location $scan_flops] 24 16 BUFx4f_ASAP7_75t_R \
+# The clock gates whose test pin is on scan_en join the tree after the flops.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set gates {}
+foreach gate [clock_gates] {
+  if {[[$gate findITerm SE] getNet] eq $scan_en_net} {
+    [$gate findITerm SE] disconnect
+    lappend gates $gate
+  }
+}
+lassign [build_enable_tree scan_en [concat [order_by_location $scan_flops] $gates] 24 16 BUFx4f_ASAP7_75t_R \
   BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R] leaves branches
 puts "scan enable tree: 1 root, $branches branches, $leaves leaves"
 
@@ -124,8 +133,25 @@ if {$tsv_buffers != [llength $tsv_ports]} {
   error "[llength $tsv_ports] TSV ports, but $tsv_buffers port buffers"
 }
 puts "TSV ports: [llength $tsv_ports], each with its buffer"
+# BUFFERS ON THE SPREAD PLACEMENT
+# Timing-driven placement buffers the nets while the cells still overlap and against the
+# unbuffered netlist's timing, 1.9 ns short, and keeps those buffers (11,322 of them at run 39).
+# They come out, and repair works again from the drivers' and loads' places: 1,500 fewer cells
+# and a better slack (record cell_counts).
+set placement_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match rebuffer* [$inst getName]]} {
+    lappend placement_buffers [$inst getName]
+  }
+}
+puts "placement buffers removed: [llength $placement_buffers]"
+if {[llength $placement_buffers] > 0} {
+  remove_buffers {*}$placement_buffers
+}
 repair_design
 read_mode_constraints $timing_modes $::env(SDC_FILE)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
 
 # LEGALIZATION
 detailed_placement

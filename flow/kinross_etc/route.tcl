@@ -18,7 +18,7 @@ read_mode_constraints $timing_modes $::env(SDC_FILE)
 # than the views do lie inside the partitions, which keep 15 ps of their own.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -31,9 +31,9 @@ foreach inst $flops {
     lappend csr_flops $inst
   }
 }
-set csr_net [[[lindex $csr_flops 0] findITerm CLK] getNet]
+set csr_net [clock_root_net [lindex $csr_flops 0]]
 foreach inst $csr_flops {
-  if {[[$inst findITerm CLK] getNet] ne $csr_net} {
+  if {[clock_root_net $inst] ne $csr_net} {
     error "scan flop [$inst getName] is on neither core_clk nor csr_clk"
   }
 }

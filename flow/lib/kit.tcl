@@ -70,3 +70,18 @@ proc read_mode_constraints {modes file} {
   }
   set_mode [lindex $modes 0]
 }
+
+# Hold repair may take the kit's delay cells, which give two to three times the delay of the
+# smallest buffer for about the same area, so that a long pad takes fewer cells. They stay
+# barred elsewhere, so that setup repair never takes them for buffers.
+proc repair_hold {margin} {
+  set delay_cells {}
+  foreach vt {L R} {
+    foreach size {1 2 3 4} {
+      lappend delay_cells HB${size}xp67_ASAP7_75t_$vt
+    }
+  }
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+}

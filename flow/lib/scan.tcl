@@ -60,15 +60,61 @@ proc swap_scan_flops {} {
   return $swapped
 }
 
+# The net that a flop's clock comes from: its clock pin's net, or the clock net ahead of the
+# clock gate that drives it.
+proc clock_root_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm CLK] getNet]
+    }
+  }
+  return $net
+}
+
 proc scan_flops_on {flops clock_port} {
   set net [[[ord::get_db_block] findBTerm $clock_port] getNet]
   set result {}
   foreach inst $flops {
-    if {[[$inst findITerm CLK] getNet] eq $net} {
+    if {[clock_root_net $inst] eq $net} {
       lappend result $inst
     }
   }
   return $result
+}
+
+proc clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# The flops on the free clock first, then those behind each gate in turn, each group in
+# serpentine order. Only the links between groups then cross branches of the clock tree.
+proc order_by_clock_branch {insts} {
+  set groups {}
+  foreach inst $insts {
+    dict lappend groups [[$inst findITerm CLK] getNet] $inst
+  }
+  set free {}
+  set gated {}
+  dict for {net members} $groups {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      lappend gated [list [[$driver getInst] getName] $members]
+    } else {
+      set free [concat $free $members]
+    }
+  }
+  set order [order_by_location $free]
+  foreach item [lsort -dictionary -index 0 $gated] {
+    set order [concat $order [order_by_location [lindex $item 1]]]
+  }
+  return $order
 }
 
 # Serpentine through vertical strips from the north end of the westmost one. The strip width
