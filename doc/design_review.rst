@@ -582,9 +582,10 @@ that assume a strobe within its specification.
        hold fails on about 1,740 paths a lane, or the tree delays the capture flops out of
        the port check's window.
      - serious
-     - The strobe tree is budgeted (Kinross-ETC design, Strobe tree budget): the word gates,
-       the capture flops and the domain's other flops form one skew group, and any padding is
-       counted in the instance figures.
+     - The strobe tree was budgeted as one skew group. The words then stayed ungated, because
+       the sign-off's simulator gave a gated word the beat captured at the same edge after a
+       zero-delay strobe edge of the locked testbench (T-6), so capture to word keeps release
+       1.2's structure and no padding is added (Kinross-ETC design, Strobe domain).
      - partition sign-off hold at FF and port check, rx_clk check, cells by class
    * - E3-3
      - The plan allowed a shift-mode constraint to remove the hold padding on the TSV read
@@ -644,8 +645,7 @@ that assume a strobe within its specification.
        11.9 ps of shift hold slack, so two gates 45 ps apart fail those links by up to 33 ps,
        outside the padding that the budget counted.
      - minor
-     - The word gates, capture flops and other strobe-domain flops form one skew group, with
-       every word clock within 5 ps of the capture flops' mean.
+     - No gate in the strobe domain (T-6), so no chain link crosses gated branches there.
      - partition sign-off hold in shift at FF, hold cells in the strobe region
    * - G-5
      - The plan missed the input stage's write data (``wrq_data``, ``move_data``, 896 flops),
@@ -659,3 +659,17 @@ that assume a strobe within its specification.
      - minor
      - Only registers of four bits or more are gated.
      - sign-off power by instance
+   * - T-6
+     - With the elastic-buffer words gated, the testbench's ``sparse`` run (seed 6) returned
+       four quarters with another beat's data at cycle 4,390. The strobe model's catch-up delay
+       ends on its grid with a delay of 0, and the rx_clk edge that follows is handled where
+       the sign-off's simulator updates the capture register before it evaluates the gated
+       clock, so word 8 of a lane took the beat captured at that edge. A 12-word reproduction
+       gave 23,744 mismatches with zero delays and none without; the four-state simulator
+       passes all twelve runs on the gated RTL.
+     - minor
+     - The words keep their load multiplexers on the free strobe clock. The testbench is
+       locked, and the simulator's order is not the silicon's, but the sign-off judges in that
+       simulator. About 1.7 mW a partition and 1,728 multiplexers a lane stay (Kinross-ETC
+       design, Strobe domain).
+     - testbench ``sparse`` on the RTL and netlists

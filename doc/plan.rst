@@ -892,13 +892,6 @@ Partition groups (activity is the enable's duty on the workload of release 1.2):
      - ``wrq_valid``
      - none
      - 0.0003
-   * - Elastic-buffer words (``u_elastic_buffer.entry``)
-     - ``rx_clk``
-     - 12 x 144
-     - 12
-     - ``write_enable`` and ``write_select[i]``
-     - none, the lap bits stay free
-     - 0.040 each
    * - Buffer read register (``read_data``)
      - ``core_clk``
      - 144
@@ -976,8 +969,9 @@ Top groups:
      - ``core_clk``
      - 7 x 128
      - 7
-     - a write offered or moving, one gate per quarter register
-     - none
+     - a write offered (``cmp_req_valid`` and ``cmp_req_write``) or moving, or core reset;
+       the last move register only while a write is offered and none moves
+     - core reset
    * - Reorder slot fields (``slot_channel``, ``slot_quarter``, ``slot_wide``, ``slot_write``)
      - ``core_clk``
      - 64 x 6
@@ -1002,29 +996,24 @@ insertion and skew limits stand with the gates in the trees: 600 ps and 100 ps o
 ``core_clk`` register, partitions included, and 350 ps and 80 ps over each lane's capture
 flops.
 
-Strobe tree budget
-~~~~~~~~~~~~~~~~~~
+Strobe domain
+~~~~~~~~~~~~~
 
-The buffer words load straight from the capture register, with no logic between. At FF the
-scan flop's clock-to-output is about 34 ps, and release 1.2 had at least 47.6 ps of hold
-slack from capture to word with every clock within a few ps. The gate and its buffer put the
-words' clock about 30 to 50 ps after a free capture flop if nothing balances them, which
-would use up that slack. The scan chain of the strobe domain also links words behind
-different gates, with as little as 11.9 ps of shift-mode hold slack in release 1.2, so the
-gates must agree with each other as well as with the capture flops.
+The elastic-buffer words stay on the free ``rx_clk`` with their load multiplexers. The
+testbench's strobe model can raise ``rx_clk`` after a zero delay, and the sign-off's simulator
+then updates the capture register before it evaluates a gated clock, so a gated word took the
+beat captured at that same edge (one word a lane in the ``sparse`` run). The simulator of the
+team's four-state runs does not show this, and the silicon would not either, but the
+sign-off's bench runs in the first simulator and is locked. Nothing else in the strobe domain
+is gated, so its tree, the capture flops' port window and the chain links keep release 1.2's
+structure, and the budget that a gated word would have needed (the words, the capture flops
+and the other strobe flops as one skew group at FF) is not used.
 
-We therefore treat the twelve word gates, the capture flops and the other free flops of the
-domain as one skew group. The budget at FF is every word flop's clock within 5 ps of the
-capture flops' mean and of each other, and the capture flops within the port check's 30 ps of
-their mean, which the rx_data hold slack of 144.5 ps (release 1.2) easily allows. Any path
-left short is padded on the capture output or the chain link, and those cells are counted in
-the instance figures. Setup from capture to word has almost the whole cycle.
-
-The crossings keep their bounds. The write pointer, the lap bits and the stop flag stay on the
-free ``rx_clk``. A word is written at the same strobe edge as its pointer moves, at most the
-gate's delay later, and is read two ``core_clk`` cycles after that pointer has passed its
-first synchronizer stage, so the word path keeps its 640 ps bound with more than a cycle in
-hand. The eight Gray buses (640 ps, spread 120 ps) are unchanged.
+The crossings keep their bounds. The write pointer, the lap bits, the stop flag and the words
+stay on the free ``rx_clk``, and the eight Gray buses (640 ps, spread 120 ps) are unchanged.
+On ``core_clk`` the read register is gated by ``read_enable``, which leaves the word path's
+640 ps bound as it was, because the bound ignores clock latency and the word is read two
+cycles after its pointer has passed the first synchronizer stage.
 
 Size
 ----

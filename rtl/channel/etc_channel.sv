@@ -106,6 +106,7 @@ module etc_channel
   etc_elastic_buffer u_elastic_buffer (
     .rx_clk       (rx_clk),
     .rx_reset     (rx_reset),
+    .scan_en      (scan_en),
     .write_valid  (beat_valid),
     .write_data   (beat_data),
     .core_clk     (core_clk),
@@ -125,6 +126,7 @@ module etc_channel
   etc_tag_queue u_tag_queue (
     .core_clk   (core_clk),
     .core_rst   (core_rst),
+    .scan_en    (scan_en),
     .push_valid (tag_push),
     .push_slot  (tag_slot),
     .beat_valid (read_valid),
@@ -139,6 +141,7 @@ module etc_channel
   etc_ecc_decoder u_ecc_decoder (
     .core_clk    (core_clk),
     .core_rst    (core_rst),
+    .scan_en     (scan_en),
     .in_valid    (pop_valid),
     .in_flush    (pop_flush),
     .late_flush  (late_flush),
@@ -165,6 +168,7 @@ module etc_channel
   etc_write_buffer u_write_buffer (
     .core_clk      (core_clk),
     .core_rst      (core_rst),
+    .scan_en       (scan_en),
     .wrq_valid     (wrq_valid),
     .wrq_entry     (wrq_entry),
     .wrq_data      (wrq_data),
@@ -175,6 +179,7 @@ module etc_channel
   etc_command_issue u_command_issue (
     .core_clk       (core_clk),
     .core_rst       (core_rst),
+    .scan_en        (scan_en),
     .iss_valid      (iss_valid),
     .iss_write      (iss_write),
     .iss_sub        (iss_sub),
@@ -200,10 +205,11 @@ module etc_channel
   );
 
   // SCAN
-  // Chains are stitched in the layout, which replaces this tie.
+  // Chains are stitched in the layout, which replaces this tie. scan_en also holds every clock
+  // gate open.
   logic unused_scan;
 
-  assign unused_scan = ^{scan_en, scan_mode, scan_in};
+  assign unused_scan = ^{scan_mode, scan_in};
   assign scan_out = '0;
 
 endmodule

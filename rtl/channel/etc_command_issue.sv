@@ -4,6 +4,7 @@ module etc_command_issue
 (
   input  logic               core_clk,
   input  logic               core_rst,
+  input  logic               scan_en,
 
   input  logic               iss_valid,
   input  logic               iss_write,
@@ -47,7 +48,10 @@ module etc_command_issue
   logic [TRFC_W-1:0]  refresh_time;
 
   logic               access_forward;
+  logic               write_issue;
   logic [CMD_W-1:0]   command;
+  logic               tx_wdata_enable;
+  logic               tx_wdata_clock;
 
   logic [TIMER_W-1:0]   timer [SUBARRAYS];
   logic [SUBARRAYS-1:0] refreshing;
@@ -96,6 +100,7 @@ module etc_command_issue
   // then flushes with an error. Writes go out whatever the lane state, because the command
   // side does not depend on the strobe and the top has already completed them.
   assign access_forward = access_valid & (lane_up | access_write);
+  assign write_issue = access_forward & access_write;
   assign tag_push = access_valid & ~access_write;
   assign tag_slot = access_slot;
   assign write_entry = access_wbuf;
@@ -117,14 +122,31 @@ module etc_command_issue
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       tx_cmd <= '0;
-      tx_wdata <= '0;
     end else begin
       tx_cmd <= command;
-      if (access_forward & access_write) begin
-        tx_wdata <= write_codeword;
-      end
     end
   end
+
+  // WRITE DATA TO THE DIE
+  // The gate also opens in reset, so that tx_wdata clears with the rest of the core domain.
+  assign tx_wdata_enable = write_issue | core_rst;
+
+  etc_clock_gate u_tx_wdata_gate (
+    .clk         (core_clk),
+    .enable      (tx_wdata_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tx_wdata_clock)
+  );
+
+  always_ff @(posedge tx_wdata_clock) begin
+    if (core_rst) begin
+      tx_wdata <= '0;
+    end else begin
+      tx_wdata <= write_codeword;
+    end
+  end
+
+  gate_open_in_reset_tx_wdata: assert property (@(posedge core_clk) core_rst |-> tx_wdata_enable);
 
   // SUBARRAY TIMERS
   // A timer is loaded on the edge that puts its command on tx_cmd. A new command may

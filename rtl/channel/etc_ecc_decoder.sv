@@ -4,6 +4,7 @@ module etc_ecc_decoder
 (
   input  logic                 core_clk,
   input  logic                 core_rst,
+  input  logic                 scan_en,
   input  logic                 in_valid,
   input  logic                 in_flush,      // return the slot with an error, ignore the word
   input  logic                 late_flush,    // return the word in the syndrome stage with an error
@@ -39,6 +40,8 @@ module etc_ecc_decoder
   logic [SLOT_W-1:0]        syndrome_slot;
   logic [1:0][CHECK_W-1:0]  syndrome;
   logic [QUARTER_W-1:0]     syndrome_data;
+  logic                     syndrome_clock;
+  logic                     return_clock;
 
   logic [1:0][DATA_W-1:0]   flip;
   logic [1:0]               check_bit_error;
@@ -68,12 +71,17 @@ module etc_ecc_decoder
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (in_valid) begin
-      for (int h = 0; h < 2; h++) begin
-        syndrome[h] <= computed_check[h] ^ in_codeword[h*HALF_CODE_W + DATA_W +: CHECK_W];
-        syndrome_data[h*DATA_W +: DATA_W] <= in_codeword[h*HALF_CODE_W +: DATA_W];
-      end
+  etc_clock_gate u_syndrome_gate (
+    .clk         (core_clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (syndrome_clock)
+  );
+
+  always_ff @(posedge syndrome_clock) begin
+    for (int h = 0; h < 2; h++) begin
+      syndrome[h] <= computed_check[h] ^ in_codeword[h*HALF_CODE_W + DATA_W +: CHECK_W];
+      syndrome_data[h*DATA_W +: DATA_W] <= in_codeword[h*HALF_CODE_W +: DATA_W];
     end
   end
 
@@ -115,10 +123,15 @@ module etc_ecc_decoder
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (syndrome_valid) begin
-      ret_data <= corrected_data;
-    end
+  etc_clock_gate u_return_gate (
+    .clk         (core_clk),
+    .enable      (syndrome_valid),
+    .test_enable (scan_en),
+    .gated_clk   (return_clock)
+  );
+
+  always_ff @(posedge return_clock) begin
+    ret_data <= corrected_data;
   end
 
 endmodule

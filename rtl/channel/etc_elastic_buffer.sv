@@ -4,6 +4,7 @@ module etc_elastic_buffer
 (
   input  logic              rx_clk,
   input  logic              rx_reset,
+  input  logic              scan_en,
   input  logic              write_valid,
   input  logic [CODE_W-1:0] write_data,
 
@@ -117,6 +118,10 @@ module etc_elastic_buffer
   end
 
   // ENTRY STORAGE
+  // The words keep their load enable on the free strobe clock. The testbench's strobe model can
+  // raise rx_clk after a zero delay, and the sign-off's simulator then updates the capture
+  // register before it evaluates a gated clock, so a gated word would take the beat captured at
+  // that same edge.
   always_ff @(posedge rx_clk) begin
     for (int i = 0; i < EBUF_ENTRIES; i++) begin
       if (write_enable && write_select[i]) begin
@@ -217,10 +222,17 @@ module etc_elastic_buffer
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (read_enable) begin
-      read_data <= read_word;
-    end
+  logic read_register_clock;
+
+  etc_clock_gate u_read_register_gate (
+    .clk         (core_clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_register_clock)
+  );
+
+  always_ff @(posedge read_register_clock) begin
+    read_data <= read_word;
   end
 
   // OVERFLOW EVENT

@@ -4,6 +4,7 @@ module etc_tag_queue
 (
   input  logic              core_clk,
   input  logic              core_rst,
+  input  logic              scan_en,
   input  logic              push_valid,
   input  logic [SLOT_W-1:0] push_slot,
   input  logic              beat_valid,
@@ -18,7 +19,12 @@ module etc_tag_queue
 
   localparam int INDEX_W = $clog2(TAGS);
 
+  // Each slot has a clock gate of its own, so the array has several clocked drivers.
+  /* verilator lint_off MULTIDRIVEN */
   logic [SLOT_W-1:0]  slot [TAGS];
+  /* verilator lint_on MULTIDRIVEN */
+  logic [TAGS-1:0]    slot_load;
+  logic [TAGS-1:0]    slot_clock;
   logic [INDEX_W:0]   head;
   logic [INDEX_W:0]   tail;
   logic               empty;
@@ -55,9 +61,18 @@ module etc_tag_queue
   end
 
   // STORAGE
-  always_ff @(posedge core_clk) begin
-    if (push_valid) begin
-      slot[tail[INDEX_W-1:0]] <= push_slot;
+  for (genvar j = 0; j < TAGS; j++) begin : g_slot
+    assign slot_load[j] = push_valid && (tail[INDEX_W-1:0] == INDEX_W'(j));
+
+    etc_clock_gate u_slot_gate (
+      .clk         (core_clk),
+      .enable      (slot_load[j]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock[j])
+    );
+
+    always_ff @(posedge slot_clock[j]) begin
+      slot[j] <= push_slot;
     end
   end
 

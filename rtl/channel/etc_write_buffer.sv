@@ -4,6 +4,7 @@ module etc_write_buffer
 (
   input  logic                 core_clk,
   input  logic                 core_rst,
+  input  logic                 scan_en,
   input  logic                 wrq_valid,
   input  logic [WBUF_W-1:0]    wrq_entry,
   input  logic [QUARTER_W-1:0] wrq_data,
@@ -11,11 +12,17 @@ module etc_write_buffer
   output logic [CODE_W-1:0]    read_codeword
 );
 
-  logic [CODE_W-1:0]    entry [WBUF_ENTRIES];
-  logic                 write_valid;
-  logic [WBUF_W-1:0]    write_entry;
-  logic [QUARTER_W-1:0] write_data;
-  logic [CODE_W-1:0]    write_codeword;
+  // Each entry has a clock gate of its own, so the array has several clocked drivers.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [CODE_W-1:0]       entry [WBUF_ENTRIES];
+  /* verilator lint_on MULTIDRIVEN */
+  logic [WBUF_ENTRIES-1:0] entry_load;
+  logic [WBUF_ENTRIES-1:0] entry_clock;
+  logic                    write_valid;
+  logic [WBUF_W-1:0]       write_entry;
+  logic [QUARTER_W-1:0]    write_data;
+  logic                    write_data_clock;
+  logic [CODE_W-1:0]       write_codeword;
 
   // INPUT REGISTER
   always_ff @(posedge core_clk) begin
@@ -28,10 +35,16 @@ module etc_write_buffer
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (wrq_valid) begin
-      write_data <= wrq_data;
-    end
+  // This gate takes its enable from the port, which the top launches from a register.
+  etc_clock_gate u_write_data_gate (
+    .clk         (core_clk),
+    .enable      (wrq_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock) begin
+    write_data <= wrq_data;
   end
 
   // ENCODER
@@ -42,9 +55,18 @@ module etc_write_buffer
   );
 
   // ENTRY STORAGE
-  always_ff @(posedge core_clk) begin
-    if (write_valid) begin
-      entry[write_entry] <= write_codeword;
+  for (genvar k = 0; k < WBUF_ENTRIES; k++) begin : g_entry
+    assign entry_load[k] = write_valid && (write_entry == WBUF_W'(k));
+
+    etc_clock_gate u_entry_gate (
+      .clk         (core_clk),
+      .enable      (entry_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock[k])
+    );
+
+    always_ff @(posedge entry_clock[k]) begin
+      entry[k] <= write_codeword;
     end
   end
 

@@ -4,6 +4,7 @@ module etc_access_control
 (
   input  logic                                core_clk,
   input  logic                                core_rst,
+  input  logic                                scan_en,
 
   // compute request port
   input  logic                                cmp_req_valid,
@@ -76,6 +77,7 @@ module etc_access_control
   etc_access_input u_input (
     .core_clk            (core_clk),
     .core_rst            (core_rst),
+    .scan_en             (scan_en),
     .cmp_req_valid       (cmp_req_valid),
     .cmp_req_ready       (cmp_req_ready),
     .cmp_req_write       (cmp_req_write),
@@ -126,6 +128,7 @@ module etc_access_control
   etc_access_scheduler u_scheduler (
     .core_clk            (core_clk),
     .core_rst            (core_rst),
+    .scan_en             (scan_en),
     .cfg_trc             (cfg_trc),
     .cfg_trrd            (cfg_trrd),
     .lane_up             (lane_up),
@@ -214,6 +217,7 @@ module etc_access_control
     etc_refresh_channel u_refresh (
       .core_clk          (core_clk),
       .core_rst          (core_rst),
+      .scan_en           (scan_en),
       .init_done         (init_done),
       .age_tick          (age_tick),
       .window_ticks      (window_ticks),

@@ -4,6 +4,7 @@ module etc_access_input
 (
   input  logic                                core_clk,
   input  logic                                core_rst,
+  input  logic                                scan_en,
 
   // compute request port
   input  logic                                cmp_req_valid,
@@ -269,47 +270,111 @@ module etc_access_input
   end
 
   // WRITE QUARTERS
-  // Data and entry registers follow the port whenever no 64-byte write is moving its quarters,
-  // and only wrq_valid depends on the acceptance.
+  // Entry registers follow the port whenever no 64-byte write is moving its quarters, and only
+  // wrq_valid depends on the acceptance.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       wrq_valid <= '0;
       wrq_entry <= '0;
-      wrq_data <= '0;
       move_count <= '0;
       move_channel <= '0;
       move_block <= '0;
-      move_data <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (moving && move_channel == 2'(c)) begin
           wrq_valid[c] <= 1'b1;
           wrq_entry[c] <= {move_block, 2'd0 - move_count};
-          wrq_data[c] <= move_data[0];
         end else if (interleave) begin
           wrq_valid[c] <= accept_write && accept_channel == 2'(c);
           wrq_entry[c] <= {block_candidate[c], 2'b00};
-          wrq_data[c] <= cmp_req_wdata[QUARTER_W-1:0];
         end else begin
           wrq_valid[c] <= accept_write;
           wrq_entry[c] <= narrow_candidate;
-          wrq_data[c] <= cmp_req_wdata[c*QUARTER_W +: QUARTER_W];
         end
       end
 
       if (moving) begin
         move_count <= move_count - 2'd1;
-        move_data[0] <= move_data[1];
-        move_data[1] <= move_data[2];
       end else begin
         move_count <= (accept_write && interleave) ? 2'd3 : 2'd0;
         move_channel <= accept_channel;
         move_block <= block_candidate[accept_channel];
-        for (int k = 0; k < 3; k++) begin
-          move_data[k] <= cmp_req_wdata[(k+1)*QUARTER_W +: QUARTER_W];
-        end
       end
     end
+  end
+
+  // WRITE DATA
+  // Each quarter register is clocked only while a write is offered or moving. Every reader
+  // takes wrq_data under wrq_valid, which is set only after one of those cycles, so the
+  // values loaded in the other cycles were never used. The enable comes from the request
+  // port, whose data the registers take.
+  logic                        write_offered;
+  logic [CHANNELS-1:0]         wrq_data_enable;
+  logic [CHANNELS-1:0]         wrq_data_clk;
+  logic [2:0]                  move_data_enable;
+  logic [2:0]                  move_data_clk;
+  logic [2:0][QUARTER_W-1:0]   move_data_update;
+
+  assign write_offered = cmp_req_valid & cmp_req_write;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_wrq_data
+    assign wrq_data_enable[c] = write_offered | moving | core_rst;
+
+    etc_clock_gate u_wrq_data_gate (
+      .clk         (core_clk),
+      .enable      (wrq_data_enable[c]),
+      .test_enable (scan_en),
+      .gated_clk   (wrq_data_clk[c])
+    );
+
+    always_ff @(posedge wrq_data_clk[c]) begin
+      if (core_rst) begin
+        wrq_data[c] <= '0;
+      end else if (moving && move_channel == 2'(c)) begin
+        wrq_data[c] <= move_data[0];
+      end else if (interleave) begin
+        wrq_data[c] <= cmp_req_wdata[QUARTER_W-1:0];
+      end else begin
+        wrq_data[c] <= cmp_req_wdata[c*QUARTER_W +: QUARTER_W];
+      end
+    end
+
+    // Edges at which the reset is still unknown after power-up are not judged.
+    gate_open_in_reset_wrq_data: assert property (@(posedge core_clk) core_rst !== 1'b1 || wrq_data_enable[c]);
+  end
+
+  // The last quarter holds while the quarters move down.
+  assign move_data_enable[0] = write_offered | moving | core_rst;
+  assign move_data_enable[1] = write_offered | moving | core_rst;
+  assign move_data_enable[2] = (write_offered & ~moving) | core_rst;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      move_data_update[k] = cmp_req_wdata[(k+1)*QUARTER_W +: QUARTER_W];
+    end
+    if (moving) begin
+      move_data_update[0] = move_data[1];
+      move_data_update[1] = move_data[2];
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_move_data
+    etc_clock_gate u_move_data_gate (
+      .clk         (core_clk),
+      .enable      (move_data_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (move_data_clk[k])
+    );
+
+    always_ff @(posedge move_data_clk[k]) begin
+      if (core_rst) begin
+        move_data[k] <= '0;
+      end else begin
+        move_data[k] <= move_data_update[k];
+      end
+    end
+
+    gate_open_in_reset_move_data: assert property (@(posedge core_clk) core_rst !== 1'b1 || move_data_enable[k]);
   end
 
   // ASSERTIONS

@@ -4,6 +4,7 @@ module etc_access_scheduler
 (
   input  logic                                            core_clk,
   input  logic                                            core_rst,
+  input  logic                                            scan_en,
 
   input  logic [TRC_W-1:0]                                cfg_trc,
   input  logic [TRRD_W-1:0]                               cfg_trrd,
@@ -450,7 +451,6 @@ module etc_access_scheduler
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       entry_valid <= '0;
-      entry <= '0;
       entry_table <= '0;
       entry_blocked <= '0;
       entry_order <= '0;
@@ -459,7 +459,6 @@ module etc_access_scheduler
       for (int e = 0; e < WINDOW; e++) begin
         if (insert_select[e]) begin
           entry_valid[e] <= 1'b1;
-          entry[e] <= entering;
           entry_table[e] <= insert_table;
           entry_blocked[e] <= insert_blocked;
         end else begin
@@ -483,6 +482,32 @@ module etc_access_scheduler
         end
       end
     end
+  end
+
+  // ENTRY FIELDS
+  logic [WINDOW-1:0] entry_enable;
+  logic [WINDOW-1:0] entry_clk;
+
+  for (genvar e = 0; e < WINDOW; e++) begin : g_entry
+    assign entry_enable[e] = insert_select[e] | core_rst;
+
+    etc_clock_gate u_entry_gate (
+      .clk         (core_clk),
+      .enable      (entry_enable[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      if (core_rst) begin
+        entry[e] <= '0;
+      end else begin
+        entry[e] <= entering;
+      end
+    end
+
+    // Edges at which the reset is still unknown after power-up are not judged.
+    gate_open_in_reset_entry: assert property (@(posedge core_clk) core_rst !== 1'b1 || entry_enable[e]);
   end
 
   // STARVATION GUARD

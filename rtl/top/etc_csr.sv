@@ -6,6 +6,7 @@ module etc_csr
   input  logic                 core_rst,
   input  logic                 csr_clk,
   input  logic                 csr_rst,
+  input  logic                 scan_en = 1'b0,  // unit testbenches leave it open
   input  logic                 csr_output_block,
   input  logic                 axi_awvalid,
   output logic                 axi_awready,
@@ -124,21 +125,15 @@ module etc_csr
   always_ff @(posedge csr_clk) begin
     if (csr_rst) begin
       write_address_held <= 1'b0;
-      write_address <= '0;
       write_data_held <= 1'b0;
-      write_data <= '0;
-      write_strobe <= '0;
       write_response_valid <= 1'b0;
       write_response <= RESPONSE_OKAY;
     end else begin
       if (axi_awvalid && axi_awready) begin
         write_address_held <= 1'b1;
-        write_address <= axi_awaddr;
       end
       if (axi_wvalid && axi_wready) begin
         write_data_held <= 1'b1;
-        write_data <= axi_wdata;
-        write_strobe <= axi_wstrb;
       end
       if (write_perform && !write_commit) begin
         write_response_valid <= 1'b1;
@@ -156,50 +151,223 @@ module etc_csr
     end
   end
 
+  // WRITE ADDRESS AND DATA
+  logic write_address_enable;
+  logic write_address_clk;
+  logic write_data_enable;
+  logic write_data_clk;
+
+  assign write_address_enable = (axi_awvalid & axi_awready) | csr_rst;
+  assign write_data_enable = (axi_wvalid & axi_wready) | csr_rst;
+
+  etc_clock_gate u_write_address_gate (
+    .clk         (csr_clk),
+    .enable      (write_address_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_address_clk)
+  );
+
+  always_ff @(posedge write_address_clk) begin
+    if (csr_rst) begin
+      write_address <= '0;
+    end else begin
+      write_address <= axi_awaddr;
+    end
+  end
+
+  etc_clock_gate u_write_data_gate (
+    .clk         (csr_clk),
+    .enable      (write_data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    if (csr_rst) begin
+      write_data <= '0;
+      write_strobe <= '0;
+    end else begin
+      write_data <= axi_wdata;
+      write_strobe <= axi_wstrb;
+    end
+  end
+
+  // Edges at which the reset is still unknown after power-up are not judged.
+  gate_open_in_reset_write_address: assert property (@(posedge csr_clk) csr_rst !== 1'b1 || write_address_enable);
+  gate_open_in_reset_write_data: assert property (@(posedge csr_clk) csr_rst !== 1'b1 || write_data_enable);
+
   // CONFIGURATION REGISTERS
   // These drive core logic directly. csr_clk is core_clk divided by two with aligned edges,
-  // so the paths are timed and need no synchronizer.
+  // so the paths are timed and need no synchronizer. Registers under four bits keep the free
+  // clock.
   always_ff @(posedge csr_clk) begin
     if (csr_rst) begin
       cfg_interleave <= 1'b0;
-      cfg_trc <= TRC_W'(TRC_RESET);
       cfg_trrd <= TRRD_W'(TRRD_RESET);
-      cfg_trfc <= TRFC_W'(TRFC_RESET);
-      cfg_ref_deadline <= AGE_W'(DEADLINE_RESET);
-      cfg_slot_cycles <= 8'(SLOT_CYCLES_RESET);
-      sched_lo <= '0;
-      sched_hi <= '0;
     end else if (write_perform) begin
       case (write_address)
         ADDRESS_CTRL: cfg_interleave <= write_merged[0];
-        ADDRESS_TRC: cfg_trc <= write_merged[TRC_W-1:0];
         ADDRESS_TRRD: cfg_trrd <= write_merged[TRRD_W-1:0];
-        ADDRESS_TRFC: cfg_trfc <= write_merged[TRFC_W-1:0];
-        ADDRESS_REF_DEADLINE: cfg_ref_deadline <= write_merged[AGE_W-1:0];
-        ADDRESS_SLOT_CYCLES: cfg_slot_cycles <= write_merged[7:0];
-        ADDRESS_SCHED_LO: sched_lo <= write_merged;
-        ADDRESS_SCHED_HI: sched_hi <= write_merged;
         default: ;
       endcase
     end
   end
 
+  logic cfg_trc_enable;
+  logic cfg_trc_clk;
+  logic cfg_trfc_enable;
+  logic cfg_trfc_clk;
+  logic cfg_ref_deadline_enable;
+  logic cfg_ref_deadline_clk;
+  logic cfg_slot_cycles_enable;
+  logic cfg_slot_cycles_clk;
+  logic sched_lo_enable;
+  logic sched_lo_clk;
+  logic sched_hi_enable;
+  logic sched_hi_clk;
+
+  assign cfg_trc_enable = (write_perform && write_address == ADDRESS_TRC) | csr_rst;
+  assign cfg_trfc_enable = (write_perform && write_address == ADDRESS_TRFC) | csr_rst;
+  assign cfg_ref_deadline_enable = (write_perform && write_address == ADDRESS_REF_DEADLINE) | csr_rst;
+  assign cfg_slot_cycles_enable = (write_perform && write_address == ADDRESS_SLOT_CYCLES) | csr_rst;
+  assign sched_lo_enable = (write_perform && write_address == ADDRESS_SCHED_LO) | csr_rst;
+  assign sched_hi_enable = (write_perform && write_address == ADDRESS_SCHED_HI) | csr_rst;
+
+  etc_clock_gate u_cfg_trc_gate (
+    .clk         (csr_clk),
+    .enable      (cfg_trc_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_trc_clk)
+  );
+
+  always_ff @(posedge cfg_trc_clk) begin
+    if (csr_rst) begin
+      cfg_trc <= TRC_W'(TRC_RESET);
+    end else begin
+      cfg_trc <= write_merged[TRC_W-1:0];
+    end
+  end
+
+  etc_clock_gate u_cfg_trfc_gate (
+    .clk         (csr_clk),
+    .enable      (cfg_trfc_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_trfc_clk)
+  );
+
+  always_ff @(posedge cfg_trfc_clk) begin
+    if (csr_rst) begin
+      cfg_trfc <= TRFC_W'(TRFC_RESET);
+    end else begin
+      cfg_trfc <= write_merged[TRFC_W-1:0];
+    end
+  end
+
+  etc_clock_gate u_cfg_ref_deadline_gate (
+    .clk         (csr_clk),
+    .enable      (cfg_ref_deadline_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_ref_deadline_clk)
+  );
+
+  always_ff @(posedge cfg_ref_deadline_clk) begin
+    if (csr_rst) begin
+      cfg_ref_deadline <= AGE_W'(DEADLINE_RESET);
+    end else begin
+      cfg_ref_deadline <= write_merged[AGE_W-1:0];
+    end
+  end
+
+  etc_clock_gate u_cfg_slot_cycles_gate (
+    .clk         (csr_clk),
+    .enable      (cfg_slot_cycles_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_slot_cycles_clk)
+  );
+
+  always_ff @(posedge cfg_slot_cycles_clk) begin
+    if (csr_rst) begin
+      cfg_slot_cycles <= 8'(SLOT_CYCLES_RESET);
+    end else begin
+      cfg_slot_cycles <= write_merged[7:0];
+    end
+  end
+
+  // SCHEDULE STAGING
+  etc_clock_gate u_sched_lo_gate (
+    .clk         (csr_clk),
+    .enable      (sched_lo_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sched_lo_clk)
+  );
+
+  always_ff @(posedge sched_lo_clk) begin
+    if (csr_rst) begin
+      sched_lo <= '0;
+    end else begin
+      sched_lo <= write_merged;
+    end
+  end
+
+  etc_clock_gate u_sched_hi_gate (
+    .clk         (csr_clk),
+    .enable      (sched_hi_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sched_hi_clk)
+  );
+
+  always_ff @(posedge sched_hi_clk) begin
+    if (csr_rst) begin
+      sched_hi <= '0;
+    end else begin
+      sched_hi <= write_merged;
+    end
+  end
+
+  gate_open_in_reset_cfg_trc: assert property (@(posedge csr_clk) csr_rst !== 1'b1 || cfg_trc_enable);
+  gate_open_in_reset_cfg_trfc: assert property (@(posedge csr_clk) csr_rst !== 1'b1 || cfg_trfc_enable);
+  gate_open_in_reset_cfg_ref_deadline: assert property (@(posedge csr_clk) csr_rst !== 1'b1 || cfg_ref_deadline_enable);
+  gate_open_in_reset_cfg_slot_cycles: assert property (@(posedge csr_clk) csr_rst !== 1'b1 || cfg_slot_cycles_enable);
+  gate_open_in_reset_sched_lo: assert property (@(posedge csr_clk) csr_rst !== 1'b1 || sched_lo_enable);
+  gate_open_in_reset_sched_hi: assert property (@(posedge csr_clk) csr_rst !== 1'b1 || sched_hi_enable);
+
   // SCHEDULE COMMIT
   // Four-phase handshake with the access control. A new commit waits until the previous ack
-  // has fallen, and the write response waits for the ack.
+  // has fallen, and the write response waits for the ack. The request flag also falls on the
+  // ack, so it keeps the free clock.
   always_ff @(posedge csr_clk) begin
     if (csr_rst) begin
       commit_requested <= 1'b0;
-      sched_commit_address <= '0;
-      sched_commit_last <= 1'b0;
     end else if (write_perform && write_commit) begin
       commit_requested <= 1'b1;
-      sched_commit_address <= write_merged[7:0];
-      sched_commit_last <= write_merged[31];
     end else if (sched_commit_ack) begin
       commit_requested <= 1'b0;
     end
   end
+
+  logic sched_commit_enable;
+  logic sched_commit_clk;
+
+  assign sched_commit_enable = (write_perform && write_commit) | csr_rst;
+
+  etc_clock_gate u_sched_commit_gate (
+    .clk         (csr_clk),
+    .enable      (sched_commit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sched_commit_clk)
+  );
+
+  always_ff @(posedge sched_commit_clk) begin
+    if (csr_rst) begin
+      sched_commit_address <= '0;
+      sched_commit_last <= 1'b0;
+    end else begin
+      sched_commit_address <= write_merged[7:0];
+      sched_commit_last <= write_merged[31];
+    end
+  end
+
+  gate_open_in_reset_sched_commit: assert property (@(posedge csr_clk) csr_rst !== 1'b1 || sched_commit_enable);
 
   // After a core reset the core runs for a few cycles before csr_clk restarts and clears
   // the commit. A commit left from before the reset, or a random one at power-up, would

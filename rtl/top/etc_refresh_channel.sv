@@ -4,6 +4,7 @@ module etc_refresh_channel
 (
   input  logic                                core_clk,
   input  logic                                core_rst,
+  input  logic                                scan_en,
   input  logic                                init_done,
   input  logic                                age_tick,
   input  logic [1:0]                          window_ticks,    // ticks from now to the last quarter of a pick next cycle
@@ -318,25 +319,74 @@ module etc_refresh_channel
     end
   end
 
-  // Ages start REFRESH_STAGGER cycles apart, rounded up to whole ticks, so that the refreshes
-  // forced after reset are spread over the deadline and none comes later than with exact ages.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       for (int s = 0; s < SUBARRAYS; s++) begin
         state[s] <= STATE_IDLE;
-        refresh_pointer[s] <= '0;
+      end
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // REFRESH AGES
+  // Ages start REFRESH_STAGGER cycles apart, rounded up to whole ticks, so that the refreshes
+  // forced after reset are spread over the deadline and none comes later than with exact ages.
+  logic age_enable;
+  logic age_clk;
+
+  assign age_enable = core_rst | age_tick | (choice_kind == EVENT_ISSUE && choice != '0);
+
+  etc_clock_gate u_age_gate (
+    .clk         (core_clk),
+    .enable      (age_enable),
+    .test_enable (scan_en),
+    .gated_clk   (age_clk)
+  );
+
+  always_ff @(posedge age_clk) begin
+    if (core_rst) begin
+      for (int s = 0; s < SUBARRAYS; s++) begin
         age[s] <= TICKS_W'((s * REFRESH_STAGGER + (1 << AGE_TICK_W) - 1) >> AGE_TICK_W);
       end
     end else begin
-      for (int s = 0; s < SUBARRAYS; s++) begin
-        state[s] <= state_next[s];
-        if (event_here[s] && event_kind == EVENT_DONE) begin
-          refresh_pointer[s] <= pointer_next;
-        end
-        age[s] <= age_next[s];
-      end
+      age <= age_next;
     end
   end
+
+  // Edges at which the reset is still unknown after power-up are not judged.
+  gate_open_in_reset_age: assert property (@(posedge core_clk) core_rst !== 1'b1 || age_enable);
+
+  // ROW-GROUP POINTERS
+  // The gate serves the whole channel, so each pointer keeps its own select.
+  logic                              pointer_enable;
+  logic                              pointer_clk;
+  logic [SUBARRAYS-1:0][GROUP_W-1:0] pointer_update;
+
+  assign pointer_enable = core_rst | (event_valid && event_kind == EVENT_DONE);
+
+  always_comb begin
+    for (int s = 0; s < SUBARRAYS; s++) begin
+      pointer_update[s] = (event_here[s] && event_kind == EVENT_DONE) ? pointer_next : refresh_pointer[s];
+    end
+  end
+
+  etc_clock_gate u_refresh_pointer_gate (
+    .clk         (core_clk),
+    .enable      (pointer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    if (core_rst) begin
+      refresh_pointer <= '0;
+    end else begin
+      refresh_pointer <= pointer_update;
+    end
+  end
+
+  gate_open_in_reset_refresh_pointer: assert property (@(posedge core_clk) core_rst !== 1'b1 || pointer_enable);
 
   // ASSERTIONS
   // The checks start once the core reset has acted, because the synchronized reset is random

@@ -4,6 +4,7 @@ module etc_reorder_buffer
 (
   input  logic                                core_clk,
   input  logic                                core_rst,
+  input  logic                                scan_en = 1'b0,  // unit testbenches leave it open
   input  logic                                alloc_valid,
   input  logic                                alloc_write,
   input  logic                                alloc_wide,
@@ -133,20 +134,12 @@ module etc_reorder_buffer
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       slot_allocated <= '0;
-      slot_write <= '0;
-      slot_wide <= '0;
-      slot_channel <= '0;
-      slot_quarter <= '0;
       slot_done <= '0;
       slot_error <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
         if (alloc_hit[i]) begin
           slot_allocated[i] <= 1'b1;
-          slot_write[i] <= alloc_write;
-          slot_wide[i] <= alloc_wide;
-          slot_channel[i] <= alloc_channel;
-          slot_quarter[i] <= alloc_quarter[i];
           slot_done[i] <= alloc_done | done_set[i];
           slot_error[i] <= error_set[i];
         end else begin
@@ -158,6 +151,38 @@ module etc_reorder_buffer
         end
       end
     end
+  end
+
+  // SLOT FIELDS
+  logic [SLOTS-1:0] slot_fields_enable;
+  logic [SLOTS-1:0] slot_fields_clk;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot_fields
+    assign slot_fields_enable[i] = alloc_hit[i] | core_rst;
+
+    etc_clock_gate u_slot_fields_gate (
+      .clk         (core_clk),
+      .enable      (slot_fields_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_fields_clk[i])
+    );
+
+    always_ff @(posedge slot_fields_clk[i]) begin
+      if (core_rst) begin
+        slot_write[i] <= 1'b0;
+        slot_wide[i] <= 1'b0;
+        slot_channel[i] <= '0;
+        slot_quarter[i] <= '0;
+      end else begin
+        slot_write[i] <= alloc_write;
+        slot_wide[i] <= alloc_wide;
+        slot_channel[i] <= alloc_channel;
+        slot_quarter[i] <= alloc_quarter[i];
+      end
+    end
+
+    // Edges at which the reset is still unknown after power-up are not judged.
+    gate_open_in_reset_slot_fields: assert property (@(posedge core_clk) core_rst !== 1'b1 || slot_fields_enable[i]);
   end
 
   // POINTERS AND CREDITS
@@ -242,6 +267,7 @@ module etc_reorder_buffer
   etc_response_queue u_response_queue (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .fill_valid (read_valid),
     .fill_start (read_start),
     .fill_last  (read_last),

@@ -4,6 +4,7 @@ module etc_response_queue
 (
   input  logic                               clk,
   input  logic                               rst,
+  input  logic                               scan_en,
   input  logic                               fill_valid,
   input  logic                               fill_start,
   input  logic                               fill_last,
@@ -78,18 +79,42 @@ module etc_response_queue
       entry_used <= '0;
       entry_complete <= '0;
       entry_error <= '0;
-      entry_data <= '0;
     end else if (pop) begin
       entry_used <= filled_used[RSP_ENTRIES:1];
       entry_complete <= filled_complete[RSP_ENTRIES:1];
       entry_error <= filled_error[RSP_ENTRIES:1];
-      entry_data <= filled_data[RSP_ENTRIES:1];
     end else begin
       entry_used <= filled_used[RSP_ENTRIES-1:0];
       entry_complete <= filled_complete[RSP_ENTRIES-1:0];
       entry_error <= filled_error[RSP_ENTRIES-1:0];
-      entry_data <= filled_data[RSP_ENTRIES-1:0];
     end
+  end
+
+  // ENTRY DATA
+  // The enable takes rsp_ready from the port through pop, which already selects the shift.
+  logic [RSP_ENTRIES-1:0] entry_data_enable;
+  logic [RSP_ENTRIES-1:0] entry_data_clk;
+
+  for (genvar i = 0; i < RSP_ENTRIES; i++) begin : g_entry_data
+    assign entry_data_enable[i] = fill_target[i] | pop | rst;
+
+    etc_clock_gate u_entry_data_gate (
+      .clk         (clk),
+      .enable      (entry_data_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_data_clk[i])
+    );
+
+    always_ff @(posedge entry_data_clk[i]) begin
+      if (rst) begin
+        entry_data[i] <= '0;
+      end else begin
+        entry_data[i] <= pop ? filled_data[i+1] : filled_data[i];
+      end
+    end
+
+    // Edges at which the reset is still unknown after power-up are not judged.
+    gate_open_in_reset_entry_data: assert property (@(posedge clk) rst !== 1'b1 || entry_data_enable[i]);
   end
 
   assign rsp_valid = entry_complete[0];

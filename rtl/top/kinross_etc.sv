@@ -122,6 +122,7 @@ module kinross_etc
     .core_rst             (core_rst),
     .csr_clk              (csr_clk),
     .csr_rst              (csr_rst),
+    .scan_en              (scan_en),
     .csr_output_block     (csr_output_block),
     .axi_awvalid          (axi_awvalid),
     .axi_awready          (axi_awready),
@@ -191,6 +192,7 @@ module kinross_etc
   etc_access_control u_access (
     .core_clk             (core_clk),
     .core_rst             (core_rst),
+    .scan_en              (scan_en),
     .cmp_req_valid        (cmp_req_valid),
     .cmp_req_ready        (cmp_req_ready),
     .cmp_req_write        (cmp_req_write),
@@ -419,6 +421,7 @@ module kinross_etc
   etc_reorder_buffer u_reorder (
     .core_clk      (core_clk),
     .core_rst      (core_rst),
+    .scan_en       (scan_en),
     .alloc_valid   (alloc_valid),
     .alloc_write   (alloc_write),
     .alloc_wide    (alloc_wide),

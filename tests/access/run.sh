@@ -13,6 +13,8 @@ verilator --binary --timing --assert -j 4 --top-module tb_access_control \
   -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --Mdir "$work" -o tb_access_control \
   "$package" \
+  "$root/rtl/common/etc_clock_gate.sv" \
+  "$root/rtl/models/ICGx1_ASAP7_75t_R.sv" \
   "$root/rtl/models/fakeregfile_128x64.sv" \
   "$root/rtl/models/fakeram_256x64.sv" \
   "$root/rtl/top/etc_regfile_128x64.sv" \

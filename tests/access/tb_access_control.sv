@@ -8,6 +8,7 @@ module tb_access_control;
 
   // CLOCK AND DUT
   logic core_clk = 1'b0;
+  logic scan_en = 1'b0;
   always #1 core_clk = ~core_clk;
 
   logic                                core_rst;

@@ -7,7 +7,7 @@ rtl=${1:-$root/rtl}
 build=${TOP_UNITS_BUILD:-$root/build/top/units}
 jobs=${JOBS:-4}
 
-common=("$rtl/common/etc_pkg.sv")
+common=("$rtl/common/etc_pkg.sv" "$rtl/common/etc_clock_gate.sv" "$rtl/models/ICGx1_ASAP7_75t_R.sv")
 csr_sources=("$rtl/common/etc_reset_sync.sv" "$rtl/top/etc_clock_divider.sv" "$rtl/top/etc_clock_mux.sv"
              "$rtl/top/etc_clocking.sv" "$rtl/top/etc_csr.sv")
 reorder_sources=("$rtl/top/etc_regfile_64x64.sv" "$rtl/models/fakeregfile_64x64.sv"
