@@ -15,5 +15,6 @@ include tb/bench.mk
 include tools/flow.mk
 -include tools/faults.mk
 -include tools/ci.mk
+-include tools/gating_checks.mk
 -include tools/checks.mk
 -include tools/handoff.mk

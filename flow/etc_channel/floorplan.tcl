@@ -24,13 +24,15 @@ set cell_area 0.0
 foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [instance_area $inst]}]
 }
-set core_area [expr {$cell_area / 0.481}]
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {4 * $row_height}]
 set top_pitch 86.4
 set sites [expr {int(floor(($top_pitch - 10.0) / $site_width)) - 40}]
 set core_width [expr {$sites * $site_width}]
-set rows [expr {2 * int(round($core_area / $core_width / $row_height / 2))}]
+# Release 2.0 keeps the outline of release 1.2, 312 rows, which the top's floorplan, pins and
+# grid are built around. The gated partition has fewer cells, so it is placed below the 58%
+# that sized this outline (record release_2_0).
+set rows 312
 set core_height [expr {$rows * $row_height}]
 puts [format "core %.3f x %.3f um, %d rows, %.1f%% at synthesis" $core_width $core_height $rows \
   [expr {100.0 * $cell_area / $core_width / $core_height}]]

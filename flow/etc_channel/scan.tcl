@@ -44,15 +44,11 @@ foreach item [lrange $by_x $half end] {
 
 set chains {}
 set all_ordered {}
-# The strobe chain runs through the buffer words one gate at a time, because words behind
-# different gates see the clock a few ps apart and a chain link between them has little hold
-# slack in the shift mode.
+# Each chain runs through the flops behind one clock gate at a time. Flops behind different
+# gates see the clock tens of ps apart, and a chain link between them needs hold padding (1,963
+# cells on the write buffer's links at run 41).
 foreach {name clock members} [list 0 core_clk $west 1 core_clk $east 2 rx_clk $rx_flops] {
-  if {$clock eq "rx_clk"} {
-    set order [keep_synchronizers_off_end [order_by_clock_branch $members]]
-  } else {
-    set order [keep_synchronizers_off_end [order_by_location $members]]
-  }
+  set order [keep_synchronizers_off_end [order_by_clock_branch $members]]
   stitch_chain $order "scan_in\[$name\]" "scan_out\[$name\]" BUFx2_ASAP7_75t_R
   lappend chains $name $clock "scan_in\[$name\]" "scan_out\[$name\]" $order
   set all_ordered [concat $all_ordered $order]

@@ -133,7 +133,21 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
 # SRAMS ON THE REGISTER TREE
 # Each SRAM takes a leaf of its own beside the register leaf whose buffer is nearest to it, on
 # the same branch net, at the SRAM's clock pins. Its buffer is a strong one, since an SRAM
-# clock pin loads as much as forty flops.
+# clock pin loads as much as forty flops. Only leaves whose buffers lead back to the port
+# count, because a leaf behind a clock gate or the csr clock mux would gate or divide the
+# SRAM's clock.
+proc on_free_core_tree {leaf core_net} {
+  set net [[$leaf findITerm A] getNet]
+  while {$net ne "NULL" && $net ne $core_net} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {$net eq $core_net}]
+}
+
 set csr_flop_names {}
 foreach inst $csr_flops {
   dict set csr_flop_names [$inst getName] 1
@@ -145,7 +159,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set driver [[$clock_pin getNet] getFirstDriverInst]
-  if {$driver ne "NULL"} {
+  if {$driver ne "NULL" && ![dict exists $leaves $driver] && [$driver findITerm A] ne "NULL"
+      && [on_free_core_tree $driver $core_net]} {
     dict set leaves $driver 1
   }
 }

@@ -58,7 +58,7 @@ foreach {name members} [list \
     15 [list [lrange $by_x $third end]]] {
   set order {}
   foreach part $members {
-    set order [concat $order [order_by_location $part]]
+    set order [concat $order [order_by_clock_branch $part]]
   }
   set order [keep_synchronizers_off_end $order]
   stitch_chain $order "scan_in\[$name\]" "scan_out\[$name\]" BUFx2_ASAP7_75t_R
