@@ -16,5 +16,6 @@ include tools/flow.mk
 -include tools/faults.mk
 -include tools/ci.mk
 -include tools/gating_checks.mk
+-include tools/gating_tests.mk
 -include tools/checks.mk
 -include tools/handoff.mk

@@ -19,9 +19,10 @@ module etc_tag_queue
 
   localparam int INDEX_W = $clog2(TAGS);
 
-  // Each slot has a clock gate of its own, so the array has several clocked drivers.
+  // Each slot has a clock gate of its own, so the array has several clocked drivers. It is
+  // packed, so that no tool reads it as a memory with one write port a clock.
   /* verilator lint_off MULTIDRIVEN */
-  logic [SLOT_W-1:0]  slot [TAGS];
+  logic [TAGS-1:0][SLOT_W-1:0] slot;
   /* verilator lint_on MULTIDRIVEN */
   logic [TAGS-1:0]    slot_load;
   logic [TAGS-1:0]    slot_clock;

@@ -12,9 +12,10 @@ module etc_write_buffer
   output logic [CODE_W-1:0]    read_codeword
 );
 
-  // Each entry has a clock gate of its own, so the array has several clocked drivers.
+  // Each entry has a clock gate of its own, so the array has several clocked drivers. It is
+  // packed, so that no tool reads it as a memory with one write port a clock.
   /* verilator lint_off MULTIDRIVEN */
-  logic [CODE_W-1:0]       entry [WBUF_ENTRIES];
+  logic [WBUF_ENTRIES-1:0][CODE_W-1:0] entry;
   /* verilator lint_on MULTIDRIVEN */
   logic [WBUF_ENTRIES-1:0] entry_load;
   logic [WBUF_ENTRIES-1:0] entry_clock;

@@ -1,0 +1,11 @@
+bind etc_write_buffer etc_write_buffer_gates u_write_buffer_gates (.*);
+bind etc_elastic_buffer etc_elastic_buffer_gates u_elastic_buffer_gates (.*);
+bind etc_tag_queue etc_tag_queue_gates u_tag_queue_gates (.*);
+bind etc_command_issue etc_command_issue_gates u_command_issue_gates (.*);
+bind etc_ecc_decoder etc_ecc_decoder_gates u_ecc_decoder_gates (.*);
+bind etc_response_queue etc_response_queue_gates u_response_queue_gates (.*);
+bind etc_access_scheduler etc_access_scheduler_gates u_access_scheduler_gates (.*);
+bind etc_refresh_channel etc_refresh_channel_gates u_refresh_channel_gates (.*);
+bind etc_reorder_buffer etc_reorder_buffer_gates u_reorder_buffer_gates (.*);
+bind etc_csr etc_csr_gates u_csr_gates (.*);
+bind kinross_etc etc_gate_summary u_gate_summary (.scan_en(scan_en));
