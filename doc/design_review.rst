@@ -673,3 +673,21 @@ that assume a strobe within its specification.
        simulator. About 1.7 mW a partition and 1,728 multiplexers a lane stay (Kinross-ETC
        design, Strobe domain).
      - testbench ``sparse`` on the RTL and netlists
+   * - T-7
+     - The CSR reset test wrote every CSR, asserted ``csr_rst_n`` alone at its minimum length
+       and read STATUS as ``0000003f`` where ``0000001f`` is specified: bit 5 (schedule table
+       loaded) stays set, because ``sched_loaded`` in the refresh stagger is cleared by the core
+       reset only. The 1.0 and 1.2 netlists read the same.
+     - minor
+     - Open, listed in signoff/pending. The design says that a csr reset leaves the table read
+       as not loaded.
+     - check-csr-reset
+   * - W-8
+     - The ten fault cases after a previous lane down write more than 12 new words before their
+       event, so a lap bit that missed its reset would not show in them; only the first-lap
+       probe catches that. In the core domain no gated group can load in the first cycle after
+       a reset, because ready stays low for at least 128 cycles, so that cycle is checked for
+       the reset value only.
+     - minor
+     - Open, a limit of the checks (make gating).
+     - fault-first-lap, gate behaviour checks

@@ -862,8 +862,11 @@ load enable or the group's own synchronous reset where the group has a reset val
 a reset value that load under another enable than the word beside them stay on the free clock,
 apart from it. A reset of one domain alone therefore reaches every register that has a reset
 value. Enables are launched by flops through at most a few gates, except where a group loads
-from a port (the compute request's write data), whose 470 ps input delay still leaves the
-enable well ahead of a gate's clock. A closed gate costs about as much as one flop's clock
+from a port or is emptied by one (the compute request's write data, and the response queue,
+whose pop follows ``cmp_rsp_ready``), whose 470 ps input delay still leaves the enable well
+ahead of a gate's clock. Where one gate serves registers that load under narrower conditions
+of their own (a response-queue entry filled a quarter at a time, the 16 ages or pointers of a
+channel), those registers keep a multiplexer behind the gate: 2,368 flops of the top. A closed gate costs about as much as one flop's clock
 pin, so registers under four bits stay on the free clock with their multiplexers.
 
 Partition groups (activity is the enable's duty on the workload of release 1.2):

@@ -51,3 +51,29 @@ csr_clk edges, and the elastic buffer's occupancy as the read side sees it. Two 
 inputs reach the table controller and the elastic buffer, which synthesis removes. The
 partition's synthesized netlist is byte for byte the same, and the top's layout stages found
 its netlist unchanged, so neither layout was rebuilt for them.
+
+Release 2.0
+-----------
+
+The RTL of release 2.0 is frozen at commit c349070: release 1.2's function with the changes of
+1.1 and 1.2 in the sources (commit 72d6de9 and its tools commit), the clock gates of both
+levels (Kinross-ETC design, Clock gating) and the partition's gated arrays packed. The buffer
+recovery of release 2.0 is all in the flow, so no RTL change was needed for it. The bench's
+twelve runs, the ten fault runs, the fault runs after a previous lane down, the gate behaviour
+checks and the reset-value check pass on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 858e90a
+     - clock gates on 85 partition and 107 top groups; elastic-buffer words left ungated
+     - release 2.0 change plan, reviews E3-1 to E3-5 and G-1 to G-6, bench finding T-6
+   * - c349070
+     - write buffer entries and tag queue slots declared as packed arrays
+     - the sign-off's RTL reader took the unpacked form for a memory
+
+One known miss stays open: STATUS bit 5 reads 1 after ``csr_rst_n`` alone (check-csr-reset,
+signoff/pending). Changing it needs a reason of this kind, which the failing check gives.

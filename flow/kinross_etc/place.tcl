@@ -151,6 +151,7 @@ if {[llength $placement_buffers] > 0} {
 repair_design
 read_mode_constraints $timing_modes $::env(SDC_FILE)
 estimate_parasitics -placement
+set_opt_config -keep_port_buffers 1
 repair_timing -setup -setup_margin 10
 
 # LEGALIZATION

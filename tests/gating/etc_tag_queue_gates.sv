@@ -6,7 +6,7 @@ module etc_tag_queue_gates
   input logic                    push_valid,
   input logic [SLOT_W-1:0]       push_slot,
   input logic [$clog2(TAGS):0]   tail,
-  input logic [SLOT_W-1:0]       slot [TAGS]
+  input logic [TAGS-1:0][SLOT_W-1:0] slot
 );
 
   localparam int INDEX_W = $clog2(TAGS);

@@ -9,7 +9,7 @@ module etc_write_buffer_gates
   input logic [WBUF_W-1:0]    write_entry,
   input logic [QUARTER_W-1:0] write_data,
   input logic [CODE_W-1:0]    write_codeword,
-  input logic [CODE_W-1:0]    entry [WBUF_ENTRIES]
+  input logic [WBUF_ENTRIES-1:0][CODE_W-1:0] entry
 );
 
   // ENTRIES
