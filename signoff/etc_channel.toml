@@ -163,3 +163,21 @@ reason = "scan flops and their chains are put in after the floorplan"
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the partition has no clock mux or test bypass, so the scan mode pin that every level carries has no load inside it"
+
+# RELEASE 2.0 TARGETS
+# Power on the workload after clock gating: four partitions at 8.0 mW, the top's own cells at
+# 17.0 mW and the SRAMs' 101 mW keep the block within 150 mW (review E3-5).
+[[goal]]
+figure = "power_mw"
+max = 8.0
+
+# Margins stay within 10 ps of release 1.2's partition: +63.2 ps setup at SS and +11.9 ps hold
+# at FF.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0532
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0019
+

@@ -13,8 +13,10 @@ lane deskew into one core clock. The block is built in ASAP7 at 1.0 GHz as a top
 The sources hold release 1.2's function: the RTL, testbench, tests and reference model of
 release 1.0 with the changes of 1.1 and 1.2 applied, which those releases kept as patches. Main
 is on its way to release 2.0, which implements both levels again from synthesis with clock
-gates and fewer buffers (Kinross-ETC design, Release 2.0). Until 2.0 is signed off, the
-figures below are those of release 1.2.
+gates on 192 register groups and fewer buffers (Kinross-ETC design, Clock gating;
+runs/release_2_0.rst). Release 2.0 is not signed off: its first sign-off runs (44, 45) leave
+items open, listed in signoff/pending and below. Until it is, the targets table gives the
+figures of release 1.2, and the 2.0 figures measured so far follow it.
 
 | Release | Commit | What changed | How it is rebuilt |
 |---|---|---|---|
@@ -60,7 +62,22 @@ SRAMs' typical-only timing views are estimates.
 | Four-state reset | no control output unknown | 17 outputs known, RTL and netlists of 1.2 | own check |
 | Sign-off | SIGNOFF PASS at every level | clean-checkout make signoff: SIGNOFF PASS for the 1.2 partition (28 checks) and the 1.2 top (30), every own check passing; with the release bars 29 and 31 | sign-off 36, 37, 38 |
 
+Release 2.0 so far (RTL frozen at commit c349070, layouts of runs 42 and 43):
+
+| Target | Release 1.2 | Release 2.0 | Run |
+|---|---|---|---|
+| Partition power on the workload | 11.48 mW | 6.11 mW (clock 1.85, sequential 3.27, combinational 0.99) | sign-off 44 |
+| Instances over all levels, placed and routed | 139,615 and 152,046 | 112,082 and 123,753 (targets 118,000 and 130,000) | runs/release_2_0.rst |
+| Partition setup at SS and hold at FF | +63.2 ps, +11.9 ps | +31.9 ps (goal +53.2, missed), +9.2 ps functional, -4.6 ps in shift (open) | sign-off 44 |
+| Reset values after each reset alone, RTL | | every listed bit at its value (8,311 core, 313 csr, 136 a lane) | check-reset-values |
+| CSR reset alone | | STATUS bit 5 stays set (open since 1.0) | check-csr-reset |
+
 Open or not met:
+
+- Release 2.0 (signoff/pending): the partition's shift-mode hold misses by 4.6 ps on four
+  endpoints of a reset crossing, and its setup margin is +31.9 ps against +53.2 ps. The top's
+  sign-off figures are in runs/release_2_0.rst. The elastic-buffer words stay ungated (review
+  T-6), and the partition is placed at 49.8% inside release 1.2's outline.
 
 - The design is larger than the specification's estimate of about 110,000 placed instances.
   The top's own logic is 33,349 cells at synthesis against an estimate of 18,000, and S is
@@ -122,6 +139,8 @@ Other targets:
 | `make kinross_etc-gds` | the top from RTL to GDS, with the partition's views |
 | `make checks` | the project's own checks on the builds: flat timing, clock trees, Gray pointer buses, floorplan figures, scan shift, four-state reset |
 | `make faults` | the lane fault runs, out-of-specification strobes and injected pointer codes |
+| `make check-reset-values`, `make check-csr-reset` | each reset alone in mid-traffic against the list of reset values, and the CSRs through a csr reset alone |
+| `make gating` | the fault runs after a previous lane down, and the gate behaviour checks bound to the RTL (outside CI, about ten minutes) |
 | `make signoff` | both levels from the checkout to GDS, the sign-off command on both configurations, then `make checks` (outside CI) |
 | `make handoff` | the hand-off views of both levels and their read-back, in `build/handoff/` |
 
