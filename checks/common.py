@@ -66,6 +66,30 @@ def table(header, rows):
     return "\n".join(lines)
 
 
+# Keys without a colon in signoff/pending belong to the project's own checks. A miss under a
+# listed key stays open and is printed, and a listed key under which nothing misses fails, as
+# the sign-off command treats its own rows.
+def pending_keys(path="signoff/pending"):
+    keys = set()
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words and not words[0].startswith("#") and ":" not in words[0]:
+                    keys.add(words[0])
+    return keys
+
+
+def settle_pending(key, miss, misses, keys):
+    if key not in keys:
+        if miss:
+            misses.append(miss)
+    elif miss:
+        print(f"open: {miss} (signoff/pending, {key})")
+    else:
+        misses.append(f"signoff/pending lists {key}, but nothing misses under it")
+
+
 def verdict(name, misses):
     if misses:
         for miss in misses:

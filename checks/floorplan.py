@@ -156,8 +156,9 @@ def main():
         rows.append(["utilization", f"{options.name} {stage}", f"{utilization:.2f}% of {area:.1f} um2",
                      f"{target}% +/- {tolerance}" if judged else "",
                      ("yes" if ok else "NO") if judged else "shown"])
-        if judged and not ok:
-            misses.append(f"partition utilization after placement is {utilization:.2f}%")
+        if judged:
+            miss = "" if ok else f"partition utilization after placement is {utilization:.2f}%"
+            common.settle_pending("partition-utilization", miss, misses, common.pending_keys())
 
     # CHANNELS BETWEEN PARTITIONS
     boxes = []

@@ -85,39 +85,39 @@ global and detailed routing.
      - +84.7
      - 0
      - +13.6
-     - 
+     -
      - 0
-     - 
+     -
      - partition_routed.rst
    * - 8
      - kinross_etc
      - synthesis after the access-control rework
      - -177 (estimate)
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - 24,105
      - access_rework.rst
    * - 9
      - kinross_etc
      - placement after the rework
      - +15.6 on access paths, -623 on scan_en
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - access_rework.rst
    * - 10
      - both
      - trial synthesis at S = 16, 24, 32
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - sizing_trial.rst
    * - 11
      - kinross_etc
@@ -125,7 +125,7 @@ global and detailed routing.
      - -287.6 (flow); -15.6 sign-off func
      - -15,766 (flow)
      - -518.3 (flow)
-     - 
+     -
      - 43
      - 8,419
      - top_first_route.rst
@@ -155,7 +155,7 @@ global and detailed routing.
      - +58.0
      - 0
      - +11.8
-     - 
+     -
      - 0
      - 3,754
      - s16_closure.rst
@@ -165,7 +165,7 @@ global and detailed routing.
      - +67.1
      - 0
      - +11.1
-     - 
+     -
      - 0
      - 7,934
      - s16_closure.rst
@@ -185,7 +185,7 @@ global and detailed routing.
      - +49.3
      - 0
      - +12.3
-     - 
+     -
      - 74
      - 7,729
      - utilization_closure.rst
@@ -206,7 +206,7 @@ global and detailed routing.
      - -4,708
      - +15.0
      - 4 edges
-     - 
+     -
      - 7,935
      - utilization_closure.rst
    * - 20
@@ -225,7 +225,7 @@ global and detailed routing.
      - +69.2
      - 0
      - +13.0
-     - 
+     -
      - 0
      - 3,748
      - utilization_closure.rst
@@ -235,7 +235,7 @@ global and detailed routing.
      - +51.4
      - 0
      - +10.3
-     - 
+     -
      - 0
      - 7,462
      - utilization_closure.rst
@@ -245,7 +245,7 @@ global and detailed routing.
      - +69.2 / +51.4
      - 0
      - +13.0 / +10.3
-     - 
+     -
      - 0
      - 3,748 / 7,462
      - release.rst
@@ -255,7 +255,7 @@ global and detailed routing.
      - +69.2 / +51.4
      - 0
      - +13.0 / +10.3
-     - 
+     -
      - 0
      - 3,748 / 7,462
      - release.rst
@@ -402,3 +402,63 @@ global and detailed routing.
      - 0
      - 7,469
      - release.rst
+   * - 39
+     - kinross_etc 1.2 function
+     - placement, buffers rebuilt
+     - +63.8
+     - 0
+     - +21.7
+     -
+     -
+     -
+     - release_2_0.rst
+   * - 40
+     - etc_channel 1.2 function
+     - clock tree, delay cells for hold
+     - +36.4
+     - 0
+     - +10.2
+     -
+     -
+     - 3,679
+     - release_2_0.rst
+   * - 41
+     - etc_channel 2.0
+     - routed, chains by location
+     - +42.8
+     - 0
+     - +15.0
+     -
+     -
+     - 3,333
+     - release_2_0.rst
+   * - 42
+     - etc_channel 2.0
+     - final, chains by clock branch
+     - +27.6
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 3,209
+     - release_2_0.rst
+   * - 43
+     - kinross_etc 2.0
+     - final
+     - +30.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 7,316
+     - release_2_0.rst
+   * - 44
+     - etc_channel 2.0
+     - signoff run --record
+     - +31.9
+     - 0
+     - -4.6 (shift)
+     -
+     - 0
+     - 3,209
+     - release_2_0.rst

@@ -198,9 +198,31 @@ def check_partition(layout, macros, failures, report):
         failures.append(f"no LEF size for {sorted(unknown)[:5]}")
     utilization = 100.0 * cell_area / core_area(layout)
     report.append(f"utilization_pct {utilization:.2f}")
+    miss = ""
     if abs(utilization - PARTITION_UTILIZATION) > PARTITION_UTILIZATION_TOLERANCE:
-        failures.append(f"partition utilization {utilization:.2f}% outside {PARTITION_UTILIZATION}% "
-                        f"+/- {PARTITION_UTILIZATION_TOLERANCE} points")
+        miss = (f"partition utilization {utilization:.2f}% outside {PARTITION_UTILIZATION}% "
+                f"+/- {PARTITION_UTILIZATION_TOLERANCE} points")
+    # A miss listed in signoff/pending stays open and is printed; a listed key under which
+    # nothing misses fails.
+    listed = pending_keys()
+    if "partition-utilization" not in listed:
+        if miss:
+            failures.append(miss)
+    elif miss:
+        print(f"open: {miss} (signoff/pending, partition-utilization)")
+    else:
+        failures.append("signoff/pending lists partition-utilization, but nothing misses under it")
+
+
+def pending_keys(path="signoff/pending"):
+    keys = set()
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words and not words[0].startswith("#") and ":" not in words[0]:
+                    keys.add(words[0])
+    return keys
 
 
 def overlap(a, b):
@@ -363,6 +385,11 @@ def clock_reaches(net, port, drivers, pin_net, masters, macros, depth=0):
         return True
     if source is None or source[0] == "PIN" or depth > 4:
         return False
+    # A clock gate passes its clock in the shift mode, where scan_en opens it.
+    if masters.get(source[0], "").startswith("ICG"):
+        gate_clock = pin_net.get((source[0], "CLK"))
+        return gate_clock is not None and clock_reaches(gate_clock, port, drivers, pin_net, masters, macros,
+                                                        depth + 1)
     if not source[0].startswith(SHIFT_CLOCK_MUXES):
         return False
     master = masters.get(source[0], "")
