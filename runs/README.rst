@@ -462,3 +462,13 @@ global and detailed routing.
      - 0
      - 3,209
      - release_2_0.rst
+   * - 45
+     - kinross_etc 2.0
+     - signoff run --record
+     - +38.1
+     - 0
+     - +9.7
+     -
+     - 0
+     - 7,316
+     - release_2_0.rst

@@ -148,3 +148,111 @@ The top's hold cells rose by 660. The broadcast's west stage still takes 1,521, 
 about 1,870 behind repair buffers, and the gated input-stage write data 683 that it did not
 need before: its clock now comes behind a gate, later than the port's budget and the
 launching registers.
+
+Run 44: sign-off of the gated partition
+---------------------------------------
+
+``signoff run signoff/etc_channel.toml --record`` on the layout of run 42: every check passes
+but the shift-mode hold and two of the four release 2.0 goals, which stand in signoff/pending,
+so the verdict is not a pass.
+
+::
+
+    fail hold/shift/FF: -0.004608 ns (at least 0), u_lane_state.rx_release[1]$_DFF_P_/QN to
+      u_lane_state.u_write_side_reset.stage1$_DFF_P_/D; 4 of 11312 endpoints miss
+    fail setup_slack_ns: 0.031866 (at least 0.0532)
+    PASS  mutants      2 of 2 items passed
+    PASS  coverage     3 of 3 items passed (lines and branches 100.0%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition figure
+     - Release 1.2
+     - Release 2.0 (run 44)
+   * - power on the workload
+     - 11.48 mW
+     - 6.11 mW
+   * - clock, sequential, combinational
+     - 3.00, 7.04, 1.43 mW
+     - 1.85, 3.27, 0.99 mW
+   * - setup at SS
+     - +63.2 ps
+     - +31.9 ps
+   * - hold at FF, functional and shift
+     - +11.9 ps
+     - +9.2 ps and -4.6 ps
+   * - cells synthesized, placed, routed
+     - 20,525, 22,326, 23,868
+     - 14,562, 16,120, 17,333
+
+The shift-mode miss is on the release of the write side into its core-side reset
+synchronizer. The layout repairs hold in the functional mode with the scan pins free, where
+this crossing is not timed, and release 1.2 met it by chance. An ECO stage on the routed
+partition that pads those four endpoints is the next step. The setup margin is lost on the
+``cfg_trfc`` port into ``refresh_time``: the port budget counts from the registers' mean clock
+arrival, and the gated groups' clocks, later by their gate, move that mean.
+
+Run 45: sign-off of the gated top
+---------------------------------
+
+``signoff run signoff/kinross_etc.toml --record`` on the layout of run 43, with the partition
+of run 42. Every check passes but three, which stand in signoff/pending:
+
+::
+
+    fail port_buffers: 36 ports meet logic with no buffer or pad between: cmp_req_wdata[133], ...
+    fail etc_channel: no run of its own has judged this GDS
+    fail own_power_mw: 19.843 (at most 17)
+    fail setup_slack_ns: 0.038109 (at least 0.0414)
+    PASS  drc, lvs, ir (1.91%), gatesim 24 of 24, mutants, coverage
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top figure
+     - Release 1.2
+     - Release 2.0 (run 45)
+   * - block power on the workload
+     - 172.7 mW
+     - 121.1 mW (target 150)
+   * - top's own cells (power less macros)
+     - 25.5 mW
+     - 19.8 mW (target 17.0)
+   * - clock, sequential, combinational
+     - 4.66, 10.24, 10.62 mW
+     - 3.69, 6.31, 9.85 mW
+   * - setup at SS, hold at FF
+     - +51.4 ps, +10.3 ps
+     - +38.1 ps, +9.7 ps
+   * - static IR drop
+     - 2.10%
+     - 1.91%
+
+The own checks on these layouts (``make checks``) pass but the partition's utilization, which
+is listed: flat setup +30.8 ps and hold +7.4 ps (release 1.2: +44.6 and +10.3, so the flat
+setup margin is 3.8 ps short of its goal), ``core_clk`` 389.6 ps insertion and 48.0 ps skew
+over 22,313 registers, each ``rx_clk`` 157.9 ps and 10.6 ps, the eight Gray buses at most
+217.1 ps with a spread of at most 68.1 ps, the scan shift through all 16 chains, the
+four-state reset and the reset values on the RTL and both netlists.
+
+The port buffers were lost to the setup repair that run 39 added at placement. A placement
+trial on the gated top with that repair told to remove no buffers left one input without a
+buffer, where the sign-off run found 36; it was not routed. The top's own power misses by
+2.8 mW. Its combinational power is still 9.85 mW, most of it the broadcast bus's repeaters,
+which carry data in every cycle, and the repair and hold buffers of the band; the response
+queue's 1,536 flops keep a multiplexer behind their three gates, because each quarter loads on
+its own, and twelve gates would remove it.
+
+CI on a clean checkout of commit 55adb7e passed every step in 966 s with a sign-off run
+sharing the machine:
+
+::
+
+    ci-flow-top passed 501 s lane flow
+    ci-function-etc_channel passed 658 s lane partition
+    ci-function-kinross_etc passed 840 s lane top
+    ci: 11 passed, 0 failed
+
+Not run: ``make signoff`` from a clean checkout, ``make handoff`` on the 2.0 layouts, the
+Gray report document and the wander record for 2.0, and ``signoff run --release``.
