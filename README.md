@@ -67,6 +67,9 @@ Release 2.0 so far (RTL frozen at commit c349070, layouts of runs 42 and 43):
 | Target | Release 1.2 | Release 2.0 | Run |
 |---|---|---|---|
 | Partition power on the workload | 11.48 mW | 6.11 mW (clock 1.85, sequential 3.27, combinational 0.99) | sign-off 44 |
+| Block power, top's own cells | 172.7 mW, 25.5 mW | 121.1 mW, 19.8 mW (goal 17.0, missed) | sign-off 45 |
+| Top setup at SS and hold at FF | +51.4 ps, +10.3 ps | +38.1 ps (goal +41.4, missed), +9.7 ps | sign-off 45 |
+| Flat setup and hold, clock trees | +44.6 ps, +10.3 ps | +30.8 ps, +7.4 ps; core_clk 389.6 ps and 48.0 ps skew | make checks |
 | Instances over all levels, placed and routed | 139,615 and 152,046 | 112,082 and 123,753 (targets 118,000 and 130,000) | runs/release_2_0.rst |
 | Partition setup at SS and hold at FF | +63.2 ps, +11.9 ps | +31.9 ps (goal +53.2, missed), +9.2 ps functional, -4.6 ps in shift (open) | sign-off 44 |
 | Reset values after each reset alone, RTL | | every listed bit at its value (8,311 core, 313 csr, 136 a lane) | check-reset-values |
@@ -75,8 +78,9 @@ Release 2.0 so far (RTL frozen at commit c349070, layouts of runs 42 and 43):
 Open or not met:
 
 - Release 2.0 (signoff/pending): the partition's shift-mode hold misses by 4.6 ps on four
-  endpoints of a reset crossing, and its setup margin is +31.9 ps against +53.2 ps. The top's
-  sign-off figures are in runs/release_2_0.rst. The elastic-buffer words stay ungated (review
+  endpoints of a reset crossing, and its setup margin is +31.9 ps against +53.2 ps. At the top,
+  36 compute-port inputs lost their buffers to a placement repair, the top's own power is
+  19.8 mW against 17.0 mW, and its setup margin is 3.3 ps short (runs/release_2_0.rst). The elastic-buffer words stay ungated (review
   T-6), and the partition is placed at 49.8% inside release 1.2's outline.
 
 - The design is larger than the specification's estimate of about 110,000 placed instances.
