@@ -21,12 +21,13 @@ detailed_placement
 # stands, so they are read again after the tree's wires are estimated.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_mode_constraints $timing_modes $::env(SDC_FILE)
 
 # TIMING REPAIR
+# Setup is repaired to 65 ps, above the configuration's goal of 53.2 ps at sign-off, since the
+# repair stops at its margin and the extracted slack differs from the estimate by some ps.
 set known [instance_names]
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 65
 repair_hold 10
 puts "repair cells in regions: [join_regions_of_loads $known]"
 detailed_placement

@@ -50,8 +50,7 @@ set touched_nets $::eco_touched_nets
 # round's wires. Hold keeps the flow's 15 ps in hand for flat timing at the top.
 read_spef $::env(START_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_mode_constraints $timing_modes $::env(SDC_FILE)
 report_checks -path_delay max -through [get_pins -of_objects [get_cells $new_cell_names]] -group_path_count 5 \
   > $::env(STAGE_DIR)/setup_before.txt
 report_checks -path_delay min -through [get_pins -of_objects [get_cells $new_cell_names]] -group_path_count 5 \

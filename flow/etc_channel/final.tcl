@@ -14,8 +14,7 @@ read_spef $::env(STAGE_DIR)/final.spef
 
 # REPORTS
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_mode_constraints $timing_modes $::env(SDC_FILE)
 report_layout $::env(STAGE_DIR)/report.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/limits.txt
-report_checks -path_delay min -group_path_count 10 -scene FF > $::env(STAGE_DIR)/hold.txt
+report_checks -path_delay min -group_path_count 10 -scene func_FF > $::env(STAGE_DIR)/hold.txt

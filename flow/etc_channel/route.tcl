@@ -11,15 +11,15 @@ global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 # once the routes give the clock nets their load.
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_mode_constraints $timing_modes $::env(SDC_FILE)
 
 # TIMING REPAIR ON GLOBAL ROUTES
+# Setup again to 60 ps, above the goal of 53.2 ps, as after the tree.
 # Hold is repaired with 15 ps in hand, because flat timing at the top reads a block's hold a
 # few ps worse than the block's own timing does.
 set known [instance_names]
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 60
 repair_hold 15
 puts "repair cells in regions: [join_regions_of_loads $known]"
 detailed_placement
