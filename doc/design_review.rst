@@ -679,8 +679,9 @@ that assume a strobe within its specification.
        loaded) stays set, because ``sched_loaded`` in the refresh stagger is cleared by the core
        reset only. The 1.0 and 1.2 netlists read the same.
      - minor
-     - Open, listed in signoff/pending. The design says that a csr reset leaves the table read
-       as not loaded.
+     - Fixed after the 2.0 freeze: ``sched_loaded`` is cleared while ``csr_ready`` is low, so
+       a csr reset alone leaves the table read as not loaded, as the design says
+       (runs/rtl_freeze.rst).
      - check-csr-reset
    * - W-8
      - The ten fault cases after a previous lane down write more than 12 new words before their

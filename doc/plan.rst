@@ -865,8 +865,13 @@ value. Enables are launched by flops through at most a few gates, except where a
 from a port or is emptied by one (the compute request's write data, and the response queue,
 whose pop follows ``cmp_rsp_ready``), whose 470 ps input delay still leaves the enable well
 ahead of a gate's clock. Where one gate serves registers that load under narrower conditions
-of their own (a response-queue entry filled a quarter at a time, the 16 ages or pointers of a
-channel), those registers keep a multiplexer behind the gate: 2,368 flops of the top. A closed gate costs about as much as one flop's clock
+of their own (the 16 ages or pointers of a channel), those registers keep a multiplexer
+behind the gate: 832 flops of the top. The response queue has a gate for each quarter of
+each entry, because release 2.0's first layout (sign-off run 45) showed its three entry gates
+open on 48% of the cycles, on every pop, for 1.1 mW of the top's 6.3 mW of flops: a pop now
+moves an entry only where the entry above holds a vector, since an entry that a pop leaves
+unused is written again, all four quarters, before it completes (the crossbar writes every
+quarter of a narrow read, and a 64-byte vector takes one quarter from each channel). A closed gate costs about as much as one flop's clock
 pin, so registers under four bits stay on the free clock with their multiplexers.
 
 Partition groups (activity is the enable's duty on the workload of release 1.2):
@@ -942,12 +947,12 @@ Top groups:
      - Gates
      - Enable
      - Reset
-   * - Response queue data (``u_response_queue.entry_data``)
+   * - Response queue data (``u_response_queue.entry_data``), one group a quarter
      - ``core_clk``
-     - 3 x 512
-     - 3
-     - ``fill_target[i]`` (a new vector or a later 64-byte quarter joining it), a pop, or
-       core reset
+     - 3 x 4 x 128
+     - 12
+     - quarter q of entry i: a fill of it (``fill_target[i]`` and ``fill_mask[q]``), a pop
+       while entry i + 1 is in use after that cycle's fill, or core reset
      - core reset
    * - Window entries (``u_scheduler.entry``)
      - ``core_clk``

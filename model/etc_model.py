@@ -224,8 +224,11 @@ class Tile:
 
     # REGISTER FILE
     def reset_registers(self):
+        # The csr reset: every register to its reset value, and the schedule table read as not
+        # loaded until a commit loads it again.
         self.registers = {register.address: register.reset for register in REGISTERS}
         self.interleave = INTERLEAVE_16
+        self.table_loaded = False
 
     def set_sticky(self, field_base, channel):
         self.registers[STICKY] |= 1 << (field_base + channel)

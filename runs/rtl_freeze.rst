@@ -75,5 +75,22 @@ checks and the reset-value check pass on it.
      - write buffer entries and tag queue slots declared as packed arrays
      - the sign-off's RTL reader took the unpacked form for a memory
 
-One known miss stays open: STATUS bit 5 reads 1 after ``csr_rst_n`` alone (check-csr-reset,
-signoff/pending). Changing it needs a reason of this kind, which the failing check gives.
+Changes after the freeze, each with the report or the failing check that asked for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - response queue: one gate for each quarter of each entry (12 in place of 3); a pop moves
+       an entry only where the entry above is in use after the cycle's fill
+     - sign-off power of run 45: the three entry gates opened on 48% of the cycles, on every
+       pop, and the 1,536 flops drew 1.1 mW of the top's 6.3 mW of flops
+   * - ``sched_loaded`` cleared while ``csr_ready`` is low, that is by a csr reset
+     - check-csr-reset: STATUS bit 5 read 1 after ``csr_rst_n`` alone, where the design says
+       that a csr reset leaves the schedule table read as not loaded (review T-7, since
+       release 1.0)
+
+After both, the bench's twelve runs and its three csr reset runs pass on the RTL, as do the gate
+behaviour checks (30 runs, with the response queue's checker stated per quarter) and the CSR
+reset check. The reference model clears its table-loaded flag on a csr reset as well.

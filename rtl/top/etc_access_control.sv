@@ -173,6 +173,7 @@ module etc_access_control
   etc_refresh_stagger u_stagger (
     .core_clk              (core_clk),
     .core_rst              (core_rst),
+    .csr_ready             (csr_ready),
     .cfg_slot_cycles       (cfg_slot_cycles),
     .sched_commit_valid    (sched_commit_valid),
     .sched_commit_address  (sched_commit_address),

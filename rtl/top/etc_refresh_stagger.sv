@@ -4,6 +4,7 @@ module etc_refresh_stagger
 (
   input  logic                  core_clk,
   input  logic                  core_rst,
+  input  logic                  csr_ready,        // low while the csr registers are in reset
   input  logic [7:0]            cfg_slot_cycles,
 
   // four-phase commit from the registers
@@ -82,8 +83,14 @@ module etc_refresh_stagger
         ram_address <= sweep_word;
       end
 
-      if (commit_grant) begin
+      // A csr reset discards the staged table, so the table reads as not loaded after it, and
+      // refresh falls back to the deadline until a commit loads it again.
+      if (!csr_ready) begin
+        sched_loaded <= 1'b0;
+      end else if (commit_grant) begin
         sched_loaded <= sched_commit_last;
+      end
+      if (commit_grant) begin
         if (sched_commit_last) begin
           sweep_word <= 8'd0;
           slot_count <= 8'd0;

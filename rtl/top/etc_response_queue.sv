@@ -91,30 +91,39 @@ module etc_response_queue
   end
 
   // ENTRY DATA
-  // The enable takes rsp_ready from the port through pop, which already selects the shift.
-  logic [RSP_ENTRIES-1:0] entry_data_enable;
-  logic [RSP_ENTRIES-1:0] entry_data_clk;
+  // One gate a quarter of each entry. A quarter loads when a fill writes it, and on a pop only
+  // where the entry above is in use after this cycle's fill, since an entry that a pop leaves
+  // unused is written again, every quarter, before it completes. The last entry has no entry
+  // above, so it loads fills alone. The enable takes rsp_ready from the port through pop,
+  // which also selects the shift.
+  logic [RSP_ENTRIES-1:0][CHANNELS-1:0] entry_data_enable;
+  logic [RSP_ENTRIES-1:0][CHANNELS-1:0] entry_data_clk;
+  logic [RSP_ENTRIES-1:0]               shift_in;
 
   for (genvar i = 0; i < RSP_ENTRIES; i++) begin : g_entry_data
-    assign entry_data_enable[i] = fill_target[i] | pop | rst;
+    assign shift_in[i] = pop & filled_used[i+1];
 
-    etc_clock_gate u_entry_data_gate (
-      .clk         (clk),
-      .enable      (entry_data_enable[i]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_data_clk[i])
-    );
+    for (genvar q = 0; q < CHANNELS; q++) begin : g_quarter
+      assign entry_data_enable[i][q] = (fill_target[i] & fill_mask[q]) | shift_in[i] | rst;
 
-    always_ff @(posedge entry_data_clk[i]) begin
-      if (rst) begin
-        entry_data[i] <= '0;
-      end else begin
-        entry_data[i] <= pop ? filled_data[i+1] : filled_data[i];
+      etc_clock_gate u_entry_data_gate (
+        .clk         (clk),
+        .enable      (entry_data_enable[i][q]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_data_clk[i][q])
+      );
+
+      always_ff @(posedge entry_data_clk[i][q]) begin
+        if (rst) begin
+          entry_data[i][q] <= '0;
+        end else begin
+          entry_data[i][q] <= shift_in[i] ? filled_data[i+1][q] : fill_data[q];
+        end
       end
-    end
 
-    // Edges at which the reset is still unknown after power-up are not judged.
-    gate_open_in_reset_entry_data: assert property (@(posedge clk) rst !== 1'b1 || entry_data_enable[i]);
+      // Edges at which the reset is still unknown after power-up are not judged.
+      gate_open_in_reset_entry_data: assert property (@(posedge clk) rst !== 1'b1 || entry_data_enable[i][q]);
+    end
   end
 
   assign rsp_valid = entry_complete[0];
