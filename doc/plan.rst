@@ -871,8 +871,19 @@ each entry, because release 2.0's first layout (sign-off run 45) showed its thre
 open on 48% of the cycles, on every pop, for 1.1 mW of the top's 6.3 mW of flops: a pop now
 moves an entry only where the entry above holds a vector, since an entry that a pop leaves
 unused is written again, all four quarters, before it completes (the crossbar writes every
-quarter of a narrow read, and a 64-byte vector takes one quarter from each channel). A closed gate costs about as much as one flop's clock
-pin, so registers under four bits stay on the free clock with their multiplexers.
+quarter of a narrow read, and a 64-byte vector takes one quarter from each channel). Run 48
+measured the gates open on 33% of the cycles, but the flops' power fell only from 1.114 to
+1.086 mW: their data toggles doubled (0.08 to 0.16 a cycle), because a vector still moves
+through the entries as the queue shifts, and its data, not the clock, sets that power. Only a
+queue that writes each vector once, read through a multiplexer, would remove it.
+
+Each reorder slot's allocated, done and error bits (6 bits) have a gate of their own, open
+when the slot is allocated, released or has a quarter completed or failed. Those 384 flops
+loaded on 1.5% of the cycles but were clocked on every one (0.45 mW in run 48); the kit's
+clock gate draws about 0.45 uW a cycle against about 1.2 uW for a flop that holds, so a gate
+pays for itself from two bits on. The other free flops that seldom change (1,600 at the top)
+have no load enable to gate on: the refresh channels' per-subarray flags sample their inputs
+every cycle, and the scheduler's pair matrices load a bit or two at a time.
 
 Partition groups (activity is the enable's duty on the workload of release 1.2):
 
@@ -985,6 +996,12 @@ Top groups:
      - 64 x 6
      - 64
      - slot allocated, or core reset
+     - core reset
+   * - Reorder slot state (``slot_allocated``, ``slot_done``, ``slot_error``)
+     - ``core_clk``
+     - 64 x 6
+     - 64
+     - slot allocated or released, a quarter of it done or failed, or core reset
      - core reset
    * - Control and status registers (``u_csr`` configuration and schedule staging)
      - ``csr_clk``

@@ -90,7 +90,12 @@ Changes after the freeze, each with the report or the failing check that asked f
      - check-csr-reset: STATUS bit 5 read 1 after ``csr_rst_n`` alone, where the design says
        that a csr reset leaves the schedule table read as not loaded (review T-7, since
        release 1.0)
+   * - reorder buffer: a gate for each slot's allocated, done and error bits (64 gates, 384
+       flops)
+     - sign-off power of run 48: the top's own cells at 19.99 mW against the goal of 17.0; those
+       flops loaded on 1.5% of the cycles and drew 0.45 mW clocked on every one
 
-After both, the bench's twelve runs and its three csr reset runs pass on the RTL, as do the gate
-behaviour checks (30 runs, with the response queue's checker stated per quarter) and the CSR
-reset check. The reference model clears its table-loaded flag on a csr reset as well.
+After these, the bench's twelve runs and its three csr reset runs pass on the RTL, as do the
+gate behaviour checks (30 runs, 18 groups, with the response queue's checker stated per quarter
+and one for the slot state; each new checker fails on the workload run with its gate's new term
+taken out) and the CSR reset check. The reference model clears its table-loaded flag on a csr reset as well.

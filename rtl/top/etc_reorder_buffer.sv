@@ -131,26 +131,42 @@ module etc_reorder_buffer
   end
 
   // SLOT UPDATE
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      slot_allocated <= '0;
-      slot_done <= '0;
-      slot_error <= '0;
-    end else begin
-      for (int i = 0; i < SLOTS; i++) begin
-        if (alloc_hit[i]) begin
-          slot_allocated[i] <= 1'b1;
-          slot_done[i] <= alloc_done | done_set[i];
-          slot_error[i] <= error_set[i];
-        end else begin
-          if (release_hit[i]) begin
-            slot_allocated[i] <= 1'b0;
-          end
-          slot_done[i] <= slot_done[i] | done_set[i];
-          slot_error[i] <= slot_error[i] | error_set[i];
+  // One gate a slot for its allocated, done and error bits, open in a cycle that allocates,
+  // releases or completes a quarter of the slot, or in core reset. The bits hold otherwise, so
+  // the update below is the same with the gate as without it.
+  logic [SLOTS-1:0] slot_state_enable;
+  logic [SLOTS-1:0] slot_state_clk;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot_state
+    assign slot_state_enable[i] = alloc_hit[i] | release_hit[i] | (|done_set[i]) | error_set[i] | core_rst;
+
+    etc_clock_gate u_slot_state_gate (
+      .clk         (core_clk),
+      .enable      (slot_state_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_state_clk[i])
+    );
+
+    always_ff @(posedge slot_state_clk[i]) begin
+      if (core_rst) begin
+        slot_allocated[i] <= 1'b0;
+        slot_done[i] <= '0;
+        slot_error[i] <= 1'b0;
+      end else if (alloc_hit[i]) begin
+        slot_allocated[i] <= 1'b1;
+        slot_done[i] <= alloc_done | done_set[i];
+        slot_error[i] <= error_set[i];
+      end else begin
+        if (release_hit[i]) begin
+          slot_allocated[i] <= 1'b0;
         end
+        slot_done[i] <= slot_done[i] | done_set[i];
+        slot_error[i] <= slot_error[i] | error_set[i];
       end
     end
+
+    // Edges at which the reset is still unknown after power-up are not judged.
+    gate_open_in_reset_slot_state: assert property (@(posedge core_clk) core_rst !== 1'b1 || slot_state_enable[i]);
   end
 
   // SLOT FIELDS

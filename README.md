@@ -13,7 +13,7 @@ lane deskew into one core clock. The block is built in ASAP7 at 1.0 GHz as a top
 The sources hold release 1.2's function: the RTL, testbench, tests and reference model of
 release 1.0 with the changes of 1.1 and 1.2 applied, which those releases kept as patches. Main
 is on its way to release 2.0, which implements both levels again from synthesis with clock
-gates on 201 register groups and fewer buffers (Kinross-ETC design, Clock gating;
+gates on 265 register groups and fewer buffers (Kinross-ETC design, Clock gating;
 runs/release_2_0.rst). Release 2.0 is not signed off: its first sign-off runs (44, 45) leave
 items open, listed in signoff/pending and below. Until it is, the targets table gives the
 figures of release 1.2, and the 2.0 figures measured so far follow it.
