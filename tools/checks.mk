@@ -20,7 +20,7 @@ CHECK_PARTITION_LEF ?= $(BUILD)/$(CHECK_PARTITION)/views/$(CHECK_PARTITION).lef
 CHECK_LIMITS = checks/limits.toml checks/common.py
 
 CHECK_STEPS = check-flat-timing check-clock-tree check-gray-pointers check-floorplan check-scan-shift \
-              check-reset-known check-reset-values
+              check-reset-known check-reset-values check-csr-reset
 
 .PHONY: signoff checks $(CHECK_STEPS) FORCE
 FORCE:
