@@ -333,8 +333,9 @@ set ::clock_tree_built 1
 read_mode_constraints $timing_modes $::env(SDC_FILE)
 
 # TIMING REPAIR
-# Setup at the slow corner, then hold at the fast one.
-repair_timing -setup -setup_margin 10
+# Setup at the slow corner, then hold at the fast one. Setup is repaired to 45 ps, above the
+# configuration's goal of 41.4 ps at sign-off, since the repair stops at its margin.
+repair_timing -setup -setup_margin 45
 repair_hold 10
 detailed_placement
 check_placement

@@ -78,6 +78,23 @@ foreach inst [$block getInsts] {
 }
 puts "weight bus: [dict size $bus_nets] hop nets kept from repair"
 
+# The inverter that drives each bit's first hop keeps the repeaters' drive that the floorplan
+# gave it. Repair had sized it up to INVx11, which the west flop could not drive, and put a
+# buffer in front: 1,032 cells and 1.7 mW of the workload's power (sign-off run 45) on a path
+# with 530 ps of slack.
+set hop_drivers 0
+foreach inst [$block getInsts] {
+  if {![string match weight_repeater* [$inst getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && ![string match weight_repeater* [[$driver getInst] getName]]} {
+    [$driver getInst] setDoNotTouch 1
+    incr hop_drivers
+  }
+}
+puts "weight bus: $hop_drivers first-hop drivers kept at their size"
+
 # SCAN ENABLE TREE
 # Leaves over runs of neighbouring scan flops, taken in a serpentine through the whole core.
 set scan_flops {}
@@ -116,6 +133,23 @@ foreach mode $timing_modes {
   unset_case_analysis [get_ports {scan_en scan_mode}]
 }
 set_mode [lindex $timing_modes 0]
+# BUFFERS ON THE SPREAD PLACEMENT
+# Timing-driven placement buffers the nets while the cells still overlap and against the
+# unbuffered netlist's timing, 1.9 ns short, and keeps those buffers (11,322 of them at run 39).
+# They come out, and repair works again from the drivers' and loads' places: 1,500 fewer cells
+# and a better slack (record cell_counts). They come out ahead of the port buffers, since
+# buffer_ports passes over a port whose net already drives one buffer, and 70 to 81 inputs lost
+# their port buffer with the placement buffer behind them (runs 45 and 47).
+set placement_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match rebuffer* [$inst getName]]} {
+    lappend placement_buffers [$inst getName]
+  }
+}
+puts "placement buffers removed: [llength $placement_buffers]"
+if {[llength $placement_buffers] > 0} {
+  remove_buffers {*}$placement_buffers
+}
 estimate_parasitics -placement
 buffer_ports
 set tsv_buffers 0
@@ -133,26 +167,29 @@ if {$tsv_buffers != [llength $tsv_ports]} {
   error "[llength $tsv_ports] TSV ports, but $tsv_buffers port buffers"
 }
 puts "TSV ports: [llength $tsv_ports], each with its buffer"
-# BUFFERS ON THE SPREAD PLACEMENT
-# Timing-driven placement buffers the nets while the cells still overlap and against the
-# unbuffered netlist's timing, 1.9 ns short, and keeps those buffers (11,322 of them at run 39).
-# They come out, and repair works again from the drivers' and loads' places: 1,500 fewer cells
-# and a better slack (record cell_counts).
-set placement_buffers {}
-foreach inst [$block getInsts] {
-  if {[string match rebuffer* [$inst getName]]} {
-    lappend placement_buffers [$inst getName]
-  }
-}
-puts "placement buffers removed: [llength $placement_buffers]"
-if {[llength $placement_buffers] > 0} {
-  remove_buffers {*}$placement_buffers
-}
+# Port buffers stay through both repairs: sign-off asks for one at every port that switches.
+set_opt_config -keep_port_buffers 1
 repair_design
 read_mode_constraints $timing_modes $::env(SDC_FILE)
 estimate_parasitics -placement
-set_opt_config -keep_port_buffers 1
 repair_timing -setup -setup_margin 10
+
+# Inputs whose net reaches anything but one buffer, for the record; the clocks and the two test
+# pins, which hold their loads, aside.
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" ||
+      [$bterm getName] in {scan_en scan_mode} || [string match *clk* [$bterm getName]]} {
+    continue
+  }
+  set loads [$net getITerms]
+  set first [expr {[llength $loads] ? [[[[lindex $loads 0] getInst] getMaster] getName] : ""}]
+  if {[llength $loads] != 1 || ![string match BUF* $first]} {
+    lappend unbuffered [$bterm getName]
+  }
+}
+puts "inputs without a port buffer: [llength $unbuffered] [lrange $unbuffered 0 9]"
 
 # LEGALIZATION
 detailed_placement

@@ -16,8 +16,10 @@ read_mode_constraints $timing_modes $::env(SDC_FILE)
 # TIMING REPAIR ON GLOBAL ROUTES
 # Hold keeps the 10 ps of the clock-tree stage. The few ps by which flat timing reads hold worse
 # than the views do lie inside the partitions, which keep 15 ps of their own.
+# Setup again to 40 ps, near the goal of 41.4 ps; detailed routing has given the top 15 to 20 ps
+# over its global routes.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 40
 repair_hold 10
 detailed_placement
 global_route -end_incremental
