@@ -48,19 +48,19 @@ etc_channel,bench_strobe_excursion_ui_lane1,2.043
 etc_channel,bench_strobe_excursion_ui_lane2,2.017
 etc_channel,bench_strobe_excursion_ui_lane3,2.013
 etc_channel,bench_worst_receive_latency_cycles,9.998
-etc_channel,cell_area_um2,3209.34
+etc_channel,cell_area_um2,3262.51
 etc_channel,core_area_um2,6250.27
 etc_channel,die_area_um2,6597.16
 etc_channel,excepted_endpoints,322
 etc_channel,exceptions,20
-etc_channel,hold_slack_ns,-0.004608
+etc_channel,hold_slack_ns,0.009822
 etc_channel,max_delays_ns,1.18
 etc_channel,period_ns,1
-etc_channel,power_mw,6.11378
-etc_channel,setup_slack_ns,0.031866
+etc_channel,power_mw,6.20396
+etc_channel,setup_slack_ns,0.070942
 etc_channel,synth_cells,14562
 etc_channel,timed_endpoints,23284
-etc_channel,wire_length_um,124568
+etc_channel,wire_length_um,125743
 etc_channel_1_2,bench_cycles,10558
 etc_channel_1_2,bench_ebuf_peak_words_lane0,5
 etc_channel_1_2,bench_ebuf_peak_words_lane1,5
