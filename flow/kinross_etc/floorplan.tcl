@@ -259,6 +259,43 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # POWER GRID
 source [file dirname [info script]]/pdn.tcl
 
+# ROWS UNDER THE SRAMS
+# The core's M5 straps stop at each SRAM's grid halo, so the rails of the two rows right under
+# an SRAM have no via up over its width, and are fed along M1 and M2 from the straps beyond it
+# (PDN-0257). Cells there drew 19.1 mV of drop, 2.73% against the top's 2.5% (sign-off of run
+# 50, a row under reassembly slices 4 and 5), so those rows take no cell over the SRAM's width;
+# the end caps of rows cut by a neighbouring macro stand beside it.
+set sram_keepouts 0
+foreach inst [$block getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set top [um [expr {$row_height * floor(double([$box yMin]) / $dbu / $row_height)}]]
+  set bottom [expr {$top - 2 * [um $row_height]}]
+  # The band is kept free between the taps and end caps that stand in it or touch it, which
+  # the placement check counts as under it.
+  set fixed {}
+  foreach cell [$block getInsts] {
+    set cell_box [$cell getBBox]
+    if {[$cell getPlacementStatus] in {FIXED LOCKED FIRM} && ![[$cell getMaster] isBlock] &&
+        [$cell_box yMin] <= $top && [$cell_box yMax] >= $bottom &&
+        [$cell_box xMax] >= [$box xMin] && [$cell_box xMin] <= [$box xMax]} {
+      lappend fixed [list [$cell_box xMin] [$cell_box xMax]]
+    }
+  }
+  set x [$box xMin]
+  foreach span [concat [lsort -integer -index 0 $fixed] [list [list [$box xMax] [$box xMax]]]] {
+    lassign $span left right
+    if {$left > $x} {
+      odb::dbBlockage_create $block $x $bottom $left $top
+      incr sram_keepouts
+    }
+    set x [expr {max($x, $right)}]
+  }
+}
+puts "rows under SRAMs kept free: $sram_keepouts blockages"
+
 # PINS BELOW THE PARTITIONS
 # The TSV pins of channel N lie on the south edge straight below partition N's own pins, on the
 # same layer and with the same shape.
