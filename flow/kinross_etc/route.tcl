@@ -32,6 +32,14 @@ report_layout $::env(STAGE_DIR)/global_route.txt
 # die and clears them.
 detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt
 detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt
+# The hard blockages that keep the rows under the SRAMs free of cells go before the fillers,
+# which then run through those rows, so that each n-well reaches a tap (sign-off's well check
+# found two islands between blocked rows in run 52).
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 check_placement
 global_connect
