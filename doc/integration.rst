@@ -7,6 +7,31 @@ these blocks under the eDRAM cache die. Each block holds four copies of the chan
 with the 13 SRAMs and the top's logic. The ports and registers are specified in Kinross-ETC
 interface, and the design behind them in Kinross-ETC design.
 
+Release 2.0 on main
+-------------------
+
+Main holds release 2.0's layouts, which are not yet a release: the top misses its goal for the
+power of its own cells (README, signoff/pending). For integration they change the following,
+and the rest of these notes, which describe release 1.2, stands for them.
+
+* Function, ports, pins of the block, outline, layers and power grid are those of 1.2. The
+  partition's north-edge pins were placed again by the pin placer; its outline, south-edge
+  TSV pins and LEF obstructions are unchanged.
+* Clock gates stand in both clock trees: 85 in each partition and 180 in the top, each with
+  ``scan_en`` on its test pin (Kinross-ETC design, Clock gating). With them, ``core_clk``
+  reaches its 22,313 registers in 399.4 ps with 53.4 ps of skew at SS, partitions included,
+  and each strobe its 145 capture flops in 157.9 ps with 11.3 ps (make checks on runs 46 and
+  53).
+* Power on the workload at the typical corner: each partition 6.20 mW (sign-off run 51;
+  11.41 mW in 1.2), the top's own cells 18.72 mW (run 54; 25.5 mW), the block 144.8 mW
+  (172.4 mW). Static drop from the bumps: 1.61% on VDD and 1.51% on VSS at the top (run 54).
+* The timing views of both levels are written again from the 2.0 layouts, one session a
+  corner, and read back against flat timing (``make handoff``, all six steps pass).
+* The Gray crossings and the wander run are in runs/handoff_results.rst, Release 2.0.
+
+Release 1.2
+-----------
+
 These notes describe release 1.2. It is a functional ECO on the routed channel partition of
 release 1.0, in which an elastic-buffer overflow or a pointer disagreement takes the lane down
 and every read on it completes with its own data or an error (runs/eco_release_1_2.rst,

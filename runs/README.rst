@@ -472,3 +472,93 @@ global and detailed routing.
      - 0
      - 7,316
      - release_2_0.rst
+   * - 46
+     - etc_channel 2.0
+     - final
+     - +56.5
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,262
+     - release_2_0.rst
+   * - 47
+     - kinross_etc 2.0
+     - global route (stopped)
+     - +58.8
+     - 0
+     - +10.3
+     - -
+     - -
+     - -
+     - release_2_0.rst
+   * - 48
+     - kinross_etc 2.0
+     - final
+     - +70.2
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - -
+     - release_2_0.rst
+   * - 49
+     - kinross_etc 2.0
+     - final (own build)
+     - +81.8
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 6,969
+     - release_2_0.rst
+   * - 50
+     - kinross_etc 2.0
+     - final
+     - +90.9
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 7,052
+     - release_2_0.rst
+   * - 51
+     - etc_channel 2.0
+     - signoff run --record
+     - +70.9
+     - 0
+     - +9.8
+     -
+     - 0
+     - 3,262
+     - release_2_0.rst
+   * - 52
+     - kinross_etc 2.0
+     - final (sign-off stopped: lvs wells)
+     - +83.8
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 7,100
+     - release_2_0.rst
+   * - 53
+     - kinross_etc 2.0
+     - final
+     - +83.8
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 7,100
+     - release_2_0.rst
+   * - 54
+     - kinross_etc 2.0
+     - signoff run --record
+     - +85.7
+     - 0
+     - +10.8
+     -
+     - 0
+     - 7,100
+     - release_2_0.rst

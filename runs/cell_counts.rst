@@ -163,3 +163,126 @@ Not taken
   and keeping the nets would leave the flow's view of them unrepaired.
 
 The trials stopped after the clock-tree stage of the top; none was routed.
+
+Release 2.0
+-----------
+
+Routed layouts of release 1.2 (runs 16 and 32, the 1.1 and 1.2 ECOs in them) against release
+2.0's partition of run 46 and top of run 52, without taps, fillers and macros
+(``scripts/cell_classes.py --stages place final``). The record runs/release_2_0.rst holds the
+runs between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Partition 1.2
+     - Partition 2.0
+     - Top 1.2
+     - Top 2.0
+     - All levels 1.2
+     - All levels 2.0
+   * - logic from synthesis
+     - 20,282
+     - 14,412
+     - 33,349
+     - 31,094
+     - 114,477
+     - 88,742
+   * - port buffers
+     - 665
+     - 665
+     - 2,985
+     - 3,513
+     - 5,645
+     - 6,173
+   * - repair
+     - 1,078
+     - 1,015
+     - 13,176
+     - 10,340
+     - 17,488
+     - 14,400
+   * - hold
+     - 1,332
+     - 1,128
+     - 4,779
+     - 4,728
+     - 10,107
+     - 9,240
+   * - clock trees
+     - 260
+     - 465
+     - 397
+     - 903
+     - 1,437
+     - 2,763
+   * - total routed
+     - 23,868
+     - 17,942
+     - 56,574
+     - 52,466
+     - 152,046
+     - 124,234
+   * - total placed
+     - 22,326
+     - 16,120
+     - 50,311
+     - 46,050
+     - 139,615
+     - 110,530
+
+By cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class and cause
+     - Fix
+     - Before
+     - After
+   * - Logic: recirculating multiplexers in front of flops that load under an enable
+     - clock gates on 85 partition and 180 top groups (Kinross-ETC design, Clock gating)
+     - 114,477 logic cells over all levels
+     - 88,742
+   * - Top repair: placement buffers built while the cells overlapped, against the
+       unbuffered netlist's timing
+     - removed on the spread placement, repair from the cells' places (run 39)
+     - 13,176
+     - 10,340
+   * - Top repair: the broadcast's first-hop inverter sized up to INVx11, which the west flop
+       could not drive, on a path with 530 ps of slack
+     - the 513 hop drivers keep the floorplan's size (run 49)
+     - 523 buffers in front of 509 inverters sized up to INVx11 (run 45)
+     - no buffer; each west flop drives its INVx4 (run 52)
+   * - Top port buffers: inputs whose placement buffer ``buffer_ports`` had taken for a port
+       buffer, and which lost both when placement buffers were removed
+     - placement buffers removed before port buffering (run 48)
+     - 70 to 81 inputs without a buffer
+     - none; 1,715 input buffers (1,277 before)
+   * - Partition hold: tree-stage hold padding with the smallest buffer only
+     - the kit's delay cells for hold repair alone (run 40)
+     - 858
+     - 449 at run 40
+   * - Partition hold: chains across gated clock branches
+     - chains through one branch at a time (run 41)
+     - 2,818 at the first gated trial
+     - 660 at run 42
+   * - Partition hold: the shift mode's crossing from ``rx_release`` to the write-side reset,
+       which the functional mode does not time
+     - both modes timed in the flow (run 46)
+     - -4.6 ps at sign-off (run 44)
+     - +9.8 ps; 1,128 hold cells (660 before)
+   * - Top hold: SRAM clocks hung on leaves behind gates
+     - SRAM leaves only from free core_clk leaves (run 42)
+     - write data 327 ps short of hold at the first trial
+     - met
+   * - Top hold: the broadcast's west stage, its clock 30 ps after the port budget's mean
+     - not changed: the padding reads 34 ps above need at sign-off, because hold is repaired
+       on global-route parasitics, under which that clock arrives later
+     - 1,521 (run 45)
+     - 781 (run 53)
+
+The top's clock tree cells rose from 397 to 903 with 180 gates and their subtrees. All levels
+come to 110,530 placed and 124,234 routed instances, under release 2.0's targets of 118,000 and
+130,000 and within 0.5% of the specification's estimate of about 110,000 placed.

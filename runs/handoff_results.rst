@@ -1,6 +1,35 @@
 Hand-off results
 ================
 
+Release 2.0
+-----------
+
+Release 2.0 implements both levels again, with clock gates in both (runs/release_2_0.rst), so
+both results were taken again: the Gray crossings by ``make check-gray-pointers`` on the
+routed partition of run 46 inside the top of run 52, and the wander run on the RTL of commit
+eecceda in Verilator (the sign-off's bench runs give the same figures, run 51).
+
+=====================================  ======  =========  =========  =========  ======
+Crossing, each of the four partitions  Corner  Max ps     Min ps     Spread ps  Limit
+=====================================  ======  =========  =========  =========  ======
+read pointer, core_clk to rx_clkN      SS      209.0      149.4      59.6       640 / 120
+write pointer, rx_clkN to core_clk     SS      286.1      212.4      73.7       640 / 120
+stop flag, rx_clkN to core_clk         SS      253.6      216.5                 640
+read pointer                           FF      94.8       70.5       24.3       640 / 120
+write pointer                          FF      132.2      99.6       32.6       640 / 120
+stop flag                              FF      118.1      102.0                 640
+=====================================  ======  =========  =========  =========  ======
+
+The write pointer's bits take 65 ps more than in 1.2 and the stop flag 28 ps more: the
+partition's flow now repairs hold in the shift mode too, where the write side's registers and
+their core_clk synchronizers are timed on one clock, and each write-pointer bit has one to
+three delay cells in front of its first stage. The spread stays under 74 ps.
+
+The wander run of 2.0 lasts 40,396 cycles, with the figures of 1.2: strobes through 2.018,
+2.043, 2.017 and 2.013 unit intervals, lanes up to 2.999 core cycles apart, every lane up at
+each of 34 polls, at most 5 words in each buffer (6 by the write side's count), and of 12,609
+judged reads the worst at 9.998 cycles in RTL against the bound of 12.
+
 Release 1.2
 -----------
 

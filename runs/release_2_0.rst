@@ -254,5 +254,150 @@ sharing the machine:
     ci-function-kinross_etc passed 840 s lane top
     ci: 11 passed, 0 failed
 
-Not run: ``make signoff`` from a clean checkout, ``make handoff`` on the 2.0 layouts, the
-Gray report document and the wander record for 2.0, and ``signoff run --release``.
+
+Run 46: the partition's flow times the shift mode
+-------------------------------------------------
+
+The partition's layout flow now times sign-off's two modes in one session, as the top's does:
+the functional mode with the scan pins free, and the shift mode with them held, in which
+``core_clk`` and ``rx_clk`` are timed together, so that hold repair sees the crossing that
+missed in run 44. Setup is repaired to 65 ps after the tree and 60 ps on global routes, above
+the goal of 53.2 ps, where the repair had stopped at 10 and 5 ps. The worst path of run 44,
+``cfg_trfc`` into ``refresh_time``, had two hold buffers that were 25 ps more than hold needed.
+
+``signoff run --only timing,goals,electrical,clocks`` on the layout of run 46:
+
+::
+
+    setup_slack_func_SS_ns 0.070942    hold_slack_func_FF_ns 0.009822
+    setup_slack_shift_SS_ns 0.452824   hold_slack_shift_FF_ns 0.009822
+    PASS  slack        30 of 31 items passed (the 31st: the shift-hold row in signoff/pending,
+                       which nothing fails under any more)
+
+The partition has 17,942 cells after routing (run 42: 17,333): 1,015 repair buffers (was 719)
+and 1,128 hold buffers (was 660), the shift mode's hold repair among them.
+
+Runs 47 and 48: the top's port buffers
+--------------------------------------
+
+Run 47 moved ``set_opt_config -keep_port_buffers`` ahead of ``repair_design``, and 70 inputs
+still reached logic without a buffer after placement. The cause was the order of the placement
+steps: ``buffer_ports`` passes over an input whose net already drives one buffer, and the
+placement buffers that timing-driven placement had put there were removed after it, taking the
+port's only buffer with them. Run 48 removes the placement buffers first: 1,715 input buffers
+are inserted (run 45: 1,277) and the flow counts no input without one. The top's setup repair
+now aims at 45 ps after the tree and 40 ps on global routes (goal 41.4 ps).
+
+``signoff run --only power,timing,electrical,clocks,goals`` on the layout of run 48 (with the
+response-queue change of commit 65fbfd0): the port-buffer item passes, every slack item passes,
+and the top's own power reads 19.99 mW. The response queue's gates opened on 33% of the cycles
+(run 45: 48%), but its flops' power fell only from 1.114 to 1.086 mW, since their data toggles
+doubled as vectors still move down the shifting queue (doc/plan.rst, Clock gating).
+
+Runs 49 and 50: the broadcast's first hop, the reorder slot gates
+-----------------------------------------------------------------
+
+In run 48 each broadcast bit ran from the west flop through a repair buffer (BUFx2) into an
+INVx11 that drives the first hop, on a path with 530 ps of slack at SS: repair had sized the
+hop's INVx4 up, and the west flop could not drive the larger inverter. Run 49 (a build of its
+own) keeps the 513 hop drivers at the floorplan's size: 1,267 fewer cells at the top, and the
+power script of sign-off run on the flow's own extraction read 19.83 mW against 20.33 mW for
+run 48 on the same terms (-0.50 mW; the activity of run 48's simulation, with 7,566 pins of
+run 49 left at the default).
+
+Run 50 adds the reorder slot-state gates (commit eecceda) to run 49's flow: the top has
+52,339 cells after routing (run 45: 54,421), of which 10,074 repair, 4,673 hold and 3,513 port
+buffers, 863 clock tree cells and 1,539 broadcast repeaters. All levels: 110,642 cells placed
+and 124,107 routed without taps, fillers and macros (targets 118,000 and 130,000).
+
+``make checks`` on runs 46 and 50 (all 7 checks pass, the partition's utilization listed):
+
+::
+
+    setup  SS      78.5    0.0     0        86.8          78.5               >= 0   yes
+    hold   FF      6.2     0.0     0        36.4          12.2               >= 0   yes
+    core_clk  SS      every register               22313  390.3         53.7     600 / 100  yes
+    u_channel0 write pointer, rx_clk0 to core_clk  SS      5     286.1         212.4         73.7       640 / 120  yes
+
+The CSR reset check passes on the RTL and both netlists of run 50 (22 reads, none wrong).
+
+The partition's sign-off (run 51, ``--record``) on the layout of run 46 passes every check:
+SIGNOFF PASS etc_channel, 27 checks, with 6.20 mW on the workload, setup +70.9 ps at SS and
+hold +9.8 ps at FF in both modes.
+
+A sign-off run of the top on run 50's layout was stopped after 29 minutes, once it had found
+the one failing item: every check that had ended passed (slack 36 of 36, port buffers, lvs,
+gatesim 24 of 24, bench, coverage, power) but the static drop on VDD, 2.73% against 2.5%, in
+the row right under reassembly slices 4 and 5 (x = 237.0 um, y = 121.77 um). The core's M5
+straps stop at the SRAMs' grid halo, so the rails of the two rows under each SRAM have no via
+up over its width, as the grid generator warns (PDN-0257), and the repair and hold buffers that
+run 50 put in that row drew 19.1 mV along 26 um of M1 and M2 rail. Release 1.2's worst VDD
+point was the same place (2.10%). Its power figure, the best of release 2.0 for the top's own
+cells, is 18.54 mW: the broadcast 6.86 mW of it (repeaters 2.96, flops and their drivers 2.96,
+hold, port buffers and its clock leaves 0.95), port buffers 1.52 mW, clock trees 3.41 mW.
+
+Runs 52 to 54: no cells under the SRAMs, the top's sign-off
+-----------------------------------------------------------
+
+Run 52 keeps the two rows under each SRAM free of cells over its width, between the taps and
+end caps that stand there (15 hard blockages, about 60 um² in all). A sign-off run on it was
+stopped at the first failing item: two n-well islands with no tap (lvs, wells), in the gaps
+between blocked rows, because the fillers kept out of the blockages too. Run 53 removes the
+blockages after detailed routing, before the fillers, so the routing of run 52 stands and only
+the fillers differ. The top has 52,466 cells after routing; the flow's drop estimate reads
+1.86% on VDD.
+
+``signoff run signoff/kinross_etc.toml --record`` on run 53 with the partition of run 46
+(run 54):
+
+::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed        (VDD 1.61%, VSS 1.51%)
+    PASS  slack        36 of 36 items passed      (setup +85.7 ps, hold +10.8 ps)
+    PASS  levels       1 of 1 items passed
+    OPEN  goals        5 of 6 items passed
+            fail own_power_mw: 18.718 (at most 17) [open: ...]
+    SIGNOFF OPEN kinross_etc (not signed off): 28 passed; open: goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top figure
+     - Release 1.2
+     - Run 45
+     - Run 54
+   * - block power on the workload (goal 150 mW)
+     - 172.7 mW
+     - 121.1 mW (partitions not counted: levels had failed)
+     - 144.8 mW (partitions 4 x 6.20 mW)
+   * - top's own cells (goal 17.0 mW)
+     - 25.5 mW
+     - 19.84 mW
+     - 18.72 mW
+   * - clock, sequential, combinational
+     - 4.66, 10.24, 10.62 mW
+     - 3.69, 6.31, 9.85 mW
+     - 3.60, 6.03, 9.09 mW
+   * - setup at SS, hold at FF (goals +41.4, +0.3 ps)
+     - +51.4 ps, +10.3 ps
+     - +38.1 ps, +9.7 ps
+     - +85.7 ps, +10.8 ps
+   * - static IR drop, VDD
+     - 2.10%
+     - 1.91%
+     - 1.61%
+   * - cells after routing
+     - 56,574
+     - 54,421
+     - 52,466
+
+The own power stays open after three attempts: the clock gates of release 2.0 (run 45, 19.84
+mW), the response queue's quarter gates (run 48, 19.99 mW) and the broadcast's first-hop
+drivers with the reorder slot gates (run 50, 18.54 mW, the best; run 53 reads 18.72 mW, its
+placement moved by the keep-outs). The weight broadcast takes 6.9 mW: the workload changes its
+512 bits at random every cycle and the locked bench compares them every cycle, so its 1,026
+flops are clocked and its wires switch in every cycle. ``make checks`` on run 53 passes all 8
+checks, and ``make handoff`` on it passes all six steps.
+
+``signoff run --release`` was not run: a goal stays open, so the release bars cannot pass.

@@ -8,15 +8,15 @@ own strobe, so most of the design brings four recovered clocks, their elastic bu
 lane deskew into one core clock. The block is built in ASAP7 at 1.0 GHz as a top
 `kinross_etc` with a channel partition `etc_channel` placed four times.
 
-![Routed top of release 1.2 (commit 0ce20ae): four channel partitions along the south edge, SRAMs and the top's logic in the band above, under the M8 and M9 power mesh](doc/layout.png)
+![Routed top of release 2.0's layout (run 53, commit on main): four channel partitions along the south edge, SRAMs and the top's logic in the band above, under the M8 and M9 power mesh](doc/layout.png)
 
-The sources hold release 1.2's function: the RTL, testbench, tests and reference model of
-release 1.0 with the changes of 1.1 and 1.2 applied, which those releases kept as patches. Main
-is on its way to release 2.0, which implements both levels again from synthesis with clock
-gates on 265 register groups and fewer buffers (Kinross-ETC design, Clock gating;
-runs/release_2_0.rst). Release 2.0 is not signed off: its first sign-off runs (44, 45) leave
-items open, listed in signoff/pending and below. Until it is, the targets table gives the
-figures of release 1.2, and the 2.0 figures measured so far follow it.
+Main holds release 2.0's design: release 1.2's function, implemented again at both levels
+from synthesis with clock gates on 265 register groups and fewer buffers (Kinross-ETC design,
+Clock gating; runs/release_2_0.rst). The partition signs off (SIGNOFF PASS, run 51). The top
+passes every check of the sign-off command but one goal of release 2.0, the power of its own
+cells: 18.7 mW against 17.0 mW after three attempts (25.5 mW in release 1.2), which stays open
+in signoff/pending. Release 2.0 is therefore not declared, and the targets table below still
+gives the figures of release 1.2; the 2.0 figures follow it.
 
 | Release | Commit | What changed | How it is rebuilt |
 |---|---|---|---|
@@ -62,27 +62,41 @@ SRAMs' typical-only timing views are estimates.
 | Four-state reset | no control output unknown | 17 outputs known, RTL and netlists of 1.2 | own check |
 | Sign-off | SIGNOFF PASS at every level | clean-checkout make signoff: SIGNOFF PASS for the 1.2 partition (28 checks) and the 1.2 top (30), every own check passing; with the release bars 29 and 31 | sign-off 36, 37, 38 |
 
-Release 2.0 so far (RTL frozen at commit c349070, layouts of runs 42 and 43):
+Release 2.0 (RTL of the freeze at commit c349070 with three changes after it, each with its
+reason in runs/rtl_freeze.rst; partition of run 46, top of run 53):
 
 | Target | Release 1.2 | Release 2.0 | Run |
 |---|---|---|---|
-| Partition power on the workload | 11.48 mW | 6.11 mW (clock 1.85, sequential 3.27, combinational 0.99) | sign-off 44 |
-| Block power, top's own cells | 172.7 mW, 25.5 mW | 121.1 mW, 19.8 mW (goal 17.0, missed) | sign-off 45 |
-| Top setup at SS and hold at FF | +51.4 ps, +10.3 ps | +38.1 ps (goal +41.4, missed), +9.7 ps | sign-off 45 |
-| Flat setup and hold, clock trees | +44.6 ps, +10.3 ps | +30.8 ps, +7.4 ps; core_clk 389.6 ps and 48.0 ps skew | make checks |
-| Instances over all levels, placed and routed | 139,615 and 152,046 | 112,082 and 123,753 (targets 118,000 and 130,000) | runs/release_2_0.rst |
-| Partition setup at SS and hold at FF | +63.2 ps, +11.9 ps | +31.9 ps (goal +53.2, missed), +9.2 ps functional, -4.6 ps in shift (open) | sign-off 44 |
-| Reset values after each reset alone, RTL | | every listed bit at its value (8,311 core, 313 csr, 136 a lane) | check-reset-values |
-| CSR reset alone | | STATUS bit 5 stays set (open since 1.0) | check-csr-reset |
+| Partition power on the workload (goal 8.0 mW) | 11.48 mW | 6.20 mW | sign-off 51 |
+| Block power (goal 150 mW) | 172.7 mW | 144.8 mW (partitions 4 x 6.20 mW, SRAMs about 101 mW) | sign-off 54 |
+| Top's own cells, power less macros (goal 17.0 mW) | 25.5 mW | 18.72 mW, open (best 18.54 mW, run 50) | sign-off 54 |
+| Partition setup at SS, hold at FF (goals +53.2, +1.9 ps) | +63.2 ps, +11.9 ps | +70.9 ps, +9.8 ps in both modes | sign-off 51 |
+| Top setup at SS, hold at FF (goals +41.4, +0.3 ps) | +51.4 ps, +10.3 ps | +85.7 ps, +10.8 ps; shift +102.9 ps, +10.8 ps | sign-off 54 |
+| Flat setup and hold (goals +34.6, +0.3 ps) | +44.6 ps, +10.3 ps | +70.8 ps, +11.2 ps | make checks |
+| core_clk insertion and skew, partitions included | 335.9 ps, 70.4 ps | 399.4 ps, 53.4 ps over 22,313 registers | make checks |
+| rx_clk insertion and skew | 148.3 ps, 11.8 ps | 157.9 ps, 11.3 ps | make checks |
+| Gray buses and stop flags | at most 241.9 ps, spread 110.0 ps | at most 286.1 ps, spread 73.7 ps; flags 253.6 ps | runs/handoff_results.rst |
+| Static IR drop (top 2.5%) | 2.10% | 1.61% VDD, 1.51% VSS | sign-off 54 |
+| Instances over all levels, placed and routed (targets 118,000, 130,000) | 139,615 and 152,046 | 110,530 and 124,234 | runs/cell_counts.rst |
+| Reset values after each reset alone, RTL and netlists | | every listed bit at its value (8,311 core, 313 csr, 136 a lane) | check-reset-values |
+| CSR reset alone | STATUS bit 5 stayed set | every CSR at its reset value, RTL and netlists | check-csr-reset |
+| Wander run, receive latency | 40,396 cycles, 9.998 cycles | the same | bench wander |
 
 Open or not met:
 
-- Release 2.0 (signoff/pending): the partition's shift-mode hold misses by 4.6 ps on four
-  endpoints of a reset crossing, and its setup margin is +31.9 ps against +53.2 ps. At the top,
-  36 compute-port inputs lost their buffers to a placement repair, the top's own power is
-  19.8 mW against 17.0 mW, and its setup margin is 3.3 ps short (runs/release_2_0.rst). The elastic-buffer words stay ungated (review
-  T-6), and the partition is placed at 49.8% inside release 1.2's outline.
-
+- Release 2.0's top misses the goal for its own cells' power, 18.72 mW against 17.0 mW, after
+  three attempts (runs/release_2_0.rst). The weight broadcast takes 6.9 mW of it: the
+  workload changes its 512 bits at random in every cycle, the locked bench compares them in
+  every cycle, and they cross the die through 1,026 flops clocked in every cycle. The clock
+  trees take 3.5 mW and the port buffers 1.5 mW. A response queue that writes each vector once
+  and reads it through a multiplexer, instead of shifting, is the largest remaining step
+  (about 0.5 mW by the data toggles of run 48), and was not taken.
+- The partition is placed at 49.9% inside release 1.2's outline, which release 2.0 keeps,
+  against the own check's 58% (signoff/pending). The elastic-buffer words stay ungated
+  (review T-6).
+- Hold padding at the top is repaired on global-route parasitics, under which the broadcast's
+  west stage clock reads later than at sign-off: that padding reads about 30 ps above need
+  (runs/cell_counts.rst).
 - The design is larger than the specification's estimate of about 110,000 placed instances.
   The top's own logic is 33,349 cells at synthesis against an estimate of 18,000, and S is
   already at the bottom of its range (Kinross-ETC design, Size).
@@ -112,11 +126,11 @@ Open or not met:
 - `doc/integration.rst`: the notes for chip integration.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
 - `runs/`: the table of runs and a record of each run that decided something;
-  `runs/release.rst` records releases 1.0 to 1.2, and `runs/eco_release_1_1.rst` and
-  `runs/eco_release_1_2.rst` the ECOs.
+  `runs/release.rst` records releases 1.0 to 1.2, `runs/eco_release_1_1.rst` and
+  `runs/eco_release_1_2.rst` the ECOs, and `runs/release_2_0.rst` the runs of release 2.0.
 - `runs/handoff_results.rst`: the report of the eight Gray crossings and the four stop flags
-  from routed parasitics at SS and FF, and the 40,000-cycle wander run, for releases 1.2 and
-  1.0.
+  from routed parasitics at SS and FF, and the 40,000-cycle wander run, for releases 2.0, 1.2
+  and 1.0.
 - `tools/README.rst`: which tool runs each step, and their versions.
 
 ## Building and testing
@@ -141,7 +155,7 @@ Other targets:
 | `make model` | the Murphi models, the starvation guard included (needs Debian's `rumur`; outside CI) |
 | `make etc_channel-views` | the partition from RTL to GDS, its LEF and a Liberty view a corner |
 | `make kinross_etc-gds` | the top from RTL to GDS, with the partition's views |
-| `make checks` | the project's own checks on the builds: flat timing, clock trees, Gray pointer buses, floorplan figures, scan shift, four-state reset |
+| `make checks` | the project's own checks on the builds: flat timing, clock trees, Gray pointer buses, floorplan figures, scan shift, four-state reset, reset values after each reset alone, CSRs after a csr reset alone |
 | `make faults` | the lane fault runs, out-of-specification strobes and injected pointer codes |
 | `make check-reset-values`, `make check-csr-reset` | each reset alone in mid-traffic against the list of reset values, and the CSRs through a csr reset alone |
 | `make gating` | the fault runs after a previous lane down, and the gate behaviour checks bound to the RTL (outside CI, about ten minutes) |
