@@ -1107,6 +1107,32 @@ are repair buffers on its high-fanout nets, which synthesis leaves unbuffered, a
 read data of the TSV ports, whose shift-mode budget starts at the strobe edge, and from the
 broadcast inputs and the SRAM inputs at the top.
 
+Release 2.0 removes the recirculating multiplexers behind its clock gates and rebuilds the
+buffering at its causes (records release_2_0 and cell_counts). Its layouts, partition of run
+46 and top of run 53, count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized
+     - Placed
+     - Routed
+   * - ``etc_channel``, each
+     - 14,562
+     - 16,120
+     - 17,942
+   * - ``kinross_etc``, its own cells
+     - 31,637
+     - 46,050
+     - 52,466
+   * - Whole block
+     - 89,885
+     - 110,530
+     - 124,234
+
+The placed total comes within 0.5% of the estimate of 110,000.
+
 Same-address order needs no address check in the window. Two requests to one vector address
 map to the same channels, subarrays, row group and table bits, so the free test passes both
 or neither, and the older one, picked first, holds the younger for tRC. An assertion in the
