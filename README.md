@@ -97,9 +97,10 @@ Open or not met:
 - Hold padding at the top is repaired on global-route parasitics, under which the broadcast's
   west stage clock reads later than at sign-off: that padding reads about 30 ps above need
   (runs/cell_counts.rst).
-- The design is larger than the specification's estimate of about 110,000 placed instances.
-  The top's own logic is 33,349 cells at synthesis against an estimate of 18,000, and S is
-  already at the bottom of its range (Kinross-ETC design, Size).
+- Release 1.2 is larger than the specification's estimate of about 110,000 placed instances
+  (139,615); release 2.0 places 110,530. The top's own logic is still above its estimate
+  (31,637 cells at synthesis against 18,000), and S is already at the bottom of its range
+  (Kinross-ETC design, Size).
 - The sign-off command's clock_skew_ns for the top reads 192.9 ps in releases 1.1 and 1.2 (189.8 ps
   in 1.0). It is taken in the shift mode, where the csr flops run on core_clk about 145 ps
   after the core flops, because the divider now counts in the functional skew (review RV-5).
