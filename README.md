@@ -101,8 +101,8 @@ Open or not met:
   (139,615); release 2.0 places 110,530. The top's own logic is still above its estimate
   (31,637 cells at synthesis against 18,000), and S is already at the bottom of its range
   (Kinross-ETC design, Size).
-- The sign-off command's clock_skew_ns for the top reads 192.9 ps in releases 1.1 and 1.2 (189.8 ps
-  in 1.0). It is taken in the shift mode, where the csr flops run on core_clk about 145 ps
+- The sign-off command's clock_skew_ns for the top reads 222.2 ps in release 2.0 (run 54),
+  192.9 ps in releases 1.1 and 1.2 and 189.8 ps in 1.0; it has no limit. It is taken in the shift mode, where the csr flops run on core_clk about 145 ps
   after the core flops, because the divider now counts in the functional skew (review RV-5).
   In the functional mode the top's core_clk registers spread over 71.4 ps.
 - The AXI4-Lite ready and valid outputs are defined at csr_clk_out edges only. While
