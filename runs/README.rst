@@ -562,3 +562,13 @@ global and detailed routing.
      - 0
      - 7,100
      - release_2_0.rst
+   * - 55
+     - both, clean checkout
+     - make signoff
+     - +70.9 / +85.7
+     - 0
+     - +9.8 / +10.8
+     -
+     - 0
+     - 3,262 / 7,100
+     - release_2_0.rst

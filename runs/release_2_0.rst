@@ -400,4 +400,23 @@ placement moved by the keep-outs). The weight broadcast takes 6.9 mW: the worklo
 flops are clocked and its wires switch in every cycle. ``make checks`` on run 53 passes all 8
 checks, and ``make handoff`` on it passes all six steps.
 
+Run 55: make signoff from a clean checkout
+------------------------------------------
+
+A clean checkout of commit 5e74aa3 (later commits change documents only), with an empty build
+folder, ran ``make signoff FLOW_THREADS=8 CHECK_THREADS=12`` uninterrupted in 77 minutes. Both
+rebuilt final DEFs have the same checksums as the working build's (runs 46 and 53).
+
+::
+
+    etc_channel SIGNOFF PASS etc_channel: 27 passed; not applicable: lock, frozen, macros,
+      antenna, rebuilt, levels, faults
+    kinross_etc SIGNOFF OPEN kinross_etc (not signed off): 28 passed; open: goals; not
+      applicable: lock, frozen, antenna, rebuilt, faults
+    checks PASS    (8 passed, 0 failed)
+
+The record check passes at both levels (64 and 65 figures within their bounds of runs 51 and
+54). The lock is not applicable from a checkout outside the project's folder; it passed in runs
+51 and 54. ``make signoff`` ends with an error, since the top is open rather than passed.
+
 ``signoff run --release`` was not run: a goal stays open, so the release bars cannot pass.

@@ -81,6 +81,7 @@ reason in runs/rtl_freeze.rst; partition of run 46, top of run 53):
 | Reset values after each reset alone, RTL and netlists | | every listed bit at its value (8,311 core, 313 csr, 136 a lane) | check-reset-values |
 | CSR reset alone | STATUS bit 5 stayed set | every CSR at its reset value, RTL and netlists | check-csr-reset |
 | Wander run, receive latency | 40,396 cycles, 9.998 cycles | the same | bench wander |
+| Sign-off from a clean checkout | SIGNOFF PASS at both levels | `make signoff` of commit 5e74aa3, 77 min: SIGNOFF PASS etc_channel (27 checks), SIGNOFF OPEN kinross_etc (28 pass, own power open), own checks 8/8; rebuilt layouts equal the working build's | run 55 |
 
 Open or not met:
 
