@@ -419,4 +419,15 @@ The record check passes at both levels (64 and 65 figures within their bounds of
 54). The lock is not applicable from a checkout outside the project's folder; it passed in runs
 51 and 54. ``make signoff`` ends with an error, since the top is open rather than passed.
 
+CI on a clean checkout of commit f8da65c with an empty HOME passed every step in 852 s on an
+otherwise idle machine:
+
+::
+
+    ci-flow-top passed 426 s lane flow
+    ci-early-kinross_etc passed 203 s lane flow
+    ci-function-etc_channel passed 674 s lane partition
+    ci-function-kinross_etc passed 823 s lane top
+    ci: 11 passed, 0 failed
+
 ``signoff run --release`` was not run: a goal stays open, so the release bars cannot pass.
