@@ -119,28 +119,29 @@ foreach item $partitions x $partition_x {
 }
 
 # WEIGHT BUS
-# The broadcast crosses the partition row on M6 between its stages in the end strips, with a
-# repeater for each bit in each channel. Soft blockages keep the strips and a lane in each
-# channel for the bus's cells, which are placed once the pins stand.
+# The broadcast crosses the partition row on M6 between its stages in the end strips, with one
+# repeater for each bit in the middle channel, between partitions 1 and 2. Each of the two hops
+# is then half the row, about 178 um, within the slew limit on M6 from a drive of four, and the
+# bus has no cells over the other two channels. A repeater in every channel (release 2.0 up to
+# run 53) cost 1,026 more cells and about 0.6 mW of the workload's power in their internal and
+# input power, on a path with over 500 ps of slack. Soft blockages keep the strips and the
+# middle lane for the bus's cells, which are placed once the pins stand.
+set repeater_channel [expr {[llength $partitions] / 2}]
 foreach flop [get_cells *u_stage_east*] {
   set net [get_nets -of_objects [get_pins -of_objects $flop -filter "lib_pin_name == D"]]
-  set repeaters {}
-  for {set channel 1} {$channel < [llength $partitions]} {incr channel} {
-    lappend repeaters [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net \
-      -buffer_name weight_repeater]]
-  }
-  foreach repeater $repeaters {
-    $repeater setDoNotTouch 1
-  }
+  set repeater [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net \
+    -buffer_name weight_repeater]]
+  $repeater setDoNotTouch 1
 }
 puts "weight bus: [llength [get_cells weight_repeater*]] repeaters"
 
-# Strips and repeater lanes
-set lanes [list $margin_x [lindex $partition_x 0] $row_end $core_right]
-for {set channel 1} {$channel < [llength $partitions]} {incr channel} {
-  set centre [expr {([lindex $partition_x [expr {$channel - 1}]] + $partition_width + [lindex $partition_x $channel]) / 2}]
-  lappend lanes [expr {$centre - 2 * $grid}] [expr {$centre + 2 * $grid}]
+# Strips and the repeater lane
+proc channel_centre {channel} {
+  expr {([lindex $::partition_x [expr {$channel - 1}]] + $::partition_width + [lindex $::partition_x $channel]) / 2}
 }
+set lanes [list $margin_x [lindex $partition_x 0] $row_end $core_right]
+set centre [channel_centre $repeater_channel]
+lappend lanes [expr {$centre - 2 * $grid}] [expr {$centre + 2 * $grid}]
 foreach {left right} $lanes {
   [odb::dbBlockage_create $block [um $left] 0 [um $right] [um [expr {$south_gap + $partition_height}]]] setSoft
 }
@@ -380,14 +381,11 @@ place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 2 -min_distance 
 
 # WEIGHT BUS CELLS
 # Each bit runs straight across at the height of its pins: the cells ahead of its first repeater
-# in the west strip, the repeaters in the channel lanes, the cells behind the last one in the
+# in the west strip, the repeater in the middle lane, the cells behind the last one in the
 # east strip. They stay fixed through the first placements, and their nets take no buffer, so
 # that placement and the scan chains see the bus where it will be.
-set columns [list [expr {($margin_x + [lindex $partition_x 0] - $halo) / 2}]]
-for {set channel 1} {$channel < [llength $partitions]} {incr channel} {
-  lappend columns [expr {([lindex $partition_x [expr {$channel - 1}]] + $partition_width + [lindex $partition_x $channel]) / 2}]
-}
-lappend columns [expr {($row_end + $halo + $core_right) / 2}]
+set columns [list [expr {($margin_x + [lindex $partition_x 0] - $halo) / 2}] \
+  [channel_centre $repeater_channel] [expr {($row_end + $halo + $core_right) / 2}]]
 # The first hop is as long as the others, so its driver, an inverter behind the west flop's
 # inverting output, takes the repeaters' drive.
 proc drive_hop {inst} {

@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
 }
 
 # The hops between the strips stay as the floorplan built them: a strong driver and a repeater in
-# each channel carry every bit within the slew limit, and a buffer added in a hop over a
+# the middle channel carry every bit within the slew limit, and a buffer added in a hop over a
 # partition finds no row there and goes down into the port strip and back.
 set bus_nets {}
 foreach inst [$block getInsts] {
