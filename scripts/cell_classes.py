@@ -44,6 +44,7 @@ NAME_RULES = [
     (r"clone\d+", "repair", "clone"),
     (r"wire\d+", "repair", "wire"),
     (r"max_length\d+", "repair", "max_length"),
+    (r"max_cap\d+", "repair", "max_cap"),
     (r"load_slew\d+", "repair", "load_slew"),
     (r"fanout\d+", "repair", "fanout"),
     (r"remap\d+", "repair", "remap (rebuilt logic)"),
