@@ -11,7 +11,10 @@ outputs by ``csr_clk`` registers alone. Rows E2-1 to E2-4 come from the review o
 the review of its design before the patch was written, and rows R6-1 and R6-2 from the review
 of the revised lap check. Rows E3-1 to E3-5 come from the review of the release 2.0 change
 plan, which gates register groups and recovers buffers, and rows G-1 to G-6 from the review
-of the gate list and the strobe tree budget before the gates' RTL was written. Each fix is part of Kinross-ETC design, and the last column names the
+of the gate list and the strobe tree budget before the gates' RTL was written. Rows Q-1 to
+Q-10 come from the review of the response queue whose data stays in its slots (after sign-off
+run 54), made from the specification and the changed plan with a cycle model of the queue
+that also failed on three wrong variants. Each fix is part of Kinross-ETC design, and the last column names the
 testbench run, model or check that covers it. The fault runs are the project's own tests of an
 out-of-specification strobe (tests/faults), which turn off by name the three buffer assertions
 that assume a strobe within its specification.
@@ -683,6 +686,70 @@ that assume a strobe within its specification.
        a csr reset alone leaves the table read as not loaded, as the design says
        (runs/rtl_freeze.rst).
      - check-csr-reset
+   * - Q-1
+     - A write that follows reads through a slot would offer the read's old data, where a write's
+       response must carry zero, if a write's fill left quarters unwritten (the plan gave no rule
+       for a write's fill).
+     - minor
+     - No fault in the design: the crossbar writes every quarter of a narrow write's response
+       with zero, and a 64-byte vector one quarter from each channel. The plan now says so.
+     - testbench write runs (a write's response is compared with zero), tb_etc_reorder_buffer
+   * - Q-2
+     - The slot of entry i, (head + i) mod 3, is wrong if computed in the head's two bits: with
+       head 1 a fill of entry 2 opens no gate, with head 2 it overwrites entry 1.
+     - minor
+     - Computed in integers in the RTL and in the gate checker.
+     - gate behaviour checks and testbench (an RTL that takes slot i fails both in the
+       workload run)
+   * - Q-3
+     - The fill's entry and the head must both be taken before the cycle's pop, or a new vector
+       lands in the slot being popped.
+     - minor
+     - Both are taken from the registers before the pop, as the fill before the shift was.
+     - testbench workload and backpressure, gate behaviour checks
+   * - Q-4
+     - Fills and pops in one cycle, a 64-byte vector's later quarters while the head moves, wrap,
+       full and empty queues, stalls.
+     - none
+     - The plan holds: data, error and valid stay while valid is high and ready low.
+     - testbench backpressure, tb_etc_reorder_buffer
+   * - Q-5
+     - ``cmp_rsp_rdata`` now runs from the head register through a 512-bit multiplexer to the
+       port, with 1,536 select loads.
+     - minor
+     - Each quarter selects by a one-hot copy of head of its own, which also cut the select
+       trees' power (run 59). Timed against the port budget at sign-off.
+     - sign-off slack, func at SS
+   * - Q-6
+     - The gate enables must come from flops through shallow logic.
+     - none
+     - ``fill_target`` comes from the registered read stage and the used bits, ``cmp_rsp_ready``
+       no longer reaches the data's gates.
+     - sign-off gating slack
+   * - Q-7
+     - A core reset alone must clear the data through the gates, win over a fill in its first
+       cycle, and reach the head and state bits.
+     - none
+     - The reset opens every gate and takes priority in the data flops; the head and state
+       bits stay on the free clock.
+     - check-reset-values, gate behaviour checks (an RTL without the reset term in the enable
+       fails the checker in the resets run)
+   * - Q-8
+     - Scan shift and capture through the gates, and the unused head value 3.
+     - none
+     - Test enable ``scan_en``; head 3 reads slot 2 and maps fills as head 0.
+     - sign-off scan shift, equivalence
+   * - Q-9
+     - Error quarters may hold old data.
+     - none
+     - The port leaves the data undefined with ``cmp_rsp_error`` high.
+     - testbench fault runs
+   * - Q-10
+     - One response a cycle needs the free test to count an entry that pops in the same cycle.
+       Unchanged part of the design.
+     - none
+     - Measured: the bench's peak run gives 1,000 vectors in 1,000 cycles.
+     - sign-off bench peak figure
    * - W-8
      - The ten fault cases after a previous lane down write more than 12 new words before their
        event, so a lap bit that missed its reset would not show in them; only the first-lap

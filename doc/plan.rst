@@ -365,7 +365,17 @@ window.
 
 The response queue has three entries. A slot read is issued one cycle after an entry is
 seen free, and its data lands two cycles later. Three entries keep one response per cycle
-flowing.
+flowing. The entries' used, complete and error bits are packed from entry 0 and shift down on
+a pop, so ``cmp_rsp_valid`` and ``cmp_rsp_error`` come straight from entry 0's registers. The
+data stays in the slot that its fill wrote: entry i's data lies in slot (head + i) mod 3, a pop
+moves the 2-bit head pointer on, and ``cmp_rsp_rdata`` is the head slot's data through a
+3-to-1 multiplexer. Each quarter's multiplexers take their select from a one-hot copy of head
+of their own (12 flops), since one select net for all 1,536 inputs across the north edge drew
+about 0.5 mW in buffers on the workload (run 57). The data is then undefined while ``cmp_rsp_valid`` is low. An entry's
+four quarters are all written before it completes, so a slot's old data is never offered: the
+crossbar writes every quarter of a narrow read and of a narrow write's response, with zero for
+a write, and a 64-byte vector takes one quarter from each channel. The fill's entry and the
+head are both taken before the cycle's pop.
 
 Tag queue
 ~~~~~~~~~
@@ -862,20 +872,18 @@ load enable or the group's own synchronous reset where the group has a reset val
 a reset value that load under another enable than the word beside them stay on the free clock,
 apart from it. A reset of one domain alone therefore reaches every register that has a reset
 value. Enables are launched by flops through at most a few gates, except where a group loads
-from a port or is emptied by one (the compute request's write data, and the response queue,
-whose pop follows ``cmp_rsp_ready``), whose 470 ps input delay still leaves the enable well
-ahead of a gate's clock. Where one gate serves registers that load under narrower conditions
-of their own (the 16 ages or pointers of a channel), those registers keep a multiplexer
-behind the gate: 832 flops of the top. The response queue has a gate for each quarter of
-each entry, because release 2.0's first layout (sign-off run 45) showed its three entry gates
-open on 48% of the cycles, on every pop, for 1.1 mW of the top's 6.3 mW of flops: a pop now
-moves an entry only where the entry above holds a vector, since an entry that a pop leaves
-unused is written again, all four quarters, before it completes (the crossbar writes every
-quarter of a narrow read, and a 64-byte vector takes one quarter from each channel). Run 48
-measured the gates open on 33% of the cycles, but the flops' power fell only from 1.114 to
-1.086 mW: their data toggles doubled (0.08 to 0.16 a cycle), because a vector still moves
-through the entries as the queue shifts, and its data, not the clock, sets that power. Only a
-queue that writes each vector once, read through a multiplexer, would remove it.
+from a port (the compute request's write data), whose 470 ps input delay still leaves the
+enable well ahead of a gate's clock. Where one gate serves registers that load under narrower
+conditions of their own (the 16 ages or pointers of a channel), those registers keep a
+multiplexer behind the gate: 832 flops of the top. The response queue has a gate for each quarter of
+each slot, which opens only when a fill writes that quarter. Release 2.0's first layout
+(sign-off run 45) had it shift its data down on every pop, its three entry gates open on 48%
+of the cycles for 1.1 mW of the top's 6.3 mW of flops. A gate a quarter that a pop opened only
+where the entry above held a vector (run 48) brought the gates to 33% but the flops only from
+1.114 to 1.086 mW, because each vector still moved through the entries and its data, not the
+clock, set that power. Since run 57 each vector is written once, by its fills, and a pop
+moves the head pointer instead. The pop, which follows ``cmp_rsp_ready`` from the port, then
+no longer reaches the data's enables or inputs.
 
 Each reorder slot's allocated, done and error bits (6 bits) have a gate of their own, open
 when the slot is allocated, released or has a quarter completed or failed. Those 384 flops
@@ -962,8 +970,8 @@ Top groups:
      - ``core_clk``
      - 3 x 4 x 128
      - 12
-     - quarter q of entry i: a fill of it (``fill_target[i]`` and ``fill_mask[q]``), a pop
-       while entry i + 1 is in use after that cycle's fill, or core reset
+     - quarter q of slot s: a fill of that quarter of entry (s - head) mod 3
+       (``fill_target`` and ``fill_mask[q]``), or core reset
      - core reset
    * - Window entries (``u_scheduler.entry``)
      - ``core_clk``

@@ -94,8 +94,24 @@ Changes after the freeze, each with the report or the failing check that asked f
        flops)
      - sign-off power of run 48: the top's own cells at 19.99 mW against the goal of 17.0; those
        flops loaded on 1.5% of the cycles and drew 0.45 mW clocked on every one
+   * - response queue: each vector's data stays in the slot that its fills wrote, a 2-bit head
+       pointer moves on a pop, the data port reads the head slot through a multiplexer whose
+       select is a one-hot copy of head for each quarter; the state bits still shift, so
+       ``cmp_rsp_valid`` and ``cmp_rsp_error`` stay registered
+     - sign-off power of run 54: the top's own cells at 18.72 mW against the goal of 17.0, the
+       queue's 1,545 flops at 1.10 mW with data toggling on 0.16 of the cycles as vectors
+       moved through the entries, and its 1,650 shift multiplexers at 0.42 mW; the worst setup
+       path of run 56 (+57.2 ps) ran from ``cmp_rsp_ready`` through the pop into the data
 
 After these, the bench's twelve runs and its three csr reset runs pass on the RTL, as do the
 gate behaviour checks (30 runs, 18 groups, with the response queue's checker stated per quarter
 and one for the slot state; each new checker fails on the workload run with its gate's new term
 taken out) and the CSR reset check. The reference model clears its table-loaded flag on a csr reset as well.
+
+After the response queue's change the bench's twelve runs and three csr reset runs pass on the
+RTL, as do the reorder buffer's unit testbench (12,811 responses), the gate behaviour checks
+(30 runs, 18 groups; the queue's checker, restated per slot, fails the resets run on an RTL
+without the reset term in the enables and the workload run on one that takes slot i for entry
+i) and the reset-value check on the RTL. The head pointer and its copies have no counterpart
+in the reference RTL of the reset-value list, so that check does not compare them; their
+assertions in the RTL (head below 3, each copy one-hot at head) hold in every run.
