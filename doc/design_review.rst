@@ -14,7 +14,10 @@ plan, which gates register groups and recovers buffers, and rows G-1 to G-6 from
 of the gate list and the strobe tree budget before the gates' RTL was written. Rows Q-1 to
 Q-10 come from the review of the response queue whose data stays in its slots (after sign-off
 run 54), made from the specification and the changed plan with a cycle model of the queue
-that also failed on three wrong variants. Each fix is part of Kinross-ETC design, and the last column names the
+that also failed on three wrong variants. Rows FG-1 to FG-16 come from the review of the gates
+on the refresh flags and the pair matrices (after sign-off run 59), made from the
+specification and the changed plan with an exhaustive model of each group at four subarrays,
+random vectors at sixteen, and a channel model run gated against ungated. Each fix is part of Kinross-ETC design, and the last column names the
 testbench run, model or check that covers it. The fault runs are the project's own tests of an
 out-of-specification strobe (tests/faults), which turn off by name the three buffer assertions
 that assume a strobe within its specification.
@@ -750,6 +753,76 @@ that assume a strobe within its specification.
      - none
      - Measured: the bench's peak run gives 1,000 vectors in 1,000 cycles.
      - sign-off bench peak figure
+   * - FG-1
+     - The state gate would miss a choice if ``choice_valid`` were formed apart from the choice
+       vector.
+     - minor
+     - ``choice_valid`` is the OR of the candidates that the choice is taken from, and an RTL
+       assertion holds it equal to a non-empty choice.
+     - RTL assertion in every bench run, gate behaviour checks
+   * - FG-2, FG-3, FG-5, FG-6
+     - Waiting completions, pending marks, hold history and pair matrices: every state and
+       input.
+     - none
+     - The conditions cover every change of the next value (exhaustive at four subarrays).
+     - gate behaviour checks
+   * - FG-4
+     - The plan's paragraph gave the guard history's gate as a difference of ``guard`` and
+       ``guard_seen`` alone: an issue while the guard stays would then leave ``realign`` set
+       and the hold asserted after the refresh.
+     - minor
+     - Plan text corrected to match the table and the RTL, which also open the gate while any
+       subarray realigns.
+     - gate behaviour checks (guard history group)
+   * - FG-7, FG-8
+     - The first cycle after a core reset and a core reset alone at minimum length.
+     - none
+     - Every gate opens on the reset, IDLE is coded zero and ``done_held`` is reset.
+     - check-reset-values, bench resets runs
+   * - FG-9
+     - Scan shift and capture from an arbitrary loaded state; a tighter guard gate would rely on
+       a reachable-state invariant and fail at capture.
+     - none
+     - The wide conditions are kept.
+     - scan shift check, equivalence
+   * - FG-10
+     - A lane fault or lane reset.
+     - none
+     - These groups have no lane term.
+     - fault runs with the gate checks
+   * - FG-11
+     - ``choice_valid`` and ``insert_select`` are deeper than a few gates from flops and must meet
+       the gate's setup at its early clock.
+     - minor
+     - Plan states the exception; the sign-off's gating checks time every gate at SS with its
+       uncertainty.
+     - sign-off slack (gating)
+   * - FG-12
+     - A forced refresh that wrote a state without a choice would miss the state gate.
+     - none
+     - Every state change goes through ``choice``; the forced refresh is an issue choice.
+     - bench refresh run
+   * - FG-13
+     - A gate that opens too often is invisible to the bench, and equivalence compares gated
+       logic with gated logic.
+     - minor
+     - A checker for each group compares the register at every edge with its ungated next value,
+       and fails on a narrowed enable; a stuck-open enable is an equivalent mutant.
+     - gate behaviour checks
+   * - FG-14
+     - The power figure of the plan did not follow from the flop count, and open duty can exceed
+       the change rate.
+     - minor
+     - Figure corrected to 0.83 mW for the 688 flops (run 59); the gain is measured by the
+       sign-off's power check (runs 63 and 65).
+     - sign-off power
+   * - FG-15, FG-16
+     - The subarray count behind the widths, and the plan's rule on reset-valued bits beside a
+       gated word.
+     - none
+     - The design has 16 subarrays a channel (review R3, S = 16); the rule now excepts a gate
+       that opens on the bits' reset.
+     - plan text
    * - W-8
      - The ten fault cases after a previous lane down write more than 12 new words before their
        event, so a lap bit that missed its reset would not show in them; only the first-lap

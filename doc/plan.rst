@@ -870,7 +870,7 @@ enable while the clock is low, and its test enable is ``scan_en``, so every gate
 The gated flops lose their multiplexer. A gate opens on its group's load enable, or on the
 load enable or the group's own synchronous reset where the group has a reset value. Bits with
 a reset value that load under another enable than the word beside them stay on the free clock,
-apart from it. A reset of one domain alone therefore reaches every register that has a reset
+apart from it, unless their own gate opens on the reset. A reset of one domain alone therefore reaches every register that has a reset
 value. Enables are launched by flops through at most a few gates, except where a group loads
 from a port (the compute request's write data), whose 470 ps input delay still leaves the
 enable well ahead of a gate's clock. Where one gate serves registers that load under narrower
@@ -889,9 +889,19 @@ Each reorder slot's allocated, done and error bits (6 bits) have a gate of their
 when the slot is allocated, released or has a quarter completed or failed. Those 384 flops
 loaded on 1.5% of the cycles but were clocked on every one (0.45 mW in run 48); the kit's
 clock gate draws about 0.45 uW a cycle against about 1.2 uW for a flop that holds, so a gate
-pays for itself from two bits on. The other free flops that seldom change (1,600 at the top)
-have no load enable to gate on: the refresh channels' per-subarray flags sample their inputs
-every cycle, and the scheduler's pair matrices load a bit or two at a time.
+pays for itself from two bits on.
+
+Since run 63 the refresh channels' flags and states and the scheduler's pair matrices have
+gates too. They were clocked in every cycle and changed on under 3% of them (0.83 mW of flops
+in run 59), but load bit by bit under conditions of their own, so no single load enable
+covers a group. Each gate opens instead on a condition under which some bit of its group can
+change, and closes only where the next value equals the present one, so the gates change no
+function. The hold history's gate opens on a difference between the flags and the hold that
+they follow, the guard history's on a difference between ``guard`` and ``guard_seen`` or on
+any subarray still realigning. The state gate opens on any choice of the channel
+(``choice_valid``, asserted to equal a non-empty choice), whose arbiter already drives the age
+gate, and the pair gate on any entry that takes a request, as the window entries' gates do.
+These two enables are deeper than a few gates, and the sign-off's gating checks time them.
 
 Partition groups (activity is the enable's duty on the workload of release 1.2):
 
@@ -998,6 +1008,42 @@ Top groups:
      - 7
      - a write offered (``cmp_req_valid`` and ``cmp_req_write``) or moving, or core reset;
        the last move register only while a write is offered and none moves
+     - core reset
+   * - Refresh states (``u_refresh.state``)
+     - ``core_clk``
+     - 4 x 32
+     - 4
+     - a choice of the channel (``choice_valid``), or core reset
+     - core reset
+   * - Waiting completions (``u_refresh.done_waiting``)
+     - ``core_clk``
+     - 4 x 16
+     - 4
+     - a completion held from the last cycle (``done_held``) or one waiting, or core reset
+     - core reset
+   * - Pending marks (``u_refresh.mark_pending``)
+     - ``core_clk``
+     - 4 x 16
+     - 4
+     - a stagger mark (``mark_valid``) or one pending, or core reset
+     - core reset
+   * - Guard history (``u_refresh.guard_seen``, ``realign``)
+     - ``core_clk``
+     - 4 x 32
+     - 4
+     - ``guard`` differs from ``guard_seen``, or a subarray realigning, or core reset
+     - core reset
+   * - Hold history (``u_refresh.hold_seen``)
+     - ``core_clk``
+     - 4 x 16
+     - 4
+     - ``refresh_hold`` differs from ``hold_seen``, or core reset
+     - core reset
+   * - Pair matrices (``u_scheduler.entry_order``, ``entry_same``)
+     - ``core_clk``
+     - 240
+     - 1
+     - an entry takes a request (``insert_select``), or core reset
      - core reset
    * - Reorder slot fields (``slot_channel``, ``slot_quarter``, ``slot_wide``, ``slot_write``)
      - ``core_clk``

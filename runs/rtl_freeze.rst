@@ -102,6 +102,11 @@ Changes after the freeze, each with the report or the failing check that asked f
        queue's 1,545 flops at 1.10 mW with data toggling on 0.16 of the cycles as vectors
        moved through the entries, and its 1,650 shift multiplexers at 0.42 mW; the worst setup
        path of run 56 (+57.2 ps) ran from ``cmp_rsp_ready`` through the pop into the data
+   * - refresh channels: gates on the subarray states, the waiting completions, the pending
+       marks, the guard history and the hold history; scheduler: one gate on both pair
+       matrices (21 gates, 688 flops)
+     - sign-off power check of run 59: the top's own cells at 17.46 mW against 17.0; these
+       flops were clocked in every cycle and changed on under 3% of them, 0.83 mW
 
 After these, the bench's twelve runs and its three csr reset runs pass on the RTL, as do the
 gate behaviour checks (30 runs, 18 groups, with the response queue's checker stated per quarter

@@ -453,8 +453,6 @@ module etc_access_scheduler
       entry_valid <= '0;
       entry_table <= '0;
       entry_blocked <= '0;
-      entry_order <= '0;
-      entry_same <= '0;
     end else begin
       for (int e = 0; e < WINDOW; e++) begin
         if (insert_select[e]) begin
@@ -468,6 +466,28 @@ module etc_access_scheduler
         end
       end
 
+    end
+  end
+
+  // PAIR MATRICES
+  // Pairs change only with an entry that takes a request, so both matrices share one gate.
+  logic pair_enable;
+  logic pair_clk;
+
+  assign pair_enable = core_rst | (insert_select != '0);
+
+  etc_clock_gate u_pair_gate (
+    .clk         (core_clk),
+    .enable      (pair_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    if (core_rst) begin
+      entry_order <= '0;
+      entry_same <= '0;
+    end else begin
       // A new entry is younger than every other one.
       for (int a = 0; a < WINDOW; a++) begin
         for (int b = a + 1; b < WINDOW; b++) begin
@@ -483,6 +503,8 @@ module etc_access_scheduler
       end
     end
   end
+
+  gate_open_in_reset_pair: assert property (@(posedge core_clk) core_rst !== 1'b1 || pair_enable);
 
   // ENTRY FIELDS
   logic [WINDOW-1:0] entry_enable;

@@ -125,7 +125,6 @@ module etc_refresh_channel
     if (core_rst) begin
       deadline_ticks <= TICKS_W'(DEADLINE_RESET >> AGE_TICK_W);
       deadline_hold <= '0;
-      hold_seen <= '0;
     end else begin
       if (core_quiet) begin
         if (written_ticks > LIMIT_TICKS) begin
@@ -139,9 +138,32 @@ module etc_refresh_channel
       for (int s = 0; s < SUBARRAYS; s++) begin
         deadline_hold[s] <= age[s] >= hold_ticks;
       end
+    end
+  end
+
+  // HOLD HISTORY
+  // The flags change only when the hold does, so their gate opens on a difference.
+  logic hold_seen_enable;
+  logic hold_seen_clk;
+
+  assign hold_seen_enable = core_rst | (refresh_hold != hold_seen);
+
+  etc_clock_gate u_hold_seen_gate (
+    .clk         (core_clk),
+    .enable      (hold_seen_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hold_seen_clk)
+  );
+
+  always_ff @(posedge hold_seen_clk) begin
+    if (core_rst) begin
+      hold_seen <= '0;
+    end else begin
       hold_seen <= refresh_hold;
     end
   end
+
+  gate_open_in_reset_hold_seen: assert property (@(posedge core_clk) core_rst !== 1'b1 || hold_seen_enable);
 
   // EVENT CHOICE
   // One state change per channel per cycle keeps the table at one write per cycle. Refresh
@@ -206,7 +228,6 @@ module etc_refresh_channel
     if (core_rst) begin
       done_held <= 1'b0;
       done_held_sub <= '0;
-      done_waiting <= '0;
       done_turn <= SUB_W'(SUBARRAYS - 1);
       event_valid <= 1'b0;
       event_kind <= EVENT_MARK;
@@ -216,7 +237,6 @@ module etc_refresh_channel
     end else begin
       done_held <= done_valid;
       done_held_sub <= done_sub;
-      done_waiting <= done_candidates & ~(choice_done ? done_choice : '0);
       if (choice_done) done_turn <= sub_index(done_choice);
       event_valid <= choice_valid;
       event_kind <= choice_kind;
@@ -225,6 +245,30 @@ module etc_refresh_channel
       forced_refresh <= choice_forced;
     end
   end
+
+  // WAITING COMPLETIONS
+  // Only a completion held from the last cycle, or one already waiting, can change the flags.
+  logic done_waiting_enable;
+  logic done_waiting_clk;
+
+  assign done_waiting_enable = core_rst | done_held | (done_waiting != '0);
+
+  etc_clock_gate u_done_waiting_gate (
+    .clk         (core_clk),
+    .enable      (done_waiting_enable),
+    .test_enable (scan_en),
+    .gated_clk   (done_waiting_clk)
+  );
+
+  always_ff @(posedge done_waiting_clk) begin
+    if (core_rst) begin
+      done_waiting <= '0;
+    end else begin
+      done_waiting <= done_candidates & ~(choice_done ? done_choice : '0);
+    end
+  end
+
+  gate_open_in_reset_done_waiting: assert property (@(posedge core_clk) core_rst !== 1'b1 || done_waiting_enable);
 
   // EVENT
   always_comb begin
@@ -253,12 +297,31 @@ module etc_refresh_channel
   // PENDING MARKS
   // A stagger mark for a subarray that is not idle is dropped, since its refresh is already due
   // or running. A mark still waiting when its subarray is refreshed from idle is dropped too.
+  // Without a new mark and with none pending, the flags stay clear.
+  logic mark_pending_enable;
+  logic mark_pending_clk;
+
+  assign mark_pending_enable = core_rst | mark_valid | (mark_pending != '0);
+
+  etc_clock_gate u_mark_pending_gate (
+    .clk         (core_clk),
+    .enable      (mark_pending_enable),
+    .test_enable (scan_en),
+    .gated_clk   (mark_pending_clk)
+  );
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      mark_pending <= '0;
       mark_turn <= SUB_W'(SUBARRAYS - 1);
+    end else if (choice_stagger) begin
+      mark_turn <= sub_index(stagger_choice);
+    end
+  end
+
+  always_ff @(posedge mark_pending_clk) begin
+    if (core_rst) begin
+      mark_pending <= '0;
     end else begin
-      if (choice_stagger) mark_turn <= sub_index(stagger_choice);
       for (int s = 0; s < SUBARRAYS; s++) begin
         mark_pending[s] <= (mark_pending[s] && idle[s] && !(choice[s] && choice_kind == EVENT_MARK))
                            || (mark_valid && mark_word[s]);
@@ -266,8 +329,25 @@ module etc_refresh_channel
     end
   end
 
+  gate_open_in_reset_mark_pending: assert property (@(posedge core_clk) core_rst !== 1'b1 || mark_pending_enable);
+
   // GUARD REFRESH
-  always_ff @(posedge core_clk) begin
+  // With the guard as it was and no subarray realigning, both flag sets stay as they are.
+  logic guard_enable;
+  logic guard_clk;
+
+  assign guard_enable = core_rst | (guard != guard_seen) | (realign != '0);
+
+  etc_clock_gate u_guard_gate (
+    .clk         (core_clk),
+    .enable      (guard_enable),
+    .test_enable (scan_en),
+    .gated_clk   (guard_clk)
+  );
+
+  gate_open_in_reset_guard: assert property (@(posedge core_clk) core_rst !== 1'b1 || guard_enable);
+
+  always_ff @(posedge guard_clk) begin
     if (core_rst) begin
       guard_seen <= '0;
       realign <= '0;
@@ -319,7 +399,20 @@ module etc_refresh_channel
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // A state changes only with a choice, so the channel's states share a gate that opens on any.
+  logic state_enable;
+  logic state_clk;
+
+  assign state_enable = core_rst | choice_valid;
+
+  etc_clock_gate u_state_gate (
+    .clk         (core_clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (core_rst) begin
       for (int s = 0; s < SUBARRAYS; s++) begin
         state[s] <= STATE_IDLE;
@@ -328,6 +421,8 @@ module etc_refresh_channel
       state <= state_next;
     end
   end
+
+  gate_open_in_reset_state: assert property (@(posedge core_clk) core_rst !== 1'b1 || state_enable);
 
   // REFRESH AGES
   // Ages start REFRESH_STAGGER cycles apart, rounded up to whole ticks, so that the refreshes
