@@ -765,7 +765,18 @@ that assume a strobe within its specification.
        input.
      - none
      - The conditions cover every change of the next value (exhaustive at four subarrays).
+       The hold history's gate was taken out again after check-reset-known failed on the
+       netlist with it (T-8).
      - gate behaviour checks
+   * - T-8
+     - With the hold history gated on a difference from the hold, the four-state simulation
+       of run 64's netlist left each channel's refresh valid unknown in 165 of 301 samples
+       after reset, and the bench saw no refresh for 513 cycles. The RTL passed. Tying that
+       gate's test enable high in a copy of the netlist cleared it; holding any other new
+       gate group (states, guard, marks, completions) open did not.
+     - minor
+     - The hold history stays on the free clock (0.08 mW).
+     - check-reset-known, check-reset-values and check-csr-reset on the netlists
    * - FG-4
      - The plan's paragraph gave the guard history's gate as a difference of ``guard`` and
        ``guard_seen`` alone: an issue while the guard stays would then leave ``realign`` set

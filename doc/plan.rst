@@ -892,13 +892,15 @@ clock gate draws about 0.45 uW a cycle against about 1.2 uW for a flop that hold
 pays for itself from two bits on.
 
 Since run 63 the refresh channels' flags and states and the scheduler's pair matrices have
-gates too. They were clocked in every cycle and changed on under 3% of them (0.83 mW of flops
+gates too. They were clocked in every cycle and changed on under 3% of them (0.76 mW of flops
 in run 59), but load bit by bit under conditions of their own, so no single load enable
 covers a group. Each gate opens instead on a condition under which some bit of its group can
 change, and closes only where the next value equals the present one, so the gates change no
-function. The hold history's gate opens on a difference between the flags and the hold that
-they follow, the guard history's on a difference between ``guard`` and ``guard_seen`` or on
-any subarray still realigning. The state gate opens on any choice of the channel
+function. The guard history's gate opens on a difference between ``guard`` and
+``guard_seen`` or on any subarray still realigning. The hold history (``hold_seen``) stays on
+the free clock: with a gate that opened on a difference from the hold it follows, the refresh
+of every channel stopped in the four-state simulation of the netlist (run 64), while the RTL
+passed. The state gate opens on any choice of the channel
 (``choice_valid``, asserted to equal a non-empty choice), whose arbiter already drives the age
 gate, and the pair gate on any entry that takes a request, as the window entries' gates do.
 These two enables are deeper than a few gates, and the sign-off's gating checks time them.
@@ -1032,12 +1034,6 @@ Top groups:
      - 4 x 32
      - 4
      - ``guard`` differs from ``guard_seen``, or a subarray realigning, or core reset
-     - core reset
-   * - Hold history (``u_refresh.hold_seen``)
-     - ``core_clk``
-     - 4 x 16
-     - 4
-     - ``refresh_hold`` differs from ``hold_seen``, or core reset
      - core reset
    * - Pair matrices (``u_scheduler.entry_order``, ``entry_same``)
      - ``core_clk``

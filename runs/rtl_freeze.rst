@@ -103,10 +103,17 @@ Changes after the freeze, each with the report or the failing check that asked f
        moved through the entries, and its 1,650 shift multiplexers at 0.42 mW; the worst setup
        path of run 56 (+57.2 ps) ran from ``cmp_rsp_ready`` through the pop into the data
    * - refresh channels: gates on the subarray states, the waiting completions, the pending
-       marks, the guard history and the hold history; scheduler: one gate on both pair
-       matrices (21 gates, 688 flops)
+       marks and the guard history; scheduler: one gate on both pair matrices (17 gates, 624
+       flops)
      - sign-off power check of run 59: the top's own cells at 17.46 mW against 17.0; these
-       flops were clocked in every cycle and changed on under 3% of them, 0.83 mW
+       flops were clocked in every cycle and changed on under 3% of them, 0.76 mW
+   * - refresh channels: the hold history back on the free clock
+     - check-reset-known and check-reset-values on the netlist of run 64: with the hold
+       history gated on a difference from the hold, the four-state simulation of the netlist
+       left every channel's refresh unknown and stopped it (165 of 301 samples of each
+       ``tx_cmd`` refresh valid unknown), while the RTL passed; with that gate's test enable
+       tied high in a copy of the netlist the runs passed, and with the states', guard's,
+       marks' or completions' gates held open instead they did not
 
 After these, the bench's twelve runs and its three csr reset runs pass on the RTL, as do the
 gate behaviour checks (30 runs, 18 groups, with the response queue's checker stated per quarter
@@ -120,3 +127,12 @@ without the reset term in the enables and the workload run on one that takes slo
 i) and the reset-value check on the RTL. The head pointer and its copies have no counterpart
 in the reference RTL of the reset-value list, so that check does not compare them; their
 assertions in the RTL (head below 3, each copy one-hot at head) hold in every run.
+
+The gates on the refresh flags and the pair matrices have a checker each in the gate behaviour
+checks (23 groups), which compares the group at every edge with its next value written out
+from the specification. Each checker fails on an RTL with its enable narrowed: the states
+with core reset alone, the waiting completions without ``done_held``, the pending marks
+without ``mark_valid`` (each in the workload run), the guard history without the realign term
+(in the order run, the only one besides mixed that exercises the guard) and the pair matrices
+without entry 0. The waiting completions, pending marks and guard history are seen cleared by
+a reset only in the random-start runs, since no functional reset finds them set.

@@ -125,6 +125,7 @@ module etc_refresh_channel
     if (core_rst) begin
       deadline_ticks <= TICKS_W'(DEADLINE_RESET >> AGE_TICK_W);
       deadline_hold <= '0;
+      hold_seen <= '0;
     end else begin
       if (core_quiet) begin
         if (written_ticks > LIMIT_TICKS) begin
@@ -138,32 +139,9 @@ module etc_refresh_channel
       for (int s = 0; s < SUBARRAYS; s++) begin
         deadline_hold[s] <= age[s] >= hold_ticks;
       end
-    end
-  end
-
-  // HOLD HISTORY
-  // The flags change only when the hold does, so their gate opens on a difference.
-  logic hold_seen_enable;
-  logic hold_seen_clk;
-
-  assign hold_seen_enable = core_rst | (refresh_hold != hold_seen);
-
-  etc_clock_gate u_hold_seen_gate (
-    .clk         (core_clk),
-    .enable      (hold_seen_enable),
-    .test_enable (scan_en),
-    .gated_clk   (hold_seen_clk)
-  );
-
-  always_ff @(posedge hold_seen_clk) begin
-    if (core_rst) begin
-      hold_seen <= '0;
-    end else begin
       hold_seen <= refresh_hold;
     end
   end
-
-  gate_open_in_reset_hold_seen: assert property (@(posedge core_clk) core_rst !== 1'b1 || hold_seen_enable);
 
   // EVENT CHOICE
   // One state change per channel per cycle keeps the table at one write per cycle. Refresh

@@ -8,7 +8,8 @@ FIELDS = ("registers", "loads", "after_rise", "reset_ends", "loads_after_reset",
 # Groups with a reset value in the specification
 RESET_GROUPS = {"tx_wdata", "response_queue_data", "window_entry", "refresh_ages", "refresh_pointers",
                 "reorder_slot_fields", "reorder_slot_state", "csr_configuration", "csr_schedule_staging", "axi_write_address",
-                "axi_write_data"}
+                "axi_write_data", "refresh_state", "refresh_done_waiting", "refresh_mark_pending", "refresh_guard",
+                "pair_matrices"}
 
 LINE = re.compile(r"^GATE GROUP (\S+): " + " ".join(rf"{name} (\d+)" for name in FIELDS) + r"$")
 
