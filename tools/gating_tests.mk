@@ -27,7 +27,7 @@ GATE_TEST_CHECK_FILES = $(addprefix $(GATE_TEST_SELF)/tests/gating/,etc_gate_che
   etc_command_issue_gates.sv etc_ecc_decoder_gates.sv etc_response_queue_gates.sv \
   etc_access_scheduler_gates.sv etc_refresh_channel_gates.sv etc_reorder_buffer_gates.sv etc_csr_gates.sv \
   etc_gate_binds.sv)
-GATE_TEST_GROUPS = 18
+GATE_TEST_GROUPS = 23
 
 # Judging: the simulator exits 0, the bench's own last line is BENCH PASS, nothing failed on the
 # way, and with the checks bound their summary reports every group and no error.
