@@ -10,21 +10,22 @@ interface, and the design behind them in Kinross-ETC design.
 Release 2.0 on main
 -------------------
 
-Main holds release 2.0's layouts, which are not yet a release: the top misses its goal for the
-power of its own cells (README, signoff/pending). For integration they change the following,
-and the rest of these notes, which describe release 1.2, stands for them.
+Main holds release 2.0's layouts, which are not yet a release (README). For integration they
+change the following, and the rest of these notes, which describe release 1.2, stands for them.
 
 * Function, ports, pins of the block, outline, layers and power grid are those of 1.2. The
   partition's north-edge pins were placed again by the pin placer; its outline, south-edge
   TSV pins and LEF obstructions are unchanged.
-* Clock gates stand in both clock trees: 85 in each partition and 180 in the top, each with
+* Clock gates stand in both clock trees: 85 in each partition and 197 in the top, each with
   ``scan_en`` on its test pin (Kinross-ETC design, Clock gating). With them, ``core_clk``
-  reaches its 22,313 registers in 399.4 ps with 53.4 ps of skew at SS, partitions included,
+  reaches its 22,327 registers in 412.9 ps with 55.1 ps of skew at SS, partitions included,
   and each strobe its 145 capture flops in 157.9 ps with 11.3 ps (make checks on runs 46 and
-  53).
+  65).
+* The weight broadcast has one repeater a bit, in the channel between partitions 1 and 2, so
+  each of its two hops crosses two partitions on M6.
 * Power on the workload at the typical corner: each partition 6.20 mW (sign-off run 51;
-  11.41 mW in 1.2), the top's own cells 18.72 mW (run 54; 25.5 mW), the block 144.8 mW
-  (172.4 mW). Static drop from the bumps: 1.61% on VDD and 1.51% on VSS at the top (run 54).
+  11.41 mW in 1.2), the top's own cells 16.77 mW (run 66; 25.5 mW), the block 142.9 mW
+  (172.4 mW). Static drop from the bumps: at most 1.61% at the top (run 66).
 * The timing views of both levels are written again from the 2.0 layouts, one session a
   corner, and read back against flat timing (``make handoff``, all six steps pass).
 * The Gray crossings and the wander run are in runs/handoff_results.rst, Release 2.0.

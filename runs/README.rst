@@ -572,3 +572,93 @@ global and detailed routing.
      - 0
      - 3,262 / 7,100
      - release_2_0.rst
+   * - 56
+     - kinross_etc 2.0
+     - final, one weight repeater a bit
+     - +57.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 7,059
+     - release_2_0.rst
+   * - 57
+     - kinross_etc 2.0
+     - final, response queue slots
+     - +74.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 6,926
+     - release_2_0.rst
+   * - 58
+     - kinross_etc 2.0
+     - final, run 57 with RVT tree buffers
+     - +41.3
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 6,890
+     - release_2_0.rst
+   * - 59
+     - kinross_etc 2.0
+     - final, one-hot head copies
+     - +61.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 6,842
+     - release_2_0.rst
+   * - 60
+     - kinross_etc 2.0
+     - final, run 59 with RVT tree buffers
+     - +66.5
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 6,989
+     - release_2_0.rst
+   * - 61
+     - kinross_etc 2.0
+     - final, run 60 with 32-sink clusters
+     - +63.6
+     - 0
+     - -11.4
+     - 0
+     - 0
+     - 6,937
+     - release_2_0.rst
+   * - 62
+     - kinross_etc 2.0
+     - final, run 59 rebuilt at 8 threads
+     - +61.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 6,842
+     - release_2_0.rst
+   * - 63
+     - kinross_etc 2.0
+     - final, gates on refresh flags and pair matrices
+     - +78.0
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 6,920
+     - release_2_0.rst
+   * - 64
+     - kinross_etc 2.0
+     - final, run 63 rebuilt at 8 threads; make checks
+     - +78.0
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 6,920
+     - release_2_0.rst

@@ -168,9 +168,11 @@ Release 2.0
 -----------
 
 Routed layouts of release 1.2 (runs 16 and 32, the 1.1 and 1.2 ECOs in them) against release
-2.0's partition of run 46 and top of run 52, without taps, fillers and macros
-(``scripts/cell_classes.py --stages place final``). The record runs/release_2_0.rst holds the
-runs between.
+2.0's partition of run 46 and top of run 65, without taps, fillers and macros
+(``scripts/cell_classes.py --stages place final``). The top of run 53, before the power work
+of runs 56 to 65, had 46,050 cells placed and 52,466 routed (all levels 110,530 and 124,234):
+run 65 has 1,026 fewer weight-bus repeaters, its response queue lost its shift multiplexers,
+and its hold buffers rose by 573. The record runs/release_2_0.rst holds the runs between.
 
 .. list-table::
    :header-rows: 1
@@ -186,9 +188,9 @@ runs between.
      - 20,282
      - 14,412
      - 33,349
-     - 31,094
+     - 30,293
      - 114,477
-     - 88,742
+     - 87,941
    * - port buffers
      - 665
      - 665
@@ -200,37 +202,37 @@ runs between.
      - 1,078
      - 1,015
      - 13,176
-     - 10,340
+     - 9,518
      - 17,488
-     - 14,400
+     - 13,578
    * - hold
      - 1,332
      - 1,128
      - 4,779
-     - 4,728
+     - 5,301
      - 10,107
-     - 9,240
+     - 9,813
    * - clock trees
      - 260
      - 465
      - 397
-     - 903
+     - 856
      - 1,437
-     - 2,763
+     - 2,716
    * - total routed
      - 23,868
      - 17,942
      - 56,574
-     - 52,466
+     - 50,344
      - 152,046
-     - 124,234
+     - 122,112
    * - total placed
      - 22,326
      - 16,120
      - 50,311
-     - 46,050
+     - 44,228
      - 139,615
-     - 110,530
+     - 108,708
 
 By cause:
 
@@ -282,7 +284,12 @@ By cause:
        on global-route parasitics, under which that clock arrives later
      - 1,521 (run 45)
      - 781 (run 53)
+   * - Weight-bus repeaters: one in every channel, 1,539 on a path with over 500 ps of slack
+     - one a bit in the middle channel (run 56)
+     - 1,539
+     - 513
 
-The top's clock tree cells rose from 397 to 903 with 180 gates and their subtrees. All levels
-come to 110,530 placed and 124,234 routed instances, under release 2.0's targets of 118,000 and
-130,000 and within 0.5% of the specification's estimate of about 110,000 placed.
+The top's clock tree cells rose from 397 to 903 with 180 gates and their subtrees (856 in run
+65). All levels come to 108,708 placed and 122,112 routed instances in run 65, under release
+2.0's targets of 118,000 and 130,000 and within 1.2% of the specification's estimate of about
+110,000 placed.

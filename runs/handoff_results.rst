@@ -7,7 +7,9 @@ Release 2.0
 Release 2.0 implements both levels again, with clock gates in both (runs/release_2_0.rst), so
 both results were taken again: the Gray crossings by ``make check-gray-pointers`` on the
 routed partition of run 46 inside the top of run 52, and the wander run on the RTL of commit
-eecceda in Verilator (the sign-off's bench runs give the same figures, run 51).
+eecceda in Verilator (the sign-off's bench runs give the same figures, run 51). The crossings
+lie inside the partition, so the top of run 65 leaves them as they are (make check-gray-pointers
+on it gives the same table), and ``make handoff`` on runs 46 and 65 passes all six steps.
 
 =====================================  ======  =========  =========  =========  ======
 Crossing, each of the four partitions  Corner  Max ps     Min ps     Spread ps  Limit

@@ -431,3 +431,167 @@ otherwise idle machine:
     ci: 11 passed, 0 failed
 
 ``signoff run --release`` was not run: a goal stays open, so the release bars cannot pass.
+
+Runs 56 to 61: the top's own power, fourth attempt
+---------------------------------------------------
+
+Run 54's power by cell class and register group showed two causes that the first three
+attempts left alone. The broadcast's hops were cut at every channel: 1,539 repeaters drew
+0.73 mW of internal power and their inputs added to the wires' 2.97 mW, on a path with over
+500 ps of slack. The response queue's 1,545 flops drew 1.10 mW, with data toggling on 0.16 of
+the cycles as vectors moved down the entries, and its 1,650 shift multiplexers 0.42 mW. Its
+worst setup path (+57.2 ps in run 56) also ran from ``cmp_rsp_ready`` through the pop into the
+data.
+
+Fixes, each judged by the sign-off's power check (``--only power``) on a layout of the top:
+
+- One repeater a bit, in the middle channel (floorplan). Each hop is about 178 um of M6, with
+  156 to 180 ps of slew at SS at the far end (280 ps allowed in the flow). A single hop of
+  357 um would exceed the Liberty limit of 320 ps, so one repeater is the least.
+- Response queue data written once into its slot and read through a multiplexer (RTL, review
+  rows Q-1 to Q-10). With one select net for all 1,536 multiplexer inputs, its buffers drew
+  about 0.5 mW (run 57), so each quarter has a one-hot copy of head of its own (run 59).
+- The tree's buffers in RVT instead of LVT (runs 58 and 60), which a swap of the cells in the
+  timer on run 54 put at 0.15 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Threads
+     - Own power
+     - Clock trees
+     - Setup, hold (final stage)
+     - Cells
+   * - 54
+     - release 2.0 as signed off
+     - 8
+     - 18.72 mW
+     - 3.60 mW
+     - +83.8 ps, +11.1 ps
+     - 52,466
+   * - 56
+     - one repeater a bit
+     - 8
+     - 18.09 mW on the flow's parasitics (run 53 there: 19.08)
+     -
+     - +57.2 ps, +5.2 ps
+     - 53,106
+   * - 57
+     - and queue slots, binary head select
+     - 8
+     - 18.06 mW
+     - 3.69 mW
+     - +74.9 ps, +7.7 ps
+     - 50,676
+   * - 58
+     - run 57 with RVT tree buffers
+     - 6
+     - 17.55 mW
+     - 3.32 mW
+     - +41.3 ps, +10.9 ps
+     - 50,790
+   * - 59
+     - and one-hot head copies, LVT tree
+     - 6
+     - 17.46 mW
+     - 3.39 mW
+     - +61.9 ps, +9.7 ps
+     - 49,218
+   * - 60
+     - run 59 with RVT tree buffers
+     - 6
+     - 17.91 mW
+     - 3.69 mW
+     - +66.5 ps, +2.2 ps
+     - 50,961
+
+The repeaters took 0.64 mW off the broadcast (4.79 to 4.14 mW, runs 54 and 57). The queue with
+its multiplexer and select buffers drew 2.70 mW in run 57 against 2.89 mW in run 54, and 2.43
+mW with the one-hot copies in run 59 (its cells and the cells that drive only ports). The RVT trees gave no gain of their own: the tree's
+power moves by 0.4 mW from one placement to the next (BUFx8 leaves in run 60 where run 59 has
+BUFx4), and run 60 lost 7.5 ps of hold, so the trees stay LVT. Run 61 (run 60's flow with
+clusters of 32 sinks) ended at -11.4 ps of hold at FF after extraction and was not measured.
+Runs 58 to 61 ran at six threads beside other work; the release's layout is built again at
+eight (run 62). In these runs ``power_mw`` lacks the partitions, whose sign-off was not in
+the experiment's build folder; the own power, ``power_mw`` less ``macro_power_mw``, does not
+depend on it.
+
+Run 62 rebuilt run 59's design in the working build at eight threads; its final DEF has the
+same checksum as run 59's, so the layouts do not depend on the thread count here.
+
+At 17.46 mW the largest part left that a design change could take was in the refresh
+channels' and the scheduler's flags, states and pair bits: 688 flops clocked in every cycle
+and changing on under 3% of them, 0.83 mW in run 59. They load bit by bit, so no load enable
+covers a group. Run 63 gates them on conditions under which some bit of the group can change
+(review rows FG-1 to FG-16, Kinross-ETC design, Clock gating): 21 gates, each closing only
+where the next value equals the present one.
+
+Run 64 rebuilt run 63 at eight threads (the same DEF), and ``make checks`` on it failed two
+checks on the netlist: in the four-state simulation every channel's ``tx_cmd`` refresh valid
+was unknown in 165 of 301 samples after reset, and the bench's runs on the netlist saw no
+refresh for 513 cycles. The RTL passed every check. Copies of the netlist with the test enable
+of one group of new gates tied high located it: with the four hold-history gates open the runs
+passed, with the state, guard, mark or completion gates open instead they failed as before.
+The hold history goes back on the free clock (review T-8), which leaves 17 gates over 624
+flops (run 65).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Threads
+     - Own power
+     - Clock trees
+     - Sequential
+     - Setup, hold (final stage)
+     - Cells
+   * - 59
+     - as above
+     - 6
+     - 17.46 mW
+     - 3.39 mW
+     - 5.62 mW
+     - +61.9 ps, +9.7 ps
+     - 49,218
+   * - 63
+     - and gates on the refresh flags and pair matrices
+     - 6
+     - 16.88 mW
+     - 3.19 mW
+     - 5.00 mW
+     - +78.0 ps, +6.2 ps
+     - 49,983
+
+Run 65 is that design built from the commit in the working build at eight threads. The
+sign-off's power check on it reads 16.77 mW for the top's own cells (clock trees 3.14 mW,
+sequential 5.06 mW, combinational 8.57 mW) and 142.9 mW for the block. ``make checks`` on it
+passes all eight checks: flat timing +51.9 ps at SS and +10.6 ps at FF, ``core_clk`` 412.9 ps
+of insertion and 55.1 ps of skew over 22,327 registers, the Gray buses as before, and the
+reset checks on the RTL and both netlists. The gate checks pass 30 of 30 runs (23 groups),
+and ``make handoff`` passes its six steps.
+
+Run 66, ``signoff run --record`` on run 65, passed 27 checks and failed two, so it recorded
+nothing:
+
+::
+
+    SIGNOFF FAIL kinross_etc (not signed off): 27 passed; failed: levels, goals
+    levels  etc_channel build/signoff/etc_channel-full/report.json says PASS, but changed
+            since: rtl/top/etc_access_scheduler.sv, rtl/top/etc_refresh_channel.sv,
+            rtl/top/etc_response_queue.sv
+    goals   own_power_mw 16.769 (at most 17)
+    goals   pending/own_power_mw nothing fails under the pending row ...: remove the row
+
+The partition's run covers the whole block's bench, so its record goes stale with the top's
+RTL; and the goal met leaves its pending row with nothing to cover. The row goes, and the
+partition is signed off again (run 67) before the top (run 68). Run 66's figures: setup
++51.0 ps at SS, hold +11.3 ps at FF, shift +90.6 ps and +11.3 ps, static drop 1.61%,
+``clock_skew_ns`` 225.9 ps; DRC, LVS, gate-level simulation, equivalence, mutants and
+coverage pass.
+
+What remains is mostly activity that the workload sets: the broadcast (4.1 mW in wires and
+its 1,026 flops clocked in every cycle, 0.5 mW in its trees), the port buffers (1.5 mW), the
+reassembly and queue data paths (1.4 mW in repair buffers).

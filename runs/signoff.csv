@@ -172,20 +172,20 @@ kinross_etc,bench_strobe_excursion_ui_lane1,2.043
 kinross_etc,bench_strobe_excursion_ui_lane2,2.017
 kinross_etc,bench_strobe_excursion_ui_lane3,2.013
 kinross_etc,bench_worst_receive_latency_cycles,9.998
-kinross_etc,cell_area_um2,7099.7
+kinross_etc,cell_area_um2,6918.52
 kinross_etc,core_area_um2,53292
 kinross_etc,die_area_um2,54002
 kinross_etc,excepted_endpoints,12
 kinross_etc,exceptions,8
-kinross_etc,hold_slack_ns,0.010849
+kinross_etc,hold_slack_ns,0.011273
 kinross_etc,max_delays_ns,0.74
-kinross_etc,own_power_mw,18.7184
+kinross_etc,own_power_mw,16.7687
 kinross_etc,period_ns,1
-kinross_etc,power_mw,144.784
-kinross_etc,setup_slack_ns,0.08566
-kinross_etc,synth_cells,31620
-kinross_etc,timed_endpoints,40334
-kinross_etc,wire_length_um,693078
+kinross_etc,power_mw,142.857
+kinross_etc,setup_slack_ns,0.051033
+kinross_etc,synth_cells,30964
+kinross_etc,timed_endpoints,40424
+kinross_etc,wire_length_um,696578
 kinross_etc_1_2,bench_cycles,10558
 kinross_etc_1_2,bench_ebuf_peak_words_lane0,5
 kinross_etc_1_2,bench_ebuf_peak_words_lane1,5

@@ -8,15 +8,16 @@ own strobe, so most of the design brings four recovered clocks, their elastic bu
 lane deskew into one core clock. The block is built in ASAP7 at 1.0 GHz as a top
 `kinross_etc` with a channel partition `etc_channel` placed four times.
 
-![Routed top of release 2.0's layout (run 53, commit on main): four channel partitions along the south edge, SRAMs and the top's logic in the band above, under the M8 and M9 power mesh](doc/layout.png)
+![Routed top of release 2.0's layout (run 65): four channel partitions along the south edge, SRAMs and the top's logic in the band above, under the M8 and M9 power mesh](doc/layout.png)
 
 Main holds release 2.0's design: release 1.2's function, implemented again at both levels
-from synthesis with clock gates on 265 register groups and fewer buffers (Kinross-ETC design,
-Clock gating; runs/release_2_0.rst). The partition signs off (SIGNOFF PASS, run 51). The top
-passes every check of the sign-off command but one goal of release 2.0, the power of its own
-cells: 18.7 mW against 17.0 mW after three attempts (25.5 mW in release 1.2), which stays open
-in signoff/pending. Release 2.0 is therefore not declared, and the targets table below still
-gives the figures of release 1.2; the 2.0 figures follow it.
+from synthesis with clock gates on 282 register groups and fewer buffers (Kinross-ETC design,
+Clock gating; runs/release_2_0.rst). Both levels sign off on the working build: the partition
+in run 51 and the top in run 66, whose own cells draw 16.77 mW on the workload against the
+goal of 17.0 mW (25.5 mW in release 1.2). Release 2.0 is not declared: the partition's
+placed utilization stays below the floorplan check's target inside release 1.2's outline
+(signoff/pending), and `signoff run --release` has not been run on this design, so the
+targets table below gives the figures of release 1.2, and the 2.0 figures follow it.
 
 | Release | Commit | What changed | How it is rebuilt |
 |---|---|---|---|
@@ -62,36 +63,36 @@ SRAMs' typical-only timing views are estimates.
 | Four-state reset | no control output unknown | 17 outputs known, RTL and netlists of 1.2 | own check |
 | Sign-off | SIGNOFF PASS at every level | clean-checkout make signoff: SIGNOFF PASS for the 1.2 partition (28 checks) and the 1.2 top (30), every own check passing; with the release bars 29 and 31 | sign-off 36, 37, 38 |
 
-Release 2.0 (RTL of the freeze at commit c349070 with three changes after it, each with its
-reason in runs/rtl_freeze.rst; partition of run 46, top of run 53):
+Release 2.0 (RTL of the freeze at commit c349070 with six changes after it, each with its
+reason in runs/rtl_freeze.rst; partition of run 46, top of run 65):
 
 | Target | Release 1.2 | Release 2.0 | Run |
 |---|---|---|---|
 | Partition power on the workload (goal 8.0 mW) | 11.48 mW | 6.20 mW | sign-off 51 |
-| Block power (goal 150 mW) | 172.7 mW | 144.8 mW (partitions 4 x 6.20 mW, SRAMs about 101 mW) | sign-off 54 |
-| Top's own cells, power less macros (goal 17.0 mW) | 25.5 mW | 18.72 mW, open (best 18.54 mW, run 50) | sign-off 54 |
+| Block power (goal 150 mW) | 172.7 mW | 142.9 mW (partitions 4 x 6.20 mW, SRAMs about 101 mW) | sign-off 66 |
+| Top's own cells, power less macros (goal 17.0 mW) | 25.5 mW | 16.77 mW (18.72 mW in run 54, before runs 56 to 65) | sign-off 66 |
 | Partition setup at SS, hold at FF (goals +53.2, +1.9 ps) | +63.2 ps, +11.9 ps | +70.9 ps, +9.8 ps in both modes | sign-off 51 |
-| Top setup at SS, hold at FF (goals +41.4, +0.3 ps) | +51.4 ps, +10.3 ps | +85.7 ps, +10.8 ps; shift +102.9 ps, +10.8 ps | sign-off 54 |
-| Flat setup and hold (goals +34.6, +0.3 ps) | +44.6 ps, +10.3 ps | +70.8 ps, +11.2 ps | make checks |
-| core_clk insertion and skew, partitions included | 335.9 ps, 70.4 ps | 399.4 ps, 53.4 ps over 22,313 registers | make checks |
+| Top setup at SS, hold at FF (goals +41.4, +0.3 ps) | +51.4 ps, +10.3 ps | +51.0 ps, +11.3 ps; shift +90.6 ps, +11.3 ps | sign-off 66 |
+| Flat setup and hold (goals +34.6, +0.3 ps) | +44.6 ps, +10.3 ps | +51.9 ps, +10.6 ps | make checks on run 65 |
+| core_clk insertion and skew, partitions included | 335.9 ps, 70.4 ps | 412.9 ps, 55.1 ps over 22,327 registers | make checks on run 65 |
 | rx_clk insertion and skew | 148.3 ps, 11.8 ps | 157.9 ps, 11.3 ps | make checks |
 | Gray buses and stop flags | at most 241.9 ps, spread 110.0 ps | at most 286.1 ps, spread 73.7 ps; flags 253.6 ps | runs/handoff_results.rst |
-| Static IR drop (top 2.5%) | 2.10% | 1.61% VDD, 1.51% VSS | sign-off 54 |
-| Instances over all levels, placed and routed (targets 118,000, 130,000) | 139,615 and 152,046 | 110,530 and 124,234 | runs/cell_counts.rst |
+| Static IR drop (top 2.5%) | 2.10% | 1.61% | sign-off 66 |
+| Instances over all levels, placed and routed (targets 118,000, 130,000) | 139,615 and 152,046 | 108,708 and 122,112 | runs/cell_counts.rst |
 | Reset values after each reset alone, RTL and netlists | | every listed bit at its value (8,311 core, 313 csr, 136 a lane) | check-reset-values |
 | CSR reset alone | STATUS bit 5 stayed set | every CSR at its reset value, RTL and netlists | check-csr-reset |
 | Wander run, receive latency | 40,396 cycles, 9.998 cycles | the same | bench wander |
-| Sign-off from a clean checkout | SIGNOFF PASS at both levels | `make signoff` of commit 5e74aa3, 77 min: SIGNOFF PASS etc_channel (27 checks), SIGNOFF OPEN kinross_etc (28 pass, own power open), own checks 8/8; rebuilt layouts equal the working build's | run 55 |
+| Sign-off of the working build | SIGNOFF PASS at both levels | see runs/release_2_0.rst, runs 66 to 68 | sign-off 67, 68 |
+| Sign-off from a clean checkout | SIGNOFF PASS at both levels | not run on this design (run 55 was of commit 5e74aa3, before runs 56 to 65) | |
 
 Open or not met:
 
-- Release 2.0's top misses the goal for its own cells' power, 18.72 mW against 17.0 mW, after
-  three attempts (runs/release_2_0.rst). The weight broadcast takes 6.9 mW of it: the
-  workload changes its 512 bits at random in every cycle, the locked bench compares them in
-  every cycle, and they cross the die through 1,026 flops clocked in every cycle. The clock
-  trees take 3.5 mW and the port buffers 1.5 mW. A response queue that writes each vector once
-  and reads it through a multiplexer, instead of shifting, is the largest remaining step
-  (about 0.5 mW by the data toggles of run 48), and was not taken.
+- The own-power goal of the top is met with 0.23 mW to spare, by four changes after run 54
+  (runs/release_2_0.rst, runs 56 to 65): one weight-bus repeater a bit, a response queue that
+  writes each vector once, one-hot select copies for its output multiplexer, and gates on the
+  refresh flags and states and the scheduler's pair matrices. The hold history of the refresh
+  channels stays ungated (review T-8). The tree's power moves by up to 0.4 mW from one
+  placement to the next (runs 59 and 60), so the margin is smaller than that spread.
 - The partition is placed at 49.9% inside release 1.2's outline, which release 2.0 keeps,
   against the own check's 58% (signoff/pending). The elastic-buffer words stay ungated
   (review T-6).
@@ -99,10 +100,10 @@ Open or not met:
   west stage clock reads later than at sign-off: that padding reads about 30 ps above need
   (runs/cell_counts.rst).
 - Release 1.2 is larger than the specification's estimate of about 110,000 placed instances
-  (139,615); release 2.0 places 110,530. The top's own logic is still above its estimate
-  (31,637 cells at synthesis against 18,000), and S is already at the bottom of its range
+  (139,615); release 2.0 places 108,708. The top's own logic is still above its estimate
+  (30,981 cells at synthesis against 18,000), and S is already at the bottom of its range
   (Kinross-ETC design, Size).
-- The sign-off command's clock_skew_ns for the top reads 222.2 ps in release 2.0 (run 54),
+- The sign-off command's clock_skew_ns for the top reads 225.9 ps in release 2.0 (run 66),
   192.9 ps in releases 1.1 and 1.2 and 189.8 ps in 1.0; it has no limit. It is taken in the shift mode, where the csr flops run on core_clk about 145 ps
   after the core flops, because the divider now counts in the functional skew (review RV-5).
   In the functional mode the top's core_clk registers spread over 71.4 ps.
@@ -110,13 +111,18 @@ Open or not met:
   csr_clk_out is stopped by a core reset they keep their old values between edges (review
   W-6, Kinross-ETC interface, Clocks and resets).
 - Mutants 11 and 92 survive at the top, with a specification that leaves their effect free
-  (review RV-4). In the 1.2 partition, mutants 101, 102, 107, 108 and 109 of the control draw
+  (review RV-4). Sign-off run 66 draws survivor 23 at the top (bit 45 of the schedule table's
+  write data inverted), which the locked bench does not see; the bar is met, and no test was
+  added for it. In the 1.2 partition, mutants 101, 102, 107, 108 and 109 of the control draw
   survive (15 of 20 caught, bar 14).
 - Release 1.2 covers an elastic-buffer overflow and a pointer disagreement. A beat lost or
   added at capture while reads are outstanding, or a strobe that stops, can still pair reads
   with the wrong beats or leave them waiting (review R5-2, W-7). A word torn by an overwrite
   may also set an ECC report (R6-2). The 16 registers that the 1.2 ECO adds are off the scan
   chains.
+- The unit testbench `tests/top_units/run.sh` fails its CSR bench (15 of 184 checks, and its
+  four-state build): it expects release 1.0's AXI4-Lite handshake in a core reset, before the
+  1.1 ECO. It is in no make target or CI step; its reorder-buffer bench passes.
 - Random addresses stream at about 0.83 vectors per cycle against 1.0 for consecutive
   vectors (R3-2).
 
