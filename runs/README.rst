@@ -662,3 +662,43 @@ global and detailed routing.
      - 0
      - 6,920
      - release_2_0.rst
+   * - 65
+     - kinross_etc 2.0
+     - final, hold history ungated; make checks 8/8
+     - +47.8
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 6,919
+     - release_2_0.rst
+   * - 66
+     - kinross_etc 2.0
+     - signoff run --record: levels and pending row fail
+     - +51.0
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 6,919
+     - release_2_0.rst
+   * - 67
+     - etc_channel 2.0
+     - signoff run --record, SIGNOFF PASS
+     - +70.9
+     - 0
+     - +9.8
+     - 
+     - 0
+     - 3,262
+     - release_2_0.rst
+   * - 68
+     - kinross_etc 2.0
+     - signoff run: 28 pass, levels fails (run 67 not ended)
+     - +51.0
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 6,919
+     - release_2_0.rst

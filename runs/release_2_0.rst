@@ -573,8 +573,8 @@ of insertion and 55.1 ps of skew over 22,327 registers, the Gray buses as before
 reset checks on the RTL and both netlists. The gate checks pass 30 of 30 runs (23 groups),
 and ``make handoff`` passes its six steps.
 
-Run 66, ``signoff run --record`` on run 65, passed 27 checks and failed two, so it recorded
-nothing:
+Run 66, ``signoff run --record`` on run 65, passed 27 checks and failed two; it wrote its 63
+figures into runs/signoff.csv all the same:
 
 ::
 
@@ -591,6 +591,22 @@ partition is signed off again (run 67) before the top (run 68). Run 66's figures
 +51.0 ps at SS, hold +11.3 ps at FF, shift +90.6 ps and +11.3 ps, static drop 1.61%,
 ``clock_skew_ns`` 225.9 ps; DRC, LVS, gate-level simulation, equivalence, mutants and
 coverage pass.
+
+Run 67 signed the partition off again on the same GDS: SIGNOFF PASS etc_channel, 27 checks,
+with the same 62 figures as run 51 (6.20 mW, setup +70.9 ps, hold +9.8 ps). Run 68, the top
+again, was started 90 s after run 67 rather than after it ended, and read the partition's
+sign-off folder while run 67 had emptied it:
+
+::
+
+    SIGNOFF FAIL kinross_etc (not signed off): 28 passed; failed: levels
+    levels  etc_channel: no run of its own has judged this GDS
+
+Every other check passed, the goals included (own power 16.77 mW, setup +51.0 ps, hold
++11.3 ps, the same figures as run 66), but its ``power_mw`` lacks the partitions (118.0 mW
+against 142.9 mW), so its figures were not kept: runs/signoff.csv holds run 66's. A top
+sign-off started after run 67 has ended is the one step left for SIGNOFF PASS at both levels;
+it was not run in this session.
 
 What remains is mostly activity that the workload sets: the broadcast (4.1 mW in wires and
 its 1,026 flops clocked in every cycle, 0.5 mW in its trees), the port buffers (1.5 mW), the

@@ -12,9 +12,10 @@ lane deskew into one core clock. The block is built in ASAP7 at 1.0 GHz as a top
 
 Main holds release 2.0's design: release 1.2's function, implemented again at both levels
 from synthesis with clock gates on 282 register groups and fewer buffers (Kinross-ETC design,
-Clock gating; runs/release_2_0.rst). Both levels sign off on the working build: the partition
-in run 51 and the top in run 66, whose own cells draw 16.77 mW on the workload against the
-goal of 17.0 mW (25.5 mW in release 1.2). Release 2.0 is not declared: the partition's
+Clock gating; runs/release_2_0.rst). The partition signs off (run 67). The top passes every
+check of the sign-off command, its goals included, but `levels`, which needs a top run that
+starts after the partition's has ended and is still to run (run 68). Its own cells draw
+16.77 mW on the workload against the goal of 17.0 mW (25.5 mW in release 1.2). Release 2.0 is not declared: the partition's
 placed utilization stays below the floorplan check's target inside release 1.2's outline
 (signoff/pending), and `signoff run --release` has not been run on this design, so the
 targets table below gives the figures of release 1.2, and the 2.0 figures follow it.
@@ -82,7 +83,7 @@ reason in runs/rtl_freeze.rst; partition of run 46, top of run 65):
 | Reset values after each reset alone, RTL and netlists | | every listed bit at its value (8,311 core, 313 csr, 136 a lane) | check-reset-values |
 | CSR reset alone | STATUS bit 5 stayed set | every CSR at its reset value, RTL and netlists | check-csr-reset |
 | Wander run, receive latency | 40,396 cycles, 9.998 cycles | the same | bench wander |
-| Sign-off of the working build | SIGNOFF PASS at both levels | see runs/release_2_0.rst, runs 66 to 68 | sign-off 67, 68 |
+| Sign-off of the working build | SIGNOFF PASS at both levels | SIGNOFF PASS etc_channel (27 checks); the top passes 28 checks, every goal included, and fails only `levels`, because its run read the partition's sign-off folder while the partition's own run had emptied it; not yet run again | sign-off 67, 68 |
 | Sign-off from a clean checkout | SIGNOFF PASS at both levels | not run on this design (run 55 was of commit 5e74aa3, before runs 56 to 65) | |
 
 Open or not met:
