@@ -611,3 +611,11 @@ it was not run in this session.
 What remains is mostly activity that the workload sets: the broadcast (4.1 mW in wires and
 its 1,026 flops clocked in every cycle, 0.5 mW in its trees), the port buffers (1.5 mW), the
 reassembly and queue data paths (1.4 mW in repair buffers).
+
+CI on a clean checkout of commit faaf226 with an empty HOME passed every step in 818 s:
+
+::
+
+    ci-function-etc_channel, ci-function-kinross_etc (795 s), ci-flow-top, ci-early-*,
+    ci-floorplan-*, ci-eqcheck, model-test, ci-faults
+    ci: 11 passed, 0 failed
