@@ -76,3 +76,9 @@ model-test:
 
 cases:
 	$(PYTHON) model/generate_cases.py --out tests/cases
+
+# PORT RULES
+# The port testbench builds on its own, against RTL from the environment or the project's rtl/.
+.PHONY: sim-ports
+sim-ports:
+	WORK=$(abspath $(BUILD))/ports sh tests/ports/run.sh

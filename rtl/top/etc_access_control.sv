@@ -21,6 +21,8 @@ module etc_access_control
   input  logic [AGE_W-1:0]                    cfg_ref_deadline,
   input  logic [7:0]                          cfg_slot_cycles,
   input  logic                                csr_ready,
+  output logic [TRC_W-1:0]                    core_trc,        // the row cycle the core applies
+  output logic [TRFC_W-1:0]                   core_trfc,       // the refresh time the core applies
 
   // schedule table commit
   input  logic                                sched_commit_valid,
@@ -74,12 +76,14 @@ module etc_access_control
   logic [CHANNELS-1:0]                        wbuf_release;
   logic [CHANNELS-1:0][WBUF_W-1:0]            wbuf_release_entry;
 
+  logic                                       ready;
+
   etc_access_input u_input (
     .core_clk            (core_clk),
     .core_rst            (core_rst),
     .scan_en             (scan_en),
     .cmp_req_valid       (cmp_req_valid),
-    .cmp_req_ready       (cmp_req_ready),
+    .cmp_req_ready       (ready),
     .cmp_req_write       (cmp_req_write),
     .cmp_req_addr        (cmp_req_addr),
     .cmp_req_wdata       (cmp_req_wdata),
@@ -102,6 +106,30 @@ module etc_access_control
     .wbuf_release        (wbuf_release),
     .wbuf_release_entry  (wbuf_release_entry)
   );
+
+  // READY IN A CORE RESET
+  // At the first edge that resets the core, the ready register still shows its value from
+  // before. core_rst masks the port from the cycle ahead of that edge, so that no transfer
+  // completes there. Acceptance inside reads the register, since that edge resets all it feeds.
+  assign cmp_req_ready = ready & ~core_rst;
+
+  // CORE TIMING
+  // Copies of TRC, TRRD and TRFC load only in a cycle with no request outstanding, as the
+  // interleave and the refresh deadline do, so that a csr reset in mid-traffic cannot change
+  // the die's timing under picks already made. The partitions take TRC and TRFC from here.
+  logic [TRRD_W-1:0]                          core_trrd;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      core_trc <= TRC_W'(TRC_RESET);
+      core_trrd <= TRRD_W'(TRRD_RESET);
+      core_trfc <= TRFC_W'(TRFC_RESET);
+    end else if (core_quiet) begin
+      core_trc <= cfg_trc;
+      core_trrd <= cfg_trrd;
+      core_trfc <= cfg_trfc;
+    end
+  end
 
   // SCHEDULER
   logic [CHANNELS-1:0]                        table_read_valid;
@@ -129,8 +157,8 @@ module etc_access_control
     .core_clk            (core_clk),
     .core_rst            (core_rst),
     .scan_en             (scan_en),
-    .cfg_trc             (cfg_trc),
-    .cfg_trrd            (cfg_trrd),
+    .cfg_trc             (core_trc),
+    .cfg_trrd            (core_trrd),
     .lane_up             (lane_up),
     .rob_tail            (rob_tail),
     .core_interleave     (interleave),
@@ -196,7 +224,7 @@ module etc_access_control
   logic [4:0]                                 window_last;     // last cycle of the window, after this one
   logic [4:0]                                 next_tick;
 
-  assign window_last = interleave ? 5'd1 + 5'd3 * 5'(cfg_trrd == '0 ? TRRD_W'(1) : cfg_trrd) : 5'd1;
+  assign window_last = interleave ? 5'd1 + 5'd3 * 5'(core_trrd == '0 ? TRRD_W'(1) : core_trrd) : 5'd1;
   assign next_tick = {1'b0, ~tick_count};
 
   always_ff @(posedge core_clk) begin

@@ -8,7 +8,7 @@ module etc_access_input
 
   // compute request port
   input  logic                                cmp_req_valid,
-  output logic                                cmp_req_ready,
+  output logic                                cmp_req_ready,   // the register, before the reset mask
   input  logic                                cmp_req_write,
   input  logic [ADDR_W-1:0]                   cmp_req_addr,
   input  logic [VECTOR_W-1:0]                 cmp_req_wdata,
@@ -140,6 +140,7 @@ module etc_access_input
   logic              window_ok_idle;
   logic              window_ok_accept;
   logic              wbuf_ok;
+  logic              wbuf_ok_write;
   logic              ready_base;
   logic              ready_next;
 
@@ -154,17 +155,21 @@ module etc_access_input
     window_ok_idle = window_credit != '0;
     window_ok_accept = window_credit >= WINDOW_COUNT_W'(2);
 
-    // Five rather than four, because the next 16-byte candidate leaves out the entry offered now.
-    // Four free entries on a channel always hold a free block, since only the block whose
-    // quarters are issuing can be partly free.
+    // Four entries on every channel must be free in the next cycle, so a 16-byte write taken
+    // now asks for five. Four free entries on a channel always hold a free block, since only
+    // the block whose quarters are issuing can be partly free, and a 64-byte write holds ready
+    // low until its block has left the free vector.
     wbuf_ok = 1'b1;
+    wbuf_ok_write = 1'b1;
     for (int c = 0; c < CHANNELS; c++) begin
-      if (wbuf_credit[c] < WBUF_COUNT_W'(5)) wbuf_ok = 1'b0;
+      if (wbuf_credit[c] < WBUF_COUNT_W'(4)) wbuf_ok = 1'b0;
+      if (wbuf_credit[c] < WBUF_COUNT_W'(5)) wbuf_ok_write = 1'b0;
     end
 
     ready_base = init_done & csr_ready & wbuf_ok & (move_count < 2'd2);
     if (accept) begin
-      ready_next = ready_base & slots_ok_accept & window_ok_accept & ~(interleave & cmp_req_write);
+      ready_next = ready_base & slots_ok_accept & window_ok_accept
+                   & ~(cmp_req_write & (interleave | ~wbuf_ok_write));
     end else begin
       ready_next = ready_base & slots_ok_idle & window_ok_idle;
     end

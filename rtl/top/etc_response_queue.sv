@@ -141,7 +141,10 @@ module etc_response_queue
     end
   end
 
-  assign rsp_valid = entry_complete[0];
+  // At the first edge that resets the queue, entry 0 still shows its state from before. rst
+  // masks valid from the cycle ahead of that edge, so that no response is taken there. The pop
+  // reads the register, since that edge resets all it moves.
+  assign rsp_valid = entry_complete[0] & ~rst;
   assign rsp_error = entry_error[0];
 
   // DATA PORT

@@ -100,6 +100,8 @@ module kinross_etc
   logic [TRC_W-1:0]                     cfg_trc;
   logic [TRRD_W-1:0]                    cfg_trrd;
   logic [TRFC_W-1:0]                    cfg_trfc;
+  logic [TRC_W-1:0]                     core_trc;
+  logic [TRFC_W-1:0]                    core_trfc;
   logic [AGE_W-1:0]                     cfg_ref_deadline;
   logic [7:0]                           cfg_slot_cycles;
   logic                                 sched_commit_valid;
@@ -205,6 +207,8 @@ module kinross_etc
     .cfg_ref_deadline     (cfg_ref_deadline),
     .cfg_slot_cycles      (cfg_slot_cycles),
     .csr_ready            (csr_ready),
+    .core_trc             (core_trc),
+    .core_trfc            (core_trfc),
     .sched_commit_valid   (sched_commit_valid),
     .sched_commit_address (sched_commit_address),
     .sched_commit_last    (sched_commit_last),
@@ -268,8 +272,8 @@ module kinross_etc
     .ret_error       (ret_error[0]),
     .done_valid      (done_valid[0]),
     .done_sub        (done_sub[0]),
-    .cfg_trc         (cfg_trc),
-    .cfg_trfc        (cfg_trfc),
+    .cfg_trc         (core_trc),
+    .cfg_trfc        (core_trfc),
     .sts_lane_up     (lane_up[0]),
     .sts_overflow    (sts_overflow[0]),
     .sts_underflow   (sts_underflow[0]),
@@ -310,8 +314,8 @@ module kinross_etc
     .ret_error       (ret_error[1]),
     .done_valid      (done_valid[1]),
     .done_sub        (done_sub[1]),
-    .cfg_trc         (cfg_trc),
-    .cfg_trfc        (cfg_trfc),
+    .cfg_trc         (core_trc),
+    .cfg_trfc        (core_trfc),
     .sts_lane_up     (lane_up[1]),
     .sts_overflow    (sts_overflow[1]),
     .sts_underflow   (sts_underflow[1]),
@@ -352,8 +356,8 @@ module kinross_etc
     .ret_error       (ret_error[2]),
     .done_valid      (done_valid[2]),
     .done_sub        (done_sub[2]),
-    .cfg_trc         (cfg_trc),
-    .cfg_trfc        (cfg_trfc),
+    .cfg_trc         (core_trc),
+    .cfg_trfc        (core_trfc),
     .sts_lane_up     (lane_up[2]),
     .sts_overflow    (sts_overflow[2]),
     .sts_underflow   (sts_underflow[2]),
@@ -394,8 +398,8 @@ module kinross_etc
     .ret_error       (ret_error[3]),
     .done_valid      (done_valid[3]),
     .done_sub        (done_sub[3]),
-    .cfg_trc         (cfg_trc),
-    .cfg_trfc        (cfg_trfc),
+    .cfg_trc         (core_trc),
+    .cfg_trfc        (core_trfc),
     .sts_lane_up     (lane_up[3]),
     .sts_overflow    (sts_overflow[3]),
     .sts_underflow   (sts_underflow[3]),
