@@ -29,7 +29,8 @@ set_timing_derate -cell_delay -late 1.10 $typical_only
 
 # TEST PINS
 # Scan is off in the functional mode, and the mux gives csr_clk from the divider. The layout
-# flow sets scan_pins_free to leave both pins free, so that the shift paths get hold repair too.
+# flow reads this mode with the case analysis, as sign-off does. scan_pins_free, set ahead of
+# this file, would leave both pins free.
 if {![info exists ::scan_pins_free]} {
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
