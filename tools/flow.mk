@@ -182,7 +182,8 @@ endef
 # VIEWS
 # The abstract and one timing view a corner, each in a session of its own, from the routed
 # partition and its extracted parasitics. The constraints lose their driving cells, whose
-# delay would count into every arc, and leave the scan pins free as the top's flow does.
+# delay would count into every arc, and leave the scan pins free as the partition's own flow
+# does in the functional mode.
 define view_rules
 $(BUILD)/$(1)/views/inputs.md5: $(BUILD)/$(1)/final/final.odb FORCE
 	$$(call content_stamp,$$< $$($(1)_SDC_FILES) $$($(1)_LAYOUT_SCRIPTS) flow/$(1)/abstract.tcl flow/$(1)/views.tcl,)
