@@ -21,6 +21,46 @@ read_mode_constraints $timing_modes $::env(SDC_FILE)
 global_route -start_incremental
 repair_timing -setup -setup_margin 40
 repair_hold 10
+
+# HOLD AT SRAM INPUTS
+# An SRAM input needs 50 ps of hold, and repair pads no net that runs from a partition's pin
+# straight to an SRAM pin (RSZ-0064 on the reassembly slices' write data, up to -42.6 ps in
+# run 69). Each such miss takes delay cells at the SRAM pin, sized to what is missing, in up to
+# four rounds, where setup has room for them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sram_hold_cells 0
+for {set round 1} {$round <= 4} {incr round} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -slack_max 10 -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]
+        && [get_property $pin slack_max] > 200} {
+      dict set misses [get_full_name $pin] [expr {10 - [get_property $path slack]}]
+    }
+  }
+  if {[dict size $misses] == 0} {
+    break
+  }
+  dict for {name missing} $misses {
+    if {$missing > 26} {
+      set cell HB4xp67_ASAP7_75t_L
+    } elseif {$missing > 20} {
+      set cell HB3xp67_ASAP7_75t_L
+    } elseif {$missing > 14} {
+      set cell HB2xp67_ASAP7_75t_L
+    } else {
+      set cell HB1xp67_ASAP7_75t_L
+    }
+    set box [[$block findITerm $name] getBBox]
+    incr sram_hold_cells
+    insert_buffer -buffer_cell $cell -load_pins [list $name] -buffer_name sram_hold_$sram_hold_cells \
+      -net_name sram_hold_$sram_hold_cells \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+}
+puts "sram_hold_cells $sram_hold_cells"
+
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
