@@ -82,3 +82,10 @@ cases:
 .PHONY: sim-ports
 sim-ports:
 	WORK=$(abspath $(BUILD))/ports sh tests/ports/run.sh
+
+# THROUGHPUT WITHOUT A SCHEDULE TABLE
+# Consecutive 16-byte reads after the channels' refreshes have drifted apart, right after reset and
+# with a loaded table. Two runs with a corrupted beat must fail.
+.PHONY: sim-drift
+sim-drift:
+	WORK=$(abspath $(BUILD))/drift sh tests/drift/run.sh
