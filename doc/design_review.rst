@@ -17,7 +17,10 @@ run 54), made from the specification and the changed plan with a cycle model of 
 that also failed on three wrong variants. Rows FG-1 to FG-16 come from the review of the gates
 on the refresh flags and the pair matrices (after sign-off run 59), made from the
 specification and the changed plan with an exhaustive model of each group at four subarrays,
-random vectors at sixteen, and a channel model run gated against ungated. Each fix is part of Kinross-ETC design, and the last column names the
+random vectors at sixteen, and a channel model run gated against ungated. Rows PF-1 to PF-3
+are faults found at the block's ports after release 2.0's sign-off runs, and rows RS-1 to RS-9
+come from the review of their mends, made from the specification and the changed plan alone.
+Each fix is part of Kinross-ETC design, and the last column names the
 testbench run, model or check that covers it. The fault runs are the project's own tests of an
 out-of-specification strobe (tests/faults), which turn off by name the three buffer assertions
 that assume a strobe within its specification.
@@ -229,7 +232,7 @@ that assume a strobe within its specification.
      - serious
      - Starvation guard. Once the oldest window entry has waited 64 cycles, its subarrays
        take no marks and refresh once more from idle, so their windows start together. The
-       least ``REF_DEADLINE`` was 288 (304 since M-4), and a response comes within 5,100
+       least ``REF_DEADLINE`` was 288 (304 since M-4), and a response comes within 5,204
        cycles.
      - unit test of the access control (dense, stagger cases, seen to fail without the guard)
    * - R3-2
@@ -843,3 +846,99 @@ that assume a strobe within its specification.
      - minor
      - Open, a limit of the checks (make gating).
      - fault-first-lap, gate behaviour checks
+   * - PF-1
+     - A csr reset in mid-traffic returned ``TRC``, ``TRRD`` and ``TRFC`` to their reset
+       values at once, and the access control and the partitions applied them to picks made
+       under the old values: with TRC 31, accesses to one subarray 10 cycles apart.
+     - serious
+     - The core keeps copies of the three, loaded only in a cycle with no request
+       outstanding, as it did for the interleave and the deadline; the partitions take TRC
+       and TRFC from them.
+     - tests/ports csr_timing (fails on the earlier RTL)
+   * - PF-2
+     - ``cmp_req_ready`` and ``cmp_rsp_valid`` still showed their old values at edge a + 2 of a
+       core reset, the first edge at which the core takes it, so a transfer completed and was
+       lost.
+     - serious
+     - ``core_rst`` masks both outputs from the cycle before that edge. The mask comes from
+       the synchronizer's second stage, so no register sits behind the first stage alone.
+     - tests/ports core_reset (fails on the earlier RTL)
+   * - PF-3
+     - Ready asked for five free write-buffer quarters on every channel in both interleaves,
+       so it stayed low with four free (about 30 cycles at a time with 64-byte writes to one
+       channel).
+     - minor
+     - Four must be free in the cycle in which ready is high, so only a 16-byte write taken in
+       the cycle before asks for five.
+     - tests/ports write_credits, both interleaves (fails on the earlier RTL)
+   * - RS-1
+     - With sparse traffic the copies take the reset values at the first idle cycle, often
+       during the csr reset itself, and requests after it run at the reset timing before
+       software can write the registers again.
+     - serious as stated
+     - No change to the design: the copies exist so that outstanding requests keep their
+       timing. The interface says that, unless the reset values suit the die, the system
+       offers no request after such a cycle until software has written the registers
+       again, which the requester can see from its own outstanding count. Writing them
+       after a csr reset is allowed while requests are outstanding.
+     - interface text
+   * - RS-2
+     - "Outstanding" had no defined start and end, and the cycle that accepts a request has
+       nothing outstanding yet.
+     - minor
+     - Interface text: a request is outstanding from acceptance until its response enters the
+       response queue, and the copies load at the end of a cycle in which none is
+       outstanding and none is accepted, as the RTL does.
+     - tests/ports csr_timing
+   * - RS-3
+     - With D lowered from 448 to 304 while a subarray's age is 440, its next refresh comes
+       more than D + ``TRC`` + S + 3 after the last. Retention still holds.
+     - minor
+     - Interface text: the bound holds from the first refresh after a change of D or ``TRC``.
+     - interface text
+   * - RS-4
+     - The masked outputs have no budget of their own, and their value after power-up was not
+       given.
+     - minor
+     - Their paths are timed by sign-off against the 470 ps output budget with the other
+       compute outputs (run 72). The interface gives them as known from edge a + 2 of the
+       first core reset.
+     - sign-off slack, tests/ports core_reset
+   * - RS-5
+     - The wait that stops acceptance was given as 29 cycles, but the ready rule holds three
+       slots back, so it is 64 - 3 - 33 - 2 = 26. The time from acceptance to the window is
+       also given as one, two and four cycles in different places.
+     - minor
+     - Plan figure corrected to 26. The entry latencies count different things (the
+       request's first stage, its window entry and the scheduler's view) and stand as they
+       are.
+     - plan text
+   * - RS-6
+     - With the new rule at most 13 16-byte writes wait for issue, so "a window full of 16-byte
+       writes" never happens, and the counting of slots and window was not stated.
+     - minor
+     - Plan text corrected; slots and window are counted for the cycle in which ready is
+       high, like the write buffer.
+     - tests/ports write_credits
+   * - RS-7
+     - The csr reset row said every register returns to its reset value, but ``STATUS`` shows
+       live state.
+     - minor
+     - Interface row excepts ``STATUS``.
+     - interface text
+   * - RS-8
+     - "The effect of other strobes is free" on ``SCHED_COMMIT`` would allow a write response
+       that never comes, and "on average" for 64-byte responses gives no window.
+     - minor
+     - The row now says the write is answered with OKAY whatever its strobes, and only the
+       word address and ``last`` are free. The average stays a rate, because release frees one
+       slot a cycle while the response queue may send three vectors back to back.
+     - interface text
+   * - RS-9
+     - Checked without a fault: the corrected figures (C = 103, G = 119, 319, 5,108 and 5,204
+       cycles, 49 of 64 slots, seven vectors), deadline values outside their limits, the mask
+       at release and in shift, a cycle with nothing outstanding that never comes, and the
+       copies after a core reset.
+     - none
+     - 
+     - 

@@ -339,8 +339,10 @@ during every reset.
    * - ``csr_rst_n``
      - 8 ``csr_clk`` cycles
      - Returns the AXI4-Lite interface and the registers to their reset values and drops a
-       transfer in progress. Core traffic goes on, with the previous interleave kept until no
-       request is outstanding.
+       transfer in progress. Core traffic goes on. The core keeps the interleave, ``TRC``,
+       ``TRRD``, ``TRFC`` and ``REF_DEADLINE`` that it applied until a cycle with no request
+       outstanding, and takes the registers' values from then on, so software writes them
+       again before that cycle or holds requests after it until they are written.
    * - ``rx_rst_nN``
      - 64 ``core_clk`` cycles
      - Clears lane N's capture registers, elastic buffer, pointer synchronizers and tag
@@ -361,7 +363,9 @@ At power-up we expect this sequence.
    ``cmp_req_ready`` rises. A quarter sent to a lane that is down completes with an error.
 #. Registers ``TRC``, ``TRRD``, ``TRFC`` and ``CTRL`` are written while no request is
    outstanding. Until the schedule table has been loaded (commit with ``last``), refresh
-   runs on the deadline alone and sets the forced-refresh sticky bits.
+   runs on the deadline alone and sets the forced-refresh sticky bits, and the channels'
+   refreshes can drift apart, which costs peak read throughput (Kinross-ETC design, Window
+   and throughput).
 
 Scan
 ----

@@ -3,8 +3,10 @@ Kinross-ETC interface
 
 Kinross-ETC serves 512-bit vector reads and writes from the compute cluster out of four
 stacked-eDRAM channels. This note gives what is seen at the ports and registers of the top
-``kinross_etc`` and of the channel partition ``etc_channel``. Sizes follow the package
-``etc_pkg`` with ``SUBARRAYS`` = 16, so S = 16 below.
+``kinross_etc`` and of the channel partition ``etc_channel``. The block is delivered and
+specified with ``SUBARRAYS`` = 16 in the package ``etc_pkg``, so S = 16 below. Other values
+change the starting refresh ages, the deadline limits and reset value of ``REF_DEADLINE``
+and the fields of L and ``tx_cmdN``, and are not specified.
 
 Clocks and resets
 -----------------
@@ -56,10 +58,14 @@ during every reset. Minimum lengths and effects:
        broadcast is not affected.
    * - ``csr_rst_n``
      - 8 ``csr_clk`` cycles
-     - Returns the AXI4-Lite interface and every register to its reset value. A transfer
-       in progress is dropped without a response. Core traffic continues with the reset
-       values of the registers, except that the core keeps its previous interleave until no
-       request is outstanding.
+     - Returns the AXI4-Lite interface and every register but ``STATUS`` to its reset
+       value. A transfer in progress is dropped without a response. Core traffic
+       continues. The core keeps the interleave, ``TRC``, ``TRRD``, ``TRFC`` and
+       ``REF_DEADLINE`` that it applied before the reset until a cycle with no request
+       outstanding, and from that cycle on applies the registers' values. Unless the reset
+       values suit the die, the system offers no request after such a cycle until
+       software has written these registers again. ``SLOT_CYCLES`` and the loaded state
+       of the schedule table act at their reset values at once.
    * - ``rx_rst_nN``
      - 64 ``core_clk`` cycles
      - Clears the capture registers and the write side of lane N's elastic buffer, and on
@@ -69,14 +75,18 @@ during every reset. Minimum lengths and effects:
 
 The csr domain is held in reset for the whole core reset and for three ``csr_clk`` edges
 after the divider runs again. The AXI4-Lite ready and valid outputs are low at every
-``csr_clk_out`` edge at which the csr domain is in reset, and no transfer is accepted and no
-response is given at an edge at which the core or the csr domain is in reset.
+``csr_clk_out`` edge at which the csr domain is in reset. No port accepts a transfer or
+gives a response at an edge at which the logic behind it is in reset: the AXI4-Lite port
+in a core or csr reset, and the compute ports in a core reset.
 
 ``csr_clk_out`` stops low during a core reset. Counting ``core_clk`` edges, let ``core_rst_n``
 be low at edge a for the first time and high at edge b for the first time after it (the port
-is sampled at each edge). The core registers take the reset at edges a + 2 to b + 1. Then
-``csr_clk_out`` has no rising edge after edge a + 1 and none before edge b + 12, and a
-transfer at edge a + 1 completes as usual. From edge b + 12 on it rises at every second ``core_clk`` edge, with no
+is sampled at each edge). The core registers take the reset at edges a + 2 to b + 1.
+``cmp_req_ready`` and ``cmp_rsp_valid`` are low at those edges, and after power-up they are
+known from edge a + 2 of the first core reset. A response taken at edge
+a + 1 completes as usual, and a request taken then is dropped with the others.
+``csr_clk_out`` has no rising edge after edge a + 1 and none before edge b + 12, and an
+AXI4-Lite transfer at edge a + 1 completes as usual. From edge b + 12 on it rises at every second ``core_clk`` edge, with no
 runt pulse. The rising edge at b + 12 finds the ready and valid outputs low, so the first
 transfer after a core reset can be accepted at edge b + 14. A ``csr_rst_n`` reset alone does
 not stop ``csr_clk_out``. In release 1.0 ``csr_clk_out`` kept its edges at b + 8 and b + 10,
@@ -89,7 +99,11 @@ They are known from the first ``csr_clk_out`` edge after a core reset on.
 
 ``cmp_req_ready`` rises at most 140 core cycles after ``core_rst_n`` and ``csr_rst_n`` have
 both been released (two synchronizer cycles, 128 conflict-table clear writes, then the
-credit registers). It is low throughout any core or csr reset.
+credit registers), or once the credits allow, if later. It is low from edge a + 2 of a core
+reset until then. A csr reset alone leaves the core running. Let ``csr_rst_n`` be low at
+``core_clk`` edge c for the first time. ``cmp_req_ready`` may stay high up to edge c + 5
+and is low from edge c + 6 until the reset has been released. Requests taken up to then are
+served as usual, and responses continue through the whole csr reset.
 
 While lane N is down no access is issued to channel N, and refresh continues. Every read
 quarter that was outstanding on the lane when it went down, and every quarter that
@@ -154,7 +168,7 @@ lane down still reach ``tx_cmdN`` up to 4 core cycles after ``STATUS`` bit N fal
 among them is performed and completes without error, and a read completes with an error. A quarter issued while the lane is down
 completes with an error, and a write quarter then is not performed, as described above.
 The first quarter issued in the cycle after the lane comes up is served as usual. The
-5,100-cycle response bound holds through lane faults.
+5,204-cycle response bound holds through lane faults.
 
 For a strobe at up to twice its rate the reports and counts are as given. A faster strobe
 can rewrite an entry within a core cycle of its read, which the read side takes for an
@@ -186,7 +200,8 @@ signals stable while valid is high and ready is low.
      - Request offered.
    * - ``cmp_req_ready``
      - 1
-     - Request accepted in this cycle if valid. Driven from a register.
+     - Request accepted in this cycle if valid. Driven from a register, and held low by
+       the synchronized core reset (Clocks and resets).
    * - ``cmp_req_write``
      - 1
      - 1 for a write, 0 for a read.
@@ -214,7 +229,8 @@ Compute response port
      - Description
    * - ``cmp_rsp_valid``
      - 1
-     - Response offered. Driven from a register.
+     - Response offered. Driven from a register, and held low by the synchronized core
+       reset (Clocks and resets).
    * - ``cmp_rsp_ready``
      - 1
      - The cluster takes the response. May be low for any number of cycles.
@@ -228,8 +244,8 @@ Compute response port
 
 Every accepted request, read or write, receives exactly one response, and responses leave
 in request order. A read returns the data of the latest accepted write to the same vector
-address that precedes it in request order and follows the last change of
-``CTRL.interleave``. Where that write responded with ``cmp_rsp_error`` set, each of its
+address that precedes it in request order and follows the last change of the interleave
+that the core applies (Registers). Where that write responded with ``cmp_rsp_error`` set, each of its
 quarters holds either the write's data or the data from before it, until the next write
 there. Back-pressure on ``cmp_rsp_ready`` loses nothing.
 
@@ -290,8 +306,8 @@ meet are:
        performed. Other lanes' quarters of the same vector are performed.
    * - 64-byte requests to one channel
      - At most one vector per 4 x ``TRRD`` cycles on that channel. Consecutive vectors to
-       the same four subarrays are at least tRC apart. Every 64-byte vector takes four
-       cycles at the response port.
+       the same four subarrays are at least tRC apart. 64-byte vectors leave the response
+       port at most one per four cycles on average.
    * - AXI4-Lite schedule-table write during a sweep
      - The word is written in one piece between stagger reads. A commit with ``last`` set
        restarts the sweep at word 0.
@@ -300,7 +316,7 @@ meet are:
 
 Response latency is not part of the interface, with two bounds. A read beat reaches the
 reorder buffer at most 12 core cycles after the strobe edge at the port that launched it.
-With ``cmp_rsp_ready`` held high, every response leaves at most 5,100 core cycles after
+With ``cmp_rsp_ready`` held high, every response leaves at most 5,204 core cycles after
 its request was accepted, whatever the traffic, the schedule table and the register values
 within their ranges. The bound comes from the starvation guard (Registers, refresh rules).
 
@@ -335,9 +351,15 @@ write and one read at a time. A write needs both its address and its data, in ei
 Registers
 ---------
 
-``TRC``, ``TRRD``, ``TRFC`` and ``CTRL`` may change only while no request is outstanding.
-The core takes ``CTRL.interleave`` and ``REF_DEADLINE`` only in a cycle with no request
-outstanding and keeps its previous values until then.
+``TRC``, ``TRRD``, ``TRFC`` and ``CTRL`` may change only while no request is outstanding,
+or after a csr reset to restore the values that the core applies. In these rules a request
+is outstanding from its acceptance until its response enters the response queue, up to
+three responses ahead of the port. A write takes effect at the ``csr_clk`` edge at which its write response is offered
+(``axi_bvalid`` rises). The core takes ``CTRL.interleave``, ``TRC``, ``TRRD``, ``TRFC`` and
+``REF_DEADLINE`` at the end of the next cycle in which no request is outstanding and none
+is accepted, and keeps its previous values until then, so that a request accepted after the write response, with nothing
+outstanding, uses the new values. A row cycle or refresh that is running keeps the value
+under which it began.
 A write-only register reads as 0 with OKAY. Addresses are byte addresses of 32-bit
 registers. An address with bits [1:0] not zero, or
 not listed, is unmapped. Unlisted bits read 0 and ignore writes.
@@ -385,8 +407,9 @@ not listed, is unmapped. Unlisted bits read 0 and ignore writes.
      - ``STATUS``
      - RO
      - 0
-     - [3:0] lane N up, [4] request port ready after reset, [5] schedule table loaded,
-       [6] schedule commit pending.
+     - [3:0] lane N up, [4] start done: the conflict tables are clear after the last
+       core reset (a csr reset leaves it set, and credits may still hold
+       ``cmp_req_ready`` low), [5] schedule table loaded, [6] schedule commit pending.
    * - 0x01C
      - ``STICKY``
      - W1C
@@ -409,18 +432,18 @@ not listed, is unmapped. Unlisted bits read 0 and ignore writes.
      - WO
      - 0
      - [7:0] word address, [31] last. A write copies the staging word into that word of
-       the schedule table. Any commit marks the table not loaded; a commit with ``last``
-       marks it loaded and restarts the sweep at word 0. The write response is held until
-       the word is written.
+       the schedule table. Any commit marks the table not loaded, and a commit with
+       ``last`` marks it loaded and restarts the sweep at word 0. The write response is held
+       until the word is written, with OKAY whatever the strobes. Write it with all four
+       strobes set, since the word address and ``last`` that other strobes give are free.
 
 Schedule table word i stands for slot i of the sweep. Its bit s set means subarray s may
 be refreshed in that slot on every channel. The sweep moves one slot every
 ``SLOT_CYCLES`` cycles and wraps after word 255. In each slot, every marked subarray whose
 refresh is not already due or running is marked due. While the table is not loaded it
 marks nothing. Each channel starts at row group 0 after a core reset and refreshes the row
-groups of a subarray in ascending order, one row group per refresh. The interleave takes
-effect for a request when it is accepted, and ``CTRL.interleave`` is taken by the core only
-while no request is outstanding.
+groups of a subarray in ascending order, one row group per refresh. The interleave that the
+core applies when a request is accepted maps that request.
 
 Every subarray also has a refresh deadline. Its refresh age is the number of cycles since
 its last refresh command, counted between commands on ``tx_cmdN``. Ages count ticks of 16
@@ -434,7 +457,7 @@ least 304 and at most 448. The rules are:
 * The refresh of such a subarray is sent once its last row cycle has ended, after the
   channel's other held or due subarrays, one per cycle. If no slot has marked the subarray
   due, the refresh sets the lane's forced-refresh sticky bit.
-* Each subarray's refresh age starts after the release of the core reset at s x 28 cycles
+* Each subarray's refresh age starts at edge b + 6 (Clocks and resets) at s x 28 cycles
   rounded up to whole ticks (0, 32, 64, 96, 112, ... 432), and counts during the table
   clear. The subarrays with the highest starting ages are therefore refreshed as soon as
   the clear ends, and the refreshes forced before a table is loaded come 16 or 32 cycles
@@ -455,6 +478,7 @@ that marks densely as well as with refreshes that fall at different times.
 
 The eDRAM retention time is 64 us (64,000 core cycles), so each subarray needs a refresh
 every 500 cycles. Two refreshes of a subarray are at most D + ``TRC`` + S + 3 cycles apart,
+from the first refresh after a change of D or ``TRC``,
 with ``TRC`` taken as at least 4, and at most D + ``TRC`` + S - 1 while no guard is active.
 For every ``TRC`` up to 31 that is within 500 only for D up to 500 - 31 - 19 = 450, rounded
 down to 448, so larger values of ``REF_DEADLINE`` act as 448. The guard needs D of at least
@@ -607,7 +631,7 @@ ports ``scan_en``, ``scan_mode``, ``scan_in[2:0]`` and ``scan_out[2:0]``. All ar
    * - ``cfg_trc``, ``cfg_trfc``
      - in
      - 5, 6
-     - Row cycle and refresh time.
+     - Row cycle and refresh time that the core applies.
    * - ``sts_lane_up``
      - out
      - 1

@@ -216,12 +216,20 @@ Kinross-ETC interface, Clocks and resets. The design behind it is as follows.
   schedule commit is also held low, because the core leaves reset a few cycles before the
   csr registers are cleared. After release the four conflict tables are written to
   zero, 128 writes each in parallel. Refresh stops while the core is in reset, and the
-  eDRAM contents are not guaranteed after a core reset.
+  eDRAM contents are not guaranteed after a core reset. ``cmp_req_ready`` and
+  ``cmp_rsp_valid`` come from registers that take the reset first at edge a + 2 and still
+  show their old values at that edge, so ``core_rst``, from the synchronizer's second
+  stage, masks both from the cycle ahead of it. The mask adds no register behind the
+  synchronizer's first stage.
 * ``csr_rst_n`` alone returns the registers to their reset values while core traffic goes
-  on. The core holds a copy of ``CTRL.interleave`` that is loaded only in a cycle with no
-  request outstanding. A csr reset in mid-traffic then cannot change the address map under
-  outstanding requests. The schedule table reads as not loaded afterwards, and refresh
-  falls back to the deadline until the table is loaded again.
+  on. The core holds copies of ``CTRL.interleave``, ``TRC``, ``TRRD``, ``TRFC`` and
+  ``REF_DEADLINE`` that are loaded only in a cycle with no request outstanding, and the
+  partitions take ``TRC`` and ``TRFC`` from those copies. A csr reset in mid-traffic then
+  changes neither the address map nor the die's timing under outstanding requests. The
+  core applies the values from before the reset until the first cycle with no request
+  outstanding, and the registers' values, reset or written again, from that cycle on. The
+  schedule table reads as not loaded afterwards, and refresh falls back to the deadline
+  until the table is loaded again.
 * ``rx_rst_nN`` resets capture and the write side of the elastic buffer on ``rx_clk``. On
   the core side it takes the lane down, resets the read pointer and both pointer
   synchronizers, and blocks the not-empty test. The partition returns each read left in
@@ -356,12 +364,13 @@ In the RTL the response reaches the port two cycles after the reassembly write, 
 completion test and the slot read share a cycle. The table keeps three, which sizes the slots
 with a cycle in hand.
 
-With 16-byte interleave a vector takes one slot, and at one vector per cycle the slots in
-use are the 16 window entries, the round trip and the response queue,
-16 + 33 + 3 = 52 of 64. With 64-byte interleave a vector takes four slots and release
-frees one slot per cycle, which limits the block to one vector per four cycles. The round
-trip and the response queue then hold 36 slots and leave 28 slots, seven vectors, for the
-window.
+A slot is freed when its data enters the response queue, so the queue holds no slot. With
+16-byte interleave a vector takes one slot, and at one vector per cycle the slots in use are
+the 16 window entries and the round trip, 16 + 33 = 49 of 64. With 64-byte interleave a
+vector takes four slots and release frees one slot per cycle, which limits the block to one
+vector per four cycles on average. The round trip then holds 33 slots and leaves 31, seven
+vectors, for the window. While ``cmp_rsp_ready`` is low the block takes 64 16-byte
+requests (61 slots and the three queue entries) or 19 64-byte vectors.
 
 The response queue has three entries. A slot read is issued one cycle after an entry is
 seen free, and its data lands two cycles later. Three entries keep one response per cycle
@@ -395,15 +404,17 @@ wait for the offered address.
 * With 16-byte interleave the next write needs one quarter on each channel.
 * With 64-byte interleave it needs four quarters on one channel, which is not known
   before the address is seen.
-* Ready asks for four free quarters on every channel in both interleaves. The one rule
-  costs three of the sixteen entries with 16-byte interleave, which the window never
-  needs at peak.
+* Ready asks for four free quarters on every channel in both interleaves, counted for the
+  cycle in which it is high, so a 16-byte write taken in the cycle before asks for five.
+  The one rule costs three of the sixteen entries with 16-byte interleave, which the
+  window never needs at peak.
 * Slots are plentiful. Ready asks for four free slots in both interleaves, and for one
   free window entry.
 
-Each channel's write buffer holds 16 quarters. A window full of 16-byte writes holds one
-quarter per channel per entry, 16 in all, which the buffer takes without stalling the
-window. With 64-byte interleave 16 quarters are four writes to one channel, which that
+Each channel's write buffer holds 16 quarters. A 16-byte write holds one quarter per
+channel, and the ready rule stops acceptance once 13 such writes wait for issue, three short
+of a full window. The slot and window credits are counted the same way, for the cycle in
+which ready is high. With 64-byte interleave 16 quarters are four writes to one channel, which that
 channel issues at one write per four cycles.
 
 Window and throughput
@@ -420,21 +431,31 @@ vector per cycle with 16-byte interleave. Two effects block a quarter.
 
 About 5 of 16 subarrays are thus free in a given cycle, and the window finds a free one
 among its 16 entries unless all of them wait. A 16-byte vector uses the same
-subarray on all four channels. The refresh ages are staggered at reset (s x 28 cycles),
-and the channels share the deadline and the schedule table. The four channels therefore
-refresh subarray s at about the same time, and a vector is blocked hardly more often than
-a single quarter. The window passes a blocked request, and a pick is lost only when all 16
-entries are blocked. We therefore expect the goal of 950 vectors per 1000 cycles to hold
-with refresh running. Refresh takes no access slot, because the refresh command travels
-beside the access in the command word.
+subarray on all four channels. A loaded schedule table marks subarray s on every channel in
+the same slot, so the four channels refresh it at about the same time, and a vector is
+blocked hardly more often than a single quarter. The window passes a blocked request, and a
+pick is lost only when all 16 entries are blocked. The goal of 950 vectors per 1000 cycles
+therefore holds with a loaded schedule table (1.00 vectors per cycle in the drift bench,
+``make sim-drift``). Refresh
+takes no access slot, because the refresh command travels beside the access in the command
+word.
+
+Without a loaded table each channel refreshes a subarray when its own age runs out. The
+ages start together after a core reset (0.98 vectors per cycle then), but each channel's
+row cycles, a 64-byte starvation guard on one of its blocks and a lane reset shift its
+refreshes, and nothing realigns the channels until a loaded table marks them. After four
+rounds of 64-byte traffic to one block of one channel at a time and a lane reset, one
+subarray's refreshes lay 72 to 87 cycles apart on the four channels, and consecutive 16-byte
+reads then streamed at 0.89 to 0.93 vectors per cycle (five runs of the drift bench). Deadline-only refresh is the fallback
+that sets the forced-refresh sticky bits, and the schedule table is loaded in operation.
 
 The peak figure is for a stream of consecutive vectors, which visits the subarrays in
 turn. 16-byte reads to random addresses reach only about 0.83 vectors per cycle at S = 16.
 Each subarray is then busy 62.5% of the time at ``TRC`` = 10 (10 of every 16 cycles at one
 pick per cycle), so requests often find their subarray in its row cycle. Release is in
 order, and with 64 reorder slots a request that waits more than 26 cycles in the window
-stops acceptance (64 - 33 round trip - 3 response queue - 2 entry stages = 26). The
-testbench reports both figures.
+stops acceptance (64 - 3 held back by the ready rule - 33 round trip - 2 entry stages = 26).
+The testbench reports both figures.
 
 Refresh
 ~~~~~~~
@@ -475,13 +496,14 @@ flops.
   picked. No younger entry can take the subarrays first, because an entry with another
   index shares no subarray with the oldest, and one with the same index fails the free
   test whenever the oldest does. A guard refresh does not set the sticky bit.
-* Response bound. Each entry is picked at most 64 + 3 + G + C + 30 = 311 cycles after it
+* Response bound. Each entry is picked at most 64 + 3 + G + C + 30 = 319 cycles after it
   becomes the oldest, 3 being the registers between the count and the refresh state. A
   request enters the window 4 cycles after acceptance behind at most 15 older entries, so
-  it is picked within 4 + 16 x 311 = 4,980 cycles. Every older request has been picked by
+  it is picked within 4 + 16 x 319 = 5,108 cycles. Every older request has been picked by
   then too. The round trip (33) and the release of at most 63 older slots, one per cycle,
-  bring its response to 5,076 cycles after acceptance, which the interface states as
-  5,100 with ``cmp_rsp_ready`` held high.
+  bring its response to 5,204 cycles after acceptance with ``cmp_rsp_ready`` held high,
+  which the interface states. Where the testbench drove the block hard, responses came at
+  most about 3,250 cycles after acceptance.
 * Stagger at reset. The age of subarray s starts at s x 28 cycles rounded up to whole
   ticks, which gives 0, 32, 64, 96, 112, ... up to 432. The ages count from the release
   of the core reset, also during the table clear, so the subarrays with the highest
