@@ -24,7 +24,7 @@ CI_LANES = flow partition top
 CI_LANE_flow = ci-flow ci-eqcheck ci-early-etc_channel ci-floorplan-etc_channel ci-flow-top \
                ci-early-kinross_etc ci-floorplan-kinross_etc
 CI_LANE_partition = ci-function-etc_channel
-CI_LANE_top = model-test ci-faults ci-function-kinross_etc
+CI_LANE_top = model-test sim-ports ci-faults ci-function-kinross_etc
 
 ci:
 	@mkdir -p $(CI)
