@@ -39,6 +39,7 @@ NAME_RULES = [
     (r"scan_en_leaf_\d+", "scan", "enable leaf"),
     (r"scan_out_\d+_driver", "scan", "scan-out driver"),
     (r"hold\d+", "hold", "hold"),
+    (r"sram_hold_\d+", "hold", "delay at an SRAM input"),
     (r"rebuffer\d+", "repair", "rebuffer"),
     (r"split\d+", "repair", "split"),
     (r"clone\d+", "repair", "clone"),
