@@ -7,8 +7,9 @@ GATING_THREADS ?= 2
 
 # GATING_TREE holds the RTL under test, GATING_REFERENCE the RTL without clock gates that the
 # list of reset values comes from: the committed list was made from the rtl folder of commit
-# 5b7c684, release 1.2's function before the gates. The testbench and the tests are always
-# this tree's own.
+# 5b7c684, release 1.2's function before the gates, with tests/cases/reset_values_reference.patch
+# applied (the core's timing copies and the port fixes of 90fa0c5). The testbench and the tests
+# are always this tree's own.
 GATING_TREE ?= .
 GATING_REFERENCE ?= .
 GATING_REFERENCE_LABEL ?= release 1.2 without clock gates
