@@ -702,3 +702,43 @@ global and detailed routing.
      - 0
      - 6,919
      - release_2_0.rst
+   * - 69
+     - kinross_etc 2.0
+     - final, port fixes (90fa0c5): 117 SRAM inputs miss hold
+     - +69.6
+     - 0
+     - -21.3
+     - 
+     - 0
+     - 6,763
+     - port_fixes.rst
+   * - 70
+     - kinross_etc 2.0
+     - final, delay cells at SRAM inputs; make checks 8/8
+     - +70.1
+     - 0
+     - +10.2
+     - 
+     - 0
+     - 6,776
+     - port_fixes.rst
+   * - 71
+     - etc_channel 2.0
+     - signoff run --record on run 46 rebuilt, SIGNOFF PASS
+     - +70.9
+     - 0
+     - +9.8
+     - 
+     - 0
+     - 3,262
+     - port_fixes.rst
+   * - 72
+     - kinross_etc 2.0
+     - signoff run --record on run 70, SIGNOFF PASS
+     - +70.3
+     - 0
+     - +6.7
+     - 
+     - 0
+     - 6,776
+     - port_fixes.rst

@@ -41,8 +41,8 @@ etc_channel,bench_reset_cases_core_twice,14
 etc_channel,bench_reset_cases_csr,56
 etc_channel,bench_reset_cases_csr_in_core,4
 etc_channel,bench_reset_cases_csr_then_core,7
-etc_channel,bench_sixty_four_byte_one_channel_per_kcycle,197
-etc_channel,bench_sixty_four_byte_round_robin_per_kcycle,240
+etc_channel,bench_sixty_four_byte_one_channel_per_kcycle,208
+etc_channel,bench_sixty_four_byte_round_robin_per_kcycle,223
 etc_channel,bench_strobe_excursion_ui_lane0,2.018
 etc_channel,bench_strobe_excursion_ui_lane1,2.043
 etc_channel,bench_strobe_excursion_ui_lane2,2.017
@@ -165,27 +165,27 @@ kinross_etc,bench_reset_cases_core_twice,14
 kinross_etc,bench_reset_cases_csr,56
 kinross_etc,bench_reset_cases_csr_in_core,4
 kinross_etc,bench_reset_cases_csr_then_core,7
-kinross_etc,bench_sixty_four_byte_one_channel_per_kcycle,197
-kinross_etc,bench_sixty_four_byte_round_robin_per_kcycle,240
+kinross_etc,bench_sixty_four_byte_one_channel_per_kcycle,208
+kinross_etc,bench_sixty_four_byte_round_robin_per_kcycle,223
 kinross_etc,bench_strobe_excursion_ui_lane0,2.018
 kinross_etc,bench_strobe_excursion_ui_lane1,2.043
 kinross_etc,bench_strobe_excursion_ui_lane2,2.017
 kinross_etc,bench_strobe_excursion_ui_lane3,2.013
 kinross_etc,bench_worst_receive_latency_cycles,9.998
-kinross_etc,cell_area_um2,6918.52
+kinross_etc,cell_area_um2,6775.91
 kinross_etc,core_area_um2,53292
 kinross_etc,die_area_um2,54002
 kinross_etc,excepted_endpoints,12
 kinross_etc,exceptions,8
-kinross_etc,hold_slack_ns,0.011273
+kinross_etc,hold_slack_ns,0.006709
 kinross_etc,max_delays_ns,0.74
-kinross_etc,own_power_mw,16.7687
+kinross_etc,own_power_mw,16.7731
 kinross_etc,period_ns,1
-kinross_etc,power_mw,142.857
-kinross_etc,setup_slack_ns,0.051033
-kinross_etc,synth_cells,30964
-kinross_etc,timed_endpoints,40424
-kinross_etc,wire_length_um,696578
+kinross_etc,power_mw,142.867
+kinross_etc,setup_slack_ns,0.070292
+kinross_etc,synth_cells,30573
+kinross_etc,timed_endpoints,40480
+kinross_etc,wire_length_um,703690
 kinross_etc_1_2,bench_cycles,10558
 kinross_etc_1_2,bench_ebuf_peak_words_lane0,5
 kinross_etc_1_2,bench_ebuf_peak_words_lane1,5

@@ -8,17 +8,19 @@ own strobe, so most of the design brings four recovered clocks, their elastic bu
 lane deskew into one core clock. The block is built in ASAP7 at 1.0 GHz as a top
 `kinross_etc` with a channel partition `etc_channel` placed four times.
 
-![Routed top of release 2.0's layout (run 65): four channel partitions along the south edge, SRAMs and the top's logic in the band above, under the M8 and M9 power mesh](doc/layout.png)
+![Routed top of release 2.0's layout (run 70): four channel partitions along the south edge, SRAMs and the top's logic in the band above, under the M8 and M9 power mesh](doc/layout.png)
 
 Main holds release 2.0's design: release 1.2's function, implemented again at both levels
 from synthesis with clock gates on 282 register groups and fewer buffers (Kinross-ETC design,
-Clock gating; runs/release_2_0.rst). The partition signs off (run 67). The top passes every
-check of the sign-off command, its goals included, but `levels`, which needs a top run that
-starts after the partition's has ended and is still to run (run 68). Its own cells draw
-16.77 mW on the workload against the goal of 17.0 mW (25.5 mW in release 1.2). Release 2.0 is not declared: the partition's
-placed utilization stays below the floorplan check's target inside release 1.2's outline
-(signoff/pending), and `signoff run --release` has not been run on this design, so the
-targets table below gives the figures of release 1.2, and the 2.0 figures follow it.
+Clock gating; runs/release_2_0.rst), with three port fixes after it (runs/port_fixes.rst): the
+die's timing is kept through a csr reset under traffic, the compute ports give no transfer at
+the first edge of a core reset, and ready asks for four free write-buffer quarters, not five.
+Both levels of the working build sign off (runs 71 and 72), and the project's own checks pass.
+The top's own cells draw 16.77 mW on the workload against the goal of 17.0 mW (25.5 mW in
+release 1.2). Release 2.0 is not declared: the partition's placed utilization stays below the
+floorplan check's target inside release 1.2's outline (signoff/pending), and `signoff run
+--release` has not been run on this design, so the targets table below gives the figures of
+release 1.2, and the 2.0 figures follow it.
 
 | Release | Commit | What changed | How it is rebuilt |
 |---|---|---|---|
@@ -47,7 +49,7 @@ SRAMs' typical-only timing views are estimates.
 | rx_clk insertion and skew over capture flops | 350 ps, 80 ps | 148.3 ps, 11.8 ps (1.2) | own check |
 | Gray pointer buses (8) and stop flags (4) from routed parasitics | 640 ps, 120 ps spread | at most 241.9 ps, spread at most 110.0 ps at SS; flags at most 225.7 ps (1.2) | own check |
 | Receive latency | 12 core cycles | worst 9.998 cycles over 12,609 judged reads in RTL, 11.13 with clock insertion and crossing (1.2) | bench wander |
-| Peak read throughput | 950 per 1,000 cycles | 1,000 (consecutive vectors) | bench workload |
+| Peak read throughput | 950 per 1,000 cycles | 1,000 (consecutive vectors, schedule table loaded); 890 to 929 without a table once the channels' refreshes have drifted apart (2.0 with the port fixes) | bench workload; make sim-drift |
 | 40,000-cycle wander run | no overflow, no underflow | passes with no lane-down event; strobes 2.01 to 2.04 unit intervals, lanes 3.0 cycles apart (1.2) | bench wander |
 | Lane fault: lost beat to lane down, lane down to up | interface: 4 to 6 edges, 58 to 70 cycles | 4 edges, 61 cycles (63 in 2 of 87 events) (1.2) | fault runs |
 | SLVT share | 35% of cells | partition 0.4%, top 6.1% (1.2) | own check |
@@ -65,26 +67,28 @@ SRAMs' typical-only timing views are estimates.
 | Sign-off | SIGNOFF PASS at every level | clean-checkout make signoff: SIGNOFF PASS for the 1.2 partition (28 checks) and the 1.2 top (30), every own check passing; with the release bars 29 and 31 | sign-off 36, 37, 38 |
 
 Release 2.0 (RTL of the freeze at commit c349070 with six changes after it, each with its
-reason in runs/rtl_freeze.rst; partition of run 46, top of run 65):
+reason in runs/rtl_freeze.rst, and the port fixes of commit 90fa0c5; partition of run 46, top
+of run 70):
 
 | Target | Release 1.2 | Release 2.0 | Run |
 |---|---|---|---|
 | Partition power on the workload (goal 8.0 mW) | 11.48 mW | 6.20 mW | sign-off 51 |
-| Block power (goal 150 mW) | 172.7 mW | 142.9 mW (partitions 4 x 6.20 mW, SRAMs about 101 mW) | sign-off 66 |
-| Top's own cells, power less macros (goal 17.0 mW) | 25.5 mW | 16.77 mW (18.72 mW in run 54, before runs 56 to 65) | sign-off 66 |
-| Partition setup at SS, hold at FF (goals +53.2, +1.9 ps) | +63.2 ps, +11.9 ps | +70.9 ps, +9.8 ps in both modes | sign-off 51 |
-| Top setup at SS, hold at FF (goals +41.4, +0.3 ps) | +51.4 ps, +10.3 ps | +51.0 ps, +11.3 ps; shift +90.6 ps, +11.3 ps | sign-off 66 |
-| Flat setup and hold (goals +34.6, +0.3 ps) | +44.6 ps, +10.3 ps | +51.9 ps, +10.6 ps | make checks on run 65 |
-| core_clk insertion and skew, partitions included | 335.9 ps, 70.4 ps | 412.9 ps, 55.1 ps over 22,327 registers | make checks on run 65 |
-| rx_clk insertion and skew | 148.3 ps, 11.8 ps | 157.9 ps, 11.3 ps | make checks |
+| Block power (goal 150 mW) | 172.7 mW | 142.9 mW (partitions 4 x 6.20 mW, SRAMs about 101 mW) | sign-off 72 |
+| Top's own cells, power less macros (goal 17.0 mW) | 25.5 mW | 16.77 mW (18.72 mW in run 54, before runs 56 to 65) | sign-off 72 |
+| Partition setup at SS, hold at FF (goals +53.2, +1.9 ps) | +63.2 ps, +11.9 ps | +70.9 ps, +9.8 ps in both modes | sign-off 51, 71 |
+| Top setup at SS, hold (goals +41.4, +0.3 ps) | +51.4 ps, +10.3 ps | +70.3 ps, +6.7 ps (at SS; +10.1 ps at FF); shift +80.1 ps, +10.4 ps | sign-off 72 |
+| Flat setup and hold (goals +34.6, +0.3 ps) | +44.6 ps, +10.3 ps | +64.2 ps, +3.7 ps | make checks on run 70 |
+| core_clk insertion and skew, partitions included | 335.9 ps, 70.4 ps | 399.9 ps, 54.9 ps over 22,341 registers | make checks on run 70 |
+| rx_clk insertion and skew | 148.3 ps, 11.8 ps | 157.9 ps, 11.3 ps | make checks on run 70 |
 | Gray buses and stop flags | at most 241.9 ps, spread 110.0 ps | at most 286.1 ps, spread 73.7 ps; flags 253.6 ps | runs/handoff_results.rst |
-| Static IR drop (top 2.5%) | 2.10% | 1.61% | sign-off 66 |
-| Instances over all levels, placed and routed (targets 118,000, 130,000) | 139,615 and 152,046 | 108,708 and 122,112 | runs/cell_counts.rst |
-| Reset values after each reset alone, RTL and netlists | | every listed bit at its value (8,311 core, 313 csr, 136 a lane) | check-reset-values |
+| Static IR drop (top 2.5%) | 2.10% | 1.61% | sign-off 72 |
+| Instances over all levels, placed and routed (targets 118,000, 130,000) | 139,615 and 152,046 | 105,495 and 118,484 | runs/port_fixes.rst |
+| Reset values after each reset alone, RTL and netlists | | every listed bit at its value (8,325 core, 254 csr, 136 a lane) | check-reset-values |
 | CSR reset alone | STATUS bit 5 stayed set | every CSR at its reset value, RTL and netlists | check-csr-reset |
 | Wander run, receive latency | 40,396 cycles, 9.998 cycles | the same | bench wander |
-| Sign-off of the working build | SIGNOFF PASS at both levels | SIGNOFF PASS etc_channel (27 checks); the top passes 28 checks, every goal included, and fails only `levels`, because its run read the partition's sign-off folder while the partition's own run had emptied it; not yet run again | sign-off 67, 68 |
-| Sign-off from a clean checkout | SIGNOFF PASS at both levels | not run on this design (run 55 was of commit 5e74aa3, before runs 56 to 65) | |
+| Port rules: die timing through a csr reset, compute port at a core reset, write credits | | no rule break (1,040, 12 of 12 resets, and up to 847 edges before the fixes) | make sim-ports |
+| Sign-off of the working build | SIGNOFF PASS at both levels | SIGNOFF PASS etc_channel (27 checks) and kinross_etc (29 checks, every goal included) | sign-off 71, 72 |
+| Sign-off from a clean checkout | SIGNOFF PASS at both levels | not run on this design (run 55 was of commit 5e74aa3, before runs 56 to 72) | |
 
 Open or not met:
 
@@ -100,22 +104,34 @@ Open or not met:
 - Hold padding at the top is repaired on global-route parasitics, under which the broadcast's
   west stage clock reads later than at sign-off: that padding reads about 30 ps above need
   (runs/cell_counts.rst).
+- The route stage puts delay cells at SRAM inputs that repair leaves short of hold (135 in
+  run 70, on write data that runs from a partition pin straight to a reassembly SRAM whose
+  clock leaf comes late).
+- After a csr reset the core applies the reset values of the timing registers from the first
+  cycle with nothing outstanding. Unless those suit the die, the system must hold requests
+  after such a cycle until software has written the registers again (Kinross-ETC interface,
+  Clocks and resets; review RS-1).
 - Release 1.2 is larger than the specification's estimate of about 110,000 placed instances
-  (139,615); release 2.0 places 108,708. The top's own logic is still above its estimate
-  (30,981 cells at synthesis against 18,000), and S is already at the bottom of its range
+  (139,615); release 2.0 places 105,495. The top's own logic is still above its estimate
+  (30,573 cells at synthesis against 18,000), and S is already at the bottom of its range
   (Kinross-ETC design, Size).
-- The sign-off command's clock_skew_ns for the top reads 225.9 ps in release 2.0 (run 66),
+- The sign-off command's clock_skew_ns for the top reads 225.4 ps in release 2.0 (run 72),
   192.9 ps in releases 1.1 and 1.2 and 189.8 ps in 1.0; it has no limit. It is taken in the shift mode, where the csr flops run on core_clk about 145 ps
   after the core flops, because the divider now counts in the functional skew (review RV-5).
-  In the functional mode the top's core_clk registers spread over 71.4 ps.
+  In the functional mode the top's core_clk registers spread over 54.4 ps at SS (make checks
+  on run 70).
 - The AXI4-Lite ready and valid outputs are defined at csr_clk_out edges only. While
   csr_clk_out is stopped by a core reset they keep their old values between edges (review
   W-6, Kinross-ETC interface, Clocks and resets).
-- Mutants 11 and 92 survive at the top, with a specification that leaves their effect free
-  (review RV-4). Sign-off run 66 draws survivor 23 at the top (bit 45 of the schedule table's
-  write data inverted), which the locked bench does not see; the bar is met, and no test was
-  added for it. In the 1.2 partition, mutants 101, 102, 107, 108 and 109 of the control draw
-  survive (15 of 20 caught, bar 14).
+- Sign-off run 72 draws top survivors that the locked testbench does not see: 12 (a write
+  buffer's entry bit 2 stuck at 0 in partition 0), 13 (a conflict table's clear count bit 7
+  in its write data), 23 (bit 45 of the schedule table's write data inverted), 24 (a lane's
+  core-side reset synchronizer stuck) and 102 (one subarray's timer term in a partition).
+  Survivor 95 takes out the 16-byte write's fifth-entry term of the new credit rule, and
+  `make sim-ports` fails on it, but the sign-off's mutant check runs only the locked
+  testbench. The bar is met (86.7%, control 90.0%), and no test was added for the others. In
+  the partition's own draw (run 71), control mutants 101, 102 and 108 survive (17 of 20
+  caught, bar 14).
 - Release 1.2 covers an elastic-buffer overflow and a pointer disagreement. A beat lost or
   added at capture while reads are outstanding, or a strobe that stops, can still pair reads
   with the wrong beats or leave them waiting (review R5-2, W-7). A word torn by an overwrite
@@ -153,7 +169,7 @@ It runs in three lanes side by side: the flow through placement of both levels w
 connected), the equivalence proof of the placed partition against its RTL, the early sign-off
 and the floorplan and scan check of both levels; the sign-off command's function checks of the
 partition (lock, design, bench, mutants and coverage); and the reference model's tests, the
-lane fault runs and the function checks of the top (lock, design, bench, mutants and
+port tests, the lane fault runs and the function checks of the top (lock, design, bench, mutants and
 coverage). It ends with `ci: N passed, N failed` and each step's time.
 
 Other targets:
@@ -161,6 +177,8 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make sim` | every testbench run in the simulator, with the figures each prints |
+| `make sim-ports` | the port rules of the compute and AXI4-Lite ports: die timing through a csr reset, the compute ports at a core reset, write credits in both interleaves |
+| `make sim-drift` | peak read throughput without a schedule table once the channels' refreshes have drifted apart, after a reset and with a loaded table |
 | `make model` | the Murphi models, the starvation guard included (needs Debian's `rumur`; outside CI) |
 | `make etc_channel-views` | the partition from RTL to GDS, its LEF and a Liberty view a corner |
 | `make kinross_etc-gds` | the top from RTL to GDS, with the partition's views |
