@@ -1,4 +1,4 @@
-// Port rules at the compute and AXI4-Lite ports: die timing through a csr reset, the compute port in a core reset, write credits.
+// Port rules at the compute, AXI4-Lite and TSV command ports.
 module etc_ports_tb;
 
   import kinross_etc_tb_pkg::*;
@@ -219,6 +219,8 @@ module etc_ports_tb;
   longint              responses_total = 0;
   longint              reads_checked = 0;
   longint              last_answered = -1;       // serial of the last response
+  bit                  check_data = 1;           // off while a lane reset leaves errors and lost writes
+  longint              error_responses = 0;
 
   function automatic void accept(input offer_t request);
     expected_t   entry;
@@ -254,6 +256,10 @@ module etc_ports_tb;
     entry = pending.pop_front();
     responses_total++;
     last_answered = entry.serial;
+    if (!check_data) begin
+      if (cmp_rsp_error === 1'b1) error_responses++;
+      return;
+    end
     if (cmp_rsp_error !== 1'b0) begin
       fail($sformatf("%s %0d to %h completed with error %b", entry.write ? "write" : "read", entry.serial,
                      entry.address, cmp_rsp_error));
@@ -285,6 +291,7 @@ module etc_ports_tb;
   localparam int TRAFFIC_STREAM = 1;        // 64-byte writes to block 0 of stream_channel
   localparam int TRAFFIC_SWEEP = 2;         // reads walk sweep_span vectors, writes half a span ahead
   localparam int TRAFFIC_NARROW = 3;        // 16-byte writes to subarray 0
+  localparam int TRAFFIC_READBACK = 4;      // reads of targets in order
 
   bit                  offer_enable = 0;
   int                  traffic = TRAFFIC_TARGETS;
@@ -294,6 +301,7 @@ module etc_ports_tb;
   longint              stream_count = 0;
   bit [ADDR_W-1:0]     sweep_base = '0;
   int                  sweep_span = 256;
+  int                  readback_index = 0;
   offer_t              offered;
 
   function automatic offer_t next_offer();
@@ -306,6 +314,10 @@ module etc_ports_tb;
       request.write = 1;
       request.address = ADDR_W'(stream_count << SUB_W);
       stream_count++;
+    end else if (traffic == TRAFFIC_READBACK) begin
+      request.write = 0;
+      request.address = targets[readback_index % targets.size()];
+      readback_index++;
     end else if (traffic == TRAFFIC_SWEEP) begin
       request.write = pick(100) < write_percent;
       request.address = sweep_base + ADDR_W'((stream_count + (request.write ? sweep_span / 2 : 0)) % sweep_span);
@@ -542,6 +554,35 @@ module etc_ports_tb;
     end
   endfunction
 
+  // ACCESSES AROUND A LANE RESET
+  // After rx_rst_nN falls, accesses may reach tx_cmdN for 10 core cycles, and then none until the
+  // drain time has passed after it rises. An access seen at an edge was launched at the edge before.
+  localparam int LANE_STOP_CYCLES = 10;
+
+  longint              lane_fall_ps [CHANNELS] = '{default: -1};
+  longint              lane_rise_ps [CHANNELS] = '{default: -1};
+  longint              lane_last_ps [CHANNELS] = '{default: -1};   // latest access after the fall, from the fall
+  longint              lane_violations = 0;
+
+  function automatic void check_lane_commands();
+    longint launch_ps;
+    longint after_ps;
+    launch_ps = $time - period_ps;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (lane_fall_ps[c] < 0 || tx_cmd[c][0] !== 1'b1 || launch_ps < lane_fall_ps[c]) continue;
+      if (lane_rise_ps[c] >= 0 && launch_ps >= lane_rise_ps[c] + DRAIN_CYCLES * period_ps) continue;
+      after_ps = launch_ps - lane_fall_ps[c];
+      if (after_ps <= LANE_STOP_CYCLES * period_ps) begin
+        if (after_ps > lane_last_ps[c]) lane_last_ps[c] = after_ps;
+      end else begin
+        lane_violations++;
+        if (lane_violations <= 6)
+          $display("  violation cycle %0d channel %0d: access launched %0d ps after rx_rst_n%0d fell", cycle, c,
+                   after_ps, c);
+      end
+    end
+  endfunction
+
   // PORT MONITOR AND DRIVER
   always @(posedge core_clk) begin
     bit accepted;
@@ -552,6 +593,7 @@ module etc_ports_tb;
     if (checking) begin
       check_reset_edge();
       check_commands();
+      check_lane_commands();
       if (traffic == TRAFFIC_STREAM || traffic == TRAFFIC_NARROW) check_credits(accepted);
       if (!in_core_reset) begin
         if (responded) respond();
@@ -913,13 +955,103 @@ module etc_ports_tb;
     finish_test(violations);
   endtask
 
+  // TEST 4: WRITE-BUFFER DATA
+  // Writes that queue behind the row cycle of one block of subarrays take every write-buffer entry
+  // of a channel in turn. Reading them back afterwards shows each quarter in its own location.
+  task automatic buffer_run(input bit interleave, input int channel_number, input int length);
+    longint first;
+    logic [31:0] sticky;
+    set_timing(10, 1, 20, interleave);
+    cycles(40);
+    credit_restart();
+    stream_channel = channel_number;
+    traffic = interleave ? TRAFFIC_STREAM : TRAFFIC_NARROW;
+    first = stream_count;
+    offer_enable = 1;
+    cycles(length);
+    offer_enable = 0;
+    drain();
+    foreach (quarters_in_use[c])
+      if (quarters_in_use[c] != 0) fail($sformatf("%0d write quarters never reached tx_cmd%0d", quarters_in_use[c], c));
+
+    targets.delete();
+    for (longint i = first; i < stream_count; i++)
+      targets.push_back(interleave ? ADDR_W'((i << 4) | longint'(channel_number)) : ADDR_W'(i << SUB_W));
+    readback_index = 0;
+    traffic = TRAFFIC_READBACK;
+    offer_enable = 1;
+    while (readback_index < targets.size()) @(negedge core_clk);
+    offer_enable = 0;
+    drain();
+    check_conflict_sticky(sticky);
+    $display("write_buffer %s: %0d writes, peak %0d quarters in use, read back",
+             interleave ? $sformatf("64-byte channel %0d", channel_number) : "16-byte", targets.size(), quarters_peak);
+    if (quarters_peak <= CREDIT_QUARTERS) fail($sformatf("only %0d write quarters in use at once", quarters_peak));
+    traffic = TRAFFIC_TARGETS;
+  endtask
+
+  task automatic test_write_buffer();
+    power_up();
+    for (int c = 0; c < CHANNELS; c++) buffer_run(1, c, 200);
+    buffer_run(0, 0, 300);
+    $display("write_buffer: %0d requests, %0d responses, %0d reads with data checked", accepted_total, responses_total,
+             reads_checked);
+    finish_test(0);
+  endtask
+
+  // TEST 5: ACCESSES AROUND A LANE RESET
+  // Each lane is reset in turn, for the minimum length and at a varied point of the core cycle,
+  // under 16-byte traffic that keeps every channel issuing. Quarters on the lane then complete
+  // with an error and its writes are lost, so only the responses are counted here.
+  localparam int LANE_RESETS = 8;
+
+  task automatic test_lane_reset();
+    int     channel_number;
+    int     offset_ps;
+    longint fall_edge;
+    check_data = 0;
+    traffic = TRAFFIC_SWEEP;
+    write_percent = 50;
+    power_up();
+    offer_enable = 1;
+    cycles(200);
+
+    for (int k = 0; k < LANE_RESETS; k++) begin
+      channel_number = k % CHANNELS;
+      offset_ps = int'(pick(PERIOD_PS));
+      lane_last_ps[channel_number] = -1;
+      lane_rise_ps[channel_number] = -1;
+      @(negedge core_clk);
+      #(offset_ps);
+      rx_rst_n[channel_number] = 0;
+      lane_fall_ps[channel_number] = $time;
+      fall_edge = cycle;
+      repeat (RX_RESET_CYCLES) @(posedge core_clk);
+      @(negedge core_clk);
+      #(offset_ps);
+      rx_rst_n[channel_number] = 1;
+      lane_rise_ps[channel_number] = $time;
+      cycles(DRAIN_CYCLES + 80);
+      lane_fall_ps[channel_number] = -1;
+      $display("lane_reset %0d: lane %0d reset at cycle %0d + %0d ps, last access %0d ps after the fall",
+               k, channel_number, fall_edge, offset_ps, lane_last_ps[channel_number]);
+      if (lane_last_ps[channel_number] < 0) fail($sformatf("no access on tx_cmd%0d after the reset began", channel_number));
+    end
+
+    drain();
+    $display("lane_reset: %0d resets, %0d late accesses, %0d requests, %0d responses, %0d with error", LANE_RESETS,
+             lane_violations, accepted_total, responses_total, error_responses);
+    if (error_responses == 0) fail("no response completed with an error");
+    finish_test(lane_violations);
+  endtask
+
   // TEST SELECTION
   string chosen = "";
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     case (test_name)
-      "csr_timing", "core_reset", "write_credits": chosen = test_name;
+      "csr_timing", "core_reset", "write_credits", "write_buffer", "lane_reset": chosen = test_name;
       default: begin
         $display("FAIL unknown test '%s'", test_name);
         $fatal(1);
@@ -940,6 +1072,16 @@ module etc_ports_tb;
   initial begin
     wait (chosen != "");
     if (chosen == "write_credits") test_write_credits();
+  end
+
+  initial begin
+    wait (chosen != "");
+    if (chosen == "write_buffer") test_write_buffer();
+  end
+
+  initial begin
+    wait (chosen != "");
+    if (chosen == "lane_reset") test_lane_reset();
   end
 
 endmodule
