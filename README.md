@@ -123,15 +123,15 @@ Open or not met:
 - The AXI4-Lite ready and valid outputs are defined at csr_clk_out edges only. While
   csr_clk_out is stopped by a core reset they keep their old values between edges (review
   W-6, Kinross-ETC interface, Clocks and resets).
-- Sign-off run 72 draws top survivors that the locked testbench does not see: 12 (a write
-  buffer's entry bit 2 stuck at 0 in partition 0), 13 (a conflict table's clear count bit 7
-  in its write data), 23 (bit 45 of the schedule table's write data inverted), 24 (a lane's
-  core-side reset synchronizer stuck) and 102 (one subarray's timer term in a partition).
-  Survivor 95 takes out the 16-byte write's fifth-entry term of the new credit rule, and
-  `make sim-ports` fails on it, but the sign-off's mutant check runs only the locked
-  testbench. The bar is met (86.7%, control 90.0%), and no test was added for the others. In
-  the partition's own draw (run 71), control mutants 101, 102 and 108 survive (17 of 20
-  caught, bar 14).
+- Sign-off run 72 draws top survivors that the locked testbench does not see. The port tests
+  (`make sim-ports`) fail on 12 (a write buffer's entry bit 2 stuck at 0 in partition 0), 24
+  (a lane's core-side reset synchronizer stuck) and 95 (the 16-byte write's fifth-entry term
+  of the credit rule taken out), but the sign-off's mutant check runs only the locked
+  testbench. Survivors 13 (a conflict table's due bit never written, which only shortens a
+  wait after a refresh), 23 (bit 45 of the schedule table, which no S = 16 sweep reads) and
+  102 (one subarray's conflict report in a partition, for a command that the top never sends)
+  have no test at the top. The bar is met (86.7%, control 90.0%). In the partition's own draw
+  (run 71), control mutants 101, 102 and 108 survive (17 of 20 caught, bar 14).
 - Release 1.2 covers an elastic-buffer overflow and a pointer disagreement. A beat lost or
   added at capture while reads are outstanding, or a strobe that stops, can still pair reads
   with the wrong beats or leave them waiting (review R5-2, W-7). A word torn by an overwrite
@@ -177,7 +177,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make sim` | every testbench run in the simulator, with the figures each prints |
-| `make sim-ports` | the port rules of the compute and AXI4-Lite ports: die timing through a csr reset, the compute ports at a core reset, write credits in both interleaves |
+| `make sim-ports` | the port rules: die timing through a csr reset, the compute ports at a core reset, write credits in both interleaves, write-buffer data read back, no access after a lane reset's limit |
 | `make sim-drift` | peak read throughput without a schedule table once the channels' refreshes have drifted apart, after a reset and with a loaded table |
 | `make model` | the Murphi models, the starvation guard included (needs Debian's `rumur`; outside CI) |
 | `make etc_channel-views` | the partition from RTL to GDS, its LEF and a Liberty view a corner |
