@@ -742,3 +742,13 @@ global and detailed routing.
      - 0
      - 6,776
      - port_fixes.rst
+   * - 73
+     - both 2.0
+     - make signoff from a clean checkout of 965870f: SIGNOFF PASS at both levels, checks 8/8
+     - +70.3
+     - 0
+     - +6.7
+     - 
+     - 0
+     - 6,776
+     - port_fixes.rst

@@ -202,8 +202,28 @@ refresh time and on the scheduler's TRRD timers. The list was made again from 5b
 The Gray pointer buses and stop flags read as in runs 46 and 65 (at most 286.1 ps, spread
 73.7 ps; flags 253.6 ps), since they lie inside the partition.
 
+Run 73: make signoff from a clean checkout
+------------------------------------------
+
+A clone of commit 965870f, with its own build folder, ran ``make signoff FLOW_THREADS=8
+CHECK_THREADS=12`` in one go (74 minutes): both levels from the RTL to GDS, the sign-off
+command on each, then the own checks.
+
+::
+
+    etc_channel SIGNOFF PASS etc_channel: 27 passed; not applicable: lock, frozen, macros,
+                antenna, rebuilt, levels, faults
+    kinross_etc SIGNOFF PASS kinross_etc: 29 passed; not applicable: lock, frozen, antenna,
+                rebuilt, faults
+    checks: 8 passed, 0 failed
+
+Both final DEFs equal the working build's byte for byte, and the figures equal runs 71 and 72
+(the ``record`` check compares them with runs/signoff.csv and passes). The command judges the
+lock only from the working checkout, where it passed in runs 71 and 72.
+
 ``make gating`` on the new RTL passes (the fault runs after a lane down, and the gate
 behaviour checks of 23 groups: 30 of 30).
 
-Not run on this design: ``make handoff``, ``signoff run --release`` and the wander figures
-other than the locked bench's (its wander run passes in runs 71 and 72).
+Not run on this design: ``make handoff``, ``signoff run --release`` (release 2.0 stays
+undeclared while the partition's utilization stands in signoff/pending) and the wander figures
+other than the locked bench's (its wander run passes in runs 71 to 73).

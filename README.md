@@ -15,7 +15,8 @@ from synthesis with clock gates on 282 register groups and fewer buffers (Kinros
 Clock gating; runs/release_2_0.rst), with three port fixes after it (runs/port_fixes.rst): the
 die's timing is kept through a csr reset under traffic, the compute ports give no transfer at
 the first edge of a core reset, and ready asks for four free write-buffer quarters, not five.
-Both levels of the working build sign off (runs 71 and 72), and the project's own checks pass.
+Both levels sign off, from the working build (runs 71 and 72) and from a clean checkout (run
+73), and the project's own checks pass.
 The top's own cells draw 16.77 mW on the workload against the goal of 17.0 mW (25.5 mW in
 release 1.2). Release 2.0 is not declared: the partition's placed utilization stays below the
 floorplan check's target inside release 1.2's outline (signoff/pending), and `signoff run
@@ -88,7 +89,7 @@ of run 70):
 | Wander run, receive latency | 40,396 cycles, 9.998 cycles | the same | bench wander |
 | Port rules: die timing through a csr reset, compute port at a core reset, write credits | | no rule break (1,040, 12 of 12 resets, and up to 847 edges before the fixes) | make sim-ports |
 | Sign-off of the working build | SIGNOFF PASS at both levels | SIGNOFF PASS etc_channel (27 checks) and kinross_etc (29 checks, every goal included) | sign-off 71, 72 |
-| Sign-off from a clean checkout | SIGNOFF PASS at both levels | not run on this design (run 55 was of commit 5e74aa3, before runs 56 to 72) | |
+| Sign-off from a clean checkout | SIGNOFF PASS at both levels | SIGNOFF PASS etc_channel (27 checks) and kinross_etc (29), own checks 8/8, layouts equal to the working build's | make signoff, run 73 |
 
 Open or not met:
 
