@@ -227,3 +227,14 @@ behaviour checks of 23 groups: 30 of 30).
 Not run on this design: ``make handoff``, ``signoff run --release`` (release 2.0 stays
 undeclared while the partition's utilization stands in signoff/pending) and the wander figures
 other than the locked bench's (its wander run passes in runs 71 to 73).
+
+CI on a clean checkout of commit 9904983 with an empty HOME passed every step in 809 s
+(13.5 minutes with the package check):
+
+::
+
+    ci-flow 22 s, ci-eqcheck 8 s, ci-early-etc_channel 123 s, ci-floorplan-etc_channel 1 s,
+    ci-flow-top 239 s, ci-early-kinross_etc 178 s, ci-floorplan-kinross_etc 4 s,
+    ci-function-etc_channel 529 s, model-test 2 s, sim-ports 44 s, ci-faults 21 s,
+    ci-function-kinross_etc 742 s
+    ci: 12 passed, 0 failed
