@@ -224,7 +224,10 @@ lock only from the working checkout, where it passed in runs 71 and 72.
 ``make gating`` on the new RTL passes (the fault runs after a lane down, and the gate
 behaviour checks of 23 groups: 30 of 30).
 
-Not run on this design: ``make handoff``, ``signoff run --release`` (release 2.0 stays
+``make handoff`` on runs 46 and 70 writes both levels' views and passes its six read-backs
+(abstracts against the GDS, Liberty views against flat timing).
+
+Not run on this design: ``signoff run --release`` (release 2.0 stays
 undeclared while the partition's utilization stands in signoff/pending) and the wander figures
 other than the locked bench's (its wander run passes in runs 71 to 73).
 
