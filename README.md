@@ -30,7 +30,9 @@ release 1.2, and the 2.0 figures follow it.
 | 1.2 | 0ce20ae | functional ECO on the routed partition: an elastic-buffer overflow or pointer disagreement takes the lane down, and it comes up again by itself | `make eco2`, `make signoff` from that commit |
 
 Each release's databases and views rebuild with make from its commit, and its recorded
-sign-off runs stand (runs/release.rst). The sign-off's lock now holds release 1.2's testbench,
+sign-off runs stand (runs/release.rst). The ECO scripts of 1.1 and 1.2
+(`flow/kinross_etc/eco.tcl`, `flow/etc_channel/eco.tcl` and `flow/eco/edits.tcl`) stay in the
+tree outside the build and CI, and run with the make of those commits. The sign-off's lock now holds release 1.2's testbench,
 so a repeated sign-off of an earlier release needs the limits and testbench of its time, which
 its commit holds.
 
