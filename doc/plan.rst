@@ -444,10 +444,10 @@ Without a loaded table each channel refreshes a subarray when its own age runs o
 ages start together after a core reset (0.98 vectors per cycle then), but each channel's
 row cycles, a 64-byte starvation guard on one of its blocks and a lane reset shift its
 refreshes, and nothing realigns the channels until a loaded table marks them. After four
-rounds of 64-byte traffic to one block of one channel at a time and a lane reset, one
-subarray's refreshes lay 72 to 87 cycles apart on the four channels, and consecutive 16-byte
-reads then streamed at 0.89 to 0.93 vectors per cycle (five runs of the drift bench). Deadline-only refresh is the fallback
-that sets the forced-refresh sticky bits, and the schedule table is loaded in operation.
+rounds of 64-byte traffic to one block of one channel at a time and a lane reset,
+consecutive 16-byte reads stream at 0.84 to 0.93 vectors per cycle. Deadline-only refresh is
+the fallback that sets the forced-refresh sticky bits, and the schedule table is loaded in
+operation.
 
 The peak figure is for a stream of consecutive vectors, which visits the subarrays in
 turn. 16-byte reads to random addresses reach only about 0.83 vectors per cycle at S = 16.
