@@ -46,6 +46,11 @@ module etc_command_issue
   logic [GROUP_W-1:0] refresh_group;
   logic [TRC_W-1:0]   row_cycle;
   logic [TRFC_W-1:0]  refresh_time;
+  logic [TRC_W-1:0]   trc_clamped;
+  logic [TRFC_W-1:0]  trfc_clamped;
+  logic [TRC_W-1:0]   trc_delay [2];      // cfg_trc on its way to row_cycle
+  logic [TIMER_W:0]   trc_change;         // signed, applied with row_cycle
+  logic [TIMER_W:0]   trfc_change;        // signed, applied with refresh_time
 
   logic               access_forward;
   logic               write_issue;
@@ -77,8 +82,6 @@ module etc_command_issue
       refresh_valid <= 1'b0;
       refresh_sub <= '0;
       refresh_group <= '0;
-      row_cycle <= TRC_W'(TRC_RESET);
-      refresh_time <= TRFC_W'(TRFC_RESET);
     end else begin
       access_valid <= iss_valid;
       access_write <= iss_write;
@@ -90,8 +93,33 @@ module etc_command_issue
       refresh_valid <= iss_ref_valid;
       refresh_sub <= iss_ref_sub;
       refresh_group <= iss_ref_group;
-      row_cycle <= cfg_trc;
-      refresh_time <= (cfg_trfc < TRFC_W'(TRFC_MIN)) ? TRFC_W'(TRFC_MIN) : cfg_trfc;
+    end
+  end
+
+  // TIMING VALUES
+  // A new TRC reaches the access timers three cycles after cfg_trc, when the top's row-cycle
+  // timers, which run four cycles ahead of tx_cmd, have taken it at the same point of every row
+  // cycle. Both levels then end each row cycle at the same time, and no command that the top
+  // sends after a row cycle has ended there meets a running timer here. Refresh timers take a
+  // new TRFC at once, since the top waits for their done_* events.
+  assign trc_clamped = (cfg_trc < TRC_W'(TRC_MIN)) ? TRC_W'(TRC_MIN) : cfg_trc;
+  assign trfc_clamped = (cfg_trfc < TRFC_W'(TRFC_MIN)) ? TRFC_W'(TRFC_MIN) : cfg_trfc;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      trc_delay[0] <= TRC_W'(TRC_RESET);
+      trc_delay[1] <= TRC_W'(TRC_RESET);
+      row_cycle <= TRC_W'(TRC_RESET);
+      refresh_time <= TRFC_W'(TRFC_RESET);
+      trc_change <= '0;
+      trfc_change <= '0;
+    end else begin
+      trc_delay[0] <= trc_clamped;
+      trc_delay[1] <= trc_delay[0];
+      row_cycle <= trc_delay[1];
+      refresh_time <= trfc_clamped;
+      trc_change <= (TIMER_W+1)'(trc_delay[1]) - (TIMER_W+1)'(row_cycle);
+      trfc_change <= (TIMER_W+1)'(trfc_clamped) - (TIMER_W+1)'(refresh_time);
     end
   end
 
@@ -150,12 +178,26 @@ module etc_command_issue
 
   // SUBARRAY TIMERS
   // A timer is loaded on the edge that puts its command on tx_cmd. A new command may
-  // arrive while it reads 1, because it reaches zero on that same edge.
+  // arrive while it reads 1, because it reaches zero on that same edge. A change of TRC or
+  // TRFC moves every timer of its kind that still runs by the difference, so a row cycle or
+  // refresh ends when the new value has passed since it began, or at once if that is past.
+  // Access timers below 4 match top timers that have already ended and are left alone.
   for (genvar s = 0; s < SUBARRAYS; s++) begin : g_timer
+    logic [TIMER_W:0] timer_moved;        // signed
+
     assign access_here[s] = access_forward && (access_sub == SUB_W'(s));
     assign refresh_here[s] = refresh_valid && (refresh_sub == SUB_W'(s));
     assign running[s] = timer[s] > TIMER_W'(1);
-    assign expiring[s] = refreshing[s] && (timer[s] == TIMER_W'(1));
+    assign expiring[s] = refreshing[s] && (timer[s] <= TIMER_W'(1));
+
+    always_comb begin
+      timer_moved = (TIMER_W+1)'(timer[s]) - (TIMER_W+1)'(1);
+      if (refreshing[s] && running[s]) begin
+        timer_moved = timer_moved + trfc_change;
+      end else if (!refreshing[s] && timer[s] >= TIMER_W'(4)) begin
+        timer_moved = timer_moved + trc_change;
+      end
+    end
 
     always_ff @(posedge core_clk) begin
       if (core_rst) begin
@@ -167,7 +209,7 @@ module etc_command_issue
         end else if (access_here[s]) begin
           timer[s] <= TIMER_W'(row_cycle);
         end else if (timer[s] != '0) begin
-          timer[s] <= timer[s] - 1'b1;
+          timer[s] <= timer_moved[TIMER_W] ? '0 : timer_moved[TIMER_W-1:0];
         end
         refreshing[s] <= refresh_here[s] | (refreshing[s] & ~expiring[s]);
       end
@@ -184,8 +226,8 @@ module etc_command_issue
   end
 
   // REFRESH COMPLETION
-  // Two refreshes end together only if TRFC was lowered while they ran. The later one is
-  // then held as pending and reported a cycle late, so no completion is lost.
+  // Refreshes end together only if TRFC was lowered while they ran. All but one are then
+  // held as pending and reported in later cycles, so no completion is lost.
   assign done_candidate = expiring | done_pending;
 
   for (genvar s = 0; s < SUBARRAYS; s++) begin : g_pick

@@ -319,7 +319,9 @@ module etc_access_scheduler
   // again no sooner than tRC cycles after the issue. A 64-byte block takes three tRRD gaps more,
   // which covers its last quarter's row cycle for the refresh that may follow. When the interleave
   // changes, picks wait until every timer of the old one has run out, because the two name
-  // subarrays differently.
+  // subarrays differently. A new TRC moves every timer that still holds its index busy by the
+  // difference, so that a row cycle lasts the value in force. The gaps of a block are left as
+  // they were issued, since the core takes new values only after its last quarter.
   logic [SUBARRAYS-1:0][TIMER_W-1:0]      row_timer;
   logic [SUBARRAYS-1:0]                   timer_idle;       // the timer reads zero
   logic [SUBARRAYS-1:0]                   timer_set;
@@ -328,21 +330,30 @@ module etc_access_scheduler
   logic [TIMER_W-1:0]                     timer_base;
   logic [TIMER_W-1:0]                     timer_block;
   logic [TRRD_W-1:0]                      gap_length;
+  logic [TIMER_W+1:0]                     base_change;      // signed, applied with timer_base
+  logic [TRRD_W:0]                        gap_change;       // signed, applied with gap_length
   logic [TRC_W-1:0]                       row_cycle;
+  logic [TIMER_W-1:0]                     base_next;
+  logic [TRRD_W-1:0]                      gap_length_next;
 
   // TRC values below TRC_MIN act as TRC_MIN, and a TRRD of 0 as 1.
   assign row_cycle = cfg_trc < TRC_W'(TRC_MIN) ? TRC_W'(TRC_MIN) : cfg_trc;
+  assign base_next = TIMER_W'(row_cycle) - TIMER_W'(2);
+  assign gap_length_next = cfg_trrd == '0 ? '0 : cfg_trrd - TRRD_W'(1);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       timer_base <= TIMER_W'(TRC_RESET - 2);
       timer_block <= TIMER_W'(TRC_RESET - 2 + 3 * TRRD_RESET);
-      gap_length <= '0;
+      gap_length <= TRRD_W'(TRRD_RESET - 1);
+      base_change <= '0;
+      gap_change <= '0;
     end else begin
-      timer_base <= TIMER_W'(row_cycle) - TIMER_W'(2);
-      timer_block <= TIMER_W'(row_cycle) - TIMER_W'(2)
-                     + TIMER_W'(3) * TIMER_W'(cfg_trrd == '0 ? TRRD_W'(1) : cfg_trrd);
-      gap_length <= cfg_trrd == '0 ? '0 : cfg_trrd - TRRD_W'(1);
+      timer_base <= base_next;
+      timer_block <= base_next + TIMER_W'(3) * TIMER_W'(cfg_trrd == '0 ? TRRD_W'(1) : cfg_trrd);
+      gap_length <= gap_length_next;
+      base_change <= (TIMER_W+2)'(base_next) - (TIMER_W+2)'(timer_base);
+      gap_change <= (TRRD_W+1)'(gap_length_next) - (TRRD_W+1)'(gap_length);
     end
   end
 
@@ -371,10 +382,15 @@ module etc_access_scheduler
     end else begin
       if (timers_idle) timer_wide <= interleave;
       for (int i = 0; i < SUBARRAYS; i++) begin
+        logic [TIMER_W+1:0] timer_moved;  // signed
+        timer_moved = (TIMER_W+2)'(row_timer[i]) - (TIMER_W+2)'(1);
+        if (row_timer[i] >= TIMER_W'(2)) begin
+          timer_moved = timer_moved + base_change;
+        end
         if (timer_set[i]) begin
           row_timer[i] <= interleave ? timer_block : timer_base;
         end else if (!timer_idle[i]) begin
-          row_timer[i] <= row_timer[i] - TIMER_W'(1);
+          row_timer[i] <= timer_moved[TIMER_W+1] ? '0 : timer_moved[TIMER_W-1:0];
         end
         timer_idle[i] <= !timer_set[i] && row_timer[i] <= TIMER_W'(1);
       end
@@ -600,7 +616,7 @@ module etc_access_scheduler
   // CHANNEL RESERVATION
   // A 64-byte vector sends quarter 0 at the pick and the rest one tRRD gap apart while the
   // channel is reserved. The gap follows every quarter, also one that completes with an error,
-  // to keep the error path out of the loop.
+  // to keep the error path out of the loop. A new TRRD moves a running gap by the difference.
   logic [CHANNELS-1:0]                    sequence_active;
   logic [CHANNELS-1:0][1:0]               sequence_quarter;
   logic [CHANNELS-1:0]                    sequence_lane;    // lane was up at the pick
@@ -612,10 +628,12 @@ module etc_access_scheduler
   logic [CHANNELS-1:0]                    sequence_active_next;
   logic [CHANNELS-1:0][TRRD_W-1:0]        gap_next;
   logic                                   picked_error;
+  logic [TRRD_W:0]                        gap_moved;        // signed
 
   assign picked_error = index_error(picked_index);
 
   always_comb begin
+    gap_moved = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       sequence_issue[c] = sequence_active[c] && gap[c] == '0;
       pick_here[c] = any_pick && (!interleave || picked_index[1:0] == 2'(c));
@@ -623,7 +641,8 @@ module etc_access_scheduler
       if (sequence_issue[c] || pick_here[c]) begin
         gap_next[c] = gap_length;
       end else if (gap[c] != '0) begin
-        gap_next[c] = gap[c] - TRRD_W'(1);
+        gap_moved = (TRRD_W+1)'(gap[c]) - (TRRD_W+1)'(1) + gap_change;
+        gap_next[c] = gap_moved[TRRD_W] ? '0 : gap_moved[TRRD_W-1:0];
       end else begin
         gap_next[c] = '0;
       end
