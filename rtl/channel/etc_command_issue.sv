@@ -101,7 +101,7 @@ module etc_command_issue
   // timers, which run four cycles ahead of tx_cmd, have taken it at the same point of every row
   // cycle. Both levels then end each row cycle at the same time, and no command that the top
   // sends after a row cycle has ended there meets a running timer here. Refresh timers take a
-  // new TRFC at once, since the top waits for their done_* events.
+  // new TRFC a cycle after it arrives, since the top waits for their done_* events.
   assign trc_clamped = (cfg_trc < TRC_W'(TRC_MIN)) ? TRC_W'(TRC_MIN) : cfg_trc;
   assign trfc_clamped = (cfg_trfc < TRFC_W'(TRFC_MIN)) ? TRFC_W'(TRFC_MIN) : cfg_trfc;
 
@@ -181,9 +181,11 @@ module etc_command_issue
   // arrive while it reads 1, because it reaches zero on that same edge. A change of TRC or
   // TRFC moves every timer of its kind that still runs by the difference, so a row cycle or
   // refresh ends when the new value has passed since it began, or at once if that is past.
-  // Access timers below 4 match top timers that have already ended and are left alone.
+  // Access timers below 4 match top timers that have already ended and are left alone, and a
+  // moved access timer stops at 3, which is where the top's timer stops at 0.
   for (genvar s = 0; s < SUBARRAYS; s++) begin : g_timer
     logic [TIMER_W:0] timer_moved;        // signed
+    logic [TIMER_W:0] timer_floor;        // signed
 
     assign access_here[s] = access_forward && (access_sub == SUB_W'(s));
     assign refresh_here[s] = refresh_valid && (refresh_sub == SUB_W'(s));
@@ -192,10 +194,15 @@ module etc_command_issue
 
     always_comb begin
       timer_moved = (TIMER_W+1)'(timer[s]) - (TIMER_W+1)'(1);
+      timer_floor = '0;
       if (refreshing[s] && running[s]) begin
         timer_moved = timer_moved + trfc_change;
       end else if (!refreshing[s] && timer[s] >= TIMER_W'(4)) begin
         timer_moved = timer_moved + trc_change;
+        timer_floor = (TIMER_W+1)'(3);
+      end
+      if ($signed(timer_moved) < $signed(timer_floor)) begin
+        timer_moved = timer_floor;
       end
     end
 
@@ -209,7 +216,7 @@ module etc_command_issue
         end else if (access_here[s]) begin
           timer[s] <= TIMER_W'(row_cycle);
         end else if (timer[s] != '0) begin
-          timer[s] <= timer_moved[TIMER_W] ? '0 : timer_moved[TIMER_W-1:0];
+          timer[s] <= timer_moved[TIMER_W-1:0];
         end
         refreshing[s] <= refresh_here[s] | (refreshing[s] & ~expiring[s]);
       end
