@@ -50,7 +50,6 @@ module etc_command_issue
   logic [TRFC_W-1:0]  trfc_clamped;
   logic [TRC_W-1:0]   trc_delay [2];      // cfg_trc on its way to row_cycle
   logic [TIMER_W:0]   trc_change;         // signed, applied with row_cycle
-  logic [TIMER_W:0]   trfc_change;        // signed, applied with refresh_time
 
   logic               access_forward;
   logic               write_issue;
@@ -112,14 +111,12 @@ module etc_command_issue
       row_cycle <= TRC_W'(TRC_RESET);
       refresh_time <= TRFC_W'(TRFC_RESET);
       trc_change <= '0;
-      trfc_change <= '0;
     end else begin
       trc_delay[0] <= trc_clamped;
       trc_delay[1] <= trc_delay[0];
       row_cycle <= trc_delay[1];
       refresh_time <= trfc_clamped;
       trc_change <= (TIMER_W+1)'(trc_delay[1]) - (TIMER_W+1)'(row_cycle);
-      trfc_change <= (TIMER_W+1)'(trfc_clamped) - (TIMER_W+1)'(refresh_time);
     end
   end
 
@@ -178,25 +175,30 @@ module etc_command_issue
 
   // SUBARRAY TIMERS
   // A timer is loaded on the edge that puts its command on tx_cmd. A new command may
-  // arrive while it reads 1, because it reaches zero on that same edge. A change of TRC or
-  // TRFC moves every timer of its kind that still runs by the difference, so a row cycle or
-  // refresh ends when the new value has passed since it began, or at once if that is past.
-  // Access timers below 4 match top timers that have already ended and are left alone, and a
-  // moved access timer stops at 3, which is where the top's timer stops at 0.
+  // arrive while it reads 1, because it reaches zero on that same edge. A change of TRC moves
+  // every access timer that still runs by the difference, so a row cycle ends when the new
+  // value has passed since it began, or at once if that is past. Access timers below 4 match
+  // top timers that have already ended and are left alone, and a moved access timer stops at
+  // 3, which is where the top's timer stops at 0. A refresh keeps the largest TRFC in force
+  // since it began, so a raise lengthens it and a fall does not shorten it.
   for (genvar s = 0; s < SUBARRAYS; s++) begin : g_timer
-    logic [TIMER_W:0] timer_moved;        // signed
-    logic [TIMER_W:0] timer_floor;        // signed
+    logic [TIMER_W:0]  timer_moved;       // signed
+    logic [TIMER_W:0]  timer_floor;       // signed
+    logic [TRFC_W-1:0] refresh_limit;     // TRFC that the running refresh keeps
+    logic              refresh_raise;
 
     assign access_here[s] = access_forward && (access_sub == SUB_W'(s));
     assign refresh_here[s] = refresh_valid && (refresh_sub == SUB_W'(s));
     assign running[s] = timer[s] > TIMER_W'(1);
-    assign expiring[s] = refreshing[s] && (timer[s] <= TIMER_W'(1));
+    assign expiring[s] = refreshing[s] && (timer[s] == TIMER_W'(1));
+
+    assign refresh_raise = refreshing[s] && running[s] && refresh_time > refresh_limit;
 
     always_comb begin
       timer_moved = (TIMER_W+1)'(timer[s]) - (TIMER_W+1)'(1);
       timer_floor = '0;
-      if (refreshing[s] && running[s]) begin
-        timer_moved = timer_moved + trfc_change;
+      if (refresh_raise) begin
+        timer_moved = timer_moved + (TIMER_W+1)'(refresh_time) - (TIMER_W+1)'(refresh_limit);
       end else if (!refreshing[s] && timer[s] >= TIMER_W'(4)) begin
         timer_moved = timer_moved + trc_change;
         timer_floor = (TIMER_W+1)'(3);
@@ -210,7 +212,11 @@ module etc_command_issue
       if (core_rst) begin
         timer[s] <= '0;
         refreshing[s] <= 1'b0;
+        refresh_limit <= '0;
       end else begin
+        if (refresh_here[s] || refresh_raise) begin
+          refresh_limit <= refresh_time;
+        end
         if (refresh_here[s]) begin
           timer[s] <= TIMER_W'(refresh_time);
         end else if (access_here[s]) begin
@@ -233,8 +239,8 @@ module etc_command_issue
   end
 
   // REFRESH COMPLETION
-  // Refreshes end together only if TRFC was lowered while they ran. All but one are then
-  // held as pending and reported in later cycles, so no completion is lost.
+  // Two refreshes end together only if TRFC was lowered while they ran. The later one is
+  // then held as pending and reported a cycle late, so no completion is lost.
   assign done_candidate = expiring | done_pending;
 
   for (genvar s = 0; s < SUBARRAYS; s++) begin : g_pick
