@@ -179,8 +179,9 @@ module etc_command_issue
   // every access timer that still runs by the difference, so a row cycle ends when the new
   // value has passed since it began, or at once if that is past. Access timers below 4 match
   // top timers that have already ended and are left alone, and a moved access timer stops at
-  // 3, which is where the top's timer stops at 0. A refresh keeps the largest TRFC in force
-  // since it began, so a raise lengthens it and a fall does not shorten it.
+  // 3, which is where the top's timer stops at 0. A refresh timer keeps the TRFC it runs
+  // under and takes only a rise above it, and only while it reads no more than that value, so
+  // a timer that a conflicting access has reloaded cannot wrap.
   for (genvar s = 0; s < SUBARRAYS; s++) begin : g_timer
     logic [TIMER_W:0]  timer_moved;       // signed
     logic [TIMER_W:0]  timer_floor;       // signed
@@ -190,9 +191,10 @@ module etc_command_issue
     assign access_here[s] = access_forward && (access_sub == SUB_W'(s));
     assign refresh_here[s] = refresh_valid && (refresh_sub == SUB_W'(s));
     assign running[s] = timer[s] > TIMER_W'(1);
-    assign expiring[s] = refreshing[s] && (timer[s] == TIMER_W'(1));
+    assign expiring[s] = refreshing[s] && (timer[s] <= TIMER_W'(1));
 
-    assign refresh_raise = refreshing[s] && running[s] && refresh_time > refresh_limit;
+    assign refresh_raise = refreshing[s] && running[s] && refresh_time > refresh_limit
+                           && timer[s] <= TIMER_W'(refresh_limit);
 
     always_comb begin
       timer_moved = (TIMER_W+1)'(timer[s]) - (TIMER_W+1)'(1);
@@ -239,8 +241,9 @@ module etc_command_issue
   end
 
   // REFRESH COMPLETION
-  // Two refreshes end together only if TRFC was lowered while they ran. The later one is
-  // then held as pending and reported a cycle late, so no completion is lost.
+  // Refreshes end together only if TRFC fell between their starts. Those not reported are
+  // held as pending, and each cycle reports the lowest pending subarray, so no completion is
+  // lost.
   assign done_candidate = expiring | done_pending;
 
   for (genvar s = 0; s < SUBARRAYS; s++) begin : g_pick
