@@ -292,6 +292,7 @@ module etc_ports_tb;
   localparam int TRAFFIC_SWEEP = 2;         // reads walk sweep_span vectors, writes half a span ahead
   localparam int TRAFFIC_NARROW = 3;        // 16-byte writes to subarray 0
   localparam int TRAFFIC_READBACK = 4;      // reads of targets in order
+  localparam int TRAFFIC_SCRIPT = 5;        // the requests in script, in order
 
   bit                  offer_enable = 0;
   int                  traffic = TRAFFIC_TARGETS;
@@ -303,6 +304,7 @@ module etc_ports_tb;
   int                  sweep_span = 256;
   int                  readback_index = 0;
   offer_t              offered;
+  offer_t              script [$];
 
   function automatic offer_t next_offer();
     offer_t request;
@@ -314,6 +316,8 @@ module etc_ports_tb;
       request.write = 1;
       request.address = ADDR_W'(stream_count << SUB_W);
       stream_count++;
+    end else if (traffic == TRAFFIC_SCRIPT) begin
+      return script.pop_front();
     end else if (traffic == TRAFFIC_READBACK) begin
       request.write = 0;
       request.address = targets[readback_index % targets.size()];
@@ -583,6 +587,362 @@ module etc_ports_tb;
     end
   endfunction
 
+  // TIMING VALUES AT THE COMMAND PORTS
+  // Every row cycle, refresh and activate gap is kept as a span from its command on tx_cmd to the
+  // earliest and latest cycle at which it may end. A TRC or TRRD that the core takes at the end of
+  // cycle q moves every span of its kind not ended by q + reach to max(first + value, q + reach). A
+  // TRFC moves a refresh that would end at q + 4 or later to first + value only where that is
+  // later, because a refresh lasts the largest value in force since it began. A fall of TRFC so
+  // never ends a running refresh earlier. A span that begins after q has the new value. The
+  // testbench cannot see q. The write takes effect in the cycle e in which axi_bvalid is first
+  // seen high, and the core takes the value in the first cycle from e on with nothing outstanding,
+  // which is at the latest the edge at which the last response leaves the port. One cycle is added
+  // on either side, and a command is judged against the earliest end over the whole bound, so only
+  // commands near a moved end are judged leniently. They are counted. A csr reset returns the
+  // values to their reset values, and its bound runs from the edge before the first one to sample
+  // it low to six edges after, with nothing outstanding.
+  localparam int KIND_TRC = 0;
+  localparam int KIND_TRRD = 1;
+  localparam int KIND_TRFC = 2;
+  localparam int KINDS = 3;
+  localparam int REACH [KINDS] = '{8, 7, 4};
+  localparam int REACH_LEAST = 4;
+  localparam int VALUE_RESET [KINDS] = '{10, 1, 20};
+  localparam int TAKE_MARGIN = 1;
+  localparam int CSR_RESET_TAKE = 6;        // edges for a csr reset to reach the registers
+  localparam int TAKE_TIMEOUT = 2000;
+  localparam longint LONG_LATE = 64'sd1 << 40;
+
+  // A response reaches the port register in the cycle after it enters the empty response queue,
+  // so a write response seen one edge after e still shows a request that was not outstanding.
+  // A later one shows a value written while a request was outstanding, which the registers do
+  // not allow.
+  localparam int RESPONSE_TRANSIT = 1;
+
+  typedef struct {
+    longint first;
+    longint low;
+    longint high;
+  } span_t;
+
+  typedef struct {
+    int     kind;
+    int     value;
+    longint effect;
+    longint low;
+    longint high;
+    bit     settled;        // nothing outstanding at the port since
+    bit     csr_reset;
+  } take_t;
+
+  typedef struct {
+    longint           edge_number;
+    int               channel_number;
+    logic [CMD_W-1:0] command;
+  } held_t;
+
+  bit                  rule_on = 0;
+  int                  applied [KINDS] = VALUE_RESET;
+  int                  previous [KINDS] = VALUE_RESET;
+  longint              take_low [KINDS] = '{default: LONG_AGO};
+  longint              take_high [KINDS] = '{default: LONG_AGO};
+  span_t               row_span [CHANNELS][SUBARRAYS];
+  span_t               refresh_span [CHANNELS][SUBARRAYS];
+  span_t               gap_span [CHANNELS];
+  take_t               takes [$];
+  held_t               held [$];
+  longint              last_busy = LONG_AGO;       // latest edge with a request outstanding at the port
+  longint              rule_accesses = 0;
+  longint              rule_refreshes = 0;
+  longint              rule_changes = 0;
+  longint              spans_lengthened = 0;
+  longint              spans_shortened = 0;
+  longint              rows_shortened = 0;         // row cycles ended earlier by a fall of TRC
+  longint              refreshes_kept = 0;         // refreshes that a fall of TRFC would have shortened
+  longint              spans_open = 0;             // ends that depend on where in the bound q lies
+  longint              rule_lenient = 0;           // commands legal for only part of the bound
+  longint              rule_violations = 0;
+  longint              kind_violations [KINDS] = '{default: 0};
+  int                  rule_reports = 0;
+
+  // Register writes as the core sees them
+  logic [11:0]         snoop_address = '0;
+  logic [31:0]         snoop_data = '0;
+  logic [3:0]          snoop_strobe = '0;
+  bit                  snoop_bvalid = 0;
+  bit                  snoop_csr_high = 0;
+  longint              response_edge = LONG_AGO;   // latest edge at which axi_bvalid was first seen high
+
+  // Last refresh and probed first access per channel
+  longint              last_refresh_edge [CHANNELS] = '{default: LONG_AGO};
+  int                  last_refresh_sub [CHANNELS] = '{default: 0};
+  int                  probe_sub = -1;
+  longint              probe_from = LONG_LATE;
+  longint              probe_first [CHANNELS] = '{default: -1};
+
+  function automatic string kind_name(input int kind);
+    return kind == KIND_TRC ? "TRC" : kind == KIND_TRRD ? "TRRD" : "TRFC";
+  endfunction
+
+  function automatic string span_name(input int kind);
+    return kind == KIND_TRC ? "row cycle" : kind == KIND_TRRD ? "activate gap" : "refresh";
+  endfunction
+
+  function automatic void rule_restart();
+    takes.delete();
+    held.delete();
+    for (int k = 0; k < KINDS; k++) begin
+      applied[k] = VALUE_RESET[k];
+      previous[k] = VALUE_RESET[k];
+      take_low[k] = LONG_AGO;
+      take_high[k] = LONG_AGO;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      gap_span[c] = '{LONG_AGO, LONG_AGO, LONG_AGO};
+      for (int s = 0; s < SUBARRAYS; s++) begin
+        row_span[c][s] = '{LONG_AGO, LONG_AGO, LONG_AGO};
+        refresh_span[c][s] = '{LONG_AGO, LONG_AGO, LONG_AGO};
+      end
+    end
+  endfunction
+
+  // A running refresh takes only a value that ends it later
+  function automatic longint refresh_end(input longint first, input longint ends, input int value,
+                                         input longint bound);
+    return ends >= bound && first + value > ends ? first + value : ends;
+  endfunction
+
+  // End of a span under a value taken at some q from low to high
+  function automatic span_t move_span(input span_t span, input int kind, input int value, input longint low,
+                                      input longint high);
+    span_t  moved;
+    longint bound;
+    longint ends;
+    moved.first = span.first;
+    moved.low = LONG_LATE;
+    moved.high = LONG_AGO;
+    for (longint q = low; q <= high; q++) begin
+      bound = q + REACH[kind];
+      if (span.first > q) begin
+        ends = span.first + value;
+        if (ends < moved.low) moved.low = ends;
+        if (ends > moved.high) moved.high = ends;
+        continue;
+      end
+      if (kind == KIND_TRFC) begin
+        ends = refresh_end(span.first, span.low, value, bound);
+        if (ends < moved.low) moved.low = ends;
+        ends = refresh_end(span.first, span.high, value, bound);
+        if (ends > moved.high) moved.high = ends;
+        continue;
+      end
+      if (span.low <= bound) begin
+        if (span.low < moved.low) moved.low = span.low;
+        ends = span.high < bound ? span.high : bound;
+        if (ends > moved.high) moved.high = ends;
+      end
+      if (span.high > bound) begin
+        ends = span.first + value > bound ? span.first + value : bound;
+        if (ends < moved.low) moved.low = ends;
+        if (ends > moved.high) moved.high = ends;
+      end
+    end
+    return moved;
+  endfunction
+
+  function automatic span_t begin_span(input longint edge_number, input int kind);
+    span_t span;
+    span.first = edge_number;
+    span.low = edge_number + applied[kind];
+    span.high = span.low;
+    if (edge_number <= take_high[kind]) begin
+      span.low = edge_number + previous[kind];
+      span.high = span.low;
+      span = move_span(span, kind, applied[kind], take_low[kind], take_high[kind]);
+    end
+    return span;
+  endfunction
+
+  function automatic void move_one(inout span_t span, input int kind, input take_t take);
+    span_t moved;
+    moved = move_span(span, kind, take.value, take.low, take.high);
+    if (moved.low > span.low) spans_lengthened++;
+    if (moved.low < span.low) spans_shortened++;
+    if (moved.low < span.low && kind == KIND_TRC) rows_shortened++;
+    if (moved.low != moved.high && span.low == span.high) spans_open++;
+
+    // Refreshes begun before the bound that a fall would have cut short if it shortened them
+    if (kind == KIND_TRFC && span.first <= take.low && span.first + take.value < span.low &&
+        take.high + REACH[kind] < span.low)
+      refreshes_kept++;
+    span = moved;
+  endfunction
+
+  function automatic void take_value(input take_t take);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (take.kind == KIND_TRRD) move_one(gap_span[c], KIND_TRRD, take);
+      for (int s = 0; s < SUBARRAYS; s++) begin
+        if (take.kind == KIND_TRC) move_one(row_span[c][s], KIND_TRC, take);
+        if (take.kind == KIND_TRFC) move_one(refresh_span[c][s], KIND_TRFC, take);
+      end
+    end
+    previous[take.kind] = applied[take.kind];
+    applied[take.kind] = take.value;
+    take_low[take.kind] = take.low;
+    take_high[take.kind] = take.high;
+    rule_changes++;
+  endfunction
+
+  function automatic void offer_take(input int kind, input int value, input bit csr_reset);
+    take_t take;
+    if (!rule_on) return;
+    take.kind = kind;
+    take.value = value;
+    take.effect = cycle;
+    take.low = cycle - TAKE_MARGIN;
+    take.high = csr_reset ? cycle + CSR_RESET_TAKE : cycle + TAKE_MARGIN;
+    take.settled = csr_reset;
+    take.csr_reset = csr_reset;
+    takes.push_back(take);
+  endfunction
+
+  function automatic void unbounded(input take_t take, input string message);
+    fail($sformatf("%s %0d, effect at edge %0d: %s", kind_name(take.kind), take.value, take.effect, message));
+  endfunction
+
+  // Busy is a request outstanding at the port, or one accepted, at this edge
+  function automatic void settle_takes(input bit busy, input bit accepted);
+    take_t remaining [$];
+    bit    dropped;
+    foreach (takes[i]) begin
+      dropped = 0;
+      if (takes[i].csr_reset) begin
+        if (busy && cycle <= takes[i].high) unbounded(takes[i], $sformatf("request outstanding at edge %0d", cycle));
+      end else if (!takes[i].settled) begin
+        if (accepted) begin
+          unbounded(takes[i], $sformatf("request accepted at edge %0d before the last response", cycle));
+          dropped = 1;
+        end else if (!busy) begin
+          takes[i].settled = 1;
+          if (last_busy > takes[i].effect + RESPONSE_TRANSIT)
+            unbounded(takes[i], $sformatf("written with a request outstanding, last response at edge %0d", last_busy));
+          if (last_busy + TAKE_MARGIN > takes[i].high) takes[i].high = last_busy + TAKE_MARGIN;
+        end else if (cycle > takes[i].effect + TAKE_TIMEOUT) begin
+          unbounded(takes[i], "never taken");
+          dropped = 1;
+        end
+      end else if (busy && cycle - 1 < takes[i].high) begin
+        takes[i].high = cycle - 1;
+      end
+      if (dropped) continue;
+      if (takes[i].settled && takes[i].high < cycle) take_value(takes[i]);
+      else remaining.push_back(takes[i]);
+    end
+    takes = remaining;
+    if (busy) last_busy = cycle;
+  endfunction
+
+  function automatic void snoop_registers(input bit busy, input bit accepted);
+    int value;
+    if (axi_awvalid === 1'b1 && axi_awready === 1'b1) snoop_address = axi_awaddr;
+    if (axi_wvalid === 1'b1 && axi_wready === 1'b1) begin
+      snoop_data = axi_wdata;
+      snoop_strobe = axi_wstrb;
+    end
+    if (axi_bvalid === 1'b1 && !snoop_bvalid) begin
+      response_edge = cycle;
+      if (axi_bresp === RESP_OKAY && snoop_strobe == 4'hF) begin
+        case (snoop_address)
+          REG_TRC: begin
+            value = int'(snoop_data[4:0]);
+            offer_take(KIND_TRC, value < 4 ? 4 : value, 0);
+          end
+          REG_TRRD: begin
+            value = int'(snoop_data[2:0]);
+            offer_take(KIND_TRRD, value < 1 ? 1 : value, 0);
+          end
+          REG_TRFC: begin
+            value = int'(snoop_data[5:0]);
+            offer_take(KIND_TRFC, value < 4 ? 4 : value, 0);
+          end
+          default: ;
+        endcase
+      end
+    end
+    snoop_bvalid = axi_bvalid === 1'b1;
+
+    if (csr_rst_n !== 1'b1 && snoop_csr_high && core_rst_n === 1'b1)
+      for (int k = 0; k < KINDS; k++) offer_take(k, VALUE_RESET[k], 1);
+    snoop_csr_high = csr_rst_n === 1'b1;
+    settle_takes(busy, accepted);
+  endfunction
+
+  function automatic void judge(input held_t command, input int subarray, input span_t span, input int kind,
+                                input string command_name);
+    if (command.edge_number < span.low) begin
+      rule_violations++;
+      kind_violations[kind]++;
+      rule_reports++;
+      if (rule_reports <= 12)
+        $display("  violation cycle %0d channel %0d: %s to subarray %0d, %s begun at %0d ends at %0d (latest %0d), %s %0d (before %0d, taken between %0d and %0d)",
+                 command.edge_number, command.channel_number, command_name, subarray,
+                 span_name(kind),
+                 span.first, span.low, span.high, kind_name(kind), applied[kind], previous[kind], take_low[kind],
+                 take_high[kind]);
+    end else if (command.edge_number < span.high) begin
+      rule_lenient++;
+    end
+  endfunction
+
+  function automatic void judge_command(input held_t command);
+    int subarray;
+    int c;
+    c = command.channel_number;
+    if (command.command[0] === 1'b1) begin
+      subarray = int'(command.command[CMD_SUB +: SUB_W]);
+      rule_accesses++;
+      judge(command, subarray, row_span[c][subarray], KIND_TRC, "access");
+      judge(command, subarray, refresh_span[c][subarray], KIND_TRFC, "access");
+      judge(command, subarray, gap_span[c], KIND_TRRD, "access");
+      row_span[c][subarray] = begin_span(command.edge_number, KIND_TRC);
+      gap_span[c] = begin_span(command.edge_number, KIND_TRRD);
+    end
+    if (command.command[CMD_REF_VALID] === 1'b1) begin
+      subarray = int'(command.command[CMD_REF_SUB +: SUB_W]);
+      rule_refreshes++;
+      judge(command, subarray, row_span[c][subarray], KIND_TRC, "refresh");
+      judge(command, subarray, refresh_span[c][subarray], KIND_TRFC, "refresh");
+      refresh_span[c][subarray] = begin_span(command.edge_number, KIND_TRFC);
+    end
+  endfunction
+
+  task automatic rule_flush();
+    while (takes.size() > 0) @(negedge core_clk);
+    while (held.size() > 0) judge_command(held.pop_front());
+  endtask
+
+  // Commands wait while a value whose bound is still open could move the ends that they meet
+  function automatic void check_rule_commands();
+    held_t  command;
+    longint judged_before;
+    for (int c = 0; c < CHANNELS; c++) begin
+      command.edge_number = cycle;
+      command.channel_number = c;
+      command.command = tx_cmd[c];
+      if (command.command[0] === 1'b1 && int'(command.command[CMD_SUB +: SUB_W]) == probe_sub &&
+          cycle > probe_from && probe_first[c] < 0)
+        probe_first[c] = cycle;
+      if (command.command[CMD_REF_VALID] === 1'b1) begin
+        last_refresh_edge[c] = cycle;
+        last_refresh_sub[c] = int'(command.command[CMD_REF_SUB +: SUB_W]);
+      end
+      if (rule_on && (command.command[0] === 1'b1 || command.command[CMD_REF_VALID] === 1'b1)) held.push_back(command);
+    end
+    judged_before = LONG_LATE;
+    foreach (takes[i]) if (takes[i].low + REACH_LEAST < judged_before) judged_before = takes[i].low + REACH_LEAST;
+    while (held.size() > 0 && held[0].edge_number < judged_before) judge_command(held.pop_front());
+  endfunction
+
   // PORT MONITOR AND DRIVER
   always @(posedge core_clk) begin
     bit accepted;
@@ -595,11 +955,16 @@ module etc_ports_tb;
       check_commands();
       check_lane_commands();
       if (traffic == TRAFFIC_STREAM || traffic == TRAFFIC_NARROW) check_credits(accepted);
+      snoop_registers(!in_core_reset && (pending.size() > 0 || accepted), !in_core_reset && accepted);
+      check_rule_commands();
       if (!in_core_reset) begin
         if (responded) respond();
         if (accepted) accept(offered);
       end
-      if (in_core_reset && cycle == reset_a + 2) drop_all();
+      if (in_core_reset && cycle == reset_a + 2) begin
+        drop_all();
+        rule_restart();
+      end
       if (timing_on && stretch_armed && pending.size() == 0) begin
         timing_on = 0;
         stretch_end = cycle;
@@ -1045,13 +1410,573 @@ module etc_ports_tb;
     finish_test(lane_violations);
   endtask
 
+  // SCRIPTED REQUESTS
+  task automatic wait_quiet(input int limit = 4000);
+    longint start;
+    start = cycle;
+    while ((cmp_req_valid || pending.size() > 0) && cycle - start < limit) @(negedge core_clk);
+    if (cmp_req_valid || pending.size() > 0)
+      fail($sformatf("%0d requests still outstanding %0d cycles after the last offer", pending.size(), limit));
+  endtask
+
+  task automatic run_script();
+    traffic = TRAFFIC_SCRIPT;
+    offer_enable = script.size() > 0;
+    while (script.size() > 0) @(negedge core_clk);
+    offer_enable = 0;
+  endtask
+
+  function automatic void script_request(input bit write, input bit [ADDR_W-1:0] address);
+    offer_t request;
+    request.write = write;
+    request.address = address;
+    request.data = write ? random_vector() : '0;
+    script.push_back(request);
+  endfunction
+
+  // A vector whose quarter on channel 0 lies in the subarray
+  function automatic bit [ADDR_W-1:0] vector_in(input int subarray, input bit interleave);
+    bit [ADDR_W-1:0] address;
+    address = ADDR_W'(next_random());
+    if (interleave) address[3:0] = {2'(subarray >> 2), 2'b00};
+    else address[SUB_W-1:0] = SUB_W'(subarray);
+    return address;
+  endfunction
+
+  task automatic expect_register(input logic [11:0] address, input int value, input string name);
+    logic [31:0] data;
+    csr_read(address, data);
+    if (data !== 32'(value)) fail($sformatf("%s reads %0d, expected %0d", name, data, value));
+  endtask
+
+  task automatic clear_probe(input int subarray, input longint from);
+    probe_sub = subarray;
+    probe_from = from;
+    for (int c = 0; c < CHANNELS; c++) probe_first[c] = -1;
+  endtask
+
+  // TEST 6: RAISED TIMING VALUES
+  // The die needs TRC 31, TRRD 7 and TRFC 63. TRFC is raised from its reset value 20 just after
+  // a refresh of subarray s has begun on tx_cmd0 at edge t, and reads of s follow the write
+  // response. The refresh must then last 63 cycles. It must also last 63 cycles when TRFC is
+  // lowered to 4 in the same way, because a fall applies only to later refreshes.
+  localparam int DIE_TRC = 31;
+  localparam int DIE_TRRD = 7;
+  localparam int DIE_TRFC = 63;
+  localparam int RAISE_REPEATS = 4;
+  localparam int FALL_TRFC = 4;
+
+  longint              raise_cases = 0;
+  longint              raise_failures = 0;
+  longint              refresh_checked = 0;
+  longint              raise_first_least = LONG_LATE;
+  longint              raise_first_most = LONG_AGO;
+  longint              row_checked = 0;
+  longint              row_first_least = LONG_LATE;
+  longint              row_first_most = LONG_AGO;
+  longint              fall_cases = 0;
+  longint              fall_failures = 0;
+  longint              fall_checked = 0;
+  longint              fall_first_least = LONG_LATE;
+  longint              fall_first_most = LONG_AGO;
+
+  // Lets a few refreshes on tx_cmd0 pass, so that the subarray differs from case to case
+  task automatic next_refresh(input string name, output bit found);
+    longint from;
+    found = 0;
+    for (int i = int'(pick(6)); i >= 0; i--) begin
+      from = cycle;
+      while (last_refresh_edge[0] <= from && cycle < from + 600) @(negedge core_clk);
+      if (last_refresh_edge[0] <= from) begin
+        fail($sformatf("%s: no refresh on tx_cmd0 within 600 cycles", name));
+        return;
+      end
+    end
+    found = 1;
+  endtask
+
+  task automatic raise_refresh_case(input bit after_csr_reset, input bit interleave, input int index);
+    string       name;
+    longint      t;
+    longint      e;
+    longint      first;
+    int          s;
+    bit          found;
+    logic [31:0] sticky;
+    bit [ADDR_W-1:0] known [SUBARRAYS];
+
+    name = $sformatf("timing_raise core reset %0d, %0d-byte", index, interleave ? 64 : 16);
+    if (after_csr_reset) name = $sformatf("timing_raise csr reset %0d, %0d-byte", index, interleave ? 64 : 16);
+
+    // Reset values in force
+    if (after_csr_reset) begin
+      set_timing(DIE_TRC, DIE_TRRD, DIE_TRFC, interleave);
+      cycles(80);
+      check_conflict_sticky(sticky);
+      csr_reset_pulse(int'(pick(PERIOD_PS / 2)));
+      core_interleave = 0;
+      cycles(20);
+      expect_register(REG_CTRL, 0, "CTRL");
+    end else begin
+      core_reset_pulse(int'(pick(PERIOD_PS / 2)));
+      while (ready_back < 0 && cycle < reset_b + 400) @(negedge core_clk);
+      if (ready_back < 0) fail("cmp_req_ready not back after the core reset");
+      until_cycle(reset_b + 14 + int'(pick(20)));
+    end
+    expect_register(REG_TRC, VALUE_RESET[KIND_TRC], "TRC");
+    expect_register(REG_TRRD, VALUE_RESET[KIND_TRRD], "TRRD");
+    expect_register(REG_TRFC, VALUE_RESET[KIND_TRFC], "TRFC");
+
+    // Die values but the refresh time
+    csr_write(REG_TRC, DIE_TRC);
+    csr_write(REG_TRRD, DIE_TRRD);
+    if (interleave) csr_write(REG_CTRL, 1);
+    core_interleave = interleave;
+
+    // Data to read back
+    for (int i = 0; i < SUBARRAYS; i++) begin
+      known[i] = vector_in(i, interleave);
+      if (interleave && i % 4 != 0) known[i] = known[i - i % 4];
+      else script_request(1, known[i]);
+    end
+    run_script();
+    wait_quiet();
+    cycles(int'(pick(40)));
+
+    // Refresh of s on tx_cmd0 at edge t, then TRFC raised
+    next_refresh(name, found);
+    if (!found) return;
+    t = last_refresh_edge[0];
+    s = last_refresh_sub[0];
+    clear_probe(s, t);
+    cycles(int'(pick(3)));
+    csr_write(REG_TRFC, DIE_TRFC);
+    e = response_edge;
+
+    // Three reads of s
+    script_request(0, known[s]);
+    script_request(0, vector_in(s, interleave));
+    script_request(0, vector_in(s, interleave));
+    run_script();
+    wait_quiet();
+    cycles(8);
+
+    first = probe_first[0] < 0 ? -1 : probe_first[0] - t;
+    raise_cases++;
+    if (take_high[KIND_TRFC] + REACH[KIND_TRFC] > t + VALUE_RESET[KIND_TRFC]) begin
+      fail($sformatf("%s: TRFC taken by t + %0d, too late to lengthen the refresh", name, take_high[KIND_TRFC] - t));
+    end else if (first < 0) begin
+      fail($sformatf("%s: no access to subarray %0d on tx_cmd0 after t = %0d", name, s, t));
+    end else begin
+      refresh_checked++;
+      if (first < raise_first_least) raise_first_least = first;
+      if (first > raise_first_most) raise_first_most = first;
+      if (first < DIE_TRFC) begin
+        raise_failures++;
+        $display("  violation cycle %0d channel 0: access to subarray %0d at t + %0d, refresh began at t = %0d under TRFC %0d, TRFC %0d taken by t + %0d",
+                 probe_first[0], s, first, t, VALUE_RESET[KIND_TRFC], DIE_TRFC, take_high[KIND_TRFC] - t);
+      end
+    end
+    $display("%s: refresh of subarray %0d at t = %0d, TRFC response at t + %0d, first access to it on tx_cmd0..3 at t + %0d %0d %0d %0d",
+             name, s, t, e - t, first, probe_first[1] < 0 ? -1 : probe_first[1] - t,
+             probe_first[2] < 0 ? -1 : probe_first[2] - t, probe_first[3] < 0 ? -1 : probe_first[3] - t);
+    probe_sub = -1;
+    check_conflict_sticky(sticky);
+  endtask
+
+  // A refresh under TRFC 63 on tx_cmd0 at edge t, TRFC lowered to 4 while it runs, and a read of
+  // its subarray offered right after the write response
+  task automatic fall_refresh_case(input bit interleave, input int index);
+    string       name;
+    longint      t;
+    longint      e;
+    longint      first;
+    int          s;
+    bit          found;
+    logic [31:0] sticky;
+
+    name = $sformatf("timing_raise fall %0d, %0d-byte", index, interleave ? 64 : 16);
+    set_timing(DIE_TRC, DIE_TRRD, DIE_TRFC, interleave);
+    cycles(80 + int'(pick(40)));
+
+    next_refresh(name, found);
+    if (!found) return;
+    t = last_refresh_edge[0];
+    s = last_refresh_sub[0];
+    clear_probe(s, t);
+    cycles(int'(pick(3)));
+    csr_write(REG_TRFC, FALL_TRFC);
+    e = response_edge;
+    script_request(0, vector_in(s, interleave));
+    run_script();
+    wait_quiet();
+    cycles(8);
+
+    first = probe_first[0] < 0 ? -1 : probe_first[0] - t;
+    fall_cases++;
+    if (take_high[KIND_TRFC] + REACH[KIND_TRFC] > t + DIE_TRFC) begin
+      fail($sformatf("%s: TRFC taken by t + %0d, after the refresh had ended", name, take_high[KIND_TRFC] - t));
+    end else if (first < 0) begin
+      fail($sformatf("%s: no access to subarray %0d on tx_cmd0 after t = %0d", name, s, t));
+    end else begin
+      fall_checked++;
+      if (first < fall_first_least) fall_first_least = first;
+      if (first > fall_first_most) fall_first_most = first;
+      if (first < DIE_TRFC) begin
+        fall_failures++;
+        $display("  violation cycle %0d channel 0: access to subarray %0d at t + %0d, refresh began at t = %0d under TRFC %0d, TRFC %0d taken by t + %0d",
+                 probe_first[0], s, first, t, DIE_TRFC, FALL_TRFC, take_high[KIND_TRFC] - t);
+      end
+    end
+    $display("%s: refresh of subarray %0d at t = %0d, TRFC response at t + %0d and taken by t + %0d, read reaches subarray %0d at t + %0d",
+             name, s, t, e - t, take_high[KIND_TRFC] - t, s, first);
+    probe_sub = -1;
+    check_conflict_sticky(sticky);
+  endtask
+
+  function automatic bit fresh(input int channel_number, input int subarray);
+    return refresh_span[channel_number][subarray].first >= cycle - 250 &&
+           refresh_span[channel_number][subarray].low <= cycle - 5;
+  endfunction
+
+  // A subarray, or with 64-byte interleave the third or fourth of a block, whose refresh has
+  // ended on every channel that the write reaches, or -1
+  function automatic int pick_fresh(input bit interleave);
+    int  offset;
+    int  s;
+    bit  free;
+    offset = int'(pick(SUBARRAYS));
+    for (int i = 0; i < SUBARRAYS; i++) begin
+      s = (i + offset) % SUBARRAYS;
+      free = 1;
+      if (interleave) begin
+        if (s % 4 < 2) continue;
+        for (int k = 0; k < 4; k++) free &= fresh(0, s - s % 4 + k);
+      end else begin
+        for (int c = 0; c < CHANNELS; c++) free &= fresh(c, s);
+      end
+      if (free) return s;
+    end
+    return -1;
+  endfunction
+
+  // A row cycle under TRC 12 on tx_cmd0 at edge u, TRC raised to 31 while it runs, and a read of
+  // its subarray accepted after the write response.
+  task automatic raise_row_case(input bit interleave, input int index);
+    string       name;
+    longint      accepted_edge;
+    longint      write_response;
+    longint      u;
+    longint      e;
+    longint      first;
+    int          s;
+    bit [ADDR_W-1:0] address;
+    logic [31:0] sticky;
+
+    name = $sformatf("timing_raise row cycle %0d, %0d-byte", index, interleave ? 64 : 16);
+    set_timing(12, 1, VALUE_RESET[KIND_TRFC], interleave);
+    cycles(80);
+
+    // The write goes to subarrays refreshed a little while ago, so that no refresh holds it back
+    cycles(int'(pick(120)));
+    s = -1;
+    for (int wait_cycles = 0; wait_cycles < 600 && s < 0; wait_cycles++) begin
+      s = pick_fresh(interleave);
+      if (s < 0) @(negedge core_clk);
+    end
+    if (s < 0) begin
+      fail($sformatf("%s: no subarray free of refresh within 600 cycles", name));
+      return;
+    end
+    address = vector_in(s, interleave);
+    clear_probe(s, cycle);
+    script_request(1, address);
+    run_script();
+    while (!(cmp_req_valid && cmp_req_ready === 1'b1)) @(posedge core_clk);
+    accepted_edge = cycle;
+    fork
+      begin
+        while (pending.size() == 0) @(negedge core_clk);
+        while (pending.size() > 0) @(negedge core_clk);
+        write_response = last_busy;
+      end
+    join_none
+
+    // TRC written so that its response comes about nine cycles after the acceptance. A 64-byte
+    // write responds about three cycles later, and its third or fourth quarter is the one in s.
+    // The AXI4-Lite write starts at a csr_clk_out edge, six cycles before its response edge.
+    until_cycle(accepted_edge + (interleave ? 11 : 8 + int'(pick(2))) - 6);
+    while (csr_clk_out !== 1'b1) @(negedge core_clk);
+    csr_write(REG_TRC, DIE_TRC);
+    e = response_edge;
+    while (probe_first[0] < 0 && cycle < accepted_edge + 200) @(negedge core_clk);
+    wait_quiet();
+    u = probe_first[0];
+    clear_probe(s, u);
+    script_request(0, address);
+    run_script();
+    wait_quiet();
+    cycles(8);
+
+    first = probe_first[0] < 0 ? -1 : probe_first[0] - u;
+    raise_cases++;
+    if (u < 0 || first < 0) begin
+      fail($sformatf("%s: subarray %0d not accessed on tx_cmd0", name, s));
+    end else if (take_high[KIND_TRC] + REACH[KIND_TRC] < u + 12) begin
+      row_checked++;
+      if (first < row_first_least) row_first_least = first;
+      if (first > row_first_most) row_first_most = first;
+      if (first < DIE_TRC) begin
+        raise_failures++;
+        $display("  violation cycle %0d channel 0: access to subarray %0d at u + %0d, row cycle began at u = %0d under TRC 12, TRC %0d taken by u + %0d",
+                 probe_first[0], s, first, u, DIE_TRC, take_high[KIND_TRC] - u);
+      end
+    end
+    $display("%s: subarray %0d, write accepted at %0d, on tx_cmd0 at u = %0d, write response at u + %0d, TRC response at u + %0d and taken by u + %0d, read reaches subarray %0d at u + %0d",
+             name, s, accepted_edge, u, write_response - u, e - u, take_high[KIND_TRC] - u, s, first);
+    probe_sub = -1;
+    check_conflict_sticky(sticky);
+  endtask
+
+  task automatic test_timing_raise();
+    longint refresh_cases;
+    take_seed();
+    power_up();
+    rule_restart();
+    rule_on = 1;
+    for (int i = 0; i < RAISE_REPEATS; i++) begin
+      raise_refresh_case(0, 0, i);
+      raise_refresh_case(0, 1, i);
+    end
+    for (int i = 0; i < RAISE_REPEATS; i++) begin
+      raise_refresh_case(1, 0, i);
+      raise_refresh_case(1, 1, i);
+    end
+    refresh_cases = raise_cases;
+    for (int i = 0; i < RAISE_REPEATS; i++) begin
+      fall_refresh_case(0, i);
+      fall_refresh_case(1, i);
+    end
+    for (int i = 0; i < RAISE_REPEATS; i++) begin
+      raise_row_case(0, i);
+      raise_row_case(1, i);
+    end
+    rule_flush();
+    rule_on = 0;
+    $display("timing_raise: %0d refresh cases, first access after the refresh at t + %0d to t + %0d, %0d row cycle cases judged, read after the write at u + %0d to u + %0d, %0d below the raised value",
+             refresh_checked, raise_first_least, raise_first_most, row_checked, row_first_least, row_first_most,
+             raise_failures);
+    $display("timing_raise: %0d fall cases, first access after the refresh at t + %0d to t + %0d, %0d below the value it began under",
+             fall_checked, fall_first_least, fall_first_most, fall_failures);
+    $display("timing_raise: %0d accesses and %0d refreshes judged, %0d value changes, %0d spans lengthened, %0d shortened, %0d of them row cycles, %0d refreshes kept through a fall of TRFC, %0d commands judged leniently, %0d violations",
+             rule_accesses, rule_refreshes, rule_changes, spans_lengthened, spans_shortened, rows_shortened,
+             refreshes_kept, rule_lenient, rule_violations);
+    $display("timing_raise: %0d requests, %0d responses, %0d reads with data checked", accepted_total, responses_total,
+             reads_checked);
+    if (refresh_checked < refresh_cases)
+      fail($sformatf("only %0d of %0d refresh cases judged", refresh_checked, refresh_cases));
+    if (fall_checked < 2 * RAISE_REPEATS)
+      fail($sformatf("only %0d of %0d fall cases judged", fall_checked, 2 * RAISE_REPEATS));
+    if (row_checked < raise_cases - refresh_cases)
+      fail($sformatf("only %0d of %0d row cycle cases judged", row_checked, raise_cases - refresh_cases));
+    if (refresh_cases < 4 * RAISE_REPEATS || reads_checked < refresh_cases)
+      fail($sformatf("%0d refresh cases, %0d reads with data checked", refresh_cases, reads_checked));
+    if (rule_accesses < 500 || rule_refreshes < 500)
+      fail($sformatf("only %0d accesses and %0d refreshes judged", rule_accesses, rule_refreshes));
+    finish_test(raise_failures + fall_failures + rule_violations);
+  endtask
+
+  // TEST 7: RANDOM TIMING CHANGES
+  // Sparse traffic runs in bursts under refresh. Between bursts TRC, TRRD and TRFC are written
+  // with nothing outstanding, often timed so that the core takes the value near the end of a
+  // running row cycle or refresh. Every command is judged against the spans above.
+  localparam int CHANGE_ROUNDS = 150;
+  localparam int CHANGE_TARGETS = 24;
+
+  int                  write_latency = 7;          // csr_write call to the response edge
+  longint              aimed_takes [KINDS] = '{default: 0};
+
+  task automatic timed_write(input logic [11:0] address, input int value);
+    longint start;
+    start = cycle;
+    csr_write(address, value);
+    if (response_edge > start) write_latency = int'(response_edge - start);
+  endtask
+
+  // Waits so that the core takes the value a few cycles either side of the point at which the
+  // end of a running span leaves its reach, and gives the channel and subarray of that span
+  task automatic aim_take(input int kind, output int channel_number, output int subarray);
+    longint earliest;
+    longint best;
+    longint point;
+    earliest = cycle + write_latency;
+    best = LONG_LATE;
+    channel_number = -1;
+    subarray = -1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (kind == KIND_TRRD) begin
+        point = gap_span[c].low - REACH[kind];
+        if (point >= earliest - 3 && point < best) best = point;
+        continue;
+      end
+      for (int s = 0; s < SUBARRAYS; s++) begin
+        point = (kind == KIND_TRC ? row_span[c][s].low : refresh_span[c][s].low) - REACH[kind];
+        if (point >= earliest - 3 && point < best) begin
+          best = point;
+          channel_number = c;
+          subarray = s;
+        end
+      end
+    end
+    if (best == LONG_LATE) return;
+    aimed_takes[kind]++;
+    until_cycle(best + int'(pick(7)) - 3 - write_latency);
+  endtask
+
+  // A vector with a quarter in the subarray on the channel
+  function automatic bit [ADDR_W-1:0] vector_on(input int channel_number, input int subarray, input bit interleave);
+    bit [ADDR_W-1:0] address;
+    address = vector_in(subarray, interleave);
+    if (interleave) address[1:0] = 2'(channel_number);
+    return address;
+  endfunction
+
+  // A short row cycle is followed by a long one, so that row cycles still run when it is taken
+  function automatic int random_value(input int kind);
+    case (kind)
+      KIND_TRC: return applied[KIND_TRC] < 16 ? 16 + int'(pick(16)) : 4 + int'(pick(28));
+      KIND_TRRD: return 1 + int'(pick(7));
+      default: return 4 + int'(pick(60));
+    endcase
+  endfunction
+
+  function automatic void take_seed();
+    bit [63:0] seed;
+    if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ mix64(seed);
+  endfunction
+
+  task automatic test_timing_changes();
+    logic [31:0] sticky;
+    int          kind;
+    int          value;
+    int          density;
+    int          length;
+    bit          interleave;
+    bit [2:0]    written;
+    int          aimed_channel;
+    int          aimed_subarray;
+    longint      start;
+
+    take_seed();
+    power_up();
+    rule_restart();
+    rule_on = 1;
+    interleave = 0;
+    start = cycle;
+    for (int i = 0; i < CHANGE_TARGETS; i++) targets.push_back(ADDR_W'(next_random()));
+
+    for (int round = 0; round < CHANGE_ROUNDS; round++) begin
+      // Sparse traffic
+      for (int i = 0; i < CHANGE_TARGETS / 4; i++) targets[pick(CHANGE_TARGETS)] = ADDR_W'(next_random());
+      traffic = TRAFFIC_TARGETS;
+      write_percent = 20 + int'(pick(50));
+      density = 5 + int'(pick(40));
+      length = 10 + int'(pick(80));
+      for (int i = 0; i < length; i++) begin
+        offer_enable = pick(100) < density;
+        @(negedge core_clk);
+      end
+      offer_enable = 0;
+      wait_quiet();
+
+      // A last write leaves its row cycle running when the value is taken
+      if (pick(2) == 0) begin
+        script_request(1, targets[pick(CHANGE_TARGETS)]);
+        run_script();
+        wait_quiet();
+      end
+
+      // New values, one register at a time
+      written = '0;
+      for (int n = 1 + int'(pick(3)); n > 0; n--) begin
+        kind = int'(pick(KINDS));
+        if (written[kind]) continue;
+        written[kind] = 1;
+        value = random_value(kind);
+        aimed_channel = -1;
+        if (pick(3) != 0) begin
+          if (kind == KIND_TRC) begin
+            script_request(1, targets[pick(CHANGE_TARGETS)]);
+            run_script();
+            wait_quiet();
+          end
+          aim_take(kind, aimed_channel, aimed_subarray);
+        end else begin
+          cycles(int'(pick(6)));
+        end
+        timed_write(kind == KIND_TRC ? REG_TRC : kind == KIND_TRRD ? REG_TRRD : REG_TRFC, value);
+
+        // A read that waits for the moved end
+        if (aimed_channel >= 0) begin
+          script_request(0, vector_on(aimed_channel, aimed_subarray, interleave));
+          run_script();
+          wait_quiet();
+        end
+      end
+
+      // The interleave now and then
+      if (round % 10 == 9) begin
+        interleave = !interleave;
+        csr_write(REG_CTRL, 32'(interleave));
+        core_interleave = interleave;
+      end
+      cycles(int'(pick(4)));
+
+      // Conflicts are cleared once reported, so that each report is of these rounds
+      if (round % 5 == 4) begin
+        csr_read(REG_STICKY, sticky);
+        if (sticky[STICKY_CONFLICT +: 4] !== 4'b0) begin
+          fail($sformatf("command to a busy subarray reported in rounds %0d to %0d, STICKY %h", round - 4, round,
+                         sticky));
+          csr_write(REG_STICKY, 32'hF << STICKY_CONFLICT);
+        end
+      end
+    end
+
+    drain();
+    rule_flush();
+    rule_on = 0;
+    check_conflict_sticky(sticky);
+    $display("timing_changes: %0d rounds in cycles %0d to %0d, %0d value changes, aimed at the end of a running span %0d TRC, %0d TRRD, %0d TRFC",
+             CHANGE_ROUNDS, start, cycle, rule_changes, aimed_takes[KIND_TRC], aimed_takes[KIND_TRRD],
+             aimed_takes[KIND_TRFC]);
+    $display("timing_changes: %0d accesses and %0d refreshes judged, %0d spans lengthened, %0d shortened, %0d of them row cycles, %0d refreshes kept through a fall of TRFC, %0d with an end open over the bound, %0d commands judged leniently, %0d violations, STICKY %h",
+             rule_accesses, rule_refreshes, spans_lengthened, spans_shortened, rows_shortened, refreshes_kept,
+             spans_open, rule_lenient, rule_violations, sticky);
+    $display("timing_changes: violations of TRC %0d, TRRD %0d, TRFC %0d", kind_violations[KIND_TRC],
+             kind_violations[KIND_TRRD], kind_violations[KIND_TRFC]);
+    $display("timing_changes: %0d requests, %0d responses, %0d reads with data checked", accepted_total,
+             responses_total, reads_checked);
+    if (rule_accesses < 2000 || rule_refreshes < 1000)
+      fail($sformatf("only %0d accesses and %0d refreshes judged", rule_accesses, rule_refreshes));
+    if (rule_changes < CHANGE_ROUNDS) fail($sformatf("only %0d value changes", rule_changes));
+    if (spans_lengthened < 50 || rows_shortened < 50)
+      fail($sformatf("only %0d spans lengthened and %0d row cycles shortened", spans_lengthened, rows_shortened));
+    if (refreshes_kept < 50) fail($sformatf("only %0d refreshes kept through a fall of TRFC", refreshes_kept));
+    if (reads_checked < 300) fail($sformatf("only %0d reads with data checked", reads_checked));
+    if (responses_total != accepted_total)
+      fail($sformatf("%0d requests, %0d responses", accepted_total, responses_total));
+    finish_test(rule_violations);
+  endtask
+
   // TEST SELECTION
   string chosen = "";
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     case (test_name)
-      "csr_timing", "core_reset", "write_credits", "write_buffer", "lane_reset": chosen = test_name;
+      "csr_timing", "core_reset", "write_credits", "write_buffer", "lane_reset", "timing_raise", "timing_changes":
+        chosen = test_name;
       default: begin
         $display("FAIL unknown test '%s'", test_name);
         $fatal(1);
@@ -1082,6 +2007,16 @@ module etc_ports_tb;
   initial begin
     wait (chosen != "");
     if (chosen == "lane_reset") test_lane_reset();
+  end
+
+  initial begin
+    wait (chosen != "");
+    if (chosen == "timing_raise") test_timing_raise();
+  end
+
+  initial begin
+    wait (chosen != "");
+    if (chosen == "timing_changes") test_timing_changes();
   end
 
 endmodule

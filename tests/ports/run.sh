@@ -20,10 +20,10 @@ verilator --binary --timing -j "$jobs" --threads 1 -Wno-fatal -Wno-lint -Wno-sty
 # The die models read their code table relative to the project root
 cd "$root"
 failed=0
-for test in csr_timing core_reset write_credits write_buffer lane_reset; do
+for test in csr_timing core_reset write_credits write_buffer lane_reset timing_raise timing_changes; do
   "$work/obj/etc_ports_tb" +test=$test > "$work/$test.log" 2>&1
   status=$?
-  grep -E '^(csr_timing|core_reset|core reset|write_credits|write_buffer|lane_reset|  violation|ERROR|PASS|FAIL|%)' "$work/$test.log"
+  grep -E '^(csr_timing|core_reset|core reset|write_credits|write_buffer|lane_reset|timing_raise|timing_changes|  violation|ERROR|PASS|FAIL|%)' "$work/$test.log"
   if [ $status -ne 0 ] || ! grep -qx "PASS $test" "$work/$test.log"; then
     echo "FAIL $test, see $work/$test.log"
     failed=$((failed + 1))
