@@ -445,7 +445,7 @@ ages start together after a core reset (0.98 vectors per cycle then), but each c
 row cycles, a 64-byte starvation guard on one of its blocks and a lane reset shift its
 refreshes, and nothing realigns the channels until a loaded table marks them. After four
 rounds of 64-byte traffic to one block of one channel at a time and a lane reset,
-consecutive 16-byte reads stream at 0.84 to 0.93 vectors per cycle. Deadline-only refresh is
+consecutive 16-byte reads stream at 0.81 to 0.96 vectors per cycle. Deadline-only refresh is
 the fallback that sets the forced-refresh sticky bits, and the schedule table is loaded in
 operation.
 

@@ -52,7 +52,7 @@ SRAMs' typical-only timing views are estimates.
 | rx_clk insertion and skew over capture flops | 350 ps, 80 ps | 148.3 ps, 11.8 ps (1.2) | own check |
 | Gray pointer buses (8) and stop flags (4) from routed parasitics | 640 ps, 120 ps spread | at most 241.9 ps, spread at most 110.0 ps at SS; flags at most 225.7 ps (1.2) | own check |
 | Receive latency | 12 core cycles | worst 9.998 cycles over 12,609 judged reads in RTL, 11.13 with clock insertion and crossing (1.2) | bench wander |
-| Peak read throughput | 950 per 1,000 cycles | 1,000 (consecutive vectors, schedule table loaded); 840 to 930 without a table once the channels' refreshes have drifted apart (2.0 with the port fixes) | bench workload; make sim-drift |
+| Peak read throughput | 950 per 1,000 cycles | 1,000 (consecutive vectors, schedule table loaded); 810 to 960 without a table once the channels' refreshes have drifted apart (2.0 with the port fixes) | bench workload; make sim-drift |
 | 40,000-cycle wander run | no overflow, no underflow | passes with no lane-down event; strobes 2.01 to 2.04 unit intervals, lanes 3.0 cycles apart (1.2) | bench wander |
 | Lane fault: lost beat to lane down, lane down to up | interface: 4 to 6 edges, 58 to 70 cycles | 4 edges, 61 cycles (63 in 2 of 87 events) (1.2) | fault runs |
 | SLVT share | 35% of cells | partition 0.4%, top 6.1% (1.2) | own check |
