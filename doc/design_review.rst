@@ -20,6 +20,11 @@ specification and the changed plan with an exhaustive model of each group at fou
 random vectors at sixteen, and a channel model run gated against ungated. Rows PF-1 to PF-3
 are faults found at the block's ports after release 2.0's sign-off runs, and rows RS-1 to RS-9
 come from the review of their mends, made from the specification and the changed plan alone.
+Row TV-0 is the fault that a ``TRFC`` or ``TRC`` written after a reset did not reach a running
+refresh or row cycle. Rows TV-1 to TV-6 come from the review of its mend, made from the
+specification, the changed plan and the RTL with a cycle model of both levels' timers, and rows
+TF-1 to TF-5 from the review of the later rule that a fall of ``TRFC`` leaves running refreshes
+alone.
 Each fix is part of Kinross-ETC design, and the last column names the
 testbench run, model or check that covers it. The fault runs are the project's own tests of an
 out-of-specification strobe (tests/faults), which turn off by name the three buffer assertions
@@ -941,4 +946,90 @@ that assume a strobe within its specification.
        copies after a core reset.
      - none
      - 
+     - 
+   * - TV-0
+     - After a core reset the die's ``TRFC`` (63) is written while a refresh of subarray s
+       runs under the reset value 20 from edge t. The running refresh kept 20, and a read
+       offered after the write response reached s at t + 27. The same after a csr reset, and
+       for ``TRC`` raised from 12 to 31 nine cycles after an access (reached at + 12).
+     - blocking
+     - Every running row-cycle and gap timer moves by the change of its value when the core
+       takes it, at both levels and at matching points. A raised ``TRFC`` lengthens running
+       refreshes.
+     - tests/ports timing_raise (fails before the mend at t + 27 and u + 12), timing_changes
+   * - TV-1
+     - After a fall of ``TRC`` the partition's moved timer stopped at 0 and ended the row
+       cycle at c + 5, against the c + 7 that both levels document.
+     - serious
+     - A moved access timer stops at 3, where the top's stops at 0.
+     - no project test: the top sends no command in those two cycles, so only the
+       partition's own ports show it (the review's cycle model did)
+   * - TV-2
+     - Completions of refreshes that end together come one per cycle, and the interface did
+       not say in which order.
+     - serious
+     - Interface text: each cycle reports the lowest subarray that has ended and not been
+       reported.
+     - partition unit testbench (two refreshes ending together), sign-off coverage runs
+   * - TV-3
+     - No CI test failed without the mend, and the first draft of the row-cycle case wrote
+       ``TRC`` with a request outstanding.
+     - serious
+     - timing_raise and timing_changes run in ``make sim-ports``, a CI step. The row-cycle
+       case writes ``TRC`` after every response has left.
+     - make sim-ports on the RTL before and after
+   * - TV-4
+     - "Has not ended by q + 8" was ambiguous for a span that ends exactly at q + 8.
+     - minor
+     - Interface text: a span that would end at q + 8 or later is moved.
+     - interface text
+   * - TV-5
+     - A comment and a plan sentence still described the old refresh timing.
+     - minor
+     - Corrected.
+     - text
+   * - TV-6
+     - Checked without a fault: the windows q + 8, q + 7 and q + 4 at both levels, 64-byte
+       blocks, the shared 16-byte timer with a lane down, several values at once, core and
+       csr resets, widths of the signed sums, values below the minimum, and the plan's refresh
+       bounds. A block-level random test of 1,500 rounds at three seeds gave no rule break
+       and no conflict report.
+     - none
+     - 
+     - 
+   * - TF-1
+     - A refresh that begins at q + 1 or q + 2 runs under the old value, so after a fall it
+       kept 40 where the interface said the new 10 applied to refreshes beginning after q.
+     - serious
+     - Interface text: refreshes that begin at q + 3 or later run under the new value, and
+       the partition section says which ``cfg_trfc`` a refresh runs under.
+     - interface text (the port tests bound q only to within a few cycles)
+   * - TF-2
+     - Three refreshes ending at 936, 937 and 937 reported at 936, 937 and 938, which matched
+       neither "at the cycle in which it ends" nor "one per cycle from that cycle".
+     - serious
+     - Interface text gives the arbitration: lowest ended and unreported subarray first.
+     - partition unit testbench
+   * - TF-3
+     - A conflicting access reloads a refreshing subarray's timer with 10 under ``TRFC`` 4.
+       A raise to 59 then wrapped it to 0, completion needed exactly 1, and ``done_*`` never
+       came, so the top would hold the subarray for ever.
+     - minor
+     - A raise applies only while the timer reads no more than the value it runs under, and a
+       refreshing timer at 1 or 0 completes.
+     - the review's cycle model; the top sends no conflicting command
+   * - TF-4
+     - "A refresh runs for the largest value in force since it began" was wrong at both
+       edges of the windows.
+     - minor
+     - The summaries are removed, and the interface gives the windows alone.
+     - text
+   * - TF-5
+     - Not shown: the partition reports tied completions lowest subarray first, while the top
+       takes turns, so that C = 103 still bounds every completion after a fall of ``TRFC``
+       was neither proven nor broken. Checked without a fault: rises and falls within one
+       refresh, the c + 3 window, values below 4, resets, widths, and C, G, the least
+       deadline and the interval bound for a single refresh.
+     - open
+     - Listed in the plan and the README.
      - 

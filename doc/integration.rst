@@ -362,7 +362,9 @@ At power-up we expect this sequence.
 #. With all resets released together, every lane is up (``STATUS`` bits 3 to 0) before
    ``cmp_req_ready`` rises. A quarter sent to a lane that is down completes with an error.
 #. Registers ``TRC``, ``TRRD``, ``TRFC`` and ``CTRL`` are written while no request is
-   outstanding. Until the schedule table has been loaded (commit with ``last``), refresh
+   outstanding. Refreshes begun under the reset values take a raised ``TRFC`` (Kinross-ETC
+   interface, Registers), so requests may follow the last write response at once. Until the
+   schedule table has been loaded (commit with ``last``), refresh
    runs on the deadline alone and sets the forced-refresh sticky bits, and the channels'
    refreshes can drift apart, which costs peak read throughput (Kinross-ETC design, Window
    and throughput).

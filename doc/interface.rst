@@ -358,8 +358,19 @@ three responses ahead of the port. A write takes effect at the ``csr_clk`` edge 
 (``axi_bvalid`` rises). The core takes ``CTRL.interleave``, ``TRC``, ``TRRD``, ``TRFC`` and
 ``REF_DEADLINE`` at the end of the next cycle in which no request is outstanding and none
 is accepted, and keeps its previous values until then, so that a request accepted after the write response, with nothing
-outstanding, uses the new values. A row cycle or refresh that is running keeps the value
-under which it began.
+outstanding, uses the new values.
+
+A row cycle or refresh that begins on ``tx_cmdN`` at cycle t under a value V ends at t + V,
+the first cycle in which another command to its subarray may be on ``tx_cmdN``. When the core
+takes new values at the end of cycle q, row cycles that begin at q + 5 or later, spacings
+that begin at q + 6 or later and refreshes that begin at q + 3 or later run under them from
+the start. Every row cycle that would end at q + 8 or later then ends instead at t + ``TRC``
+or at q + 8, whichever is later, so a raise of ``TRC`` lengthens a running row cycle and a
+fall shortens it. A new ``TRRD`` acts in the same way on the spacing after the last access of
+a channel that would end at q + 7 or later. A raised ``TRFC`` lengthens every refresh that
+would end at q + 4 or later to t + ``TRFC``, and a lowered ``TRFC`` leaves running refreshes
+as they are.
+
 A write-only register reads as 0 with OKAY. Addresses are byte addresses of 32-bit
 registers. An address with bits [1:0] not zero, or
 not listed, is unmapped. Unlisted bits read 0 and ignore writes.
@@ -649,4 +660,15 @@ zero. A command to a subarray whose timer still runs raises ``sts_conflict`` and
 forwarded. While the lane is not up, reads are not forwarded and their tags are returned
 with ``ret_error``, one per cycle, and the lane comes up only once the tag queue is empty. A write quarter on
 ``wrq_*`` may be named by a command that arrives one cycle later. A refresh's ``done_*``
-event follows its command on ``tx_cmd`` by ``cfg_trfc`` cycles.
+event reports its end (below), and a timer runs until its row cycle or refresh ends
+(Registers). A refresh runs under the ``cfg_trfc`` of the cycle in which it is on
+``iss_ref_*``, and a row cycle under the ``cfg_trc`` of the second cycle before it is on
+``iss_*``. When ``cfg_trfc`` rises from cycle c on, every refresh that would end at c + 3 or
+later ends instead at t + ``cfg_trfc``, and a fall leaves running refreshes as they are. When
+``cfg_trc`` changes from cycle c on, every row cycle that would end at c + 7 or later ends
+instead at t + ``cfg_trc`` or at c + 7, whichever is later, because the top's row-cycle timers
+run four cycles ahead of ``tx_cmd`` and take the value then. Values below 4 act as 4. In each
+cycle ``done_*`` reports the lowest subarray among the refreshes that have ended and have
+not been reported, so it is late only when refreshes end together, which needs a fall of
+``cfg_trfc`` between their starts. A subarray takes commands from the end of its refresh,
+whenever its event comes.

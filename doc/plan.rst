@@ -120,6 +120,19 @@ The address and age check gives the outcomes in Kinross-ETC interface, Ordering 
 Row cycles of ordinary accesses live in the in-flight list and not in the table, because
 the table's write port could not take a set and a clear for each access at peak.
 
+A new ``TRC`` moves every row cycle that is still running, in either direction, and a new
+``TRRD`` every running gap. A raised ``TRFC`` lengthens running refreshes and a lowered one
+leaves them alone (Kinross-ETC interface, Registers, gives the exact windows). The in-flight
+timers move by the difference of ``TRC`` when the core takes it. They run four cycles ahead
+of ``tx_cmdN``, so the partition delays a new ``cfg_trc`` by three cycles and moves its own
+access timers at the matching point. Both levels then end every row cycle in the same cycle,
+and the partition never sees a command to a subarray that its timer still holds. A block's
+timer takes only the change of ``TRC``, because its gaps have all been issued before the
+core takes new values. The top learns the end of a refresh from the partition's completion
+event, so ``TRFC`` acts only in the partition. Each refresh timer there keeps the value it
+runs under and takes only a rise above it. No row cycle or refresh outlasts the largest value
+in force while it runs, so the refresh bounds below are unchanged.
+
 Memories
 --------
 
@@ -310,7 +323,9 @@ A refresh keeps its subarray from accesses until its completion has been applied
 C = ``TRFC`` + 6 + 2(S - 1) + 4 = 103 cycles after the refresh was chosen: 2 cycles to
 ``tx_cmd``, ``TRFC`` (at most 63), 4 cycles back to the table, up to 2(S - 1) = 30
 cycles behind other issues and completions, and 4 behind the guard's refreshes of one
-block, which issue ahead of completions. The hold begins up to 16 + 3 x ``TRRD`` = 37
+block, which issue ahead of completions. After a fall of ``TRFC``, refreshes that end
+together leave the partition one completion per cycle, lowest subarray first. That this
+queue keeps every completion within C has not been shown. The hold begins up to 16 + 3 x ``TRRD`` = 37
 cycles before D, 16 for the tick and 3 x ``TRRD`` for the quarters of a 64-byte pick.
 
 One subarray alone is free between refreshes for D - 37 - C cycles, but a request needs
@@ -511,7 +526,7 @@ flops.
   forced before a table is loaded then come one at a time, 16 or 32 cycles apart.
 * Whole subarray. A due or held subarray takes no new pick. Its refresh issues once its
   last row cycle has expired, and the subarray stays busy until ``done_*`` reports
-  completion ``TRFC`` cycles later.
+  that the refresh has ended (Kinross-ETC interface, Registers).
 * Order. Each channel makes one state change per cycle, which is one table update: a
   refresh issue first, then a completion, then a mark. Completions wait in a bit per
   subarray, and completions and marks each take turns over the subarrays, so that no
