@@ -4,6 +4,24 @@ source [file dirname [info script]]/setup.tcl
 # GLOBAL ROUTE
 # Signals and clocks up to M7. M8 and M9 carry only the power mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ROOM OVER THE SRAMS
+# Wires that cross an SRAM must stay on M5 to M7, and those that end at its edge pins drop
+# there through M5 and M6. At the stock capacity global routing filled M6 over two conflict
+# tables, and detailed routing left 36 shorts there in run 80. Global routing takes 40% less
+# of M5 and M6 over each SRAM.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[string match fake* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    foreach layer {M5 M6} {
+      set_global_routing_region_adjustment $area -layer $layer -adjustment 0.4
+    }
+  }
+}
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 
 # PORT BUDGETS ON GLOBAL ROUTES
@@ -27,8 +45,6 @@ repair_hold 10
 # straight to an SRAM pin (RSZ-0064 on the reassembly slices' write data, up to -42.6 ps in
 # run 69). Each such miss takes delay cells at the SRAM pin, sized to what is missing, in up to
 # four rounds, where setup has room for them.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set sram_hold_cells 0
 for {set round 1} {$round <= 4} {incr round} {
   set misses {}
