@@ -600,7 +600,9 @@ module etc_ports_tb;
   // on either side, and a command is judged against the earliest end over the whole bound, so only
   // commands near a moved end are judged leniently. They are counted. A csr reset returns the
   // values to their reset values, and its bound runs from the edge before the first one to sample
-  // it low to six edges after, with nothing outstanding.
+  // it low to six edges after, with nothing outstanding. A written value below the least legal one
+  // is taken as that least value, and each span keeps the written value it began under until a
+  // take moves it, so that judgements under the low values can be counted.
   localparam int KIND_TRC = 0;
   localparam int KIND_TRRD = 1;
   localparam int KIND_TRFC = 2;
@@ -608,6 +610,8 @@ module etc_ports_tb;
   localparam int REACH [KINDS] = '{8, 7, 4};
   localparam int REACH_LEAST = 4;
   localparam int VALUE_RESET [KINDS] = '{10, 1, 20};
+  localparam int VALUE_LEAST [KINDS] = '{4, 1, 4};
+  localparam int LOW_VALUES = 4;            // written values 0 to 3 tallied
   localparam int TAKE_MARGIN = 1;
   localparam int CSR_RESET_TAKE = 6;        // edges for a csr reset to reach the registers
   localparam int TAKE_TIMEOUT = 2000;
@@ -623,11 +627,13 @@ module etc_ports_tb;
     longint first;
     longint low;
     longint high;
+    int     raw;            // value written, -1 once moved or if unknown
   } span_t;
 
   typedef struct {
     int     kind;
     int     value;
+    int     raw;
     longint effect;
     longint low;
     longint high;
@@ -644,6 +650,7 @@ module etc_ports_tb;
   bit                  rule_on = 0;
   int                  applied [KINDS] = VALUE_RESET;
   int                  previous [KINDS] = VALUE_RESET;
+  int                  applied_raw [KINDS] = VALUE_RESET;
   longint              take_low [KINDS] = '{default: LONG_AGO};
   longint              take_high [KINDS] = '{default: LONG_AGO};
   span_t               row_span [CHANNELS][SUBARRAYS];
@@ -665,6 +672,11 @@ module etc_ports_tb;
   longint              kind_violations [KINDS] = '{default: 0};
   int                  rule_reports = 0;
 
+  // Values below the least legal one
+  longint              low_taken [KINDS][LOW_VALUES] = '{default: '{default: 0}};
+  longint              low_judged [KINDS][LOW_VALUES] = '{default: '{default: 0}};
+  longint              low_closest [KINDS][LOW_VALUES] = '{default: '{default: LONG_LATE}};
+
   // Register writes as the core sees them
   logic [11:0]         snoop_address = '0;
   logic [31:0]         snoop_data = '0;
@@ -680,6 +692,16 @@ module etc_ports_tb;
   longint              probe_from = LONG_LATE;
   longint              probe_first [CHANNELS] = '{default: -1};
 
+  // Commands kept for a case to look through afterwards
+  bit                  logging = 0;
+  held_t               logged [$];
+
+  // Refreshes on any channel over the last two deadlines, and the latest of each subarray. With
+  // little traffic the refresh schedule repeats after the deadline, which the cases use for aim.
+  localparam int REFRESH_PERIOD = 448;      // REF_DEADLINE at reset
+  longint              refresh_seen [$];
+  longint              last_refresh_at [CHANNELS][SUBARRAYS] = '{default: '{default: LONG_AGO}};
+
   function automatic string kind_name(input int kind);
     return kind == KIND_TRC ? "TRC" : kind == KIND_TRRD ? "TRRD" : "TRFC";
   endfunction
@@ -694,14 +716,15 @@ module etc_ports_tb;
     for (int k = 0; k < KINDS; k++) begin
       applied[k] = VALUE_RESET[k];
       previous[k] = VALUE_RESET[k];
+      applied_raw[k] = VALUE_RESET[k];
       take_low[k] = LONG_AGO;
       take_high[k] = LONG_AGO;
     end
     for (int c = 0; c < CHANNELS; c++) begin
-      gap_span[c] = '{LONG_AGO, LONG_AGO, LONG_AGO};
+      gap_span[c] = '{LONG_AGO, LONG_AGO, LONG_AGO, -1};
       for (int s = 0; s < SUBARRAYS; s++) begin
-        row_span[c][s] = '{LONG_AGO, LONG_AGO, LONG_AGO};
-        refresh_span[c][s] = '{LONG_AGO, LONG_AGO, LONG_AGO};
+        row_span[c][s] = '{LONG_AGO, LONG_AGO, LONG_AGO, -1};
+        refresh_span[c][s] = '{LONG_AGO, LONG_AGO, LONG_AGO, -1};
       end
     end
   endfunction
@@ -747,6 +770,7 @@ module etc_ports_tb;
         if (ends > moved.high) moved.high = ends;
       end
     end
+    moved.raw = (moved.low == span.low && moved.high == span.high) ? span.raw : -1;
     return moved;
   endfunction
 
@@ -755,9 +779,11 @@ module etc_ports_tb;
     span.first = edge_number;
     span.low = edge_number + applied[kind];
     span.high = span.low;
+    span.raw = applied_raw[kind];
     if (edge_number <= take_high[kind]) begin
       span.low = edge_number + previous[kind];
       span.high = span.low;
+      span.raw = -1;
       span = move_span(span, kind, applied[kind], take_low[kind], take_high[kind]);
     end
     return span;
@@ -788,16 +814,19 @@ module etc_ports_tb;
     end
     previous[take.kind] = applied[take.kind];
     applied[take.kind] = take.value;
+    applied_raw[take.kind] = take.raw;
+    if (take.raw < LOW_VALUES && take.value != take.raw) low_taken[take.kind][take.raw]++;
     take_low[take.kind] = take.low;
     take_high[take.kind] = take.high;
     rule_changes++;
   endfunction
 
-  function automatic void offer_take(input int kind, input int value, input bit csr_reset);
+  function automatic void offer_take(input int kind, input int raw, input bit csr_reset);
     take_t take;
     if (!rule_on) return;
     take.kind = kind;
-    take.value = value;
+    take.value = raw < VALUE_LEAST[kind] ? VALUE_LEAST[kind] : raw;
+    take.raw = raw;
     take.effect = cycle;
     take.low = cycle - TAKE_MARGIN;
     take.high = csr_reset ? cycle + CSR_RESET_TAKE : cycle + TAKE_MARGIN;
@@ -843,7 +872,6 @@ module etc_ports_tb;
   endfunction
 
   function automatic void snoop_registers(input bit busy, input bit accepted);
-    int value;
     if (axi_awvalid === 1'b1 && axi_awready === 1'b1) snoop_address = axi_awaddr;
     if (axi_wvalid === 1'b1 && axi_wready === 1'b1) begin
       snoop_data = axi_wdata;
@@ -853,18 +881,9 @@ module etc_ports_tb;
       response_edge = cycle;
       if (axi_bresp === RESP_OKAY && snoop_strobe == 4'hF) begin
         case (snoop_address)
-          REG_TRC: begin
-            value = int'(snoop_data[4:0]);
-            offer_take(KIND_TRC, value < 4 ? 4 : value, 0);
-          end
-          REG_TRRD: begin
-            value = int'(snoop_data[2:0]);
-            offer_take(KIND_TRRD, value < 1 ? 1 : value, 0);
-          end
-          REG_TRFC: begin
-            value = int'(snoop_data[5:0]);
-            offer_take(KIND_TRFC, value < 4 ? 4 : value, 0);
-          end
+          REG_TRC: offer_take(KIND_TRC, int'(snoop_data[4:0]), 0);
+          REG_TRRD: offer_take(KIND_TRRD, int'(snoop_data[2:0]), 0);
+          REG_TRFC: offer_take(KIND_TRFC, int'(snoop_data[5:0]), 0);
           default: ;
         endcase
       end
@@ -879,6 +898,11 @@ module etc_ports_tb;
 
   function automatic void judge(input held_t command, input int subarray, input span_t span, input int kind,
                                 input string command_name);
+    if (span.raw >= 0 && span.raw < VALUE_LEAST[kind]) begin
+      low_judged[kind][span.raw]++;
+      if (command.edge_number - span.first < low_closest[kind][span.raw])
+        low_closest[kind][span.raw] = command.edge_number - span.first;
+    end
     if (command.edge_number < span.low) begin
       rule_violations++;
       kind_violations[kind]++;
@@ -933,10 +957,14 @@ module etc_ports_tb;
           cycle > probe_from && probe_first[c] < 0)
         probe_first[c] = cycle;
       if (command.command[CMD_REF_VALID] === 1'b1) begin
+        refresh_seen.push_back(cycle);
+        last_refresh_at[c][command.command[CMD_REF_SUB +: SUB_W]] = cycle;
+        while (refresh_seen[0] < cycle - 2 * REFRESH_PERIOD) void'(refresh_seen.pop_front());
         last_refresh_edge[c] = cycle;
         last_refresh_sub[c] = int'(command.command[CMD_REF_SUB +: SUB_W]);
       end
       if (rule_on && (command.command[0] === 1'b1 || command.command[CMD_REF_VALID] === 1'b1)) held.push_back(command);
+      if (logging && (command.command[0] === 1'b1 || command.command[CMD_REF_VALID] === 1'b1)) logged.push_back(command);
     end
     judged_before = LONG_LATE;
     foreach (takes[i]) if (takes[i].low + REACH_LEAST < judged_before) judged_before = takes[i].low + REACH_LEAST;
@@ -1411,6 +1439,15 @@ module etc_ports_tb;
   endtask
 
   // SCRIPTED REQUESTS
+  int                  write_latency = 7;          // csr_write call to the response edge
+
+  task automatic timed_write(input logic [11:0] address, input int value);
+    longint start;
+    start = cycle;
+    csr_write(address, value);
+    if (response_edge > start) write_latency = int'(response_edge - start);
+  endtask
+
   task automatic wait_quiet(input int limit = 4000);
     longint start;
     start = cycle;
@@ -1440,6 +1477,14 @@ module etc_ports_tb;
     address = ADDR_W'(next_random());
     if (interleave) address[3:0] = {2'(subarray >> 2), 2'b00};
     else address[SUB_W-1:0] = SUB_W'(subarray);
+    return address;
+  endfunction
+
+  // A vector with a quarter in the subarray on the channel
+  function automatic bit [ADDR_W-1:0] vector_on(input int channel_number, input int subarray, input bit interleave);
+    bit [ADDR_W-1:0] address;
+    address = vector_in(subarray, interleave);
+    if (interleave) address[1:0] = 2'(channel_number);
     return address;
   endfunction
 
@@ -1738,6 +1783,265 @@ module etc_ports_tb;
     check_conflict_sticky(sticky);
   endtask
 
+  // Waits until the core has taken every value written so far
+  task automatic settle_values(input int limit = 2000);
+    longint start;
+    start = cycle;
+    while (takes.size() > 0 && cycle < start + limit) @(negedge core_clk);
+    if (takes.size() > 0) fail($sformatf("%0d written values not taken within %0d cycles", takes.size(), limit));
+  endtask
+
+  // RAISE IN EVERY SUBARRAY
+  // The next refresh of a subarray not yet counted, on any channel, begins at edge t under TRFC 20.
+  // TRFC is raised to 63 as above and reads of the subarray at 16-byte interleave follow. Such a
+  // read also waits for the subarray on the other channels, so a refresh is taken only where the
+  // subarray was refreshed on every other channel less than a deadline before t, with the next
+  // refresh there not expected for NEXT_REFRESH_LEAST cycles. A case counts only where the first
+  // access comes within RELEASE_CYCLES of t + 63, so that the read waited for this refresh alone
+  // and an earlier end would have let it through. Each subarray must count RAISE_PER_SUBARRAY
+  // times. At 64-byte interleave the rest of a block is mostly refreshed in the same burst and
+  // lengthened by the same raise, which would hide a refresh of one subarray that ends early.
+  localparam int BASE_TRFC = 20;
+  localparam int RAISE_PER_SUBARRAY = 2;
+  localparam int RELEASE_CYCLES = 8;
+  localparam int NEXT_REFRESH_LEAST = 150;
+
+  longint              sweep_cases = 0;
+  longint              sweep_checked = 0;
+  longint              sweep_first_least = LONG_LATE;
+  longint              sweep_first_most = LONG_AGO;
+
+  function automatic bit refreshed_recently(input int channel_number, input int subarray, input longint t);
+    for (int k = 0; k < CHANNELS; k++)
+      if (k != channel_number && last_refresh_at[k][subarray] < t + NEXT_REFRESH_LEAST - REFRESH_PERIOD) return 0;
+    return 1;
+  endfunction
+
+  task automatic raise_sweep();
+    int          covered [SUBARRAYS];
+    int          missing;
+    int          scanned;
+    int          c;
+    int          s;
+    int          refresh_sub;
+    held_t       entry;
+    longint      from;
+    longint      t;
+    longint      e;
+    longint      first;
+    string       note;
+    logic [31:0] sticky;
+
+    set_timing(DIE_TRC, DIE_TRRD, BASE_TRFC, 0);
+    foreach (covered[i]) covered[i] = 0;
+    missing = SUBARRAYS;
+
+    while (sweep_cases < 3 * SUBARRAYS * RAISE_PER_SUBARRAY && missing > 0) begin
+      // Refresh under the base value
+      wait_quiet();
+      settle_values();
+      from = take_high[KIND_TRFC] + 3;
+      logged.delete();
+      logging = 1;
+      t = -1;
+      scanned = 0;
+      while (t < 0 && cycle < from + 1200) begin
+        @(negedge core_clk);
+        for (; scanned < logged.size(); scanned++) begin
+          entry = logged[scanned];
+          if (t >= 0 || entry.command[CMD_REF_VALID] !== 1'b1 || entry.edge_number < from) continue;
+          refresh_sub = int'(entry.command[CMD_REF_SUB +: SUB_W]);
+          if (covered[refresh_sub] >= RAISE_PER_SUBARRAY ||
+              !refreshed_recently(entry.channel_number, refresh_sub, entry.edge_number))
+            continue;
+          t = entry.edge_number;
+          c = entry.channel_number;
+          s = refresh_sub;
+        end
+      end
+      logging = 0;
+      if (t < 0) begin
+        fail($sformatf("timing_raise every subarray: no refresh of the %0d subarrays left within 1200 cycles", missing));
+        break;
+      end
+
+      // Raise, then reads of s
+      sweep_cases++;
+      clear_probe(s, t);
+      cycles(int'(pick(3)));
+      csr_write(REG_TRFC, DIE_TRFC);
+      e = response_edge;
+      for (int i = 0; i < 3; i++) script_request(0, vector_in(s, 0));
+      run_script();
+      wait_quiet();
+      cycles(8);
+      settle_values();
+
+      first = probe_first[c] < 0 ? -1 : probe_first[c] - t;
+      if (take_high[KIND_TRFC] + REACH[KIND_TRFC] > t + BASE_TRFC) begin
+        fail($sformatf("timing_raise every subarray: TRFC taken by t + %0d, too late to lengthen the refresh",
+                       take_high[KIND_TRFC] - t));
+      end else if (first < 0) begin
+        fail($sformatf("timing_raise every subarray: no access to subarray %0d on tx_cmd%0d after t = %0d", s, c, t));
+      end else begin
+        if (first <= DIE_TRFC + RELEASE_CYCLES) begin
+          if (covered[s] == RAISE_PER_SUBARRAY - 1) missing--;
+          covered[s]++;
+          sweep_checked++;
+        end
+        if (first < sweep_first_least) sweep_first_least = first;
+        if (first > sweep_first_most) sweep_first_most = first;
+        if (first < DIE_TRFC) begin
+          raise_failures++;
+          $display("  violation cycle %0d channel %0d: access to subarray %0d at t + %0d, refresh began at t = %0d under TRFC %0d, TRFC %0d taken by t + %0d",
+                   probe_first[c], c, s, first, t, BASE_TRFC, DIE_TRFC, take_high[KIND_TRFC] - t);
+        end
+      end
+      note = "";
+      if (first > DIE_TRFC + RELEASE_CYCLES) note = ", held back by more than the refresh";
+      $display("timing_raise every subarray: refresh of subarray %0d on tx_cmd%0d at t = %0d, TRFC response at t + %0d, first access to it at t + %0d%s",
+               s, c, t, e - t, first, note);
+      probe_sub = -1;
+      csr_write(REG_TRFC, BASE_TRFC);
+    end
+
+    foreach (covered[i])
+      if (covered[i] < RAISE_PER_SUBARRAY)
+        fail($sformatf("timing_raise every subarray: subarray %0d counted %0d times, at least %0d needed", i, covered[i],
+                       RAISE_PER_SUBARRAY));
+    wait_quiet();
+    check_conflict_sticky(sticky);
+  endtask
+
+  // VALUES BELOW THE LEAST LEGAL ONES
+  // TRC and TRFC from 0 to 3 act as 4, and TRRD 0 as 1. Reads crowd two subarrays, then go to
+  // every subarray twice, then to one channel at 64-byte interleave, so that row cycles, refreshes
+  // and activate gaps under these values are judged near their ends. At least LOW_JUDGED commands
+  // must be judged under each value.
+  //
+  // TRFC is then raised from the low value to 63, again and again. A refresh that begins at the
+  // end of the bound on q, or up to two cycles later, may have begun under the low value, because
+  // only refreshes from q + 3 on take the new value from the start. It must still last 63 cycles,
+  // and at least LOW_RAISES such refreshes followed by an access must be judged for each value.
+  localparam int LOW_JUDGED = 10;
+  localparam int LOW_RAISES = 3;
+  localparam int LOW_ATTEMPTS = 20;
+
+  longint              low_raised [LOW_VALUES] = '{default: 0};
+  longint              low_raise_least [LOW_VALUES] = '{default: LONG_LATE};
+  longint              low_offsets [3] = '{default: 0};       // by cycles after the end of the bound
+
+  task automatic low_value_case(input int value);
+    string       name;
+    int          a;
+    int          b;
+    int          s;
+    int          c;
+    longint      t;
+    longint      first;
+    longint      expected;
+    int          attempts;
+    logic [31:0] sticky;
+
+    name = $sformatf("timing_raise TRC %0d TRRD 0 TRFC %0d", value, value);
+    set_timing(value, 0, value, 0);
+    cycles(80);
+
+    // Crowded reads
+    a = int'(pick(SUBARRAYS));
+    b = (a + 1 + int'(pick(SUBARRAYS - 1))) % SUBARRAYS;
+    for (int i = 0; i < 12; i++) script_request(0, vector_in(i % 2 == 0 ? a : b, 0));
+    for (int i = 0; i < SUBARRAYS; i++) script_request(0, vector_in(i, 0));
+    run_script();
+    wait_quiet();
+    cycles(100);
+    for (int i = 0; i < SUBARRAYS; i++) script_request(0, vector_in(i, 0));
+    run_script();
+    wait_quiet();
+    csr_write(REG_CTRL, 1);
+    core_interleave = 1;
+    c = int'(pick(CHANNELS));
+    for (int i = 0; i < 8; i++) script_request(0, vector_on(c, int'(pick(SUBARRAYS)), 1));
+    run_script();
+    wait_quiet();
+    csr_write(REG_CTRL, 0);
+    core_interleave = 0;
+
+    // Raises from the low value
+    for (attempts = 0; attempts < LOW_ATTEMPTS && low_raised[value] < LOW_RAISES; attempts++) begin
+      csr_write(REG_TRFC, value);
+      settle_values();
+
+      // The refresh schedule mostly repeats after a deadline, so the take is aimed up to two cycles
+      // ahead of a refresh expected one deadline after one seen
+      expected = LONG_LATE;
+      foreach (refresh_seen[i])
+        if (refresh_seen[i] + REFRESH_PERIOD > cycle + write_latency + 4 && refresh_seen[i] + REFRESH_PERIOD < expected)
+          expected = refresh_seen[i] + REFRESH_PERIOD;
+      if (expected < LONG_LATE) until_cycle(expected - 1 - int'(pick(3)) - write_latency);
+      logged.delete();
+      logging = 1;
+      timed_write(REG_TRFC, DIE_TRFC);
+      for (int i = 0; i < SUBARRAYS; i++) script_request(0, vector_in(i, 0));
+      run_script();
+      wait_quiet();
+      cycles(8);
+      settle_values();
+      logging = 0;
+
+      foreach (logged[i]) begin
+        t = logged[i].edge_number;
+        if (logged[i].command[CMD_REF_VALID] !== 1'b1 || t < take_high[KIND_TRFC] || t > take_high[KIND_TRFC] + 2)
+          continue;
+        c = logged[i].channel_number;
+        s = int'(logged[i].command[CMD_REF_SUB +: SUB_W]);
+        first = -1;
+        for (int j = i + 1; j < logged.size() && first < 0; j++)
+          if (logged[j].channel_number == c && logged[j].command[0] === 1'b1 &&
+              int'(logged[j].command[CMD_SUB +: SUB_W]) == s)
+            first = logged[j].edge_number - t;
+        if (first < 0) continue;
+        low_raised[value]++;
+        low_offsets[t - take_high[KIND_TRFC]]++;
+        if (first < low_raise_least[value]) low_raise_least[value] = first;
+        if (first < DIE_TRFC) begin
+          raise_failures++;
+          $display("  violation cycle %0d channel %0d: access to subarray %0d at t + %0d, refresh began at t = %0d under TRFC %0d, TRFC %0d taken from t - %0d to t - %0d",
+                   t + first, c, s, first, t, value, DIE_TRFC, t - take_low[KIND_TRFC], t - take_high[KIND_TRFC]);
+        end
+      end
+    end
+
+    $display("%s: %0d raises to TRFC %0d, %0d refreshes begun up to two cycles after the bound judged, first access at t + %0d or later",
+             name, attempts, DIE_TRFC, low_raised[value], low_raise_least[value]);
+    if (low_raised[value] < LOW_RAISES)
+      fail($sformatf("%s: only %0d refreshes judged after a raise from TRFC %0d, at least %0d needed", name,
+                     low_raised[value], value, LOW_RAISES));
+    check_conflict_sticky(sticky);
+  endtask
+
+  // Written values below the least legal ones, taken and judged
+  function automatic void low_report(input string name);
+    $display("%s: TRC 0 to 3 taken %0d %0d %0d %0d times, commands judged %0d %0d %0d %0d, closest at %0d %0d %0d %0d cycles",
+             name, low_taken[KIND_TRC][0], low_taken[KIND_TRC][1], low_taken[KIND_TRC][2], low_taken[KIND_TRC][3],
+             low_judged[KIND_TRC][0], low_judged[KIND_TRC][1], low_judged[KIND_TRC][2], low_judged[KIND_TRC][3],
+             low_closest[KIND_TRC][0], low_closest[KIND_TRC][1], low_closest[KIND_TRC][2], low_closest[KIND_TRC][3]);
+    $display("%s: TRRD 0 taken %0d times, commands judged %0d, closest at %0d cycles", name, low_taken[KIND_TRRD][0],
+             low_judged[KIND_TRRD][0], low_closest[KIND_TRRD][0]);
+    $display("%s: TRFC 0 to 3 taken %0d %0d %0d %0d times, commands judged %0d %0d %0d %0d, closest at %0d %0d %0d %0d cycles",
+             name, low_taken[KIND_TRFC][0], low_taken[KIND_TRFC][1], low_taken[KIND_TRFC][2], low_taken[KIND_TRFC][3],
+             low_judged[KIND_TRFC][0], low_judged[KIND_TRFC][1], low_judged[KIND_TRFC][2], low_judged[KIND_TRFC][3],
+             low_closest[KIND_TRFC][0], low_closest[KIND_TRFC][1], low_closest[KIND_TRFC][2], low_closest[KIND_TRFC][3]);
+  endfunction
+
+  function automatic void low_check(input string name, input int least);
+    for (int k = 0; k < KINDS; k++)
+      for (int v = 0; v < VALUE_LEAST[k]; v++)
+        if (low_taken[k][v] == 0 || low_judged[k][v] < least)
+          fail($sformatf("%s: %s %0d taken %0d times with %0d commands judged, at least %0d needed", name, kind_name(k),
+                         v, low_taken[k][v], low_judged[k][v], least));
+  endfunction
+
   task automatic test_timing_raise();
     longint refresh_cases;
     take_seed();
@@ -1761,6 +2065,8 @@ module etc_ports_tb;
       raise_row_case(0, i);
       raise_row_case(1, i);
     end
+    raise_sweep();
+    for (int v = 0; v < LOW_VALUES; v++) low_value_case(v);
     rule_flush();
     rule_on = 0;
     $display("timing_raise: %0d refresh cases, first access after the refresh at t + %0d to t + %0d, %0d row cycle cases judged, read after the write at u + %0d to u + %0d, %0d below the raised value",
@@ -1768,6 +2074,11 @@ module etc_ports_tb;
              raise_failures);
     $display("timing_raise: %0d fall cases, first access after the refresh at t + %0d to t + %0d, %0d below the value it began under",
              fall_checked, fall_first_least, fall_first_most, fall_failures);
+    $display("timing_raise: %0d raises over every subarray, %0d counted, first access after the refresh at t + %0d to t + %0d",
+             sweep_cases, sweep_checked, sweep_first_least, sweep_first_most);
+    $display("timing_raise: raises from TRFC 0 to 3 judged on %0d %0d %0d %0d refreshes, begun 0, 1 and 2 cycles after the bound in %0d %0d %0d",
+             low_raised[0], low_raised[1], low_raised[2], low_raised[3], low_offsets[0], low_offsets[1], low_offsets[2]);
+    low_report("timing_raise");
     $display("timing_raise: %0d accesses and %0d refreshes judged, %0d value changes, %0d spans lengthened, %0d shortened, %0d of them row cycles, %0d refreshes kept through a fall of TRFC, %0d commands judged leniently, %0d violations",
              rule_accesses, rule_refreshes, rule_changes, spans_lengthened, spans_shortened, rows_shortened,
              refreshes_kept, rule_lenient, rule_violations);
@@ -1783,6 +2094,7 @@ module etc_ports_tb;
       fail($sformatf("%0d refresh cases, %0d reads with data checked", refresh_cases, reads_checked));
     if (rule_accesses < 500 || rule_refreshes < 500)
       fail($sformatf("only %0d accesses and %0d refreshes judged", rule_accesses, rule_refreshes));
+    low_check("timing_raise", LOW_JUDGED);
     finish_test(raise_failures + fall_failures + rule_violations);
   endtask
 
@@ -1792,16 +2104,15 @@ module etc_ports_tb;
   // running row cycle or refresh. Every command is judged against the spans above.
   localparam int CHANGE_ROUNDS = 150;
   localparam int CHANGE_TARGETS = 24;
+  localparam int CHANGE_LOW_JUDGED = 5;
+  localparam int CHANGE_LOW_EVERY = 8;      // rounds per value below the least legal one
 
-  int                  write_latency = 7;          // csr_write call to the response edge
+  // Values below the least legal ones, in turn
+  localparam int LOW_KIND [9] = '{KIND_TRC, KIND_TRFC, KIND_TRRD, KIND_TRC, KIND_TRFC, KIND_TRC, KIND_TRFC, KIND_TRC,
+                                  KIND_TRFC};
+  localparam int LOW_VALUE [9] = '{0, 0, 0, 1, 1, 2, 2, 3, 3};
+
   longint              aimed_takes [KINDS] = '{default: 0};
-
-  task automatic timed_write(input logic [11:0] address, input int value);
-    longint start;
-    start = cycle;
-    csr_write(address, value);
-    if (response_edge > start) write_latency = int'(response_edge - start);
-  endtask
 
   // Waits so that the core takes the value a few cycles either side of the point at which the
   // end of a running span leaves its reach, and gives the channel and subarray of that span
@@ -1833,14 +2144,6 @@ module etc_ports_tb;
     until_cycle(best + int'(pick(7)) - 3 - write_latency);
   endtask
 
-  // A vector with a quarter in the subarray on the channel
-  function automatic bit [ADDR_W-1:0] vector_on(input int channel_number, input int subarray, input bit interleave);
-    bit [ADDR_W-1:0] address;
-    address = vector_in(subarray, interleave);
-    if (interleave) address[1:0] = 2'(channel_number);
-    return address;
-  endfunction
-
   // A short row cycle is followed by a long one, so that row cycles still run when it is taken
   function automatic int random_value(input int kind);
     case (kind)
@@ -1863,6 +2166,7 @@ module etc_ports_tb;
     int          length;
     bit          interleave;
     bit [2:0]    written;
+    bit          low_round;
     int          aimed_channel;
     int          aimed_subarray;
     longint      start;
@@ -1896,13 +2200,18 @@ module etc_ports_tb;
         wait_quiet();
       end
 
-      // New values, one register at a time
+      // New values, one register at a time. Now and then the first is below the least legal one,
+      // and the round after writes that register again with a random value.
       written = '0;
       for (int n = 1 + int'(pick(3)); n > 0; n--) begin
         kind = int'(pick(KINDS));
+        low_round = round % CHANGE_LOW_EVERY == CHANGE_LOW_EVERY - 1 && written == '0;
+        if (low_round) kind = LOW_KIND[(round / CHANGE_LOW_EVERY) % 9];
+        if (round % CHANGE_LOW_EVERY == 0 && round > 0 && written == '0)
+          kind = LOW_KIND[(round / CHANGE_LOW_EVERY - 1) % 9];
         if (written[kind]) continue;
         written[kind] = 1;
-        value = random_value(kind);
+        value = low_round ? LOW_VALUE[(round / CHANGE_LOW_EVERY) % 9] : random_value(kind);
         aimed_channel = -1;
         if (pick(3) != 0) begin
           if (kind == KIND_TRC) begin
@@ -1955,6 +2264,7 @@ module etc_ports_tb;
              spans_open, rule_lenient, rule_violations, sticky);
     $display("timing_changes: violations of TRC %0d, TRRD %0d, TRFC %0d", kind_violations[KIND_TRC],
              kind_violations[KIND_TRRD], kind_violations[KIND_TRFC]);
+    low_report("timing_changes");
     $display("timing_changes: %0d requests, %0d responses, %0d reads with data checked", accepted_total,
              responses_total, reads_checked);
     if (rule_accesses < 2000 || rule_refreshes < 1000)
@@ -1963,6 +2273,7 @@ module etc_ports_tb;
     if (spans_lengthened < 50 || rows_shortened < 50)
       fail($sformatf("only %0d spans lengthened and %0d row cycles shortened", spans_lengthened, rows_shortened));
     if (refreshes_kept < 50) fail($sformatf("only %0d refreshes kept through a fall of TRFC", refreshes_kept));
+    low_check("timing_changes", CHANGE_LOW_JUDGED);
     if (reads_checked < 300) fail($sformatf("only %0d reads with data checked", reads_checked));
     if (responses_total != accepted_total)
       fail($sformatf("%0d requests, %0d responses", accepted_total, responses_total));
