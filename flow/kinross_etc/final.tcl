@@ -4,6 +4,15 @@ source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# PORT BUFFERS TO RVT
+# The route stage lists the port buffers that start a hold path under 5 ps on extracted wires.
+set swaps [open [file dirname $::env(INPUT_DB)]/port_buffer_swaps.txt]
+while {[gets $swaps line] >= 0} {
+  lassign $line name master
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+close $swaps
+
 # FINAL DATABASE
 # Written ahead of extraction, which drops the router's patches.
 write_db $::env(STAGE_DIR)/final.odb

@@ -172,7 +172,10 @@ set_opt_config -keep_port_buffers 1
 repair_design
 read_mode_constraints $timing_modes $::env(SDC_FILE)
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
+# Sizing only, under ideal clocks. In run 80 the buffer phase rebuilt thousands of nets for 21
+# ends that sizing had left up to 64 ps short, and those buffers cost the top about 0.7 mW. The
+# clock stage repairs setup again, buffers included, with the tree's real arrivals.
+repair_timing -setup -setup_margin 10 -sequence size,swap,remap,vt_swap
 
 # Inputs whose net reaches anything but one buffer, for the record; the clocks and the two test
 # pins, which hold their loads, aside.

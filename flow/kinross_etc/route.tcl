@@ -102,3 +102,36 @@ global_connect
 
 write_db $::env(STAGE_DIR)/route.odb
 report_layout $::env(STAGE_DIR)/report.txt
+
+# HOLD BEHIND INPUT PORTS
+# An input's budget counts from the registers' mean clock arrival, which moves again once the
+# clock nets are routed and extracted. In runs 88 to 92 two paths from the compute port's write
+# data into late-clocked move registers read over 40 ps less hold at SS after extraction than
+# on global routes (-2.4 ps at the final stage), more than any margin that repair kept here. From
+# the extracted routes, each port buffer that starts a hold path under 5 ps becomes its RVT
+# twin in the final stage. The twins share the footprint and pins, so no wire changes.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+write_spef $::env(STAGE_DIR)/route.spef
+read_spef $::env(STAGE_DIR)/route.spef
+read_mode_constraints $timing_modes $::env(SDC_FILE)
+set swaps [open $::env(STAGE_DIR)/port_buffer_swaps.txt w]
+foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 1000 -endpoint_path_count 1] {
+  if {[string first / [get_full_name [get_property $path startpoint]]] >= 0} {
+    continue
+  }
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    set master [[$inst getMaster] getName]
+    if {[string match input* [$inst getName]] && [regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem]} {
+      puts $swaps "[$inst getName] ${stem}R"
+    }
+    break
+  }
+}
+close $swaps
+puts "port buffers to RVT: [llength [split [string trim [read [set file [open $::env(STAGE_DIR)/port_buffer_swaps.txt]]]] \n]]"
+close $file
