@@ -752,3 +752,223 @@ global and detailed routing.
      - 0
      - 6,776
      - port_fixes.rst
+   * - 74
+     - etc_channel 2.0
+     - final stage on 24cbdd4 (timing values followed while running)
+     - +65.1
+     - 0
+     - +12.5
+     - 
+     - 0
+     - 3,314
+     - timing_values.rst
+   * - 75
+     - kinross_etc 2.0
+     - final stage on 24cbdd4 with run 74's views
+     - +83.3
+     - 0
+     - +10.8
+     - 
+     - 
+     - 6,999
+     - timing_values.rst
+   * - 76
+     - etc_channel 2.0
+     - signoff run on run 74, stopped: coverage failed the unit testbench (a fall of TRFC shortened a running refresh)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - timing_values.rst
+   * - 77
+     - etc_channel 2.0
+     - final stage on d6bbf1f, overtaken before sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - timing_values.rst
+   * - 78
+     - etc_channel 2.0
+     - final stage on 3b88027; the top on it stopped for the review's fault TF-3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - timing_values.rst
+   * - 79
+     - etc_channel 2.0
+     - final stage on 47736bb
+     - +58.4
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 3,486
+     - timing_values.rst
+   * - 80
+     - kinross_etc 2.0
+     - final stage on 47736bb; detailed routing left 39 markers
+     - +75.3
+     - 0
+     - +11.0
+     - 
+     - 39
+     - 6,977
+     - timing_values.rst
+   * - 81
+     - etc_channel 2.0
+     - signoff run --record on run 79, SIGNOFF PASS
+     - +72.4
+     - 0
+     - +10.9
+     - 
+     - 0
+     - 3,486
+     - timing_values.rst
+   * - 82
+     - kinross_etc 2.0
+     - signoff run on run 80, stopped: LVS failed on 35 shorts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - timing_values.rst
+   * - 83
+     - kinross_etc 2.0
+     - route stage from run 80's tree, global routing with 40% less M5 and M6 over the SRAMs
+     - +42.8
+     - 0
+     - +8.5
+     - 
+     - 0
+     - 7,020
+     - timing_values.rst
+   * - 84
+     - kinross_etc 2.0
+     - final stage with that route stage
+     - +63.4
+     - 0
+     - +10.6
+     - 
+     - 0
+     - 7,020
+     - timing_values.rst
+   * - 85
+     - kinross_etc 2.0
+     - signoff run --record on run 84, failed the own-power goal (17.123 mW)
+     - +61.0
+     - 0
+     - +10.6
+     - 
+     - 0
+     - 7,020
+     - timing_values.rst
+   * - 86
+     - both 2.0
+     - make handoff on runs 79 and 84: 6 of 6 steps pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - timing_values.rst
+   * - 87
+     - kinross_etc 2.0
+     - final stage with power recovery in the route stage: no cell changed
+     - +65.4
+     - 0
+     - +7.4
+     - 
+     - 0
+     - 7,012
+     - timing_values.rst
+   * - 88
+     - kinross_etc 2.0
+     - final stage with sizing-only setup repair at placement
+     - +73.4
+     - 0
+     - -1.7
+     - 
+     - 0
+     - 6,783
+     - timing_values.rst
+   * - 89
+     - kinross_etc 2.0
+     - final stage with hold repair to 16 ps
+     - +79.1
+     - 0
+     - -1.7
+     - 
+     - 0
+     - 
+     - timing_values.rst
+   * - 90
+     - kinross_etc 2.0
+     - final stage with delay cells behind input ports under 25 ps (at the register)
+     - +73.1
+     - 0
+     - -3.4
+     - 
+     - 0
+     - 
+     - timing_values.rst
+   * - 91
+     - kinross_etc 2.0
+     - the same at the first gate past the port buffer, 411 cells
+     - +72.2
+     - 0
+     - -2.0
+     - 
+     - 0
+     - 
+     - timing_values.rst
+   * - 92
+     - kinross_etc 2.0
+     - the same under 40 ps, 814 cells
+     - +70.6
+     - 0
+     - -2.4
+     - 
+     - 0
+     - 
+     - timing_values.rst
+   * - 93
+     - kinross_etc 2.0
+     - final stage on c34c523: port buffers on extracted hold misses to RVT (one)
+     - +73.4
+     - 0
+     - +4.3
+     - 
+     - 0
+     - 6,783
+     - timing_values.rst
+   * - 94
+     - kinross_etc 2.0
+     - signoff run --record on run 93, SIGNOFF PASS
+     - +70.5
+     - 0
+     - +5.2
+     - 
+     - 0
+     - 6,783
+     - timing_values.rst
+   * - 95
+     - both 2.0
+     - make checks on runs 79 and 93: 8 of 8 pass
+     - +69.4 (flat)
+     - 0
+     - +3.2 (flat)
+     - 
+     - 
+     - 
+     - timing_values.rst

@@ -4,28 +4,28 @@ Hand-off results
 Release 2.0
 -----------
 
-Release 2.0 implements both levels again, with clock gates in both (runs/release_2_0.rst), so
-both results were taken again: the Gray crossings by ``make check-gray-pointers`` on the
-routed partition of run 46 inside the top of run 52, and the wander run on the RTL of commit
-eecceda in Verilator (the sign-off's bench runs give the same figures, run 51). The crossings
-lie inside the partition, so the top of run 65 leaves them as they are (make check-gray-pointers
-on it gives the same table), and ``make handoff`` on runs 46 and 65 passes all six steps.
+Release 2.0 implements both levels again, with clock gates in both (runs/release_2_0.rst), and
+the partition was laid out again for the timing-value fix (runs/timing_values.rst), so both
+results were taken on the final layouts: the Gray crossings by ``make check-gray-pointers`` on
+the routed partition of run 79 inside the top of run 80, and the wander run on the RTL of
+commit 47736bb, from the sign-off's bench run (run 81). The crossings lie inside the
+partition, so the top's later routes (runs 84 and 93) leave them as they are.
 
 =====================================  ======  =========  =========  =========  ======
 Crossing, each of the four partitions  Corner  Max ps     Min ps     Spread ps  Limit
 =====================================  ======  =========  =========  =========  ======
-read pointer, core_clk to rx_clkN      SS      209.0      149.4      59.6       640 / 120
-write pointer, rx_clkN to core_clk     SS      286.1      212.4      73.7       640 / 120
-stop flag, rx_clkN to core_clk         SS      253.6      216.5                 640
-read pointer                           FF      94.8       70.5       24.3       640 / 120
-write pointer                          FF      132.2      99.6       32.6       640 / 120
-stop flag                              FF      118.1      102.0                 640
+read pointer, core_clk to rx_clkN      SS      218.2      165.0      53.3       640 / 120
+write pointer, rx_clkN to core_clk     SS      300.4      244.3      56.1       640 / 120
+stop flag, rx_clkN to core_clk         SS      277.5      240.2                 640
+read pointer                           FF      98.8       77.6       21.1       640 / 120
+write pointer                          FF      140.4      113.7      26.7       640 / 120
+stop flag                              FF      129.0      112.5                 640
 =====================================  ======  =========  =========  =========  ======
 
-The write pointer's bits take 65 ps more than in 1.2 and the stop flag 28 ps more: the
-partition's flow now repairs hold in the shift mode too, where the write side's registers and
+The write pointer's bits take about 80 ps more than in 1.2 and the stop flag about 50 ps more:
+the partition's flow repairs hold in the shift mode too, where the write side's registers and
 their core_clk synchronizers are timed on one clock, and each write-pointer bit has one to
-three delay cells in front of its first stage. The spread stays under 74 ps.
+three delay cells in front of its first stage. The spread stays under 57 ps.
 
 The wander run of 2.0 lasts 40,396 cycles, with the figures of 1.2: strobes through 2.018,
 2.043, 2.017 and 2.013 unit intervals, lanes up to 2.999 core cycles apart, every lane up at

@@ -48,19 +48,19 @@ etc_channel,bench_strobe_excursion_ui_lane1,2.043
 etc_channel,bench_strobe_excursion_ui_lane2,2.017
 etc_channel,bench_strobe_excursion_ui_lane3,2.013
 etc_channel,bench_worst_receive_latency_cycles,9.998
-etc_channel,cell_area_um2,3262.51
+etc_channel,cell_area_um2,3486.19
 etc_channel,core_area_um2,6250.27
 etc_channel,die_area_um2,6597.16
 etc_channel,excepted_endpoints,322
 etc_channel,exceptions,20
-etc_channel,hold_slack_ns,0.009822
+etc_channel,hold_slack_ns,0.010919
 etc_channel,max_delays_ns,1.18
 etc_channel,period_ns,1
-etc_channel,power_mw,6.20396
-etc_channel,setup_slack_ns,0.070942
-etc_channel,synth_cells,14562
-etc_channel,timed_endpoints,23284
-etc_channel,wire_length_um,125743
+etc_channel,power_mw,6.57952
+etc_channel,setup_slack_ns,0.072383
+etc_channel,synth_cells,15961
+etc_channel,timed_endpoints,23736
+etc_channel,wire_length_um,135142
 etc_channel_1_2,bench_cycles,10558
 etc_channel_1_2,bench_ebuf_peak_words_lane0,5
 etc_channel_1_2,bench_ebuf_peak_words_lane1,5
@@ -172,20 +172,20 @@ kinross_etc,bench_strobe_excursion_ui_lane1,2.043
 kinross_etc,bench_strobe_excursion_ui_lane2,2.017
 kinross_etc,bench_strobe_excursion_ui_lane3,2.013
 kinross_etc,bench_worst_receive_latency_cycles,9.998
-kinross_etc,cell_area_um2,6775.91
+kinross_etc,cell_area_um2,6782.82
 kinross_etc,core_area_um2,53292
 kinross_etc,die_area_um2,54002
 kinross_etc,excepted_endpoints,12
 kinross_etc,exceptions,8
-kinross_etc,hold_slack_ns,0.006709
+kinross_etc,hold_slack_ns,0.005183
 kinross_etc,max_delays_ns,0.74
-kinross_etc,own_power_mw,16.7731
+kinross_etc,own_power_mw,16.9171
 kinross_etc,period_ns,1
-kinross_etc,power_mw,142.867
-kinross_etc,setup_slack_ns,0.070292
-kinross_etc,synth_cells,30573
-kinross_etc,timed_endpoints,40480
-kinross_etc,wire_length_um,703690
+kinross_etc,power_mw,144.444
+kinross_etc,setup_slack_ns,0.070518
+kinross_etc,synth_cells,31313
+kinross_etc,timed_endpoints,40528
+kinross_etc,wire_length_um,711309
 kinross_etc_1_2,bench_cycles,10558
 kinross_etc_1_2,bench_ebuf_peak_words_lane0,5
 kinross_etc_1_2,bench_ebuf_peak_words_lane1,5

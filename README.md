@@ -8,16 +8,20 @@ own strobe, so most of the design brings four recovered clocks, their elastic bu
 lane deskew into one core clock. The block is built in ASAP7 at 1.0 GHz as a top
 `kinross_etc` with a channel partition `etc_channel` placed four times.
 
-![Routed top of release 2.0's layout (run 70): four channel partitions along the south edge, SRAMs and the top's logic in the band above, under the M8 and M9 power mesh](doc/layout.png)
+![Routed top of release 2.0's layout (run 93): four channel partitions along the south edge, SRAMs and the top's logic in the band above, under the M8 and M9 power mesh](doc/layout.png)
 
 Main holds release 2.0's design: release 1.2's function, implemented again at both levels
 from synthesis with clock gates on 282 register groups and fewer buffers (Kinross-ETC design,
 Clock gating; runs/release_2_0.rst), with three port fixes after it (runs/port_fixes.rst): the
 die's timing is kept through a csr reset under traffic, the compute ports give no transfer at
 the first edge of a core reset, and ready asks for four free write-buffer quarters, not five.
-Both levels sign off, from the working build (runs 71 and 72) and from a clean checkout (run
-73), and the project's own checks pass.
-The top's own cells draw 16.77 mW on the workload against the goal of 17.0 mW (25.5 mW in
+A fix of the die's timing values followed (runs/timing_values.rst): a row cycle, activate gap
+or refresh that is running when the core takes a raised `TRC`, `TRRD` or `TRFC` is now
+lengthened to it (a fall shortens row cycles and gaps, and leaves refreshes alone), so a
+`TRFC` written after a reset reaches the refreshes begun under the reset value. Both levels
+were laid out again for it and sign off from the working build (runs 81 and 94), and the
+project's own checks pass (run 95).
+The top's own cells draw 16.92 mW on the workload against the goal of 17.0 mW (25.5 mW in
 release 1.2). Release 2.0 is not declared: the partition's placed utilization stays below the
 floorplan check's target inside release 1.2's outline (signoff/pending), and `signoff run
 --release` has not been run on this design, so the targets table below gives the figures of
@@ -70,71 +74,82 @@ SRAMs' typical-only timing views are estimates.
 | Sign-off | SIGNOFF PASS at every level | clean-checkout make signoff: SIGNOFF PASS for the 1.2 partition (28 checks) and the 1.2 top (30), every own check passing; with the release bars 29 and 31 | sign-off 36, 37, 38 |
 
 Release 2.0 (RTL of the freeze at commit c349070 with six changes after it, each with its
-reason in runs/rtl_freeze.rst, and the port fixes of commit 90fa0c5; partition of run 46, top
-of run 70):
+reason in runs/rtl_freeze.rst, the port fixes of commit 90fa0c5 and the timing-value fix of
+commits 24cbdd4 to 47736bb; partition of run 79, top of run 93, flow of commit c34c523):
 
 | Target | Release 1.2 | Release 2.0 | Run |
 |---|---|---|---|
-| Partition power on the workload (goal 8.0 mW) | 11.48 mW | 6.20 mW | sign-off 51 |
-| Block power (goal 150 mW) | 172.7 mW | 142.9 mW (partitions 4 x 6.20 mW, SRAMs about 101 mW) | sign-off 72 |
-| Top's own cells, power less macros (goal 17.0 mW) | 25.5 mW | 16.77 mW (18.72 mW in run 54, before runs 56 to 65) | sign-off 72 |
-| Partition setup at SS, hold at FF (goals +53.2, +1.9 ps) | +63.2 ps, +11.9 ps | +70.9 ps, +9.8 ps in both modes | sign-off 51, 71 |
-| Top setup at SS, hold (goals +41.4, +0.3 ps) | +51.4 ps, +10.3 ps | +70.3 ps, +6.7 ps (at SS; +10.1 ps at FF); shift +80.1 ps, +10.4 ps | sign-off 72 |
-| Flat setup and hold (goals +34.6, +0.3 ps) | +44.6 ps, +10.3 ps | +64.2 ps, +3.7 ps | make checks on run 70 |
-| core_clk insertion and skew, partitions included | 335.9 ps, 70.4 ps | 399.9 ps, 54.9 ps over 22,341 registers | make checks on run 70 |
-| rx_clk insertion and skew | 148.3 ps, 11.8 ps | 157.9 ps, 11.3 ps | make checks on run 70 |
-| Gray buses and stop flags | at most 241.9 ps, spread 110.0 ps | at most 286.1 ps, spread 73.7 ps; flags 253.6 ps | runs/handoff_results.rst |
-| Static IR drop (top 2.5%) | 2.10% | 1.61% | sign-off 72 |
-| Instances over all levels, placed and routed (targets 118,000, 130,000) | 139,615 and 152,046 | 105,495 and 118,484 | runs/port_fixes.rst |
+| Partition power on the workload (goal 8.0 mW) | 11.48 mW | 6.58 mW | sign-off 81 |
+| Block power (goal 150 mW) | 172.7 mW | 144.4 mW (partitions 4 x 6.58 mW, SRAMs about 101 mW) | sign-off 94 |
+| Top's own cells, power less macros (goal 17.0 mW) | 25.5 mW | 16.92 mW (17.12 mW in run 85, before the placement change of run 88) | sign-off 94 |
+| Partition setup at SS, hold at FF (goals +53.2, +1.9 ps) | +63.2 ps, +11.9 ps | +72.4 ps, +10.9 ps in both modes | sign-off 81 |
+| Top setup at SS, hold (goals +41.4, +0.3 ps) | +51.4 ps, +10.3 ps | +70.5 ps, +5.2 ps (at FF; +12.1 ps at SS); shift +79.2 ps, +8.3 ps | sign-off 94 |
+| Flat setup and hold (goals +34.6, +0.3 ps) | +44.6 ps, +10.3 ps | +69.4 ps, +3.2 ps | make checks on runs 79 and 93 |
+| core_clk insertion and skew, partitions included | 335.9 ps, 70.4 ps | 403.4 ps, 53.8 ps over 22,805 registers | make checks on runs 79 and 93 |
+| rx_clk insertion and skew over capture flops | 148.3 ps, 11.8 ps | 145.4 ps, 8.0 ps | make checks on runs 79 and 93 |
+| Gray buses and stop flags | at most 241.9 ps, spread 110.0 ps | at most 300.4 ps, spread 56.1 ps; flags 277.5 ps | runs/handoff_results.rst |
+| Static IR drop (top 2.5%) | 2.10% | 1.61% | sign-off 94 |
+| Instances over all levels, placed and routed (targets 118,000, 130,000) | 139,615 and 152,046 | 111,955 and 125,281 | runs/timing_values.rst |
 | Reset values after each reset alone, RTL and netlists | | every listed bit at its value (8,325 core, 254 csr, 136 a lane) | check-reset-values |
 | CSR reset alone | STATUS bit 5 stayed set | every CSR at its reset value, RTL and netlists | check-csr-reset |
 | Wander run, receive latency | 40,396 cycles, 9.998 cycles | the same | bench wander |
 | Port rules: die timing through a csr reset, compute port at a core reset, write credits | | no rule break (1,040, 12 of 12 resets, and up to 847 edges before the fixes) | make sim-ports |
-| Sign-off of the working build | SIGNOFF PASS at both levels | SIGNOFF PASS etc_channel (27 checks) and kinross_etc (29 checks, every goal included) | sign-off 71, 72 |
-| Sign-off from a clean checkout | SIGNOFF PASS at both levels | SIGNOFF PASS etc_channel (27 checks) and kinross_etc (29), own checks 8/8, layouts equal to the working build's | make signoff, run 73 |
+| Timing values taken while row cycles and refreshes run | | no access before the raised value (first access at t + 27 before the fix, t + 70 after), no conflict report | make sim-ports (timing_raise, timing_changes) |
+| Sign-off of the working build | SIGNOFF PASS at both levels | SIGNOFF PASS etc_channel (27 checks) and kinross_etc (29 checks, every goal included), own checks 8/8 | sign-off 81, 94; make checks, run 95 |
+| Sign-off from a clean checkout | SIGNOFF PASS at both levels | not run on runs 79 and 93; run 73 passed on the port fixes' layouts | make signoff, run 73 |
 
 Open or not met:
 
-- The own-power goal of the top is met with 0.23 mW to spare, by four changes after run 54
+- The own-power goal of the top is met with 0.08 mW to spare (run 94). Setup repair at placement
+  keeps to sizing and rebuilding, since its buffer phase had added about 4,000 buffers and
+  0.7 mW in run 84 (runs/timing_values.rst). The goal was first met by four changes after run 54
   (runs/release_2_0.rst, runs 56 to 65): one weight-bus repeater a bit, a response queue that
   writes each vector once, one-hot select copies for its output multiplexer, and gates on the
   refresh flags and states and the scheduler's pair matrices. The hold history of the refresh
   channels stays ungated (review T-8). The tree's power moves by up to 0.4 mW from one
   placement to the next (runs 59 and 60), so the margin is smaller than that spread.
-- The partition is placed at 49.9% inside release 1.2's outline, which release 2.0 keeps,
+- The partition is placed at 52.9% inside release 1.2's outline, which release 2.0 keeps,
   against the own check's 58% (signoff/pending). The elastic-buffer words stay ungated
   (review T-6).
 - Hold padding at the top is repaired on global-route parasitics, under which the broadcast's
   west stage clock reads later than at sign-off: that padding reads about 30 ps above need
   (runs/cell_counts.rst).
-- The route stage puts delay cells at SRAM inputs that repair leaves short of hold (135 in
-  run 70, on write data that runs from a partition pin straight to a reassembly SRAM whose
-  clock leaf comes late).
+- The route stage puts delay cells at SRAM inputs that repair leaves short of hold (50 in
+  run 93, on write data that runs from a partition pin straight to a reassembly SRAM whose
+  clock leaf comes late). It also extracts the routed top and has the final stage swap to RVT
+  each port buffer that starts a hold path under 5 ps (one in run 93), because the inputs'
+  budgets move with the routed clocks after repair has run.
 - After a csr reset the core applies the reset values of the timing registers from the first
   cycle with nothing outstanding. Unless those suit the die, the system must hold requests
   after such a cycle until software has written the registers again (Kinross-ETC interface,
   Clocks and resets; review RS-1).
 - Release 1.2 is larger than the specification's estimate of about 110,000 placed instances
-  (139,615); release 2.0 places 105,495. The top's own logic is still above its estimate
-  (30,573 cells at synthesis against 18,000), and S is already at the bottom of its range
+  (139,615); release 2.0 places 111,955. The top's own logic is still above its estimate
+  (31,330 cells at synthesis against 18,000), and S is already at the bottom of its range
   (Kinross-ETC design, Size).
-- The sign-off command's clock_skew_ns for the top reads 225.4 ps in release 2.0 (run 72),
+- The sign-off command's clock_skew_ns for the top reads 260.0 ps in release 2.0 (run 94),
   192.9 ps in releases 1.1 and 1.2 and 189.8 ps in 1.0; it has no limit. It is taken in the shift mode, where the csr flops run on core_clk about 145 ps
   after the core flops, because the divider now counts in the functional skew (review RV-5).
-  In the functional mode the top's core_clk registers spread over 54.4 ps at SS (make checks
-  on run 70).
+  In the functional mode every core_clk register spreads over 53.8 ps at SS (make checks,
+  run 95).
 - The AXI4-Lite ready and valid outputs are defined at csr_clk_out edges only. While
   csr_clk_out is stopped by a core reset they keep their old values between edges (review
   W-6, Kinross-ETC interface, Clocks and resets).
-- Sign-off run 72 draws top survivors that the locked testbench does not see. The port tests
-  (`make sim-ports`) fail on 12 (a write buffer's entry bit 2 stuck at 0 in partition 0), 24
-  (a lane's core-side reset synchronizer stuck) and 95 (the 16-byte write's fifth-entry term
-  of the credit rule taken out), but the sign-off's mutant check runs only the locked
-  testbench. Survivors 13 (a conflict table's due bit never written, which only shortens a
-  wait after a refresh), 23 (bit 45 of the schedule table, which no S = 16 sweep reads) and
-  102 (one subarray's conflict report in a partition, for a command that the top never sends)
-  have no test at the top. The bar is met (86.7%, control 90.0%). In the partition's own draw
-  (run 71), control mutants 101, 102 and 108 survive (17 of 20 caught, bar 14).
+- The sign-off's mutant draws leave survivors that the locked testbench does not see. At the
+  top (run 94) the port tests (`make sim-ports`) fail on 12 (a write buffer's entry bit 2
+  stuck at 0 in partition 0), 24 (a lane's core-side reset synchronizer stuck), 96 (the
+  16-byte write's fifth-entry term of the credit rule taken out), and on 91 and 108 (a
+  raised `TRFC` that never reaches subarray 14's refresh, tried on all four channels at once),
+  but the sign-off's mutant check runs only the locked testbench. Survivors 13 (a conflict
+  table's due bit never written, which only shortens a wait after a refresh), 23 (bit 45 of
+  the schedule table, which no S = 16 sweep reads) and 103 (one subarray's conflict report in
+  a partition, for a command that the top never sends) have no test at the top. In the
+  partition's own draw (run 81) the port tests fail on 105 (subarray 12's raise stuck at 0)
+  and 14 (the `TRFC` clamp removed); 13 (a raise after a fall taken from the lower value, which
+  only lengthens a refresh), 16 and 27 (a conflict-reloaded timer and a reset value of the
+  `cfg_trc` delay) and control mutants 102 and 103 (reset terms of registers that the next
+  cycle clears) have no effect at the block's ports. Both bars are met (top 86.7%, control 80.0%;
+  partition 86.7%, control 85.0%).
 - Release 1.2 covers an elastic-buffer overflow and a pointer disagreement. A beat lost or
   added at capture while reads are outstanding, or a strobe that stops, can still pair reads
   with the wrong beats or leave them waiting (review R5-2, W-7). A word torn by an overwrite
@@ -145,6 +160,16 @@ Open or not met:
   1.1 ECO. It is in no make target or CI step; its reorder-buffer bench passes.
 - Random addresses stream at about 0.83 vectors per cycle against 1.0 for consecutive
   vectors (R3-2).
+- Timing values: a new `TRRD` moves a running gap by the rule, but no request accepted after
+  the write response can reach the channel before that gap ends, so no port test can see it.
+  A fall of `TRC` that ends a row cycle at c + 7 at the partition's own ports (review TV-1)
+  and a conflicting access into a refresh (TF-3) have no test in the project, since the top
+  never sends those commands. That C = 103 still bounds every refresh completion after a fall
+  of `TRFC`, when tied completions leave the partition lowest subarray first, is not shown
+  (TF-5). The port tests judge the windows with q bounded from the ports, so commands within
+  a cycle of a moved end are judged leniently (none in the current runs).
+- The layouts of this fix (runs 79 and 93) were signed off from the working build only; the
+  clean-checkout `make signoff` (run 73) is that of the port fixes' layouts.
 
 ## Documents
 
@@ -180,7 +205,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make sim` | every testbench run in the simulator, with the figures each prints |
-| `make sim-ports` | the port rules: die timing through a csr reset, the compute ports at a core reset, write credits in both interleaves, write-buffer data read back, no access after a lane reset's limit |
+| `make sim-ports` | the port rules: die timing through a csr reset, the compute ports at a core reset, write credits in both interleaves, write-buffer data read back, no access after a lane reset's limit, and row cycles, gaps and refreshes under new timing values |
 | `make sim-drift` | peak read throughput without a schedule table once the channels' refreshes have drifted apart, after a reset and with a loaded table |
 | `make model` | the Murphi models, the starvation guard included (needs Debian's `rumur`; outside CI) |
 | `make etc_channel-views` | the partition from RTL to GDS, its LEF and a Liberty view a corner |
