@@ -972,3 +972,13 @@ global and detailed routing.
      - 
      - 
      - timing_values.rst
+   * - 96
+     - both 2.0
+     - make handoff on runs 79 and 93: 6 of 6 steps pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - timing_values.rst

@@ -226,7 +226,9 @@ have no effect at the block's ports. In the partition's draw (run 81) timing_rai
 and 14 (subarray 12's raise stuck at 0, the TRFC clamp removed), and 13, 16, 27, 102 and 103
 have no effect at the block's ports.
 
-``make handoff`` on runs 79 and 84 passed its six steps (run 86); it was not repeated on run 93.
+``make handoff`` passed its six steps on runs 79 and 84 (run 86) and again on runs 79 and 93
+(run 96): abstracts against the GDS with no mismatch, and 68 and 96 port checks of the Liberty
+views against flat timing with no miss.
 
 Own checks
 ----------

@@ -96,6 +96,7 @@ commits 24cbdd4 to 47736bb; partition of run 79, top of run 93, flow of commit c
 | Port rules: die timing through a csr reset, compute port at a core reset, write credits | | no rule break (1,040, 12 of 12 resets, and up to 847 edges before the fixes) | make sim-ports |
 | Timing values taken while row cycles and refreshes run | | no access before the raised value (first access at t + 27 before the fix, t + 70 after), no conflict report | make sim-ports (timing_raise, timing_changes) |
 | Sign-off of the working build | SIGNOFF PASS at both levels | SIGNOFF PASS etc_channel (27 checks) and kinross_etc (29 checks, every goal included), own checks 8/8 | sign-off 81, 94; make checks, run 95 |
+| Hand-off views and their read-back | | abstracts equal to the GDS, Liberty views within flat timing at every judged port (68 and 96) | make handoff, run 96 |
 | Sign-off from a clean checkout | SIGNOFF PASS at both levels | not run on runs 79 and 93; run 73 passed on the port fixes' layouts | make signoff, run 73 |
 
 Open or not met:
